@@ -44,12 +44,11 @@ biased exponent is ec + ex - 127, plus one when the significand product is
   all-ones significand and sets the sticky overflow bit of the tile.
 
 A product issued with its negate flag set has its sign inverted after
-rounding. A product copy with its halve flag set has its exponent reduced by
-one, and becomes zero with its sign kept when the exponent reaches 0.
+rounding.
 
 Pass terms are binary32 values entering an accumulator without a product.
-Their significand is extended to 28 bits with four zero bits below, and the
-negate and halve flags act as for a product copy.
+Their significand is extended to 28 bits with four zero bits below, and a
+negate flag inverts their sign.
 
 1.3 Accumulator operand
 =======================
@@ -75,51 +74,60 @@ bits of headroom plus the sign. All right shifts below are arithmetic shifts
 of two's-complement values, so the bits that leave the window are discarded
 toward minus infinity.
 
-The following table gives the add rule for a term (k, T) into (X, A, touched),
-with U = T << 16 sign-extended to 66 bits.
+A lane adds up to two terms into one accumulator per cycle, one from each
+port. For a term (k, T), let U = T << 16 sign-extended to 66 bits. The
+operands of an add are the accumulator (X, A) when touched is set and each
+term present. With K the largest block among the operands, the new value is
 
-===========================  =========================  ======
-Condition                    New A                      New X
-===========================  =========================  ======
-touched = 0                  U                          k
-touched = 1, 0 <= X-k <= 3   A + (U >>> 16(X-k))        X
-touched = 1, X-k >= 4        A                          X
-touched = 1, 1 <= k-X <= 3   (A >>> 16(k-X)) + U        k
-touched = 1, k-X >= 4        U                          k
-===========================  =========================  ======
+    A' = sum over operands of (value >>> 16(K - block))
+    X' = K
 
-Every add sets touched. The block exponent never decreases within a sum, even
-when terms cancel, so the low bits lost to a block step are not recovered.
-The host limits every accumulator to 64 terms per port and step, which the
-6 headroom bits hold without overflow (|U| < 2^59).
+where an operand whose block is 4 or more below K is dropped (contributes
+0). Every add sets touched. The block exponent never decreases within a sum,
+even when terms cancel, so the low bits lost to a block step are not
+recovered. Two terms added in one cycle are aligned together, which can
+differ in the last bits from adding them in two cycles, and the bit-exact
+model follows the same rule. The host limits every accumulator to 64 terms
+per step, which the 6 headroom bits hold without overflow (|U| < 2^59).
 
 1.5 Readout
 ===========
 
-Each accumulator exists once in the port 1 bank and once in the port 2 bank,
-because a distributed RAM takes one write per cycle. Accumulators 0 to 8 and
-14 (section 2.4) also keep a remainder (Xr, Ar) from their previous readout.
-A readout merges the parts that are present: a bank part is present when its
-touched bit is set, and the remainder part is present for the accumulators
-that carry one. Xm is the largest X of the present parts (0 when none is
-present), each part is shifted right by 16(Xm - X) bits (or dropped when the
-difference is 4 or more), and the shifted parts are summed exactly into the
-68-bit value M. The readout then clears both touched bits.
+A readout rounds one merge of parts to binary32. The parts of each kind of
+readout are given in doc/tile.rst section 2.4. A part is either a bank part
+(X, A) read from the accumulator bank, or a term part, a binary32 value or a
+remainder term pre-aligned as in section 1.3 into (k, U). A bank part may be
+scaled by a copy factor of +-1/2 or +-1, which is applied to A as an
+arithmetic shift right by one bit for 1/2, then a two's-complement negation
+for a negative factor, at the same block X. Xm is the largest block of the
+parts present (0 when none is present), each part is shifted right by
+16(Xm - block) bits and dropped when the difference is 4 or more, and the
+shifted parts are summed exactly into the 68-bit value M.
 
 M is rounded once to binary32:
 
-1. M = 0 gives +0 and a zero remainder.
+1. M = 0 gives +0 and no remainder.
 2. Otherwise N = |M|, p is the index of the most significant one of N, and
-   the biased exponent is E = p + 16 Xm - 43.
+   the biased exponent is E0 = p + 16 Xm - 43.
 3. For p >= 23 the significand is N >> (p-23), rounded to nearest even on
-   the discarded bits of N. A carry out to 2^24 halves the significand and
-   adds one to E. For p < 23 the significand is N << (23-p), exactly.
+   the q = p-23 discarded bits of N. A carry out to 2^24 halves the
+   significand, and E = E0 + 1 then, else E = E0. For p < 23 the
+   significand is N << (23-p), exactly, and E = E0.
 4. E >= 255 gives the largest finite value with the sign of M, sets the
-   sticky overflow bit and a zero remainder.
-5. E <= 0 gives zero with the sign of M, and the remainder is M itself.
-6. Otherwise the result is normal, and the remainder is M minus the rounded
-   value, in units of the LSB of M (zero for p < 23). It is stored as
-   (Xm, M - R) and satisfies |M - R| <= 2^(p-24).
+   sticky overflow bit and leaves no remainder.
+5. E <= 0 gives zero with the sign of M and leaves no remainder.
+6. Otherwise the result is normal. For p < 23 there is no remainder. For
+   p >= 23 the discarded part is D = (N mod 2^q) - u 2^q, where u is 1 when
+   the significand was rounded up, so |D| <= 2^(q-1). The remainder term has
+   the sign of M, inverted when D < 0, the exponent e_r = E0 - 24 and the
+   28-bit significand m_r = |D| >> (q-28) for q >= 28 or |D| << (28-q) for
+   q < 28. It exists only when m_r is not 0 and e_r >= 1.
+
+The remainder term is worth m_r x 2^(e_r - 154), which is the rounding error
+of the result truncated to 28 bits below its last place. Its block is the
+block of that error, so a later and much smaller value of the same
+accumulator is not shifted out by a stale large block. The readouts that
+keep a remainder store it, and their next readout adds it as a term part.
 
 1.6 Worked examples
 ===================
@@ -128,14 +136,14 @@ The following table gives the accumulator examples that the unit tests of
 both the RTL and the bit-exact model must reproduce. Terms are pass terms in
 the order given, into a fresh accumulator with no remainder.
 
-==================================  ===========================  ===============
-Terms                               Final (X, A)                 Readout
-==================================  ===========================  ===============
-1.0, 2^-24, 2^-24                   (7, 2^58 + 2^35)             1 + 2^-23
-2.0, 1.75 x 2^-22                   (8, 2^43 + 7 x 2^18)         2 + 2^-21
-1.0, -1.0                           (7, 0)                       +0
-2^-24 then 1.0                      (7, 2^58 + 2^34)             1.0 (tie, even)
-==================================  ===========================  ===============
+==================================  ===========================  ===============  ==========================
+Terms                               Final (X, A)                 Readout          Remainder term
+==================================  ===========================  ===============  ==========================
+1.0, 2^-24, 2^-24                   (7, 2^58 + 2^35)             1 + 2^-23        none (q = 35, D = 0)
+2.0, 1.75 x 2^-22                   (8, 2^43 + 7 x 2^18)         2 + 2^-21        -0.25 x 2^-22, e_r = 104
+1.0, -1.0                           (7, 0)                       +0               none
+2^-24 then 1.0                      (7, 2^58 + 2^34)             1.0 (tie, even)  +2^-24, e_r = 103
+==================================  ===========================  ===============  ==========================
 
 In binary32 the first sum is 1.0, because each 2^-24 is a tie that rounds to
 even, and the exactly rounded second sum is 2 + 2^-21. The accumulator matches
@@ -149,7 +157,7 @@ place. In a capacitor of 1.024 mF at 800 V under the trapezoidal rule the
 injection is about 1.6 x 10^6 A, whose binary32 spacing of 0.125 A is larger
 than a 0.06 A load, so without a correction the voltage would never move.
 Each readout of a node voltage, injection, history current or line value
-therefore keeps its remainder and adds it into the next readout of the same
-accumulator. The stored values then carry the lost part forward, and the time
+therefore keeps its remainder term and adds it into the next readout of the
+same accumulator. The stored values then carry the lost part forward, and the time
 average of every state follows the exact sum to within the remainder bound.
 Element currents are outputs only and keep no remainder.

@@ -10,26 +10,25 @@ ignored. Names are case sensitive, and a node named ``0`` or ``gnd`` is
 ground. Values take SI suffixes (f p n u m k M G). The following table gives
 the statements.
 
-======================================================  =========================================
-Statement                                               Meaning
-======================================================  =========================================
-``tile T``                                              following statements belong to tile 0-3
-``R name a b ohms``                                     resistor
-``L name a b henry [trap|be]``                          inductor, trapezoidal by default
-``C name a b farad [trap|be]``                          capacitor, trapezoidal by default
-``S name a b gate=G ron=R roff=R [partner=S]``          gated switch on gate input G
-``D name anode cathode ron=R roff=R [ref=E[,-]]``       diode, optional reference element E and
-``  [partner=S]``                                       commutation partner S
-``Q name anode cathode gate=G ron=R roff=R [ref=E[,-]]``  gated switch with antiparallel diode
-``  [partner=S]``
-``I name from to dc=A | sine=A,HZ,DEG``                 current source into ``to``
-``V name pos neg r=OHMS dc=V | sine=V,HZ,DEG``          Norton source (V/r into pos, 1/r across)
-``line name T1:node T2:node z=OHMS``                    one-step line between two tiles
-``probe K T:v:node | T:i:elem | T:src:name | T:line:name``  probe K (0-31) for DAC and capture
-``dac CH probe=K gain=G offset=O``                      DAC channel CH (0-15)
-``filter TICKS``                                        glitch filter of every gate input (0-16)
-``init T state``                                        INIT_STATE of tile T, default 0
-======================================================  =========================================
+====================================================================  =========================================
+Statement                                                             Meaning
+====================================================================  =========================================
+``tile T``                                                            following statements belong to tile 0-3
+``R name a b ohms``                                                   resistor
+``L name a b henry [trap|be]``                                        inductor, trapezoidal by default
+``C name a b farad [trap|be]``                                        capacitor, trapezoidal by default
+``S name a b gate=G ron=R roff=R [partner=S]``                        gated switch on gate input G
+``D name anode cathode ron=R roff=R [ref=E[,-]] [partner=S]``         diode, optional reference element E and
+                                                                      commutation partner S
+``Q name anode cathode gate=G ron=R roff=R [ref=E[,-]] [partner=S]``  gated switch with antiparallel diode
+``I name from to dc=A | sine=A,HZ,DEG``                               current source into ``to``
+``V name pos neg r=OHMS dc=V | sine=V,HZ,DEG``                        Norton source (V/r into pos, 1/r across)
+``line name T1:node T2:node z=OHMS``                                  one-step line between two tiles
+``probe K T:v:node | T:i:elem | T:src:name | T:line:name``            probe K (0-31) for DAC and capture
+``dac CH probe=K gain=G offset=O``                                    DAC channel CH (0-15)
+``filter TICKS``                                                      glitch filter of every gate input (0-16)
+``init T state``                                                      INIT_STATE of tile T, default 0
+====================================================================  =========================================
 
 ``ref=E,-`` sets ref_sign. A circuit is refused with a message naming the
 statement when it has more than 12 nodes, 26 reactive elements, 6 switches,
@@ -67,10 +66,11 @@ fields separated by single spaces:
 
 ``step tile state status v0..v11 i0..i29 h0..h29 j0..j11 l0..l5``
 
-``step`` is decimal, ``state`` (state(n)) and ``status`` (tile STATUS) are 2
-hex digits, and every value is binary32 in 8 hex digits. ``v`` is v(n), ``i``
+``step`` is decimal, ``state`` (state(n)) and ``status`` are 2 hex digits, and every value is binary32 in 8 hex digits. ``v`` is v(n), ``i``
 is i(n) of tile slots 0-29, ``h`` is Ih(n+1), ``j`` is J(n+1) and ``l`` is
-L(n) of lanes 0-5. Unused slots read 00000000.
+L(n) of lanes 0-5. Unused slots read 00000000. ``status`` is the sticky tile
+STATUS when the line is complete, at cycle 4 of step n+1, so it holds every
+flag raised by the readouts and the switch decision of step n and before.
 
 The DAC trace has one line per step, ``step c0..c15``, where each code is the
 14-bit two's-complement code of the channel in 4 hex digits (0000 to 3fff).

@@ -12,22 +12,35 @@ clk_host with 24-bit word addresses and 32-bit data. A master raises
 is outstanding at a time. Each target domain is reached through its own
 bridge (section 6).
 
+Every request is answered. The following table gives the accesses that are
+answered at once with ``hb_err`` set and no effect.
+
+===============================================  ==============================
+Access                                           Answer
+===============================================  ==============================
+address in no unit of the map                    hb_err, read data 0
+target domain held in reset or leaving it        hb_err, request not forwarded
+unit not built (SDRAM capture, flash update)     hb_err
+write to a tile's inverse, coefficient,          hb_err, entry unchanged
+program or switch region while RUN is set
+===============================================  ==============================
+
 5.2 Register map
 ================
 
 The following table gives the units of the register map.
 
-=====================  ===================================================
-Word address           Unit
-=====================  ===================================================
-0x000000-0x0000FF      system control and status
+=======================  ===================================================
+Word address             Unit
+=======================  ===================================================
+0x000000-0x0000FF        system control and status
 0x100000 + t x 0x100000  solver tile t (0-3), doc/tile.rst section 2.7
-0x500000-0x503FFF      source generators, tile t at + t x 0x1000
-0x600000-0x6000FF      gate capture
-0x700000-0x7001FF      DAC mapper and probes
-0x800000-0x8000FF      SDRAM capture and trigger
-0x900000-0x9000FF      flash update and watchdog
-=====================  ===================================================
+0x500000-0x503FFF        source generators, tile t at + t x 0x1000
+0x600000-0x6000FF        gate capture
+0x700000-0x7001FF        DAC mapper and probes
+0x800000-0x8000FF        SDRAM capture and trigger, section 12.5
+0x900000-0x9000FF        flash update and watchdog, section 13.8
+=======================  ===================================================
 
 The following table gives the system registers.
 

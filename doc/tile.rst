@@ -11,8 +11,9 @@ switches, 4 source channels and up to 6 line ports. Element e runs from node
 a(e) to node b(e), and its current i_e flows from a to b. Every reactive
 element is a Norton pair: a conductance G_e and a history current Ih_e.
 
-    i_e(n)    = G_e u_e(n) + Ih_e(n),        u_e = v_a - v_b
-    Ih_e(n+1) = h_e u_e(n) + s_e Ih_e(n)
+    P_e(n)    = h_e u_e(n),                  u_e = v_a - v_b
+    Ih_e(n+1) = P_e(n) + s_e Ih_e(n)
+    i_e(n)    = G_e u_e(n) + Ih_e(n) = c_e P_e(n) + Ih_e(n),   c_e = G_e / h_e
     v(n)      = Ginv[state(n)] J(n)
     J(n+1)    = -K v(n) - C (s .* Ih(n)) + src(n+1) - Ihl(n+1),  K = C diag(h) C'
 
@@ -21,7 +22,7 @@ the conductance matrix only. The following table gives the gains of each
 integration rule, with dt = 1 us.
 
 ===================  ===========  ===========  =====  ======================
-Element and rule     G_e          h_e          s_e    Copy factor h_e to G_e
+Element and rule     G_e          h_e          s_e    Copy factor c_e
 ===================  ===========  ===========  =====  ======================
 L, trapezoidal       dt / 2L      2 G_e        +1     +1/2
 L, backward Euler    dt / L       G_e          +1     +1
@@ -47,12 +48,19 @@ applied.
 A tile has six lanes. Lane l owns the rows of nodes 2l and 2l+1, up to five
 element slots (slot j of lane l is tile slot 5l + j) and at most one line
 port. The host assigns nodes and elements to lanes so that each lane's pass
-terms fit its port 2 slots, and refuses a circuit that does not fit.
+terms fit its program, and refuses a circuit that does not fit.
 
-Each lane has one multiplier, two accumulate ports and one readout pipeline.
-Port 1 takes products. Port 2 takes pass terms and copies of the port 1
-product of the same cycle. Each port writes its own accumulator bank
-(section 1.5).
+Each lane has one multiplier, one accumulator bank and one add loop that
+takes up to two terms per cycle into one accumulator. Port 1 feeds the loop
+from the multiplier, port 2 feeds it a pass term. Lanes 2m and 2m+1 share one
+readout pipeline. The product part P_e stays in its accumulator after the
+element current is read out, so i(n) and Ih(n+1) are both formed from it at
+readout and no term is spent on a copy.
+
+Three tile buses carry values that several lanes read in the same cycle. The
+J bus carries the injection that Ginv x J products use, bus A the pass term
+of port 1 and bus B the pass term of port 2. Every lane that uses a bus in a
+cycle uses the same index, and the host schedules the terms so.
 
 2.3 Lane program
 ================
@@ -65,51 +73,62 @@ is a fixed template whose slots the host fills from the circuit (section
 
 The following table gives the fields of a program word.
 
-=======  ====================  =============================================
-Bits     Field                 Meaning
-=======  ====================  =============================================
-35:34    p1_kind               0 idle, 1 Ginv x J, 2 coefficient x v
-33:29    p1_coef               kind 1: slot 0-23 of the state's inverse rows
-                               kind 2: coefficient table index 0-31
-28:25    p1_vector             J index (kind 1) or v index (kind 2), 0-11
-24:21    p1_target             accumulator 0-15
-20       p1_negate             invert the product sign
-19:17    p2_kind               0 idle, 1 Ih(n) slot, 2 source channel,
-                               3 line in, 4 product copy, 5 line history
-16:12    p2_index              tile slot 0-29, channel 0-3 or line port 0-5
-11       p2_negate             invert the sign
-10       p2_halve              subtract one from the exponent
-9:6      p2_target             accumulator 0-15
-5        reserved              written 0
-4        ro_valid              read out an accumulator
-3:0      ro_target             accumulator 0-15
-=======  ====================  =============================================
+=======  ==========  ==========================================================
+Bits     Field       Meaning
+=======  ==========  ==========================================================
+35:34    p1_kind     0 idle, 1 Ginv x J, 2 coefficient x v, 3 bus A pass
+33:28    p1_index    kind 1: slot 0-23 of the state's inverse rows
+                     kind 2: coefficient table index 0-31
+                     kind 3: bus index
+27:24    p1_vector   kind 1: J index, kind 2: v index, 0-11
+23       p1_negate   invert the sign of the port 1 term
+22:21    p2_kind     0 idle, 1 bus B pass, 2 line in
+20:15    p2_index    kind 1: bus index
+14       p2_negate   invert the sign of the port 2 term
+13:10    target      accumulator of both terms, 0-15
+9:7      ro_kind     0 none, 1 plain, 2 current, 3 history, 4 line
+6:3      ro_index    accumulator 0-3 (plain) or slot 0-4 (current, history)
+2:0      reserved    written 0
+=======  ==========  ==========================================================
 
-Kind 1 reads coefficient Ginv[state(n)][2l + p1_coef / 12][p1_coef mod 12]
-from the lane's inverse rows, and p1_vector must equal p1_coef mod 12. Kind 2
-reads the lane's coefficient table, which holds K row 2l at indices 0-11, K
-row 2l+1 at 12-23, the history gains h of slots 0-4 at 24-28 and 2Y of the
-lane's line port at 29. A product copy takes the signed product of the same
-cycle's port 1 issue. Line in is the partner's line value of the present step
-(valid for issue cycles 68 and later), and line history is the value received
-in the previous step.
+Kind 1 reads coefficient Ginv[state(n)][2l + p1_index / 12][p1_index mod 12]
+from the lane's inverse rows and J[p1_vector] from the J bus, and p1_vector
+must equal p1_index mod 12. Kind 2 reads the lane's coefficient table, which
+holds K row 2l at indices 0-11, K row 2l+1 at 12-23, the history gains h of
+slots 0-4 at 24-28 and 2Y of the lane's line port at 29, and v[p1_vector].
+Kind 3 passes the bus A value through the multiplier with the coefficient
+1.0, which is exact. A bus index of 0-29 selects Ih(n) of that tile slot and
+32-35 the source channel 0-3. Line in is the partner's line value of the
+present step, valid for issue cycles 60 and later.
 
-2.4 Accumulators and pipeline timing
-====================================
+2.4 Accumulators, readouts and pipeline timing
+==============================================
 
-The accumulator index fixes where a readout goes. The following table gives
-the map.
+The following table gives the accumulator map of a lane.
 
-=======  ============================  ==========  =========
-Index    Quantity                      Remainder   Readout to
-=======  ============================  ==========  =========
-0, 1     v of nodes 2l, 2l+1           yes         v broadcast
-2, 3     J(n+1) of nodes 2l, 2l+1      yes         J broadcast
-4-8      Ih(n+1) of slots 0-4          yes         Ih broadcast
-9-13     i(n) of slots 0-4             no          i broadcast
-14       line value L(n)               yes         line out
-15       unused                        no          none
-=======  ============================  ==========  =========
+=======  ===================================
+Index    Quantity
+=======  ===================================
+0, 1     v of nodes 2l, 2l+1
+2, 3     J(n+1) of nodes 2l, 2l+1
+4-8      P(n) of slots 0-4
+14       line value L(n)
+others   unused
+=======  ===================================
+
+A readout merges the parts of the following table (doc/arithmetic.rst
+section 1.5) and writes the result to its destination. s_j and c_j come from
+the lane's slot table (section 2.7). Ih_j(n) is the value in the Ih broadcast
+register when the readout reads its parts.
+
+=========  ===========================================  ==========  ===========  ===========
+Kind       Parts                                        Clears      Remainder    Destination
+=========  ===========================================  ==========  ===========  ===========
+plain t    bank t, remainder of t                       bank t      kept         v or J
+current j  c_j x bank 4+j, Ih_j(n)                      nothing     none         i slot j
+history j  bank 4+j, s_j Ih_j(n), remainder of 4+j      bank 4+j    kept         Ih slot j
+line       bank 14, -Ihl(n), remainder of 14            bank 14     kept         line out
+=========  ===========================================  ==========  ===========  ===========
 
 Three latencies define the pipeline, and the RTL must hold them exactly. The
 following table gives them.
@@ -123,11 +142,14 @@ A readout issued at c is seen by terms issued from       c + 8
 A readout issued at c leaves the old value for terms     up to c + 7
 =======================================================  ==========
 
-A term into an accumulator must not be issued in the cycles c-7 to c of a
-readout of that accumulator at c. A broadcast value read by a term is the
-value in force for that term's issue cycle under the rules above. The
-bit-exact model evaluates the program in issue order with these rules, so the
-order of terms into every accumulator is the same in both.
+A readout reads its parts in cycle c+2 and writes its destination at the
+clock edge that ends cycle c+7. A term into an accumulator must not be issued
+in the cycles c-7 to c of a readout that reads that accumulator at c. Lanes
+2m and 2m+1 never issue readouts in the same cycle. A broadcast value read
+by a term is the value in force for that term's issue cycle under the rules
+above, and a line value is seen in the partner tile one cycle after it is
+seen in its own. The bit-exact model evaluates the programs in issue order
+with these rules and reports every violation of them.
 
 2.5 Program template
 ====================
@@ -135,46 +157,46 @@ order of terms into every accumulator is the same in both.
 The following table gives the template that the host fills for every lane.
 Slots of elements, sources or line ports that a lane does not have stay idle.
 
-=========  =============================================  =====================================
-Cycles     Port 1                                         Port 2
-=========  =============================================  =====================================
-0-4        idle                                           Ih(n) of slot j = c into acc 9+j
-5-9        idle                                           s_j Ih(n) of slot j = c-5 into acc 4+j
-2-25       Ginv x J, slot c-2, into acc (c-2)/12          (port 2 as its own rows give)
-10-39      idle from 26                                   history and source terms into acc 2-3
-40         idle                                           -Ihl(n) into acc 14
-41-50      h_j v_a(j) at 41+2j, -h_j v_b(j) at 42+2j,     copy of the same cycle's product into
-           into acc 4+j                                   acc 9+j, scaled by the copy factor
-51         -2Y v_p into acc 14                            history and source terms into acc 2-3
-52-75      -K x v, coefficient c-52, into acc             52-58 history and source terms, 59-68
-           2+(c-52)/12                                    source terms, 69 -line in into acc 2-3
-76-89      idle                                           idle
-=========  =============================================  =====================================
+=========  ==========================================  ==================================
+Cycles     Port 1                                      Port 2
+=========  ==========================================  ==================================
+0-1        bus A pass into acc 2 or 3                  bus B pass into the same acc
+2-25       Ginv x J, slot c-2, into acc (c-2) / 12     idle
+26-41      bus A pass into acc 2 or 3                  bus B pass into the same acc
+42         2Y v_p, negated, into acc 14                idle
+43-52      h_j v_a(j) at 43+2j, h_j v_b(j) negated     idle
+           at 44+2j, into acc 4+j
+53-76      K x v negated, first row 53-64, second      bus B pass or line in into the
+           row 65-76, vector (c-53) mod 12             same acc as port 1
+77-89      idle                                        idle
+=========  ==========================================  ==================================
 
-History terms are the old-history scatter, Ih(n) of any tile slot, negated
-for s = +1 at node a and for s = -1 at node b. They use issue cycles 10 to 39
-and 51 to 58, because the first Ih(n+1) readout at 51 replaces Ih(n) for
-terms issued from 59. Source terms may use any free port 2 cycle from 10 to
-68. A lane therefore has 38 history slots and 48 slots in all for its two
-rows, and the host refuses a circuit whose node assignment needs more.
+Pass terms into acc 2 and 3 are the old-history scatter and the source
+channels. A history term carries Ih(n) of a tile slot, negated for s = +1 at
+node a and for s = -1 at node b, and must be issued at cycle 69 or earlier,
+because the first Ih(n+1) is seen from cycle 70. A source term may use any
+pass slot. The line-in term goes into the row of the line node p at a port 2
+slot from cycle 60. A lane therefore has 60 pass slots for its two rows, 53
+of them early enough for history terms, and the host orders the two rows of
+phase B and refuses a circuit that does not fit.
 
-The following table gives the readout slots and the margin of each value,
-which is the number of cycles between the first issue cycle that sees the
-value and its first use.
+The following table gives the readout slots of the even lane of a pair. The
+odd lane issues each readout one cycle later. The margin of a value is the
+number of cycles between the first issue cycle that sees it and its first
+use, for the worse lane of the pair.
 
-========================  ===========  ===========  ====================  ======
-Value                     Readout      Seen from    First use             Margin
-========================  ===========  ===========  ====================  ======
-v row 0 (acc 0)           21           29           41                    12
-v row 1 (acc 1)           33           41           41                    0
-i(n) slot j (acc 9+j)     50+2j        58+2j        switch decision, 86   20
-Ih(n+1) slot j (acc 4+j)  51+2j        59+2j        next step 0 (90)      23
-L(n) (acc 14)             60           68, partner  partner line in, 69   0
-                                       69
-J(n+1) row 0 (acc 2)      77           85           next step 2 (92)      7
-J(n+1) row 1 (acc 3)      83           91           next step 3 (93)      2
-state(n+1)                86 decided   88           next step 0 (90)      2
-========================  ===========  ===========  ====================  ======
+======================  ===========  ===========  ==========================  ======
+Value                   Readout      Seen from    First use                   Margin
+======================  ===========  ===========  ==========================  ======
+v row 0 (plain 0)       21           29, 30       42                          12
+v row 1 (plain 1)       33           41, 42       42                          0
+L(n) (line)             50           58, 59       partner line in, 60         0
+i(n) slot j (current)   52+2j        60+2j, 61+2j switch decision, 86         17
+Ih(n+1) slot j          62+2j        70+2j, 71+2j next step 0 (90)            11
+J(n+1) first row        72           80, 81       next step 2 (92)            11
+J(n+1) second row       84           92, 93       next step 2 + column (92)   0
+state(n+1)              86 decided   88           next step 0 (90)            2
+======================  ===========  ===========  ==========================  ======
 
 A line value reaches the partner tile's line-in register one cycle after it
 is seen in its own tile. A line port joins lanes of the same index in both
@@ -202,21 +224,24 @@ Bits     Field       Meaning
 =======  ==========  ======================================================
 
 The next state is decided after i(n) is read out, from the gate levels
-sampled at cycle 80 of step n (section 3.2) and from v(n) and i(n). Gate parts are decided
-first. For a switch of kind 1 or 3, g_k is the sampled level of its gate
-input. The diode part of a switch of kind 2 or 3 then conducts when
+sampled at cycle 80 of step n (section 3.2) and from v(n) and i(n). Gate
+parts are decided first. For a switch of kind 1 or 3, g_k is the sampled
+level of its gate input. The diode part of a switch of kind 2 or 3 is off
+when its partner is defined and g_partner = 1. Otherwise it conducts when
 
     v_anode(n) > v_cathode(n)
-    or (ref_sign xor (i_ref(n) < 0)) and i_ref(n) != 0
-       and the partner is defined and g_partner = 0
+    or i_ref(n) != 0 and (i_ref(n) < 0) = ref_sign
+       and the partner is defined (g_partner = 0)
 
 where a ground terminal reads +0 and the comparisons are binary32
 comparisons. A switch of kind 1 is on when g_k is 1, kind 2 when its diode
 part conducts, and kind 3 when either does. The second term moves an
 inductor current into a freewheeling diode in the step in which the switch
-that carried it opens, when the diode still blocks the voltage of step n.
+that carried it opens, while the diode still blocks the voltage of step n.
 Because an on diode has v_anode - v_cathode = i / G_on, the first term keeps
-it on while its current is forward.
+it on while its current is forward. The partner term turns the diode off
+when the partner is gated, so a boost diode or a freewheeling diode in an
+inverter leg never conducts together with its gated partner.
 
 If the inverse of the new state was not loaded (bit of LOADED clear), the tile
 keeps state(n), sets its sticky unloaded-state bit and counts the event.
@@ -225,9 +250,14 @@ keeps state(n), sets its sticky unloaded-state bit and counts the event.
 ==============
 
 The tile image is a sequence of 32-bit register writes (doc/interface.rst).
-Every 36-bit word takes two writes: the low 32 bits at an even address, then
-bits 35:32 at the next odd address, which commits the word. Inverses,
-coefficients and programs may only be written while RUN is clear.
+Entry m of a 36-bit region occupies word offsets 2m and 2m+1 from the region
+base. Bits 31:0 are written at 2m and held, and the write of bits 35:32 at
+2m+1 commits the entry. The held word is zero after reset and after every
+commit, so an odd write without its even half commits zeros below. Inverses,
+coefficients, programs, switch and slot tables may only be written while RUN
+is clear. A slot table entry holds s_j in bits 1:0 (0 for 0, 1 for +1, 3 for
+-1), the sign of c_j in bit 2 (1 for negative) and bit 3 set when |c_j| is
+1/2.
 
 The following table gives the tile regions, as word offsets from the tile
 base.
@@ -236,10 +266,11 @@ base.
 Offset      Region                          Entry m
 ==========  ==============================  ===============================
 0x00000     control and status              section 2.8
-0x10000     inverse rows (36-bit, pairs)    lane x 1536 + state x 24 + slot
+0x10000     inverse rows (36-bit)           lane x 1536 + state x 24 + slot
 0x20000     coefficient table (36-bit)      lane x 32 + index
 0x30000     programs (36-bit)               lane x 128 + cycle
 0x40000     switch table (32-bit)           switch 0-5
+0x50000     slot table (32-bit)             lane x 8 + slot
 ==========  ==============================  ===============================
 
 2.8 Tile control and status
@@ -247,14 +278,14 @@ Offset      Region                          Entry m
 
 The following table gives the tile control and status words.
 
-======  ============  ====  ===================================================
-Offset  Name          R/W   Meaning
-======  ============  ====  ===================================================
-0x0     INIT_STATE    R/W   state(0) after CLEAR, 6 bits
-0x1     LOADED_LO     R/W   bit k: inverse of state k loaded (states 0-31)
-0x2     LOADED_HI     R/W   states 32-63
-0x3     STATUS        R/W1C bit 0 overflow, bit 1 unloaded state, sticky
-0x4     STATE         R     state(n) in force
-0x5     UNLOADED_CNT  R     unloaded-state events since CLEAR
-0x8-0xD LINE_CFG      R/W   lane 0-5: bit 0 enable, bits 2:1 partner tile
-======  ============  ====  ===================================================
+=======  ============  =====  ===================================================
+Offset   Name          R/W    Meaning
+=======  ============  =====  ===================================================
+0x0      INIT_STATE    R/W    state(0) after CLEAR, 6 bits
+0x1      LOADED_LO     R/W    bit k: inverse of state k loaded (states 0-31)
+0x2      LOADED_HI     R/W    states 32-63
+0x3      STATUS        R/W1C  bit 0 overflow, bit 1 unloaded state, sticky
+0x4      STATE         R      state(n) in force
+0x5      UNLOADED_CNT  R      unloaded-state events since CLEAR
+0x8-0xD  LINE_CFG      R/W    lane 0-5: bit 0 enable, bits 2:1 partner tile
+=======  ============  =====  ===================================================

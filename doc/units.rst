@@ -20,10 +20,10 @@ Mode  Name     src(n)
 ====  =======  =============================================================
 
 The sine is computed in 20 iterations of rotation-mode CORDIC, which the
-generator shares between its four channels. With q = P >> 30, the angle is
-z0 = (P >> 6) & 0xFFFFFF in units of 2^-24 of a quarter turn. The
-following C fragment is the definition, with x, y and z as 32-bit signed
-integers and >> as an arithmetic shift.
+generator shares between its four channels. P, the quadrant q = P >> 30 and
+the angle z0 = (P >> 6) & 0xFFFFFF (in units of 2^-24 of a quarter turn) are
+unsigned. The following C fragment is the definition, with x, y and z as
+32-bit signed integers and >> on them as an arithmetic shift.
 
 ::
 
@@ -60,7 +60,7 @@ defined yet.
 ==============
 
 Each of the 16 channels takes a probe value x of step n (v(n), i(n),
-src(n+1) or L(n)) once the values of the step are read out, and forms
+src(n+1) or L(n)) once the values of the step are read out, and forms::
 
     p    = x times GAIN, an IEEE binary32 product with round-to-nearest-even,
            flush-to-zero and saturation

@@ -1,0 +1,278 @@
+============
+11 Budgets
+============
+
+The budgets below derive every main rate, latency, size and pin timing of
+the image from the fixed definitions of sections 1 to 5. A figure that comes
+from a device outside the FPGA, or from the FPGA data sheet before a routed
+report replaces it, is marked (assumed). A resource figure is an estimate
+until a synthesis run of the unit replaces it.
+
+11.1 Step schedule
+==================
+
+Every lane runs the template of section 2.5, so the step takes 90 cycles
+whatever the circuit and the switch state. The template holds five element
+slots per lane, 30 per tile, so 24 and 26 elements use the same cycles and
+the same margins. The following table gives the issue slots of one lane per
+step, grouped by the quantity that they build.
+
+============================================  ===========  ======  ==============  ======
+Work                                          Port 1       Issues  Port 2          Issues
+============================================  ===========  ======  ==============  ======
+Own Ih(n) into i(n), s Ih(n) into Ih(n+1)     none         0       0-9             10
+v = Ginv J                                    2-25         24      none            0
+Old-history and source terms into J(n+1)      none         0       10-39, 51-68    48
+Line value L(n)                               51           1       40              1
+h u into Ih(n+1), copies into i(n)            41-50        10      41-50           10
+-K v into J(n+1)                              52-75        24      none            0
+Line in into J(n+1)                           none         0       69              1
+Total                                                      59                      70
+============================================  ===========  ======  ==============  ======
+
+Port 1 is idle in 31 cycles (0-1, 26-40 and 76-89) and port 2 in 20 cycles
+(70-89). Of the 48 port 2 slots for J(n+1), 38 can carry history terms
+(10-39 and 51-58), so a node joined to all 26 elements fits with 12 history
+slots left for the other node of its lane.
+
+The readout pipeline of a lane takes 15 readouts per step, at cycles 21
+and 33 (v), 50 to 60 (i(n), Ih(n+1) and L(n), one per cycle) and 77 and 83
+(J(n+1)). No two fall in the same cycle. The ready and use margins of every
+value are those of the table in section 2.5. The smallest are 0 cycles (v
+row 1 at cycle 41 and the partner line in at cycle 69) and 2 cycles (J row
+1 and state(n+1)), and the testbench asserts each of them.
+
+The switch decision at cycle 86 uses the gate levels of the sample request
+at cycle 80. Their round trip through clk_gate and its bound are given in
+section 6.6.
+
+11.2 Gate-to-DAC latency
+========================
+
+A gate edge must reach the DAC pins within 2.5 us. The worst case is an
+edge whose filtered level changes just after a snapshot was taken, with the
+glitch filter at its maximum of 16 ticks, seen on DAC channel 15 through a
+line value probe, which is the last probe kind to be read out. The following
+table gives the chain, with a clk_gate tick of 6.667 ns, a clk_solver cycle
+of 11.111 ns and a clk_dac cycle of 20 ns.
+
+=================================================================  ==========  ==========
+Stage                                                              Time        Total
+=================================================================  ==========  ==========
+Two-flop synchronizer and filtered-level register, 3 ticks         20.0 ns     20.0 ns
+Glitch filter, 16 ticks                                            106.7 ns    126.7 ns
+Wait for the next snapshot, one step                               1,000.0 ns  1,126.7 ns
+Earliest snapshot (913.3 ns) to the end of the step                86.7 ns     1,213.3 ns
+Step start to L(n) readable at cycle 68                            755.6 ns    1,968.9 ns
+Mapper, reads at cycles 68-83, codes and toggle by cycle 93        277.8 ns    2,246.7 ns
+Crossing to clk_dac, 3 cycles and the routed bound of 5 ns         65.0 ns     2,311.7 ns
+Bus writes, write strobe of the second channel in bus cycle 3      60.0 ns     2,371.7 ns
+Output register to pin (assumed)                                   6.0 ns      2,377.7 ns
+DAC data latency (assumed)                                         25.0 ns     2,402.7 ns
+=================================================================  ==========  ==========
+
+The margin is 97.3 ns (3.9%) at the DAC output and 122.3 ns at the FPGA
+pins. The mapper reads one probe per cycle from cycle 68. The last read is
+issued at cycle 83 and its value arrives 2 cycles later. The mapper pipeline
+then takes 7 cycles, and the buffer and its toggle are written at the end of
+cycle 92, 25 cycles after the first read. An element current alone is
+readable from cycle 66, but the mapper cannot start before the line values
+are. The figures do not depend on the element count.
+
+11.3 SDRAM bandwidth
+====================
+
+Capture writes one 64-byte record per 1 us step, 64 MB/s, and a drain that
+keeps up reads the same. The 16-bit SDRAM at 100 MHz peaks at 200 MB/s. The
+following table compares the load with the usable rate.
+
+========================================================  ==========
+Item                                                      Value
+========================================================  ==========
+Write, 64 bytes x 1,000,000 steps/s                       64 MB/s
+Read by the drain                                         64 MB/s
+Total                                                     128 MB/s
+Usable at 70% of 200 MB/s (budget rule)                   140 MB/s
+Margin against the budget rule                            12 MB/s
+========================================================  ==========
+
+The controller moves each record as one 32-word burst within one row. With
+tRCD, tWR and tRP of 2 cycles each (assumed), a burst that opens and closes
+its row takes 38 cycles, or 84.2% efficiency. One auto refresh of 7 cycles
+every 7.8 us (assumed, 8,192 rows in 64 ms) removes 0.9%, which leaves
+83.5%, or 166.9 MB/s. A step of 100 clk_sdram cycles then needs one write
+burst and one read burst, 76.9 cycles on average, so 23 cycles are spare.
+
+The ring holds 33,554,432 / 64 = 524,288 records, which is 0.524 s of steps
+and covers the half second of the requirement.
+
+11.4 Host link bandwidth
+========================
+
+The RGMII link carries 125 MB/s in each direction. Capture records (64 MB/s)
+and edge events (at most 16 MB/s of payload) leave on the transmit side with
+the register responses, for which 1 MB/s is allowed. Every frame costs 82
+bytes besides its payload: preamble and start delimiter (8), MAC header (14),
+frame check sequence (4), inter-frame gap (12), IPv4 (20) and UDP (8)
+headers, and a stream header of 16 bytes (assumed until section 7 fixes it).
+The following table gives the transmit load per payload size.
+
+=========  =======  ==========  ==========  ==========  ==========  ==========
+Payload    Records  Efficiency  Capture     Events      Total       Spare
+=========  =======  ==========  ==========  ==========  ==========  ==========
+192 B      3        70.1%       91.3 MB/s   22.8 MB/s   115.2 MB/s  9.8 MB/s
+256 B      4        75.7%       84.5 MB/s   21.1 MB/s   106.6 MB/s  18.4 MB/s
+512 B      8        86.2%       74.2 MB/s   18.6 MB/s   93.8 MB/s   31.2 MB/s
+1,024 B    16       92.6%       69.1 MB/s   17.3 MB/s   87.4 MB/s   37.6 MB/s
+1,408 B    22       94.5%       67.7 MB/s   16.9 MB/s   85.7 MB/s   39.3 MB/s
+=========  =======  ==========  ==========  ==========  ==========  ==========
+
+Both streams at full rate need 80 x (P + 82) / P <= 124 MB/s, so a frame
+must carry at least 150 bytes of payload, which is 3 records. The receive
+side carries requests, block writes and acknowledgements only.
+
+11.5 Resources
+==============
+
+The estimate is built bottom-up from bit widths. An adder, a comparator or a
+two-way select costs one LUT4 per bit, an N-way select N/2 LUT4 per bit
+(with the PFU wide-function multiplexers), a barrel shifter one LUT4 per bit
+and stage, and a 16 x 4 distributed RAM (DPR16X4) the 6 LUT4 of its three
+slices. Logic then gets 50% for control, enables and mapping, because the
+first two synthesized solver units (pre_align and fp_mul) came out at 1.5 to
+1.9 times their bare bit count. The bare count is a lower bound.
+
+The following table gives one lane of a solver tile.
+
+=====================================================  =====  ========  =====  ====
+Item                                                   Bare   Estimate  FF     MULT
+=====================================================  =====  ========  =====  ====
+Multiplier back end (52-bit sum, round to 28 bits)     197    300       290    4
+Two pre-aligners (43-bit field, 45-bit negate)         434    650       140    0
+Two accumulate loops (two 5-way 66-bit selects, add)   676    1,010     150    0
+Two banks, two read copies each (72 DPR16X4), touched  472    492       32     0
+Remainder terms (10 DPR16X4)                           60     60        0      0
+Readout (merge with remainder, round, new remainder)   1,810  2,720     800    0
+Operand selects (24:1 and 36:1 of 32 bits), table      1,212  1,768     150    0
+Program sequencing                                     60     90        80     0
+Lane total                                             4,921  7,090     1,642  4
+=====================================================  =====  ========  =====  ====
+
+The operand selects read flip-flop broadcast registers, because all six
+lanes write their readouts in the same cycle and a distributed RAM copy takes
+one write per cycle. The following table gives the solver as a whole.
+
+=====================================================  =======  ========  ======  ======  ====
+Item                                                   Bare     Estimate  FF      DP16KD  MULT
+=====================================================  =======  ========  ======  ======  ====
+Six lanes                                              29,526   42,540    9,852   0       24
+Switch decision (13:1 node selects, compare)           644      970       100     0       0
+Register slave and 36-bit load path                    300      450       250     0       0
+Probe select (52:1 of 32 bits)                         832      1,250     64      0       0
+Broadcast registers (90 words)                         60       90        2,880   0       0
+Inverses (18) and programs (6)                         0        0         0       24      0
+One tile                                               31,362   45,300    13,146  24      24
+Four tiles                                             125,448  181,200   52,584  96      96
+Line-in selects, probe and timebase in solver_core     1,660    2,490     882     0       0
+Solver                                                 127,108  183,690   53,466  96      96
+=====================================================  =======  ========  ======  ======  ====
+
+The following table gives the image per unit against the figures of the
+requirements and the device. The machine models are not defined yet, so
+their row carries the requirements' figures.
+
+================================  =======  ========  ======  ======  ====  ===========================
+Unit                              Bare     Estimate  FF      DP16KD  MULT  Requirements (LUT/RAM/MULT)
+================================  =======  ========  ======  ======  ====  ===========================
+Solver (4 tiles)                  127,108  183,690   53,466  96      96    30,000 / 88 / 96
+Source generators (4)             5,000    7,500     4,000   16      0     5,200 / 4 / 0
+Gate capture                      740      1,110     1,370   2       0     2,000 / 2 / 0
+DAC mapper                        830      1,240     830     0       4     2,000 / 2 / 4
+Host port and register bus        2,810    4,220     2,500   8       0     3,500 / 8 / 0
+SDRAM capture and trigger         1,630    2,440     1,500   4       0     3,000 / 6 / 0
+Watchdog and flash update         990      1,480     700     2       0     1,500 / 2 / 0
+Clocks, resets, system registers  300      450       300     0       0     none
+Shipping image                    139,408  202,130   64,666  128     100   47,200 / 112 / 100
+Machine models (2)                8,000    8,000     n/a     6       16    8,000 / 6 / 16
+With machine models               147,408  210,130   n/a     134     116   55,200 / 118 / 116
+LFE5U-85F                         83,640   83,640    83,640  208     156
+================================  =======  ========  ======  ======  ====  ===========================
+
+The shipping image needs 167% of the device LUT4 by bare count and 242% by
+estimate, and 176% and 251% with the machine models. Flip-flops (77%),
+DP16KD (62%, 64% with the machine models) and MULT18X18D (64%, 74%) fit.
+The solver is the difference. The requirements allow 7,500 LUT4 per tile,
+and the bottom-up figure is 31,362 to 45,300, mostly in the per-lane readout
+with its three-part merge and remainder term, the two accumulate loops and
+the operand selects. For 85% use of the device (71,094 LUT4) with the other units
+as estimated, a lane would have to fit in about 1,630 LUT4. The source
+generators need 16 DP16KD instead of 4, because each of the 16 channels has
+its own 512-word table. The DAC mapper keeps its settings in distributed RAM
+and its code buffer in flip-flops, so it needs no DP16KD.
+
+11.6 Interface timing
+=====================
+
+Every external interface is timed at the pins. The FPGA figures are assumed
+until the routed timing report gives them. The following table gives the
+RGMII transmit side, with the PHY transmit delay off and TXC forwarded from
+clk_host_tx90, which lags clk_host by a quarter period.
+
+======================================================  ========
+Item                                                    Value
+======================================================  ========
+Unit interval (half period at 125 MHz)                  4.00 ns
+TXC delay after the data                                2.00 ns
+Skew of TXC against TXD and TX_CTL (assumed)            0.30 ns
+Phase error of the 90 degree output (assumed)           0.10 ns
+Clock duty-cycle error (assumed)                        0.10 ns
+Board trace mismatch (assumed)                          0.10 ns
+Setup at the PHY, 2.00 - 0.60                           1.40 ns
+Hold at the PHY, 4.00 - 2.00 - 0.60                     1.40 ns
+PHY setup and hold requirement (assumed)                1.00 ns
+Margin, setup and hold                                  0.40 ns
+======================================================  ========
+
+The following table gives the RGMII receive side, with the PHY receive delay
+on and RXC on a PCLK input.
+
+======================================================  ========
+Item                                                    Value
+======================================================  ========
+Data valid before and after RXC at the PHY (assumed)    1.20 ns
+Board trace mismatch (assumed)                          0.10 ns
+Valid window at the FPGA pins, each side                1.10 ns
+IDDRX1F setup and hold at the pins (assumed)            0.50 ns
+Margin, setup and hold                                  0.60 ns
+======================================================  ========
+
+The SDRAM runs at 100 MHz with a CAS latency of 2 and a forwarded clock
+(sdram_clk from clk_sdram_out) that lags clk_sdram by 180 degrees (5.0 ns).
+Write data, commands and addresses leave I/O registers on clk_sdram. A read
+word that the SDRAM drives from the sdram_clk edge belonging to clk_sdram
+edge 0 is captured at clk_sdram edge 2 (20 ns). The following table gives
+both directions.
+
+==============================================================  ========
+Item                                                            Value
+==============================================================  ========
+Skew of sdram_clk against the other outputs (assumed)           0.50 ns
+Board trace mismatch (assumed)                                  0.20 ns
+Write setup at the SDRAM, 5.0 - 0.7                             4.30 ns
+SDRAM input setup (assumed)                                     1.50 ns
+Write setup margin                                              2.80 ns
+Write hold at the SDRAM, 10.0 - 5.0 - 0.7                       4.30 ns
+SDRAM input hold (assumed)                                      0.80 ns
+Write hold margin                                               3.50 ns
+FPGA clock to pin, minimum and maximum (assumed)                3.5-5.5 ns
+Board flight time, each way (assumed)                           0.50 ns
+SDRAM access time tAC and output hold tOH (assumed)             6.0, 3.0 ns
+Read data valid from 5.5 + 5.0 + 0.5 + 6.0 + 0.5                17.50 ns
+Read data valid until 3.5 + 5.0 + 0.5 + 10.0 + 3.0 + 0.5        22.50 ns
+Capture edge                                                    20.00 ns
+FPGA input setup and hold at the pins (assumed)                 1.0, 0.5 ns
+Read setup margin, 20.0 - 17.5 - 1.0                            1.50 ns
+Read hold margin, 22.5 - 20.0 - 0.5                             2.00 ns
+==============================================================  ========
+
+The DAC bus timing against the assumed DAC figures is given in section 6.8.

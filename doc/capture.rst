@@ -1,0 +1,201 @@
+=============================
+12 SDRAM Capture and Trigger
+=============================
+
+The capture unit writes one record of 64 bytes per solver step into a ring in
+the 32 MB SDRAM and drains it to the host. A record holds the 32 probes of
+the probe table (section 5.2) as 16-bit codes with a power-of-two scale per
+probe. A trigger on a probe, a gate edge, the trigger input or a register
+write fixes a window of records before and after it. The record builder and
+the trigger run in clk_solver, the ring writer and the drain in clk_sdram,
+and the host port forms the capture frames in clk_host.
+
+The unit is not built yet. This section is the definition that its RTL,
+the bit-exact model and the testbench follow.
+
+12.1 Record
+===========
+
+Record n is taken in step n. Word k (bytes 2k and 2k+1, least significant
+byte first) holds probe k of the probe table as a signed 16-bit code::
+
+    code = x x 2^(-CAP_SCALE[k]), rounded to the nearest integer (ties to
+           even) and limited to -32768 .. 32767
+
+where x is the binary32 probe value of step n as the DAC mapper takes it
+(v(n), i(n), src(n+1) or L(n)). A value with an exponent field of 0 gives 0.
+The computation is exact before the one rounding, so the model reproduces it
+bit for bit. When CAP_CONTROL bit 3 is set, words 30 and 31 carry the gate
+levels that the sample point of step n took, inputs 0 to 15 in word 30 and
+16 to 31 in word 31 (input k at bit k mod 16), instead of probes 30 and 31.
+
+The record has no header. Its step number follows from its place in the
+window (section 12.3).
+
+The record builder reads probe k through the probe port of solver_core with
+probe_sel issued at cycle 84 + k of step n (84 to 115), after the 16 reads
+of the DAC mapper at cycles 68 to 83. Every probe value of step n stays
+readable until cycle 118 (v row 0 is replaced from cycle 29 of step n+1),
+except that the source values change at the step boundary. The probe port
+must therefore return src(n+1) for reads issued from cycle 68 of step n to
+cycle 67 of step n+1, for instance from a copy of src_values taken at cycle
+67. The gate levels are read at cycle 115, inside the window of cycles 86 to
+169 in which they hold the sample of step n. Record n is complete at cycle
+29 of step n+1.
+
+12.2 Trigger
+============
+
+The trigger is evaluated once per record, at cycle 30 of step n+1 for record
+n, from the sources enabled in TRIG_ENABLE. The following table gives the
+sources.
+
+===============  =============================================================
+Source           Record n fires when
+===============  =============================================================
+Level            word w >= TRIG_LEVEL (direction 0) or w <= TRIG_LEVEL
+                 (direction 1), with w the word TRIG_PROBE of record n
+Slope            w(n-1) < TRIG_LEVEL <= w(n) (direction 0) or
+                 w(n-1) > TRIG_LEVEL >= w(n) (direction 1), never for the
+                 first record after ARM
+Gate edge        an input of TRIG_GATES had an edge between the samples of
+                 steps n-1 and n, as the gate unit reports with the sample
+Trigger input    a rising edge of trig_in, synchronized in clk_solver, was
+                 seen after the evaluation of record n-1
+Software         FORCE was written after the evaluation of record n-1
+===============  =============================================================
+
+Triggers are ignored until CAP_PRE records have been written since ARM, so
+every window has exactly CAP_PRE + CAP_POST records. A FORCE written before
+that point fires the first record after it. Only the first firing after ARM
+counts. The record that fires is the trigger record, and trig_out is driven
+high for 90 clk_solver cycles from cycle 31 of the following step.
+
+12.3 Ring and window
+====================
+
+Records are counted from ARM (r = 0, 1, 2 ...). Record r is stored in ring
+slot r mod 524,288, at SDRAM word address 32 x slot, and is written as one
+32-word burst that never crosses a row. The following table gives the two
+modes.
+
+==========  ===========================================  ==========================
+Mode        Window                                       End
+==========  ===========================================  ==========================
+Triggered   records T - CAP_PRE to T + CAP_POST - 1      CAP_POST records from the
+            around the trigger record T                  trigger record are written
+Streaming   every record from ARM on                     STOP, or overrun when
+                                                         524,288 records are
+                                                         written and not
+                                                         acknowledged
+==========  ===========================================  ==========================
+
+Before the trigger, the ring is overwritten freely. CAP_PRE + CAP_POST must
+not exceed 524,288, so no record of a window is overwritten. In streaming
+mode the writer never overwrites a record that the host has not
+acknowledged, and it stops with the overrun bit instead. STOP ends writing
+at once. In triggered mode without a trigger, the window is then the last
+CAP_PRE records written (fewer if fewer exist), and TRIG_STEP reads
+0xFFFFFFFF.
+
+The step number of window record j is START_STEP + j. A record is lost only
+when the record FIFO toward clk_sdram is full, which the budget of section
+11.3 excludes. A lost record sets the lost bit and counts in LOST_COUNT, and
+the capture ends as after STOP.
+
+12.4 Drain
+==========
+
+The drain reads window records in order and passes them to the host port,
+which packs them into capture frames (section 7). A frame carries the byte
+offset of its first record from the start of the window, 64 x j modulo
+2^32. The drain keeps three counts in records: A (acknowledged), N (next to
+send) and H (highest sent plus one).
+
+* It sends record N while N is below the records written so far and below
+  A + DRAIN_WINDOW.
+* An acknowledgement carries the offset of the first record not yet
+  received. With d = (offset / 64 - A) mod 2^26, A advances by d when
+  A + d <= H. Any other acknowledgement is ignored and sets the bad
+  acknowledgement bit.
+* When the host port's retransmit timer expires, N returns to A.
+
+The window is drained when A equals its length. Records between A and the
+write count are never discarded. In triggered mode nothing is sent before
+the trigger, because the window start is not known until then.
+
+12.5 Registers
+==============
+
+The capture registers lie at 0x800000 and are decoded in clk_solver behind
+the solver bridge. The following table gives them. A write while the
+capture is armed that changes a field marked (idle) is answered with hb_err
+and changes nothing.
+
+=========  ==============  =====  ===========================================
+Address    Name            R/W    Meaning
+=========  ==============  =====  ===========================================
+0x800000   CAP_CONTROL     R/W    bit 0 ARM (write 1), bit 1 STOP (write 1),
+                                  bit 2 mode (0 triggered, 1 streaming,
+                                  idle), bit 3 gate levels in words 30-31
+                                  (idle), bit 4 FORCE (write 1)
+0x800001   CAP_STATUS      R/W1C  bit 0 armed, 1 triggered, 2 window
+                                  written, 3 window drained, 4 overrun, 5
+                                  lost, 6 bad acknowledgement, 7 SDRAM ready.
+                                  Bits 4-6 are sticky.
+0x800002   CAP_PRE         R/W    records before the trigger, 0-524,287
+                                  (idle)
+0x800003   CAP_POST        R/W    records from the trigger on, 1-524,288
+                                  (idle)
+0x800004   TRIG_ENABLE     R/W    bit 0 level, 1 slope, 2 gate edge, 3
+                                  trigger input (idle)
+0x800005   TRIG_PROBE      R/W    bits 4:0 record word, bit 8 direction
+                                  (idle)
+0x800006   TRIG_LEVEL      R/W    signed 16-bit level (idle)
+0x800007   TRIG_GATES      R/W    gate inputs for the edge source (idle)
+0x800008   TRIG_STEP       R      step of the trigger record, 0xFFFFFFFF
+                                  when none
+0x800009   START_STEP      R      step of the first window record
+0x80000A   WRITTEN         R      records written since ARM
+0x80000B   ACKED           R      A, through a synchronizer
+0x80000C   LOST_COUNT      R      records lost since ARM
+0x80000D   DRAIN_WINDOW    R/W    records sent ahead of A, 1-4,096, reset
+                                  value 1,024 (idle)
+0x800020   CAP_SCALE       R/W    k = 0-31 at 0x800020 + k, signed 8-bit
+                                  exponent (idle)
+=========  ==============  =====  ===========================================
+
+ARM clears the counts and the status bits 1 to 6 and starts writing with the
+next complete record. ARM is answered with hb_err and has no effect when
+CAP_PRE + CAP_POST exceeds 524,288 in triggered mode or when the SDRAM is not
+ready. ARM while armed restarts the capture. When the solver stops (running
+falls), the capture ends as after STOP, so the steps of a window are always
+consecutive.
+
+12.6 Verification
+=================
+
+The bit-exact model produces the record of every step from the trace values
+and the probe table. The following table gives the tests that the testbench
+runs against a model of the SDRAM and the host link.
+
+=====================================  =========================================
+Test                                   Passes when
+=====================================  =========================================
+Record format, every probe kind,       Every record equals the model, including
+scales -128 to 127, ties, saturation   -32768, 32767, ties to even and zero
+Gate levels in words 30-31             Words equal the gate trace of the step
+Full rate with 32 gates at 20 kHz and  Exactly 64 bytes per step reach the
+one input at the filter limit          ring, and the event drop counter equals
+                                       the events refused
+Each trigger source, both directions   The trigger record is the first record
+                                       that meets the rule of section 12.2
+Trigger during the pre-trigger fill    Ignored, FORCE fires after the fill
+Window limits (CAP_PRE 0, CAP_POST 1,  START_STEP = TRIG_STEP - CAP_PRE, and
+sum 524,288)                           the window length is exact
+Drain with lost, duplicated and        The host receives every window record
+reordered frames and acknowledgements  once, in order, and A never passes H
+Streaming without acknowledgements     Overrun at exactly 524,288 records, no
+                                       acknowledged record is overwritten
+Domain resets (section 10)             As section 10.4 states
+=====================================  =========================================

@@ -1,0 +1,261 @@
+=================================
+6 Clocks, Resets and Crossings
+=================================
+
+6.1 Clocks
+==========
+
+A 25 MHz oscillator (an assumed board figure) drives two EHXPLLL
+instances. PLL A makes the solver, gate and DAC clocks from one VCO, and
+PLL B makes the host and SDRAM clocks. The PHY supplies the receive clock.
+The following table lists every clock of the image.
+
+=============  ==========  ======================================  ====================================
+Clock          Frequency   Source                                  Users
+=============  ==========  ======================================  ====================================
+clk_osc        25 MHz      oscillator on clk_osc (assumed)         PLL A and PLL B reference
+clk_solver     90 MHz      PLL A CLKOP, VCO 450 MHz divided by 5   tiles, source generators, DAC mapper
+clk_gate       150 MHz     PLL A CLKOS, divided by 3               gate capture
+clk_dac        50 MHz      PLL A CLKOS2, divided by 9              DAC bus
+clk_host       125 MHz     PLL B CLKOP, VCO 500 MHz divided by 4   host port, register bus master
+clk_host_tx90  125 MHz     PLL B CLKOS, 90 degrees after clk_host  RGMII transmit clock forwarding
+clk_sdram      100 MHz     PLL B CLKOS2, divided by 5              SDRAM controller (not built)
+clk_sdram_out  100 MHz     PLL B CLKOS3, 180 degrees               forwarded SDRAM clock
+clk_rx         125 MHz     PHY receive clock on rgmii_rxc          RGMII receive, receive FIFO
+=============  ==========  ======================================  ====================================
+
+The watchdog clock (OSCG) comes with the flash update unit, which is not
+built yet. clk_osc and rgmii_rxc are placed on true PCLK inputs (section
+7). Every clock has a FREQUENCY constraint in constraints/qemt.lpf.
+
+6.2 PLL settings
+================
+
+The output frequency is f = 25 MHz / CLKI_DIV x CLKFB_DIV, and the VCO
+runs at f x CLKOP_DIV, with feedback from CLKOP. The ecppll tool was tried
+first, but it chooses its own VCO (630 MHz and 625 MHz) and then misses
+150, 50 and 100 MHz, so the settings below are computed for the planned
+VCOs. Phases follow the ecppll convention: an output is delayed from
+CLKOP by its CPHASE minus the CPHASE of CLKOP in VCO periods, plus FPHASE
+in eighths of a VCO period. The following table gives the settings.
+
+=====  ========  =========  ========  =========  ==============  =========  ======  ======  ==========
+PLL    CLKI_DIV  CLKFB_DIV  PFD       VCO        Output          Divider    CPHASE  FPHASE  Phase
+=====  ========  =========  ========  =========  ==============  =========  ======  ======  ==========
+A      5         18         5 MHz     450 MHz    CLKOP, 90       5          2       0       0
+A                                                CLKOS, 150      3          2       0       0
+A                                                CLKOS2, 50      9          2       0       0
+B      1         5          25 MHz    500 MHz    CLKOP, 125      4          2       0       0
+B                                                CLKOS, 125      4          3       0       90 deg
+B                                                CLKOS2, 100     5          2       0       0
+B                                                CLKOS3, 100     5          4       4       180 deg
+=====  ========  =========  ========  =========  ==============  =========  ======  ======  ==========
+
+Both VCOs lie in the 400 to 800 MHz range of the EHXPLLL, and both phase
+detectors are above its 3.125 MHz minimum. The 180 degree shift of
+clk_sdram_out is a starting value for the SDRAM interface budget, which is
+not written yet.
+
+EHXPLLL has no simulation model in the yosys cell library, so
+rtl/clock/qemt_clocks.sv contains a behavioural model of both PLLs under
+the SIM define. It starts every output at its nominal period after eight
+reference edges and asserts lock at that point. The pad cells BB, OBZ and
+ODDRX1F have no simulation model either and get the same treatment.
+
+6.3 Resets
+==========
+
+Each domain has its own synchronizer of three flops, which asserts at once
+and releases on the third edge of its clock. The following table gives the
+sources of each domain reset.
+
+============  ======================================  =================
+Domain        Reset sources                           Host hold
+============  ======================================  =================
+clk_host      rst_n_in low, PLL B unlocked            none
+clk_solver    rst_n_in low, PLL A unlocked            CONTROL bit 8
+clk_gate      rst_n_in low, PLL A unlocked            CONTROL bit 9
+clk_dac       rst_n_in low, PLL A unlocked            CONTROL bit 10
+clk_sdram     rst_n_in low, PLL B unlocked            CONTROL bit 11
+clk_rx        held with clk_host inside host_port     none
+============  ======================================  =================
+
+A reset of one domain alone has the following effects.
+
+* clk_host clears CONTROL, so RUN falls and every hold is released. The
+  run request in clk_solver is held with its bridge, so the solver stops
+  at the end of the step in progress.
+* clk_solver clears the solver core, the source generator registers and
+  outputs, the DAC mapper pipeline and the run request. The source tables
+  and the DAC mapper settings are memories and keep their contents (they
+  start at zero from the bitstream). STATUS bit 8 reads 1, CONTROL bit 0
+  reads 0, and the DAC buses return to mid-scale (code 0) because their
+  crossing is held.
+* clk_gate clears the filters, levels, tick counter, event FIFO, drop
+  counter and FILTER. STATUS bit 9 reads 1, and the solver reads
+  gate_levels as 0 until the first sample after the release.
+* clk_dac sets every DAC bus to mid-scale with the write strobes high.
+  STATUS bit 10 reads 1, and the codes of the steps in between are lost.
+* clk_sdram has no logic yet. STATUS bit 11 reads 1.
+
+An access to a unit whose domain is in reset is answered with hb_err
+within five clk_host cycles, without a request toggle. A CONTROL write that
+sets RUN or CLEAR while clk_solver is held is answered with hb_err, and its
+hold bits are still taken.
+
+6.4 Crossing pairs
+==================
+
+Every crossing resets as a pair. For the domains a and b of a crossing,
+both halves are held by rst_a or rst_b, which enters a reset synchronizer
+in each clock. A half is therefore held at once when either domain enters
+reset, and it leaves reset three of its own edges after both domains have
+left. Toggles and pointers are cleared in both halves, so they are equal
+when the pair is released. The half that releases first cannot see a
+transfer from the other before it is released too, because the toggles
+pass a synchronizer of two flops that is cleared with it.
+
+While a pair is held, its sending half shows busy or full. The register
+bridge also reads the hold through two flops of its own clock. A request
+that meets the hold is answered with an error, and a request that is
+waiting when the hold comes is answered with an error within three
+cycles. The hold is sampled as data at the moment it asserts, so one
+transfer offered in the first two cycles of a reset can be lost without an
+error. This happens only where a reset is already discarding transfers.
+
+6.5 Crossing list
+=================
+
+The following table lists every crossing. Stages are the flops of the
+synchronizer in the receiving clock. The bound is the largest routed delay
+from the source flop to the first flop in the receiving clock, given in
+ns and in cycles of the sending and receiving clocks. The bounds that are
+smaller than one receiving period come from the sample timing of section
+6.6.
+
+===  =============  =============  ===============================  ======================  ======  ==========  =============
+No.  From           To             Signals                          Structure               Stages  Bound (ns)  Bound, cycles
+===  =============  =============  ===============================  ======================  ======  ==========  =============
+1    clk_host       clk_solver     request toggle, 57-bit command   handshake with timeout  2       8.0         1.0 / 0.72
+2    clk_solver     clk_host       acknowledge toggle, 33-bit reply handshake with timeout  2       8.0         0.72 / 1.0
+3    clk_host       clk_gate       request toggle, 57-bit command   handshake with timeout  2       6.6         0.83 / 1.0
+4    clk_gate       clk_host       acknowledge toggle, 33-bit reply handshake with timeout  2       6.6         1.0 / 0.83
+5    clk_solver     clk_gate       sample request, step number      two-slot buffer         2       5.0         0.45 / 0.75
+6    clk_gate       clk_solver     32 levels, 32 edge ticks         two-slot buffer         2       5.0         0.75 / 0.45
+7    clk_gate       clk_host       edge events, Gray write pointer  asynchronous FIFO       2       6.6         1.0 / 0.83
+8    clk_host       clk_gate       Gray read pointer                asynchronous FIFO       2       6.6         0.83 / 1.0
+9    clk_solver     clk_dac        16 DAC codes                     two-slot buffer         2       11.1        1.0 / 0.56
+10   clk_dac        clk_solver     drain toggles                    two-slot buffer         2       11.1        0.56 / 1.0
+11   clk_solver     clk_host       running                          level                   2       8.0         0.72 / 1.0
+12   clk_dac        clk_host       clk_dac in reset                 level                   2       8.0         0.4 / 1.0
+13   clk_sdram      clk_host       clk_sdram in reset               level                   2       8.0         0.8 / 1.0
+14   clk_host       every domain   CONTROL holds 8-11               reset synchronizer      3       none        none
+15   every domain   its partners   domain resets of each pair       reset synchronizer      3       5.0         see text
+16   clk_rx         clk_host       received frames                  asynchronous FIFO       2       8.0         1.0 / 1.0
+===  =============  =============  ===============================  ======================  ======  ==========  =============
+
+Crossings 5 and 6 carry the drain toggles of their buffers back in the
+same pair of clocks, under the same bound. The payload of a handshake or
+buffer is written before its toggle and read two receiving edges after the
+toggle is seen, so its bound is the same as the toggle's. Crossing 14
+drives only the asynchronous inputs of reset synchronizers, so it has no
+bound. Crossing 15 must assert the partner's hold before a toggle that the
+reset clears has passed the partner's two synchronizer flops, which takes
+at least one partner period, so 5 ns (less than a clk_gate period) is
+enough. Crossing 16 belongs to host_port, and its bound is one clk_host
+period.
+
+The routed delays are checked against this table by
+syn/flow/report_top.py after place and route. nextpnr reports the worst
+path of every pair of clocks, so the check uses the smallest bound of each
+pair.
+
+6.6 Sample timing
+=================
+
+solver_core pulses sample_req in cycle 80 and uses gate_levels from cycle
+86, which leaves six clk_solver cycles (66.7 ns) for the round trip. Time
+t = 0 is the clk_solver edge that ends cycle 80, where the request toggle
+changes. With d1 and d2 the routed delays of crossings 5 and 6 (setup
+included), the steps are as follows.
+
+==========================================================  ==========================
+Step                                                        Time
+==========================================================  ==========================
+First clk_gate edge that takes the request (G1)             below d1 + 6.67 ns
+Second synchronizer flop (G2)                               G1 + 6.67 ns
+Levels and edge ticks written, answer toggle changes (G3)   G1 + 13.33 ns, below d1 + 20 ns
+First clk_solver edge that takes the answer (S1)            first edge at or after G3 + d2
+gate_levels loaded (S3)                                     S1 + 22.2 ns
+==========================================================  ==========================
+
+With d1 + d2 at most 13.3 ns, G3 + d2 stays below 33.3 ns, so S1 is at
+most the third clk_solver edge after t = 0 and S3 at most the fifth, which
+ends cycle 85. gate_levels is then stable from cycle 86. The answer also
+carries the tick of the last edge of each input since the previous sample,
+or 255 for an input without an edge. The bounds of 5 ns
+on crossings 5 and 6 keep d1 + d2 at 10 ns, which leaves 3.3 ns for the
+skew between the two PLL A outputs. The levels are taken at G3, between
+913 ns and 925 ns after the step start.
+
+The clk_gate tick counter restarts at 138 at G3. The request leaves at
+900 ns (tick 135) and is taken 2 to 3 ticks later, so the counter gives
+the true tick or one more. It then counts 150 ticks per step, which PLL A
+keeps exact, and the step number of an event is the number carried by the
+last request, advanced at each wrap.
+
+6.7 Gate to DAC latency
+=======================
+
+A gate edge must reach the DAC pins within 2.5 us (a requirement figure).
+The following table gives the worst case for an element current on a DAC
+channel of the tile that holds the switch.
+
+===========================================================  ===========
+Stage                                                        Time
+===========================================================  ===========
+Synchronizer, two clk_gate flops and setup                   20 ns
+Glitch filter at its maximum of 16 ticks                     106.7 ns
+Wait for the next sample point                               1000 ns
+Sample point (end of cycle 80) to the end of the step        100 ns
+Step start to i(n) seen (cycle 66)                           733.3 ns
+Cycle 66 to the last write strobe at the DAC pins            435 ns
+DAC data latency (assumed figure)                            25 ns
+Total                                                        2420 ns
+===========================================================  ===========
+
+The 435 ns from cycle 66 to the last write strobe is made of the following
+parts. Probe reads start at cycle 68, because L(n) is only seen from cycle
+68, and the 16 channels are read one per cycle. The code of channel 15 is
+ready at the end of cycle 91, and the buffer is written at the end of
+cycle 92 (300 ns after the start of cycle 66). The clk_dac half takes the
+frame on its third edge (at most 60 ns plus the 5 ns routed bound later),
+and the two writes of every DAC take four more clk_dac periods (80 ns, the
+last strobe rising at the end of them). About 6 ns is allowed for the
+output pad. The DAC testbench measures 420 ns for this part with ideal
+pads.
+
+6.8 DAC bus timing
+==================
+
+All eight DACs are written in parallel, channel 2d with dac_sel low and
+channel 2d+1 with dac_sel high. Data and select change one clk_dac period
+before the rising edge of dac_wr and stay one period after it. The bus
+carries the code in offset binary (code + 8192), an assumed DAC input
+format. The following table gives the bus timing against the assumed
+DAC figures, which must be confirmed with the chosen part.
+
+==================================  =========  ======================
+Figure                              Bus        DAC (assumed)
+==================================  =========  ======================
+Data and select setup to dac_wr     20 ns      at least 5 ns
+Data and select hold after dac_wr   20 ns      at least 2 ns
+dac_wr low time                     20 ns      at least 10 ns
+dac_wr high time                    at least   at least 10 ns
+                                    20 ns
+Data latency to the analog output   none       25 ns
+==================================  =========  ======================
+
+The outputs are slow-slew LVCMOS33 with 8 mA drive, and the skew between
+the 16 pins of a DAC must stay below the 15 ns left of the setup and hold
+margins.

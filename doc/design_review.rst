@@ -1,0 +1,190 @@
+====================
+15 Design Review
+====================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who reported only faults that they could show
+with a worked case. A second review covered the plan as changed by the first.
+Rows R1 to R8 come from the first review, S1 to S5 from the second, and D1 to
+D6 were found while the budgets and unit definitions of sections 10 to 13
+were derived. Severity is serious when a requirement fails, moderate when a
+margin or a unit cannot be built as defined, and minor when two texts
+disagree without a failing circuit.
+
+15.1 Review table
+=================
+
+The following table gives every finding, the fix in the specification or the
+reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 10 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A clk_solver reset alone leaves the bridge request toggle ahead of the
+       cleared acknowledge, so the last write (RUN or a load word) runs again
+       after the release. A clk_gate reset clears the event FIFO write
+       pointer, and the reader then takes 28 stale entries.
+     - serious
+     - Every crossing resets as a pair and leaves reset with equal toggles
+       and pointers. The sender shows full or busy while held, and the bridge
+       answers hb_err at once (section 10.1).
+     - Reset test of each domain, section 10.4
+   * - R2
+     - A watchdog on clk_host never fires in an update image whose PLL B
+       never locks or keeps losing lock, so a unit without JTAG stays dead.
+     - serious
+     - The watchdog runs on OSCG, is set only by the end of configuration and
+       is released only by the confirmation (sections 13.5 and 13.6).
+     - Boot model cases of section 13.9
+   * - R3
+     - With edge events in the ring, 32 gates at 20 kHz add 1.28 M events/s,
+       about 7.7 MB/s each way over the 12 MB/s of spare SDRAM bandwidth,
+       and the ring would hold less than half a second.
+     - serious
+     - The record is exactly 64 bytes per step. Events go to the host on
+       their own stream, limited to 16 MB/s with a drop counter, and the
+       trigger uses a per-step edge flag (sections 11.3 and 12.1).
+     - Full-rate capture test of section 12.6
+   * - R4
+     - Three accumulator writes per cycle against two ports, and two readouts
+       ending in one cycle, put results at cycles 83 to 90, so a step with 26
+       elements overruns.
+     - serious
+     - Each port writes its own bank, merged at readout (section 1.5). The
+       template of section 2.5 gives one readout per cycle and fixed ready
+       and use cycles for 24 and 26 elements.
+     - Testbench assertions of the margins of section 2.5 on a circuit that
+       fills every lane, RTL against the bit-exact model
+   * - R5
+     - Partner line currents arrived at cycle 52, after the scatter window,
+       so the line delay became two steps and the split LCL inverter missed
+       0.1%. A node of degree 28 had no room for its terms.
+     - serious
+     - L(n) is read out at cycle 60, the partner adds it at cycle 69 of the
+       same step, and the own line history enters at cycle 40. A lane has 48
+       port 2 slots for J(n+1), 38 of them for history terms (sections 2.5
+       and 11.1).
+     - Split LCL inverter against the double-precision reference, a node
+       joined to every element, source and line
+   * - R6
+     - 1.0 + 2^-24 + 2^-24 is 1.0 in binary32 and 1 + 2^-23 in the
+       accumulator. A window without a guard block gives 2 + 2^-22 for
+       2.0 + 1.75 x 2^-22 instead of 2 + 2^-21. A model written from IEEE
+       addition cannot match the RTL.
+     - serious
+     - The accumulator of sections 1.3 to 1.5 is the definition, with one
+       guard block, truncation below the window and one rounding at readout.
+     - Accumulator unit tests with the examples of section 1.6 in RTL and
+       model, RTL against the model on every step
+   * - R7
+     - A glitch filter of 200 ns gave 2,543 ns against 2.5 us.
+     - moderate
+     - The filter is limited to 16 ticks and budgeted at its maximum, which
+       gives 2,402.7 ns and a margin of 97.3 ns (section 11.2).
+     - Latency testbench with the filter at 16 ticks and the edge swept
+       across a step, at 24 and 26 elements
+   * - R8
+     - The plan's 7,500 LUT4 per tile was below a lane's own operators.
+     - moderate
+     - Replaced by the bottom-up estimate of section 11.5, which shows a
+       larger shortfall (D1).
+     - Per-unit synthesis against the estimate, full-size place and route
+   * - S1
+     - In a boost stage a diode that follows its voltage alone either
+       conducts while the switch is on, which shorts the output, or stays off
+       in the step in which the switch opens, which cuts the inductor
+       current.
+     - serious
+     - A diode is off while its gated partner is on, and otherwise also
+       conducts on the forward current of its reference element (section
+       2.6). The double-precision reference iterates the diode states within
+       a step.
+     - Boost stage against the double-precision reference over 100 ms
+   * - S2
+     - With binary32 rounding at readout, a 0.06 A load on a 1.024 mF
+       capacitor at 800 V under the trapezoidal rule is lost, because the
+       injection of about 1.6 MA has a spacing of 0.125 A. After 100 ms the
+       error is 0.73% of 800 V.
+     - serious
+     - Binary36 coefficients, 28-bit products and a readout remainder that
+       is carried into the next readout (sections 1.1 to 1.7).
+     - Slow-capacitor reference run
+   * - S3
+     - Edge timestamps never reach the solver, so gate on-times of 25.1 us
+       and 25.9 us give identical waveforms.
+     - moderate
+     - Open. The ticks now cross with the levels (section 3.2), but the
+       part-step correction that would use them is not defined.
+     - None yet
+   * - S4
+     - An accumulator that takes terms from both ports in one cycle needs a
+       distributed RAM with two write ports.
+     - serious
+     - One bank per port, merged at readout (section 1.5).
+     - Accumulator unit tests, RTL against the model
+   * - S5
+     - A short power loss between the trial record and the confirmation
+       disables a confirmed update for good.
+     - serious
+     - A confirmed record, fallback only after three consecutive unconfirmed
+       starts, and re-enable by the host without a rewrite (section 13.5).
+       The flash unit is not built yet.
+     - Boot model case of a power loss during a trial, section 13.9
+   * - D1
+     - A lane needs 4,921 LUT4 by bare bit count (two 66-bit accumulate
+       loops, a three-part readout with remainder term, 72 DPR16X4 of banks
+       and the 24:1 and 36:1 operand selects). The 24 lanes alone need
+       118,104 LUT4 of the 83,640 in the device, and the image estimate is
+       202,130.
+     - serious
+     - None yet. At 85% use a lane must fit in about 1,630 LUT4, which needs
+       a change of the tile architecture that gets this review again.
+     - Synthesis of one lane and one tile, full-size place and route
+   * - D2
+     - The current term of section 2.6 reads (ref_sign xor (i_ref(n) < 0)),
+       which is true for a reverse current. A boost diode with ref_sign 0 and
+       a positive inductor current stays off in the step in which its switch
+       opens, which is the failure of S1.
+     - moderate
+     - Section 2.6 now reads i_ref(n) != 0 and (i_ref(n) < 0) = ref_sign,
+       which the bit-exact model, the RTL and the host already used.
+     - Switch decision unit test for both ref_sign values, boost stage
+       against the double-precision reference
+   * - D3
+     - Section 3.2 returns per input the tick of the last edge since the
+       previous sample but no value for an input without an edge, so the
+       per-step edge flag of the capture trigger cannot be formed.
+     - moderate
+     - Open in section 3.2. The gate RTL and section 6.6 use tick 255 for
+       no edge, which section 3.2 should define.
+     - Capture trigger test on the gate-edge source
+   * - D4
+     - The probe port returns the source values of the step in progress. The
+       capture reads its probes at cycles 84 to 115, and a source probe read
+       from cycle 90 on gives src(n+2) instead of src(n+1).
+     - moderate
+     - The probe port returns src(n+1) until cycle 67 of step n+1 (section
+       12.1).
+     - Capture record test with source probes in words 22 to 31
+   * - D5
+     - Section 2.3 makes the partner line value valid from issue cycle 68,
+       while section 2.5 has the partner see it from cycle 69. A program word
+       issued at cycle 68 reads the new value under one rule and the old one
+       under the other.
+     - minor
+     - Section 2.3 now says 69, as the template and the bit-exact model
+       already had.
+     - Testbench assertion of the line-in margin
+   * - D6
+     - Section 2.7 forbids writes to inverses, coefficients and programs
+       while RUN is set but gives no outcome for such a write.
+     - minor
+     - Open. The smallest choice is hb_err with nothing written.
+     - Register test of a load write while running

@@ -1,0 +1,236 @@
+===============================
+13 Flash Update and Watchdog
+===============================
+
+The configuration flash holds a golden image at address 0, one update slot
+and a status area. The golden image is written once at manufacture and no
+command of either image can erase or program it. The host writes a new image
+into the update slot through the register bus, the unit checks its CRC-32 and
+commits it, and the golden image then starts it as a trial. A watchdog on
+the internal oscillator returns the unit to the golden image when the update
+image does not confirm itself in time, so a unit without JTAG always comes
+back to a working image.
+
+The unit is not built yet. This section is the definition that its RTL, the
+flash and boot model and the testbench follow.
+
+13.1 Flash map
+==============
+
+The flash is a 128 Mbit quad SPI NOR device with 4 KB sectors and 256-byte
+pages (assumed). An uncompressed LFE5U-85F bitstream from ecppack is
+1,927,725 bytes, so each image region of 4 MB leaves more than half of its
+space spare. The following table gives the map.
+
+======================  ===========  ===============================================
+Byte address            Size         Contents
+======================  ===========  ===============================================
+0x000000-0x3FFFFF       4 MB         golden image, packed with --bootaddr 0x400000
+0x400000-0x7FFFFF       4 MB         update slot, packed with --bootaddr 0x000000
+0x800000-0x800FFF       4 KB         status sector A
+0x801000-0x801FFF       4 KB         status sector B
+0x802000-0xFFFFFF       8 MB - 8 KB  unused
+======================  ===========  ===============================================
+
+Power-up always loads address 0. A reconfiguration through PROGRAMN loads the
+boot address packed into the running image, so the golden image leads to the
+slot and the update image leads back to address 0.
+
+13.2 Flash access
+=================
+
+The flash engine runs in clk_host. It drives the flash clock through
+USRMCLK onto the CCLK pin at clk_host / 4 (31.25 MHz) and uses flash_cs_n and
+flash_io[3:0], which stay user I/O after configuration. Erase, write enable
+and status reads use single-bit commands, reads use quad I/O fast read and
+programming uses quad page program (command codes of the assumed device). The
+quad enable bit is set at manufacture. The engine samples read data three
+clk_host cycles (24 ns) after it drives the clock low. This covers a clock
+path of up to 10 ns, a flash output delay of 7 ns, 1 ns of board delay and
+2 ns of input setup (all assumed), with 4 ns to spare.
+
+Erase and program commands are accepted only when the whole sector or page
+lies inside the update slot. The status sectors are written only by the
+engine itself. Before the first erase after a commit, the engine appends an
+invalidate record (section 13.4), so the golden image never starts a
+partly written slot.
+
+13.3 Update sequence
+====================
+
+A complete update is the following sequence of register commands.
+
+1. ERASE every 4 KB sector of the slot that the image will use.
+2. PROGRAM the image page by page from FL_PAGE.
+3. COMMIT with FL_LENGTH and the CRC-32 of the image in FL_CRC. The engine
+   reads the slot back from its first byte over FL_LENGTH bytes and computes
+   the CRC-32 (polynomial 0x04C11DB7, reflected, initial value and final
+   exclusive-or 0xFFFFFFFF). When the result equals FL_CRC it appends a
+   commit record, otherwise it reports a CRC mismatch and commits nothing.
+4. Start the slot, by a JUMP command in the golden image or at the next
+   power-up.
+5. CONFIRM from the running update image when the host has checked it.
+
+A corrupted image therefore never becomes committed, and the golden image
+also recomputes the CRC-32 of the committed slot before each start and stays
+when it differs. At the quad read rate of 15.6 MB/s this takes 0.12 s for a
+full-size image.
+
+13.4 Status records
+===================
+
+The status area holds 16-byte records appended in erased flash. The
+following table gives the record.
+
+=====  ===========  =========================================================
+Bytes  Field        Meaning
+=====  ===========  =========================================================
+0-3    kind         HEAD, COMMIT, INVALIDATE, START, CONFIRM, STARTED or
+                    ENABLE, as four ASCII characters
+4-7    image CRC    CRC-32 of the committed image that the record refers to
+8-11   value        image length (COMMIT), generation (HEAD), otherwise 0
+12-15  record CRC   CRC-32 of bytes 0 to 11
+=====  ===========  =========================================================
+
+A record whose CRC fails, for instance one cut by a power loss, is ignored.
+Each status sector starts with a HEAD record. The active sector is the one
+with a valid HEAD and the higher generation. When it is full, the engine
+erases the other sector, writes there the records that describe the present
+state, and writes its HEAD with the next generation last. A power loss at any
+point therefore leaves one valid active sector with the full state.
+
+The state is read from the active sector in order:
+
+* The slot is committed when a COMMIT follows the last INVALIDATE.
+* The image is confirmed when a CONFIRM for the committed image follows the
+  COMMIT.
+* The count of unconfirmed starts is the number of START records after the
+  last COMMIT, CONFIRM, STARTED or ENABLE.
+
+13.5 Boot rules
+===============
+
+The golden image (GOLDEN set, VERSION bit 31) reads the status at power-up
+and on JUMP, and starts the slot only when all of the following hold:
+
+* the slot is committed,
+* fewer than three unconfirmed starts are counted, and
+* the recomputed CRC-32 of the slot equals the committed one.
+
+It then appends a START record and drives PROGRAMN. Otherwise it stays and
+reports the reason in FL_STATUS. The golden image has no watchdog.
+
+The update image starts with its watchdog armed. The following table gives
+how the watchdog is released.
+
+======================  ==================================================  ==============
+Image state             Release                                             Record written
+======================  ==================================================  ==============
+Not confirmed (trial)   CONFIRM command from the host                       CONFIRM
+Confirmed               Both PLLs locked and every domain out of reset for  STARTED
+                        2^21 watchdog cycles (0.87 s nominal)
+======================  ==================================================  ==============
+
+A short power loss during any start adds one unconfirmed start and the next
+power-up tries the slot again, so a confirmed update is lost only after three
+consecutive starts that fail. The host clears the count with ENABLE, which
+appends an ENABLE record and needs no rewrite of the slot.
+
+13.6 Watchdog
+=============
+
+The watchdog counts cycles of the internal oscillator OSCG at 310 MHz / 128,
+about 2.42 MHz with a tolerance of 15% (assumed). Its flip-flops are set only
+by the end of configuration and have no other reset, so no PLL, lock loss,
+domain reset or stopped clock can hold it. At 2^25 cycles it drives
+programn_out low and holds it until configuration starts. The following
+table gives the timeout.
+
+====================  ===========  ===========
+Oscillator            Frequency    Timeout
+====================  ===========  ===========
+Fast (+15%)           2.79 MHz     12.0 s
+Nominal               2.42 MHz     13.9 s
+Slow (-15%)           2.06 MHz     16.3 s
+====================  ===========  ===========
+
+The release from clk_host crosses into the watchdog domain through a toggle
+synchronizer, and WD_REMAINING is read through a synchronized snapshot. The
+board must connect programn_out to PROGRAMN with a pull-up (assumed board
+wiring).
+
+13.7 Configuration engine
+=========================
+
+The design relies on one behaviour of the ECP5 configuration engine that is
+assumed, not verified on hardware: when a load started by PROGRAMN from the
+multi-boot address fails (no preamble, wrong device ID or a bitstream CRC
+error), the engine loads the image at address 0. The boot model implements
+exactly this. If a device instead stays unconfigured, the unit recovers at
+the next power cycle, which loads address 0 with the failed start counted.
+
+13.8 Registers
+==============
+
+The flash registers lie at 0x900000 in clk_host. The following table gives
+them. A command written while busy, or refused by the rules above, is answered
+with hb_err and sets the error code.
+
+=========  =============  ====  ===========================================
+Address    Name           R/W   Meaning
+=========  =============  ====  ===========================================
+0x900000   FL_COMMAND     W     1 ERASE, 2 PROGRAM, 3 READ, 4 COMMIT, 5
+                                CONFIRM (update image), 6 ENABLE, 7 JUMP
+                                (golden image)
+0x900001   FL_STATUS      R     bit 0 busy, bits 7:4 last error (0 none, 1
+                                outside the slot, 2 CRC mismatch, 3 not in
+                                this image, 4 flash timeout, 5 busy), bit 8
+                                committed, bit 9 confirmed, bits 11:10
+                                unconfirmed starts, bit 12 CRC failed at the
+                                last start check, bit 13 watchdog armed, bit
+                                14 golden build, bit 15 no valid status
+                                sector
+0x900002   FL_ADDRESS     R/W   byte address of ERASE, PROGRAM and READ
+0x900003   FL_LENGTH      R/W   image length in bytes for COMMIT
+0x900004   FL_CRC         R/W   expected CRC-32 for COMMIT
+0x900005   FL_CRC_RESULT  R     CRC-32 of the last COMMIT or start check
+0x900006   WD_REMAINING   R     watchdog cycles left, 0 when released
+0x900040   FL_PAGE        R/W   64 words at 0x900040 + w, byte 4w + b in
+                                bits 8b+7:8b
+=========  =============  ====  ===========================================
+
+13.9 Cases that end in the golden image
+=======================================
+
+The flash and boot model runs both images against a flash model and a model
+of the configuration engine that follows section 13.7. The following table
+gives the cases that must end in the golden image, with the path each one
+takes. Three tries take at most 3 x 16.3 s plus three loads.
+
+==============================  ===============================================
+Case                            Path to the golden image
+==============================  ===============================================
+PLL never locks                 No clk_host, no release. The watchdog fires,
+                                the golden image counts one start and retries,
+                                and after three starts it stays.
+Lock chatters                   Domains keep entering reset and the check of
+                                13.5 never completes. As above.
+Slot fails to load              The engine falls back to address 0 (13.7).
+                                Three tries, then it stays. A slot whose CRC-32
+                                differs from its commit is not tried at all.
+Image loads and hangs           The watchdog fires. Three tries, then it stays.
+Power lost during trial         Power-up loads address 0. One start is
+                                counted, so the slot is tried again and the
+                                golden image stays after three.
+Corrupted image committed       COMMIT reports a CRC mismatch, no record is
+                                written and the golden image stays.
+Power lost during an update     INVALIDATE precedes the first erase, so the
+                                golden image stays.
+Power lost while a record is    The cut record fails its CRC and is ignored.
+written
+==============================  ===============================================
+
+The model also shows the normal path: a new image is written, committed,
+started and confirmed, and later power-ups start it without the host. A
+confirmed image with one power loss during its start is tried again and
+stays in use.
