@@ -88,7 +88,7 @@ even when terms cancel, so the low bits lost to a block step are not
 recovered. Two terms added in one cycle are aligned together, which can
 differ in the last bits from adding them in two cycles, and the bit-exact
 model follows the same rule. The host limits every accumulator to 64 terms
-per step, which the 6 headroom bits hold without overflow (|U| < 2^59).
+per step, which the 6 headroom bits hold without overflow (\|U\| < 2^59).
 
 1.5 Readout
 ===========
@@ -107,7 +107,7 @@ shifted parts are summed exactly into the 68-bit value M.
 M is rounded once to binary32:
 
 1. M = 0 gives +0 and no remainder.
-2. Otherwise N = |M|, p is the index of the most significant one of N, and
+2. Otherwise N = \|M\|, p is the index of the most significant one of N, and
    the biased exponent is E0 = p + 16 Xm - 43.
 3. For p >= 23 the significand is N >> (p-23), rounded to nearest even on
    the q = p-23 discarded bits of N. A carry out to 2^24 halves the
@@ -118,9 +118,9 @@ M is rounded once to binary32:
 5. E <= 0 gives zero with the sign of M and leaves no remainder.
 6. Otherwise the result is normal. For p < 23 there is no remainder. For
    p >= 23 the discarded part is D = (N mod 2^q) - u 2^q, where u is 1 when
-   the significand was rounded up, so |D| <= 2^(q-1). The remainder term has
+   the significand was rounded up, so \|D\| <= 2^(q-1). The remainder term has
    the sign of M, inverted when D < 0, the exponent e_r = E0 - 24 and the
-   28-bit significand m_r = |D| >> (q-28) for q >= 28 or |D| << (28-q) for
+   28-bit significand m_r = \|D\| >> (q-28) for q >= 28 or \|D\| << (28-q) for
    q < 28. It exists only when m_r is not 0 and e_r >= 1.
 
 The remainder term is worth m_r x 2^(e_r - 154), which is the rounding error

@@ -17,30 +17,31 @@ slots per lane, 30 per tile, so 24 and 26 elements use the same cycles and
 the same margins. The following table gives the issue slots of one lane per
 step, grouped by the quantity that they build.
 
-============================================  ===========  ======  ==============  ======
-Work                                          Port 1       Issues  Port 2          Issues
-============================================  ===========  ======  ==============  ======
-Own Ih(n) into i(n), s Ih(n) into Ih(n+1)     none         0       0-9             10
-v = Ginv J                                    2-25         24      none            0
-Old-history and source terms into J(n+1)      none         0       10-39, 51-68    48
-Line value L(n)                               51           1       40              1
-h u into Ih(n+1), copies into i(n)            41-50        10      41-50           10
--K v into J(n+1)                              52-75        24      none            0
-Line in into J(n+1)                           none         0       69              1
-Total                                                      59                      70
-============================================  ===========  ======  ==============  ======
+============================================  ===========  ======  ==================  ======
+Work                                          Port 1       Issues  Port 2              Issues
+============================================  ===========  ======  ==================  ======
+Old-history, source and line-in terms         0-1, 26-41   18      0-1, 26-41, 53-76   42
+v = Ginv J                                    2-25         24      none                0
+-2Y v_p into L(n)                             42           1       none                0
+h u into P(n)                                 43-52        10      none                0
+-K v into J(n+1)                              53-76        24      none                0
+Total                                                      77                          42
+============================================  ===========  ======  ==================  ======
 
-Port 1 is idle in 31 cycles (0-1, 26-40 and 76-89) and port 2 in 20 cycles
-(70-89). Of the 48 port 2 slots for J(n+1), 38 can carry history terms
-(10-39 and 51-58), so a node joined to all 26 elements fits with 12 history
-slots left for the other node of its lane.
+Port 1 is idle in 13 cycles (77-89) and port 2 in 48 (2-25, 42-52 and
+77-89). A lane has 60 pass slots for its two rows, and the 53 of them up to
+cycle 69 can carry history terms, so a node joined to all 26 elements fits
+with 27 history slots left for the other node of its lane.
 
-The readout pipeline of a lane takes 15 readouts per step, at cycles 21
-and 33 (v), 50 to 60 (i(n), Ih(n+1) and L(n), one per cycle) and 77 and 83
-(J(n+1)). No two fall in the same cycle. The ready and use margins of every
-value are those of the table in section 2.5. The smallest are 0 cycles (v
-row 1 at cycle 41 and the partner line in at cycle 69) and 2 cycles (J row
-1 and state(n+1)), and the testbench asserts each of them.
+The two lanes of a pair share one readout pipeline. The even lane reads out
+at cycles 21 and 33 (v), 50 (L(n)), every second cycle from 52 to 60
+(i(n)) and from 62 to 70 (Ih(n+1)), and at 72 and 84 (J(n+1)). The odd lane
+reads out one cycle after each, so the pipeline
+takes 30 readouts per step and never two in one cycle. The ready and use
+margins of every value are those of the table in section 2.5. The smallest
+are 0 cycles (v row 1 of the odd lane at cycle 42, the line in at cycle 60
+and the second J row) and 2 cycles (state(n+1)), and the testbench asserts
+each of them.
 
 The switch decision at cycle 86 uses the gate levels of the sample request
 at cycle 80. Their round trip through clk_gate and its bound are given in
@@ -51,10 +52,11 @@ section 6.6.
 
 A gate edge must reach the DAC pins within 2.5 us. The worst case is an
 edge whose filtered level changes just after a snapshot was taken, with the
-glitch filter at its maximum of 16 ticks, seen on DAC channel 15 through a
-line value probe, which is the last probe kind to be read out. The following
-table gives the chain, with a clk_gate tick of 6.667 ns, a clk_solver cycle
-of 11.111 ns and a clk_dac cycle of 20 ns.
+glitch filter at its maximum of 16 ticks, seen on DAC channel 15. The last
+probe value of a step to become readable is the current of slot 4 in an odd
+lane, at cycle 69, so the DAC mapper must start its reads at cycle 69. The
+following table gives the chain, with a clk_gate tick of 6.667 ns, a
+clk_solver cycle of 11.111 ns and a clk_dac cycle of 20 ns.
 
 =================================================================  ==========  ==========
 Stage                                                              Time        Total
@@ -63,21 +65,19 @@ Two-flop synchronizer and filtered-level register, 3 ticks         20.0 ns     2
 Glitch filter, 16 ticks                                            106.7 ns    126.7 ns
 Wait for the next snapshot, one step                               1,000.0 ns  1,126.7 ns
 Earliest snapshot (913.3 ns) to the end of the step                86.7 ns     1,213.3 ns
-Step start to L(n) readable at cycle 68                            755.6 ns    1,968.9 ns
-Mapper, reads at cycles 68-83, codes and toggle by cycle 93        277.8 ns    2,246.7 ns
-Crossing to clk_dac, 3 cycles and the routed bound of 5 ns         65.0 ns     2,311.7 ns
-Bus writes, write strobe of the second channel in bus cycle 3      60.0 ns     2,371.7 ns
-Output register to pin (assumed)                                   6.0 ns      2,377.7 ns
-DAC data latency (assumed)                                         25.0 ns     2,402.7 ns
+Step start to the last probe readable at cycle 69                  766.7 ns    1,980.0 ns
+Mapper, reads at cycles 69-84, codes and toggle by cycle 94        277.8 ns    2,257.8 ns
+Crossing to clk_dac, 3 cycles and the routed bound of 5 ns         65.0 ns     2,322.8 ns
+Bus writes, write strobe of the second channel in bus cycle 3      60.0 ns     2,382.8 ns
+Output register to pin (assumed)                                   6.0 ns      2,388.8 ns
+DAC data latency (assumed)                                         25.0 ns     2,413.8 ns
 =================================================================  ==========  ==========
 
-The margin is 97.3 ns (3.9%) at the DAC output and 122.3 ns at the FPGA
-pins. The mapper reads one probe per cycle from cycle 68. The last read is
-issued at cycle 83 and its value arrives 2 cycles later. The mapper pipeline
-then takes 7 cycles, and the buffer and its toggle are written at the end of
-cycle 92, 25 cycles after the first read. An element current alone is
-readable from cycle 66, but the mapper cannot start before the line values
-are. The figures do not depend on the element count.
+The margin is 86.2 ns (3.4%) at the DAC output and 111.2 ns at the FPGA
+pins. The last read is issued at cycle 84 and its value arrives 2 cycles
+later. The mapper pipeline then takes 7 cycles, and the buffer and its toggle
+are written at the end of cycle 93, 25 cycles after the first read. The
+figures do not depend on the element count.
 
 11.3 SDRAM bandwidth
 ====================
@@ -142,39 +142,41 @@ slices. Logic then gets 50% for control, enables and mapping, because the
 first two synthesized solver units (pre_align and fp_mul) came out at 1.5 to
 1.9 times their bare bit count. The bare count is a lower bound.
 
-The following table gives one lane of a solver tile.
+The following table gives one lane of a solver tile, with half of the
+readout pipeline that it shares with the other lane of its pair.
 
 =====================================================  =====  ========  =====  ====
 Item                                                   Bare   Estimate  FF     MULT
 =====================================================  =====  ========  =====  ====
 Multiplier back end (52-bit sum, round to 28 bits)     197    300       290    4
 Two pre-aligners (43-bit field, 45-bit negate)         434    650       140    0
-Two accumulate loops (two 5-way 66-bit selects, add)   676    1,010     150    0
-Two banks, two read copies each (72 DPR16X4), touched  472    492       32     0
+Add loop (three 5-way 66-bit selects, 3-input add)     554    830       100    0
+Bank, two read copies (36 DPR16X4), touched bits       236    246       16     0
 Remainder terms (10 DPR16X4)                           60     60        0      0
-Readout (merge with remainder, round, new remainder)   1,810  2,720     800    0
-Operand selects (24:1 and 36:1 of 32 bits), table      1,212  1,768     150    0
+Half readout (two term pre-aligns, merge, rounding)    1,177  1,770     450    0
+Operand selects and coefficient table (18 DPR16X4)     504    698       150    0
 Program sequencing                                     60     90        80     0
-Lane total                                             4,921  7,090     1,642  4
+Lane total                                             3,222  4,644     1,226  4
 =====================================================  =====  ========  =====  ====
 
-The operand selects read flip-flop broadcast registers, because all six
-lanes write their readouts in the same cycle and a distributed RAM copy takes
-one write per cycle. The following table gives the solver as a whole.
+Bus A, bus B and the J bus are shared by the six lanes of a tile, so their
+selects count once per tile. The following table gives the solver as a
+whole.
 
 =====================================================  =======  ========  ======  ======  ====
 Item                                                   Bare     Estimate  FF      DP16KD  MULT
 =====================================================  =======  ========  ======  ======  ====
-Six lanes                                              29,526   42,540    9,852   0       24
+Six lanes                                              19,332   27,864    7,356   0       24
+Buses A and B (34:1) and J bus (12:1), 32 bits         1,280    1,920     96      0       0
 Switch decision (13:1 node selects, compare)           644      970       100     0       0
 Register slave and 36-bit load path                    300      450       250     0       0
 Probe select (52:1 of 32 bits)                         832      1,250     64      0       0
 Broadcast registers (90 words)                         60       90        2,880   0       0
 Inverses (18) and programs (6)                         0        0         0       24      0
-One tile                                               31,362   45,300    13,146  24      24
-Four tiles                                             125,448  181,200   52,584  96      96
+One tile                                               22,448   32,544    10,746  24      24
+Four tiles                                             89,792   130,176   42,984  96      96
 Line-in selects, probe and timebase in solver_core     1,660    2,490     882     0       0
-Solver                                                 127,108  183,690   53,466  96      96
+Solver                                                 91,452   132,666   43,866  96      96
 =====================================================  =======  ========  ======  ======  ====
 
 The following table gives the image per unit against the figures of the
@@ -184,7 +186,7 @@ their row carries the requirements' figures.
 ================================  =======  ========  ======  ======  ====  ===========================
 Unit                              Bare     Estimate  FF      DP16KD  MULT  Requirements (LUT/RAM/MULT)
 ================================  =======  ========  ======  ======  ====  ===========================
-Solver (4 tiles)                  127,108  183,690   53,466  96      96    30,000 / 88 / 96
+Solver (4 tiles)                  91,452   132,666   43,866  96      96    30,000 / 88 / 96
 Source generators (4)             5,000    7,500     4,000   16      0     5,200 / 4 / 0
 Gate capture                      740      1,110     1,370   2       0     2,000 / 2 / 0
 DAC mapper                        830      1,240     830     0       4     2,000 / 2 / 4
@@ -192,23 +194,23 @@ Host port and register bus        2,810    4,220     2,500   8       0     3,500
 SDRAM capture and trigger         1,630    2,440     1,500   4       0     3,000 / 6 / 0
 Watchdog and flash update         990      1,480     700     2       0     1,500 / 2 / 0
 Clocks, resets, system registers  300      450       300     0       0     none
-Shipping image                    139,408  202,130   64,666  128     100   47,200 / 112 / 100
+Shipping image                    103,752  151,106   55,066  128     100   47,200 / 112 / 100
 Machine models (2)                8,000    8,000     n/a     6       16    8,000 / 6 / 16
-With machine models               147,408  210,130   n/a     134     116   55,200 / 118 / 116
+With machine models               111,752  159,106   n/a     134     116   55,200 / 118 / 116
 LFE5U-85F                         83,640   83,640    83,640  208     156
 ================================  =======  ========  ======  ======  ====  ===========================
 
-The shipping image needs 167% of the device LUT4 by bare count and 242% by
-estimate, and 176% and 251% with the machine models. Flip-flops (77%),
+The shipping image needs 124% of the device LUT4 by bare count and 181% by
+estimate, and 134% and 190% with the machine models. Flip-flops (66%),
 DP16KD (62%, 64% with the machine models) and MULT18X18D (64%, 74%) fit.
 The solver is the difference. The requirements allow 7,500 LUT4 per tile,
-and the bottom-up figure is 31,362 to 45,300, mostly in the per-lane readout
-with its three-part merge and remainder term, the two accumulate loops and
-the operand selects. For 85% use of the device (71,094 LUT4) with the other units
-as estimated, a lane would have to fit in about 1,630 LUT4. The source
-generators need 16 DP16KD instead of 4, because each of the 16 channels has
-its own 512-word table. The DAC mapper keeps its settings in distributed RAM
-and its code buffer in flip-flops, so it needs no DP16KD.
+and the bottom-up figure is 22,448 to 32,544, mostly in the shared readouts,
+the pre-aligners and the add loops. For 85% use of the device (71,094 LUT4)
+with the other units as estimated, a lane would have to fit in about 1,310
+LUT4, or 1,861 by bare count. The source generators need 16 DP16KD instead
+of 4, because each of the 16 channels has its own 512-word table. The DAC
+mapper keeps its settings in distributed RAM and its code buffer in
+flip-flops, so it needs no DP16KD.
 
 11.6 Interface timing
 =====================

@@ -33,20 +33,20 @@ The record has no header. Its step number follows from its place in the
 window (section 12.3).
 
 The record builder reads probe k through the probe port of solver_core with
-probe_sel issued at cycle 84 + k of step n (84 to 115), after the 16 reads
-of the DAC mapper at cycles 68 to 83. Every probe value of step n stays
+probe_sel issued at cycle 85 + k of step n (85 to 116), after the 16 reads
+of the DAC mapper at cycles 69 to 84. Every probe value of step n stays
 readable until cycle 118 (v row 0 is replaced from cycle 29 of step n+1),
 except that the source values change at the step boundary. The probe port
 must therefore return src(n+1) for reads issued from cycle 68 of step n to
 cycle 67 of step n+1, for instance from a copy of src_values taken at cycle
-67. The gate levels are read at cycle 115, inside the window of cycles 86 to
+67. The gate levels are read at cycle 116, inside the window of cycles 86 to
 169 in which they hold the sample of step n. Record n is complete at cycle
-29 of step n+1.
+30 of step n+1.
 
 12.2 Trigger
 ============
 
-The trigger is evaluated once per record, at cycle 30 of step n+1 for record
+The trigger is evaluated once per record, at cycle 31 of step n+1 for record
 n, from the sources enabled in TRIG_ENABLE. The following table gives the
 sources.
 
@@ -69,7 +69,7 @@ Triggers are ignored until CAP_PRE records have been written since ARM, so
 every window has exactly CAP_PRE + CAP_POST records. A FORCE written before
 that point fires the first record after it. Only the first firing after ARM
 counts. The record that fires is the trigger record, and trig_out is driven
-high for 90 clk_solver cycles from cycle 31 of the following step.
+high for 90 clk_solver cycles from cycle 32 of the following step.
 
 12.3 Ring and window
 ====================

@@ -6,7 +6,7 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who reported only faults that they could show
 with a worked case. A second review covered the plan as changed by the first.
 Rows R1 to R8 come from the first review, S1 to S5 from the second, and D1 to
-D6 were found while the budgets and unit definitions of sections 10 to 13
+D7 were found while the budgets and unit definitions of sections 10 to 13
 were derived. Severity is serious when a requirement fails, moderate when a
 margin or a unit cannot be built as defined, and minor when two texts
 disagree without a failing circuit.
@@ -57,9 +57,10 @@ reason for none, and the test or run that covers it.
        ending in one cycle, put results at cycles 83 to 90, so a step with 26
        elements overruns.
      - serious
-     - Each port writes its own bank, merged at readout (section 1.5). The
-       template of section 2.5 gives one readout per cycle and fixed ready
-       and use cycles for 24 and 26 elements.
+     - One add loop takes a term of each port into one accumulator per cycle
+       (section 1.4), and element currents are formed at readout. The
+       template of section 2.5 gives each lane pair one readout per cycle and
+       fixed ready and use cycles for 24 and 26 elements.
      - Testbench assertions of the margins of section 2.5 on a circuit that
        fills every lane, RTL against the bit-exact model
    * - R5
@@ -67,10 +68,10 @@ reason for none, and the test or run that covers it.
        so the line delay became two steps and the split LCL inverter missed
        0.1%. A node of degree 28 had no room for its terms.
      - serious
-     - L(n) is read out at cycle 60, the partner adds it at cycle 69 of the
-       same step, and the own line history enters at cycle 40. A lane has 48
-       port 2 slots for J(n+1), 38 of them for history terms (sections 2.5
-       and 11.1).
+     - L(n) is read out at cycle 50 (51 in an odd lane) with the own line
+       history as a part, and the partner adds it from cycle 60 of the same
+       step. A lane has 60 pass slots for J(n+1), 53 of them for history
+       terms (sections 2.5 and 11.1).
      - Split LCL inverter against the double-precision reference, a node
        joined to every element, source and line
    * - R6
@@ -87,7 +88,7 @@ reason for none, and the test or run that covers it.
      - A glitch filter of 200 ns gave 2,543 ns against 2.5 us.
      - moderate
      - The filter is limited to 16 ticks and budgeted at its maximum, which
-       gives 2,402.7 ns and a margin of 97.3 ns (section 11.2).
+       gives 2,413.8 ns and a margin of 86.2 ns (section 11.2).
      - Latency testbench with the filter at 16 ticks and the edge swept
        across a step, at 24 and 26 elements
    * - R8
@@ -127,7 +128,8 @@ reason for none, and the test or run that covers it.
      - An accumulator that takes terms from both ports in one cycle needs a
        distributed RAM with two write ports.
      - serious
-     - One bank per port, merged at readout (section 1.5).
+     - One bank and one add loop that aligns the accumulator and both terms
+       to their largest block in one cycle (section 1.4).
      - Accumulator unit tests, RTL against the model
    * - S5
      - A short power loss between the trial record and the confirmation
@@ -138,14 +140,15 @@ reason for none, and the test or run that covers it.
        The flash unit is not built yet.
      - Boot model case of a power loss during a trial, section 13.9
    * - D1
-     - A lane needs 4,921 LUT4 by bare bit count (two 66-bit accumulate
-       loops, a three-part readout with remainder term, 72 DPR16X4 of banks
-       and the 24:1 and 36:1 operand selects). The 24 lanes alone need
-       118,104 LUT4 of the 83,640 in the device, and the image estimate is
-       202,130.
+     - With two banks, two loops and a private readout, a lane needed 4,921
+       LUT4 by bare bit count, and 24 lanes 118,104 of the 83,640 in the
+       device. After the lane moved to one bank, one loop, a readout shared
+       by two lanes and shared tile buses, a lane still needs 3,222 (4,644
+       estimated), and the shipping image 103,752 to 151,106 (section 11.5).
      - serious
-     - None yet. At 85% use a lane must fit in about 1,630 LUT4, which needs
-       a change of the tile architecture that gets this review again.
+     - Open. At 85% use a lane must fit in about 1,310 LUT4 (1,861 by bare
+       count), which needs a further change of the tile that gets this
+       review again.
      - Synthesis of one lane and one tile, full-size place and route
    * - D2
      - The current term of section 2.6 reads (ref_sign xor (i_ref(n) < 0)),
@@ -167,24 +170,33 @@ reason for none, and the test or run that covers it.
      - Capture trigger test on the gate-edge source
    * - D4
      - The probe port returns the source values of the step in progress. The
-       capture reads its probes at cycles 84 to 115, and a source probe read
+       capture reads its probes at cycles 85 to 116, and a source probe read
        from cycle 90 on gives src(n+2) instead of src(n+1).
      - moderate
      - The probe port returns src(n+1) until cycle 67 of step n+1 (section
        12.1).
      - Capture record test with source probes in words 22 to 31
    * - D5
-     - Section 2.3 makes the partner line value valid from issue cycle 68,
-       while section 2.5 has the partner see it from cycle 69. A program word
-       issued at cycle 68 reads the new value under one rule and the old one
-       under the other.
+     - Section 2.3 made the partner line value valid from issue cycle 68,
+       while section 2.5 had the partner see it from cycle 69. A program
+       word issued at cycle 68 read the new value under one rule and the old
+       one under the other.
      - minor
-     - Section 2.3 now says 69, as the template and the bit-exact model
-       already had.
+     - Both sections now give one cycle (60 in the present template).
      - Testbench assertion of the line-in margin
    * - D6
      - Section 2.7 forbids writes to inverses, coefficients and programs
-       while RUN is set but gives no outcome for such a write.
+       while RUN is set but gave no outcome for such a write.
      - minor
-     - Open. The smallest choice is hb_err with nothing written.
+     - Section 5.1 now answers hb_err with the entry unchanged. Its list
+       still lacks the slot table, which section 2.7 restricts too.
      - Register test of a load write while running
+   * - D7
+     - The DAC mapper reads its first channel at cycle 68, but the current
+       of slot 4 in an odd lane (tile slot 9, 19 or 29) is readable only
+       from cycle 69, so a channel 0 on that probe shows i(n-1).
+     - moderate
+     - Open. The reads must start at cycle 69, which the latency budget of
+       section 11.2 already assumes.
+     - DAC trace against the model with channel 0 on the current of tile
+       slot 9

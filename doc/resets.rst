@@ -45,8 +45,8 @@ what it keeps.
 Domain       Cleared                                     Kept
 ===========  ==========================================  =====================================
 clk_solver   timebase, tile state and status, switch     inverse rows, coefficient tables,
-             tables, LINE_CFG, INIT_STATE, LOADED, the   programs, source tables, DAC
-             half-written 36-bit word, source            mapper settings and probe table
+             and slot tables, LINE_CFG, INIT_STATE,      programs, source tables, DAC
+             LOADED, the held 36-bit low word, source    mapper settings and probe table
              generator registers and outputs, DAC
              mapper pipeline, capture registers
 clk_gate     synchronizers, filters, tick and step       nothing
@@ -59,9 +59,9 @@ clk_host     MAC, UDP, sequence state, last response,    nothing
 ===========  ==========================================  =====================================
 
 After a clk_solver reset the host writes the register regions of the tile
-image again (control and status words, switch tables), sets LOADED, CLEAR
-and RUN, and rewrites the source generator and capture registers. The
-memories need no reload.
+image again (control and status words, switch and slot tables), sets
+LOADED, CLEAR and RUN, and rewrites the source generator and capture
+registers. The memories need no reload.
 
 The following table gives what the other domains observe while one domain
 is held.

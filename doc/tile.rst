@@ -185,18 +185,18 @@ odd lane issues each readout one cycle later. The margin of a value is the
 number of cycles between the first issue cycle that sees it and its first
 use, for the worse lane of the pair.
 
-======================  ===========  ===========  ==========================  ======
-Value                   Readout      Seen from    First use                   Margin
-======================  ===========  ===========  ==========================  ======
-v row 0 (plain 0)       21           29, 30       42                          12
-v row 1 (plain 1)       33           41, 42       42                          0
-L(n) (line)             50           58, 59       partner line in, 60         0
-i(n) slot j (current)   52+2j        60+2j, 61+2j switch decision, 86         17
-Ih(n+1) slot j          62+2j        70+2j, 71+2j next step 0 (90)            11
-J(n+1) first row        72           80, 81       next step 2 (92)            11
-J(n+1) second row       84           92, 93       next step 2 + column (92)   0
-state(n+1)              86 decided   88           next step 0 (90)            2
-======================  ===========  ===========  ==========================  ======
+======================  ===========  ============  ==========================  ======
+Value                   Readout      Seen from     First use                   Margin
+======================  ===========  ============  ==========================  ======
+v row 0 (plain 0)       21           29, 30        42                          12
+v row 1 (plain 1)       33           41, 42        42                          0
+L(n) (line)             50           58, 59        partner line in, 60         0
+i(n) slot j (current)   52+2j        60+2j, 61+2j  switch decision, 86         17
+Ih(n+1) slot j          62+2j        70+2j, 71+2j  next step 0 (90)            11
+J(n+1) first row        72           80, 81        next step 2 (92)            11
+J(n+1) second row       84           92, 93        next step 2 + column (92)   0
+state(n+1)              86 decided   88            next step 0 (90)            2
+======================  ===========  ============  ==========================  ======
 
 A line value reaches the partner tile's line-in register one cycle after it
 is seen in its own tile. A line port joins lanes of the same index in both
@@ -227,7 +227,7 @@ The next state is decided after i(n) is read out, from the gate levels
 sampled at cycle 80 of step n (section 3.2) and from v(n) and i(n). Gate
 parts are decided first. For a switch of kind 1 or 3, g_k is the sampled
 level of its gate input. The diode part of a switch of kind 2 or 3 is off
-when its partner is defined and g_partner = 1. Otherwise it conducts when
+when its partner is defined and g_partner = 1. Otherwise it conducts when::
 
     v_anode(n) > v_cathode(n)
     or i_ref(n) != 0 and (i_ref(n) < 0) = ref_sign
@@ -256,7 +256,7 @@ base. Bits 31:0 are written at 2m and held, and the write of bits 35:32 at
 commit, so an odd write without its even half commits zeros below. Inverses,
 coefficients, programs, switch and slot tables may only be written while RUN
 is clear. A slot table entry holds s_j in bits 1:0 (0 for 0, 1 for +1, 3 for
--1), the sign of c_j in bit 2 (1 for negative) and bit 3 set when |c_j| is
+-1), the sign of c_j in bit 2 (1 for negative) and bit 3 set when \|c_j\| is
 1/2.
 
 The following table gives the tile regions, as word offsets from the tile

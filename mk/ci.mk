@@ -1,0 +1,112 @@
+# ============================================================================
+# ci.mk  Aggregate CI target, fault check and constraint checks
+# ============================================================================
+
+BUILD ?= build
+
+CI_BUILD := $(BUILD)/ci
+
+# ============================================================================
+# CI targets
+# ============================================================================
+
+# Every area's CI target is listed here and never added to test as a
+# prerequisite. A listed target that no mk file defines fails the run.
+CI_TARGETS := \
+    lint-solver \
+    lint-top \
+    test-model \
+    test-host \
+    test-host-link \
+    test-tb \
+    test-doc \
+    test-ci \
+    check-constraints \
+    check-flow \
+    synth-top \
+    pack-top \
+    test-faults
+
+CI_DEFINED  := $(shell sed -n 's/^\(test-[A-Za-z0-9_-]*\) *:.*/\1/p' $(wildcard mk/*.mk))
+CI_UNLISTED := $(sort $(filter-out $(CI_TARGETS),$(CI_DEFINED)))
+CI_STAMPS   := $(CI_TARGETS:%=$(CI_BUILD)/pass/%)
+
+.PHONY: test ci-targets test-ci check-constraints check-flow check-pnr test-faults
+
+test:
+	@rm -rf $(CI_BUILD)/pass
+	@mkdir -p $(CI_BUILD)/pass
+	@date +%s > $(CI_BUILD)/start
+	-@$(MAKE) -k --no-print-directory --output-sync=target ci-targets
+	@start=$$(cat $(CI_BUILD)/start); passed=0; failed=0; \
+	printf '\n%-22s %-8s %s\n' target result 'done at'; \
+	for target in $(CI_TARGETS); do \
+	    if [ -f $(CI_BUILD)/pass/$$target ]; then \
+	        passed=$$((passed + 1)); \
+	        printf '%-22s %-8s %5d s\n' $$target pass $$(( $$(cat $(CI_BUILD)/pass/$$target) - start )); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        printf '%-22s %-8s\n' $$target FAIL; \
+	    fi; \
+	done; \
+	for target in $(CI_UNLISTED); do \
+	    failed=$$((failed + 1)); \
+	    printf '%-22s %-8s %s\n' $$target FAIL 'defined but not in CI_TARGETS'; \
+	done; \
+	for target in $^; do \
+	    failed=$$((failed + 1)); \
+	    printf '%-22s %-8s %s\n' $$target FAIL 'added to test as a prerequisite'; \
+	done; \
+	echo "elapsed $$(( $$(date +%s) - start )) s"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-targets: $(CI_STAMPS)
+
+$(CI_STAMPS): $(CI_BUILD)/pass/%: %
+	@date +%s > $@
+
+# ============================================================================
+# Checker unit tests
+# ============================================================================
+
+test-ci:
+	python3 -m pytest -q -p no:cacheprovider --basetemp=$(CI_BUILD)/pytest tests/ci
+
+# ============================================================================
+# Constraints and flow options
+# ============================================================================
+
+TRELLIS_DATABASE ?= /usr/local/share/trellis/database
+
+check-constraints:
+	python3 scripts/check_constraints.py --top rtl/top/qemt_top.sv --module qemt_top \
+	    --lpf constraints/qemt.lpf --clocks doc/clocks.rst \
+	    --database $(TRELLIS_DATABASE) --expect-ports 235
+
+# The flow's own mk file sets FLOW_PNR_TARGET to the target that places and
+# routes the release image. Its commands are read from a dry run, so the
+# nextpnr-ecp5 call must stand in a recipe and not inside a script.
+FLOW_PNR_TARGET ?= pnr-top
+
+check-flow:
+	@mkdir -p $(CI_BUILD)
+	$(MAKE) --no-print-directory -n -B $(FLOW_PNR_TARGET) > $(CI_BUILD)/flow-commands.txt
+	python3 scripts/check_pnr_report.py --command $(CI_BUILD)/flow-commands.txt --command-only
+
+# Outside CI, after a place and route. The flow records its command line.
+PNR_REPORT  ?= $(BUILD)/top/qemt_top.report.json
+PNR_LOG     ?= $(BUILD)/top/qemt_top.pnr.log
+PNR_COMMAND ?= $(BUILD)/top/qemt_top.pnr.cmd
+
+check-pnr:
+	python3 scripts/check_pnr_report.py --report $(PNR_REPORT) --log $(PNR_LOG) --command $(PNR_COMMAND)
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+
+FAULT_JOBS ?= 4
+
+test-faults:
+	python3 scripts/faults.py --build-dir $(BUILD) run --jobs $(FAULT_JOBS)
