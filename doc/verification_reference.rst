@@ -144,7 +144,7 @@ error of the tile grows with the ratio of the capacitor conductance 2C/dt to
 the conductance that ties the subnetwork to ground. Without its common-mode
 capacitors the diode bridge of ``main.net`` reaches ground only through the
 line reactors, and the bit-exact model leaves the 0.001 bar after 2,550
-steps in lockstep. Once every diode blocks (step 3,495) the link floats, and
+steps in lockstep. Once every diode blocks (step 3,478) the link floats, and
 its values grow until they saturate.
 Every test circuit therefore ties each subnetwork to ground through a
 resistor, a source or a capacitor in every switch state.

@@ -1,0 +1,270 @@
+# ============================================================================
+# program.py  Lane program words, step template and pass-term schedule
+# ============================================================================
+
+CYCLES = 90
+LANES = 6
+SLOTS_PER_LANE = 5
+TILE_SLOTS = LANES * SLOTS_PER_LANE
+COEFFICIENTS = 32
+TERMS_PER_ACCUMULATOR = 64
+
+# Port 1 and port 2 kinds
+P1_IDLE, P1_INVERSE, P1_COEFFICIENT, P1_BUS = range(4)
+P2_IDLE, P2_BUS, P2_LINE_IN = range(3)
+
+# Readout kinds
+RO_NONE, RO_PLAIN, RO_CURRENT, RO_HISTORY, RO_LINE = range(5)
+
+# Accumulators and bus indices
+ACC_V = (0, 1)
+ACC_J = (2, 3)
+ACC_P = 4
+ACC_LINE = 14
+BUS_SOURCE = 32
+
+# Coefficient table
+COEF_K = (0, 12)
+COEF_H = 24
+COEF_2Y = 29
+
+# Template cycles
+INVERSE_FIRST = 2
+LINE_PRODUCT_CYCLE = 42
+ELEMENT_PRODUCT_FIRST = 43
+K_PRODUCT_FIRST = 53
+K_SECOND_ROW = 65
+EARLY_CYCLES = (0, 1) + tuple(range(26, 42))
+PHASE_B_CYCLES = tuple(range(53, 77))
+HISTORY_LAST = 69
+LINE_IN_FIRST = 60
+
+# Readouts of the even lane of a pair, the odd lane one cycle later
+READOUT_V = (21, 33)
+READOUT_LINE = 50
+READOUT_CURRENT = 52
+READOUT_HISTORY = 62
+READOUT_J = (72, 84)
+
+FIELDS = (
+    # name         shift  width
+    ("p1_kind",      34,   2),
+    ("p1_index",     28,   6),
+    ("p1_vector",    24,   4),
+    ("p1_negate",    23,   1),
+    ("p2_kind",      21,   2),
+    ("p2_index",     15,   6),
+    ("p2_negate",    14,   1),
+    ("target",       10,   4),
+    ("ro_kind",       7,   3),
+    ("ro_index",      3,   4),
+)
+
+
+class ProgramError(Exception):
+    pass
+
+
+def encode(fields):
+    word = 0
+    for name, shift, width in FIELDS:
+        value = fields.get(name, 0)
+        if not 0 <= value < 1 << width:
+            raise ProgramError(f"field {name} value {value} does not fit {width} bits")
+        word |= value << shift
+    return word
+
+
+def decode(word):
+    return {name: (word >> shift) & ((1 << width) - 1) for name, shift, width in FIELDS}
+
+
+def readout_cycle(lane, even_cycle):
+    return even_cycle + (lane & 1)
+
+
+class LaneProgram:
+    def __init__(self, lane):
+        self.lane = lane
+        self.words = [dict() for _ in range(CYCLES)]
+
+    def _target(self, cycle, target):
+        word = self.words[cycle]
+        if "target" in word and word["target"] != target:
+            raise ProgramError(f"lane {self.lane} cycle {cycle}: ports need accumulators "
+                               f"{word['target']} and {target}")
+        word["target"] = target
+
+    def port1_free(self, cycle):
+        return not self.words[cycle].get("p1_kind", 0)
+
+    def port2_free(self, cycle):
+        return not self.words[cycle].get("p2_kind", 0)
+
+    def target_of(self, cycle):
+        return self.words[cycle].get("target")
+
+    def port1(self, cycle, kind, index, vector, target, negate=False):
+        if not self.port1_free(cycle):
+            raise ProgramError(f"lane {self.lane} cycle {cycle}: port 1 already used")
+        self._target(cycle, target)
+        self.words[cycle].update({"p1_kind": kind, "p1_index": index, "p1_vector": vector,
+                                  "p1_negate": int(negate)})
+
+    def port2(self, cycle, kind, index, target, negate=False):
+        if not self.port2_free(cycle):
+            raise ProgramError(f"lane {self.lane} cycle {cycle}: port 2 already used")
+        self._target(cycle, target)
+        self.words[cycle].update({"p2_kind": kind, "p2_index": index, "p2_negate": int(negate)})
+
+    def reserve_target(self, cycle, target):
+        self._target(cycle, target)
+
+    def readout(self, even_cycle, kind, index):
+        cycle = readout_cycle(self.lane, even_cycle)
+        if self.words[cycle].get("ro_kind", 0):
+            raise ProgramError(f"lane {self.lane} cycle {cycle}: readout already used")
+        self.words[cycle].update({"ro_kind": kind, "ro_index": index})
+
+    def encoded(self):
+        return [encode(word) for word in self.words]
+
+
+# ----------------------------------------------------------------------------
+# Fixed products and readouts
+# ----------------------------------------------------------------------------
+
+def fixed_part(lane, rows, columns, slots, line, order, k_rows):
+    """Template slots that do not depend on the pass-term schedule.
+
+    rows: node index of row 0 and row 1, None when unused
+    slots: per slot j None or dict(a, b) with node indices (None for ground)
+    line: None or dict(node, row)
+    order: rows of phase B, first then second
+    k_rows: K rows 2l and 2l+1 as 12 binary36 words each
+    """
+    program = LaneProgram(lane)
+
+    # v = Ginv x J
+    for row in (0, 1):
+        if rows[row] is None:
+            continue
+        for column in range(12):
+            if column in columns:
+                index = 12 * row + column
+                program.port1(INVERSE_FIRST + index, P1_INVERSE, index, column, ACC_V[row])
+        program.readout(READOUT_V[row], RO_PLAIN, ACC_V[row])
+
+    # Line value
+    if line is not None:
+        program.port1(LINE_PRODUCT_CYCLE, P1_COEFFICIENT, COEF_2Y, line["node"], ACC_LINE,
+                      negate=True)
+        program.readout(READOUT_LINE, RO_LINE, 0)
+
+    # Product parts of the elements
+    for j, element in enumerate(slots):
+        if element is None:
+            continue
+        for step, terminal in enumerate((element["a"], element["b"])):
+            if terminal is not None:
+                program.port1(ELEMENT_PRODUCT_FIRST + 2 * j + step, P1_COEFFICIENT, COEF_H + j,
+                              terminal, ACC_P + j, negate=step == 1)
+        program.readout(READOUT_CURRENT + 2 * j, RO_CURRENT, j)
+        program.readout(READOUT_HISTORY + 2 * j, RO_HISTORY, j)
+
+    # Phase B, -K x v row by row
+    for position, row in enumerate(order):
+        if rows[row] is None:
+            continue
+        for column in range(12):
+            cycle = K_PRODUCT_FIRST + 12 * position + column
+            program.reserve_target(cycle, ACC_J[row])
+            if k_rows[row][column] & ((1 << 35) - 1):
+                program.port1(cycle, P1_COEFFICIENT, COEF_K[row] + column, column, ACC_J[row],
+                              negate=True)
+        program.readout(READOUT_J[position], RO_PLAIN, ACC_J[row])
+    return program
+
+
+def phase_b_row(order, cycle):
+    return order[0] if cycle < K_SECOND_ROW else order[1]
+
+
+# ----------------------------------------------------------------------------
+# Pass-term schedule
+# ----------------------------------------------------------------------------
+
+class Schedule:
+    """Bus A and bus B carry one index per cycle to every lane of the tile."""
+
+    def __init__(self, programs, orders):
+        self.programs = programs
+        self.orders = orders
+        self.bus = {}
+
+    def _fits(self, cycle, bus, index, consumers):
+        if self.bus.get((cycle, bus), index) != index:
+            return False
+        for lane, row, _ in consumers:
+            program = self.programs[lane]
+            if bus == "A" and not program.port1_free(cycle):
+                return False
+            if bus == "B" and not program.port2_free(cycle):
+                return False
+            target = program.target_of(cycle)
+            if cycle in PHASE_B_CYCLES:
+                if bus == "A" or phase_b_row(self.orders[lane], cycle) != row:
+                    return False
+            elif target is not None and target != ACC_J[row]:
+                return False
+        return True
+
+    def _place(self, cycle, bus, index, consumers):
+        self.bus[(cycle, bus)] = index
+        for lane, row, negate in consumers:
+            program = self.programs[lane]
+            if bus == "A":
+                program.port1(cycle, P1_BUS, index, 0, ACC_J[row], negate=negate)
+            else:
+                program.port2(cycle, P2_BUS, index, ACC_J[row], negate=negate)
+
+    def candidates(self, history):
+        early = [(cycle, bus) for cycle in EARLY_CYCLES for bus in ("A", "B")]
+        late = [(cycle, "B") for cycle in PHASE_B_CYCLES]
+        if history:
+            return early + [slot for slot in late if slot[0] <= HISTORY_LAST]
+        # sources take the slots that history terms cannot use first
+        return [slot for slot in late if slot[0] > HISTORY_LAST] + early + \
+            [slot for slot in late if slot[0] <= HISTORY_LAST]
+
+    def add(self, index, consumers, history):
+        """Place one bus value for its consumers, sharing a cycle where lanes allow."""
+        pending = list(consumers)
+        while pending:
+            group, rest, lanes = [], [], set()
+            for consumer in pending:
+                (rest if consumer[0] in lanes else group).append(consumer)
+                lanes.add(consumer[0])
+            while group:
+                for cycle, bus in self.candidates(history):
+                    if self._fits(cycle, bus, index, group):
+                        self._place(cycle, bus, index, group)
+                        break
+                else:
+                    if len(group) == 1:
+                        lane, row, _ = group[0]
+                        raise ProgramError(f"lane {lane}: no pass slot left for bus index "
+                                           f"{index} into row {row}")
+                    rest.append(group.pop())
+                    continue
+                break
+            pending = rest
+
+    def line_in(self, lane, row):
+        program = self.programs[lane]
+        for cycle in reversed(PHASE_B_CYCLES):
+            if cycle >= LINE_IN_FIRST and phase_b_row(self.orders[lane], cycle) == row \
+                    and program.port2_free(cycle):
+                program.port2(cycle, P2_LINE_IN, 0, ACC_J[row], negate=True)
+                return
+        raise ProgramError(f"lane {lane}: no slot for the line-in term")

@@ -1,0 +1,39 @@
+# ============================================================================
+# host.mk  Host tools, unit tests and reference comparisons
+# ============================================================================
+
+BUILD ?= build
+
+HOST_PYTHON := PYTHONPATH=host python3
+HOST_BUILD  := $(BUILD)/host
+HOST_MODEL  := $(BUILD)/model/qemt_model
+HOST_STEPS  := 100000
+
+.PHONY: test-host full-host
+
+# ============================================================================
+# CI: unit tests and a 2 ms run of the main image
+# ============================================================================
+
+test-host: $(HOST_MODEL)
+	$(HOST_PYTHON) -m pytest -q -p no:cacheprovider tests/host
+	$(HOST_PYTHON) -m qemt.run tests/cases/main.net --pwm tests/cases/main.pwm -n 2000 \
+	    -o $(HOST_BUILD)/short --model $(HOST_MODEL)
+
+# ============================================================================
+# Full length: 100 ms of every circuit
+# ============================================================================
+
+# Each run goes on after a miss so that the table lists every circuit, and
+# qemt.results fails when any lockstep comparison missed or did not run.
+full-host: $(HOST_MODEL)
+	rm -rf $(HOST_BUILD)/full
+	-$(HOST_PYTHON) -m qemt.run tests/cases/main.net --pwm tests/cases/main.pwm \
+	    -n $(HOST_STEPS) -o $(HOST_BUILD)/full/main --model $(HOST_MODEL)
+	-$(HOST_PYTHON) -m qemt.run tests/cases/slow.net --pwm tests/cases/slow.pwm \
+	    -n $(HOST_STEPS) -o $(HOST_BUILD)/full/slow --model $(HOST_MODEL) --watch 0:v:cap
+	-$(HOST_PYTHON) -m qemt.run tests/cases/hub.net \
+	    -n $(HOST_STEPS) -o $(HOST_BUILD)/full/hub --model $(HOST_MODEL)
+	-$(HOST_PYTHON) -m qemt.run tests/cases/hub26.net --elements 26 \
+	    -n $(HOST_STEPS) -o $(HOST_BUILD)/full/hub26 --model $(HOST_MODEL)
+	$(HOST_PYTHON) -m qemt.results $(HOST_BUILD)/full -o runs/reference/results.md

@@ -1,0 +1,293 @@
+# ============================================================================
+# test_template.py  Program slot placement and tile tables
+# ============================================================================
+
+import os
+from collections import Counter
+
+import pytest
+
+from qemt.compile import build
+from qemt.compiler import companion
+from qemt.execute import ImageError, check_program, check_tile, load_image
+from qemt.image import image_writes
+from qemt.numbers import from_binary36, to_binary36
+from qemt.program import decode, encode
+
+NETLIST = """
+tile 0
+V v1   a  0  r=2  sine=10,50,0
+L la   a  b  1m
+C cb   b  0  10u
+C cbe  b  0  1u   be
+L lbe  a  b  2m   be
+I i1   0  b  dc=3
+R rb   b  0  5
+R rd   d  0  5
+L ld   d  b  1m
+line ab  0:b  1:c  z=4
+tile 1
+R rc   c  0  4
+C cc   c  0  1u
+"""
+
+EARLY = {0, 1} | set(range(26, 42))
+PHASE_B = set(range(53, 77))
+
+
+@pytest.fixture(scope="module")
+def compiled():
+    from conftest import compile_text
+    return compile_text(NETLIST)[0]
+
+
+@pytest.fixture(scope="module")
+def hub26():
+    from conftest import CASES
+    return build(os.path.join(CASES, "hub26.net"), 26)[0]
+
+
+def words(compiled, tile, lane):
+    return [decode(word) for word in compiled.tiles[tile].programs[lane]]
+
+
+def readout(program, lane, even_cycle):
+    word = program[even_cycle + lane % 2]
+    return word["ro_kind"], word["ro_index"]
+
+
+def test_field_round_trip():
+    fields = {"p1_kind": 3, "p1_index": 35, "p1_vector": 11, "p1_negate": 1, "p2_kind": 2,
+              "p2_index": 63, "p2_negate": 1, "target": 15, "ro_kind": 4, "ro_index": 9}
+    word = encode(fields)
+    assert word >> 36 == 0 and word & 7 == 0
+    assert decode(word) == fields
+    assert encode({"p1_kind": 3}) == 3 << 34
+    assert encode({"target": 2}) == 2 << 10
+    assert encode({"ro_index": 15}) == 15 << 3
+
+
+def test_inverse_products_and_v_readouts(compiled):
+    used = set(compiled.tiles[0].node_index.values())
+    for lane in range(6):
+        program = words(compiled, 0, lane)
+        for row in (0, 1):
+            row_used = 2 * lane + row in used
+            for column in range(12):
+                word = program[2 + 12 * row + column]
+                if row_used and column in used:
+                    assert (word["p1_kind"], word["p1_index"], word["p1_vector"], word["target"],
+                            word["p1_negate"], word["p2_kind"]) == (1, 12 * row + column, column,
+                                                                    row, 0, 0)
+                else:
+                    assert word["p1_kind"] == 0 and word["p2_kind"] == 0
+            assert readout(program, lane, (21, 33)[row]) == ((1, row) if row_used else (0, 0))
+
+
+def test_element_products_and_readouts(compiled):
+    tile = compiled.tiles[0]
+    for element in tile.source.reactives:
+        slot = tile.slot_of[element.name]
+        lane, j = divmod(slot, 5)
+        g, h, s, copy = companion(element.kind, element.value, element.rule)
+        program = words(compiled, 0, lane)
+        for step, terminal in enumerate((element.a, element.b)):
+            word = program[43 + 2 * j + step]
+            if terminal == "0":
+                assert word["p1_kind"] == 0
+                continue
+            assert (word["p1_kind"], word["p1_index"], word["p1_vector"], word["p1_negate"],
+                    word["target"], word["p2_kind"]) == (2, 24 + j, tile.node_index[terminal],
+                                                         step, 4 + j, 0)
+        assert readout(program, lane, 52 + 2 * j) == (2, j)
+        assert readout(program, lane, 62 + 2 * j) == (3, j)
+        assert from_binary36(tile.coefficients[lane][24 + j]) == from_binary36(to_binary36(h))
+        entry = tile.slot_words[lane][j]
+        assert entry & 3 == {0: 0, 1: 1, -1: 3}[s]
+        assert entry >> 2 & 1 == (copy < 0) and entry >> 3 & 1 == (abs(copy) == 0.5)
+
+
+def test_line_terms(compiled):
+    for t, partner in ((0, 1), (1, 0)):
+        tile = compiled.tiles[t]
+        line = tile.lines["ab"]
+        lane = line["lane"]
+        assert lane == compiled.tiles[partner].lines["ab"]["lane"]
+        assert line["node"] // 2 == lane
+        program = words(compiled, t, lane)
+        assert (program[42]["p1_kind"], program[42]["p1_index"], program[42]["p1_vector"],
+                program[42]["p1_negate"], program[42]["target"]) == (2, 29, line["node"], 1, 14)
+        assert readout(program, lane, 50) == (4, 0)
+        line_in = [c for c, w in enumerate(program) if w["p2_kind"] == 2]
+        assert len(line_in) == 1
+        cycle = line_in[0]
+        assert cycle >= 60 and cycle in PHASE_B
+        assert (program[cycle]["p2_negate"], program[cycle]["target"]) == (1, 2 + line["node"] % 2)
+        assert from_binary36(tile.coefficients[lane][29]) == 2.0 / 4.0
+
+
+def test_k_products_follow_the_row_order(compiled):
+    for t in (0, 1):
+        tile = compiled.tiles[t]
+        for lane in range(6):
+            program = words(compiled, t, lane)
+            readouts = [readout(program, lane, 72), readout(program, lane, 84)]
+            order = [index - 2 for kind, index in readouts if kind == 1]
+            for position, row in enumerate(order):
+                for column in range(12):
+                    word = program[53 + 12 * position + column]
+                    k = tile.k_matrix[2 * lane + row, column]
+                    assert word["target"] == 2 + row or word == decode(0)
+                    if k == 0.0:
+                        assert word["p1_kind"] == 0
+                    else:
+                        assert (word["p1_kind"], word["p1_index"], word["p1_vector"],
+                                word["p1_negate"], word["target"]) == (2, 12 * row + column,
+                                                                       column, 1, 2 + row)
+                        assert from_binary36(tile.coefficients[lane][12 * row + column]) == \
+                            from_binary36(to_binary36(k))
+
+
+def expected_pass_terms(tile):
+    terms = Counter()
+    for element in tile.source.reactives:
+        s = companion(element.kind, element.value, element.rule)[2]
+        for terminal, negate in ((element.a, s > 0), (element.b, s < 0)):
+            if s != 0 and terminal != "0":
+                node = tile.node_index[terminal]
+                terms[(node // 2, node % 2, tile.slot_of[element.name], int(negate))] += 1
+    for source in tile.source.sources:
+        for terminal, negate in ((source.source_to, 0), (source.source_from, 1)):
+            if terminal != "0":
+                node = tile.node_index[terminal]
+                terms[(node // 2, node % 2, 32 + tile.channels[source.name], negate)] += 1
+    return terms
+
+
+@pytest.mark.parametrize("which", ["small", "hub26"])
+def test_pass_terms(compiled, hub26, which):
+    circuit = compiled if which == "small" else hub26
+    tile = circuit.tiles[0]
+    found = Counter()
+    for lane in range(6):
+        for cycle, word in enumerate(words(circuit, 0, lane)):
+            for port, kind in (("p1", 3), ("p2", 1)):
+                if word[port + "_kind"] != kind:
+                    continue
+                index = word[port + "_index"]
+                assert cycle in EARLY or (port == "p2" and cycle in PHASE_B)
+                if index < 32:
+                    assert cycle <= 69
+                assert word["target"] in (2, 3)
+                found[(lane, word["target"] - 2, index, word[port + "_negate"])] += 1
+    assert found == expected_pass_terms(tile)
+    check_tile(tile.programs)
+
+
+def test_checks_catch_bus_and_window_faults(compiled):
+    programs = [list(program) for program in compiled.tiles[0].programs]
+    for lane, program in enumerate(programs):
+        check_program(program, lane)
+
+    # two lanes on bus A with different indices
+    cycle = 41
+    for lane, index in ((0, 3), (1, 4)):
+        fields = decode(programs[lane][cycle])
+        fields.update({"p1_kind": 3, "p1_index": index, "target": 2})
+        programs[lane][cycle] = encode(fields)
+    with pytest.raises(ImageError, match="bus A carries indices"):
+        check_tile(programs)
+
+    # a term into acc 0 one cycle before its readout
+    program = list(compiled.tiles[0].programs[0])
+    fields = decode(program[20])
+    fields.update({"p1_kind": 3, "p1_index": 0, "target": 0})
+    program[20] = encode(fields)
+    with pytest.raises(ImageError, match="acc 0 at cycle 20 meets its readout at 21"):
+        check_program(program, 0)
+
+
+def test_image_addresses_round_trip(compiled):
+    writes = image_writes(compiled)
+    assert all(0 <= address < 1 << 24 and 0 <= value < 1 << 32 for address, value in writes)
+    tiles, sources = load_image(writes)
+    for t, tile in enumerate(compiled.tiles):
+        for lane in range(6):
+            assert tiles[t].program[lane] == tile.programs[lane]
+            assert tiles[t].slots[lane] == tile.slot_words[lane]
+            for index in range(32):
+                assert tiles[t].coefficient[lane, index] == \
+                    from_binary36(tile.coefficients[lane][index])
+            for state, inverse in tile.inverse_words.items():
+                for slot in range(24):
+                    assert tiles[t].inverse[lane, state, slot] == \
+                        from_binary36(int(inverse[2 * lane + slot // 12, slot % 12]))
+        assert tiles[t].loaded == tile.loaded
+        assert tiles[t].switches == tile.switch_words
+    line_lane = compiled.tiles[0].lines["ab"]["lane"]
+    assert (0x100008 + line_lane, 3) in writes
+    program_entry = 0x130000 + 2 * (1 * 128 + 43)
+    assert (program_entry, compiled.tiles[0].programs[1][43] & 0xFFFFFFFF) in writes
+    assert (program_entry + 1, compiled.tiles[0].programs[1][43] >> 32) in writes
+    assert (0x150000 + 8 * 2 + 1, compiled.tiles[0].slot_words[2][1]) in writes
+    assert sources[0][0]["mode"] == 2 and sources[0][1]["mode"] == 1
+    assert tiles[0].line_cfg[line_lane] == 1 | 1 << 1
+    assert tiles[1].line_cfg[compiled.tiles[1].lines["ab"]["lane"]] == 1 | 0 << 1
+
+
+def test_switch_table_entry():
+    from conftest import compile_text
+    compiled = compile_text("""
+tile 2
+V v   p  0  r=1  dc=10
+Q q1  a  p  gate=7  ron=1m  roff=1M  ref=l,-  partner=q2
+Q q2  0  a  gate=9  ron=1m  roff=1M  ref=l    partner=q1
+D d   0  a  ron=1m  roff=1M
+L l   a  0  1m
+""")[0]
+    tile = compiled.tiles[2]
+    a, p, slot = tile.node_index["a"], tile.node_index["p"], tile.slot_of["l"]
+    assert tile.switch_words[0] == 3 | 7 << 2 | a << 7 | p << 11 | slot << 15 | 1 << 20 | 1 << 21
+    assert tile.switch_words[1] == 3 | 9 << 2 | 15 << 7 | a << 11 | slot << 15 | 0 << 20 | 0 << 21
+    assert tile.switch_words[2] == 2 | 0 << 2 | 15 << 7 | a << 11 | 31 << 15 | 7 << 21
+    assert tile.switch_words[3:] == [0, 0, 0]
+    assert tile.loaded == (1 << 8) - 1
+
+
+def test_schedule_limits():
+    from qemt.program import ProgramError, Schedule, fixed_part
+    slots = [None] * 5
+    k_rows = [[0] * 12, [0] * 12]
+    programs = [fixed_part(lane, (2 * lane, 2 * lane + 1), set(range(12)), slots, None, (0, 1),
+                           k_rows) for lane in range(6)]
+    schedule = Schedule(programs, [(0, 1)] * 6)
+
+    # 36 early slots and 12 of phase B take row 0, cycles 65 to 69 take row 1
+    for index in range(48):
+        schedule.add(index % 30, [(0, 0, False)], history=True)
+    for index in range(5):
+        schedule.add(index, [(0, 1, False)], history=True)
+    cycles = [c for c, w in enumerate(map(decode, programs[0].encoded()))
+              if w["p1_kind"] == 3 or w["p2_kind"] == 1]
+    assert max(cycles) == 69
+    with pytest.raises(ProgramError, match="no pass slot"):
+        schedule.add(7, [(0, 1, False)], history=True)
+
+    # sources may still use cycles 70 to 76
+    for channel in range(4):
+        schedule.add(32 + channel, [(0, 1, True)], history=False)
+    assert [c for c, w in enumerate(map(decode, programs[0].encoded()))
+            if w["p2_kind"] == 1 and w["p2_index"] >= 32] == [70, 71, 72, 73]
+
+
+def test_line_in_waits_for_cycle_60():
+    from qemt.program import ProgramError, Schedule, fixed_part
+    program = fixed_part(0, (0, 1), set(range(12)), [None] * 5, None, (0, 1),
+                         [[0] * 12, [0] * 12])
+    schedule = Schedule([program], [(0, 1)])
+    for cycle in range(60, 65):
+        program.port2(cycle, 1, 33, 2)
+    with pytest.raises(ProgramError, match="line-in"):
+        schedule.line_in(0, 0)
+    schedule.line_in(0, 1)
+    assert decode(program.encoded()[76])["p2_kind"] == 2
