@@ -1,0 +1,21 @@
+// ============================================================================
+// host_crc32.sv  Ethernet CRC-32, one byte per cycle
+// ============================================================================
+
+module host_crc32 (
+    input  logic [31:0] crc_in,
+    input  logic [7:0]  data,
+    output logic [31:0] crc_out
+);
+
+    // Reflected polynomial, least significant bit first as on the wire
+    localparam logic [31:0] POLYNOMIAL = 32'hEDB8_8320;
+
+    always_comb begin
+        crc_out = crc_in;
+        for (int i = 0; i < 8; i++) begin
+            crc_out = (crc_out >> 1) ^ ((crc_out[0] ^ data[i]) ? POLYNOMIAL : 32'h0);
+        end
+    end
+
+endmodule

@@ -1,0 +1,74 @@
+# host_port Out of Context
+
+`make ooc-host-link` synthesizes host_port with yosys (read_slang,
+synth_ecp5 -nowidelut) and places and routes it with
+`nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 166`,
+a third above 125 MHz for clk_host and clk_rx. The IDDRX1F and ODDRX1F cells
+are cut out before synthesis and their fabric sides become ports, because
+nextpnr cannot place IOLOGIC without pads.
+
+## Result
+
+Four seeds of the final RTL, lines from seed 1:
+
+    Info:     Total LUT4s:      2226/83640     2%
+    Info:      Total DFFs:      2356/83640     2%
+    Info:              DP16KD:       2/    208     0%
+    Info: Max frequency for clock 'rgmii_rxc': 201.94 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock  'clk_host': 174.98 MHz (PASS at 166.00 MHz)
+
+| Seed | clk_host  | clk_rx    |
+|-----:|----------:|----------:|
+| 1    | 175.0 MHz | 201.9 MHz |
+| 2    | 175.9 MHz | 204.0 MHz |
+| 3    | 182.1 MHz | 206.9 MHz |
+| 4    | 176.4 MHz | 184.1 MHz |
+
+Every seed meets 166 MHz, 40% or more above 125 MHz in clk_host. The worst
+clk_host paths now run from the parser position through the field decode.
+The budget of the requirements is 3,500 LUTs and 8 EBRs for the host port
+with its streams, which are not built yet.
+
+## Closure
+
+The first run reached 88 MHz in clk_host and 145 MHz in clk_rx. The changes
+below were made one at a time on seed 1, each checked against the case
+files. Placement noise on one seed is about 10 MHz, which is why some steps
+read lower than the one before.
+
+| Step                                                          | clk_host  | clk_rx    |
+|---------------------------------------------------------------|----------:|----------:|
+| first RTL                                                     | 88.2 MHz  | 144.7 MHz |
+| FIFO output registered, checksums in wide sums                | 106.0 MHz | 146.7 MHz |
+| FCS and length flags per byte, checks after the marker        | 111.2 MHz | 149.9 MHz |
+| length limit flag, transmit byte looked up one cycle ahead    | 139.8 MHz | 167.3 MHz |
+| transmit lookup as one flat case                              | 142.2 MHz | 160.8 MHz |
+| registered entry in front of the receive FIFO                 | 148.6 MHz | 163.2 MHz |
+| header checksum in six short steps                            | 139.8 MHz | 168.3 MHz |
+| transmit lookup in two stages                                 | 147.6 MHz | 177.3 MHz |
+| header fields compared after the marker, not per byte         | 151.1 MHz | 168.1 MHz |
+| checksum test without an end-around adder                     | 141.5 MHz | 172.6 MHz |
+| every check in its own flag                                   | 156.8 MHz | 178.2 MHz |
+| FIFO of 2,048 entries in one EBR, no output multiplexer       | 168.6 MHz | 195.1 MHz |
+| parser counters cleared at the decision (functional fix)      | 147.7 MHz | 198.4 MHz |
+| field enables without the stall term, executor busy flop      | 178.2 MHz | 191.1 MHz |
+| request buffer output registered                              | 175.0 MHz | 212.5 MHz |
+| request buffer ports in two processes                         | 172.7 MHz | 183.5 MHz |
+| reset flag instead of synchronous rst_host (lint-top)          | 165.5 MHz | 214.6 MHz |
+| no_rw_check on the request buffer, no bypass multiplexer       | 156.3 MHz | 193.9 MHz |
+| request buffer written from flops one cycle late              | 175.0 MHz | 201.9 MHz |
+
+Before the last two steps every seed ran 161 to 170 MHz, limited by the
+request buffer output, which yosys had passed through a bypass multiplexer
+for reads that collide with writes. The parser and the executor never use the
+buffer at once, so the memory carries no_rw_check. The drop after the
+functional fix came from the stall term of the executor reaching the enables
+of every field register. Only the first byte of a frame
+can wait, so the later fields no longer depend on it. The FIFO was 4,096
+entries in two EBRs until the output multiplexer between them limited
+clk_host.
+
+## Not checked
+
+The run times the fabric only. The pad timing of RGMII against the PHY is
+left to the whole-image run and its interface budget.
