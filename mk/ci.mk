@@ -19,6 +19,7 @@ CI_TARGETS := \
     test-host \
     test-host-link \
     test-tb \
+    test-tb-host \
     test-doc \
     test-ci \
     check-constraints \

@@ -36,16 +36,11 @@ module host_rx_mac (
     logic       dv_q;
     logic       er_q;
 
-    always_ff @(posedge clk_rx or posedge rst_rx) begin
-        if (rst_rx) begin
-            data_q <= '0;
-            dv_q   <= 1'b0;
-            er_q   <= 1'b0;
-        end else begin
-            data_q <= rx_data;
-            dv_q   <= rx_dv;
-            er_q   <= rx_er;
-        end
+    // Not reset, so the framing sees the line as it is when reset ends.
+    always_ff @(posedge clk_rx) begin
+        data_q <= rx_data;
+        dv_q   <= rx_dv;
+        er_q   <= rx_er;
     end
 
     // ------------------------------------------------------------------------
@@ -87,8 +82,10 @@ module host_rx_mac (
     assign end_marker = {cut, !good && !cut, good};
 
     always_ff @(posedge clk_rx or posedge rst_rx) begin
+        // Leave reset discarding, so a frame whose preamble began while
+        // the port was held is dropped whole instead of joined at its SFD.
         if (rst_rx) begin
-            state <= STATE_IDLE;
+            state <= STATE_DISCARD;
         end else begin
             case (state)
                 STATE_IDLE, STATE_PREAMBLE: begin
