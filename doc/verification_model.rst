@@ -13,16 +13,18 @@ the same image file and gate stimulus as the top-level testbench and writes
 the same traces (section 4.4).
 
 The image is decoded write by write into the register state of the four
-tiles, the source generators and the DAC mapper. The model then performs the
-equivalent of CLEAR and runs the steps. Within a step it issues the 90 program
-words of all 24 lanes cycle by cycle, in the order of their issue cycles.
-Every term enters its accumulator bank in issue order, and every readout
-result is held in a write queue until the first cycle whose terms see it.
-Products, pass terms, accumulators and readouts use integer arithmetic with
-128-bit integers, so no host floating-point operation enters a result.
+tiles, the source generators and the DAC mapper. The model then checks every
+program, performs the equivalent of CLEAR and runs the steps. Within a step
+it issues the 90 program words of all 24 lanes cycle by cycle, in the order
+of their issue cycles. The terms of one cycle enter their accumulator
+together, and every readout result is held in a write queue until the first
+cycle whose terms see it. Products, pass terms, accumulators and readouts use
+128-bit integer arithmetic, so no host floating-point operation enters a
+result.
 
-The model is built and tested by ``make test-model``. The programs are placed
-in ``build/model``.
+The model is built and tested by ``make test-model``, and its programs are
+placed in ``build/model``. The capture record of section 12.1 is not
+produced yet.
 
 9.2 Command line
 ================
@@ -65,31 +67,33 @@ Messages go to standard error, one problem per line, each prefixed with
 
 The model applies the latencies of section 2.4 in terms of issue cycles. A
 term issued at global cycle c (90n plus the cycle within step n) reads the
-broadcast registers in force for c. The following table gives the cycle from
-which each result is in force.
+registers in force for c. The following table gives the cycle for which each
+value is read or from which it is in force.
 
 ==========================================  ================================
-Event issued or decided at c                In force for issue cycles from
+Event at c                                  Cycle
 ==========================================  ================================
-readout into v, J, Ih, i or line out        c + 8
-readout into the partner tile's line in     c + 9
-state(n+1), decided at cycle 86 of step n   cycle 88 of step n
-line history of lane l for step n           cycle 0 of step n
-src(n+1) of every channel                   cycle 0 of step n
+readout takes its bank part                 c (equal to c + 2 for a program
+                                            without a hazard)
+readout reads Ih, line history, remainder   c + 2
+readout into v, J, Ih, i or line out        in force from c + 8
+readout into the partner tile's line in     in force from c + 9
+state(n+1), decided at cycle 86 of step n   in force from cycle 88 of step n
+line history and src(n+1) for step n        in force from cycle 0 of step n
 ==========================================  ================================
 
-The line history of a lane for step n is the content of its line-in register
-at the end of step n-1, and is zero in step 0. The switch decision reads the
+The line history of a lane for step n is its line-in register as in force
+for cycle 89 of step n-1, and zero in step 0. The switch decision reads the
 v and i registers in force for cycle 86 and the gate levels sampled in step
 n. The sampled levels are the stimulus levels in force at 700 ns after the
 start of step n.
 
-A tile trace line of step n carries state(n), the STATUS bits set up to the
-end of step n, and the values written by every readout issued in step n,
-including readouts whose results are in force only in step n+1 (J row 1 at
-cycle 83). The DAC codes of step n are formed from the same values and from
-src(n+1). A probe index beyond its kind (v 12 and above, i 30 and above,
-source 4 and above, line 6 and above) reads +0.
+A tile trace line of step n carries state(n), the STATUS bits raised by the
+terms, readouts and switch decision issued up to the end of step n, and the
+values written by every readout issued in step n, including readouts whose
+results are in force only in step n+1. The DAC codes of step n are formed
+from the same values and from src(n+1). A probe index beyond its kind (v 12
+and above, i 30 and above, source 4 and above, line 6 and above) reads +0.
 
 9.4 Refused inputs
 ==================
@@ -105,17 +109,21 @@ address decoded by no register                     file, line and address
 write to STATE, UNLOADED_CNT or LEVELS             file, line and register
 write to the system, SDRAM or flash registers      file, line and address
 value with bits set outside its field              file, line and field
-high half without its low half, or two low         file, line and tile offset
-halves in a row, or a low half never committed
 switch entry with a node of 12 to 14, reference    file, line and entry
 slot 30, partner 6 or a reserved bit set
+slot entry with s code 2 or bits 31:4 set          file, line and entry
 program word with an undefined kind, an index      tile, lane, cycle and image line
-out of range, p1_vector not equal to p1_coef mod
-12, a product copy without a port 1 product, or
-reserved bit 5 set
+out of range, a bus index other than 0-29 and
+32-35, p1_vector not equal to p1_index mod 12, or
+reserved bits 2:0 set
 term into an accumulator issued in the cycles      step, tile, lane, readout cycle, image
-c-7 to c of its readout at c                       line, port and term cycle
-two readouts writing one register in one cycle     step, tile, lane and cycle of both
+c-7 to c of a readout that reads it at c           line, port and term cycle
+two readouts that keep the remainder of one        step, tile, lane, both cycles and image
+accumulator fewer than 8 cycles apart              line
+lanes of one tile using a bus (J, A or B) with     tile, lane, cycle, image line and the
+different indices in one cycle                     first lane
+lanes 2m and 2m+1 issuing readouts in one cycle    tile, lane, cycle and image line
+two readouts writing one register in one cycle     step, tile, lane and cycle
 stimulus line not ``step offset_ns levels``        file and line
 first stimulus line not at step 0, offset 0        file and line
 stimulus line out of time order                    file and line
@@ -125,7 +133,7 @@ level change at an offset of 700 ns to 959 ns      file and line
 
 A hazard between a term at the end of a step and a readout at the start of
 the next is reported for step 1, because step 0 has no earlier step. The
-check for two writers cannot fire with the accumulator map of section 2.4,
+check for two writers cannot fire with the destinations of section 2.4,
 because every destination register has exactly one lane. It is kept in the
 write queue as a guard and is covered by a unit test.
 
@@ -138,101 +146,99 @@ following table. The RTL must make the same choices.
 ==============================  =============================================
 Point                           Model behaviour
 ==============================  =============================================
-36-bit word addresses           entry m of a 36-bit region takes the word
-                                offsets 2m (bits 31:0) and 2m+1 (bits 35:32)
-Holding register                one per tile; writes to other registers may
-                                come between the two halves
-Signed fields                   AMP_EXP and DAC_OFFS accept the plain field
-                                or its 32-bit sign extension
-Unwritten memory                inverse, coefficient and program words read
-                                as zero
-CLEAR                           zeroes the broadcast, line-in and line
-                                history registers, the touched bits, the
-                                remainders, STATUS and UNLOADED_CNT, and
-                                loads INIT_STATE
-Line in at cycle 68             reads the value of the previous step, since
-                                L(n) read out at 60 reaches the partner at 69
-Zero remainder                  rules 1 and 4 of section 1.5 store (0, 0),
-                                rule 6 stores (Xm, M - R) even when M - R
-                                is zero
-Remainder presence              the remainder takes part in every readout of
-                                accumulators 0 to 8 and 14, zero or not
-Accumulator 15 readout          performed and discarded, and it can set the
-                                overflow bit
-Reference current rule          the diode part conducts when the forward
-                                current (i_ref for ref_sign 0, -i_ref for
-                                ref_sign 1) is nonzero and positive
+Held word of 36-bit writes      one per tile, shared by its inverse,
+                                coefficient and program regions, and kept
+                                across writes to other registers
+Bank part of a readout          present only when the touched bit is set,
+                                and a readout of kind plain, history or line
+                                clears the touched bit
+Remainder readouts              the check of section 9.4 keeps two readouts
+                                of one remainder at least 8 cycles apart,
+                                because section 2.4 gives no outcome for a
+                                remainder read before the earlier readout
+                                has stored it
 Gate part of a partner          0 for a partner of kind 0 or 2
 Unused switch (kind 0)          its state bit is 0
 Unloaded new state              refused even when it equals state(n), so a
                                 tile whose INIT_STATE is not loaded sets the
                                 sticky bit in every step
+CLEAR                           zeroes the broadcast, line-in and line
+                                history registers, the touched bits, the
+                                stored remainders, STATUS and UNLOADED_CNT,
+                                and loads INIT_STATE
+Unwritten memory                inverse, coefficient, program, switch and
+                                slot words read as zero
+Product overflow                raised in the step of its issue cycle, so a
+                                product issued in cycles 0 to 3 of step n+1
+                                is not in the STATUS of the trace of step n
 Flush and saturation            decided on the exponent after rounding, in
                                 products, the DAC product and the source
                                 conversion, and a flushed result keeps its
                                 sign
-Exponent field 255              treated as an ordinary exponent
+Exponent field 255              treated as an ordinary exponent, so a bus A
+                                pass of such a value saturates in the
+                                multiplier
+Signed fields                   AMP_EXP and DAC_OFFS accept the plain field
+                                or its 32-bit sign extension
 Stimulus edges                  a line that does not change the levels is
                                 not an edge, and of two lines at one time
                                 the later one holds
 ==============================  =============================================
 
-Note that a remainder keeps the block exponent of its readout. When a value
-falls by three blocks or more from one readout to the next, the next merge
-aligns to the old block and truncates the new value. For example, a readout
-of 2.0 followed by a single term of 0x2B812345 gives 0x2B800000, while an
-accumulator without a remainder gives 0x2B812345.
-
 9.6 Accumulator tool
 ====================
 
-``qemt_acc`` drives one accumulator (both banks and its remainder) from a
-list of terms and prints its state after every line, so that RTL unit tests
-can compare against the model. It reads the file named as its argument, or
-standard input. The following table gives the input lines. Fields are
+``qemt_acc`` drives one accumulator bank and its stored remainder from a list
+of terms and prints their state after every line, so that RTL unit tests can
+compare against the model. It reads the file named as its argument, or
+standard input. Each input line is one cycle or one readout. Fields are
 separated by spaces, hexadecimal digits may be in either case, and lines
-starting with ``#`` are ignored.
+starting with ``#`` are ignored. The following table gives the input lines.
 
-==============================  =============================================
-Line                            Action
-==============================  =============================================
-``acc N``                       selects accumulator index N (0 to 15) and
-                                clears both banks, the remainder and the
-                                overflow bit (index 0 at start)
-``p1 COEF X [neg]``             product of the binary36 coefficient COEF (up
-                                to 9 digits) and the binary32 operand X into
-                                the port 1 bank
-``p2 X [neg] [halve]``          pass term X into the port 2 bank
-``copy [neg] [halve]``          copy of the last signed ``p1`` product into
-                                the port 2 bank
-``readout``                     readout with the remainder rule of index N
-==============================  =============================================
+=========================================  ==================================
+Line                                       Action
+=========================================  ==================================
+``p1 COEF X [neg] [p2 Y [neg]]``           one cycle with the product of the
+                                           binary36 COEF (up to 9 digits) and
+                                           the binary32 X, and optionally the
+                                           pass term Y
+``p2 Y [neg]``                             one cycle with the pass term Y
+``readout`` or ``readout plain``           bank and remainder
+``readout current C IH``                   C x bank and IH, with C one of
+                                           ``1``, ``-1``, ``1/2``, ``-1/2``
+``readout history S IH``                   bank, S x IH and remainder, with S
+                                           one of ``0``, ``1``, ``-1``
+``readout line IHL``                       bank, -IHL and remainder
+``clear``                                  clears the bank, the remainder and
+                                           the overflow bit
+=========================================  ==================================
 
-The flags act in the order negate, then halve, as in section 1.2. The
-following table gives the output lines. Signed values (T, A, M and Ar) are
-printed as 68-bit two's complement in 17 hex digits.
+The readouts follow the table of section 2.4. Every readout except
+``current`` clears the bank and replaces the stored remainder. The following
+table gives the output lines. Signed values (T, A and M) are printed as
+68-bit two's complement in 17 hex digits.
 
 ==========  ==================================================================
 Line        Fields
 ==========  ==================================================================
-term        ``p1``, ``p2`` or ``copy``, then ``s`` sign, ``e`` biased
+cycle       for each term ``p1`` or ``p2``, then ``s`` sign, ``e`` biased
             exponent (2 digits), ``m`` 28-bit significand (7 digits), ``k``
-            block, ``T`` aligned term, ``X`` and ``A`` of the bank written,
-            ``ovf`` sticky overflow
-readout     ``value`` binary32 result, ``Xm`` and ``M`` of the merge, ``Xr``
-            and ``Ar`` of the stored remainder (``-`` for accumulators 9 to
-            13 and 15), ``ovf`` sticky overflow
+            block and ``T`` aligned term, followed by ``X`` and ``A`` of the
+            bank and ``ovf`` sticky overflow
+readout     ``value`` binary32 result, ``Xm`` and ``M`` of the merge, ``rem``
+            the stored remainder term as sign, exponent (2 digits) and
+            significand (7 digits), ``none``, or ``-`` for a current readout,
+            and ``ovf`` sticky overflow
 ==========  ==================================================================
 
-The first worked example of section 1.6 gives the following.
+The second worked example of section 1.6 gives the following.
 
 ::
 
-    $ printf 'p2 3f800000\np2 33800000\np2 33800000\nreadout\n' | qemt_acc
-    p2 s=0 e=7f m=8000000 k=7 T=00000040000000000 X=7 A=00400000000000000 ovf=0
-    p2 s=0 e=67 m=8000000 k=6 T=00000000400000000 X=7 A=00400000400000000 ovf=0
-    p2 s=0 e=67 m=8000000 k=6 T=00000000400000000 X=7 A=00400000800000000 ovf=0
-    readout value=3f800001 Xm=7 M=00400000800000000 Xr=7 Ar=00000000000000000 ovf=0
+    $ printf 'p2 40000000\np2 34e00000\nreadout\n' | qemt_acc
+    p2 s=0 e=80 m=8000000 k=8 T=00000000008000000 X=8 A=00000080000000000 ovf=0
+    p2 s=0 e=69 m=e000000 k=6 T=00000001c00000000 X=8 A=000000800001c0000 ovf=0
+    readout value=40000002 Xm=8 M=000000800001c0000 rem=1,68,4000000 ovf=0
 
 An unknown or malformed line stops the tool with exit status 1 and a message
 naming the line.
@@ -248,44 +254,47 @@ The following table gives the groups of tests.
 ===========================  ================================================
 Group                        Content
 ===========================  ================================================
-Worked examples              the four examples of section 1.6, final (X, A),
-                             readout and remainder
+Worked examples              the four examples of section 1.6, with the
+                             final (X, A), the readout and the remainder term
 Block boundaries             adjacent blocks, two, three and four blocks
                              apart in both orders, truncation of negative
-                             terms, 64 terms of the largest significand
-                             (bit 64 reached, rounding carry at readout)
-                             and the wrap of a 65th term
+                             terms, two terms in one cycle against two
+                             cycles, 64 terms of the largest significand and
+                             the wrap of a 65th term
 Products                     ties to even below and above 2.0, rounding
                              carry, 200,000 random products against an
                              independent double-precision rounding, flush,
-                             carry into the normal range, saturation
-Readout                      saturation, flush with the remainder, merge of
-                             both banks and the remainder, parts four
-                             blocks below dropped
-Remainder rule               1,000 readouts of 3,276,800 - 1,638,400 - 0.06:
-                             the injection moves, readouts plus the last
-                             remainder equal the sums exactly, the average
-                             is within 10^-4 of the exact sum, and without
-                             a remainder the value never moves
+                             carry into the normal range, saturation, the
+                             bus A pass through the multiplier
+Readout                      saturation, flush without a remainder, copy
+                             factors, term parts, parts four blocks below,
+                             remainder truncation, the e_r limit and an
+                             exact readout that leaves no block behind
+Remainder rule               1,000 readouts of 3,276,800 - 1,638,400 - 0.06,
+                             in which the injection moves, the readouts and
+                             the last remainder add up to the sums exactly,
+                             the average is within 10^-4 of the exact sum,
+                             and without a remainder the value never moves
 Source generator             ATAN table against its definition, CORDIC
                              against sin() within 2^-18 of the amplitude
                              over 100,036 phases, quadrants, modes, phase
                              wrap, conversion ties, flush and saturation
 Image and stimulus           register decoding of every unit, refused
-                             writes with their line, the commit rule, the
+                             writes with their line, the held word, the
                              sample point and the 700 to 960 ns window
-Lane program                 readout seen from c+8, line in seen by the
-                             partner from c+9, line history, hazards inside
-                             a step and across the step boundary, malformed
-                             words
+Lane program                 readout seen from c+8, parts read at c+2, the
+                             element readouts, line in seen by the partner
+                             from c+9 and the line history, hazards inside a
+                             step and across its boundary, bus and readout
+                             conflicts, malformed words
 Switches and DAC             every switch rule over eight steps, unloaded
                              state and its counter, new state in force from
                              cycle 88, DAC rounding, offsets and saturation
-Command cases                RC node (exact values of steps 0 to 3 in the
-                             tile, DAC and gate traces), gated switches with
-                             edges at 699 and 960 ns and an unloaded state,
-                             ``qemt_acc`` on the worked examples, refused
-                             images and stimulus
+Command cases                RC node with exact values of steps 0 to 3 in
+                             the tile, DAC and gate traces, gated switches
+                             with edges at 699 and 960 ns and an unloaded
+                             state, ``qemt_acc`` on the worked examples and
+                             every readout kind, refused images and stimulus
 ===========================  ================================================
 
 The CORDIC bound of 2^-18 holds when AMP is 4,194,304 or more. The worst

@@ -1,0 +1,162 @@
+// ============================================================================
+// qemt_model.cpp  Bit-exact solver model command
+// ============================================================================
+
+#include <cstdio>
+#include <cstring>
+#include <fstream>
+#include <memory>
+#include <sstream>
+#include <string>
+
+#include "image.h"
+#include "solver.h"
+#include "stimulus.h"
+#include "trace.h"
+
+using namespace qemt;
+
+namespace {
+
+const char USAGE[] =
+    "usage: qemt_model IMAGE STIMULUS -n STEPS -t TILETRACE [-d DACTRACE] [-g GATETRACE]\n";
+
+void report(const std::string &message)
+{
+    std::istringstream lines(message);
+    std::string        line;
+    while (std::getline(lines, line))
+        std::fprintf(stderr, "qemt_model: %s\n", line.c_str());
+}
+
+struct Output {
+    std::FILE *file = nullptr;
+    std::string name;
+
+    bool open(const std::string &path, const char *header)
+    {
+        name = path;
+        file = std::fopen(path.c_str(), "w");
+        if (!file)
+            return false;
+        std::fputs(header, file);
+        return true;
+    }
+
+    void write(const std::string &line)
+    {
+        std::fwrite(line.data(), 1, line.size(), file);
+        std::fputc('\n', file);
+    }
+
+    bool close()
+    {
+        if (!file)
+            return true;
+        bool good = !std::ferror(file);
+        good = std::fclose(file) == 0 && good;
+        file = nullptr;
+        return good;
+    }
+};
+
+}
+
+int main(int argc, char **argv)
+{
+    // Arguments
+    std::string image_path, stimulus_path, tile_path, dac_path, gate_path;
+    long long   steps = -1;
+    int         positional = 0;
+    for (int arg = 1; arg < argc; arg++) {
+        std::string option = argv[arg];
+        bool        has_value = arg + 1 < argc;
+        if (option == "-n" && has_value) {
+            char *end;
+            steps = std::strtoll(argv[++arg], &end, 10);
+            if (*end || steps < 0) {
+                std::fputs(USAGE, stderr);
+                return 2;
+            }
+        } else if (option == "-t" && has_value) {
+            tile_path = argv[++arg];
+        } else if (option == "-d" && has_value) {
+            dac_path = argv[++arg];
+        } else if (option == "-g" && has_value) {
+            gate_path = argv[++arg];
+        } else if (option[0] != '-' && positional == 0) {
+            image_path = option;
+            positional++;
+        } else if (option[0] != '-' && positional == 1) {
+            stimulus_path = option;
+            positional++;
+        } else {
+            std::fputs(USAGE, stderr);
+            return 2;
+        }
+    }
+    if (positional != 2 || steps < 0 || tile_path.empty()) {
+        std::fputs(USAGE, stderr);
+        return 2;
+    }
+
+    // Inputs
+    auto         image = std::make_unique<Image>();
+    GateStimulus stimulus;
+    try {
+        std::ifstream image_file(image_path);
+        if (!image_file)
+            throw ModelError("cannot open image " + image_path);
+        load_image(*image, image_file, image_path);
+
+        std::ifstream stimulus_file(stimulus_path);
+        if (!stimulus_file)
+            throw ModelError("cannot open gate stimulus " + stimulus_path);
+        stimulus.load(stimulus_file, stimulus_path);
+    } catch (const ModelError &error) {
+        report(error.what());
+        return 1;
+    }
+
+    std::unique_ptr<Solver> solver;
+    try {
+        solver = std::make_unique<Solver>(*image);
+    } catch (const ModelError &error) {
+        report(error.what());
+        return 1;
+    }
+
+    // Outputs
+    Output tile_trace, dac_trace, gate_trace;
+    if (!tile_trace.open(tile_path, "# qemt_model tile trace\n"
+                                    "# step tile state status v0..v11 i0..i29 h0..h29 j0..j11 l0..l5\n") ||
+        (!dac_path.empty() && !dac_trace.open(dac_path, "# qemt_model DAC trace\n# step c0..c15\n")) ||
+        (!gate_path.empty() && !gate_trace.open(gate_path, "# qemt_model gate trace\n# step levels\n"))) {
+        report("cannot write a trace file");
+        return 1;
+    }
+
+    // Steps
+    for (long long step = 0; step < steps; step++) {
+        uint32_t levels = stimulus.sample(step);
+        solver->run_step(levels);
+        if (!solver->errors().empty()) {
+            for (const std::string &error : solver->errors())
+                report(error);
+            return 1;
+        }
+
+        for (int tile = 0; tile < TILES; tile++)
+            tile_trace.write(tile_trace_line(step, tile, solver->trace(tile)));
+        if (dac_trace.file)
+            dac_trace.write(dac_trace_line(step, *solver));
+        if (gate_trace.file)
+            gate_trace.write(gate_trace_line(step, levels));
+    }
+
+    if (!tile_trace.close() || !dac_trace.close() || !gate_trace.close()) {
+        report("error writing a trace file");
+        return 1;
+    }
+    return 0;
+}

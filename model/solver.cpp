@@ -1,0 +1,588 @@
+// ============================================================================
+// solver.cpp  Four tiles run cycle by cycle
+// ============================================================================
+
+#include "solver.h"
+
+#include <algorithm>
+
+namespace qemt {
+
+namespace {
+
+constexpr int STATE_SWITCH_CYCLE = 88;
+constexpr int DECISION_CYCLE     = 86;
+constexpr int READOUT_DELAY      = 8;
+constexpr int PARTS_DELAY        = 2;
+constexpr int HAZARD_WINDOW      = 7;
+
+std::string register_name(int reg)
+{
+    if (reg < REG_J)
+        return "v" + std::to_string(reg - REG_V);
+    if (reg < REG_IH)
+        return "j" + std::to_string(reg - REG_J);
+    if (reg < REG_I)
+        return "ih" + std::to_string(reg - REG_IH);
+    if (reg < REG_LINE_OUT)
+        return "i" + std::to_string(reg - REG_I);
+    if (reg < REG_LINE_IN)
+        return "line_out" + std::to_string(reg - REG_LINE_OUT);
+    return "line_in" + std::to_string(reg - REG_LINE_IN);
+}
+
+std::string place(uint64_t step, int tile, int lane, int cycle)
+{
+    return "step " + std::to_string(step) + " tile " + std::to_string(tile) + " lane " +
+           std::to_string(lane) + " cycle " + std::to_string(cycle);
+}
+
+using LaneWords = std::array<std::array<ProgramWord, CYCLES>, LANES>;
+using LaneLines = std::array<std::array<int, CYCLES>, LANES>;
+
+std::string where(uint64_t step, int tile, int lane, int cycle, int line)
+{
+    return place(step, tile, lane, cycle) + " (image line " + std::to_string(line) + "): ";
+}
+
+bool valid_bus(unsigned index)
+{
+    return index < SLOTS || (index >= 32 && index < 36);
+}
+
+void check_fields(const LaneWords &words, const LaneLines &lines, int tile, int lane, int cycle,
+                  std::vector<std::string> &problems)
+{
+    const ProgramWord &word   = words[lane][cycle];
+    std::string        prefix = where(0, tile, lane, cycle, lines[lane][cycle]);
+    auto               index  = [](unsigned value) { return std::to_string(value); };
+
+    if (word.reserved)
+        problems.push_back(prefix + "reserved bits 2:0 are set");
+    if (word.p1_kind == P1_INVERSE && word.p1_index > 23)
+        problems.push_back(prefix + "Ginv x J slot " + index(word.p1_index) + " above 23");
+    if (word.p1_kind == P1_INVERSE && word.p1_vector != word.p1_index % 12)
+        problems.push_back(prefix + "p1_vector " + index(word.p1_vector) + " differs from p1_index mod 12");
+    if (word.p1_kind == P1_COEFFICIENT && word.p1_index >= COEFFICIENTS)
+        problems.push_back(prefix + "coefficient index " + index(word.p1_index) + " above 31");
+    if (word.p1_kind == P1_COEFFICIENT && word.p1_vector >= NODES)
+        problems.push_back(prefix + "v index " + index(word.p1_vector) + " above 11");
+    if (word.p1_kind == P1_BUS && !valid_bus(word.p1_index))
+        problems.push_back(prefix + "bus A index " + index(word.p1_index) + " selects nothing");
+    if (word.p2_kind == P2_BUS && !valid_bus(word.p2_index))
+        problems.push_back(prefix + "bus B index " + index(word.p2_index) + " selects nothing");
+    if (word.p2_kind == 3)
+        problems.push_back(prefix + "p2_kind 3 is not defined");
+    if (word.ro_kind > RO_LINE)
+        problems.push_back(prefix + "ro_kind " + index(word.ro_kind) + " is not defined");
+    bool slot_readout = word.ro_kind == RO_CURRENT || word.ro_kind == RO_HISTORY;
+    if ((word.ro_kind == RO_PLAIN && word.ro_index > 3) || (slot_readout && word.ro_index > 4))
+        problems.push_back(prefix + "ro_index " + index(word.ro_index) + " out of range");
+}
+
+// Terms, and readouts that keep the same remainder, in the 7 cycles before a
+// readout. The window wraps into the previous step, which step 1 has first.
+void check_window(const LaneWords &words, const LaneLines &lines, int tile, int lane, int cycle,
+                  std::vector<std::string> &problems)
+{
+    const ProgramWord &word        = words[lane][cycle];
+    int                accumulator = readout_accumulator(word);
+    if (accumulator < 0 || word.ro_kind > RO_LINE)
+        return;
+    bool keeps = word.ro_kind != RO_CURRENT;
+
+    for (int distance = 0; distance <= HAZARD_WINDOW; distance++) {
+        int                earlier = cycle - distance;
+        int                step    = earlier < 0 ? 1 : 0;
+        int                issued  = (earlier + CYCLES) % CYCLES;
+        const ProgramWord &other   = words[lane][issued];
+        std::string        prefix  = where(step, tile, lane, cycle, lines[lane][cycle]);
+        std::string        when    = std::to_string(issued) + (step ? " of the previous step" : "");
+
+        for (int port = 1; port <= 2; port++) {
+            bool active = port == 1 ? other.p1_kind != P1_IDLE : other.p2_kind != P2_IDLE;
+            if (active && other.target == accumulator)
+                problems.push_back(prefix + "port " + std::to_string(port) + " term issued at cycle " +
+                                   when + " into accumulator " + std::to_string(accumulator) +
+                                   " falls within the 7 cycles before its readout");
+        }
+
+        bool other_keeps = other.ro_kind != RO_NONE && other.ro_kind != RO_CURRENT &&
+                           other.ro_kind <= RO_LINE;
+        if (distance > 0 && keeps && other_keeps && readout_accumulator(other) == accumulator)
+            problems.push_back(prefix + "readout at cycle " + when + " keeps the remainder of accumulator " +
+                               std::to_string(accumulator) + " fewer than 8 cycles before this one");
+    }
+}
+
+// Buses J, A and B carry one index per cycle, and a lane pair has one
+// readout pipeline.
+void check_shared(const LaneWords &words, const LaneLines &lines, int tile, int cycle,
+                  std::vector<std::string> &problems)
+{
+    static const char *const BUSES[3] = {"J", "A", "B"};
+    int                      first[3] = {-1, -1, -1};
+
+    for (int lane = 0; lane < LANES; lane++) {
+        const ProgramWord &word   = words[lane][cycle];
+        std::string        prefix = where(0, tile, lane, cycle, lines[lane][cycle]);
+        unsigned           index[3] = {word.p1_vector, word.p1_index, word.p2_index};
+        bool               used[3]  = {word.p1_kind == P1_INVERSE, word.p1_kind == P1_BUS,
+                                        word.p2_kind == P2_BUS};
+
+        for (int bus = 0; bus < 3; bus++) {
+            if (!used[bus])
+                continue;
+            if (first[bus] < 0) {
+                first[bus] = lane;
+                continue;
+            }
+            const ProgramWord &owner    = words[first[bus]][cycle];
+            unsigned           expected = bus == 0   ? owner.p1_vector
+                                              : bus == 1 ? owner.p1_index
+                                                         : owner.p2_index;
+            if (index[bus] != expected)
+                problems.push_back(prefix + BUSES[bus] + " bus index " + std::to_string(index[bus]) +
+                                   " differs from index " + std::to_string(expected) + " of lane " +
+                                   std::to_string(first[bus]));
+        }
+
+        if (lane % 2 == 1 && word.ro_kind != RO_NONE && words[lane - 1][cycle].ro_kind != RO_NONE)
+            problems.push_back(prefix + "readout in the same cycle as lane " + std::to_string(lane - 1));
+    }
+}
+
+bool state_loaded(const TileImage &tile, uint32_t state)
+{
+    uint32_t mask = state < 32 ? tile.loaded_low : tile.loaded_high;
+    return (mask >> (state & 31)) & 1;
+}
+
+}
+
+// ============================================================================
+// Program words and broadcast registers
+// ============================================================================
+
+ProgramWord decode_word(uint64_t word)
+{
+    ProgramWord decoded;
+    decoded.p1_kind   = (word >> 34) & 3;
+    decoded.p1_index  = (word >> 28) & 63;
+    decoded.p1_vector = (word >> 24) & 15;
+    decoded.p1_negate = (word >> 23) & 1;
+    decoded.p2_kind   = (word >> 21) & 3;
+    decoded.p2_index  = (word >> 15) & 63;
+    decoded.p2_negate = (word >> 14) & 1;
+    decoded.target    = (word >> 10) & 15;
+    decoded.ro_kind   = (word >> 7) & 7;
+    decoded.ro_index  = (word >> 3) & 15;
+    decoded.reserved  = word & 7;
+    return decoded;
+}
+
+int readout_accumulator(const ProgramWord &word)
+{
+    switch (word.ro_kind) {
+    case RO_PLAIN:   return word.ro_index;
+    case RO_CURRENT: return 4 + word.ro_index;
+    case RO_HISTORY: return 4 + word.ro_index;
+    case RO_LINE:    return 14;
+    default:         return -1;
+    }
+}
+
+void WriteQueue::clear()
+{
+    for (auto &slot : slots_)
+        slot.clear();
+}
+
+void WriteQueue::push(const Write &write)
+{
+    slots_[write.due % DEPTH].push_back(write);
+}
+
+void WriteQueue::apply(int64_t cycle, RegisterFile &registers, std::vector<std::string> &errors)
+{
+    auto &slot = slots_[cycle % DEPTH];
+
+    for (size_t first = 0; first < slot.size(); first++)
+        for (size_t second = first + 1; second < slot.size(); second++) {
+            const Write &a = slot[first];
+            const Write &b = slot[second];
+            if (a.tile != b.tile || a.reg != b.reg)
+                continue;
+            errors.push_back(place(b.issue / CYCLES, b.tile, b.lane, b.issue % CYCLES) +
+                             ": readout writes " + register_name(b.reg) + " in the same cycle as " +
+                             "the readout of lane " + std::to_string(a.lane) + " at cycle " +
+                             std::to_string(a.issue % CYCLES));
+        }
+
+    for (const Write &write : slot)
+        registers[write.tile][write.reg] = write.value;
+    slot.clear();
+}
+
+uint32_t WriteQueue::in_force(const RegisterFile &registers, int tile, int reg, int64_t cycle) const
+{
+    uint32_t value = registers[tile][reg];
+    int64_t  latest = -1;
+    for (const auto &slot : slots_)
+        for (const Write &write : slot)
+            if (write.tile == tile && write.reg == reg && write.due <= cycle && write.due > latest) {
+                value  = write.value;
+                latest = write.due;
+            }
+    return value;
+}
+
+std::vector<WriteQueue::Write> WriteQueue::pending() const
+{
+    std::vector<Write> writes;
+    for (const auto &slot : slots_)
+        writes.insert(writes.end(), slot.begin(), slot.end());
+    std::stable_sort(writes.begin(), writes.end(),
+                     [](const Write &a, const Write &b) { return a.due < b.due; });
+    return writes;
+}
+
+// ============================================================================
+// Program checks
+// ============================================================================
+
+Solver::Solver(const Image &image) : image_(image)
+{
+    for (int tile = 0; tile < TILES; tile++)
+        for (int lane = 0; lane < LANES; lane++)
+            for (int cycle = 0; cycle < CYCLES; cycle++)
+                program_[tile][lane][cycle] = decode_word(image.tile[tile].program[lane][cycle]);
+    check_programs();
+    clear();
+}
+
+void Solver::check_programs()
+{
+    std::vector<std::string> problems;
+    for (int tile = 0; tile < TILES; tile++) {
+        const LaneWords &words = program_[tile];
+        const LaneLines &lines = image_.tile[tile].program_line;
+        for (int lane = 0; lane < LANES; lane++)
+            for (int cycle = 0; cycle < CYCLES; cycle++) {
+                check_fields(words, lines, tile, lane, cycle, problems);
+                check_window(words, lines, tile, lane, cycle, problems);
+            }
+        for (int cycle = 0; cycle < CYCLES; cycle++)
+            check_shared(words, lines, tile, cycle, problems);
+    }
+
+    if (problems.empty())
+        return;
+    std::string message;
+    for (const std::string &problem : problems)
+        message += (message.empty() ? "" : "\n") + problem;
+    throw ModelError(message);
+}
+
+// ============================================================================
+// Step
+// ============================================================================
+
+void Solver::clear()
+{
+    for (int tile = 0; tile < TILES; tile++) {
+        registers_[tile].fill(0);
+        line_history_[tile].fill(0);
+        for (auto &lane : bank_[tile])
+            lane.fill(Accumulator{});
+        for (auto &lane : remainder_[tile])
+            lane.fill(StoredRemainder{});
+        source_[tile].fill(0);
+        state_[tile]          = image_.tile[tile].init_state;
+        next_state_[tile]     = state_[tile];
+        status_[tile]         = 0;
+        unloaded_count_[tile] = 0;
+        trace_[tile]          = TileTrace{};
+    }
+    queue_.clear();
+    errors_.clear();
+    step_ = 0;
+}
+
+void Solver::run_step(uint32_t gate_levels)
+{
+    int64_t start = static_cast<int64_t>(step_) * CYCLES;
+
+    // Step start
+    for (int tile = 0; tile < TILES; tile++) {
+        for (int lane = 0; lane < LANES; lane++)
+            line_history_[tile][lane] = registers_[tile][REG_LINE_IN + lane];
+        for (int channel = 0; channel < CHANNELS; channel++)
+            source_[tile][channel] = source_value(image_.source[tile][channel], step_ + 1);
+        trace_[tile].state = state_[tile];
+    }
+
+    for (int cycle = 0; cycle < CYCLES; cycle++) {
+        int64_t global = start + cycle;
+        queue_.apply(global, registers_, errors_);
+
+        if (cycle == STATE_SWITCH_CYCLE)
+            state_ = next_state_;
+        if (cycle == DECISION_CYCLE)
+            for (int tile = 0; tile < TILES; tile++)
+                decide_state(tile, gate_levels);
+
+        for (int tile = 0; tile < TILES; tile++)
+            for (int lane = 0; lane < LANES; lane++)
+                issue(tile, lane, cycle, global);
+    }
+
+    take_trace();
+    step_++;
+}
+
+uint32_t Solver::bus_value(int tile, unsigned index) const
+{
+    if (index < SLOTS)
+        return registers_[tile][REG_IH + index];
+    return source_[tile][index - 32];
+}
+
+// A readout late in a step can read its parts in the next one.
+uint32_t Solver::line_history(int tile, int lane, int64_t cycle) const
+{
+    int64_t next_step = static_cast<int64_t>(step_ + 1) * CYCLES;
+    if (cycle < next_step)
+        return line_history_[tile][lane];
+    return queue_.in_force(registers_, tile, REG_LINE_IN + lane, next_step - 1);
+}
+
+void Solver::issue(int tile, int lane, int cycle, int64_t global)
+{
+    const ProgramWord &word  = program_[tile][lane][cycle];
+    const TileImage   &image = image_.tile[tile];
+    const auto        &reg   = registers_[tile];
+
+    Term terms[2];
+    int  count = 0;
+
+    // Port 1
+    if (word.p1_kind) {
+        uint64_t coefficient;
+        uint32_t operand;
+        switch (word.p1_kind) {
+        case P1_INVERSE:
+            coefficient = image.inverse[lane][state_[tile] * INVERSE_SLOTS + word.p1_index];
+            operand     = reg[REG_J + word.p1_vector];
+            break;
+        case P1_COEFFICIENT:
+            coefficient = image.coefficient[lane][word.p1_index];
+            operand     = reg[REG_V + word.p1_vector];
+            break;
+        default:
+            coefficient = BINARY36_ONE;
+            operand     = bus_value(tile, word.p1_index);
+            break;
+        }
+        bool     overflow = false;
+        Extended term     = product(coefficient, operand, overflow);
+        if (word.p1_negate)
+            term = negated(term);
+        if (overflow)
+            status_[tile] |= 1;
+        terms[count++] = align(term);
+    }
+
+    // Port 2
+    if (word.p2_kind) {
+        uint32_t value = word.p2_kind == P2_BUS ? bus_value(tile, word.p2_index)
+                                                : reg[REG_LINE_IN + lane];
+        Extended term = pass_value(value);
+        if (word.p2_negate)
+            term = negated(term);
+        terms[count++] = align(term);
+    }
+
+    if (count)
+        accumulate(bank_[tile][lane][word.target], terms, count);
+    if (word.ro_kind)
+        read_out(tile, lane, word, global);
+}
+
+void Solver::read_out(int tile, int lane, const ProgramWord &word, int64_t global)
+{
+    int          accumulator = readout_accumulator(word);
+    int          slot        = word.ro_index;
+    Accumulator &bank        = bank_[tile][lane][accumulator];
+    uint32_t     entry       = image_.tile[tile].slot_entry[lane][slot & 7];
+    int64_t      parts_cycle = global + PARTS_DELAY;
+
+    // The bank is taken at issue, which equals its content at the parts
+    // cycle because terms of the 7 cycles before are refused.
+    Part parts[3];
+    int  count = 0;
+    if (bank.touched) {
+        bool scaled = word.ro_kind == RO_CURRENT;
+        parts[count++] = bank_part(bank, scaled && (entry >> 3 & 1), scaled && (entry >> 2 & 1));
+    }
+    if (word.ro_kind != RO_CURRENT)
+        bank.touched = false;
+
+    // Term parts
+    if (word.ro_kind == RO_CURRENT || word.ro_kind == RO_HISTORY) {
+        uint32_t history = queue_.in_force(registers_, tile, REG_IH + 5 * lane + slot, parts_cycle);
+        Extended term    = pass_value(history);
+        unsigned sign    = entry & 3;
+        if (word.ro_kind == RO_HISTORY && sign == 3)
+            term = negated(term);
+        if (word.ro_kind == RO_CURRENT || sign != 0)
+            parts[count++] = term_part(term);
+    }
+    if (word.ro_kind == RO_LINE)
+        parts[count++] = term_part(negated(pass_value(line_history(tile, lane, parts_cycle))));
+
+    StoredRemainder &stored = remainder_[tile][lane][accumulator];
+    bool             keeps  = word.ro_kind != RO_CURRENT;
+    if (keeps && stored.present)
+        parts[count++] = term_part(stored.term);
+
+    Readout out = merge_and_round(parts, count);
+    if (out.overflow)
+        status_[tile] |= 1;
+    if (keeps)
+        stored = StoredRemainder{out.has_remainder, out.remainder};
+
+    // Destination
+    int destination;
+    switch (word.ro_kind) {
+    case RO_PLAIN:
+        destination = accumulator < 2 ? REG_V + 2 * lane + accumulator : REG_J + 2 * lane + accumulator - 2;
+        break;
+    case RO_CURRENT:
+        destination = REG_I + 5 * lane + slot;
+        break;
+    case RO_HISTORY:
+        destination = REG_IH + 5 * lane + slot;
+        break;
+    default:
+        destination = REG_LINE_OUT + lane;
+        break;
+    }
+    queue_.push({global + READOUT_DELAY, tile, destination, out.result, lane, global});
+
+    // The partner's line-in register takes the value one cycle later
+    if (word.ro_kind != RO_LINE)
+        return;
+    for (int other = 0; other < TILES; other++) {
+        uint32_t config = image_.tile[other].line_config[lane];
+        if ((config & 1) && static_cast<int>((config >> 1) & 3) == tile)
+            queue_.push({global + READOUT_DELAY + 1, other, REG_LINE_IN + lane, out.result, lane, global});
+    }
+}
+
+// ============================================================================
+// Switch decision
+// ============================================================================
+
+void Solver::decide_state(int tile, uint32_t gate_levels)
+{
+    const TileImage &image = image_.tile[tile];
+    const auto      &reg   = registers_[tile];
+
+    // Gate parts
+    unsigned gate[SWITCHES];
+    for (int k = 0; k < SWITCHES; k++) {
+        uint32_t entry = image.switch_entry[k];
+        unsigned kind  = entry & 3;
+        gate[k] = (kind == 1 || kind == 3) ? (gate_levels >> ((entry >> 2) & 31)) & 1 : 0;
+    }
+
+    // Diode parts
+    uint32_t state = 0;
+    for (int k = 0; k < SWITCHES; k++) {
+        uint32_t entry     = image.switch_entry[k];
+        unsigned kind      = entry & 3;
+        unsigned anode     = (entry >> 7) & 15;
+        unsigned cathode   = (entry >> 11) & 15;
+        unsigned reference = (entry >> 15) & 31;
+        unsigned ref_sign  = (entry >> 20) & 1;
+        unsigned partner   = (entry >> 21) & 7;
+
+        bool diode = false;
+        bool paired = partner != 7;
+        if (kind >= 2 && !(paired && gate[partner])) {
+            uint32_t v_anode   = anode == 15 ? 0 : reg[REG_V + anode];
+            uint32_t v_cathode = cathode == 15 ? 0 : reg[REG_V + cathode];
+            diode = binary32_less(v_cathode, v_anode);
+
+            // Forward current is i_ref, or -i_ref when ref_sign is set
+            if (reference != 31 && paired) {
+                uint32_t current = reg[REG_I + reference];
+                if (!binary32_is_zero(current) && (current >> 31) == ref_sign)
+                    diode = true;
+            }
+        }
+
+        bool on = kind == 1 ? gate[k] : kind == 2 ? diode : kind == 3 ? (gate[k] || diode) : false;
+        state |= uint32_t(on) << k;
+    }
+
+    if (!state_loaded(image, state)) {
+        status_[tile] |= 2;
+        unloaded_count_[tile]++;
+        return;
+    }
+    next_state_[tile] = state;
+}
+
+// ============================================================================
+// Trace and probes
+// ============================================================================
+
+void Solver::take_trace()
+{
+    // Readouts of this step that terms have not seen yet count as written
+    auto registers = registers_;
+    for (const WriteQueue::Write &write : queue_.pending())
+        registers[write.tile][write.reg] = write.value;
+
+    for (int tile = 0; tile < TILES; tile++) {
+        TileTrace &trace = trace_[tile];
+        const auto &reg  = registers[tile];
+        trace.status = status_[tile];
+        for (int node = 0; node < NODES; node++) {
+            trace.v[node] = reg[REG_V + node];
+            trace.j[node] = reg[REG_J + node];
+        }
+        for (int slot = 0; slot < SLOTS; slot++) {
+            trace.i[slot] = reg[REG_I + slot];
+            trace.h[slot] = reg[REG_IH + slot];
+        }
+        for (int lane = 0; lane < LANES; lane++)
+            trace.l[lane] = reg[REG_LINE_OUT + lane];
+    }
+}
+
+uint32_t Solver::probe_value(uint32_t probe) const
+{
+    const TileTrace &trace = trace_[(probe >> 7) & 3];
+    unsigned         index = probe & 31;
+
+    switch ((probe >> 5) & 3) {
+    case 0:  return index < NODES ? trace.v[index] : 0;
+    case 1:  return index < SLOTS ? trace.i[index] : 0;
+    case 2:  return index < CHANNELS ? source_[(probe >> 7) & 3][index] : 0;
+    default: return index < LANES ? trace.l[index] : 0;
+    }
+}
+
+uint32_t Solver::dac_code(int channel) const
+{
+    uint32_t value   = probe_value(image_.probe[image_.dac_probe[channel]]);
+    uint32_t scaled  = binary32_multiply(value, image_.dac_gain[channel]);
+    int64_t  code    = binary32_to_integer(scaled) + image_.dac_offset[channel];
+    code = std::clamp<int64_t>(code, -8192, 8191);
+    return static_cast<uint32_t>(code) & 0x3FFF;
+}
+
+}
