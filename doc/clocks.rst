@@ -53,8 +53,8 @@ B                                                CLKOS3, 100     5          4   
 
 Both VCOs lie in the 400 to 800 MHz range of the EHXPLLL, and both phase
 detectors are above its 3.125 MHz minimum. The 180 degree shift of
-clk_sdram_out is a starting value for the SDRAM interface budget, which is
-not written yet.
+clk_sdram_out is the one that the SDRAM interface budget of section 11.6
+assumes.
 
 EHXPLLL has no simulation model in the yosys cell library, so
 rtl/clock/qemt_clocks.sv contains a behavioural model of both PLLs under
@@ -88,20 +88,21 @@ A reset of one domain alone has the following effects.
 * clk_solver clears the solver core, the source generator registers and
   outputs, the DAC mapper pipeline and the run request. The source tables
   and the DAC mapper settings are memories and keep their contents (they
-  start at zero from the bitstream). STATUS bit 8 reads 1, CONTROL bit 0
-  reads 0, and the DAC buses return to mid-scale (code 0) because their
-  crossing is held.
+  start at zero from the bitstream). STATUS bit 8 reads 1 and CONTROL bit 0
+  reads 0. The DAC bus pins return to mid-scale (code 0) with the strobes
+  idle, because their crossing is held, so the DACs keep their last codes.
 * clk_gate clears the filters, levels, tick counter, event FIFO, drop
   counter and FILTER. STATUS bit 9 reads 1, and the solver reads
   gate_levels as 0 until the first sample after the release.
-* clk_dac sets every DAC bus to mid-scale with the write strobes high.
-  STATUS bit 10 reads 1, and the codes of the steps in between are lost.
+* clk_dac sets every DAC bus to mid-scale with the write strobes high, so
+  the DACs keep their last codes. STATUS bit 10 reads 1, and the codes of
+  the steps in between are lost.
 * clk_sdram has no logic yet. STATUS bit 11 reads 1.
 
 An access to a unit whose domain is in reset is answered with hb_err
-within five clk_host cycles, without a request toggle. A CONTROL write that
-sets RUN or CLEAR while clk_solver is held is answered with hb_err, and its
-hold bits are still taken.
+within six clk_host cycles of the request, without a request toggle. A
+CONTROL write that sets RUN or CLEAR while clk_solver is held is answered
+with hb_err, and its hold bits are still taken.
 
 6.4 Crossing pairs
 ==================
@@ -131,39 +132,46 @@ synchronizer in the receiving clock. The bound is the largest routed delay
 from the source flop to the first flop in the receiving clock, given in
 ns and in cycles of the sending and receiving clocks. The bounds that are
 smaller than one receiving period come from the sample timing of section
-6.6.
+6.6 and from the latency budget of section 11.2. clk_sdram_out has no crossing, because the cell that forwards it has no
+reset.
 
-===  =============  =============  ===============================  ======================  ======  ==========  =============
-No.  From           To             Signals                          Structure               Stages  Bound (ns)  Bound, cycles
-===  =============  =============  ===============================  ======================  ======  ==========  =============
-1    clk_host       clk_solver     request toggle, 57-bit command   handshake with timeout  2       8.0         1.0 / 0.72
-2    clk_solver     clk_host       acknowledge toggle, 33-bit reply handshake with timeout  2       8.0         0.72 / 1.0
-3    clk_host       clk_gate       request toggle, 57-bit command   handshake with timeout  2       6.6         0.83 / 1.0
-4    clk_gate       clk_host       acknowledge toggle, 33-bit reply handshake with timeout  2       6.6         1.0 / 0.83
-5    clk_solver     clk_gate       sample request, step number      two-slot buffer         2       5.0         0.45 / 0.75
-6    clk_gate       clk_solver     32 levels, 32 edge ticks         two-slot buffer         2       5.0         0.75 / 0.45
-7    clk_gate       clk_host       edge events, Gray write pointer  asynchronous FIFO       2       6.6         1.0 / 0.83
-8    clk_host       clk_gate       Gray read pointer                asynchronous FIFO       2       6.6         0.83 / 1.0
-9    clk_solver     clk_dac        16 DAC codes                     two-slot buffer         2       11.1        1.0 / 0.56
-10   clk_dac        clk_solver     drain toggles                    two-slot buffer         2       11.1        0.56 / 1.0
-11   clk_solver     clk_host       running                          level                   2       8.0         0.72 / 1.0
-12   clk_dac        clk_host       clk_dac in reset                 level                   2       8.0         0.4 / 1.0
-13   clk_sdram      clk_host       clk_sdram in reset               level                   2       8.0         0.8 / 1.0
-14   clk_host       every domain   CONTROL holds 8-11               reset synchronizer      3       none        none
-15   every domain   its partners   domain resets of each pair       reset synchronizer      3       5.0         see text
-16   clk_rx         clk_host       received frames                  asynchronous FIFO       2       8.0         1.0 / 1.0
-===  =============  =============  ===============================  ======================  ======  ==========  =============
+===  =============  =============  ================================  =======================  ======  ==========  =============
+No.  From           To             Signals                           Structure                Stages  Bound (ns)  Bound, cycles
+===  =============  =============  ================================  =======================  ======  ==========  =============
+1    clk_host       clk_solver     request toggle, 57-bit command    handshake with timeout   2       8.0         1.0 / 0.72
+2    clk_solver     clk_host       acknowledge toggle, 33-bit reply  handshake with timeout   2       8.0         0.72 / 1.0
+3    clk_host       clk_gate       request toggle, 57-bit command    handshake with timeout   2       6.6         0.83 / 1.0
+4    clk_gate       clk_host       acknowledge toggle, 33-bit reply  handshake with timeout   2       6.6         1.0 / 0.83
+5    clk_solver     clk_gate       sample request, step number       two-slot buffer          2       5.0         0.45 / 0.75
+6    clk_gate       clk_solver     32 levels, 32 edge ticks          two-slot buffer          2       5.0         0.75 / 0.45
+7    clk_gate       clk_host       edge events, Gray write pointer   asynchronous FIFO        2       6.6         1.0 / 0.83
+8    clk_host       clk_gate       Gray read pointer                 asynchronous FIFO        2       6.6         0.83 / 1.0
+9    clk_solver     clk_dac        16 DAC codes                      two-slot buffer          2       5.0         0.45 / 0.25
+10   clk_dac        clk_solver     drain toggles                     two-slot buffer          2       11.1        0.56 / 1.0
+11   clk_solver     clk_host       running                           level                    2       8.0         0.72 / 1.0
+12   clk_dac        clk_host       clk_dac in reset                  level                    2       8.0         0.4 / 1.0
+13   clk_sdram      clk_host       clk_sdram in reset                level                    2       8.0         0.8 / 1.0
+14   clk_host       clk_dac        CONTROL bit 10                    reset synchronizer       3       20.0        2.5 / 1.0
+15   clk_host       clk_sdram      CONTROL bit 11                    reset synchronizer       3       10.0        1.25 / 1.0
+16   clk_rx         clk_host       received frames                   asynchronous FIFO        2       8.0         1.0 / 1.0
+17   clk_host       clk_rx         read pointer, clk_rx reset        asynchronous FIFO        2       8.0         1.0 / 1.0
+===  =============  =============  ================================  =======================  ======  ==========  =============
 
 Crossings 5 and 6 carry the drain toggles of their buffers back in the
 same pair of clocks, under the same bound. The payload of a handshake or
 buffer is written before its toggle and read two receiving edges after the
-toggle is seen, so its bound is the same as the toggle's. Crossing 14
-drives only the asynchronous inputs of reset synchronizers, so it has no
-bound. Crossing 15 must assert the partner's hold before a toggle that the
-reset clears has passed the partner's two synchronizer flops, which takes
-at least one partner period, so 5 ns (less than a clk_gate period) is
-enough. Crossing 16 belongs to host_port, and its bound is one clk_host
-period.
+toggle is seen, so its bound is the same as the toggle's.
+
+Two kinds of path share the pairs of the table without a row of their own.
+CONTROL bits 8 and 9 reach the reset synchronizers of clk_solver and
+clk_gate, and the reset of each domain reaches the reset synchronizers of
+its crossing partners. These paths end at asynchronous set inputs. A domain
+reset must assert the partner's hold before a toggle that it clears has
+passed the partner's two synchronizer flops, which takes at least one
+partner period, so the bound of the pair is enough. CONTROL bits 10 and 11
+meet no other crossing, so they have rows 14 and 15, whose bound of one
+receiving period only keeps them visible in the check. Crossings 16 and 17
+belong to host_port.
 
 The routed delays are checked against this table by
 syn/flow/report_top.py after place and route. nextpnr reports the worst
@@ -204,36 +212,24 @@ the true tick or one more. It then counts 150 ticks per step, which PLL A
 keeps exact, and the step number of an event is the number carried by the
 last request, advanced at each wrap.
 
-6.7 Gate to DAC latency
-=======================
+6.7 DAC mapper timing
+=====================
 
-A gate edge must reach the DAC pins within 2.5 us (a requirement figure).
-The following table gives the worst case for an element current on a DAC
-channel of the tile that holds the switch.
+The gate-to-DAC latency is derived in section 11.2, and this section gives
+the timing of the mapper and bus that it relies on. The mapper reads the 16
+probes one per cycle in cycles 69 to 84 of step n, because the current of
+slot 4 in an odd lane is seen only from cycle 69 (section 2.5). Every probe
+value of step n stays in place until cycle 86 at least. Seven pipeline
+stages follow the two cycles of the probe port, so the code of channel 15
+is written at the end of cycle 92, and the buffer and its toggle at the end
+of cycle 93. The clk_dac half takes the frame on its third edge after the
+toggle, and the write strobe of the second channel of every DAC rises three
+clk_dac periods later. The prologue of a run shows no new values, so its
+step is not written to the DACs.
 
-===========================================================  ===========
-Stage                                                        Time
-===========================================================  ===========
-Synchronizer, two clk_gate flops and setup                   20 ns
-Glitch filter at its maximum of 16 ticks                     106.7 ns
-Wait for the next sample point                               1000 ns
-Sample point (end of cycle 80) to the end of the step        100 ns
-Step start to i(n) seen (cycle 66)                           733.3 ns
-Cycle 66 to the last write strobe at the DAC pins            435 ns
-DAC data latency (assumed figure)                            25 ns
-Total                                                        2420 ns
-===========================================================  ===========
-
-The 435 ns from cycle 66 to the last write strobe is made of the following
-parts. Probe reads start at cycle 68, because L(n) is only seen from cycle
-68, and the 16 channels are read one per cycle. The code of channel 15 is
-ready at the end of cycle 91, and the buffer is written at the end of
-cycle 92 (300 ns after the start of cycle 66). The clk_dac half takes the
-frame on its third edge (at most 60 ns plus the 5 ns routed bound later),
-and the two writes of every DAC take four more clk_dac periods (80 ns, the
-last strobe rising at the end of them). About 6 ns is allowed for the
-output pad. The DAC testbench measures 420 ns for this part with ideal
-pads.
+The DAC testbench measures 389.8 ns from the start of cycle 69 to the last
+write strobe, with ideal pads and routing. The budget allows 402.8 ns for
+this part, 5 ns of routing on crossing 9 included.
 
 6.8 DAC bus timing
 ==================

@@ -1,0 +1,55 @@
+# ============================================================================
+# solver.mk  Solver lint and out-of-context timing
+# ============================================================================
+
+BUILD ?= build
+
+SOLVER_RTL := $(sort $(wildcard rtl/solver/*.sv))
+SOLVER_OOC := $(BUILD)/solver/ooc
+
+.PHONY: lint-solver ooc-solver
+
+# ============================================================================
+# Lint
+# ============================================================================
+
+lint-solver:
+	verilator --lint-only -Wall --top-module solver_core $(SOLVER_RTL)
+
+# ============================================================================
+# Out-of-context synthesis, placement and routing
+# ============================================================================
+
+# Every unit is synthesized for its resource count. The lane and the tile
+# are also placed and routed with both placers, side by side under make -j.
+SOLVER_OOC_UNITS  := fp_mul term_align acc_loop readout switch_unit lane tile
+SOLVER_OOC_ROUTED := lane tile
+SOLVER_OOC_FREQ   ?= 120
+SOLVER_OOC_SEED   ?= 1
+
+SOLVER_OOC_STATS   := $(SOLVER_OOC_UNITS:%=$(SOLVER_OOC)/%.stat.txt)
+SOLVER_OOC_REPORTS := $(SOLVER_OOC_ROUTED:%=$(SOLVER_OOC)/%.heap.report.json) \
+                      $(SOLVER_OOC_ROUTED:%=$(SOLVER_OOC)/%.static.report.json)
+
+# A unit that misses the frequency fails its nextpnr run, and its netlist
+# and log are kept for the run record.
+.SECONDARY: $(SOLVER_OOC_UNITS:%=$(SOLVER_OOC)/%.json)
+
+ooc-solver: $(SOLVER_OOC_STATS) $(SOLVER_OOC_REPORTS)
+	@grep -H -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|MULT18X18D)$$" \
+	    $(SOLVER_OOC_STATS)
+	@grep -H "Max frequency" $(SOLVER_OOC_REPORTS:.report.json=.log) | sort -u
+
+$(SOLVER_OOC)/%.stat.txt $(SOLVER_OOC)/%.json &: $(SOLVER_RTL) syn/ooc/synth_solver.tcl
+	@mkdir -p $(SOLVER_OOC)
+	UNIT=$* OUT=$(SOLVER_OOC) yosys -q -l $(SOLVER_OOC)/$*.yosys.log -c syn/ooc/synth_solver.tcl
+
+$(SOLVER_OOC)/%.heap.report.json: $(SOLVER_OOC)/%.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+	    --json $< --freq $(SOLVER_OOC_FREQ) --seed $(SOLVER_OOC_SEED) --placer heap \
+	    --report $@ --log $(SOLVER_OOC)/$*.heap.log
+
+$(SOLVER_OOC)/%.static.report.json: $(SOLVER_OOC)/%.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+	    --json $< --freq $(SOLVER_OOC_FREQ) --seed $(SOLVER_OOC_SEED) --placer static \
+	    --report $@ --log $(SOLVER_OOC)/$*.static.log

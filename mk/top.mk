@@ -1,0 +1,170 @@
+# ============================================================================
+# top.mk  Top level, periphery units and whole-image flow
+# ============================================================================
+
+BUILD ?= build
+
+TOP_BUILD   := $(BUILD)/top
+YOSYS_DATA  := $(shell yosys-config --datdir 2>/dev/null)
+ECP5_CELLS  := $(YOSYS_DATA)/ecp5/cells_bb.v
+TOP_RTL     := $(sort $(wildcard rtl/*/*.sv))
+TOP_LPF     := constraints/qemt.lpf
+TOP_SEED    ?= 1
+TOP_SEEDS   ?= 1 2 3 4
+TOP_DEVICE  := --85k --package CABGA554 --speed 8
+
+PERIPHERY_DIRS := common clock regbus source gate dac
+PERIPHERY_RTL  := $(sort $(foreach dir,$(PERIPHERY_DIRS),$(wildcard rtl/$(dir)/*.sv)))
+PERIPHERY_UNITS := source_gen gate_capture dac_mapper dac_bus regbus_host regbus_solver cdc_handshake
+
+VERILATOR_LINT := verilator --lint-only -Wall syn/flow/lint.vlt -v $(ECP5_CELLS) syn/flow/ecp5_io_cells.v
+SIM_LINT       := verilator --lint-only -Wall --timing --timescale 1ns/1fs -DSIM syn/flow/lint.vlt -v $(ECP5_CELLS)
+IVERILOG       := iverilog -g2012 -DSIM
+
+FLOW_PNR_TARGET := pnr-top
+
+.PHONY: test-top lint-top lint-periphery sim-periphery pinplan-check synth-top pack-top pnr-top \
+        full-top synth-periphery pinplan
+
+# ============================================================================
+# CI
+# ============================================================================
+
+test-top: lint-periphery sim-periphery pinplan-check
+
+# Whole top in its synthesis view and in its simulation view
+lint-top:
+	$(VERILATOR_LINT) $(TOP_RTL) --top-module qemt_top
+	$(SIM_LINT) -DQEMT_SIM_BUS $(TOP_RTL) --top-module qemt_top
+
+# Each periphery unit alone
+lint-periphery:
+	@set -e; for unit in $(PERIPHERY_UNITS) qemt_clocks qemt_resets; do \
+	    echo "lint $$unit"; \
+	    $(VERILATOR_LINT) $(PERIPHERY_RTL) --top-module $$unit; \
+	done
+	$(SIM_LINT) rtl/clock/qemt_clocks.sv --top-module qemt_clocks
+
+# ============================================================================
+# Periphery sanity simulations
+# ============================================================================
+
+SIM_BUILD := $(TOP_BUILD)/sim
+SIM_CASES := cdc source gate dac regbus
+
+sim-periphery: $(SIM_CASES:%=$(SIM_BUILD)/%.pass)
+
+$(SIM_BUILD)/cdc.pass: rtl/common/tb/tb_cdc.sv $(PERIPHERY_RTL)
+	@mkdir -p $(SIM_BUILD)
+	$(IVERILOG) -o $(SIM_BUILD)/tb_cdc.vvp $(PERIPHERY_RTL) $< -s tb_cdc 2> $(SIM_BUILD)/tb_cdc.warn
+	@set -e; for seed in 1 2 3; do \
+	    vvp -n $(SIM_BUILD)/tb_cdc.vvp +seed=$$seed | tee $(SIM_BUILD)/tb_cdc.$$seed.log | tail -3; \
+	    tail -2 $(SIM_BUILD)/tb_cdc.$$seed.log | grep -q '^tb_cdc: 1 passed, 0 failed'; \
+	done
+	@touch $@
+
+$(SIM_BUILD)/source.pass: rtl/source/tb/tb_source.sv rtl/source/tb/source_ref.py $(PERIPHERY_RTL)
+	@mkdir -p $(SIM_BUILD)
+	python3 rtl/source/tb/source_ref.py $(SIM_BUILD)/source
+	$(IVERILOG) -o $(SIM_BUILD)/tb_source.vvp $(PERIPHERY_RTL) $< -s tb_source 2> $(SIM_BUILD)/tb_source.warn
+	vvp -n $(SIM_BUILD)/tb_source.vvp +cases=$(SIM_BUILD)/source | tee $(SIM_BUILD)/tb_source.log | tail -3
+	@tail -2 $(SIM_BUILD)/tb_source.log | grep -q '^tb_source: [1-9][0-9]* passed, 0 failed'
+	@touch $@
+
+$(SIM_BUILD)/gate.pass: rtl/gate/tb/tb_gate.sv $(PERIPHERY_RTL)
+	@mkdir -p $(SIM_BUILD)
+	$(IVERILOG) -o $(SIM_BUILD)/tb_gate.vvp $(PERIPHERY_RTL) $< -s tb_gate 2> $(SIM_BUILD)/tb_gate.warn
+	vvp -n $(SIM_BUILD)/tb_gate.vvp | tee $(SIM_BUILD)/tb_gate.log | tail -3
+	@tail -2 $(SIM_BUILD)/tb_gate.log | grep -q '^tb_gate: [1-9][0-9]* passed, 0 failed'
+	@touch $@
+
+$(SIM_BUILD)/dac.pass: rtl/dac/tb/tb_dac.sv rtl/dac/tb/dac_ref.py $(PERIPHERY_RTL)
+	@mkdir -p $(SIM_BUILD)
+	python3 rtl/dac/tb/dac_ref.py $(SIM_BUILD)/dac
+	$(IVERILOG) -o $(SIM_BUILD)/tb_dac.vvp $(PERIPHERY_RTL) $< -s tb_dac 2> $(SIM_BUILD)/tb_dac.warn
+	vvp -n $(SIM_BUILD)/tb_dac.vvp +cases=$(SIM_BUILD)/dac | tee $(SIM_BUILD)/tb_dac.log | tail -3
+	@tail -2 $(SIM_BUILD)/tb_dac.log | grep -q '^tb_dac: [1-9][0-9]* passed, 0 failed'
+	@touch $@
+
+$(SIM_BUILD)/regbus.pass: rtl/regbus/tb/tb_regbus.sv $(PERIPHERY_RTL)
+	@mkdir -p $(SIM_BUILD)
+	$(IVERILOG) -o $(SIM_BUILD)/tb_regbus.vvp $(PERIPHERY_RTL) $< -s tb_regbus 2> $(SIM_BUILD)/tb_regbus.warn
+	vvp -n $(SIM_BUILD)/tb_regbus.vvp | tee $(SIM_BUILD)/tb_regbus.log | tail -3
+	@tail -2 $(SIM_BUILD)/tb_regbus.log | grep -q '^tb_regbus: [1-9][0-9]* passed, 0 failed'
+	@touch $@
+
+# ============================================================================
+# Pin plan
+# ============================================================================
+
+# Rewrites the committed LPF and pin table
+pinplan:
+	python3 scripts/pinplan.py
+
+# The committed files must be what the script writes now
+pinplan-check:
+	@mkdir -p $(TOP_BUILD)
+	python3 scripts/pinplan.py --lpf $(TOP_BUILD)/qemt.lpf --doc $(TOP_BUILD)/pins.rst
+	diff -u $(TOP_LPF) $(TOP_BUILD)/qemt.lpf
+	diff -u doc/pins.rst $(TOP_BUILD)/pins.rst
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth-top: $(TOP_BUILD)/qemt_top.json
+
+$(TOP_BUILD)/qemt_top.json: $(TOP_RTL) syn/flow/synth_top.tcl syn/flow/ecp5_io_cells.v
+	@mkdir -p $(TOP_BUILD)
+	TOP_BUILD=$(TOP_BUILD) yosys -q -l $(TOP_BUILD)/qemt_top.synth.log -c syn/flow/synth_top.tcl
+	@grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|MULT18X18D|EHXPLLL)$$" \
+	    $(TOP_BUILD)/qemt_top.stat.txt
+
+# Out-of-context figures of each periphery unit, outside CI
+synth-periphery:
+	@mkdir -p $(TOP_BUILD)/units
+	@set -e; for unit in $(PERIPHERY_UNITS); do \
+	    TOP_BUILD=$(TOP_BUILD) UNIT=$$unit yosys -q -l $(TOP_BUILD)/units/$$unit.log -c syn/flow/synth_unit.tcl; \
+	    printf '%-16s' $$unit; \
+	    grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|MULT18X18D)$$" \
+	        $(TOP_BUILD)/units/$$unit.stat.txt | awk '{printf "  %s %s", $$2, $$1} END {print ""}'; \
+	done
+
+# ============================================================================
+# Pack, place and route
+# ============================================================================
+
+# Packing alone checks the pins, I/O types and PLLs quickly. nextpnr does not
+# compare the packed cells with the device here, so the log is checked.
+pack-top: $(TOP_BUILD)/qemt_top.json $(TOP_LPF)
+	nextpnr-ecp5 $(TOP_DEVICE) --json $< --lpf $(TOP_LPF) --pack-only \
+	    -l $(TOP_BUILD)/qemt_top.pack.log
+	python3 syn/flow/check_pack.py $(TOP_BUILD)/qemt_top.pack.log
+
+# Release place and route, outside CI. The command line is recorded for the
+# report check.
+PNR_FLAGS = $(TOP_DEVICE) --json $(TOP_BUILD)/qemt_top.json --lpf $(TOP_LPF) \
+            --placer static --seed $(TOP_SEED) \
+            --report $(TOP_BUILD)/qemt_top.report.json --detailed-timing-report \
+            --textcfg $(TOP_BUILD)/qemt_top.config -l $(TOP_BUILD)/qemt_top.pnr.log
+
+pnr-top: $(TOP_BUILD)/qemt_top.json $(TOP_LPF)
+	@echo 'nextpnr-ecp5 $(PNR_FLAGS)' > $(TOP_BUILD)/qemt_top.pnr.cmd
+	nextpnr-ecp5 $(PNR_FLAGS)
+	python3 syn/flow/report_top.py --report $(TOP_BUILD)/qemt_top.report.json --clocks doc/clocks.rst
+
+# Every seed, the crossing bounds and the bitstream
+full-top: $(TOP_BUILD)/qemt_top.json $(TOP_LPF)
+	@set -e; for seed in $(TOP_SEEDS); do \
+	    mkdir -p $(TOP_BUILD)/seed$$seed; \
+	    nextpnr-ecp5 $(TOP_DEVICE) --json $< --lpf $(TOP_LPF) --placer static --seed $$seed \
+	        --report $(TOP_BUILD)/seed$$seed/qemt_top.report.json --detailed-timing-report \
+	        --textcfg $(TOP_BUILD)/seed$$seed/qemt_top.config -l $(TOP_BUILD)/seed$$seed/qemt_top.pnr.log \
+	        || echo "seed $$seed: nextpnr failed"; \
+	done
+	@set -e; for seed in $(TOP_SEEDS); do \
+	    echo "seed $$seed"; \
+	    python3 syn/flow/report_top.py --report $(TOP_BUILD)/seed$$seed/qemt_top.report.json --clocks doc/clocks.rst \
+	        || echo "seed $$seed: not met"; \
+	done
+	ecppack --compress $(TOP_BUILD)/seed$(TOP_SEED)/qemt_top.config $(TOP_BUILD)/qemt_top.bit

@@ -1,0 +1,26 @@
+// ============================================================================
+// reset_sync.sv  Reset synchronizer, asynchronous assert
+// ============================================================================
+
+module reset_sync #(
+    parameter int STAGES = 3
+) (
+    input  logic clk,
+    input  logic rst_in,
+    output logic rst_out
+);
+
+    logic [STAGES-1:0] chain;
+
+    // Start in reset, so that a reset input already high at power-up is not
+    // missed for want of an edge
+    initial chain = '1;
+
+    always_ff @(posedge clk or posedge rst_in) begin
+        if (rst_in) chain <= '1;
+        else        chain <= {chain[STAGES-2:0], 1'b0};
+    end
+
+    assign rst_out = chain[STAGES-1];
+
+endmodule

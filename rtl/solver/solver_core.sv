@@ -1,0 +1,244 @@
+// ============================================================================
+// solver_core.sv  Four solver tiles, step timebase and line exchange
+// ============================================================================
+
+module solver_core (
+    input  logic         clk,
+    input  logic         rst,
+
+    input  logic         sb_req,
+    input  logic         sb_we,
+    input  logic [23:0]  sb_addr,
+    input  logic [31:0]  sb_wdata,
+    output logic         sb_ack,
+    output logic [31:0]  sb_rdata,
+
+    input  logic         run,
+    input  logic         clear,
+    output logic         running,
+
+    output logic [6:0]   cycle,
+    output logic [31:0]  step,
+    output logic         step_start,
+    output logic         sample_req,
+
+    input  logic [31:0]  gate_levels,
+    input  logic [511:0] src_values,
+
+    input  logic [8:0]   probe_sel,
+    output logic [31:0]  probe_value,
+
+    output logic [3:0]   overflow,
+    output logic [3:0]   unloaded
+);
+
+    localparam logic [1:0] MODE_IDLE     = 2'd0;
+    localparam logic [1:0] MODE_PROLOGUE = 2'd1;
+    localparam logic [1:0] MODE_STEP     = 2'd2;
+
+    localparam logic [6:0] LAST_CYCLE   = 7'd89;
+    localparam logic [6:0] SAMPLE_CYCLE = 7'd80;
+
+    // ------------------------------------------------------------------------
+    // Step timebase
+    // ------------------------------------------------------------------------
+
+    logic [1:0] mode;
+    logic       tile_clear;
+
+    assign running    = mode != MODE_IDLE;
+    assign tile_clear = clear && mode == MODE_IDLE;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            mode  <= MODE_IDLE;
+            cycle <= '0;
+            step  <= '1;
+        end else if (mode == MODE_IDLE) begin
+            cycle <= '0;
+            if (clear)
+                step <= '1;
+            if (run)
+                mode <= MODE_PROLOGUE;
+        end else if (cycle == LAST_CYCLE) begin
+            cycle <= '0;
+            if (run) begin
+                mode <= MODE_STEP;
+                step <= step + 32'd1;
+            end else begin
+                mode <= MODE_IDLE;
+            end
+        end else begin
+            cycle <= cycle + 7'd1;
+        end
+    end
+
+    assign step_start = running && cycle == 7'd0;
+    assign sample_req = running && cycle == SAMPLE_CYCLE;
+
+    logic       active;
+    logic [6:0] fetch_cycle;
+
+    assign active      = mode == MODE_STEP;
+    assign fetch_cycle = (cycle >= 7'd87) ? cycle - 7'd87 : cycle + 7'd3;
+
+    // ------------------------------------------------------------------------
+    // Register access
+    // ------------------------------------------------------------------------
+
+    // A read is answered three cycles after the request: address register,
+    // tile read register, then this unit's data register.
+    logic        access, answer;
+    logic        access_we;
+    logic [23:0] access_addr;
+    logic [31:0] access_wdata;
+    logic [2:0]  access_tile;
+    logic        access_valid;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            access <= 1'b0;
+            answer <= 1'b0;
+            sb_ack <= 1'b0;
+        end else begin
+            access <= sb_req;
+            answer <= access;
+            sb_ack <= answer;
+        end
+    end
+
+    always_ff @(posedge clk)
+        if (sb_req) begin
+            access_we    <= sb_we;
+            access_addr  <= sb_addr;
+            access_wdata <= sb_wdata;
+        end
+
+    assign access_tile  = 3'(access_addr[23:20] - 4'd1);
+    assign access_valid = access_addr[23:20] >= 4'd1 && access_addr[23:20] <= 4'd4;
+
+    logic [31:0] tile_rdata [4];
+
+    always_ff @(posedge clk) begin
+        sb_rdata <= '0;
+        if (answer && access_valid)
+            sb_rdata <= tile_rdata[access_tile[1:0]];
+    end
+
+    // ------------------------------------------------------------------------
+    // Probe decode
+    // ------------------------------------------------------------------------
+
+    // A probe reads the result copy of a lane pair at the lane bit and the
+    // accumulator-like code of its destination.
+    logic [1:0] probe_tile;
+    logic [1:0] probe_pair;
+    logic [4:0] probe_addr;
+    logic       probe_source;
+    logic [1:0] probe_channel;
+    logic       probe_none;
+
+    logic [4:0] probe_index;
+    logic [2:0] probe_lane;
+    logic [2:0] probe_slot;
+
+    assign probe_index = probe_sel[4:0];
+    assign probe_lane  = 3'(probe_index / 5'd5);
+    assign probe_slot  = 3'(probe_index % 5'd5);
+
+    always_ff @(posedge clk) begin
+        probe_tile    <= probe_sel[8:7];
+        probe_pair    <= '0;
+        probe_addr    <= '0;
+        probe_source  <= 1'b0;
+        probe_channel <= probe_index[1:0];
+        probe_none    <= 1'b1;
+        case (probe_sel[6:5])
+            2'd0: if (probe_index < 5'd12) begin
+                probe_pair <= probe_index[3:2];
+                probe_addr <= {probe_index[1], 3'd0, probe_index[0]};
+                probe_none <= 1'b0;
+            end
+            2'd1: if (probe_index < 5'd30) begin
+                probe_pair <= 2'(probe_lane >> 1);
+                probe_addr <= {probe_lane[0], 4'd9 + {1'b0, probe_slot}};
+                probe_none <= 1'b0;
+            end
+            2'd2: if (probe_index < 5'd4) begin
+                probe_source <= 1'b1;
+                probe_none   <= 1'b0;
+            end
+            default: if (probe_index < 5'd6) begin
+                probe_pair <= 2'(probe_index[2:1]);
+                probe_addr <= {probe_index[0], 4'd14};
+                probe_none <= 1'b0;
+            end
+        endcase
+    end
+
+    logic [31:0] tile_probe [4];
+
+    always_ff @(posedge clk)
+        probe_value <= tile_probe[probe_tile];
+
+    // ------------------------------------------------------------------------
+    // Tiles and line exchange
+    // ------------------------------------------------------------------------
+
+    logic [5:0][31:0] line_value   [4];
+    logic [5:0]       line_written [4];
+    logic [5:0]       line_strobe  [4];
+    logic [5:0]       line_enable  [4];
+    logic [5:0][1:0]  line_partner [4];
+    logic [5:0][31:0] line_in      [4];
+
+    for (genvar t = 0; t < 4; t++) begin : g_tile
+        logic [3:0][31:0] src_value;
+
+        for (genvar c = 0; c < 4; c++) begin : g_src
+            assign src_value[c] = src_values[(4*t + c)*32 +: 32];
+        end
+
+        // A line value reaches the partner's line-in register one cycle after
+        // it is written in its own tile.
+        always_ff @(posedge clk)
+            line_strobe[t] <= (rst || tile_clear) ? 6'd0 : line_written[t];
+
+        always_ff @(posedge clk)
+            for (int l = 0; l < 6; l++)
+                if (rst || tile_clear)
+                    line_in[t][l] <= '0;
+                else if (line_enable[t][l] && line_strobe[line_partner[t][l]][l])
+                    line_in[t][l] <= line_value[line_partner[t][l]][l];
+
+        tile u_tile (
+            .clk           (clk),
+            .rst           (rst),
+            .clear         (tile_clear),
+            .cycle         (cycle),
+            .fetch_cycle   (fetch_cycle),
+            .active        (active),
+            .running       (running),
+            .gate_levels   (gate_levels),
+            .src_value     (src_value),
+            .line_in       (line_in[t]),
+            .line_value    (line_value[t]),
+            .line_written  (line_written[t]),
+            .line_enable   (line_enable[t]),
+            .line_partner  (line_partner[t]),
+            .reg_we        (access && access_we && access_valid && access_tile == 3'(t)),
+            .reg_addr      (access_addr[19:0]),
+            .reg_wdata     (access_wdata),
+            .reg_rdata     (tile_rdata[t]),
+            .probe_pair    (probe_pair),
+            .probe_addr    (probe_addr),
+            .probe_source  (probe_source),
+            .probe_channel (probe_channel),
+            .probe_none    (probe_none),
+            .probe_value   (tile_probe[t]),
+            .overflow_flag (overflow[t]),
+            .unloaded_flag (unloaded[t])
+        );
+    end
+
+endmodule

@@ -1,0 +1,504 @@
+// ============================================================================
+// tile.sv  Nodal solver tile of six lanes
+// ============================================================================
+
+module tile (
+    input  logic             clk,
+    input  logic             rst,
+    input  logic             clear,
+
+    input  logic [6:0]       cycle,
+    input  logic [6:0]       fetch_cycle,
+    input  logic             active,
+    input  logic             running,
+
+    input  logic [31:0]      gate_levels,
+    input  logic [3:0][31:0] src_value,
+    input  logic [5:0][31:0] line_in,
+    output logic [5:0][31:0] line_value,
+    output logic [5:0]       line_written,
+    output logic [5:0]       line_enable,
+    output logic [5:0][1:0]  line_partner,
+
+    input  logic             reg_we,
+    input  logic [19:0]      reg_addr,
+    input  logic [31:0]      reg_wdata,
+    output logic [31:0]      reg_rdata,
+
+    input  logic [1:0]       probe_pair,
+    input  logic [4:0]       probe_addr,
+    input  logic             probe_source,
+    input  logic [1:0]       probe_channel,
+    input  logic             probe_none,
+    output logic [31:0]      probe_value,
+
+    output logic             overflow_flag,
+    output logic             unloaded_flag
+);
+
+    // ------------------------------------------------------------------------
+    // Trace taps
+    // ------------------------------------------------------------------------
+
+    // The element currents reach the switch unit through its own watches, so
+    // i_bcast is read only by the testbench.
+    logic [31:0] v_bcast  [12];
+    logic [31:0] j_bcast  [12];
+    logic [31:0] ih_bcast [30];
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] i_bcast  [30];
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [31:0] line_out [6];
+    logic [5:0]  state;
+    logic [7:0]  status;
+
+    // ------------------------------------------------------------------------
+    // Register access
+    // ------------------------------------------------------------------------
+
+    logic [5:0]  init_state;
+    logic [63:0] loaded;
+    logic [31:0] unloaded_count;
+    logic [2:0]  line_cfg [6];
+    logic [23:0] switch_entry [6];
+    logic [3:0]  slot_table [6][8];
+    logic [31:0] held_word;
+    logic [10:0] state_base;
+
+    logic [3:0]  region;
+    logic [15:0] offset;
+    logic [14:0] entry;
+    logic        table_write, wide_commit;
+
+    // Inverses, coefficients, programs, switch and slot tables take writes
+    // only while RUN is clear.
+    assign region      = reg_addr[19:16];
+    assign offset      = reg_addr[15:0];
+    assign entry       = offset[15:1];
+    assign table_write = reg_we && !running;
+    assign wide_commit = table_write && offset[0] && region >= 4'd1 && region <= 4'd3;
+
+    logic       lane_overflow [6];
+    logic       pair_overflow [3];
+    logic       any_overflow;
+    logic       decide, decided_loaded;
+    logic [5:0] on_bits;
+
+    always_comb begin
+        any_overflow = 1'b0;
+        for (int l = 0; l < 6; l++)
+            any_overflow |= lane_overflow[l];
+        for (int m = 0; m < 3; m++)
+            any_overflow |= pair_overflow[m];
+    end
+
+    assign decide         = active && cycle == 7'd87;
+    assign decided_loaded = loaded[on_bits];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            init_state <= '0;
+            loaded     <= '0;
+            held_word  <= '0;
+            for (int l = 0; l < 6; l++) begin
+                line_cfg[l] <= '0;
+                for (int j = 0; j < 8; j++)
+                    slot_table[l][j] <= '0;
+            end
+            for (int k = 0; k < 6; k++)
+                switch_entry[k] <= '0;
+        end else begin
+            if (reg_we && region == 4'd0) begin
+                case (offset)
+                    16'h0: init_state    <= reg_wdata[5:0];
+                    16'h1: loaded[31:0]  <= reg_wdata;
+                    16'h2: loaded[63:32] <= reg_wdata;
+                    16'h8, 16'h9, 16'hA, 16'hB, 16'hC, 16'hD:
+                           line_cfg[offset[2:0]] <= reg_wdata[2:0];
+                    default: ;
+                endcase
+            end
+            if (table_write && region == 4'd4 && offset < 16'd6)
+                switch_entry[offset[2:0]] <= reg_wdata[23:0];
+            if (table_write && region == 4'd5 && offset < 16'd48)
+                slot_table[3'(offset[5:3])][offset[2:0]] <= reg_wdata[3:0];
+            if (table_write && region >= 4'd1 && region <= 4'd3)
+                held_word <= offset[0] ? 32'd0 : reg_wdata;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst || clear)
+            status <= '0;
+        else begin
+            if (reg_we && region == 4'd0 && offset == 16'h3)
+                status[1:0] <= status[1:0] & ~reg_wdata[1:0];
+            if (any_overflow)
+                status[0] <= 1'b1;
+            if (decide && !decided_loaded)
+                status[1] <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        reg_rdata <= '0;
+        if (region == 4'd0) begin
+            case (offset)
+                16'h0: reg_rdata <= {26'd0, init_state};
+                16'h1: reg_rdata <= loaded[31:0];
+                16'h2: reg_rdata <= loaded[63:32];
+                16'h3: reg_rdata <= {24'd0, status};
+                16'h4: reg_rdata <= {26'd0, state};
+                16'h5: reg_rdata <= unloaded_count;
+                16'h8, 16'h9, 16'hA, 16'hB, 16'hC, 16'hD:
+                       reg_rdata <= {29'd0, line_cfg[offset[2:0]]};
+                default: ;
+            endcase
+        end else if (region == 4'd4 && offset < 16'd6) begin
+            reg_rdata <= {8'd0, switch_entry[offset[2:0]]};
+        end else if (region == 4'd5 && offset < 16'd48) begin
+            reg_rdata <= {28'd0, slot_table[3'(offset[5:3])][offset[2:0]]};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Switch state
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state          <= '0;
+            state_base     <= '0;
+            unloaded_count <= '0;
+        end else if (clear) begin
+            state          <= init_state;
+            state_base     <= {init_state, 4'd0} + {1'b0, init_state, 3'd0};
+            unloaded_count <= '0;
+        end else if (decide) begin
+            if (decided_loaded) begin
+                state      <= on_bits;
+                state_base <= {on_bits, 4'd0} + {1'b0, on_bits, 3'd0};
+            end else begin
+                unloaded_count <= unloaded_count + 32'd1;
+            end
+        end
+    end
+
+    logic [11:0][31:0] v_value;
+    logic [5:0][23:0]  switch_value;
+
+    always_comb begin
+        for (int n = 0; n < 12; n++)
+            v_value[n] = v_bcast[n];
+        for (int k = 0; k < 6; k++)
+            switch_value[k] = switch_entry[k];
+    end
+
+    // ------------------------------------------------------------------------
+    // Tile buses
+    // ------------------------------------------------------------------------
+
+    // Every lane that uses a bus in a cycle names the same index, so the
+    // one-hot requests are merged with an OR and the bus is selected once
+    // per tile.
+    logic [11:0] j_request [6];
+    logic [35:0] a_request [6];
+    logic [35:0] b_request [6];
+
+    logic [11:0] j_merged, j_select;
+    logic [35:0] a_merged, a_select, b_merged, b_select;
+    logic [31:0] j_next, a_next, b_next;
+    logic [31:0] j_bus, a_bus, b_bus;
+
+    always_comb begin
+        j_merged = '0;
+        a_merged = '0;
+        b_merged = '0;
+        for (int l = 0; l < 6; l++) begin
+            j_merged |= j_request[l];
+            a_merged |= a_request[l];
+            b_merged |= b_request[l];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        j_select <= j_merged;
+        a_select <= a_merged;
+        b_select <= b_merged;
+    end
+
+    always_comb begin
+        j_next = '0;
+        a_next = '0;
+        b_next = '0;
+        for (int n = 0; n < 12; n++)
+            j_next |= {32{j_select[n]}} & j_bcast[n];
+        for (int s = 0; s < 30; s++) begin
+            a_next |= {32{a_select[s]}} & ih_bcast[s];
+            b_next |= {32{b_select[s]}} & ih_bcast[s];
+        end
+        for (int c = 0; c < 4; c++) begin
+            a_next |= {32{a_select[32 + c]}} & src_value[c];
+            b_next |= {32{b_select[32 + c]}} & src_value[c];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        j_bus <= j_next;
+        a_bus <= a_next;
+        b_bus <= b_next;
+    end
+
+    // ------------------------------------------------------------------------
+    // Lanes
+    // ------------------------------------------------------------------------
+
+    // An inverse entry is lane x 1536 + offset, and 1536 is three blocks of 512.
+    logic [5:0]  inv_block;
+    logic [2:0]  inv_lane;
+    logic [10:0] inv_offset;
+
+    assign inv_block  = entry[14:9];
+    assign inv_lane   = 3'(inv_block / 6'd3);
+    assign inv_offset = {2'(inv_block % 6'd3), entry[8:0]};
+
+    logic        ro_issue    [6];
+    logic [2:0]  ro_kind     [6];
+    logic [3:0]  ro_index    [6];
+    logic [3:0]  take_block  [6];
+    logic        take_touched[6];
+    logic [3:0]  read_addr   [3];
+    logic [65:0] read_value  [6];
+
+    for (genvar l = 0; l < 6; l++) begin : g_lane
+        logic prog_we, coef_we, inv_we;
+
+        assign inv_we  = wide_commit && region == 4'd1 && inv_lane == 3'(l);
+        assign coef_we = wide_commit && region == 4'd2 && entry[14:5] == 10'(l);
+        assign prog_we = wide_commit && region == 4'd3 && entry[14:7] == 8'(l);
+
+        lane u_lane (
+            .clk          (clk),
+            .rst          (rst),
+            .clear        (clear),
+            .fetch_cycle  (fetch_cycle),
+            .issue_active (active),
+            .state_base   (state_base),
+            .j_request    (j_request[l]),
+            .a_request    (a_request[l]),
+            .b_request    (b_request[l]),
+            .j_bus        (j_bus),
+            .a_bus        (a_bus),
+            .b_bus        (b_bus),
+            .v_value      (v_value),
+            .line_in      (line_in[l]),
+            .ro_issue     (ro_issue[l]),
+            .ro_kind      (ro_kind[l]),
+            .ro_index     (ro_index[l]),
+            .take_block   (take_block[l]),
+            .take_touched (take_touched[l]),
+            .read_addr    (read_addr[l/2]),
+            .read_value   (read_value[l]),
+            .prog_we      (prog_we),
+            .prog_addr    (entry[6:0]),
+            .coef_we      (coef_we),
+            .coef_addr    (entry[4:0]),
+            .inv_we       (inv_we),
+            .inv_addr     (inv_offset),
+            .wr_data      ({reg_wdata[3:0], held_word}),
+            .overflow     (lane_overflow[l])
+        );
+    end
+
+    // ------------------------------------------------------------------------
+    // Readout pipelines, one per lane pair
+    // ------------------------------------------------------------------------
+
+    logic [31:0] line_hist [6];
+    logic        hist_loads;
+
+    assign hist_loads = running && cycle == 7'd89;
+
+    logic        res_valid [3];
+    logic        res_lane  [3];
+    logic [2:0]  res_kind  [3];
+    logic [3:0]  res_index [3];
+    logic [31:0] res_data  [3];
+
+    for (genvar m = 0; m < 3; m++) begin : g_pair
+        logic [1:0]       pair_issue;
+        logic [2:0]       pair_kind  [2];
+        logic [3:0]       pair_index [2];
+        logic [3:0]       pair_block [2];
+        logic             pair_touched [2];
+        logic [65:0]      pair_value [2];
+        logic [7:0][3:0]  pair_slots [2];
+        logic [9:0][31:0] pair_ih;
+        logic [1:0][31:0] pair_hist, pair_in;
+
+        always_comb begin
+            for (int h = 0; h < 2; h++) begin
+                pair_issue[h]   = ro_issue[2*m + h];
+                pair_kind[h]    = ro_kind[2*m + h];
+                pair_index[h]   = ro_index[2*m + h];
+                pair_block[h]   = take_block[2*m + h];
+                pair_touched[h] = take_touched[2*m + h];
+                pair_value[h]   = read_value[2*m + h];
+                pair_hist[h]    = line_hist[2*m + h];
+                pair_in[h]      = line_in[2*m + h];
+                for (int j = 0; j < 8; j++)
+                    pair_slots[h][j] = slot_table[2*m + h][j];
+            end
+            for (int s = 0; s < 10; s++)
+                pair_ih[s] = ih_bcast[10*m + s];
+        end
+
+        readout u_readout (
+            .clk          (clk),
+            .rst          (rst),
+            .clear        (clear),
+            .ro_issue     (pair_issue),
+            .ro_kind      (pair_kind),
+            .ro_index     (pair_index),
+            .take_block   (pair_block),
+            .take_touched (pair_touched),
+            .read_addr    (read_addr[m]),
+            .read_value   (pair_value),
+            .slot_entry   (pair_slots),
+            .ih_value     (pair_ih),
+            .line_hist    (pair_hist),
+            .line_in      (pair_in),
+            .hist_loads   (hist_loads),
+            .res_valid    (res_valid[m]),
+            .res_lane     (res_lane[m]),
+            .res_kind     (res_kind[m]),
+            .res_index    (res_index[m]),
+            .res_data     (res_data[m]),
+            .res_overflow (pair_overflow[m])
+        );
+    end
+
+    switch_unit u_switch (
+        .clk         (clk),
+        .rst         (rst || clear),
+        .cycle       (cycle),
+        .active      (active),
+        .res_valid   (res_valid),
+        .res_lane    (res_lane),
+        .res_kind    (res_kind),
+        .res_index   (res_index),
+        .res_data    (res_data),
+        .gate_levels (gate_levels),
+        .entry       (switch_value),
+        .on_bits     (on_bits)
+    );
+
+    // ------------------------------------------------------------------------
+    // Broadcast registers
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (rst || clear) begin
+            for (int n = 0; n < 12; n++) begin
+                v_bcast[n] <= '0;
+                j_bcast[n] <= '0;
+            end
+            for (int s = 0; s < 30; s++) begin
+                ih_bcast[s] <= '0;
+                i_bcast[s]  <= '0;
+            end
+            for (int l = 0; l < 6; l++) begin
+                line_out[l]  <= '0;
+                line_hist[l] <= '0;
+            end
+        end else begin
+            for (int m = 0; m < 3; m++) begin
+                if (res_valid[m]) begin
+                    case (res_kind[m])
+                        3'd1: begin
+                            if (res_index[m] < 4'd2)
+                                v_bcast[4*m + 2*int'(res_lane[m]) + int'(res_index[m][0])] <= res_data[m];
+                            else
+                                j_bcast[4*m + 2*int'(res_lane[m]) + int'(res_index[m][0])] <= res_data[m];
+                        end
+                        3'd2: i_bcast[10*m + 5*int'(res_lane[m]) + int'(res_index[m])] <= res_data[m];
+                        3'd3: ih_bcast[10*m + 5*int'(res_lane[m]) + int'(res_index[m])] <= res_data[m];
+                        3'd4: line_out[2*m + int'(res_lane[m])] <= res_data[m];
+                        default: ;
+                    endcase
+                end
+            end
+            if (hist_loads)
+                for (int l = 0; l < 6; l++)
+                    line_hist[l] <= line_in[l];
+        end
+    end
+
+    always_comb
+        for (int l = 0; l < 6; l++) begin
+            line_value[l]   = line_out[l];
+            line_enable[l]  = line_cfg[l][0];
+            line_partner[l] = line_cfg[l][2:1];
+            line_written[l] = res_valid[l/2] && res_kind[l/2] == 3'd4 && res_lane[l/2] == 1'(l % 2);
+        end
+
+    // ------------------------------------------------------------------------
+    // Probe port
+    // ------------------------------------------------------------------------
+
+    // Each pair result is also written to a small RAM, at the lane bit and
+    // the accumulator-like code of its destination, so that the probe port
+    // reads one word per pair instead of a select over every register. The
+    // RAMs are zero-filled for 32 cycles after a reset or clear.
+    logic [4:0] fill_addr;
+    logic       filling;
+
+    always_ff @(posedge clk) begin
+        if (rst || clear) begin
+            fill_addr <= '0;
+            filling   <= 1'b1;
+        end else if (filling) begin
+            fill_addr <= fill_addr + 5'd1;
+            filling   <= fill_addr != 5'd31;
+        end
+    end
+
+    logic [31:0] probe_word [3];
+
+    for (genvar m = 0; m < 3; m++) begin : g_probe
+        (* ram_style = "distributed" *) logic [31:0] copy_mem [32];
+        logic [3:0] code;
+
+        always_comb
+            case (res_kind[m])
+                3'd1:    code = res_index[m];
+                3'd2:    code = 4'd9 + res_index[m];
+                3'd3:    code = 4'd4 + res_index[m];
+                default: code = 4'd14;
+            endcase
+
+        always_ff @(posedge clk)
+            if (filling)
+                copy_mem[fill_addr] <= '0;
+            else if (res_valid[m])
+                copy_mem[{res_lane[m], code}] <= res_data[m];
+
+        assign probe_word[m] = copy_mem[probe_addr];
+    end
+
+    always_comb begin
+        probe_value = '0;
+        if (probe_none)
+            probe_value = '0;
+        else if (probe_source)
+            probe_value = src_value[probe_channel];
+        else
+            for (int m = 0; m < 3; m++)
+                if (probe_pair == 2'(m))
+                    probe_value = probe_word[m];
+    end
+
+    assign overflow_flag = status[0];
+    assign unloaded_flag = status[1];
+
+endmodule

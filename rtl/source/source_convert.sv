@@ -1,0 +1,109 @@
+// ============================================================================
+// source_convert.sv  Signed integer times 2^e to binary32
+// ============================================================================
+
+module source_convert #(
+    parameter int WIDTH = 27
+) (
+    input  logic             clk,
+    input  logic             rst,
+    input  logic             start,
+    input  logic             negative,
+    input  logic [WIDTH-1:0] magnitude,
+    input  logic [7:0]       exponent,
+    output logic [31:0]      result
+);
+
+    localparam int P_BITS = $clog2(WIDTH);
+
+    // ------------------------------------------------------------------------
+    // Stage 1  leading one, exponent
+    // ------------------------------------------------------------------------
+
+    logic [P_BITS-1:0] lead;
+
+    always_comb begin
+        lead = '0;
+        for (int i = 0; i < WIDTH; i++) begin
+            if (magnitude[i]) lead = P_BITS'(i);
+        end
+    end
+
+    logic               sign1;
+    logic               zero1;
+    logic [WIDTH-1:0]   magnitude1;
+    logic [P_BITS-1:0]  shift1;
+    logic signed [10:0] biased1;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            sign1      <= 1'b0;
+            zero1      <= 1'b1;
+            magnitude1 <= '0;
+            shift1     <= '0;
+            biased1    <= '0;
+        end else if (start) begin
+            sign1      <= negative;
+            zero1      <= magnitude == '0;
+            magnitude1 <= magnitude;
+            shift1     <= P_BITS'(WIDTH - 1) - lead;
+            biased1    <= 11'($signed(exponent)) + 11'(lead) + 11'sd127;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 2  normalize
+    // ------------------------------------------------------------------------
+
+    // The leading one goes to bit WIDTH+23, so bits WIDTH-1:0 are dropped
+    logic [WIDTH+23:0] aligned;
+
+    assign aligned = {magnitude1, 24'h0} << shift1;
+
+    logic               sign2;
+    logic               zero2;
+    logic [23:0]        significand2;
+    logic               guard2;
+    logic               sticky2;
+    logic signed [10:0] biased2;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            sign2        <= 1'b0;
+            zero2        <= 1'b1;
+            significand2 <= '0;
+            guard2       <= 1'b0;
+            sticky2      <= 1'b0;
+            biased2      <= '0;
+        end else begin
+            sign2        <= sign1;
+            zero2        <= zero1;
+            significand2 <= aligned[WIDTH+23 -: 24];
+            guard2       <= aligned[WIDTH-1];
+            sticky2      <= |aligned[WIDTH-2:0];
+            biased2      <= biased1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 3  round to nearest even, range
+    // ------------------------------------------------------------------------
+
+    logic [24:0]        rounded;
+    logic signed [10:0] biased;
+
+    always_comb begin
+        rounded = {1'b0, significand2} + {24'h0, guard2 && (sticky2 || significand2[0])};
+        biased  = biased2 + (rounded[24] ? 11'sd1 : 11'sd0);
+
+        if (zero2 || biased <= 0)
+            result = {sign2 && !zero2, 31'h0};
+        else if (biased >= 255)
+            result = {sign2, 8'hFE, 23'h7FFFFF};
+        else if (rounded[24])
+            result = {sign2, biased[7:0], rounded[23:1]};
+        else
+            result = {sign2, biased[7:0], rounded[22:0]};
+    end
+
+endmodule

@@ -1,0 +1,181 @@
+// ============================================================================
+// tb_top.sv  Top-level testbench wrapper with trace taps
+// ============================================================================
+
+module tb_top (
+    // Clocks from the harness
+    input  logic                 clk_osc,
+    input  logic                 clk_solver,
+    input  logic                 clk_gate,
+    input  logic                 clk_dac,
+    input  logic                 clk_host,
+    input  logic                 clk_host_tx90,
+    input  logic                 clk_sdram,
+    input  logic                 clk_sdram_out,
+    input  logic                 clk_rx,
+    input  logic                 lock_a,
+    input  logic                 lock_b,
+    input  logic                 rst_n,
+
+    // Pins
+    input  logic [31:0]          gate_in,
+    output logic [111:0]         dac_d,
+    output logic [7:0]           dac_sel,
+    output logic [7:0]           dac_wr,
+    output logic                 step_marker,
+
+    // RGMII
+    input  logic [3:0]           rgmii_rxd,
+    input  logic                 rgmii_rx_ctl,
+    output logic                 rgmii_txc,
+    output logic [3:0]           rgmii_txd,
+    output logic                 rgmii_tx_ctl,
+
+    // Simulation bus master, selected by sim_sel
+    input  logic                 sim_sel,
+    input  logic                 hb_req,
+    input  logic                 hb_we,
+    input  logic [23:0]          hb_addr,
+    input  logic [31:0]          hb_wdata,
+    output logic                 hb_ack,
+    output logic [31:0]          hb_rdata,
+    output logic                 hb_err,
+
+    // Register bus after the master select
+    output logic                 bus_req,
+    output logic                 bus_we,
+    output logic [23:0]          bus_addr,
+    output logic [31:0]          bus_wdata,
+    output logic                 bus_ack,
+    output logic [31:0]          bus_rdata,
+    output logic                 bus_err,
+
+    // Step timebase
+    output logic [6:0]           core_cycle,
+    output logic [31:0]          core_step,
+    output logic                 core_step_start,
+    output logic                 core_running,
+    output logic [31:0]          core_gate_levels,
+    output logic [4:0]           domain_reset,
+    output logic                 all_ready,
+    output logic                 dac_hold,
+    output logic [31:0]          gate_edges,
+    output logic [1:0]           bridge_toggles,
+
+    // Tile taps, tile t at word t x (count) + index
+    output logic [4*12*32-1:0]   tap_v,
+    output logic [4*12*32-1:0]   tap_j,
+    output logic [4*30*32-1:0]   tap_ih,
+    output logic [4*30*32-1:0]   tap_i,
+    output logic [4*6*32-1:0]    tap_line,
+    output logic [4*6-1:0]       tap_state,
+    output logic [4*8-1:0]       tap_status
+);
+
+    // ------------------------------------------------------------------------
+    // Design
+    // ------------------------------------------------------------------------
+
+    wire        phy_mdio;
+    wire [15:0] sdram_dq;
+    wire [3:0]  flash_io;
+    wire        programn_out;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic       phy_mdc, phy_rst_n;
+    logic       sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+    logic [1:0] sdram_ba, sdram_dqm, led;
+    logic [12:0] sdram_a;
+    logic       flash_cs_n, trig_out;
+    logic [7:0] enc_out;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    qemt_top dut (
+        .clk_osc      (clk_osc),
+        .rst_n_in     (rst_n),
+        .gate_in      (gate_in),
+        .dac_d        (dac_d),
+        .dac_sel      (dac_sel),
+        .dac_wr       (dac_wr),
+        .rgmii_txc    (rgmii_txc),
+        .rgmii_txd    (rgmii_txd),
+        .rgmii_tx_ctl (rgmii_tx_ctl),
+        .rgmii_rxc    (clk_rx),
+        .rgmii_rxd    (rgmii_rxd),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
+        .phy_mdc      (phy_mdc),
+        .phy_mdio     (phy_mdio),
+        .phy_rst_n    (phy_rst_n),
+        .sdram_clk    (sdram_clk),
+        .sdram_cke    (sdram_cke),
+        .sdram_cs_n   (sdram_cs_n),
+        .sdram_ras_n  (sdram_ras_n),
+        .sdram_cas_n  (sdram_cas_n),
+        .sdram_we_n   (sdram_we_n),
+        .sdram_ba     (sdram_ba),
+        .sdram_a      (sdram_a),
+        .sdram_dq     (sdram_dq),
+        .sdram_dqm    (sdram_dqm),
+        .flash_cs_n   (flash_cs_n),
+        .flash_io     (flash_io),
+        .enc_out      (enc_out),
+        .trig_in      (1'b0),
+        .trig_out     (trig_out),
+        .step_marker  (step_marker),
+        .programn_out (programn_out),
+        .led          (led),
+        .sim_sel      (sim_sel),
+        .sim_hb_req   (hb_req),
+        .sim_hb_we    (hb_we),
+        .sim_hb_addr  (hb_addr),
+        .sim_hb_wdata (hb_wdata),
+        .sim_hb_ack   (hb_ack),
+        .sim_hb_rdata (hb_rdata),
+        .sim_hb_err   (hb_err)
+    );
+
+    // ------------------------------------------------------------------------
+    // Step timebase and domain resets
+    // ------------------------------------------------------------------------
+
+    assign core_cycle     = dut.u_solver_core.cycle;
+    assign core_step      = dut.u_solver_core.step;
+    assign core_step_start= dut.u_solver_core.step_start;
+    assign core_running   = dut.u_solver_core.running;
+    assign core_gate_levels= dut.gate_levels;
+
+    assign bus_req   = dut.hb_req;
+    assign bus_we    = dut.hb_we;
+    assign bus_addr  = dut.hb_addr;
+    assign bus_wdata = dut.hb_wdata;
+    assign bus_ack   = dut.hb_ack;
+    assign bus_rdata = dut.hb_rdata;
+    assign bus_err   = dut.hb_err;
+
+    assign domain_reset   = {dut.rst_sdram, dut.rst_dac, dut.rst_gate, dut.rst_solver, dut.rst_host};
+    assign all_ready      = domain_reset == 5'b0;
+    assign dac_hold       = dut.solver_dac_hold_d;
+    assign gate_edges     = dut.u_gate.edge_now;
+    assign bridge_toggles = {dut.u_bridge_gate.req_toggle, dut.u_bridge_solver.req_toggle};
+
+    // ------------------------------------------------------------------------
+    // Tile taps
+    // ------------------------------------------------------------------------
+
+    for (genvar t = 0; t < 4; t++) begin : g_tap
+        for (genvar k = 0; k < 12; k++) begin : g_node
+            assign tap_v[(t*12 + k)*32 +: 32] = dut.u_solver_core.g_tile[t].u_tile.v_bcast[k];
+            assign tap_j[(t*12 + k)*32 +: 32] = dut.u_solver_core.g_tile[t].u_tile.j_bcast[k];
+        end
+        for (genvar k = 0; k < 30; k++) begin : g_slot
+            assign tap_ih[(t*30 + k)*32 +: 32] = dut.u_solver_core.g_tile[t].u_tile.ih_bcast[k];
+            assign tap_i[(t*30 + k)*32 +: 32]  = dut.u_solver_core.g_tile[t].u_tile.i_bcast[k];
+        end
+        for (genvar k = 0; k < 6; k++) begin : g_line
+            assign tap_line[(t*6 + k)*32 +: 32] = dut.u_solver_core.g_tile[t].u_tile.line_out[k];
+        end
+        assign tap_state[t*6 +: 6]  = dut.u_solver_core.g_tile[t].u_tile.state;
+        assign tap_status[t*8 +: 8] = dut.u_solver_core.g_tile[t].u_tile.status;
+    end
+
+endmodule

@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+# ============================================================================
+# plant.py  Planted faults in traces, model output and images
+# ============================================================================
+
+import argparse
+import sys
+
+
+def data_lines(lines):
+    return [k for k, line in enumerate(lines) if line.strip() and not line.startswith("#")]
+
+
+# Flips one bit of one hex field of a data line of a trace or model output.
+def flip(arguments):
+    with open(arguments.input) as source:
+        lines = source.readlines()
+    index = data_lines(lines)[arguments.line]
+    fields = lines[index].split()
+    field = fields[arguments.field]
+    prefix, _, digits = field.rpartition("=")
+    value = int(digits, 16) ^ (1 << arguments.bit)
+    fields[arguments.field] = (prefix + "=" if prefix else "") + f"{value:0{len(digits)}x}"
+    lines[index] = " ".join(fields) + "\n"
+    with open(arguments.output, "w") as out:
+        out.writelines(lines)
+    print(f"flipped bit {arguments.bit} of field {arguments.field} on data line {arguments.line}")
+
+
+# Moves the readout of one lane program word to another cycle.
+def move_readout(arguments):
+    base = 0x100000 * (arguments.tile + 1) + 0x30000 + 2 * (arguments.lane * 128)
+    source_address = base + 2 * arguments.source
+    target_address = base + 2 * arguments.target
+    with open(arguments.input) as source:
+        lines = source.readlines()
+    low = {}
+    for k, line in enumerate(lines):
+        if line.strip() and not line.startswith("#"):
+            address, value = (int(text, 16) for text in line.split())
+            low[address] = (k, value)
+    if source_address not in low or target_address not in low:
+        sys.exit("plant.py: program words not found in the image")
+    k_source, source_value = low[source_address]
+    k_target, target_value = low[target_address]
+    # ro_kind in bits 9:7 and ro_index in bits 6:3 of the low half
+    readout = source_value & 0x3F8
+    if not readout & 0x380:
+        sys.exit("plant.py: no readout in the source word")
+    lines[k_source] = f"{source_address:06x} {source_value & ~0x3F8:08x}\n"
+    lines[k_target] = f"{target_address:06x} {(target_value & ~0x3F8) | readout:08x}\n"
+    with open(arguments.output, "w") as out:
+        out.writelines(lines)
+    print(f"moved the readout of tile {arguments.tile} lane {arguments.lane} from cycle "
+          f"{arguments.source} to {arguments.target}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("flip")
+    command.add_argument("input")
+    command.add_argument("output")
+    command.add_argument("--line", type=int, required=True, help="data line, from 0")
+    command.add_argument("--field", type=int, required=True, help="field, from 0")
+    command.add_argument("--bit", type=int, default=0)
+    command.set_defaults(function=flip)
+
+    command = commands.add_parser("move-readout")
+    command.add_argument("input")
+    command.add_argument("output")
+    command.add_argument("--tile", type=int, default=0)
+    command.add_argument("--lane", type=int, default=0)
+    command.add_argument("--from", dest="source", type=int, required=True)
+    command.add_argument("--to", dest="target", type=int, required=True)
+    command.set_defaults(function=move_readout)
+
+    arguments = parser.parse_args()
+    arguments.function(arguments)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,92 @@
+# Testbench
+
+## 1 Design
+
+The testbench checks the RTL against the bit-exact model at two levels. A
+Verilator harness around one solver lane compares every accumulator state,
+readout and stored remainder with `qemt_acc`. A Verilator harness around
+`qemt_top` loads an image through the simulation bus, runs the solver and
+compares the tile, DAC and gate traces with those of `qemt_model` byte for
+byte. Both harnesses are written in C++ and drive every clock themselves.
+
+The top-level harness replaces the PLL wrapper (`tb/tb_clocks.sv` stands in
+for `rtl/clock/qemt_clocks.sv`), so each PLL output is a free-running clock
+with its own offset from nominal and a slow sinusoidal wander. The offset and
+wander together stay within the `--drift` bound, 200 ppm by default. The
+register bus master is a registered one: it holds a request until it sees
+`hb_ack` at the end of the acknowledge cycle, and it inserts random idle gaps
+so that half of the accesses run back to back.
+
+## 2 Top-level checks
+
+The harness reads the trace taps of every tile (`tb/tb_top.sv`) at each
+clk_solver edge. A trace line of step n is written at cycle 4 of step n+1,
+when the last J readout of step n is in force, and state(n) is taken at
+cycle 4 of step n. Gate levels are taken at cycle 88, and the DAC codes are
+decoded from the pins at each rising write strobe.
+
+The following table gives the checks that every run makes.
+
+| Check | Rule |
+|---|---|
+| Traces | every line equals the model's line, first difference named by step, tile and field |
+| Step length | `cycle` counts 0 to 89 with no gap, `step_start` only at cycle 0, `step` advances by one |
+| Tap timing | a trace field changes only at c+8 of a readout issued at cycle c in the image program, state only at 88 |
+| Bus protocol | `hb_ack` one cycle long, only for an open request, within 4000 cycles |
+| Background reads | STEP within the steps seen between request and answer, other registers equal to the image |
+
+The scenarios add their own checks. Resets follow doc/resets.rst 10.4 for the
+four domains that CONTROL can hold, with the first access issued 0 to 8 idle
+clk_host cycles after the release.
+
+| Scenario | Checks |
+|---|---|
+| `compare` | traces, with `--chatter` a change of every switch of every tile in every step |
+| `errors` | hb_err and read data 0 for unmapped and unbuilt units, refused memory writes while RUN is set, held domains refused within five cycles without a request toggle |
+| `resets` | held accesses refused, buses idle while held, first access refused or served once, nothing written before the reset survives it, gate edges and samples after release, first DAC write after release |
+| `latency` | gate pin edge to the first DAC pin change that it causes, worst case against 2.5 us |
+| `host` | frames of a host link case sent through the RGMII pins, every frame sent back and every register bus access equal to the case |
+
+## 3 Other checks
+
+`tests/tb/check_schedule.py` reads the programs of an image and checks every
+readout slot and the margin of every value against doc/tile.rst 2.5. The
+four-state run (`tb/fourstate_tb.sv`, Icarus Verilog) starts the solver
+without an image and fails on any unknown level of a control output after
+rst_n_in is released.
+
+## 4 Signals read inside the design
+
+Besides the trace taps of every tile, the harnesses read a few signals by
+hierarchical name. A rename in the RTL stops the testbench build, and the
+following table says where each one is used.
+
+| Signal | Use |
+|---|---|
+| `u_solver_core` cycle, step, step_start, running | step timing and trace capture |
+| `gate_levels`, `u_gate.edge_now` | gate trace, edge events after a clk_gate release |
+| `rst_host`, `rst_solver`, `rst_gate`, `rst_dac`, `rst_sdram` | power-up, domain holds |
+| `solver_dac_hold_d` | DAC strobes while the bus is held |
+| `u_bridge_solver.req_toggle`, `u_bridge_gate.req_toggle` | no request toggle while held |
+| `hb_*` after the master select | bus accesses of the host link case |
+| lane `u_align`, `u_loop` (block_exp, a_valid, loop_sum), readout r4 and remainder write | unit test of the lane arithmetic |
+
+`tb/acc_top.sv` wires one lane and its pair readout as the tile does, and
+rebuilds the tile buses from value tables. It follows the tile's wiring by
+hand.
+
+## 5 Targets
+
+The following table gives the make targets of `mk/tb.mk`.
+
+| Target | Content |
+|---|---|
+| `test-tb` | lane arithmetic, schedule checks, short top-level runs and planted faults (CI) |
+| `latency-tb` | latency sweep at 24 and 26 elements, result appended to `runs/tb/latency.txt` |
+| `full-tb` | 100,000 steps of each test circuit, record in `runs/tb/full.md` |
+| `fourstate-tb` | four-state run in Icarus Verilog |
+| `coverage-tb` | the CI list on coverage builds, line coverage of `rtl/` against 90% |
+
+Each check of the CI list is also run once on a planted fault (a flipped
+trace bit, a moved readout, a wrong expected value or a lowered limit) and
+must fail on it with its own message.
