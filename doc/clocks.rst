@@ -26,7 +26,7 @@ clk_rx         125 MHz     PHY receive clock on rgmii_rxc          RGMII receive
 
 The watchdog clock (OSCG) comes with the flash update unit, which is not
 built yet. clk_osc and rgmii_rxc are placed on true PCLK inputs (section
-7). Every clock has a FREQUENCY constraint in constraints/qemt.lpf.
+14). Every clock has a FREQUENCY constraint in constraints/qemt.lpf.
 
 6.2 PLL settings
 ================
@@ -80,24 +80,8 @@ clk_sdram     rst_n_in low, PLL B unlocked            CONTROL bit 11
 clk_rx        held with clk_host inside host_port     none
 ============  ======================================  =================
 
-A reset of one domain alone has the following effects.
-
-* clk_host clears CONTROL, so RUN falls and every hold is released. The
-  run request in clk_solver is held with its bridge, so the solver stops
-  at the end of the step in progress.
-* clk_solver clears the solver core, the source generator registers and
-  outputs, the DAC mapper pipeline and the run request. The source tables
-  and the DAC mapper settings are memories and keep their contents (they
-  start at zero from the bitstream). STATUS bit 8 reads 1 and CONTROL bit 0
-  reads 0. The DAC bus pins return to mid-scale (code 0) with the strobes
-  idle, because their crossing is held, so the DACs keep their last codes.
-* clk_gate clears the filters, levels, tick counter, event FIFO, drop
-  counter and FILTER. STATUS bit 9 reads 1, and the solver reads
-  gate_levels as 0 until the first sample after the release.
-* clk_dac sets every DAC bus to mid-scale with the write strobes high, so
-  the DACs keep their last codes. STATUS bit 10 reads 1, and the codes of
-  the steps in between are lost.
-* clk_sdram has no logic yet. STATUS bit 11 reads 1.
+Section 10 gives what a reset of each domain clears and what the other
+domains observe while it is held.
 
 An access to a unit whose domain is in reset is answered with hb_err
 within six clk_host cycles of the request, without a request toggle. A
@@ -132,8 +116,8 @@ synchronizer in the receiving clock. The bound is the largest routed delay
 from the source flop to the first flop in the receiving clock, given in
 ns and in cycles of the sending and receiving clocks. The bounds that are
 smaller than one receiving period come from the sample timing of section
-6.6 and from the latency budget of section 11.2. clk_sdram_out has no crossing, because the cell that forwards it has no
-reset.
+6.6 and from the latency budget of section 11.2. clk_sdram_out has no
+crossing, because the cell that forwards it has no reset.
 
 ===  =============  =============  ================================  =======================  ======  ==========  =============
 No.  From           To             Signals                           Structure                Stages  Bound (ns)  Bound, cycles

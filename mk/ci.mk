@@ -20,6 +20,7 @@ CI_TARGETS := \
     test-host-link \
     test-tb \
     test-tb-host \
+    test-top \
     test-doc \
     test-ci \
     check-constraints \

@@ -13,8 +13,8 @@ TOP_SEED    ?= 1
 TOP_SEEDS   ?= 1 2 3 4
 TOP_DEVICE  := --85k --package CABGA554 --speed 8
 
-PERIPHERY_DIRS := common clock regbus source gate dac
-PERIPHERY_RTL  := $(sort $(foreach dir,$(PERIPHERY_DIRS),$(wildcard rtl/$(dir)/*.sv)))
+PERIPHERY_DIRS  := common clock regbus source gate dac
+PERIPHERY_RTL   := $(sort $(foreach dir,$(PERIPHERY_DIRS),$(wildcard rtl/$(dir)/*.sv)))
 PERIPHERY_UNITS := source_gen gate_capture dac_mapper dac_bus regbus_host regbus_solver cdc_handshake
 
 VERILATOR_LINT := verilator --lint-only -Wall syn/flow/lint.vlt -v $(ECP5_CELLS) syn/flow/ecp5_io_cells.v

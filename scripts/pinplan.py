@@ -311,7 +311,7 @@ def write_pins_doc(path, ports, assignment, pins):
                           used.get(bank, 0), bank_pins[bank] - used.get(bank, 0), BANK_USE.get(bank, "")))
     bank_rows.append(("Total", "", total_pins, total_used, total_pins - total_used, ""))
 
-    title = "7 Pins and Banks"
+    title = "14 Pins and Banks"
     lines = [
         "=" * len(title),
         title,
@@ -328,8 +328,8 @@ def write_pins_doc(path, ports, assignment, pins):
         "Bank 0 runs at 2.5 V for the Ethernet PHY, and every other bank at",
         "3.3 V. No other signal is at 2.5 V, so the rest of bank 0 stays empty.",
         "",
-        "7.1 Bank use",
-        "============",
+        "14.1 Bank use",
+        "=============",
         "",
         "The following table gives the use of each bank. Every bank holds the",
         "signals that the architecture plan gives it, and banks 2, 3, 4, 6 and 7",
@@ -339,7 +339,8 @@ def write_pins_doc(path, ports, assignment, pins):
     lines += rst_table(("Bank", "VCCIO", "User I/O", "Used", "Free", "Signals"), bank_rows)
     lines += [
         "",
-        "The oscillator (clk_osc) and the receive clock (rgmii_rxc) are placed on",
+        "All I/O is single-ended, so no pin is paired with its complement. The",
+        "oscillator (clk_osc) and the receive clock (rgmii_rxc) are placed on",
         "the true PCLK inputs of banks 7 and 0, which reach the primary clock",
         "network directly. The flash chip select and data lines use the master",
         "SPI pins of bank 8 (CSSPIN and D0 to D3), because the flash also holds",
@@ -348,8 +349,8 @@ def write_pins_doc(path, ports, assignment, pins):
         "in one bank in edge order, so its data, select and write strobe lines",
         "have similar lengths.",
         "",
-        "7.2 Pin table",
-        "=============",
+        "14.2 Pin table",
+        "==============",
         "",
         "The following table gives the pin, bank and I/O standard of every port",
         "of qemt_top.",

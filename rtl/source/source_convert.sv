@@ -60,12 +60,16 @@ module source_convert #(
 
     assign aligned = {magnitude1, 24'h0} << shift1;
 
+    // The exponent and its range tests are formed here for both outcomes of
+    // the rounding carry, which stage 3 then only selects.
     logic               sign2;
     logic               zero2;
     logic [23:0]        significand2;
     logic               guard2;
     logic               sticky2;
-    logic signed [10:0] biased2;
+    logic [7:0]         exponent2   [2];
+    logic               underflow2  [2];
+    logic               overflow2   [2];
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -74,14 +78,23 @@ module source_convert #(
             significand2 <= '0;
             guard2       <= 1'b0;
             sticky2      <= 1'b0;
-            biased2      <= '0;
+            for (int k = 0; k < 2; k++) begin
+                exponent2[k]  <= '0;
+                underflow2[k] <= 1'b1;
+                overflow2[k]  <= 1'b0;
+            end
         end else begin
             sign2        <= sign1;
             zero2        <= zero1;
             significand2 <= aligned[WIDTH+23 -: 24];
             guard2       <= aligned[WIDTH-1];
             sticky2      <= |aligned[WIDTH-2:0];
-            biased2      <= biased1;
+            exponent2[0]  <= biased1[7:0];
+            exponent2[1]  <= biased1[7:0] + 1'b1;
+            underflow2[0] <= biased1 <= 0;
+            underflow2[1] <= biased1 <= -1;
+            overflow2[0]  <= biased1 >= 255;
+            overflow2[1]  <= biased1 >= 254;
         end
     end
 
@@ -89,21 +102,21 @@ module source_convert #(
     // Stage 3  round to nearest even, range
     // ------------------------------------------------------------------------
 
-    logic [24:0]        rounded;
-    logic signed [10:0] biased;
+    logic [24:0] rounded;
+    logic        carry;
 
     always_comb begin
         rounded = {1'b0, significand2} + {24'h0, guard2 && (sticky2 || significand2[0])};
-        biased  = biased2 + (rounded[24] ? 11'sd1 : 11'sd0);
+        carry   = rounded[24];
 
-        if (zero2 || biased <= 0)
+        if (zero2 || underflow2[carry])
             result = {sign2 && !zero2, 31'h0};
-        else if (biased >= 255)
+        else if (overflow2[carry])
             result = {sign2, 8'hFE, 23'h7FFFFF};
-        else if (rounded[24])
-            result = {sign2, biased[7:0], rounded[23:1]};
+        else if (carry)
+            result = {sign2, exponent2[1], rounded[23:1]};
         else
-            result = {sign2, biased[7:0], rounded[22:0]};
+            result = {sign2, exponent2[0], rounded[22:0]};
     end
 
 endmodule

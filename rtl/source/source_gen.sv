@@ -151,24 +151,33 @@ module source_gen (
     // was idle, breaks the sequence. After CLEAR it reads step 0xFFFFFFFF and
     // takes P(1) = PHASE0 + STEP, which the idle adder holds. A restart
     // without CLEAR repeats the last step number and keeps that step's phase.
-    // Both tests use registered flags, because step_start comes late.
+    // step_start comes late from the core and would drive every phase
+    // register, so the phases change at the end of cycle 1 from registered
+    // flags, and channel 0 takes its new phase through a bypass.
     logic [31:0] multiplier;
     logic [4:0]  serial_count;
     logic        serial_busy;
     logic        was_running;
+    logic        started;
+    logic        prologue;
     logic        cleared;
     logic [31:0] phase_acc     [4];
     logic [31:0] phase_addend  [4];
     logic [31:0] phase_sum     [4];
     logic [31:0] phase_current [4];
     logic [31:0] phase_next    [4];
+    logic [31:0] phase_new     [4];
 
     always_ff @(posedge clk) begin
         if (rst) begin
             was_running <= 1'b0;
+            started     <= 1'b0;
+            prologue    <= 1'b0;
             cleared     <= 1'b1;
         end else begin
             was_running <= running;
+            started     <= step_start;
+            prologue    <= !was_running;
             cleared     <= step == 32'hFFFF_FFFF;
         end
     end
@@ -176,6 +185,9 @@ module source_gen (
     always_comb begin
         for (int c = 0; c < 4; c++) begin
             phase_sum[c] = phase_acc[c] + (multiplier[0] ? phase_addend[c] : 32'h0);
+            if (prologue && cleared) phase_new[c] = phase_sum[c];
+            else if (prologue)       phase_new[c] = phase_current[c];
+            else                     phase_new[c] = phase_next[c];
         end
     end
 
@@ -190,15 +202,14 @@ module source_gen (
                 phase_current[c] <= '0;
                 phase_next[c]    <= '0;
             end
-        end else if (step_start) begin
+        end else if (started) begin
             serial_busy  <= 1'b1;
             serial_count <= '0;
             multiplier   <= step + 32'd3;
             for (int c = 0; c < 4; c++) begin
-                phase_acc[c]    <= phase0[c];
-                phase_addend[c] <= phase_step[c];
-                if (!was_running && cleared) phase_current[c] <= phase_sum[c];
-                else if (was_running)        phase_current[c] <= phase_next[c];
+                phase_acc[c]     <= phase0[c];
+                phase_addend[c]  <= phase_step[c];
+                phase_current[c] <= phase_new[c];
             end
         end else if (serial_busy) begin
             multiplier   <= multiplier >> 1;
@@ -225,12 +236,12 @@ module source_gen (
     // ------------------------------------------------------------------------
 
     // Each table has one read port, so the table stays in one DP16KD. The
-    // lookup owns it in cycle 1, and a host read that meets that cycle is
+    // lookup owns it in cycle 2, and a host read that meets that cycle is
     // answered one cycle later.
     logic [31:0] table_value [4];
     logic [31:0] read_word   [4];
 
-    assign lookup_cycle = cycle_count == 7'd1;
+    assign lookup_cycle = cycle_count == 7'd2;
 
     for (genvar c = 0; c < 4; c++) begin : g_table
         logic [31:0] memory [512];
@@ -249,7 +260,7 @@ module source_gen (
 
         always_ff @(posedge clk) begin
             if (rst)                      table_value[c] <= '0;
-            else if (cycle_count == 7'd2) table_value[c] <= read_q;
+            else if (cycle_count == 7'd3) table_value[c] <= read_q;
         end
 
         assign read_word[c] = read_q;
@@ -323,8 +334,11 @@ module source_gen (
         end
     end
 
+    logic [25:0] load_phase;
+
     assign load         = first_load || next_load;
     assign load_channel = first_load ? 2'd0 : cordic_channel + 1'b1;
+    assign load_phase   = first_load ? phase_new[0][31:6] : phase_current[load_channel][31:6];
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -347,8 +361,8 @@ module source_gen (
             if (load) begin
                 x              <= $signed({3'b000, amp[load_channel]});
                 y              <= '0;
-                z              <= $signed({3'b000, phase_current[load_channel][29:6]});
-                quadrant       <= phase_current[load_channel][31:30];
+                z              <= $signed({3'b000, load_phase[23:0]});
+                quadrant       <= load_phase[25:24];
                 cordic_channel <= load_channel;
                 cordic_iter    <= '0;
                 cordic_busy    <= 1'b1;

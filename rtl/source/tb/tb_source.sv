@@ -66,7 +66,7 @@ module tb_source;
     // Step timebase
     // ------------------------------------------------------------------------
 
-    // A table read is issued in cycle 1 of every step, where the lookup holds
+    // A table read is issued in cycle 2 of every step, where the lookup holds
     // the read port.
     logic [31:0] table_shadow [4096];
     logic        table_known  [4096];
@@ -94,9 +94,10 @@ module tb_source;
             end
         end
 
-        // Table read presented in cycle 1
+        // Table read presented in cycle 2
         entry = ($urandom % 4) * 1024 + 512 + $urandom % 512;
         if (table_known[entry]) begin
+            @(posedge clk);
             req  <= 1'b1;
             we   <= 1'b0;
             addr <= 12'(entry);
