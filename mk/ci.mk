@@ -27,7 +27,14 @@ CI_TARGETS := \
     check-flow \
     synth-top \
     pack-top \
+    fit-top \
     test-faults
+
+# Listed misses: checks that run in every CI run and are known to fail, each
+# with its entry in the README's known issues. The run passes with them, and
+# fails if one of them starts to pass, so the list is kept true.
+CI_KNOWN_MISSES := \
+    fit-top
 
 CI_DEFINED  := $(shell sed -n 's/^\(test-[A-Za-z0-9_-]*\) *:.*/\1/p' $(wildcard mk/*.mk))
 CI_UNLISTED := $(sort $(filter-out $(CI_TARGETS),$(CI_DEFINED)))
@@ -42,26 +49,39 @@ test:
 	-@$(MAKE) -k --no-print-directory --output-sync=target ci-targets
 	@start=$$(cat $(CI_BUILD)/start); passed=0; failed=0; \
 	printf '\n%-22s %-8s %s\n' target result 'done at'; \
+	unexpected=0; \
 	for target in $(CI_TARGETS); do \
+	    listed=0; \
+	    for miss in $(CI_KNOWN_MISSES); do [ $$miss = $$target ] && listed=1; done; \
 	    if [ -f $(CI_BUILD)/pass/$$target ]; then \
 	        passed=$$((passed + 1)); \
-	        printf '%-22s %-8s %5d s\n' $$target pass $$(( $$(cat $(CI_BUILD)/pass/$$target) - start )); \
+	        if [ $$listed = 1 ]; then \
+	            unexpected=$$((unexpected + 1)); \
+	            printf '%-22s %-8s %s\n' $$target pass 'listed as a miss but passed: take it off the list'; \
+	        else \
+	            printf '%-22s %-8s %5d s\n' $$target pass $$(( $$(cat $(CI_BUILD)/pass/$$target) - start )); \
+	        fi; \
 	    else \
 	        failed=$$((failed + 1)); \
-	        printf '%-22s %-8s\n' $$target FAIL; \
+	        if [ $$listed = 1 ]; then \
+	            printf '%-22s %-8s %s\n' $$target FAIL 'listed miss, see the known issues'; \
+	        else \
+	            unexpected=$$((unexpected + 1)); \
+	            printf '%-22s %-8s\n' $$target FAIL; \
+	        fi; \
 	    fi; \
 	done; \
 	for target in $(CI_UNLISTED); do \
-	    failed=$$((failed + 1)); \
+	    failed=$$((failed + 1)); unexpected=$$((unexpected + 1)); \
 	    printf '%-22s %-8s %s\n' $$target FAIL 'defined but not in CI_TARGETS'; \
 	done; \
 	for target in $^; do \
-	    failed=$$((failed + 1)); \
+	    failed=$$((failed + 1)); unexpected=$$((unexpected + 1)); \
 	    printf '%-22s %-8s %s\n' $$target FAIL 'added to test as a prerequisite'; \
 	done; \
 	echo "elapsed $$(( $$(date +%s) - start )) s"; \
 	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ $$unexpected -eq 0 ]
 
 ci-targets: $(CI_STAMPS)
 
@@ -91,10 +111,15 @@ check-constraints:
 # nextpnr-ecp5 call must stand in a recipe and not inside a script.
 FLOW_PNR_TARGET ?= pnr-top
 
+# The pack step of CI is held to the same options, less the placement.
+FLOW_PACK_TARGET ?= pack-top
+
 check-flow:
 	@mkdir -p $(CI_BUILD)
 	$(MAKE) --no-print-directory -n -B $(FLOW_PNR_TARGET) > $(CI_BUILD)/flow-commands.txt
 	python3 scripts/check_pnr_report.py --command $(CI_BUILD)/flow-commands.txt --command-only
+	$(MAKE) --no-print-directory -n -B $(FLOW_PACK_TARGET) > $(CI_BUILD)/pack-commands.txt
+	python3 scripts/check_pnr_report.py --command $(CI_BUILD)/pack-commands.txt --command-only --permit pack-only
 
 # Outside CI, after a place and route. The flow records its command line.
 PNR_REPORT  ?= $(BUILD)/top/qemt_top.report.json

@@ -20,6 +20,10 @@ test-host-link: lint-host-link
 	@mkdir -p $(HOST_LINK_DIR)
 	python3 -m pytest -q -p no:cacheprovider --basetemp=$(HOST_LINK_DIR)/pytest tests/host_link
 
+# Elaboration only, the build step of planted faults
+elab-host-link:
+	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module host_port syn/flow/lint.vlt $(ECP5_CELLS) $(HOST_LINK_RTL)
+
 lint-host-link:
 	@mkdir -p $(HOST_LINK_DIR)
 	verilator --lint-only -Wall --top-module host_port syn/flow/lint.vlt $(ECP5_CELLS) $(HOST_LINK_RTL)

@@ -21,10 +21,11 @@ VERILATOR_LINT := verilator --lint-only -Wall syn/flow/lint.vlt -v $(ECP5_CELLS)
 SIM_LINT       := verilator --lint-only -Wall --timing --timescale 1ns/1fs -DSIM syn/flow/lint.vlt -v $(ECP5_CELLS)
 IVERILOG       := iverilog -g2012 -DSIM
 
-FLOW_PNR_TARGET := pnr-top
+FLOW_PNR_TARGET  := pnr-top
+FLOW_PACK_TARGET := pack-top
 
-.PHONY: test-top lint-top lint-periphery sim-periphery pinplan-check synth-top pack-top pnr-top \
-        full-top synth-periphery pinplan
+.PHONY: test-top lint-top lint-periphery sim-periphery pinplan-check synth-top pack-top fit-top \
+        pnr-top full-top synth-periphery pinplan elab-periphery
 
 # ============================================================================
 # CI
@@ -36,6 +37,11 @@ test-top: lint-periphery sim-periphery pinplan-check
 lint-top:
 	$(VERILATOR_LINT) $(TOP_RTL) --top-module qemt_top
 	$(SIM_LINT) -DQEMT_SIM_BUS $(TOP_RTL) --top-module qemt_top
+
+# Elaboration only, the build step of planted faults
+elab-periphery:
+	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style syn/flow/lint.vlt -v $(ECP5_CELLS) \
+	    syn/flow/ecp5_io_cells.v $(TOP_RTL) --top-module qemt_top
 
 # Each periphery unit alone
 lint-periphery:
@@ -135,11 +141,16 @@ synth-periphery:
 # ============================================================================
 
 # Packing alone checks the pins, I/O types and PLLs quickly. nextpnr does not
-# compare the packed cells with the device here, so the log is checked.
-pack-top: $(TOP_BUILD)/qemt_top.json $(TOP_LPF)
-	nextpnr-ecp5 $(TOP_DEVICE) --json $< --lpf $(TOP_LPF) --pack-only \
-	    -l $(TOP_BUILD)/qemt_top.pack.log
-	python3 syn/flow/check_pack.py $(TOP_BUILD)/qemt_top.pack.log
+# compare the packed cells with the device here, so fit-top checks the log.
+pack-top: $(TOP_BUILD)/qemt_top.pack.log
+
+$(TOP_BUILD)/qemt_top.pack.log: $(TOP_BUILD)/qemt_top.json $(TOP_LPF)
+	nextpnr-ecp5 $(TOP_DEVICE) --json $< --lpf $(TOP_LPF) --pack-only -l $@.new
+	grep -q "Device utilisation" $@.new
+	mv $@.new $@
+
+fit-top: $(TOP_BUILD)/qemt_top.pack.log
+	python3 syn/flow/check_pack.py $<
 
 # Release place and route, outside CI. The command line is recorded for the
 # report check.

@@ -353,9 +353,18 @@ def op_lpf_locate_drop(line):
 PNR_OPTION_WORDS = ("--lpf", "--speed", "--package", "--85k", "--json", "--report", "--textcfg", "--seed")
 
 
+def is_pnr_line(line):
+    """A nextpnr-ecp5 command line, or a line of its options, but not another tool's --lpf."""
+    code = line.split("#", 1)[0]
+    if re.search(r"nextpnr-ecp5\b", code):
+        return True
+    words = [word for word in PNR_OPTION_WORDS if word != "--lpf"]
+    return any(re.search(r"(?<!\S)" + re.escape(word) + r"\b", code) for word in words)
+
+
 def flow_insert(line, option):
     """Add an option to a nextpnr-ecp5 command line, after the program name or before its first option."""
-    if option in line:
+    if option in line or not is_pnr_line(line):
         return []
     code = line.split("#", 1)[0]
     match = re.search(r"nextpnr-ecp5\b", code)
@@ -376,11 +385,15 @@ def op_flow_allow_fail(line):
 
 
 def op_flow_speed_grade(line):
+    if not is_pnr_line(line):
+        return []
     return [replace_span(line, match.start(1), match.end(1), "6")
             for match in re.finditer(r"--speed[= ]\s*(8)\b", line)]
 
 
 def op_flow_drop_lpf(line):
+    if not is_pnr_line(line):
+        return []
     return [(line[:match.start()] + line[match.end():]).strip()
             for match in re.finditer(r"(?:^|\s)--lpf(?:=|\s+)\S+", line)]
 

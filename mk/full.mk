@@ -1,0 +1,11 @@
+# ============================================================================
+# full.mk  Full-size runs outside CI
+# ============================================================================
+
+BUILD ?= build
+
+.PHONY: full
+
+# Model checks, 100 ms reference comparisons, full-length testbench runs,
+# latency sweep, four-state run, coverage and place and route on four seeds
+full: model full-host full-tb latency-tb fourstate-tb coverage-tb full-top
