@@ -98,6 +98,12 @@ def main():
     offsets = [rng.choice([0, 0, 0, 0x0100, 0xFF00, 0x2000, 0xE000, rng.getrandbits(16), 0x7FFF, 0x8000])
                for _ in range(16)]
 
+    # Flushed probe values under the largest gains, where a zero that is not
+    # forced would still round to a nonzero code
+    gains[14] = 0x7F000000
+    gains[15] = 0x7EFFFFFF
+    flushed = [0x00000000, 0x80000000, 0x00400000, 0x807FFFFF]
+
     writes = []
     for k, word in enumerate(probe_words):
         writes.append((0x100 + k, word))
@@ -113,6 +119,9 @@ def main():
             word = probe_words[channel_probe[c]]
             if word not in values:
                 values[word] = random_value(rng)
+        if step % 2 == 0:
+            for c in (14, 15):
+                values[probe_words[channel_probe[c]]] = flushed[(step // 2 + c) % len(flushed)]
         codes = [code(values[probe_words[channel_probe[c]]], gains[c], offsets[c]) for c in range(16)]
         steps.append("%d %d %s %s" % (step, len(values),
                                       " ".join("%03x:%08x" % item for item in sorted(values.items())),
