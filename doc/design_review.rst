@@ -6,8 +6,9 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who reported only faults that they could show
 with a worked case. A second review covered the plan as changed by the first.
 Rows R1 to R8 come from the first review, S1 to S5 from the second, and D1 to
-D7 were found while the budgets and unit definitions of sections 10 to 13
-were derived. Severity is serious when a requirement fails, moderate when a
+D8 were found while the budgets, unit definitions and reference runs were
+derived. Rows V1 to V5 come from a review of the specification as changed by
+the first two, by a reader who had only the requirements and sections 1 to 5. Severity is serious when a requirement fails, moderate when a
 margin or a unit cannot be built as defined, and minor when two texts
 disagree without a failing circuit.
 
@@ -165,8 +166,8 @@ reason for none, and the test or run that covers it.
        previous sample but no value for an input without an edge, so the
        per-step edge flag of the capture trigger cannot be formed.
      - moderate
-     - Open in section 3.2. The gate RTL and section 6.6 use tick 255 for
-       no edge, which section 3.2 should define.
+     - Section 3.2 now gives tick 255 for an input without an edge, as the
+       gate RTL and section 6.6 use.
      - Capture trigger test on the gate-edge source
    * - D4
      - The probe port returns the source values of the step in progress. The
@@ -188,15 +189,66 @@ reason for none, and the test or run that covers it.
      - Section 2.7 forbids writes to inverses, coefficients and programs
        while RUN is set but gave no outcome for such a write.
      - minor
-     - Section 5.1 now answers hb_err with the entry unchanged. Its list
-       still lacks the slot table, which section 2.7 restricts too.
+     - Section 5.1 now answers hb_err with the entry unchanged, for the slot
+       table too, while RUN is set or the last step is still running.
      - Register test of a load write while running
    * - D7
      - The DAC mapper reads its first channel at cycle 68, but the current
        of slot 4 in an odd lane (tile slot 9, 19 or 29) is readable only
        from cycle 69, so a channel 0 on that probe shows i(n-1).
      - moderate
-     - Open. The reads must start at cycle 69, which the latency budget of
-       section 11.2 already assumes.
+     - The mapper reads its probes in cycles 69 to 84, which the latency
+       budget of section 11.2 assumes.
      - DAC trace against the model with channel 0 on the current of tile
        slot 9
+   * - D8
+     - A diode bridge whose DC side reaches ground only through blocking
+       diodes (off conductance) has inverse entries near 1/G_off. The
+       binary32 rounding of an injection of about 3.8 x 10^5 A is then
+       amplified into kilovolts, and the model leaves the bar after 2,550
+       steps and overflows after every diode blocks.
+     - serious
+     - Open. The test circuit carries two 47 uF common-mode capacitors and a
+       backward Euler link capacitor, which keep the node grounded. A
+       circuit without such a path is not refused yet.
+     - Diode bridge of the main image against the double-precision
+       reference, run record of section 8
+   * - V1
+     - The stored remainder kept the block of the readout that made it, so
+       after 2.0 a later value of 0x2B812345 in the same accumulator was
+       shifted out and read 0x2B800000.
+     - moderate
+     - The remainder is a term with its own block (section 1.5), and a zero
+       remainder is not stored.
+     - Model unit test of a large then a small readout
+   * - V2
+     - The CORDIC fragment defined >> as an arithmetic shift of signed
+       values, so the quadrant of P = 0x80000000 read as -2 and the output
+       as -1.647 AMP instead of 0.
+     - minor
+     - P, q and z0 are unsigned (section 3.1).
+     - Source generator unit test over all quadrants
+   * - V3
+     - An access to a held domain, an unmapped address or a load write while
+       running had no defined answer. With the bridge waiting for a held
+       solver domain, hb_ack never came and the host could not release the
+       reset.
+     - moderate
+     - Each such access is answered at once with hb_err and no effect
+       (section 5.1).
+     - Error and reset tests of the top-level testbench
+   * - V4
+     - The trace did not say when STATUS is taken, and section 2.7 gave 36-bit
+       entries by index only, so entry 1 could be read at 0x20001 or
+       0x20002.
+     - minor
+     - STATUS is taken when the trace line is complete (section 4.4), and
+       entry m is at offsets 2m and 2m+1 (section 2.7).
+     - Top-level comparison of every trace line, model image tests
+   * - V5
+     - One program EBR per lane and one 512-entry table per source channel
+       need 96 and 16 DP16KD, above the 88 and 4 of the requirements.
+     - minor
+     - None. The requirements' figures are estimates and the device holds
+       208. The counts are given in section 11.5.
+     - Synthesis of the whole image

@@ -51,8 +51,8 @@ has been stable for FILTER ticks. Every change of the filtered level is an
 edge event with the input, the new level, the step number and the tick (0 to
 149) in the step. At cycle 80 of each step the solver sends a sample request.
 The gate domain answers with the 32 filtered levels and, per input, the tick
-of the last edge since the previous sample, held stable until the next
-request. The solver uses the levels to decide state(n+1). The ticks are
+of the last edge since the previous sample (255 for an input without an
+edge), held stable until the next request. The solver uses the levels to decide state(n+1). The ticks are
 carried with the levels, and their use in a part-step correction is not
 defined yet.
 
