@@ -77,7 +77,7 @@ Part    bank_part(const Accumulator &accumulator, bool half, bool negative);
 Readout merge_and_round(const Part *parts, int count);
 
 // ============================================================================
-// Binary32 helpers
+// Binary32 conversions
 // ============================================================================
 
 uint32_t binary32_multiply(uint32_t a, uint32_t b);
