@@ -169,22 +169,31 @@ module acc_loop (
 
     logic        a_valid;
     logic [3:0]  a_target;
-    logic        a_same;
+    logic        a_use_loop;
     logic [65:0] a_prefetch;
     logic [1:0]  a_shift_acc;
-    logic        a_keep_acc;
     logic [65:0] a_term [2];
     logic [1:0]  a_carry;
     logic [65:0] loop_value;
 
+    function automatic logic [65:0] block_shift(input logic [65:0] value,
+                                                input logic [1:0]  shift);
+        logic [65:0] by16;
+        by16 = shift[0] ? {{16{value[65]}}, value[65:16]} : value;
+        return shift[1] ? {{32{by16[65]}}, by16[65:32]} : by16;
+    endfunction
+
     // Consecutive adds into one accumulator take the loop register, because
     // the bank copy read here does not hold the sum of the previous cycle.
+    // The bank copy is shifted here, and the loop register in the loop.
+    logic same_target;
+    assign same_target = a_valid && (a_target == x2_target);
+
     always_ff @(posedge clk) begin
         a_target    <= x2_target;
-        a_same      <= a_valid && (a_target == x2_target);
-        a_prefetch  <= acc_mem[x2_target];
+        a_use_loop  <= same_target && keep_acc;
+        a_prefetch  <= (!same_target && keep_acc) ? block_shift(acc_mem[x2_target], shift_acc) : 66'd0;
         a_shift_acc <= shift_acc;
-        a_keep_acc  <= keep_acc;
         a_term[0]   <= term_part[0];
         a_term[1]   <= term_part[1];
         a_carry     <= term_carry;
@@ -196,14 +205,13 @@ module acc_loop (
 
     // The accumulator and both terms meet in a carry-save stage, with the
     // two term carries in the free low bit and the adder carry input.
-    logic [65:0] loop_source, loop_by16, loop_by32, loop_operand;
+    logic [65:0] loop_by16, loop_operand;
     logic [65:0] save_sum, save_carry, loop_sum;
 
     always_comb begin
-        loop_source  = a_same ? loop_value : a_prefetch;
-        loop_by16    = a_shift_acc[0] ? {{16{loop_source[65]}}, loop_source[65:16]} : loop_source;
-        loop_by32    = a_shift_acc[1] ? {{32{loop_by16[65]}}, loop_by16[65:32]} : loop_by16;
-        loop_operand = a_keep_acc ? loop_by32 : 66'd0;
+        loop_by16    = !a_use_loop ? 66'd0
+                     : a_shift_acc[0] ? {{16{loop_value[65]}}, loop_value[65:16]} : loop_value;
+        loop_operand = (a_shift_acc[1] ? {{32{loop_by16[65]}}, loop_by16[65:32]} : loop_by16) | a_prefetch;
         save_sum     = loop_operand ^ a_term[0] ^ a_term[1];
         save_carry   = {(loop_operand[64:0] & a_term[0][64:0]) | (loop_operand[64:0] & a_term[1][64:0])
                         | (a_term[0][64:0] & a_term[1][64:0]), a_carry[0]};

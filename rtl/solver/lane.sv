@@ -128,6 +128,15 @@ module lane (
     logic [3:0]  s0_target;
     logic [2:0]  s0_ro_kind;
     logic [3:0]  s0_ro_index;
+    logic [15:0] s0_take_hit;
+    logic [3:0]  w_take_acc;
+
+    always_comb
+        case (w_ro_kind)
+            3'd1:    w_take_acc = w_ro_index;
+            3'd4:    w_take_acc = 4'd14;
+            default: w_take_acc = 4'd4 + w_ro_index;
+        endcase
 
     always_ff @(posedge clk) begin
         s0_p1_kind   <= w_p1_kind;
@@ -139,6 +148,7 @@ module lane (
         s0_target    <= w_target;
         s0_ro_kind   <= (w_ro_kind > 3'd4) ? 3'd0 : w_ro_kind;
         s0_ro_index  <= w_ro_index;
+        s0_take_hit  <= (w_ro_kind != 3'd0 && w_ro_kind <= 3'd4) ? 16'(1) << w_take_acc : 16'd0;
     end
 
     // ------------------------------------------------------------------------
@@ -164,17 +174,9 @@ module lane (
     // and every readout but a current one clears the touched bit.
     logic [15:0] take_hit;
     logic        take_clear;
-    logic [3:0]  take_acc;
 
-    always_comb begin
-        case (s0_ro_kind)
-            3'd1:    take_acc = s0_ro_index;
-            3'd4:    take_acc = 4'd14;
-            default: take_acc = 4'd4 + s0_ro_index;
-        endcase
-        take_hit   = ro_issue ? 16'(1) << take_acc : 16'd0;
-        take_clear = s0_ro_kind != 3'd2;
-    end
+    assign take_hit   = issue_active ? s0_take_hit : 16'd0;
+    assign take_clear = s0_ro_kind != 3'd2;
 
     logic        s1_p1_valid, s1_p2_valid;
     logic [1:0]  s1_p1_kind;

@@ -27,6 +27,7 @@ module readout (
     output logic [2:0]        res_kind,
     output logic [3:0]        res_index,
     output logic [31:0]       res_data,
+    output logic [31:0]       res_key,
     output logic              res_overflow
 );
 
@@ -82,6 +83,7 @@ module readout (
     logic [3:0]  r1_index, r1_acc;
     logic        r1_keeps;
     logic [3:0]  r1_entry;
+    logic [9:0]  r1_ih_select;
 
     always_ff @(posedge clk) begin
         r1_lane   <= req_lane;
@@ -90,6 +92,11 @@ module readout (
         r1_acc    <= req_acc;
         r1_keeps  <= req_keeps;
         r1_entry  <= slot_entry[req_lane][req_index[2:0]];
+        r1_ih_select <= '0;
+        for (int l = 0; l < 2; l++)
+            for (int j = 0; j < 5; j++)
+                if (req_lane == 1'(l) && req_index == 4'(j))
+                    r1_ih_select[5*l + j] <= 1'b1;
     end
 
     // ------------------------------------------------------------------------
@@ -110,17 +117,28 @@ module readout (
     logic        r7_valid;
     logic        r7_lane;
     logic [2:0]  r7_kind;
-    logic [3:0]  r7_index;
+    logic [3:0]  r7_index, r7_acc;
+    logic [22:0] r7_sig, r7_sig_up;
+    logic [7:0]  r7_exp, r7_exp_up;
+    logic        r7_increment, r7_carry;
+    logic [27:0] r7_low;
+    logic        r7_low_zero, r7_low_ones;
+    logic        r7_rest;
+    logic        r7_saturate, r7_underflow, r7_exp_ge25;
+    logic        r7_sign, r7_zero;
 
     logic [31:0] ih_read, term_raw;
     logic        ih_bypass;
+    logic        term_zero_now;
+    logic [3:0]  term_block_now;
+    logic        r7_out_zero;
+    logic [3:0]  r7_out_block;
+    logic [3:0]  bank_block_now, rem_block_now, early_block;
 
     always_comb begin
         ih_read = '0;
-        for (int l = 0; l < 2; l++)
-            for (int j = 0; j < 5; j++)
-                if (r1_lane == 1'(l) && r1_index == 4'(j))
-                    ih_read = ih_value[5*l + j];
+        for (int s = 0; s < 10; s++)
+            ih_read |= {32{r1_ih_select[s]}} & ih_value[s];
         ih_bypass = r7_valid && r7_kind == KIND_HISTORY && r7_lane == r1_lane
                     && r7_index == r1_index;
         if (r1_kind == KIND_LINE)
@@ -129,6 +147,23 @@ module readout (
             term_raw = res_data;
         else
             term_raw = ih_read;
+
+        // Exponent flags of a bypassed result come from the R7 registers
+        // rather than from its packed word.
+        r7_out_zero  = r7_zero || (!r7_saturate && r7_underflow);
+        r7_out_block = r7_saturate ? 4'd15 : r7_carry ? r7_exp_up[7:4] : r7_exp[7:4];
+        if (r1_kind != KIND_LINE && ih_bypass) begin
+            term_zero_now  = r7_out_zero;
+            term_block_now = r7_out_zero ? 4'd0 : r7_out_block;
+        end else begin
+            term_zero_now  = term_raw[30:23] == 8'd0;
+            term_block_now = term_zero_now ? 4'd0 : term_raw[30:27];
+        end
+
+        // Larger block of the bank and remainder parts, ahead of the term
+        bank_block_now = take_touched[r1_lane] ? take_block[r1_lane] : 4'd0;
+        rem_block_now  = rem_on ? rem_read[35:32] : 4'd0;
+        early_block    = (bank_block_now > rem_block_now) ? bank_block_now : rem_block_now;
     end
 
     logic        r2_valid;
@@ -137,9 +172,12 @@ module readout (
     logic [3:0]  r2_index, r2_acc;
     logic [3:0]  r2_bank_block;
     logic        r2_bank_on;
+    logic [3:0]  r2_term_block;
+    logic        r2_term_zero;
+    logic [3:0]  r2_early_block;
     logic        r2_half, r2_negate;
     logic        r2_term_on, r2_term_sign;
-    logic [30:0] r2_term;
+    logic [26:0] r2_term;
     logic        r2_rem_on, r2_rem_sign;
     logic [3:0]  r2_rem_block;
     logic [42:0] r2_rem_field;
@@ -151,9 +189,12 @@ module readout (
         r2_acc        <= r1_acc;
         r2_bank_block <= take_block[r1_lane];
         r2_bank_on    <= take_touched[r1_lane];
+        r2_term_zero  <= term_zero_now;
+        r2_term_block <= term_block_now;
+        r2_early_block <= early_block;
         r2_half       <= r1_kind == KIND_CURRENT && r1_entry[3];
         r2_negate     <= r1_kind == KIND_CURRENT && r1_entry[2];
-        r2_term       <= term_raw[30:0];
+        r2_term       <= term_raw[26:0];
         case (r1_kind)
             KIND_CURRENT: begin
                 r2_term_on   <= 1'b1;
@@ -185,8 +226,6 @@ module readout (
     assign read_addr = r2_acc;
 
     logic [65:0] bank_raw, bank_scaled;
-    logic        term_zero;
-    logic [3:0]  term_block;
     logic [42:0] term_field;
     logic [3:0]  part_block [3];
     logic [2:0]  part_on;
@@ -195,18 +234,13 @@ module readout (
     always_comb begin
         bank_raw    = read_value[r2_lane];
         bank_scaled = r2_half ? {bank_raw[65], bank_raw[65:1]} : bank_raw;
-        term_zero   = r2_term[30:23] == 8'd0;
-        term_block  = term_zero ? 4'd0 : r2_term[30:27];
-        term_field  = term_zero ? 43'd0 : {15'd0, 1'b1, r2_term[22:0], 4'd0} << r2_term[26:23];
+        term_field  = r2_term_zero ? 43'd0 : {15'd0, 1'b1, r2_term[22:0], 4'd0} << r2_term[26:23];
 
         part_block[0] = r2_bank_block;
-        part_block[1] = term_block;
+        part_block[1] = r2_term_block;
         part_block[2] = r2_rem_block;
         part_on       = {r2_rem_on, r2_term_on, r2_bank_on};
-        merge_block   = 4'd0;
-        for (int i = 0; i < 3; i++)
-            if (part_on[i] && part_block[i] > merge_block)
-                merge_block = part_block[i];
+        merge_block   = (r2_term_on && r2_term_block > r2_early_block) ? r2_term_block : r2_early_block;
     end
 
     logic        r3_valid;
@@ -394,6 +428,7 @@ module readout (
     logic [1:0]  by4;
     logic        below_window;
     logic [9:0]  lead_exp;
+    logic [3:0]  sticky_or, rest_or;
 
     always_comb begin
         case (r5_lead_block)
@@ -405,6 +440,14 @@ module readout (
         endcase
         by4          = 2'd3 - r5_lead_bit[3:2];
         coarse_by4   = coarse << {by4, 2'b00};
+
+        // The bits below the round bit and below the remainder field end at
+        // bit 41 - d and 14 - d of the window after the last shift by d. Here
+        // the ORs up to bit 38 and 11 of that window are formed for each step
+        // of the shift by four, ahead of the shift itself.
+        sticky_or = {coarse[26:0] != 27'd0, coarse[30:0] != 31'd0,
+                     coarse[34:0] != 35'd0, coarse[38:0] != 39'd0};
+        rest_or   = {1'b0, coarse[3:0] != 4'd0, coarse[7:0] != 8'd0, coarse[11:0] != 12'd0};
         below_window = r5_lead_block == 3'd4 && r5_mag[12:0] != 13'd0;
         lead_exp = {3'd0, r5_lead_block, r5_lead_bit} + {2'd0, r5_block, 4'd0} - 10'd43;
     end
@@ -415,6 +458,7 @@ module readout (
     logic [3:0]  r6_index, r6_acc;
     logic [67:0] r6_coarse;
     logic [1:0]  r6_lead_bit;
+    logic        r6_sticky_or, r6_rest_or;
     logic        r6_below_window;
     logic [9:0]  r6_lead_exp;
     logic        r6_sign, r6_zero;
@@ -426,6 +470,8 @@ module readout (
         r6_acc          <= r5_acc;
         r6_coarse       <= coarse_by4;
         r6_lead_bit     <= r5_lead_bit[1:0];
+        r6_sticky_or    <= sticky_or[by4];
+        r6_rest_or      <= rest_or[by4];
         r6_below_window <= below_window;
         r6_lead_exp     <= lead_exp;
         r6_sign         <= r5_sign;
@@ -436,29 +482,25 @@ module readout (
     // R6: fine shift, round decision
     // ------------------------------------------------------------------------
 
-    logic [67:0] fine;
+    logic [67:15] fine;
+    logic [1:0]  last;
     logic        power_two, rest, sticky, increment, all_ones;
     logic [9:0]  top_exp;
 
     always_comb begin
-        fine      = r6_coarse << (2'd3 - r6_lead_bit);
+        last      = 2'd3 - r6_lead_bit;
+        fine      = 53'((r6_coarse << last) >> 15);
         power_two = fine[67];
         top_exp   = r6_lead_exp + {9'd0, power_two};
-        rest      = r6_below_window || fine[14:0] != 15'd0;
-        sticky    = rest || fine[41:15] != 27'd0;
+        rest      = r6_below_window || r6_rest_or
+                    || (last <= 2'd2 && r6_coarse[12]) || (last <= 2'd1 && r6_coarse[13])
+                    || (last == 2'd0 && r6_coarse[14]);
+        sticky    = r6_below_window || r6_sticky_or
+                    || (last <= 2'd2 && r6_coarse[39]) || (last <= 2'd1 && r6_coarse[40])
+                    || (last == 2'd0 && r6_coarse[41]);
         increment = fine[42] && (sticky || fine[43]);
         all_ones  = &fine[66:43];
     end
-
-    logic [3:0]  r7_acc;
-    logic [22:0] r7_sig, r7_sig_up;
-    logic [7:0]  r7_exp_up;
-    logic        r7_increment, r7_carry;
-    logic [27:0] r7_low;
-    logic        r7_rest;
-    logic [7:0]  r7_exp;
-    logic        r7_saturate, r7_underflow, r7_exp_ge25;
-    logic        r7_sign, r7_zero;
 
     // The rounded significand, its exponent and their classes are prepared
     // here, so the last stage only selects and packs before the result fans
@@ -474,6 +516,8 @@ module readout (
         r7_increment <= increment;
         r7_carry     <= increment && all_ones;
         r7_low       <= fine[42:15];
+        r7_low_zero  <= fine[42:15] == 28'd0;
+        r7_low_ones  <= &fine[42:15];
         r7_rest      <= rest;
         r7_exp       <= top_exp[7:0];
         r7_saturate  <= $signed(top_exp) >= 255 || (top_exp == 10'd254 && increment && all_ones);
@@ -501,6 +545,15 @@ module readout (
             res_data = {r7_sign, 31'd0};
         else
             res_data = {r7_sign, final_exp, r7_carry ? 23'd0 : rounded_sig};
+
+        // Order key for the switch watches: the result mapped to an unsigned
+        // integer of the same order, with both zeros on one key
+        if (r7_zero || (r7_underflow && !r7_saturate))
+            res_key = 32'h8000_0000;
+        else if (r7_sign)
+            res_key = {1'b0, ~res_data[30:0]};
+        else
+            res_key = {1'b1, res_data[30:0]};
     end
 
     assign res_valid    = r7_valid;
@@ -515,12 +568,13 @@ module readout (
 
     // The remainder significand is the discarded part truncated to 28 bits,
     // which for a rounding up is 2^28 less the discarded bits, less one more
-    // when bits below them are set.
+    // when bits below them are set. It is zero only for no discarded bits, or
+    // for all-ones discarded bits with more set below them.
     logic        r8_valid;
     logic        r8_lane;
     logic [2:0]  r8_kind;
     logic [3:0]  r8_acc;
-    logic        r8_increment, r8_rest, r8_normal, r8_sign;
+    logic        r8_increment, r8_rest, r8_normal, r8_sign, r8_exists;
     logic [27:0] r8_low;
     logic [7:0]  r8_exp;
 
@@ -531,6 +585,7 @@ module readout (
         r8_increment <= r7_increment;
         r8_rest      <= r7_rest;
         r8_normal    <= !r7_zero && !r7_saturate && !r7_underflow && r7_exp_ge25;
+        r8_exists    <= r7_increment ? !(r7_low_ones && r7_rest) : !r7_low_zero;
         r8_sign      <= r7_sign;
         r8_low       <= r7_low;
         r8_exp       <= r7_exp;
@@ -542,7 +597,7 @@ module readout (
         rem_sig   = r8_increment ? ~r8_low + {27'd0, !r8_rest} : r8_low;
         rem_waddr = {r8_lane, r8_acc};
         rem_we    = r8_valid && r8_kind != KIND_CURRENT;
-        rem_keep  = r8_normal && rem_sig != 28'd0;
+        rem_keep  = r8_normal && r8_exists;
         rem_wdata = {r8_sign ^ r8_increment, r8_exp - 8'd24, rem_sig};
     end
 

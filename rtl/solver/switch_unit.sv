@@ -14,6 +14,7 @@ module switch_unit (
     input  logic [2:0]       res_kind  [3],
     input  logic [3:0]       res_index [3],
     input  logic [31:0]      res_data  [3],
+    input  logic [31:0]      res_key   [3],
 
     input  logic [31:0]      gate_levels,
     input  logic [5:0][23:0] entry,
@@ -22,17 +23,6 @@ module switch_unit (
 );
 
     localparam logic [6:0] DECIDE_CYCLE = 7'd86;
-
-    // Binary32 values mapped to unsigned integers of the same order, with
-    // both zeros on one key.
-    function automatic logic [31:0] order_key(input logic [31:0] value);
-        if (value[30:23] == 8'd0)
-            return 32'h8000_0000;
-        else if (value[31])
-            return {1'b0, ~value[30:0]};
-        else
-            return {1'b1, value[30:0]};
-    endfunction
 
     // ------------------------------------------------------------------------
     // Table fields
@@ -70,13 +60,11 @@ module switch_unit (
     // 86 and all six switches are decided at once. A node v[x] is written by
     // pair x/4 and a slot i[s] by pair s/10. The watches start from zero at
     // reset and CLEAR, like the registers they follow.
-    logic [31:0] seen_key     [3];
     logic        seen_negative[3];
     logic        seen_nonzero [3];
 
     always_ff @(posedge clk)
         for (int m = 0; m < 3; m++) begin
-            seen_key[m]      <= order_key(res_data[m]);
             seen_negative[m] <= res_data[m][31];
             seen_nonzero[m]  <= res_data[m][30:23] != 8'd0;
         end
@@ -88,6 +76,14 @@ module switch_unit (
                                          input logic [1:0]  node);
         return valid && result_kind == 3'd1 && index[3:1] == 3'd0
                && lane == node[1] && index[0] == node[0];
+    endfunction
+
+    function automatic logic [31:0] pick_key(input logic [1:0]  pair,
+                                             input logic [31:0] key0,
+                                             input logic [31:0] key1,
+                                             input logic [31:0] key2);
+        return ({32{pair == 2'd0}} & key0) | ({32{pair == 2'd1}} & key1)
+             | ({32{pair == 2'd2}} & key2);
     endfunction
 
     logic [31:0] anode_key   [6];
@@ -103,6 +99,7 @@ module switch_unit (
         logic [2:0] ref_slot;
         logic       anode_hit, cathode_hit, ref_hit;
         logic       anode_seen, cathode_seen, ref_seen;
+        logic [31:0] anode_incoming, cathode_incoming;
 
         always_comb begin
             anode_pair   = anode[k][3:2];
@@ -127,16 +124,20 @@ module switch_unit (
             ref_hit     = ref_pair != 2'd3 && res_valid[ref_pair] && res_kind[ref_pair] == 3'd2
                           && res_lane[ref_pair] == ref_lane && res_index[ref_pair] == {1'b0, ref_slot};
 
-            anode_now[k]   = anode_seen ? seen_key[anode_pair] : anode_key[k];
-            cathode_now[k] = cathode_seen ? seen_key[cathode_pair] : cathode_key[k];
+            anode_now[k]   = anode_seen ? anode_incoming : anode_key[k];
+            cathode_now[k] = cathode_seen ? cathode_incoming : cathode_key[k];
             forward_now[k] = ref_seen ? seen_nonzero[ref_pair] && seen_negative[ref_pair] == ref_sign[k]
                                       : ref_nonzero[k] && ref_negative[k] == ref_sign[k];
         end
 
+        // Each watch keeps its own copy of the key it may take, so only a
+        // two-way select stands before the compare of the decision cycle.
         always_ff @(posedge clk) begin
-            anode_seen   <= anode_hit && !rst;
-            cathode_seen <= cathode_hit && !rst;
-            ref_seen     <= ref_hit && !rst;
+            anode_seen       <= anode_hit && !rst;
+            cathode_seen     <= cathode_hit && !rst;
+            ref_seen         <= ref_hit && !rst;
+            anode_incoming   <= pick_key(anode_pair, res_key[0], res_key[1], res_key[2]);
+            cathode_incoming <= pick_key(cathode_pair, res_key[0], res_key[1], res_key[2]);
         end
 
         always_ff @(posedge clk) begin

@@ -40,8 +40,8 @@ module tile (
     // Trace taps
     // ------------------------------------------------------------------------
 
-    // The element currents reach the switch unit through its own watches, so
-    // i_bcast is read only by the testbench.
+    // The switch unit follows the element currents in watch registers of its
+    // own, so i_bcast is read only by the testbench.
     logic [31:0] v_bcast  [12];
     logic [31:0] j_bcast  [12];
     logic [31:0] ih_bcast [30];
@@ -324,6 +324,7 @@ module tile (
     logic [2:0]  res_kind  [3];
     logic [3:0]  res_index [3];
     logic [31:0] res_data  [3];
+    logic [31:0] res_key   [3];
 
     for (genvar m = 0; m < 3; m++) begin : g_pair
         logic [1:0]       pair_issue;
@@ -374,6 +375,7 @@ module tile (
             .res_kind     (res_kind[m]),
             .res_index    (res_index[m]),
             .res_data     (res_data[m]),
+            .res_key      (res_key[m]),
             .res_overflow (pair_overflow[m])
         );
     end
@@ -388,6 +390,7 @@ module tile (
         .res_kind    (res_kind),
         .res_index   (res_index),
         .res_data    (res_data),
+        .res_key     (res_key),
         .gate_levels (gate_levels),
         .entry       (switch_value),
         .on_bits     (on_bits)

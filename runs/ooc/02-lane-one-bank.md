@@ -19,12 +19,15 @@ bit-exact model on the three test circuits and on random images before the run.
 |-----|-----------|-------------|------|-------|---------|----|--------|------------|
 | 5, sum in X2 | 111.84 MHz | not finished | 1,673 | 146 | 34 | 1,211 | 5 | 4 |
 | 6, sum in the loop | 125.28 MHz | 130.26 MHz | 1,811 | 109 | 34 | 1,266 | 5 | 4 |
+| 11, one-hot bus requests | 135.45 MHz | 126.31 MHz | 1,963 | 109 | 34 | 1,266 | 5 | 4 |
+| final, `make ooc-solver` | 129.79 MHz | 133.05 MHz | 1,957 | 109 | 34 | 1,282 | 5 | 4 |
 
 Run 6 placed at 2,279 TRELLIS_COMB. The lane is timed alone, so its inputs
 from the tile buses and the readout pipeline are unconstrained ports here and
-are timed in the tile runs.
+are timed in the tile runs. The one-hot bus requests of run 11 were added for
+the tile and cost 152 LUT4 in the lane.
 
 ## Not checked
 
 The static placer run of run 5 was stopped once run 6 replaced it. Only seed 1
-was run.
+was run for the lane.
