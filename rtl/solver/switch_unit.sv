@@ -14,7 +14,11 @@ module switch_unit (
     input  logic [2:0]       res_kind  [3],
     input  logic [3:0]       res_index [3],
     input  logic [31:0]      res_data  [3],
+    // The order keys that the readout forms are not needed by the scan,
+    // which compares the values themselves.
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [31:0]      res_key   [3],
+    /* verilator lint_on UNUSEDSIGNAL */
 
     input  logic [31:0]      gate_levels,
     input  logic [5:0][23:0] entry,
@@ -23,6 +27,18 @@ module switch_unit (
 );
 
     localparam logic [6:0] DECIDE_CYCLE = 7'd86;
+    localparam logic [6:0] SCAN_CYCLE   = 7'd71;
+
+    // Binary32 values mapped to unsigned integers of the same order, with
+    // both zeros on one key.
+    function automatic logic [31:0] order_key(input logic [31:0] value);
+        if (value[30:23] == 8'd0)
+            return 32'h8000_0000;
+        else if (value[31])
+            return {1'b0, ~value[30:0]};
+        else
+            return {1'b1, value[30:0]};
+    endfunction
 
     // ------------------------------------------------------------------------
     // Table fields
@@ -50,112 +66,139 @@ module switch_unit (
         end
 
     // ------------------------------------------------------------------------
-    // Watched values
+    // Copies of the node voltages and current signs
     // ------------------------------------------------------------------------
 
-    // Each switch keeps the order keys of its anode and cathode voltages and
-    // the sign of its reference current, taken from the readout results one
-    // cycle after the broadcast registers. The decision takes the results of
-    // the cycle before it directly, so it sees the values in force at cycle
-    // 86 and all six switches are decided at once. A node v[x] is written by
-    // pair x/4 and a slot i[s] by pair s/10. The watches start from zero at
-    // reset and CLEAR, like the registers they follow.
-    logic        seen_negative[3];
-    logic        seen_nonzero [3];
+    // Node x is written by pair x/4 and slot s by pair s/10, so each pair
+    // has its own RAM and write port. The RAM words are not reset, and a
+    // written flag makes a node read as zero until its first result.
+    logic [31:0] node_read [3];
+    logic [11:0] node_written;
+    logic [29:0] slot_negative, slot_nonzero;
+    logic [1:0]  read_node;
 
-    always_ff @(posedge clk)
-        for (int m = 0; m < 3; m++) begin
-            seen_negative[m] <= res_data[m][31];
-            seen_nonzero[m]  <= res_data[m][30:23] != 8'd0;
-        end
+    for (genvar m = 0; m < 3; m++) begin : g_copy
+        (* ram_style = "distributed" *) logic [31:0] node_mem [4];
+        logic       node_we, slot_we;
+        logic [1:0] node_addr;
+        logic [3:0] slot_addr;
+        logic [3:0] written;
+        logic [9:0] negative, nonzero;
 
-    function automatic logic writes_node(input logic        valid,
-                                         input logic        lane,
-                                         input logic [2:0]  result_kind,
-                                         input logic [3:0]  index,
-                                         input logic [1:0]  node);
-        return valid && result_kind == 3'd1 && index[3:1] == 3'd0
-               && lane == node[1] && index[0] == node[0];
-    endfunction
+        assign node_we   = res_valid[m] && res_kind[m] == 3'd1 && res_index[m][3:1] == 3'd0;
+        assign node_addr = {res_lane[m], res_index[m][0]};
+        assign slot_we   = res_valid[m] && res_kind[m] == 3'd2 && res_index[m] < 4'd5;
+        assign slot_addr = res_lane[m] ? res_index[m] + 4'd5 : res_index[m];
 
-    function automatic logic [31:0] pick_key(input logic [1:0]  pair,
-                                             input logic [31:0] key0,
-                                             input logic [31:0] key1,
-                                             input logic [31:0] key2);
-        return ({32{pair == 2'd0}} & key0) | ({32{pair == 2'd1}} & key1)
-             | ({32{pair == 2'd2}} & key2);
-    endfunction
-
-    logic [31:0] anode_key   [6];
-    logic [31:0] cathode_key [6];
-    logic [5:0]  ref_negative, ref_nonzero;
-    logic [31:0] anode_now   [6];
-    logic [31:0] cathode_now [6];
-    logic [5:0]  forward_now;
-
-    for (genvar k = 0; k < 6; k++) begin : g_watch
-        logic [1:0] anode_pair, cathode_pair, ref_pair;
-        logic       ref_lane;
-        logic [2:0] ref_slot;
-        logic       anode_hit, cathode_hit, ref_hit;
-        logic       anode_seen, cathode_seen, ref_seen;
-        logic [31:0] anode_incoming, cathode_incoming;
-
-        always_comb begin
-            anode_pair   = anode[k][3:2];
-            cathode_pair = cathode[k][3:2];
-            case (reference[k])
-                5'd0, 5'd1, 5'd2, 5'd3, 5'd4:      {ref_pair, ref_lane, ref_slot} = {2'd0, 1'b0, 3'(reference[k])};
-                5'd5, 5'd6, 5'd7, 5'd8, 5'd9:      {ref_pair, ref_lane, ref_slot} = {2'd0, 1'b1, 3'(reference[k] - 5'd5)};
-                5'd10, 5'd11, 5'd12, 5'd13, 5'd14: {ref_pair, ref_lane, ref_slot} = {2'd1, 1'b0, 3'(reference[k] - 5'd10)};
-                5'd15, 5'd16, 5'd17, 5'd18, 5'd19: {ref_pair, ref_lane, ref_slot} = {2'd1, 1'b1, 3'(reference[k] - 5'd15)};
-                5'd20, 5'd21, 5'd22, 5'd23, 5'd24: {ref_pair, ref_lane, ref_slot} = {2'd2, 1'b0, 3'(reference[k] - 5'd20)};
-                5'd25, 5'd26, 5'd27, 5'd28, 5'd29: {ref_pair, ref_lane, ref_slot} = {2'd2, 1'b1, 3'(reference[k] - 5'd25)};
-                default:                           {ref_pair, ref_lane, ref_slot} = {2'd3, 1'b0, 3'd0};
-            endcase
-
-            // Hits of the results now leaving the readout pipelines
-            anode_hit   = anode_pair != 2'd3
-                          && writes_node(res_valid[anode_pair], res_lane[anode_pair], res_kind[anode_pair],
-                                         res_index[anode_pair], anode[k][1:0]);
-            cathode_hit = cathode_pair != 2'd3
-                          && writes_node(res_valid[cathode_pair], res_lane[cathode_pair], res_kind[cathode_pair],
-                                         res_index[cathode_pair], cathode[k][1:0]);
-            ref_hit     = ref_pair != 2'd3 && res_valid[ref_pair] && res_kind[ref_pair] == 3'd2
-                          && res_lane[ref_pair] == ref_lane && res_index[ref_pair] == {1'b0, ref_slot};
-
-            anode_now[k]   = anode_seen ? anode_incoming : anode_key[k];
-            cathode_now[k] = cathode_seen ? cathode_incoming : cathode_key[k];
-            forward_now[k] = ref_seen ? seen_nonzero[ref_pair] && seen_negative[ref_pair] == ref_sign[k]
-                                      : ref_nonzero[k] && ref_negative[k] == ref_sign[k];
-        end
-
-        // Each watch keeps its own copy of the key it may take, so only a
-        // two-way select stands before the compare of the decision cycle.
-        always_ff @(posedge clk) begin
-            anode_seen       <= anode_hit && !rst;
-            cathode_seen     <= cathode_hit && !rst;
-            ref_seen         <= ref_hit && !rst;
-            anode_incoming   <= pick_key(anode_pair, res_key[0], res_key[1], res_key[2]);
-            cathode_incoming <= pick_key(cathode_pair, res_key[0], res_key[1], res_key[2]);
-        end
+        always_ff @(posedge clk)
+            if (node_we)
+                node_mem[node_addr] <= res_data[m];
 
         always_ff @(posedge clk) begin
-            if (rst) begin
-                anode_key[k]    <= 32'h8000_0000;
-                cathode_key[k]  <= 32'h8000_0000;
-                ref_negative[k] <= 1'b0;
-                ref_nonzero[k]  <= 1'b0;
-            end else begin
-                anode_key[k]   <= anode_now[k];
-                cathode_key[k] <= cathode_now[k];
-                if (ref_seen) begin
-                    ref_negative[k] <= seen_negative[ref_pair];
-                    ref_nonzero[k]  <= seen_nonzero[ref_pair];
-                end
+            if (rst)
+                written <= '0;
+            else if (node_we)
+                written[node_addr] <= 1'b1;
+
+            for (int s = 0; s < 10; s++) begin
+                if (slot_we && slot_addr == 4'(s))
+                    negative[s] <= res_data[m][31];
+                if (rst)
+                    nonzero[s] <= 1'b0;
+                else if (slot_we && slot_addr == 4'(s))
+                    nonzero[s] <= res_data[m][30:23] != 8'd0;
             end
         end
+
+        assign node_read[m]              = node_mem[read_node];
+        assign node_written[4*m +: 4]    = written;
+        assign slot_negative[10*m +: 10] = negative;
+        assign slot_nonzero[10*m +: 10]  = nonzero;
     end
+
+    // ------------------------------------------------------------------------
+    // Voltage and current scan
+    // ------------------------------------------------------------------------
+
+    // One comparator serves all six switches. A terminal address is picked
+    // in cycles 72 to 83, read in the next cycle and compared in the one
+    // after, so the last compare ends with cycle 85.
+    //
+    // A voltage or current result that leaves a readout in cycles 73 to 85
+    // is missed by the decision of that step. The template writes the last
+    // node voltage in cycle 41 and the last element current in cycle 68.
+    logic [3:0] scan_step;
+    logic       plan_valid;
+    logic [3:0] plan_step;
+    logic [3:0] plan_node;
+    logic [4:0] plan_ref;
+    logic       plan_sign;
+
+    // Scan counter
+    always_ff @(posedge clk) begin
+        if (rst)
+            scan_step <= 4'd15;
+        else if (cycle == SCAN_CYCLE)
+            scan_step <= 4'd0;
+        else if (scan_step != 4'd15)
+            scan_step <= scan_step + 4'd1;
+    end
+
+    // Address stage
+    always_ff @(posedge clk) begin
+        plan_valid <= scan_step < 4'd12;
+        plan_step  <= scan_step;
+        for (int k = 0; k < 6; k++)
+            if (scan_step[3:1] == 3'(k)) begin
+                plan_node <= scan_step[0] ? cathode[k] : anode[k];
+                plan_ref  <= reference[k];
+                plan_sign <= ref_sign[k];
+            end
+    end
+
+    assign read_node = plan_node[1:0];
+
+    // Read stage
+    logic [31:0] read_value;
+    logic        read_forward;
+
+    always_comb begin
+        case (plan_node[3:2])
+            2'd0:    read_value = node_read[0];
+            2'd1:    read_value = node_read[1];
+            2'd2:    read_value = node_read[2];
+            default: read_value = '0;
+        endcase
+        if (plan_node >= 4'd12 || !node_written[plan_node])
+            read_value = '0;
+        read_forward = plan_ref < 5'd30 && slot_nonzero[plan_ref] && slot_negative[plan_ref] == plan_sign;
+    end
+
+    logic        key_valid;
+    logic [3:0]  key_step;
+    logic [31:0] key;
+    logic        key_forward;
+
+    always_ff @(posedge clk) begin
+        key_valid   <= plan_valid;
+        key_step    <= plan_step;
+        key         <= order_key(read_value);
+        key_forward <= read_forward;
+    end
+
+    // Compare stage
+    logic [31:0] anode_hold;
+    logic [5:0]  above, forward;
+
+    always_ff @(posedge clk)
+        if (key_valid) begin
+            if (!key_step[0]) begin
+                anode_hold <= key;
+            end else begin
+                above[key_step[3:1]]   <= anode_hold > key;
+                forward[key_step[3:1]] <= key_forward;
+            end
+        end
 
     // ------------------------------------------------------------------------
     // Decision
@@ -172,7 +215,7 @@ module switch_unit (
             partner_select[k] <= (partner[k] <= 3'd5) ? 6'(1) << partner[k] : 6'd0;
         end
 
-    // Both outcomes of the partner's gate are formed beside its select.
+    // Gate and diode parts
     logic [5:0] gate_on, diode_free, when_open, when_gated, partner_gated, decided;
 
     always_comb
@@ -180,7 +223,7 @@ module switch_unit (
             logic paired;
             paired         = partner[k] != 3'd7;
             gate_on[k]     = |(gate_select[k] & gate_levels);
-            diode_free[k]  = anode_now[k] > cathode_now[k] || (paired && forward_now[k]);
+            diode_free[k]  = above[k] || (paired && forward[k]);
             case (kind[k])
                 2'd1: begin
                     when_open[k]  = gate_on[k];
