@@ -25,7 +25,7 @@ FLOW_PNR_TARGET  := pnr-top
 FLOW_PACK_TARGET := pack-top
 
 .PHONY: test-top lint-top lint-periphery sim-periphery pinplan-check synth-top pack-top fit-top \
-        pnr-top full-top synth-periphery pinplan elab-periphery
+        pnr-top full-top synth-periphery pinplan elab-periphery pnr-periphery
 
 # ============================================================================
 # CI
@@ -179,3 +179,22 @@ full-top: $(TOP_BUILD)/qemt_top.json $(TOP_LPF)
 	        || echo "seed $$seed: not met"; \
 	done
 	ecppack --compress $(TOP_BUILD)/seed$(TOP_SEED)/qemt_top.config $(TOP_BUILD)/qemt_top.bit
+
+# ============================================================================
+# Periphery alone
+# ============================================================================
+
+# The image with the solver stand-in, placed and routed with the release
+# settings to time the periphery, its crossings and the pins while the tiles
+# do not fit. The placement picture for runs/ is drawn from this run.
+PERIPHERY_BUILD := $(TOP_BUILD)/periphery
+
+pnr-periphery: $(TOP_RTL) syn/standin/solver_core.sv syn/flow/synth_top.tcl $(TOP_LPF)
+	@mkdir -p $(PERIPHERY_BUILD)
+	SOLVER_STANDIN=1 TOP_BUILD=$(PERIPHERY_BUILD) yosys -q -l $(PERIPHERY_BUILD)/qemt_top.synth.log -c syn/flow/synth_top.tcl
+	nextpnr-ecp5 $(TOP_DEVICE) --json $(PERIPHERY_BUILD)/qemt_top.json --lpf $(TOP_LPF) \
+	    --placer static --seed $(TOP_SEED) \
+	    --report $(PERIPHERY_BUILD)/qemt_top.report.json --detailed-timing-report \
+	    --write $(PERIPHERY_BUILD)/qemt_top.placed.json -l $(PERIPHERY_BUILD)/qemt_top.pnr.log
+	python3 syn/flow/report_top.py --report $(PERIPHERY_BUILD)/qemt_top.report.json --clocks doc/clocks.rst
+	python3 scripts/placement_png.py $(PERIPHERY_BUILD)/qemt_top.placed.json $(PERIPHERY_BUILD)/placement.png

@@ -11,9 +11,15 @@ set datdir [exec yosys-config --datdir]
 # Read
 # ----------------------------------------------------------------------------
 
+# The periphery run swaps the solver for its stand-in
+set sources [lsort [glob rtl/*/*.sv]]
+if {[info exists ::env(SOLVER_STANDIN)] && $::env(SOLVER_STANDIN) ne ""} {
+    set sources [concat [lsearch -all -inline -not $sources rtl/solver/*] syn/standin/solver_core.sv]
+}
+
 read_slang --empty-blackboxes --top qemt_top \
     -v $datdir/ecp5/cells_bb.v -v syn/flow/ecp5_io_cells.v \
-    {*}[lsort [glob rtl/*/*.sv]]
+    {*}$sources
 hierarchy -check -top qemt_top
 
 # ----------------------------------------------------------------------------
