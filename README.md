@@ -37,50 +37,62 @@ pnr-periphery` places and routes the image with the solver stand-in of
 
 ## Status
 
-The figures below come from commit f71780f and the runs named with them.
+Each figure names the run that made it and the commit of its sources.
 
-| Target | Figure | Run | Met |
+| Target | Figure | Run and commit | Met |
 |---|---|---|---|
-| Model within 0.1% of full scale of the double-precision solution, 100 ms, lockstep | worst 6.62 x 10^-4 (main image, boost switch node) | `make full-host`, `runs/reference/` | yes |
-| Same, free-running | 40 of 52 signals of the main image miss | `runs/reference/results.md` | no, reported |
-| RTL matches the bit-exact model on every step | 600,000 trace lines of each of four circuits over 100,000 steps | `make full-tb`, `runs/tb/full.md` | yes |
-| Every step in 90 cycles, switches toggling every step, chattering diode | exactly 90 cycles, 24 and 26 elements | `make test-tb` (top-fill24, top-fill26) | yes |
-| Gate edge to DAC pins within 2.5 us, filter at 16 ticks | worst 2,307.6 ns pin to pin, 2,333 ns with the assumed 25 ns DAC delay | `make latency-tb`, `runs/tb/latency.txt` | yes |
-| Line coverage of `rtl/` by the testbench | 92.7% | `make coverage-tb` | yes |
-| No unknown control output after reset (Icarus) | none seen | `make fourstate-tb` | yes |
-| Host link protocol model-checked | 2 models pass, 8 planted faults rejected | `make model`, `runs/model_check/` | yes |
-| Host port out of context at 125 MHz plus a third | 175.0 to 182.1 MHz, 4 seeds | `runs/ooc/host_port.md` | yes |
-| Solver tile out of context at 120 MHz | 102.0 MHz best (run 9) | `runs/ooc/03-tile.md` | no |
-| Whole image fits the LFE5U-85F | 164% of TRELLIS_COMB after packing | `make fit-top` | no |
-| Periphery and pins placed and routed with every clock met (solver stand-in) | solver 104.7, gate 181.0, host 158.6, rx 175.3, DAC 172.4 MHz | `make pnr-periphery`, `runs/pnr/` | yes, stand-in |
-| Full image placed and routed on four seeds | not run, the image does not fit | | no |
+| Model within 0.1% of full scale of the double-precision solution over 100 ms, lockstep, three test circuits and two directed ones | worst 6.62 x 10^-4 (boost switch node of the main image) | `make full-host`, `runs/reference/results.md`, 0fdd85a | yes |
+| Same, free-running | 40 of 52 signals of the main image miss | same run | no, reported |
+| Slow capacitor of the rounding-loss case | falls 5.8475 V in the model, 5.8476 V in the reference | same run | yes |
+| RTL matches the bit-exact model on every step | every trace line of 100,000 steps of each of four circuits | `make full-tb`, `runs/tb/full.md`, sources of 30ea999 | yes |
+| Every step in 90 cycles with all switches toggling and a chattering diode | exactly 90 cycles at 24 and 26 elements | `make test-tb` (top-fill24, top-fill26), 06498fb | yes |
+| Gate edge to DAC pins within 2.5 us, filter at 16 ticks | worst 2,307.6 ns at the pins, 2,333 ns with the assumed 25 ns DAC delay | `make latency-tb`, `runs/tb/latency.txt`, sources of 30ea999 | yes |
+| Line coverage of `rtl/` | 92.9%, bar 90% | `make coverage-tb`, `runs/tb/coverage.md`, b1a21f1 | yes |
+| No unknown control output after reset (Icarus) | none | `make fourstate-tb`, sources of 30ea999 | yes |
+| Host link protocol model-checked | 2 models pass, 8 planted faults rejected | `make model`, `runs/model_check/record.md`, dae84b1 | yes |
+| Host port alone at 125 MHz plus a third | 175.0 to 182.1 MHz on 4 seeds | `runs/ooc/host_port.md`, dae84b1 | yes |
+| Solver tile alone at 120 MHz | 102.0 MHz at best | `runs/ooc/03-tile.md`, f4a6301 | no |
+| Periphery, crossings and pins routed with every clock met (solver stand-in) | solver 98.3, gate 182.0, host 135.5, receive 167.8, DAC 180.2 MHz, no hold violation | `make pnr-periphery`, `runs/pnr/01-periphery.md`, b1a21f1 | yes, stand-in |
+| Whole image fits the LFE5U-85F | 138,654 of 83,640 TRELLIS_COMB (165%) | `make fit-top`, `runs/synth/01-full-image.md`, 30ea999 | no |
+| Whole image routed on the committed seed and three others | not run | | no |
+| Bitstream packs | not run, no routed image | | no |
 
 ## Known issues
 
-1. The image does not fit the device. One tile places at about 30,000
-   TRELLIS_COMB out of context, and the packed image uses 164% of the
-   83,640 of the LFE5U-85F. The readout pipelines (about 2,800 each, three
-   per tile), the switch unit (about 2,500) and the lanes (about 2,300 each)
-   dominate (review row D1). `fit-top` is a listed miss in CI for this
-   reason, and no place and route of the full image has been run.
-2. The solver tile reaches 102 MHz out of context against the 120 MHz target
-   that leaves a third for the full device. The solver domain is met only
-   with the stand-in.
-3. The requirements' resource figures (47,200 LUTs, 112 RAMs, 100
-   multipliers for the shipping image) are not met, and the 8,000-LUT field
-   upgrade cannot be placed until the tiles shrink.
-4. SDRAM capture and trigger, the capture and edge-event streams of the host
-   link, and the flash update with its watchdog are specified
-   (sections 12, 7 and 13) but not built. Their outputs are held at safe
-   idle levels. The encoder outputs are reserved for the machine models.
-5. The part-step correction that would use the gate edge ticks is not
-   defined (review row S3). The ticks cross to the solver with the levels.
-6. A diode bridge whose DC side is grounded only through blocking diodes
+1. The image does not fit the device. The packed image needs 165% of the
+   LUT sites of the LFE5U-85F, and one tile alone places at about 30,000.
+   The three readout pipelines of a tile (about 2,600 each), the six lanes
+   (about 2,300 each) and the tile buses dominate, and an area study found
+   no implementation change that brings a tile near the 12,000 it would
+   need. The 66-bit accumulator of section 1 has to change, which is review
+   row D1. `fit-top` is a listed miss of CI for this reason.
+2. Because of 1, the full image has not been placed and routed, no seed
+   meets or misses the clocks with the real tiles, and no bitstream has been
+   packed.
+3. The solver tile reaches 102 MHz alone against the 120 MHz target that
+   leaves a third for the full device.
+4. The requirements' resource figures (47,200 LUTs, 112 RAMs and 100
+   multipliers for the shipping image, 55,200 LUTs with the upgrade) are not
+   met, and the 8,000-LUT upgrade has no room.
+5. SDRAM capture and trigger, the capture and edge-event streams of the host
+   link, and the flash update with its watchdog are specified (sections 12,
+   7 and 13) but not built, so the update engine proofs against a flash
+   model have not been run. Their outputs are held at safe idle levels. The
+   encoder outputs are reserved for the machine models.
+6. The part-step correction that would use the gate edge ticks is not
+   defined (review row S3), so switching is placed only to the step.
+7. A diode bridge whose DC side is grounded only through blocking diodes
    diverges in binary32 (review row D8). The test circuit has common-mode
-   capacitors, and such a circuit is not refused by the compiler yet.
-7. Free-running, the main image misses 0.1% on 40 of 52 signals, because a
-   diode switches one step later than in the iterated double-precision
-   reference. Lockstep meets the bar.
-8. The host port runs at 1000 Mb/s only.
-9. The Murphi models leave out clk_rx, the receive FIFO, header checks,
-   resets and ARP (section 7.11), which the RTL cases cover instead.
+   capacitors, and the compiler does not refuse such a circuit yet.
+8. Free-running, the main image misses 0.1% of full scale on 40 of 52
+   signals, because a diode switches one step later than in the iterated
+   double-precision reference. Lockstep meets the bar.
+9. The host port runs at 1000 Mb/s only.
+10. The Murphi models leave out clk_rx, the receive FIFO, header checks,
+    resets and ARP (section 7.11), which the RTL cases cover instead.
+11. Five RTL files have no coverage points in the merged coverage data and
+    are not counted in the 92.9% (`runs/tb/coverage.md`).
+12. The MAC and IP addresses of the host port are parameter defaults
+    (02:00:00:00:00:01, 192.168.0.50) until the board fixes them.
+13. Only seed 3 of the stand-in periphery run routed. Seed 1 did not finish
+    routing within 3,100 s of router1.
