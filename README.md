@@ -45,7 +45,7 @@ Each figure names the run that made it and the commit of its sources.
 | Same, free-running | 40 of 52 signals of the main image miss | same run | no, reported |
 | Slow capacitor of the rounding-loss case | falls 5.8475 V in the model, 5.8476 V in the reference | same run | yes |
 | RTL matches the bit-exact model on every step | every trace line of 100,000 steps of each of four circuits | `make full-tb`, `runs/tb/full.md`, sources of 30ea999 | yes |
-| Every step in 90 cycles with all switches toggling and a chattering diode | exactly 90 cycles at 24 and 26 elements | `make test-tb` (top-fill24, top-fill26), 06498fb | yes |
+| Every step in 90 cycles with all switches toggling and a chattering diode | exactly 90 cycles at 24 and 26 elements | `make test-tb` (top-fill24, top-fill26), 04477d2 | yes |
 | Gate edge to DAC pins within 2.5 us, filter at 16 ticks | worst 2,307.6 ns at the pins, 2,333 ns with the assumed 25 ns DAC delay | `make latency-tb`, `runs/tb/latency.txt`, sources of 30ea999 | yes |
 | Line coverage of `rtl/` | 92.9%, bar 90% | `make coverage-tb`, `runs/tb/coverage.md`, b1a21f1 | yes |
 | No unknown control output after reset (Icarus) | none | `make fourstate-tb`, sources of 30ea999 | yes |
@@ -61,7 +61,7 @@ Each figure names the run that made it and the commit of its sources.
 
 1. The image does not fit the device. The packed image needs 165% of the
    LUT sites of the LFE5U-85F, and one tile alone places at about 30,000.
-   The three readout pipelines of a tile (about 2,600 each), the six lanes
+   The three readout pipelines of a tile (about 2,700 each), the six lanes
    (about 2,300 each) and the tile buses dominate, and an area study found
    no implementation change that brings a tile near the 12,000 it would
    need. The 66-bit accumulator of section 1 has to change, which is review
