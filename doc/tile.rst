@@ -224,7 +224,10 @@ Bits     Field       Meaning
 =======  ==========  ======================================================
 
 The next state is decided after i(n) is read out, from the gate levels
-sampled at cycle 80 of step n (section 3.2) and from v(n) and i(n). Gate
+sampled at cycle 80 of step n (section 3.2) and from v(n) and i(n). The
+decision scans the switches from cycle 72, so a readout of a node voltage or
+an element current must be issued at cycle 64 or earlier, which the template
+keeps and the bit-exact model checks. Gate
 parts are decided first. For a switch of kind 1 or 3, g_k is the sampled
 level of its gate input. The diode part of a switch of kind 2 or 3 is off
 when its partner is defined and g_partner = 1. Otherwise it conducts when::

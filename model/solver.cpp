@@ -78,6 +78,11 @@ void check_fields(const LaneWords &words, const LaneLines &lines, int tile, int 
     bool slot_readout = word.ro_kind == RO_CURRENT || word.ro_kind == RO_HISTORY;
     if ((word.ro_kind == RO_PLAIN && word.ro_index > 3) || (slot_readout && word.ro_index > 4))
         problems.push_back(prefix + "ro_index " + index(word.ro_index) + " out of range");
+
+    // The switch decision scans v and i from cycle 72, so both must be seen by then
+    bool decision_input = (word.ro_kind == RO_PLAIN && word.ro_index < 2) || word.ro_kind == RO_CURRENT;
+    if (decision_input && cycle > 64)
+        problems.push_back(prefix + "v or i readout at cycle " + index(cycle) + " is seen after cycle 72");
 }
 
 // Terms, and readouts that keep the same remainder, in the 7 cycles before a

@@ -96,8 +96,8 @@ TEST(element_readouts)
     builder.program(0, 1, 45, Word().p1(P1_BUS, 34, 0).into(7));
     builder.program(0, 1, 54, Word().ro(RO_CURRENT, 2));
     builder.program(0, 1, 56, Word().ro(RO_CURRENT, 3));
-    builder.program(0, 1, 70, Word().p1(P1_COEFFICIENT, 24, 2).into(4));
-    builder.program(0, 1, 79, Word().ro(RO_CURRENT, 0));
+    builder.program(0, 1, 50, Word().p1(P1_COEFFICIENT, 24, 2).into(4));
+    builder.program(0, 1, 60, Word().ro(RO_CURRENT, 0));
     builder.program(0, 1, 81, Word().ro(RO_HISTORY, 0));
     auto   image = builder.image();
     Solver solver(*image);
@@ -113,6 +113,20 @@ TEST(element_readouts)
     solver.run_step(0);
     expect_eq(solver.trace(0).i[5], bits_of(-0.5f), "i = 0.5 + Ih(1)");
     expect_eq(solver.trace(0).h[5], bits_of(0.0f), "Ih(2) = -1 + 1");
+}
+
+TEST(decision_inputs_are_read_out_by_cycle_64)
+{
+    ImageBuilder builder;
+    builder.program(0, 2, 65, Word().ro(RO_CURRENT, 1));
+    auto image = builder.image();
+    bool refused = false;
+    try {
+        Solver solver(*image);
+    } catch (const ModelError &error) {
+        refused = std::string(error.what()).find("seen after cycle 72") != std::string::npos;
+    }
+    expect_eq(refused, true, "a current readout at cycle 65 is refused");
 }
 
 TEST(line_value_reaches_partner_one_cycle_later)
