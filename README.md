@@ -51,7 +51,7 @@ Each figure names the run that made it and the commit of its sources.
 | No unknown control output after reset (Icarus) | none | `make fourstate-tb`, sources of 30ea999 | yes |
 | Host link protocol model-checked | 2 models pass, 8 planted faults rejected | `make model`, `runs/model_check/record.md`, dae84b1 | yes |
 | Host port alone at 125 MHz plus a third | 175.0 to 182.1 MHz on 4 seeds | `runs/ooc/host_port.md`, dae84b1 | yes |
-| Solver tile alone at 120 MHz | 102.0 MHz at best | `runs/ooc/03-tile.md`, f4a6301 | no |
+| Solver tile alone at 120 MHz | 104.1 MHz at best (run 13, seed 3), 99.2 to 103.6 MHz on the committed tile | `runs/ooc/03-tile.md`, 04477d2 | no |
 | Periphery, crossings and pins routed with every clock met (solver stand-in) | solver 98.3, gate 182.0, host 135.5, receive 167.8, DAC 180.2 MHz, no hold violation | `make pnr-periphery`, `runs/pnr/01-periphery.md`, b1a21f1 | yes, stand-in |
 | Whole image fits the LFE5U-85F | 138,654 of 83,640 TRELLIS_COMB (165%) | `make fit-top`, `runs/synth/01-full-image.md`, 30ea999 | no |
 | Whole image routed on the committed seed and three others | not run | | no |
@@ -69,7 +69,7 @@ Each figure names the run that made it and the commit of its sources.
 2. Because of 1, the full image has not been placed and routed, no seed
    meets or misses the clocks with the real tiles, and no bitstream has been
    packed.
-3. The solver tile reaches 102 MHz alone against the 120 MHz target that
+3. The solver tile reaches 99 to 104 MHz alone against the 120 MHz target that
    leaves a third for the full device.
 4. The requirements' resource figures (47,200 LUTs, 112 RAMs and 100
    multipliers for the shipping image, 55,200 LUTs with the upgrade) are not
