@@ -23,7 +23,11 @@ in a virtual environment under `build/`) and runs this command. It lints the
 RTL, runs the unit tests of every area, the self-checking top-level
 testbench against the bit-exact model, the host port testbench, synthesizes
 the whole image, packs it for the device, checks the constraints and flow
-options, and plants the faults of `tests/faults/table.tsv`.
+options, and plants the faults of `tests/faults/table.tsv`. A check that is
+known to fail stays in the run as a listed miss (`CI_KNOWN_MISSES` in
+`mk/ci.mk`, each one in the known issues below). It is printed as FAIL and
+counted in the closing line, and the run fails if any other check fails or if
+a listed miss starts to pass. At present `fit-top` is the one listed miss.
 
 Full-size runs are outside CI:
 
@@ -41,7 +45,7 @@ Each figure names the run that made it and the commit of its sources.
 
 | Target | Figure | Run and commit | Met |
 |---|---|---|---|
-| Model within 0.1% of full scale of the double-precision solution over 100 ms, lockstep, three test circuits and two directed ones | worst 6.62 x 10^-4 (boost switch node of the main image) | `make full-host`, `runs/reference/results.md`, 0fdd85a | yes |
+| Model within 0.1% of full scale of the double-precision solution over 100 ms, lockstep, the main image of the three test circuits and three directed circuits | worst 6.62 x 10^-4 (boost switch node of the main image) | `make full-host`, `runs/reference/results.md`, 0fdd85a | yes |
 | Same, free-running | 40 of 52 signals of the main image miss | same run | no, reported |
 | Slow capacitor of the rounding-loss case | falls 5.8475 V in the model, 5.8476 V in the reference | same run | yes |
 | RTL matches the bit-exact model on every step | every trace line of 100,000 steps of each of four circuits | `make full-tb`, `runs/tb/full.md`, sources of 30ea999 | yes |
