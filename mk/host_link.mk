@@ -10,7 +10,9 @@ HOST_LINK_RTL := rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
                  $(sort $(wildcard rtl/host/*.sv))
 ECP5_CELLS    := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 
-.PHONY: test-host-link lint-host-link ooc-host-link
+.PHONY: test-host-link lint-host-link elab-host-link ooc-host-link
+
+HOST_LINK_LINT := verilator --lint-only --top-module host_port syn/flow/lint.vlt $(ECP5_CELLS) $(HOST_LINK_RTL)
 
 # ----------------------------------------------------------------------------
 # CI
@@ -22,11 +24,11 @@ test-host-link: lint-host-link
 
 # Elaboration only, the build step of planted faults
 elab-host-link:
-	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module host_port syn/flow/lint.vlt $(ECP5_CELLS) $(HOST_LINK_RTL)
+	$(HOST_LINK_LINT) -Wno-fatal -Wno-lint -Wno-style
 
 lint-host-link:
 	@mkdir -p $(HOST_LINK_DIR)
-	verilator --lint-only -Wall --top-module host_port syn/flow/lint.vlt $(ECP5_CELLS) $(HOST_LINK_RTL)
+	$(HOST_LINK_LINT) -Wall
 	iverilog -g2012 -o $(HOST_LINK_DIR)/host_port.vvp -s host_port $(ECP5_CELLS) $(HOST_LINK_RTL)
 
 # ----------------------------------------------------------------------------

@@ -12,6 +12,7 @@ namespace {
 
 constexpr int STATE_SWITCH_CYCLE = 88;
 constexpr int DECISION_CYCLE     = 86;
+constexpr int SCAN_CYCLE         = 72;
 constexpr int READOUT_DELAY      = 8;
 constexpr int PARTS_DELAY        = 2;
 constexpr int HAZARD_WINDOW      = 7;
@@ -81,8 +82,9 @@ void check_fields(const LaneWords &words, const LaneLines &lines, int tile, int 
 
     // The switch decision scans v and i from cycle 72, so both must be seen by then
     bool decision_input = (word.ro_kind == RO_PLAIN && word.ro_index < 2) || word.ro_kind == RO_CURRENT;
-    if (decision_input && cycle > 64)
-        problems.push_back(prefix + "v or i readout at cycle " + index(cycle) + " is seen after cycle 72");
+    if (decision_input && cycle + READOUT_DELAY > SCAN_CYCLE)
+        problems.push_back(prefix + "v or i readout at cycle " + index(cycle) + " is seen after cycle " +
+                           std::to_string(SCAN_CYCLE));
 }
 
 // Terms, and readouts that keep the same remainder, in the 7 cycles before a
