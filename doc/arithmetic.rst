@@ -7,13 +7,13 @@
 
 Node voltages, injections, history currents, element currents, source values
 and line values are stored and exchanged as IEEE 754 binary32. Coefficients
-(inverse conductance entries, K entries, history gains and line gains) are
-stored as binary36, a binary32 with four more fraction bits, in one 36-bit
-EBR or distributed-RAM word. The wider coefficient keeps the rounding of a
-coefficient from acting as a constant false current in slow circuits
-(section 1.7).
+(inverse conductance entries, K entries, element conductances and line
+gains) are stored as binary36, a binary32 with four more fraction bits, in
+one 36-bit EBR or distributed-RAM word. Sums are formed in fixed-point
+accumulators whose scale the host sets for each accumulator (section 1.3),
+and every sum is rounded to binary32 once, when it is read out.
 
-The following table gives the two formats.
+The following table gives the two floating-point formats.
 
 ========  ====  ========  ========  ======================================
 Format    Sign  Exponent  Fraction  Value of a normal number
@@ -23,141 +23,175 @@ binary36  35    34:27     26:0      (-1)^s x 1.f x 2^(e-127), 28-bit sig
 ========  ====  ========  ========  ======================================
 
 An exponent field of 0 is read as zero whatever the fraction, so subnormal
-inputs are flushed to zero with their sign kept. An exponent field of 255
-is never produced. The host rounds coefficients from double to binary36 with
-round-to-nearest-even, flushes results below the normal range to zero and
-rejects a coefficient above the largest finite binary36 value.
+inputs are flushed to zero. An exponent field of 255 is never produced. The
+host rounds coefficients from double to binary36 with round-to-nearest-even,
+flushes results below the normal range to zero and rejects a coefficient
+above the largest finite binary36 value.
 
-1.2 Products
-============
+1.2 Terms
+=========
 
-A product multiplies a binary36 coefficient c by a binary32 operand x. The
-52-bit product of the two significands is exact. It is normalized and
-rounded to a 28-bit significand with round-to-nearest-even, giving an
-extended product (sign, 8-bit biased exponent, 28-bit significand). The
-biased exponent is ec + ex - 127, plus one when the significand product is
-2.0 or more, plus one more when rounding carries out.
+A term is the product of a binary36 coefficient c (sign sc, exponent ec,
+28-bit significand mc) and a binary32 operand x (sign sx, exponent ex,
+24-bit significand mx), placed in the frame of the accumulator that takes
+it. The frame is given by the frame number Q of that accumulator. The
+operand is shifted by
 
-* Either input zero gives a zero product with sign sc xor sx.
-* A biased exponent of 0 or less gives zero with the product sign.
-* A biased exponent of 255 or more saturates to exponent 254 with an
-  all-ones significand and sets the sticky overflow bit of the tile.
+    d = Q - ec - ex
 
-A product issued with its negate flag set has its sign inverted after
-rounding.
+and rounded to the 36-bit operand field
 
-Pass terms are binary32 values entering an accumulator without a product.
-Their significand is extended to 28 bits with four zero bits below, and a
-negate flag inverts their sign.
+    F = round(mx x 2^(12 - d))
 
-1.3 Accumulator operand
-=======================
+with round-to-nearest-even. F is exact for d <= 12 and 0 for d >= 38. The
+term is T = mc x F, a 64-bit magnitude, with the sign sc xor sx, inverted
+once more when the program word sets the port's negate flag. A term whose
+coefficient or operand is zero is 0.
 
-Every term reaches the accumulator as an extended value (s, e, m), where m is
-the 28-bit significand and e the 8-bit biased exponent. The pre-aligner
-splits e into a block number k = e >> 4 and an offset o = e & 15, and forms
-the 43-bit operand field F = m << o. It then forms the 45-bit two's-complement
-term T = F when s = 0 and T = -F when s = 1. A zero term has T = 0 and k = 0.
-The value of a term is T x 2^(16k - 154).
+A term with d < 0 does not fit its frame. F is then 2^36 - 1 and the sticky
+overflow bit of the tile is set.
 
-The block size of 16 bits was chosen because exponent blocks of 16 keep the
-in-loop alignment to a 5-way select (shift by 0, 16, 32 or 48 bits, or drop)
-while one guard block holds a full operand field below the leading block.
+A pass term adds a binary32 value without a product. It is the term of the
+value and the coefficient 1.0 (ec = 127, mc = 2^27), so d = Q - 127 - ex and
+T = 2^27 x F.
 
-1.4 Accumulator state and the add rule
-======================================
+One unit of an accumulator with frame number Q is worth 2^(Q - 316), and a
+term T is worth T x 2^(Q - 316). The largest term is below 2^64 units. The
+operand field keeps 36 bits below the largest term the frame allows, so a
+term loses at most 2^27 units to rounding, 2^-37 of the term limit, and a
+value too small for the frame is dropped whole.
 
-An accumulator holds a block exponent X (4 bits), a 66-bit two's-complement
-value A and a touched bit. Its value is A x 2^(16(X-1) - 154), so A carries
-one guard block of 16 bits below the operand field, the 43-bit field, and 6
-bits of headroom plus the sign. All right shifts below are arithmetic shifts
-of two's-complement values, so the bits that leave the window are discarded
-toward minus infinity.
+The operand is aligned before the multiplier and not the product after it,
+so the alignment is a 36-bit shift and no shift lies in the add loop. The
+cost is that every sum is fixed point at its frame, and small values keep
+fewer significant bits than in binary32 (section 1.6).
 
-A lane adds up to two terms into one accumulator per cycle, one from each
-port. For a term (k, T), let U = T << 16 sign-extended to 66 bits. The
-operands of an add are the accumulator (X, A) when touched is set and each
-term present. With K the largest block among the operands, the new value is
+1.3 Accumulators and frames
+===========================
 
-    A' = sum over operands of (value >>> 16(K - block))
-    X' = K
+An accumulator holds a 70-bit two's-complement value A. A lane adds up to
+two terms into one accumulator per cycle, one from each port, and may first
+apply the accumulator operation of the program word:
 
-where an operand whose block is 4 or more below K is dropped (contributes
-0). Every add sets touched. The block exponent never decreases within a sum,
-even when terms cancel, so the low bits lost to a block step are not
-recovered. Two terms added in one cycle are aligned together, which can
-differ in the last bits from adding them in two cycles, and the bit-exact
-model follows the same rule. The host limits every accumulator to 64 terms
-per step, which the 6 headroom bits hold without overflow (\|U\| < 2^59).
+    A' = op(A) + T1 + T2,    op(A) = A, -A or 0
 
-1.5 Readout
+Terms are integers in the same frame, so the sum does not depend on the
+order of the terms or on how they are shared between cycles. A sum outside
+-2^69 to 2^69 - 1 wraps modulo 2^70 and sets the sticky overflow bit.
+
+Each accumulator of each lane has its own frame number Q, a 10-bit unsigned
+value that the host writes with the tile image (doc/tile.rst section 2.7).
+The host chooses Q from bounds on the values that meet in the accumulator
+(section 1.6). Q stays fixed while RUN is set.
+
+1.4 Readout
 ===========
 
-A readout rounds one merge of parts to binary32. The parts of each kind of
-readout are given in doc/tile.rst section 2.4. A part is either a bank part
-(X, A) read from the accumulator bank, or a term part, a binary32 value or a
-remainder term pre-aligned as in section 1.3 into (k, U). A bank part may be
-scaled by a copy factor of +-1/2 or +-1, which is applied to A as an
-arithmetic shift right by one bit for 1/2, then a two's-complement negation
-for a negative factor, at the same block X. Xm is the largest block of the
-parts present (0 when none is present), each part is shifted right by
-16(Xm - block) bits and dropped when the difference is 4 or more, and the
-shifted parts are summed exactly into the 68-bit value M.
+A readout rounds the value of one accumulator to binary32. Readouts that keep
+a remainder add the stored residual R of the accumulator first, a 48-bit
+two's-complement value in the same frame, and others take R = 0:
 
-M is rounded once to binary32:
+    V = A + R
 
-1. M = 0 gives +0 and no remainder.
-2. Otherwise N = \|M\|, p is the index of the most significant one of N, and
-   the biased exponent is E0 = p + 16 Xm - 43.
-3. For p >= 23 the significand is N >> (p-23), rounded to nearest even on
-   the q = p-23 discarded bits of N. A carry out to 2^24 halves the
-   significand, and E = E0 + 1 then, else E = E0. For p < 23 the
-   significand is N << (23-p), exactly, and E = E0.
-4. E >= 255 gives the largest finite value with the sign of M, sets the
-   sticky overflow bit and leaves no remainder.
-5. E <= 0 gives zero with the sign of M and leaves no remainder.
-6. Otherwise the result is normal. For p < 23 there is no remainder. For
-   p >= 23 the discarded part is D = (N mod 2^q) - u 2^q, where u is 1 when
-   the significand was rounded up, so \|D\| <= 2^(q-1). The remainder term has
-   the sign of M, inverted when D < 0, the exponent e_r = E0 - 24 and the
-   28-bit significand m_r = \|D\| >> (q-28) for q >= 28 or \|D\| << (28-q) for
-   q < 28. It exists only when m_r is not 0 and e_r >= 1.
+V is rounded once to binary32:
 
-The remainder term is worth m_r x 2^(e_r - 154), which is the rounding error
-of the result truncated to 28 bits below its last place. Its block is the
-block of that error, so a later and much smaller value of the same
-accumulator is not shifted out by a stale large block. The readouts that
-keep a remainder store it, and their next readout adds it as a term part.
+1. V = 0 gives +0 and R' = 0.
+2. Otherwise N = \|V\|, p is the index of the most significant one of N, and
+   the biased exponent is E0 = p + Q - 189.
+3. For p >= 24 the significand is N >> q with q = p - 23, rounded to nearest
+   even on the q discarded bits. A carry out to 2^24 halves the significand,
+   and E = E0 + 1 then, else E = E0. For p <= 23 the significand is
+   N << (23 - p), exactly, and E = E0.
+4. E >= 255 gives the largest finite value with the sign of V, sets the
+   sticky overflow bit and gives R' = 0.
+5. E <= 0 gives zero with the sign of V and R' = 0.
+6. Otherwise the result is normal. For p <= 23, R' = 0. For p >= 24 the
+   residual is R' = D with the sign of V, where D = (N mod 2^q) - u 2^q and
+   u is 1 when the significand was rounded up, so \|D\| <= 2^(q-1) <= 2^45.
 
-1.6 Worked examples
-===================
+R' is exactly V less the rounded result, in units of the frame. A readout
+that keeps a remainder stores R' as the new R of its accumulator, and a
+readout that clears its accumulator writes A = 0. doc/tile.rst section 2.4
+gives which readouts do each.
 
-The following table gives the accumulator examples that the unit tests of
-both the RTL and the bit-exact model must reproduce. Terms are pass terms in
-the order given, into a fresh accumulator with no remainder.
-
-==================================  ===========================  ===============  ==========================
-Terms                               Final (X, A)                 Readout          Remainder term
-==================================  ===========================  ===============  ==========================
-1.0, 2^-24, 2^-24                   (7, 2^58 + 2^35)             1 + 2^-23        none (q = 35, D = 0)
-2.0, 1.75 x 2^-22                   (8, 2^43 + 7 x 2^18)         2 + 2^-21        -0.25 x 2^-22, e_r = 104
-1.0, -1.0                           (7, 0)                       +0               none
-2^-24 then 1.0                      (7, 2^58 + 2^34)             1.0 (tie, even)  +2^-24, e_r = 103
-==================================  ===========================  ===============  ==========================
-
-In binary32 the first sum is 1.0, because each 2^-24 is a tie that rounds to
-even, and the exactly rounded second sum is 2 + 2^-21. The accumulator matches
-the exact sum in both, because its guard block holds the small terms.
-
-1.7 Rounding remainder
+1.5 Rounding remainder
 ======================
 
-A value rounded to binary32 at readout loses up to half a unit in the last
-place. In a capacitor of 1.024 mF at 800 V under the trapezoidal rule the
-injection is about 1.6 x 10^6 A, whose binary32 spacing of 0.125 A is larger
-than a 0.06 A load, so without a correction the voltage would never move.
-Each readout of a node voltage, injection, history current or line value
-therefore keeps its remainder term and adds it into the next readout of the
-same accumulator. The stored values then carry the lost part forward, and the time
-average of every state follows the exact sum to within the remainder bound.
-Element currents are outputs only and keep no remainder.
+A value rounded to binary32 loses up to half a unit in the last place. In a
+capacitor of 1.024 mF at 800 V under the trapezoidal rule the history
+current is about 1.6 x 10^6 A, whose binary32 spacing of 0.125 A is larger
+than a 0.06 A load, so a value rounded the same way in every step would act
+as a constant false current and the voltage would not move. Every readout of
+a node voltage, injection, history current or line value therefore keeps its
+residual and adds it into the next readout of the same accumulator. The
+stored values then carry the lost part forward, and the time average of every
+stored value follows the exact sum to within one residual.
+
+The history current of an element is a state and stays exact in its
+accumulator from step to step (doc/tile.rst section 2.5). Only the copy on
+the tile buses is rounded, and its residual shapes that rounding in the same
+way. Element currents are outputs only and keep no remainder.
+
+1.6 Frame choice
+================
+
+The host chooses each frame from a voltage full scale VFS and a current full
+scale IFS of the tile (doc/formats.rst section 4.1). Every bound b of a term
+below is multiplied by the headroom 2^4, and Q is the smallest value for
+which every such bound is below the term limit 2^(Q - 252) and their sum is
+below 2^(Q - 247). The following table gives the bounds.
+
+=====================  =======================================================
+Accumulator            Bound of each term
+=====================  =======================================================
+v of node i            \|Ginv[s]_ik\| x Jb_k, for every loaded state s and node k
+J(n+1) of node i       \|K_ik\| x VFS, and the bound of every pass term
+slot j (Ih and i)      \|G_j\| x VFS, IFS and Ihb_j
+line                   2 \|Y\| x VFS and Lb
+=====================  =======================================================
+
+The following table gives the value bounds that the table uses.
+
+=======  ===================================================================
+Bound    Value
+=======  ===================================================================
+Jb_k     largest row sum of \|G[s]\| at node k over the loaded states, x VFS
+Ihb_j    IFS + 2 \|G_j\| x VFS
+srcb     the peak of the source channel, DC value plus amplitude
+Lb       3 \|Y\| x VFS + IFS
+=======  ===================================================================
+
+A pass term is bounded by Ihb_j of its history slot, srcb of its source
+channel or Lb of its line. Within the bounds a term loses at most 2^-32 of
+its bound to rounding. A value that leaves its bound by more than the
+headroom sets the sticky overflow bit, and the host reports the tile's
+overflow with the trace.
+
+1.7 Worked examples
+===================
+
+The following table gives examples that the unit tests of both the RTL and
+the bit-exact model must reproduce. Terms are pass terms in the order given,
+into an accumulator with frame number Q = 256 (one unit is 2^-60), starting
+from A = 0 and R = 0 except the fifth row, which follows the fourth. Each
+row is read out by a readout that keeps a remainder and clears.
+
+=========================  ============================  ================  ===================
+Terms                      A at readout                  Result            R' (units, value)
+=========================  ============================  ================  ===================
+1.0, 2^-24, 2^-24          2^60 + 2^37                   1 + 2^-23         0
+2.0, 1.75 x 2^-22          2^61 + 7 x 2^36               2 + 2^-21         -2^36, -2^-24
+1.0, -1.0                  0                             +0                0
+2^-24, 1.0                 2^60 + 2^36                   1.0 (tie, even)   2^36, 2^-24
+then 2^-24, 1.0            2^60 + 2^36, V = 2^60 + 2^37  1 + 2^-23         0
+2^-40, 1.0                 2^60                          1.0               0
+8.0                        2^63 - 2^27, overflow         8.0               -2^27, -2^-33
+=========================  ============================  ================  ===================
+
+In the fifth row the residual of the fourth is added at the second readout.
+In the sixth, 2^-40 has d = 42 and is dropped whole. In the seventh, 8.0 has
+d = -1 and does not fit, so F = 2^36 - 1 and the sticky overflow bit is
+set. The readout rounds the saturated term as usual. In
+binary32 the first sum would be 1.0, because each 2^-24 is a tie that rounds
+to even, and the exactly rounded second sum is 2 + 2^-21. The accumulator
+matches the exact sum in both.

@@ -28,13 +28,17 @@ Statement                                                             Meaning
 ``dac CH probe=K gain=G offset=O``                                    DAC channel CH (0-15)
 ``filter TICKS``                                                      glitch filter of every gate input (0-16)
 ``init T state``                                                      INIT_STATE of tile T, default 0
+``scale T v=VOLTS i=AMPS``                                            voltage and current full scale of tile T
 ====================================================================  =========================================
 
 ``ref=E,-`` sets ref_sign. A circuit is refused with a message naming the
 statement when it has more than 12 nodes, 26 reactive elements, 6 switches,
 4 sources or 6 line ports in a tile, when a conductance matrix of a used
 state is singular or not finite, when a lane's terms do not fit its program,
-or when a statement is unknown. Nothing is written then.
+when a statement is unknown, or when a tile with elements has no ``scale``
+statement. Nothing is written then. The full scales set the accumulator
+frames (doc/arithmetic.rst section 1.6). A value more than 16 times its
+bound sets the tile's sticky overflow bit, which the trace reports.
 
 4.2 Image file
 ==============

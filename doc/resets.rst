@@ -44,11 +44,12 @@ what it keeps.
 ===========  ==========================================  =====================================
 Domain       Cleared                                     Kept
 ===========  ==========================================  =====================================
-clk_solver   timebase, tile state and status, switch     inverse rows, coefficient tables,
-             and slot tables, LINE_CFG, INIT_STATE,      programs, source tables, DAC
-             LOADED, the held 36-bit low word, source    mapper settings and probe table
-             generator registers and outputs, DAC
-             mapper pipeline, capture registers
+clk_solver   timebase, tile state and status, switch     inverse rows, coefficient and frame
+             table, LINE_CFG, INIT_STATE, LOADED, the    tables, programs, source tables, DAC
+             held 36-bit low word, accumulators and      mapper settings and probe table
+             residuals, source generator registers
+             and outputs, DAC mapper pipeline, capture
+             registers
 clk_gate     synchronizers, filters, tick and step       nothing
              counts, FILTER, drop counter
 clk_dac      bus sequencer, bus output registers         nothing
@@ -59,7 +60,7 @@ clk_host     MAC, UDP, sequence state, last response,    nothing
 ===========  ==========================================  =====================================
 
 After a clk_solver reset the host writes the register regions of the tile
-image again (control and status words, switch and slot tables), sets
+image again (control and status words and switch tables), sets
 LOADED, CLEAR and RUN, and rewrites the source generator and capture
 registers. The memories need no reload.
 

@@ -13,7 +13,7 @@ element is a Norton pair: a conductance G_e and a history current Ih_e.
 
     P_e(n)    = h_e u_e(n),                  u_e = v_a - v_b
     Ih_e(n+1) = P_e(n) + s_e Ih_e(n)
-    i_e(n)    = G_e u_e(n) + Ih_e(n) = c_e P_e(n) + Ih_e(n),   c_e = G_e / h_e
+    i_e(n)    = G_e u_e(n) + Ih_e(n)
     v(n)      = Ginv[state(n)] J(n)
     J(n+1)    = -K v(n) - C (s .* Ih(n)) + src(n+1) - Ihl(n+1),  K = C diag(h) C'
 
@@ -21,14 +21,14 @@ C is the incidence matrix (+1 at a, -1 at b). Resistors and switches enter
 the conductance matrix only. The following table gives the gains of each
 integration rule, with dt = 1 us.
 
-===================  ===========  ===========  =====  ======================
-Element and rule     G_e          h_e          s_e    Copy factor c_e
-===================  ===========  ===========  =====  ======================
-L, trapezoidal       dt / 2L      2 G_e        +1     +1/2
-L, backward Euler    dt / L       G_e          +1     +1
-C, trapezoidal       2C / dt      -2 G_e       -1     -1/2
-C, backward Euler    C / dt       -G_e         0      -1
-===================  ===========  ===========  =====  ======================
+===================  ===========  ===========  =====
+Element and rule     G_e          h_e          s_e
+===================  ===========  ===========  =====
+L, trapezoidal       dt / 2L      2 G_e        +1
+L, backward Euler    dt / L       G_e          +1
+C, trapezoidal       2C / dt      -2 G_e       -1
+C, backward Euler    C / dt       -G_e         0
+===================  ===========  ===========  =====
 
 A source channel drives its current into node t and out of node f. A line
 port at node p of one tile joins node q of a partner tile through a lossless
@@ -50,12 +50,28 @@ element slots (slot j of lane l is tile slot 5l + j) and at most one line
 port. The host assigns nodes and elements to lanes so that each lane's pass
 terms fit its program, and refuses a circuit that does not fit.
 
-Each lane has one multiplier, one accumulator bank and one add loop that
-takes up to two terms per cycle into one accumulator. Port 1 feeds the loop
-from the multiplier, port 2 feeds it a pass term. Lanes 2m and 2m+1 share one
-readout pipeline. The product part P_e stays in its accumulator after the
-element current is read out, so i(n) and Ih(n+1) are both formed from it at
-readout and no term is spent on a copy.
+Each lane has one multiplier, one bank of 16 accumulators and one add loop
+that takes up to two terms per cycle into one accumulator. Port 1 feeds the
+loop from the multiplier, port 2 feeds it a pass term. Both ports align
+their operand to the frame of the target accumulator before the multiplier
+(doc/arithmetic.rst section 1.2), so the loop is an integer add. Lanes 2m
+and 2m+1 share one readout pipeline, which also holds the residuals of both
+lanes' accumulators.
+
+The accumulator of slot j holds the history current Ih_j as a state from
+step to step. In step n the lane adds G_j u_j(n) to it, which gives the
+element current i_j(n), and then the rest of the history update, which gives
+Ih_j(n+1). The following table gives the update of each rule, with i(n) =
+Ih(n) + G u(n) in every row.
+
+===================  =========================  ==============================
+Element and rule     Ih(n+1)                    Second update in step n
+===================  =========================  ==============================
+L, trapezoidal       i(n) + G u(n)              add G u
+L, backward Euler    i(n)                       none
+C, trapezoidal       -i(n) - G u(n)             negate, then add -G u
+C, backward Euler    -G u(n)                    clear, then add -G u
+===================  =========================  ==============================
 
 Three tile buses carry values that several lanes read in the same cycle. The
 J bus carries the injection that Ginv x J products use, bus A the pass term
@@ -85,21 +101,25 @@ Bits     Field       Meaning
 22:21    p2_kind     0 idle, 1 bus B pass, 2 line in
 20:15    p2_index    kind 1: bus index
 14       p2_negate   invert the sign of the port 2 term
-13:10    target      accumulator of both terms, 0-15
+13:10    target      accumulator of both terms and of the operation, 0-15
 9:7      ro_kind     0 none, 1 plain, 2 current, 3 history, 4 line
 6:3      ro_index    accumulator 0-3 (plain) or slot 0-4 (current, history)
-2:0      reserved    written 0
+2        reserved    written 0
+1:0      acc_op      0 none, 1 negate, 2 clear, applied to the target
+                     before this word's terms are added
 =======  ==========  ==========================================================
 
 Kind 1 reads coefficient Ginv[state(n)][2l + p1_index / 12][p1_index mod 12]
 from the lane's inverse rows and J[p1_vector] from the J bus, and p1_vector
 must equal p1_index mod 12. Kind 2 reads the lane's coefficient table, which
-holds K row 2l at indices 0-11, K row 2l+1 at 12-23, the history gains h of
-slots 0-4 at 24-28 and 2Y of the lane's line port at 29, and v[p1_vector].
-Kind 3 passes the bus A value through the multiplier with the coefficient
-1.0, which is exact. A bus index of 0-29 selects Ih(n) of that tile slot and
-32-35 the source channel 0-3. Line in is the partner's line value of the
-present step, valid for issue cycles 60 and later.
+holds K row 2l at indices 0-11, K row 2l+1 at 12-23, the conductances G of
+slots 0-4 at 24-28, 2Y of the lane's line port at 29 and 1.0 at 31, and
+v[p1_vector]. Kind 3 multiplies the bus A value by the coefficient at index
+31, which the host writes as 1.0, so the term is a pass term. A bus index of
+0-29 selects Ih(n) of that tile slot and 32-35 the source channel 0-3. Line
+in is the partner's line value of the present step, valid for issue cycles
+60 and later. An acc_op other than 0 counts as a term into the target for
+the rules of section 2.4.
 
 2.4 Accumulators, readouts and pipeline timing
 ==============================================
@@ -111,24 +131,22 @@ Index    Quantity
 =======  ===================================
 0, 1     v of nodes 2l, 2l+1
 2, 3     J(n+1) of nodes 2l, 2l+1
-4-8      P(n) of slots 0-4
+4-8      Ih and i of slots 0-4
 14       line value L(n)
 others   unused
 =======  ===================================
 
-A readout merges the parts of the following table (doc/arithmetic.rst
-section 1.5) and writes the result to its destination. s_j and c_j come from
-the lane's slot table (section 2.7). Ih_j(n) is the value in the Ih broadcast
-register when the readout reads its parts.
+A readout rounds one accumulator (doc/arithmetic.rst section 1.4) and writes
+the result to its destination. The following table gives the readout kinds.
 
-=========  ===========================================  ==========  ===========  ===========
-Kind       Parts                                        Clears      Remainder    Destination
-=========  ===========================================  ==========  ===========  ===========
-plain t    bank t, remainder of t                       bank t      kept         v or J
-current j  c_j x bank 4+j, Ih_j(n)                      nothing     none         i slot j
-history j  bank 4+j, s_j Ih_j(n), remainder of 4+j      bank 4+j    kept         Ih slot j
-line       bank 14, -Ihl(n), remainder of 14            bank 14     kept         line out
-=========  ===========================================  ==========  ===========  ===========
+=========  ===========  =========  =========  ===========
+Kind       Reads        Residual   Clears     Destination
+=========  ===========  =========  =========  ===========
+plain t    bank t       kept       bank t     v or J
+current j  bank 4+j     none       nothing    i slot j
+history j  bank 4+j     kept       nothing    Ih slot j
+line       bank 14      kept       bank 14    line out
+=========  ===========  =========  =========  ===========
 
 Three latencies define the pipeline, and the RTL must hold them exactly. The
 following table gives them.
@@ -142,14 +160,16 @@ A readout issued at c is seen by terms issued from       c + 8
 A readout issued at c leaves the old value for terms     up to c + 7
 =======================================================  ==========
 
-A readout reads its parts in cycle c+2 and writes its destination at the
-clock edge that ends cycle c+7. A term into an accumulator must not be issued
-in the cycles c-7 to c of a readout that reads that accumulator at c. Lanes
-2m and 2m+1 never issue readouts in the same cycle. A broadcast value read
-by a term is the value in force for that term's issue cycle under the rules
-above, and a line value is seen in the partner tile one cycle after it is
-seen in its own. The bit-exact model evaluates the programs in issue order
-with these rules and reports every violation of them.
+A readout reads its accumulator and residual in cycle c+2 and writes its
+destination at the clock edge that ends cycle c+7. A term into an
+accumulator must not be issued in the cycles c-7 to c of a readout that reads
+that accumulator at c, and a term into an accumulator that a readout clears
+must not be issued in the cycles c+1 to c+7 either. Lanes 2m and 2m+1 never
+issue readouts in the same cycle. A broadcast value read by a term is the
+value in force for that term's issue cycle under the rules above, and a line
+value is seen in the partner tile one cycle after it is seen in its own. The
+bit-exact model evaluates the programs in issue order with these rules and
+reports every violation of them.
 
 2.5 Program template
 ====================
@@ -160,25 +180,30 @@ Slots of elements, sources or line ports that a lane does not have stay idle.
 =========  ==========================================  ==================================
 Cycles     Port 1                                      Port 2
 =========  ==========================================  ==================================
-0-1        bus A pass into acc 2 or 3                  bus B pass into the same acc
+0-1        bus A pass (source) into acc 2              bus B pass (source) into acc 2
 2-25       Ginv x J, slot c-2, into acc (c-2) / 12     idle
 26-41      bus A pass into acc 2 or 3                  bus B pass into the same acc
-42         2Y v_p, negated, into acc 14                idle
-43-52      h_j v_a(j) at 43+2j, h_j v_b(j) negated     idle
+42         2Y v_p, negated, into acc 14                line in, negated, into acc 14
+43-52      G_j v_a(j) at 43+2j, G_j v_b(j) negated     idle
            at 44+2j, into acc 4+j
 53-76      K x v negated, first row 53-64, second      bus B pass or line in into the
            row 65-76, vector (c-53) mod 12             same acc as port 1
-77-89      idle                                        idle
+77-86      second update of slot j at 77+2j and        idle
+           78+2j, into acc 4+j (section 2.2)
+87-89      idle                                        idle
 =========  ==========================================  ==================================
 
-Pass terms into acc 2 and 3 are the old-history scatter and the source
-channels. A history term carries Ih(n) of a tile slot, negated for s = +1 at
-node a and for s = -1 at node b, and must be issued at cycle 69 or earlier,
-because the first Ih(n+1) is seen from cycle 70. A source term may use any
-pass slot. The line-in term goes into the row of the line node p at a port 2
-slot from cycle 60. A lane therefore has 60 pass slots for its two rows, 53
-of them early enough for history terms, and the host orders the two rows of
-phase B and refuses a circuit that does not fit.
+In the second update, the first word carries acc_op for the negate and clear
+rows and the term from v_a, and the second word the term from v_b. Pass terms
+into acc 2 and 3 are the old-history scatter and the source channels. A
+history term carries Ih(n) of a tile slot, negated for s = +1 at node a and
+for s = -1 at node b, and must be issued at cycle 14 or later, because the
+last Ih(n) is seen from cycle 13. The pass terms of cycles 0 and 1 are
+therefore source terms, and they go into the first row because the second
+row is read out at cycle 84 of the previous step. The line-in term goes into
+the row of the line node p at a port 2 slot from cycle 60. A lane therefore
+has 58 pass slots for its two rows, and the host orders the two rows of the
+K x v phase and refuses a circuit that does not fit.
 
 The following table gives the readout slots of the even lane of a pair. The
 odd lane issues each readout one cycle later. The margin of a value is the
@@ -191,16 +216,16 @@ Value                   Readout      Seen from     First use                   M
 v row 0 (plain 0)       21           29, 30        42                          12
 v row 1 (plain 1)       33           41, 42        42                          0
 L(n) (line)             50           58, 59        partner line in, 60         0
-i(n) slot j (current)   52+2j        60+2j, 61+2j  switch decision, 86         17
-Ih(n+1) slot j          62+2j        70+2j, 71+2j  next step 0 (90)            11
+i(n) slot j (current)   52+2j        60+2j, 61+2j  switch decision, 72         3
 J(n+1) first row        72           80, 81        next step 2 (92)            11
 J(n+1) second row       84           92, 93        next step 2 + column (92)   0
+Ih(n+1) slot j          86+2j        94+2j, 95+2j  next step 14 (104)          1
 state(n+1)              86 decided   88            next step 0 (90)            2
 ======================  ===========  ============  ==========================  ======
 
-A line value reaches the partner tile's line-in register one cycle after it
-is seen in its own tile. A line port joins lanes of the same index in both
-tiles, so the line-in register of lane l selects only the partner tile.
+The history readouts of slots 2-4 fall into cycles 0, 2 and 4 of the next
+step's program. They read the accumulator after the second update of the
+step before, which the template finishes at cycle 86.
 
 2.6 Switches
 ============
@@ -257,10 +282,9 @@ Entry m of a 36-bit region occupies word offsets 2m and 2m+1 from the region
 base. Bits 31:0 are written at 2m and held, and the write of bits 35:32 at
 2m+1 commits the entry. The held word is zero after reset and after every
 commit, so an odd write without its even half commits zeros below. Inverses,
-coefficients, programs, switch and slot tables may only be written while RUN
-is clear. A slot table entry holds s_j in bits 1:0 (0 for 0, 1 for +1, 3 for
--1), the sign of c_j in bit 2 (1 for negative) and bit 3 set when \|c_j\| is
-1/2.
+coefficients, programs, switch and frame tables may only be written while RUN
+is clear. A frame table entry holds the frame number Q of one accumulator in
+bits 9:0 (doc/arithmetic.rst section 1.3).
 
 The following table gives the tile regions, as word offsets from the tile
 base.
@@ -273,7 +297,7 @@ Offset      Region                          Entry m
 0x20000     coefficient table (36-bit)      lane x 32 + index
 0x30000     programs (36-bit)               lane x 128 + cycle
 0x40000     switch table (32-bit)           switch 0-5
-0x50000     slot table (32-bit)             lane x 8 + slot
+0x50000     frame table (32-bit)            lane x 16 + accumulator
 ==========  ==============================  ===============================
 
 2.8 Tile control and status
