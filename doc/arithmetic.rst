@@ -46,7 +46,7 @@ and rounded to the 36-bit operand field
 with round-to-nearest-even. F is exact for d <= 12 and 0 for d >= 38. The
 term is T = mc x F, a 64-bit magnitude, with the sign sc xor sx, inverted
 once more when the program word sets the port's negate flag. A term whose
-coefficient or operand is zero is 0.
+coefficient or operand is zero has F = 0 and T = 0 and never overflows.
 
 A term with d < 0 does not fit its frame. F is then 2^36 - 1 and the sticky
 overflow bit of the tile is set.
@@ -56,7 +56,10 @@ value and the coefficient 1.0 (ec = 127, mc = 2^27), so d = Q - 127 - ex and
 T = 2^27 x F.
 
 One unit of an accumulator with frame number Q is worth 2^(Q - 316), and a
-term T is worth T x 2^(Q - 316). The largest term is below 2^64 units. The
+term T is worth T x 2^(Q - 316). The largest term is below 2^64 units. A term
+of magnitude below 2^(Q - 253) always fits, because its exponent sum is at
+most Q, while one between 2^(Q - 253) and 2^(Q - 252) fits or overflows
+depending on its significands. The
 operand field keeps 36 bits below the largest term the frame allows, so a
 term loses at most 2^27 units to rounding, 2^-37 of the term limit, and a
 value too small for the frame is dropped whole.
@@ -92,6 +95,8 @@ a remainder add the stored residual R of the accumulator first, a 48-bit
 two's-complement value in the same frame, and others take R = 0:
 
     V = A + R
+
+V is formed in 71 bits, so it cannot wrap.
 
 V is rounded once to binary32:
 
@@ -138,8 +143,10 @@ way. Element currents are outputs only and keep no remainder.
 The host chooses each frame from a voltage full scale VFS and a current full
 scale IFS of the tile (doc/formats.rst section 4.1). Every bound b of a term
 below is multiplied by the headroom 2^4, and Q is the smallest value for
-which every such bound is below the term limit 2^(Q - 252) and their sum is
-below 2^(Q - 247). The following table gives the bounds.
+which every such bound is below the term limit 2^(Q - 253) and their sum is
+below 2^(Q - 247). Where a bound depends on the switch state, the largest
+value over the loaded states is taken for each term before the sum. The
+following table gives the bounds.
 
 =====================  =======================================================
 Accumulator            Bound of each term
@@ -150,22 +157,26 @@ slot j (Ih and i)      \|G_j\| x VFS, IFS and Ihb_j
 line                   2 \|Y\| x VFS and Lb
 =====================  =======================================================
 
-The following table gives the value bounds that the table uses.
+The following table gives the value bounds that the table uses. Switches
+and resistors add no term to J(n+1), because K holds reactive elements only,
+so the bound of an injection does not grow with a switch's on conductance.
 
 =======  ===================================================================
 Bound    Value
 =======  ===================================================================
-Jb_k     largest row sum of \|G[s]\| at node k over the loaded states, x VFS
+Jb_k     sum of the term bounds of the J(n+1) accumulator of node k
 Ihb_j    IFS + 2 \|G_j\| x VFS
 srcb     the peak of the source channel, DC value plus amplitude
 Lb       3 \|Y\| x VFS + IFS
 =======  ===================================================================
 
 A pass term is bounded by Ihb_j of its history slot, srcb of its source
-channel or Lb of its line. Within the bounds a term loses at most 2^-32 of
-its bound to rounding. A value that leaves its bound by more than the
-headroom sets the sticky overflow bit, and the host reports the tile's
-overflow with the trace.
+channel or Lb of its line. The history current held in a slot accumulator
+counts as one more term with the bound Ihb_j. Within the bounds a term loses
+at most 2^-31 of its bound to rounding. The bounds are not checked at run
+time. The sticky overflow bit is set only by a term with d < 0, a sum out of
+range and a readout with E >= 255, so a value well above its bound but still
+inside the frame gives no flag.
 
 1.7 Worked examples
 ===================

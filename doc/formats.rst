@@ -37,8 +37,9 @@ statement when it has more than 12 nodes, 26 reactive elements, 6 switches,
 state is singular or not finite, when a lane's terms do not fit its program,
 when a statement is unknown, or when a tile with elements has no ``scale``
 statement. Nothing is written then. The full scales set the accumulator
-frames (doc/arithmetic.rst section 1.6). A value more than 16 times its
-bound sets the tile's sticky overflow bit, which the trace reports.
+frames (doc/arithmetic.rst section 1.6) and must bound the circuit's voltages
+and element currents, because a value above them loses the frame's headroom
+without a flag.
 
 4.2 Image file
 ==============
@@ -72,9 +73,12 @@ fields separated by single spaces:
 
 ``step`` is decimal, ``state`` (state(n)) and ``status`` are 2 hex digits, and every value is binary32 in 8 hex digits. ``v`` is v(n), ``i``
 is i(n) of tile slots 0-29, ``h`` is Ih(n+1), ``j`` is J(n+1) and ``l`` is
-L(n) of lanes 0-5. Unused slots read 00000000. ``status`` is the sticky tile
-STATUS when the line is complete, at cycle 4 of step n+1, so it holds every
-flag raised by the readouts and the switch decision of step n and before.
+L(n) of lanes 0-5. Unused slots read 00000000. The line is complete at cycle
+13 of step n+1, after the last history readout of step n (the odd lane's slot
+4, issued at cycle 5) has written its value. ``status`` is the sticky tile
+STATUS read in that cycle. It holds every flag of terms issued up to cycle 2
+and of readouts issued up to cycle 5 of step n+1, and of the switch decisions
+of step n and before (doc/tile.rst section 2.4).
 
 The DAC trace has one line per step, ``step c0..c15``, where each code is the
 14-bit two's-complement code of the channel in 4 hex digits (0000 to 3fff).

@@ -169,7 +169,9 @@ issue readouts in the same cycle. A broadcast value read by a term is the
 value in force for that term's issue cycle under the rules above, and a line
 value is seen in the partner tile one cycle after it is seen in its own. The
 bit-exact model evaluates the programs in issue order with these rules and
-reports every violation of them.
+reports every violation of them. The overflow of a term or an add sets the
+sticky bit of STATUS at the edge that ends cycle c+10 of its issue cycle c,
+and the overflow of a readout at the edge that ends cycle c+7.
 
 2.5 Program template
 ====================
@@ -180,7 +182,7 @@ Slots of elements, sources or line ports that a lane does not have stay idle.
 =========  ==========================================  ==================================
 Cycles     Port 1                                      Port 2
 =========  ==========================================  ==================================
-0-1        bus A pass (source) into acc 2              bus B pass (source) into acc 2
+0-1        bus A pass (source) into the first row      bus B pass (source), same acc
 2-25       Ginv x J, slot c-2, into acc (c-2) / 12     idle
 26-41      bus A pass into acc 2 or 3                  bus B pass into the same acc
 42         2Y v_p, negated, into acc 14                line in, negated, into acc 14
@@ -199,11 +201,13 @@ into acc 2 and 3 are the old-history scatter and the source channels. A
 history term carries Ih(n) of a tile slot, negated for s = +1 at node a and
 for s = -1 at node b, and must be issued at cycle 14 or later, because the
 last Ih(n) is seen from cycle 13. The pass terms of cycles 0 and 1 are
-therefore source terms, and they go into the first row because the second
-row is read out at cycle 84 of the previous step. The line-in term goes into
+therefore source terms. They go into the accumulator of the first row of the
+K x v phase, which is read out at cycle 72, because the second row is read
+out and cleared at cycle 84 of the previous step. The line-in term goes into
 the row of the line node p at a port 2 slot from cycle 60. A lane therefore
-has 58 pass slots for its two rows, and the host orders the two rows of the
-K x v phase and refuses a circuit that does not fit.
+has 60 pass slots for its two rows, 56 of them for history terms, and the
+host orders the two rows of the K x v phase and refuses a circuit that does
+not fit.
 
 The following table gives the readout slots of the even lane of a pair. The
 odd lane issues each readout one cycle later. The margin of a value is the
@@ -225,7 +229,9 @@ state(n+1)              86 decided   88            next step 0 (90)            2
 
 The history readouts of slots 2-4 fall into cycles 0, 2 and 4 of the next
 step's program. They read the accumulator after the second update of the
-step before, which the template finishes at cycle 86.
+step before, which the template finishes at cycle 86. When RUN is cleared,
+the solver stops at the end of a step, and these readouts of the last step
+run only when RUN is set again, in the first cycles of the next step.
 
 2.6 Switches
 ============
@@ -284,7 +290,8 @@ base. Bits 31:0 are written at 2m and held, and the write of bits 35:32 at
 commit, so an odd write without its even half commits zeros below. Inverses,
 coefficients, programs, switch and frame tables may only be written while RUN
 is clear. A frame table entry holds the frame number Q of one accumulator in
-bits 9:0 (doc/arithmetic.rst section 1.3).
+bits 9:0 (doc/arithmetic.rst section 1.3). The host writes all 96 entries of
+a tile, because the table has no reset value.
 
 The following table gives the tile regions, as word offsets from the tile
 base.
