@@ -151,28 +151,34 @@ following table gives the bounds.
 =====================  =======================================================
 Accumulator            Bound of each term
 =====================  =======================================================
-v of node i            \|Ginv[s]_ik\| x Jb_k, for every loaded state s and node k
+v of node i            \|Ginv[s]_ik\| x Jb_k(s), for every node k
 J(n+1) of node i       \|K_ik\| x VFS, and the bound of every pass term
 slot j (Ih and i)      \|G_j\| x VFS, IFS and Ihb_j
 line                   2 \|Y\| x VFS and Lb
 =====================  =======================================================
 
-The following table gives the value bounds that the table uses. Switches
-and resistors add no term to J(n+1), because K holds reactive elements only,
-so the bound of an injection does not grow with a switch's on conductance.
+The following table gives the value bounds that the table uses. Both bounds
+of an injection hold. The first follows from J = G[s] v in the state s that
+uses it, and the second from its terms, to which switches and resistors add
+nothing because K holds reactive elements only. An injection bound of one
+state is never paired with the inverse of another.
 
 =======  ===================================================================
 Bound    Value
 =======  ===================================================================
-Jb_k     sum of the term bounds of the J(n+1) accumulator of node k
+Jb_k(s)  the smaller of VFS x the row sum of \|G[s]\| at node k and the sum
+         of the term bounds of the J(n+1) accumulator of node k
 Ihb_j    IFS + 2 \|G_j\| x VFS
-srcb     the peak of the source channel, DC value plus amplitude
-Lb       3 \|Y\| x VFS + IFS
+srcb     the peak current of the source channel, \|DC\| plus amplitude of the
+         netlist, divided by r for a V source
+Lb       3 \|Y\| x VFS + IFS, with the full scales of the tile that forms
+         the line value
 =======  ===================================================================
 
 A pass term is bounded by Ihb_j of its history slot, srcb of its source
 channel or Lb of its line. The history current held in a slot accumulator
-counts as one more term with the bound Ihb_j. Within the bounds a term loses
+counts as one more term with the bound Ihb_j. An accumulator that no term
+uses gets Q = 256. Within the bounds a term loses
 at most 2^-31 of its bound to rounding. The bounds are not checked at run
 time. The sticky overflow bit is set only by a term with d < 0, a sum out of
 range and a readout with E >= 255, so a value well above its bound but still

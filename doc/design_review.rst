@@ -8,7 +8,10 @@ with a worked case. A second review covered the plan as changed by the first.
 Rows R1 to R8 come from the first review, S1 to S5 from the second, and D1 to
 D8 were found while the budgets, unit definitions and reference runs were
 derived. Rows V1 to V5 come from a review of the specification as changed by
-the first two, by a reader who had only the requirements and sections 1 to 5. Severity is serious when a requirement fails, moderate when a
+the first two, by a reader who had only the requirements and sections 1 to 5. Rows A1 to A7 come from a review of the
+framed fixed-point arithmetic that replaced the floating block accumulator,
+because the tiles did not fit the device, by a reader who had only the
+requirements and the changed sections, and from building its model. Severity is serious when a requirement fails, moderate when a
 margin or a unit cannot be built as defined, and minor when two texts
 disagree without a failing circuit.
 
@@ -252,3 +255,60 @@ reason for none, and the test or run that covers it.
      - None. The requirements' figures are estimates and the device holds
        208. The counts are given in section 11.5.
      - Synthesis of the whole image
+   * - A1
+     - With the injection bound taken from the conductance row sum, the
+       inverter leg node gets frame 288 (a 400 V node in a frame of
+       2^27.4 VFS), one term can be off by 0.5 V, and over 100 ms v_a is off
+       by 0.101% and i(l1a) by 0.95% of full scale.
+     - serious
+     - An injection is bounded by the sum of its own term bounds, which
+       switches and resistors do not enter (section 1.6). The leg node then
+       gets frame 274.
+     - Frame tests of the host, lockstep runs of section 8
+   * - A2
+     - A term between 2^(Q-253) and 2^(Q-252) fits or overflows depending on
+       its significands, so the headroom was 8 and not 16, and a history
+       current held in its accumulator sets no flag until the sum leaves the
+       70-bit range.
+     - moderate
+     - The term limit of the frame choice is 2^(Q-253). Section 1.6 lists
+       what sets the overflow bit, and doc/formats.rst section 4.1 says that
+       the full scales must bound the circuit.
+     - Frame tests of the host, worked example 7
+   * - A3
+     - The history readouts of slots 2 to 4 write at cycles 7 to 12 of the
+       next step, after the trace line closed at cycle 4, so the trace and
+       STATUS of the RTL and the model would differ. After a stop these
+       readouts have not run.
+     - moderate
+     - The trace line closes at cycle 13 with a defined STATUS (doc/formats.rst
+       section 4.4), and flags are raised at defined edges. The readouts of
+       the last step run when RUN is set again (section 2.5).
+     - Top-level testbench, stop and resume cases
+   * - A4
+     - Source terms at cycles 0 and 1 into the row that the host orders
+       second fall into the clear window of its readout at cycle 84. The
+       template gave 58 pass slots where it has 60, 56 of them for history.
+     - moderate
+     - Source terms at cycles 0 and 1 go into the accumulator of the first
+       row of the K x v phase, and the counts are corrected (section 2.5).
+     - Hazard checks of the model, template tests of the host
+   * - A5
+     - Read literally, the sum of bounds for a node voltage runs over 64
+       states and 12 nodes and raises the frame by up to 6.
+     - minor
+     - The largest bound over the loaded states is taken for each term
+       before the sum (section 1.6).
+     - Frame tests of the host
+   * - A6
+     - V = A + R reaches 2^69 + 2^45, which a 70-bit adder wraps without a
+       flag.
+     - minor
+     - V is formed in 71 bits (section 1.4).
+     - Accumulator unit tests of the RTL and the model
+   * - A7
+     - Negating an accumulator that holds -2^69 gives 2^69, which a plain
+       70-bit negation wraps back to -2^69 without a flag.
+     - minor
+     - The range check applies to the exact op(A) + T1 + T2 (section 1.3).
+     - Accumulator unit tests of the model

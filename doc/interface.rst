@@ -22,7 +22,7 @@ address in no unit of the map                    hb_err, read data 0
 target domain held in reset or leaving it        hb_err, request not forwarded
 unit not built (SDRAM capture, flash update)     hb_err
 write to a tile's inverse, coefficient,          hb_err, entry unchanged
-program, switch or slot region while RUN is
+program, switch or frame region while RUN is
 set or the last step is still running
 ===============================================  ==============================
 

@@ -117,8 +117,8 @@ slots 0-4 at 24-28, 2Y of the lane's line port at 29 and 1.0 at 31, and
 v[p1_vector]. Kind 3 multiplies the bus A value by the coefficient at index
 31, which the host writes as 1.0, so the term is a pass term. A bus index of
 0-29 selects Ih(n) of that tile slot and 32-35 the source channel 0-3. Line
-in is the partner's line value of the present step, valid for issue cycles
-60 and later. An acc_op other than 0 counts as a term into the target for
+in is the partner's line value, Ihl(n) for issue cycles up to 58 and Ihl(n+1)
+from cycle 60. An acc_op other than 0 counts as a term into the target for
 the rules of section 2.4.
 
 2.4 Accumulators, readouts and pipeline timing
