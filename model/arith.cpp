@@ -1,5 +1,5 @@
 // ============================================================================
-// arith.cpp  Products, accumulators and readout rounding
+// arith.cpp  Framed terms, accumulators and readout rounding
 // ============================================================================
 
 #include "arith.h"
@@ -29,66 +29,45 @@ uint128 round_shift(uint128 value, int shift)
     return kept;
 }
 
-Extended zero(unsigned sign)
-{
-    return Extended{sign, 0, 0};
-}
-
 }
 
 // ============================================================================
-// Extended values
+// Terms
 // ============================================================================
 
-Extended product(uint64_t coefficient, uint32_t operand, bool &overflow)
+Term make_term(uint64_t coefficient, uint32_t operand, unsigned frame, bool negate)
 {
     unsigned coefficient_sign = (coefficient >> 35) & 1;
     int      coefficient_exp  = (coefficient >> 27) & 0xFF;
     unsigned operand_sign     = operand >> 31;
     int      operand_exp      = (operand >> 23) & 0xFF;
-    unsigned sign             = coefficient_sign ^ operand_sign;
+    bool     negative         = coefficient_sign ^ operand_sign ^ unsigned(negate);
 
+    Term term{int(frame) - coefficient_exp - operand_exp, 0, 0, false};
     if (coefficient_exp == 0 || operand_exp == 0)
-        return zero(sign);
+        return term;
 
     uint64_t coefficient_sig = (uint64_t(1) << 27) | (coefficient & 0x7FFFFFF);
     uint64_t operand_sig     = (uint64_t(1) << 23) | (operand & 0x7FFFFF);
-    uint64_t full            = coefficient_sig * operand_sig;
-    int      exponent        = coefficient_exp + operand_exp - 127;
 
-    int shift = 23;
-    if (full >> 51) {
-        shift = 24;
-        exponent++;
-    }
-    uint64_t significand = static_cast<uint64_t>(round_shift(full, shift));
-    if (significand >> 28) {
-        significand >>= 1;
-        exponent++;
+    // Operand alignment
+    if (term.shift < 0) {
+        term.field    = (uint64_t(1) << FIELD_BITS) - 1;
+        term.overflow = true;
+    } else if (term.shift <= 12) {
+        term.field = operand_sig << (12 - term.shift);
+    } else if (term.shift < 38) {
+        term.field = static_cast<uint64_t>(round_shift(operand_sig, term.shift - 12));
     }
 
-    if (exponent <= 0)
-        return zero(sign);
-    if (exponent >= 255) {
-        overflow = true;
-        return Extended{sign, 254, 0xFFFFFFF};
-    }
-    return Extended{sign, exponent, static_cast<uint32_t>(significand)};
+    int128 magnitude = int128(coefficient_sig) * int128(term.field);
+    term.value       = negative ? -magnitude : magnitude;
+    return term;
 }
 
-Extended pass_value(uint32_t value)
+Term pass_term(uint32_t value, unsigned frame, bool negate)
 {
-    unsigned sign     = value >> 31;
-    int      exponent = (value >> 23) & 0xFF;
-    if (exponent == 0)
-        return zero(sign);
-    return Extended{sign, exponent, ((1u << 23) | (value & 0x7FFFFF)) << 4};
-}
-
-Extended negated(Extended value)
-{
-    value.sign ^= 1;
-    return value;
+    return make_term(BINARY36_ONE, value, frame, negate);
 }
 
 // ============================================================================
@@ -101,90 +80,38 @@ int128 wrap(int128 value, int bits)
     return static_cast<int128>(static_cast<uint128>(value) << unused) >> unused;
 }
 
-Term align(const Extended &value)
+bool accumulate(int128 &accumulator, unsigned op, const int128 *terms, int count)
 {
-    if (value.exponent == 0 || value.significand == 0)
-        return Term{0, 0};
-
-    int    block  = value.exponent >> 4;
-    int    offset = value.exponent & 15;
-    int128 field  = int128(value.significand) << offset;
-    return Term{block, value.sign ? -field : field};
-}
-
-Part term_part(const Extended &value)
-{
-    Term term = align(value);
-    return Part{term.block, term.value * 65536};
-}
-
-void accumulate(Accumulator &accumulator, const Term *terms, int count)
-{
-    Part operands[3];
-    int  present = 0;
-    if (accumulator.touched)
-        operands[present++] = Part{accumulator.block, accumulator.value};
+    int128 sum = op == OP_NEGATE ? -accumulator : op == OP_CLEAR ? 0 : accumulator;
     for (int term = 0; term < count; term++)
-        operands[present++] = Part{terms[term].block, terms[term].value * 65536};
+        sum += terms[term];
 
-    int top = 0;
-    for (int operand = 0; operand < present; operand++)
-        top = operands[operand].block > top ? operands[operand].block : top;
-
-    int128 sum = 0;
-    for (int operand = 0; operand < present; operand++) {
-        int distance = top - operands[operand].block;
-        if (distance <= 3)
-            sum += operands[operand].value >> (16 * distance);
-    }
-
-    accumulator.block   = top;
-    accumulator.value   = wrap(sum, 66);
-    accumulator.touched = true;
+    int128 limit = int128(1) << (ACCUMULATOR_BITS - 1);
+    accumulator  = wrap(sum, ACCUMULATOR_BITS);
+    return sum < -limit || sum >= limit;
 }
 
 // ============================================================================
 // Readout
 // ============================================================================
 
-Part bank_part(const Accumulator &accumulator, bool half, bool negative)
+Readout read_out(int128 accumulator, int64_t residual, unsigned frame)
 {
-    int128 value = accumulator.value;
-    if (half)
-        value >>= 1;
-    if (negative)
-        value = -value;
-    return Part{accumulator.block, value};
-}
-
-Readout merge_and_round(const Part *parts, int count)
-{
-    // Merge
-    int top = 0;
-    for (int part = 0; part < count; part++)
-        top = parts[part].block > top ? parts[part].block : top;
-    int128 merged = 0;
-    for (int part = 0; part < count; part++) {
-        int distance = top - parts[part].block;
-        if (distance <= 3)
-            merged += parts[part].value >> (16 * distance);
-    }
-
-    Readout out{0, top, merged, false, false, Extended{0, 0, 0}};
-    if (merged == 0)
+    int128  value = accumulator + residual;
+    Readout out{0, value, 0, false};
+    if (value == 0)
         return out;
 
-    // Round once
-    unsigned sign      = merged < 0;
-    uint128  magnitude = sign ? uint128(-merged) : uint128(merged);
+    unsigned sign      = value < 0;
+    uint128  magnitude = sign ? uint128(-value) : uint128(value);
     int      msb       = most_significant_bit(magnitude);
-    int      biased    = msb + 16 * top - 43;
-    int      exponent  = biased;
+    int      exponent  = msb + int(frame) - 189;
 
+    // Round once
     uint128 significand;
     int128  discarded = 0;
-    int     dropped   = msb - 23;
-    if (dropped > 0) {
+    if (msb >= 24) {
+        int dropped = msb - 23;
         significand = round_shift(magnitude, dropped);
         discarded   = int128(magnitude & ((uint128(1) << dropped) - 1));
         if ((significand << dropped) > magnitude)
@@ -206,20 +133,9 @@ Readout merge_and_round(const Part *parts, int count)
         out.result = sign << 31;
         return out;
     }
-    out.result = (sign << 31) | (uint32_t(exponent) << 23) |
-                 (static_cast<uint32_t>(significand) & 0x7FFFFF);
-
-    // Remainder term, 28 bits below the last place
-    if (discarded != 0) {
-        uint128  size    = discarded < 0 ? uint128(-discarded) : uint128(discarded);
-        uint128  field   = dropped >= 28 ? size >> (dropped - 28) : size << (28 - dropped);
-        int      scale   = biased - 24;
-        unsigned flipped = sign ^ unsigned(discarded < 0);
-        if (field != 0 && scale >= 1) {
-            out.has_remainder = true;
-            out.remainder     = Extended{flipped, scale, static_cast<uint32_t>(field)};
-        }
-    }
+    out.result   = (sign << 31) | (uint32_t(exponent) << 23) |
+                   (static_cast<uint32_t>(significand) & 0x7FFFFF);
+    out.residual = static_cast<int64_t>(sign ? -discarded : discarded);
     return out;
 }
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// arith.h  Products, accumulators and readout rounding
+// arith.h  Framed terms, accumulators and readout rounding
 // ============================================================================
 
 #pragma once
@@ -13,51 +13,41 @@ using uint128 = unsigned __int128;
 
 constexpr uint32_t BINARY32_MAX_BITS = 0x7F7FFFFFu;
 constexpr uint64_t BINARY36_ONE      = 0x3F8000000ull;
+constexpr int      ACCUMULATOR_BITS  = 70;
+constexpr int      RESIDUAL_BITS     = 48;
+constexpr int      FIELD_BITS        = 36;
+constexpr unsigned FRAME_LIMIT       = 1024;
 
-// ============================================================================
-// Extended values
-// ============================================================================
-
-// A zero has exponent 0 and significand 0, and keeps its sign. A remainder
-// term carries a significand below 2^27.
-struct Extended {
-    unsigned sign;
-    int      exponent;
-    uint32_t significand;
+enum AccumulatorOp : uint8_t {
+    OP_NONE   = 0,
+    OP_NEGATE = 1,
+    OP_CLEAR  = 2,
 };
 
-Extended product(uint64_t coefficient, uint32_t operand, bool &overflow);
-Extended pass_value(uint32_t value);
-Extended negated(Extended value);
+// ============================================================================
+// Terms
+// ============================================================================
+
+// shift is d = Q - ec - ex from the raw exponent fields, also for a zero term.
+struct Term {
+    int      shift;
+    uint64_t field;
+    int128   value;
+    bool     overflow;
+};
+
+Term make_term(uint64_t coefficient, uint32_t operand, unsigned frame, bool negate);
+Term pass_term(uint32_t value, unsigned frame, bool negate);
 
 // ============================================================================
 // Accumulator
 // ============================================================================
 
-// Aligned term (k, T)
-struct Term {
-    int    block;
-    int128 value;
-};
-
-// Operand of an add or a readout merge, at the scale of A
-struct Part {
-    int    block;
-    int128 value;
-};
-
-struct Accumulator {
-    int    block   = 0;
-    int128 value   = 0;
-    bool   touched = false;
-};
-
 int128 wrap(int128 value, int bits);
-Term   align(const Extended &value);
-Part   term_part(const Extended &value);
 
-// Adds the terms of one cycle (one per port) together.
-void accumulate(Accumulator &accumulator, const Term *terms, int count);
+// A' = op(A) + T1 + T2, wrapped to 70 bits. Returns true when the exact sum
+// leaves -2^69 to 2^69 - 1.
+bool accumulate(int128 &accumulator, unsigned op, const int128 *terms, int count);
 
 // ============================================================================
 // Readout
@@ -65,16 +55,14 @@ void accumulate(Accumulator &accumulator, const Term *terms, int count);
 
 struct Readout {
     uint32_t result;
-    int      merged_block;
-    int128   merged;
+    int128   sum;
+    int64_t  residual;
     bool     overflow;
-    bool     has_remainder;
-    Extended remainder;
 };
 
-// Bank part scaled by a copy factor of +-1/2 or +-1
-Part    bank_part(const Accumulator &accumulator, bool half, bool negative);
-Readout merge_and_round(const Part *parts, int count);
+// Rounds V = A + R once to binary32. The caller decides whether the new
+// residual is stored and whether the bank is cleared.
+Readout read_out(int128 accumulator, int64_t residual, unsigned frame);
 
 // ============================================================================
 // Binary32 conversions

@@ -96,14 +96,6 @@ void write_control(TileImage &tile, uint32_t offset, uint32_t value)
     fail("unknown tile control offset " + hex(offset, 5));
 }
 
-void check_slot_entry(uint32_t value)
-{
-    if (value >> 4)
-        fail("slot entry " + hex(value, 8) + " sets bits above 3");
-    if ((value & 3) == 2)
-        fail("slot entry " + hex(value, 8) + " has the undefined s code 2");
-}
-
 void write_wide(TileImage &tile, uint32_t offset, uint32_t value, int line)
 {
     unsigned region = offset >> 16;
@@ -152,9 +144,9 @@ void write_tile(TileImage &tile, uint32_t offset, uint32_t value, int line)
     } else if (region == 4 && index < SWITCHES) {
         check_switch_entry(value);
         tile.switch_entry[index] = value;
-    } else if (region == 5 && index < LANES * SLOT_ENTRIES) {
-        check_slot_entry(value);
-        tile.slot_entry[index / SLOT_ENTRIES][index % SLOT_ENTRIES] = value;
+    } else if (region == 5 && index < LANES * ACCUMULATORS) {
+        require_width(value, 10, "frame entry");
+        tile.frame[index / ACCUMULATORS][index % ACCUMULATORS] = value;
     } else {
         fail("unknown tile offset " + hex(offset, 5));
     }

@@ -14,19 +14,20 @@
 
 namespace qemt {
 
-constexpr int TILES         = 4;
-constexpr int LANES         = 6;
-constexpr int NODES         = 12;
-constexpr int SLOTS         = 30;
-constexpr int SWITCHES      = 6;
-constexpr int CHANNELS      = 4;
-constexpr int STATES        = 64;
-constexpr int INVERSE_SLOTS = 24;
-constexpr int COEFFICIENTS  = 32;
-constexpr int CYCLES        = 90;
-constexpr int PROBES        = 32;
-constexpr int DAC_CHANNELS  = 16;
-constexpr int SLOT_ENTRIES  = 8;
+constexpr int TILES            = 4;
+constexpr int LANES            = 6;
+constexpr int NODES            = 12;
+constexpr int SLOTS            = 30;
+constexpr int SWITCHES         = 6;
+constexpr int CHANNELS         = 4;
+constexpr int STATES           = 64;
+constexpr int INVERSE_SLOTS    = 24;
+constexpr int COEFFICIENTS     = 32;
+constexpr int PASS_COEFFICIENT = 31;
+constexpr int CYCLES           = 90;
+constexpr int PROBES           = 32;
+constexpr int DAC_CHANNELS     = 16;
+constexpr int ACCUMULATORS     = 16;
 
 class ModelError : public std::runtime_error {
 public:
@@ -39,7 +40,7 @@ struct TileImage {
     std::array<std::array<uint64_t, CYCLES>, LANES>                 program{};
     std::array<std::array<int, CYCLES>, LANES>                      program_line{};
     std::array<uint32_t, SWITCHES>                                  switch_entry{};
-    std::array<std::array<uint32_t, SLOT_ENTRIES>, LANES>           slot_entry{};
+    std::array<std::array<uint32_t, ACCUMULATORS>, LANES>           frame{};
     std::array<uint32_t, LANES>                                     line_config{};
     uint32_t                                                        init_state  = 0;
     uint32_t                                                        loaded_low  = 0;

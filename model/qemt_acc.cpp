@@ -22,11 +22,15 @@ std::string hex(uint64_t value, int digits)
     return text;
 }
 
-// Two's complement in 68 bits, 17 hex digits
-std::string signed_hex(int128 value)
+// Two's complement in 4 x digits bits
+std::string signed_hex(int128 value, int digits)
 {
-    uint128 bits = static_cast<uint128>(value) & ((uint128(1) << 68) - 1);
-    return hex(static_cast<uint64_t>(bits >> 64), 1) + hex(static_cast<uint64_t>(bits), 16);
+    uint128 bits = static_cast<uint128>(value);
+    if (digits < 32)
+        bits &= (uint128(1) << (4 * digits)) - 1;
+    if (digits <= 16)
+        return hex(static_cast<uint64_t>(bits), digits);
+    return hex(static_cast<uint64_t>(bits >> 64), digits - 16) + hex(static_cast<uint64_t>(bits), 16);
 }
 
 bool parse_hex(const std::string &text, size_t most, uint64_t &value)
@@ -38,144 +42,122 @@ bool parse_hex(const std::string &text, size_t most, uint64_t &value)
     return true;
 }
 
-std::string describe(const char *port, const Extended &value, const Term &term)
-{
-    return std::string(port) + " s=" + std::to_string(value.sign) + " e=" + hex(value.exponent, 2) +
-           " m=" + hex(value.significand, 7) + " k=" + std::to_string(term.block) +
-           " T=" + signed_hex(term.value);
-}
-
 class Session {
 public:
     // Returns an error message, or "" when the line was taken.
     std::string line(const std::vector<std::string> &fields)
     {
         const std::string &command = fields[0];
+        if (command == "frame")
+            return set_frame(fields);
         if (command == "clear" && fields.size() == 1) {
-            *this = Session{};
+            accumulator_ = 0;
+            residual_    = 0;
+            overflow_    = false;
+            std::printf("clear\n");
             return "";
         }
         if (command == "readout")
             return readout(fields);
-        if (command == "p1" || command == "p2")
-            return add(fields);
+        if (command == "p1" || command == "p2" || command == "op")
+            return cycle(fields);
         return "unknown line";
     }
 
 private:
-    std::string add(const std::vector<std::string> &fields)
+    std::string set_frame(const std::vector<std::string> &fields)
     {
-        Term        terms[2];
+        if (fields.size() != 2 || fields[1].size() > 4 ||
+            fields[1].find_first_not_of("0123456789") != std::string::npos ||
+            std::stoul(fields[1]) >= FRAME_LIMIT)
+            return "expected 'frame Q' with Q from 0 to 1023";
+        frame_ = std::stoul(fields[1]);
+        return "";
+    }
+
+    std::string cycle(const std::vector<std::string> &fields)
+    {
+        int128      terms[2];
         int         count = 0;
+        unsigned    op    = OP_NONE;
         std::string text;
         size_t      field = 0;
+
+        auto negate = [&]() {
+            if (field < fields.size() && fields[field] == "neg") {
+                field++;
+                return true;
+            }
+            return false;
+        };
+        auto describe = [&](const char *port, const Term &term) {
+            text += std::string(port) + " d=" + std::to_string(term.shift) + " F=" + hex(term.field, 9) +
+                    " T=" + signed_hex(term.value, 18) + " ";
+            overflow_ |= term.overflow;
+            terms[count++] = term.value;
+        };
 
         // Port 1
         if (fields[field] == "p1") {
             uint64_t coefficient, operand;
             if (fields.size() < field + 3 || !parse_hex(fields[field + 1], 9, coefficient) ||
-                coefficient >> 36 || !parse_hex(fields[field + 2], 8, operand))
-                return "expected 'p1 COEF36 X32 [neg]'";
+                !parse_hex(fields[field + 2], 8, operand))
+                return "expected 'p1 COEF X [neg]'";
             field += 3;
-            Extended value = product(coefficient, static_cast<uint32_t>(operand), overflow_);
-            if (field < fields.size() && fields[field] == "neg") {
-                value = negated(value);
-                field++;
-            }
-            terms[count] = align(value);
-            text += describe("p1", value, terms[count]) + " ";
-            count++;
+            describe("p1", make_term(coefficient, static_cast<uint32_t>(operand), frame_, negate()));
         }
 
         // Port 2
         if (field < fields.size() && fields[field] == "p2") {
             uint64_t operand;
             if (fields.size() < field + 2 || !parse_hex(fields[field + 1], 8, operand))
-                return "expected 'p2 X32 [neg]'";
+                return "expected 'p2 Y [neg]'";
             field += 2;
-            Extended value = pass_value(static_cast<uint32_t>(operand));
-            if (field < fields.size() && fields[field] == "neg") {
-                value = negated(value);
-                field++;
-            }
-            terms[count] = align(value);
-            text += describe("p2", value, terms[count]) + " ";
-            count++;
+            describe("p2", pass_term(static_cast<uint32_t>(operand), frame_, negate()));
+        }
+
+        // Accumulator operation
+        if (field < fields.size() && fields[field] == "op") {
+            if (field + 2 != fields.size() || (fields[field + 1] != "negate" && fields[field + 1] != "clear"))
+                return "expected 'op negate' or 'op clear' at the end of the line";
+            op = fields[field + 1] == "negate" ? OP_NEGATE : OP_CLEAR;
+            field += 2;
+            if (count == 0)
+                text = "op ";
         }
         if (field != fields.size())
             return "unexpected '" + fields[field] + "'";
 
-        accumulate(bank_, terms, count);
-        std::printf("%sX=%d A=%s ovf=%d\n", text.c_str(), bank_.block, signed_hex(bank_.value).c_str(),
-                    overflow_);
+        overflow_ |= accumulate(accumulator_, op, terms, count);
+        std::printf("%sA=%s ovf=%d\n", text.c_str(), signed_hex(accumulator_, 18).c_str(), overflow_);
         return "";
     }
 
     std::string readout(const std::vector<std::string> &fields)
     {
         std::string kind = fields.size() > 1 ? fields[1] : "plain";
-        Part        parts[3];
-        int         count = 0;
-        uint64_t    value = 0;
+        if (fields.size() > 2 ||
+            (kind != "plain" && kind != "line" && kind != "current" && kind != "history"))
+            return "expected 'readout [plain|line|current|history]'";
 
-        // Bank part and term part of each kind
-        if (kind == "plain" && fields.size() <= 2) {
-            if (bank_.touched)
-                parts[count++] = bank_part(bank_, false, false);
-        } else if (kind == "current" && fields.size() == 4 && parse_hex(fields[3], 8, value)) {
-            const std::string &factor = fields[2];
-            bool half     = factor == "1/2" || factor == "-1/2";
-            bool negative = factor[0] == '-';
-            if (factor != "1" && factor != "-1" && !half)
-                return "copy factor must be 1, -1, 1/2 or -1/2";
-            if (bank_.touched)
-                parts[count++] = bank_part(bank_, half, negative);
-            parts[count++] = term_part(pass_value(static_cast<uint32_t>(value)));
-        } else if (kind == "history" && fields.size() == 4 && parse_hex(fields[3], 8, value)) {
-            const std::string &sign = fields[2];
-            if (sign != "0" && sign != "1" && sign != "-1")
-                return "history sign must be 0, 1 or -1";
-            if (bank_.touched)
-                parts[count++] = bank_part(bank_, false, false);
-            Extended history = pass_value(static_cast<uint32_t>(value));
-            if (sign != "0")
-                parts[count++] = term_part(sign == "-1" ? negated(history) : history);
-        } else if (kind == "line" && fields.size() == 3 && parse_hex(fields[2], 8, value)) {
-            if (bank_.touched)
-                parts[count++] = bank_part(bank_, false, false);
-            parts[count++] = term_part(negated(pass_value(static_cast<uint32_t>(value))));
-        } else {
-            return "expected 'readout [plain]', 'readout current C IH', 'readout history S IH' "
-                   "or 'readout line IHL'";
-        }
-
-        // Remainder
-        bool keeps = kind != "current";
-        if (keeps) {
-            bank_.touched = false;
-            if (has_remainder_)
-                parts[count++] = term_part(remainder_);
-        }
-
-        Readout out = merge_and_round(parts, count);
+        // Plain and line clear the bank, current keeps no residual
+        bool    keeps = kind != "current";
+        Readout out   = read_out(accumulator_, keeps ? residual_ : 0, frame_);
         overflow_ |= out.overflow;
-        std::string stored = "-";
-        if (keeps) {
-            has_remainder_ = out.has_remainder;
-            remainder_     = out.remainder;
-            stored = has_remainder_ ? std::to_string(remainder_.sign) + "," + hex(remainder_.exponent, 2) +
-                                          "," + hex(remainder_.significand, 7)
-                                    : "none";
-        }
-        std::printf("readout value=%s Xm=%d M=%s rem=%s ovf=%d\n", hex(out.result, 8).c_str(),
-                    out.merged_block, signed_hex(out.merged).c_str(), stored.c_str(), overflow_);
+        if (keeps)
+            residual_ = out.residual;
+        if (kind == "plain" || kind == "line")
+            accumulator_ = 0;
+
+        std::printf("readout value=%s V=%s R=%s ovf=%d\n", hex(out.result, 8).c_str(),
+                    signed_hex(out.sum, 18).c_str(), signed_hex(residual_, 12).c_str(), overflow_);
         return "";
     }
 
-    Accumulator bank_;
-    bool        has_remainder_ = false;
-    Extended    remainder_{0, 0, 0};
-    bool        overflow_ = false;
+    unsigned frame_       = 256;
+    int128   accumulator_ = 0;
+    int64_t  residual_    = 0;
+    bool     overflow_    = false;
 };
 
 }
@@ -204,12 +186,12 @@ int main(int argc, char **argv)
     int         line = 0;
     while (std::getline(*input, text)) {
         line++;
-        std::istringstream       stream(text);
+        std::istringstream       stream(text.substr(0, text.find('#')));
         std::vector<std::string> fields;
         std::string              field;
         while (stream >> field)
             fields.push_back(field);
-        if (fields.empty() || fields[0][0] == '#')
+        if (fields.empty())
             continue;
 
         std::string error = session.line(fields);

@@ -14,8 +14,11 @@ constexpr int STATE_SWITCH_CYCLE = 88;
 constexpr int DECISION_CYCLE     = 86;
 constexpr int SCAN_CYCLE         = 72;
 constexpr int READOUT_DELAY      = 8;
-constexpr int PARTS_DELAY        = 2;
 constexpr int HAZARD_WINDOW      = 7;
+
+// The history readouts of slots 2-4 fall into cycles 0-5 of the next step, so
+// the trace of step n is taken after cycle 5 of step n+1.
+constexpr int TRACE_CYCLE = 6;
 
 std::string register_name(int reg)
 {
@@ -59,7 +62,9 @@ void check_fields(const LaneWords &words, const LaneLines &lines, int tile, int 
     auto               index  = [](unsigned value) { return std::to_string(value); };
 
     if (word.reserved)
-        problems.push_back(prefix + "reserved bits 2:0 are set");
+        problems.push_back(prefix + "reserved bit 2 is set");
+    if (word.acc_op > OP_CLEAR)
+        problems.push_back(prefix + "acc_op 3 is not defined");
     if (word.p1_kind == P1_INVERSE && word.p1_index > 23)
         problems.push_back(prefix + "Ginv x J slot " + index(word.p1_index) + " above 23");
     if (word.p1_kind == P1_INVERSE && word.p1_vector != word.p1_index % 12)
@@ -87,8 +92,33 @@ void check_fields(const LaneWords &words, const LaneLines &lines, int tile, int 
                            std::to_string(SCAN_CYCLE));
 }
 
-// Terms, and readouts that keep the same remainder, in the 7 cycles before a
-// readout. The window wraps into the previous step, which step 1 has first.
+// Terms and accumulator operations into an accumulator, as a list of names
+std::vector<std::string> writers(const ProgramWord &word, int accumulator)
+{
+    std::vector<std::string> names;
+    if (word.target != accumulator)
+        return names;
+    if (word.p1_kind != P1_IDLE)
+        names.push_back("port 1 term");
+    if (word.p2_kind != P2_IDLE)
+        names.push_back("port 2 term");
+    if (word.acc_op != OP_NONE)
+        names.push_back("acc_op");
+    return names;
+}
+
+bool keeps_residual(const ProgramWord &word)
+{
+    return word.ro_kind == RO_PLAIN || word.ro_kind == RO_HISTORY || word.ro_kind == RO_LINE;
+}
+
+bool clears_bank(const ProgramWord &word)
+{
+    return word.ro_kind == RO_PLAIN || word.ro_kind == RO_LINE;
+}
+
+// Both windows wrap into the neighbouring step. A hazard is reported for the
+// step of its readout, which is step 1 when the term comes from the step before.
 void check_window(const LaneWords &words, const LaneLines &lines, int tile, int lane, int cycle,
                   std::vector<std::string> &problems)
 {
@@ -96,8 +126,9 @@ void check_window(const LaneWords &words, const LaneLines &lines, int tile, int 
     int                accumulator = readout_accumulator(word);
     if (accumulator < 0 || word.ro_kind > RO_LINE)
         return;
-    bool keeps = word.ro_kind != RO_CURRENT;
+    std::string target = " into accumulator " + std::to_string(accumulator);
 
+    // Terms before the readout
     for (int distance = 0; distance <= HAZARD_WINDOW; distance++) {
         int                earlier = cycle - distance;
         int                step    = earlier < 0 ? 1 : 0;
@@ -106,19 +137,29 @@ void check_window(const LaneWords &words, const LaneLines &lines, int tile, int 
         std::string        prefix  = where(step, tile, lane, cycle, lines[lane][cycle]);
         std::string        when    = std::to_string(issued) + (step ? " of the previous step" : "");
 
-        for (int port = 1; port <= 2; port++) {
-            bool active = port == 1 ? other.p1_kind != P1_IDLE : other.p2_kind != P2_IDLE;
-            if (active && other.target == accumulator)
-                problems.push_back(prefix + "port " + std::to_string(port) + " term issued at cycle " +
-                                   when + " into accumulator " + std::to_string(accumulator) +
-                                   " falls within the 7 cycles before its readout");
-        }
+        for (const std::string &name : writers(other, accumulator))
+            problems.push_back(prefix + name + " issued at cycle " + when + target +
+                               " falls within the 7 cycles before its readout");
 
-        bool other_keeps = other.ro_kind != RO_NONE && other.ro_kind != RO_CURRENT &&
-                           other.ro_kind <= RO_LINE;
-        if (distance > 0 && keeps && other_keeps && readout_accumulator(other) == accumulator)
-            problems.push_back(prefix + "readout at cycle " + when + " keeps the remainder of accumulator " +
+        if (distance > 0 && keeps_residual(word) && keeps_residual(other) &&
+            readout_accumulator(other) == accumulator)
+            problems.push_back(prefix + "readout at cycle " + when + " keeps the residual of accumulator " +
                                std::to_string(accumulator) + " fewer than 8 cycles before this one");
+    }
+
+    // Terms after a clearing readout
+    if (!clears_bank(word))
+        return;
+    for (int distance = 1; distance <= HAZARD_WINDOW; distance++) {
+        int                later  = cycle + distance;
+        int                issued = later % CYCLES;
+        const ProgramWord &other  = words[lane][issued];
+        std::string        prefix = where(0, tile, lane, cycle, lines[lane][cycle]);
+        std::string        when   = std::to_string(issued) + (later >= CYCLES ? " of the next step" : "");
+
+        for (const std::string &name : writers(other, accumulator))
+            problems.push_back(prefix + name + " issued at cycle " + when + target +
+                               " falls within the 7 cycles after the readout that clears it");
     }
 }
 
@@ -184,7 +225,8 @@ ProgramWord decode_word(uint64_t word)
     decoded.target    = (word >> 10) & 15;
     decoded.ro_kind   = (word >> 7) & 7;
     decoded.ro_index  = (word >> 3) & 15;
-    decoded.reserved  = word & 7;
+    decoded.reserved  = (word >> 2) & 1;
+    decoded.acc_op    = word & 3;
     return decoded;
 }
 
@@ -229,19 +271,6 @@ void WriteQueue::apply(int64_t cycle, RegisterFile &registers, std::vector<std::
     for (const Write &write : slot)
         registers[write.tile][write.reg] = write.value;
     slot.clear();
-}
-
-uint32_t WriteQueue::in_force(const RegisterFile &registers, int tile, int reg, int64_t cycle) const
-{
-    uint32_t value = registers[tile][reg];
-    int64_t  latest = -1;
-    for (const auto &slot : slots_)
-        for (const Write &write : slot)
-            if (write.tile == tile && write.reg == reg && write.due <= cycle && write.due > latest) {
-                value  = write.value;
-                latest = write.due;
-            }
-    return value;
 }
 
 std::vector<WriteQueue::Write> WriteQueue::pending() const
@@ -299,12 +328,12 @@ void Solver::clear()
 {
     for (int tile = 0; tile < TILES; tile++) {
         registers_[tile].fill(0);
-        line_history_[tile].fill(0);
         for (auto &lane : bank_[tile])
-            lane.fill(Accumulator{});
-        for (auto &lane : remainder_[tile])
-            lane.fill(StoredRemainder{});
+            lane.fill(0);
+        for (auto &lane : residual_[tile])
+            lane.fill(0);
         source_[tile].fill(0);
+        traced_source_[tile].fill(0);
         state_[tile]          = image_.tile[tile].init_state;
         next_state_[tile]     = state_[tile];
         status_[tile]         = 0;
@@ -314,38 +343,48 @@ void Solver::clear()
     queue_.clear();
     errors_.clear();
     step_ = 0;
+
+    // Cycles 0-5 of step 0 belong to no trace
+    for (int64_t global = 0; global < TRACE_CYCLE; global++)
+        run_cycle(global, 0);
 }
 
 void Solver::run_step(uint32_t gate_levels)
 {
-    int64_t start = static_cast<int64_t>(step_) * CYCLES;
-
-    // Step start
-    for (int tile = 0; tile < TILES; tile++) {
-        for (int lane = 0; lane < LANES; lane++)
-            line_history_[tile][lane] = registers_[tile][REG_LINE_IN + lane];
-        for (int channel = 0; channel < CHANNELS; channel++)
-            source_[tile][channel] = source_value(image_.source[tile][channel], step_ + 1);
-        trace_[tile].state = state_[tile];
-    }
-
-    for (int cycle = 0; cycle < CYCLES; cycle++) {
-        int64_t global = start + cycle;
-        queue_.apply(global, registers_, errors_);
-
-        if (cycle == STATE_SWITCH_CYCLE)
-            state_ = next_state_;
-        if (cycle == DECISION_CYCLE)
-            for (int tile = 0; tile < TILES; tile++)
-                decide_state(tile, gate_levels);
-
-        for (int tile = 0; tile < TILES; tile++)
-            for (int lane = 0; lane < LANES; lane++)
-                issue(tile, lane, cycle, global);
-    }
+    int64_t start = static_cast<int64_t>(step_) * CYCLES + TRACE_CYCLE;
+    for (int64_t global = start; global < start + CYCLES; global++)
+        run_cycle(global, gate_levels);
 
     take_trace();
     step_++;
+}
+
+void Solver::run_cycle(int64_t global, uint32_t gate_levels)
+{
+    int      cycle = static_cast<int>(global % CYCLES);
+    uint64_t step  = static_cast<uint64_t>(global / CYCLES);
+    queue_.apply(global, registers_, errors_);
+
+    // Step start
+    if (cycle == 0) {
+        traced_source_ = source_;
+        for (int tile = 0; tile < TILES; tile++)
+            for (int channel = 0; channel < CHANNELS; channel++)
+                source_[tile][channel] = source_value(image_.source[tile][channel], step + 1);
+    }
+    if (cycle == TRACE_CYCLE)
+        for (int tile = 0; tile < TILES; tile++)
+            trace_[tile].state = state_[tile];
+
+    if (cycle == STATE_SWITCH_CYCLE)
+        state_ = next_state_;
+    if (cycle == DECISION_CYCLE)
+        for (int tile = 0; tile < TILES; tile++)
+            decide_state(tile, gate_levels);
+
+    for (int tile = 0; tile < TILES; tile++)
+        for (int lane = 0; lane < LANES; lane++)
+            issue(tile, lane, cycle, global);
 }
 
 uint32_t Solver::bus_value(int tile, unsigned index) const
@@ -355,23 +394,16 @@ uint32_t Solver::bus_value(int tile, unsigned index) const
     return source_[tile][index - 32];
 }
 
-// A readout late in a step can read its parts in the next one.
-uint32_t Solver::line_history(int tile, int lane, int64_t cycle) const
-{
-    int64_t next_step = static_cast<int64_t>(step_ + 1) * CYCLES;
-    if (cycle < next_step)
-        return line_history_[tile][lane];
-    return queue_.in_force(registers_, tile, REG_LINE_IN + lane, next_step - 1);
-}
-
 void Solver::issue(int tile, int lane, int cycle, int64_t global)
 {
-    const ProgramWord &word  = program_[tile][lane][cycle];
-    const TileImage   &image = image_.tile[tile];
-    const auto        &reg   = registers_[tile];
+    const ProgramWord &word   = program_[tile][lane][cycle];
+    const TileImage   &image  = image_.tile[tile];
+    const auto        &reg    = registers_[tile];
+    unsigned           frame  = image.frame[lane][word.target];
 
-    Term terms[2];
-    int  count = 0;
+    int128 terms[2];
+    int    count    = 0;
+    bool   overflow = false;
 
     // Port 1
     if (word.p1_kind) {
@@ -387,77 +419,49 @@ void Solver::issue(int tile, int lane, int cycle, int64_t global)
             operand     = reg[REG_V + word.p1_vector];
             break;
         default:
-            coefficient = BINARY36_ONE;
+            coefficient = image.coefficient[lane][PASS_COEFFICIENT];
             operand     = bus_value(tile, word.p1_index);
             break;
         }
-        bool     overflow = false;
-        Extended term     = product(coefficient, operand, overflow);
-        if (word.p1_negate)
-            term = negated(term);
-        if (overflow)
-            status_[tile] |= 1;
-        terms[count++] = align(term);
+        Term term = make_term(coefficient, operand, frame, word.p1_negate);
+        overflow |= term.overflow;
+        terms[count++] = term.value;
     }
 
     // Port 2
     if (word.p2_kind) {
         uint32_t value = word.p2_kind == P2_BUS ? bus_value(tile, word.p2_index)
                                                 : reg[REG_LINE_IN + lane];
-        Extended term = pass_value(value);
-        if (word.p2_negate)
-            term = negated(term);
-        terms[count++] = align(term);
+        Term term = pass_term(value, frame, word.p2_negate);
+        overflow |= term.overflow;
+        terms[count++] = term.value;
     }
 
-    if (count)
-        accumulate(bank_[tile][lane][word.target], terms, count);
+    if (count || word.acc_op)
+        overflow |= accumulate(bank_[tile][lane][word.target], word.acc_op, terms, count);
+    if (overflow)
+        status_[tile] |= 1;
     if (word.ro_kind)
         read_out(tile, lane, word, global);
 }
 
+// The bank is taken at issue. It equals the bank at cycle c+2 because the
+// program checks refuse terms in the 7 cycles before a readout.
 void Solver::read_out(int tile, int lane, const ProgramWord &word, int64_t global)
 {
-    int          accumulator = readout_accumulator(word);
-    int          slot        = word.ro_index;
-    Accumulator &bank        = bank_[tile][lane][accumulator];
-    uint32_t     entry       = image_.tile[tile].slot_entry[lane][slot & 7];
-    int64_t      parts_cycle = global + PARTS_DELAY;
+    int      accumulator = readout_accumulator(word);
+    int      slot        = word.ro_index;
+    int128  &bank        = bank_[tile][lane][accumulator];
+    int64_t &residual    = residual_[tile][lane][accumulator];
+    bool     keeps       = keeps_residual(word);
 
-    // The bank is taken at issue, which equals its content at the parts
-    // cycle because terms of the 7 cycles before are refused.
-    Part parts[3];
-    int  count = 0;
-    if (bank.touched) {
-        bool scaled = word.ro_kind == RO_CURRENT;
-        parts[count++] = bank_part(bank, scaled && (entry >> 3 & 1), scaled && (entry >> 2 & 1));
-    }
-    if (word.ro_kind != RO_CURRENT)
-        bank.touched = false;
-
-    // Term parts
-    if (word.ro_kind == RO_CURRENT || word.ro_kind == RO_HISTORY) {
-        uint32_t history = queue_.in_force(registers_, tile, REG_IH + 5 * lane + slot, parts_cycle);
-        Extended term    = pass_value(history);
-        unsigned sign    = entry & 3;
-        if (word.ro_kind == RO_HISTORY && sign == 3)
-            term = negated(term);
-        if (word.ro_kind == RO_CURRENT || sign != 0)
-            parts[count++] = term_part(term);
-    }
-    if (word.ro_kind == RO_LINE)
-        parts[count++] = term_part(negated(pass_value(line_history(tile, lane, parts_cycle))));
-
-    StoredRemainder &stored = remainder_[tile][lane][accumulator];
-    bool             keeps  = word.ro_kind != RO_CURRENT;
-    if (keeps && stored.present)
-        parts[count++] = term_part(stored.term);
-
-    Readout out = merge_and_round(parts, count);
+    Readout out = qemt::read_out(bank, keeps ? residual : 0, image_.tile[tile].frame[lane][accumulator]);
     if (out.overflow)
         status_[tile] |= 1;
     if (keeps)
-        stored = StoredRemainder{out.has_remainder, out.remainder};
+        residual = out.residual;
+    if (clears_bank(word))
+        bank = 0;
 
     // Destination
     int destination;
@@ -548,7 +552,7 @@ void Solver::decide_state(int tile, uint32_t gate_levels)
 
 void Solver::take_trace()
 {
-    // Readouts of this step that terms have not seen yet count as written
+    // Readouts issued up to now count as written, also those not yet in force
     auto registers = registers_;
     for (const WriteQueue::Write &write : queue_.pending())
         registers[write.tile][write.reg] = write.value;
@@ -567,6 +571,7 @@ void Solver::take_trace()
         }
         for (int lane = 0; lane < LANES; lane++)
             trace.l[lane] = reg[REG_LINE_OUT + lane];
+        trace.src = traced_source_[tile];
     }
 }
 
@@ -578,7 +583,7 @@ uint32_t Solver::probe_value(uint32_t probe) const
     switch ((probe >> 5) & 3) {
     case 0:  return index < NODES ? trace.v[index] : 0;
     case 1:  return index < SLOTS ? trace.i[index] : 0;
-    case 2:  return index < CHANNELS ? source_[(probe >> 7) & 3][index] : 0;
+    case 2:  return index < CHANNELS ? trace.src[index] : 0;
     default: return index < LANES ? trace.l[index] : 0;
     }
 }

@@ -48,6 +48,7 @@ struct ProgramWord {
     uint8_t ro_kind;
     uint8_t ro_index;
     uint8_t reserved;
+    uint8_t acc_op;
 };
 
 ProgramWord decode_word(uint64_t word);
@@ -86,9 +87,6 @@ public:
     // register in that cycle into errors.
     void apply(int64_t cycle, RegisterFile &registers, std::vector<std::string> &errors);
 
-    // Register content in force for a later cycle, from the writes queued now
-    uint32_t in_force(const RegisterFile &registers, int tile, int reg, int64_t cycle) const;
-
     std::vector<Write> pending() const;
 
 private:
@@ -101,18 +99,14 @@ private:
 // ============================================================================
 
 struct TileTrace {
-    uint32_t                    state  = 0;
-    uint32_t                    status = 0;
-    std::array<uint32_t, NODES> v{};
-    std::array<uint32_t, SLOTS> i{};
-    std::array<uint32_t, SLOTS> h{};
-    std::array<uint32_t, NODES> j{};
-    std::array<uint32_t, LANES> l{};
-};
-
-struct StoredRemainder {
-    bool     present = false;
-    Extended term{0, 0, 0};
+    uint32_t                       state  = 0;
+    uint32_t                       status = 0;
+    std::array<uint32_t, NODES>    v{};
+    std::array<uint32_t, SLOTS>    i{};
+    std::array<uint32_t, SLOTS>    h{};
+    std::array<uint32_t, NODES>    j{};
+    std::array<uint32_t, LANES>    l{};
+    std::array<uint32_t, CHANNELS> src{};
 };
 
 class Solver {
@@ -125,7 +119,7 @@ public:
 
     uint64_t         steps_done() const { return step_; }
     const TileTrace &trace(int tile) const { return trace_[tile]; }
-    uint32_t         source(int tile, int channel) const { return source_[tile][channel]; }
+    uint32_t         source(int tile, int channel) const { return trace_[tile].src[channel]; }
     uint32_t         unloaded_count(int tile) const { return unloaded_count_[tile]; }
     uint32_t         probe_value(uint32_t probe) const;
     uint32_t         dac_code(int channel) const;
@@ -135,8 +129,8 @@ public:
 
 private:
     void     check_programs();
+    void     run_cycle(int64_t global, uint32_t gate_levels);
     uint32_t bus_value(int tile, unsigned index) const;
-    uint32_t line_history(int tile, int lane, int64_t cycle) const;
     void     issue(int tile, int lane, int cycle, int64_t global);
     void     read_out(int tile, int lane, const ProgramWord &word, int64_t global);
     void     decide_state(int tile, uint32_t gate_levels);
@@ -146,16 +140,16 @@ private:
 
     std::array<std::array<std::array<ProgramWord, CYCLES>, LANES>, TILES> program_{};
 
-    RegisterFile                                                           registers_{};
-    std::array<std::array<uint32_t, LANES>, TILES>                         line_history_{};
-    std::array<std::array<std::array<Accumulator, 16>, LANES>, TILES>      bank_{};
-    std::array<std::array<std::array<StoredRemainder, 16>, LANES>, TILES>  remainder_{};
-    std::array<std::array<uint32_t, CHANNELS>, TILES>                      source_{};
-    std::array<uint32_t, TILES>                                            state_{};
-    std::array<uint32_t, TILES>                                            next_state_{};
-    std::array<uint32_t, TILES>                                            status_{};
-    std::array<uint32_t, TILES>                                            unloaded_count_{};
-    std::array<TileTrace, TILES>                                           trace_{};
+    RegisterFile                                                            registers_{};
+    std::array<std::array<std::array<int128, ACCUMULATORS>, LANES>, TILES>  bank_{};
+    std::array<std::array<std::array<int64_t, ACCUMULATORS>, LANES>, TILES> residual_{};
+    std::array<std::array<uint32_t, CHANNELS>, TILES>                       source_{};
+    std::array<std::array<uint32_t, CHANNELS>, TILES>                       traced_source_{};
+    std::array<uint32_t, TILES>                                             state_{};
+    std::array<uint32_t, TILES>                                             next_state_{};
+    std::array<uint32_t, TILES>                                             status_{};
+    std::array<uint32_t, TILES>                                             unloaded_count_{};
+    std::array<TileTrace, TILES>                                            trace_{};
 
     WriteQueue               queue_;
     uint64_t                 step_ = 0;
