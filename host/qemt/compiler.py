@@ -5,19 +5,26 @@
 import numpy as np
 
 from . import cordic
+from .frames import FrameError, UNUSED_FRAME, frame_table, source_bound, tile_bounds
 from .netlist import NetlistError, MAX_NODES, is_ground
 from .numbers import RangeError, to_binary32, to_binary36
-from .program import (LANES, SLOTS_PER_LANE, TILE_SLOTS, COEFFICIENTS, COEF_H, COEF_2Y,
-                      BUS_SOURCE, TERMS_PER_ACCUMULATOR, ACC_J, ProgramError, Schedule,
-                      fixed_part, decode)
+from .program import (LANES, SLOTS_PER_LANE, TILE_SLOTS, COEFFICIENTS, ACCUMULATORS, COEF_G,
+                      COEF_2Y, COEF_ONE, BUS_SOURCE, SECOND_UPDATE, SOURCE_CYCLES, PASS_CYCLES,
+                      K_CYCLES, ProgramError, Schedule, fixed_part, check_program, check_tile)
 
 DT = 1e-6
 CONDITION_LIMIT = 1e14
 LAYOUT_TRIES = 20000
 
-# pass slots of a lane, and those early enough for history terms
-LANE_PASS_SLOTS = 60
-LANE_HISTORY_SLOTS = 53
+# Row 0 always takes the first half of the K x v phase, so the source terms
+# of cycles 0-1 land in acc 2 as the template requires.
+ROW_ORDER = (0, 1)
+
+# A history or line-in term can take any K x v slot or either bus of cycles
+# 26-41. Cycles 0-1 carry source terms only.
+LANE_HISTORY_SLOTS = len(K_CYCLES) + 2 * len(PASS_CYCLES)
+LANE_PASS_SLOTS = LANE_HISTORY_SLOTS + 2 * len(SOURCE_CYCLES)
+ONE = to_binary36(1.0)
 
 SWITCH_KIND = {"S": 1, "D": 2, "Q": 3}
 GROUND_CODE = 15
@@ -26,18 +33,18 @@ NO_PARTNER = 7
 
 
 def companion(kind, value, rule):
-    """(G, h, s, copy factor) of an inductor or capacitor."""
+    """(G, h, s) of an inductor or capacitor."""
     if kind == "L":
         if rule == "trap":
             g = DT / (2.0 * value)
-            return g, 2.0 * g, 1, 0.5
+            return g, 2.0 * g, 1
         g = DT / value
-        return g, g, 1, 1.0
+        return g, g, 1
     if rule == "trap":
         g = 2.0 * value / DT
-        return g, -2.0 * g, -1, -0.5
+        return g, -2.0 * g, -1
     g = value / DT
-    return g, -g, 0, -1.0
+    return g, -g, 0
 
 
 class CompiledTile:
@@ -50,13 +57,19 @@ class CompiledTile:
         self.channels = {}
         self.switch_index = {}
         self.g_static = None
+        self.conductances = {}
         self.inverses = {}
         self.inverse_words = {}
         self.k_matrix = None
+        self.slot_conductance = {}
+        self.pass_terms = []
+        self.channel_bound = {}
+        self.scale = circuit_tile.scale
         self.programs = []
         self.coefficients = []
         self.switch_words = [0] * 6
-        self.slot_words = [[0] * 8 for _ in range(LANES)]
+        self.frames = [[UNUSED_FRAME] * ACCUMULATORS for _ in range(LANES)]
+        self.bounds = {}
         self.loaded = 0
 
     def index_of(self, node):
@@ -67,9 +80,14 @@ class CompiledTile:
 # Lane layout
 # ----------------------------------------------------------------------------
 
-def node_loads(tile):
+def node_loads(tile, lines):
     history = {node: 0 for node in tile.nodes}
     total = {node: 0 for node in tile.nodes}
+    for line in lines:
+        for own, node in ((line.tile_a, line.node_a), (line.tile_b, line.node_b)):
+            if own == tile.index:
+                history[node] += 1
+                total[node] += 1
     for element in tile.reactives:
         s = companion(element.kind, element.value, element.rule)[2]
         if s == 0:
@@ -128,7 +146,7 @@ def place_nodes(tile, pinned, history, total):
 
 
 def assign_layout(circuit):
-    loads = [node_loads(tile) for tile in circuit.tiles]
+    loads = [node_loads(tile, circuit.lines) for tile in circuit.tiles]
 
     # a node that cannot fit alone
     for tile, (history, total) in zip(circuit.tiles, loads):
@@ -136,9 +154,9 @@ def assign_layout(circuit):
             if history[node] > LANE_HISTORY_SLOTS or total[node] > LANE_PASS_SLOTS:
                 raise NetlistError(tile.node_statements[node],
                                    f"node {tile.index}:{node} needs {history[node]} history and "
-                                   f"{total[node] - history[node]} source terms, and a lane takes "
-                                   f"at most {LANE_HISTORY_SLOTS} history terms and "
-                                   f"{LANE_PASS_SLOTS} in all")
+                                   f"line terms and {total[node] - history[node]} source terms, "
+                                   f"and a lane takes at most {LANE_HISTORY_SLOTS} history and "
+                                   f"line terms and {LANE_PASS_SLOTS} in all")
 
     lines = circuit.lines
     choice = [None] * len(lines)
@@ -192,7 +210,7 @@ def assign_layout(circuit):
                                "for this line")
         raise NetlistError(tile.statement, f"the nodes of tile {tile.index} do not fit its lanes: "
                            f"a lane holds two nodes, one line port, {LANE_HISTORY_SLOTS} "
-                           f"history terms and {LANE_PASS_SLOTS} pass terms in all")
+                           f"history and line terms and {LANE_PASS_SLOTS} pass terms in all")
     return layouts, dict(zip((line.name for line in lines), choice))
 
 
@@ -226,7 +244,7 @@ def build_tile(circuit, circuit_tile, lanes, line_lanes):
     tile = CompiledTile(circuit_tile)
     if not circuit_tile.nodes:
         tile.programs = [[0] * 90 for _ in range(LANES)]
-        tile.coefficients = [[0] * COEFFICIENTS for _ in range(LANES)]
+        tile.coefficients = [[0] * (COEFFICIENTS - 1) + [ONE] for _ in range(LANES)]
         tile.loaded = 1
         tile.inverses = {0: np.zeros((MAX_NODES, MAX_NODES))}
         tile.inverse_words = {0: np.zeros((MAX_NODES, MAX_NODES), dtype=np.int64)}
@@ -251,7 +269,8 @@ def build_tile(circuit, circuit_tile, lanes, line_lanes):
             if own == tile.index:
                 tile.lines[line.name] = {"lane": line_lanes[line.name],
                                          "node": tile.node_index[node], "partner": partner,
-                                         "y": 1.0 / line.z, "statement": line.statement}
+                                         "y": 1.0 / line.z, "statement": line.statement,
+                                         "partner_scale": circuit.tiles[partner].scale}
 
     # Static conductances
     g_static = np.zeros((MAX_NODES, MAX_NODES))
@@ -260,7 +279,7 @@ def build_tile(circuit, circuit_tile, lanes, line_lanes):
     incidence = np.zeros((MAX_NODES, TILE_SLOTS))
     h_of_slot = np.zeros(TILE_SLOTS)
     for element in circuit_tile.reactives:
-        g, h, s, copy = companion(element.kind, element.value, element.rule)
+        g, h, s = companion(element.kind, element.value, element.rule)
         a, b = tile.index_of(element.a), tile.index_of(element.b)
         stamp(g_static, a, b, g)
         slot = tile.slot_of[element.name]
@@ -269,6 +288,7 @@ def build_tile(circuit, circuit_tile, lanes, line_lanes):
         if b is not None:
             incidence[b, slot] = -1.0
         h_of_slot[slot] = h
+        tile.slot_conductance[slot] = g
     for source in circuit_tile.sources:
         if source.kind == "V":
             stamp(g_static, tile.index_of(source.source_to), tile.index_of(source.source_from),
@@ -298,6 +318,9 @@ def build_tile(circuit, circuit_tile, lanes, line_lanes):
         inverse[np.ix_(used, used)] = np.linalg.inv(reduced)
         if not np.all(np.isfinite(inverse)):
             raise NetlistError(circuit_tile.statement, f"inverse of the {what} is not finite")
+        conductance = np.zeros((MAX_NODES, MAX_NODES))
+        conductance[np.ix_(used, used)] = reduced
+        tile.conductances[state] = conductance
         tile.inverses[state] = inverse
 
     # Binary36 coefficients
@@ -321,51 +344,54 @@ def build_tile(circuit, circuit_tile, lanes, line_lanes):
         for j in range(SLOTS_PER_LANE):
             element = slot_elements.get(SLOTS_PER_LANE * lane + j)
             if element is not None:
-                h = companion(element.kind, element.value, element.rule)[1]
-                table[COEF_H + j] = round36(h, element.statement, "history gain")
+                g = companion(element.kind, element.value, element.rule)[0]
+                table[COEF_G + j] = round36(g, element.statement, "element conductance")
         if lane in line_of_lane:
             line = line_of_lane[lane]
             table[COEF_2Y] = round36(2.0 * line["y"], line["statement"], "line gain")
+        table[COEF_ONE] = ONE
         tile.coefficients.append(table)
 
-    # Fixed part of the lane programs
-    columns = set(used)
-    rows_of = [[2 * lane + r if 2 * lane + r in columns else None for r in (0, 1)]
-               for lane in range(LANES)]
+    # Pass terms into the J rows
     history_items, source_items = [], []
     for element in circuit_tile.reactives:
         s = companion(element.kind, element.value, element.rule)[2]
         if s != 0:
+            slot = tile.slot_of[element.name]
             consumers = [(node // 2, node % 2, negate) for node, negate in
                          ((tile.index_of(element.a), s > 0), (tile.index_of(element.b), s < 0))
                          if node is not None]
-            history_items.append((tile.slot_of[element.name], consumers))
+            history_items.append((slot, consumers))
+            tile.pass_terms += [(2 * lane + row, "history", slot) for lane, row, _ in consumers]
     for source in circuit_tile.sources:
+        channel = tile.channels[source.name]
         consumers = [(node // 2, node % 2, negate) for node, negate in
                      ((tile.index_of(source.source_to), False),
                       (tile.index_of(source.source_from), True)) if node is not None]
-        source_items.append((BUS_SOURCE + tile.channels[source.name], consumers))
+        source_items.append((BUS_SOURCE + channel, consumers))
+        tile.pass_terms += [(2 * lane + row, "source", channel) for lane, row, _ in consumers]
+        tile.channel_bound[channel] = source_bound(source.dc, source.amplitude)
+    for name, line in tile.lines.items():
+        tile.pass_terms.append((line["node"], "line", name))
 
+    # Fixed part of the lane programs
+    columns = set(used)
     programs, orders = [], []
     for lane in range(LANES):
-        rows = rows_of[lane]
-        history_count = [sum(1 for _, consumers in history_items for c in consumers
-                             if c[:2] == (lane, row)) for row in (0, 1)]
-        first = 0 if rows[0] is not None and (rows[1] is None
-                                               or history_count[0] >= history_count[1]) else 1
-        order = (first, 1 - first)
+        rows = [2 * lane + r if 2 * lane + r in columns else None for r in (0, 1)]
         slots = []
         for j in range(SLOTS_PER_LANE):
             element = slot_elements.get(SLOTS_PER_LANE * lane + j)
             slots.append(None if element is None else
-                         {"a": tile.index_of(element.a), "b": tile.index_of(element.b)})
+                         {"a": tile.index_of(element.a), "b": tile.index_of(element.b),
+                          "update": SECOND_UPDATE[(element.kind, element.rule)]})
         line = None
         if lane in line_of_lane:
             node = line_of_lane[lane]["node"]
             line = {"node": node, "row": node - 2 * lane}
         k_rows = [k_words[2 * lane + r] for r in (0, 1)]
-        programs.append(fixed_part(lane, rows, columns, slots, line, order, k_rows))
-        orders.append(order)
+        programs.append(fixed_part(lane, rows, columns, slots, line, ROW_ORDER, k_rows))
+        orders.append(ROW_ORDER)
 
     # Pass terms on the shared buses
     schedule = Schedule(programs, orders)
@@ -375,28 +401,29 @@ def build_tile(circuit, circuit_tile, lanes, line_lanes):
         history_items.sort(key=lambda item: (-len(item[1]), item[0]))
         for index, consumers in history_items:
             schedule.add(index, consumers, history=True)
+        source_items.sort(key=lambda item: (-len(item[1]), item[0]))
         for index, consumers in source_items:
             schedule.add(index, consumers, history=False)
     except ProgramError as error:
         raise NetlistError(circuit_tile.statement, f"tile {tile.index} does not fit: "
                            f"{error}") from None
+    tile.programs = [program.encoded() for program in programs]
 
-    for lane, program in enumerate(programs):
-        words = program.encoded()
-        for accumulator in ACC_J:
-            terms = sum((word["p1_kind"] != 0) + (word["p2_kind"] != 0)
-                        for word in map(decode, words) if word["target"] == accumulator)
-            if terms > TERMS_PER_ACCUMULATOR:
-                raise NetlistError(circuit_tile.statement, f"tile {tile.index} lane {lane}: "
-                                   f"{terms} terms into accumulator {accumulator}")
-        tile.programs.append(words)
+    # The template keeps the pipeline rules by construction, checked here once more
+    try:
+        for lane, words in enumerate(tile.programs):
+            check_program(words, lane)
+        check_tile(tile.programs)
+    except ProgramError as error:
+        raise RuntimeError(f"tile {tile.index}: template breaks a pipeline rule: {error}") from None
 
-    # Slot table
-    tile.slot_words = [[0] * 8 for _ in range(LANES)]
-    for slot, element in slot_elements.items():
-        _, _, s, copy = companion(element.kind, element.value, element.rule)
-        tile.slot_words[slot // SLOTS_PER_LANE][slot % SLOTS_PER_LANE] = (
-            {0: 0, 1: 1, -1: 3}[s] | int(copy < 0) << 2 | int(abs(copy) == 0.5) << 3)
+    # Frames
+    tile.bounds = tile_bounds(tile)
+    try:
+        tile.frames = frame_table(tile.bounds)
+    except FrameError as error:
+        raise NetlistError(circuit_tile.scale_statement, f"tile {tile.index}: full scale does "
+                           f"not fit the accumulators, {error}") from None
 
     # Switch table
     for k, switch in enumerate(switches):

@@ -2,26 +2,34 @@
 # execute.py  Double-precision interpreter of a tile image
 # ============================================================================
 
+import math
 from collections import defaultdict
 
 import numpy as np
 
 from . import cordic
 from .image import (TILE_BASE, TILE_STRIDE, INIT_STATE, LOADED_LO, LOADED_HI, LINE_CFG,
-                    INVERSE_BASE, COEFFICIENT_BASE, PROGRAM_BASE, SWITCH_BASE, SLOT_BASE,
-                    SLOT_ENTRIES, SOURCE_BASE, SOURCE_TILE_STRIDE, SOURCE_CHANNEL_STRIDE,
-                    STATES_PER_LANE, INVERSE_SLOTS, COEFFICIENTS, PROGRAM_WORDS, MODE, VALUE,
-                    PHASE0, STEP, AMP, AMP_EXP)
+                    INVERSE_BASE, COEFFICIENT_BASE, PROGRAM_BASE, SWITCH_BASE, FRAME_BASE,
+                    SOURCE_BASE, SOURCE_TILE_STRIDE, SOURCE_CHANNEL_STRIDE, STATES_PER_LANE,
+                    INVERSE_SLOTS, COEFFICIENTS, PROGRAM_WORDS, MODE, VALUE, PHASE0, STEP, AMP,
+                    AMP_EXP)
 from .numbers import from_binary32, from_binary36
-from .program import (CYCLES, LANES, SLOTS_PER_LANE, BUS_SOURCE, decode, P1_INVERSE,
-                      P1_COEFFICIENT, P1_BUS, P2_BUS, P2_LINE_IN, RO_PLAIN, RO_CURRENT,
-                      RO_HISTORY, RO_LINE, ACC_P, ACC_LINE)
+from . import program as rules
+from .program import (CYCLES, LANES, SLOTS_PER_LANE, ACCUMULATORS, BUS_SOURCE, decode,
+                      P1_INVERSE, P1_COEFFICIENT, P2_BUS, P2_LINE_IN, RO_PLAIN, RO_CURRENT,
+                      RO_HISTORY, RO_LINE, ACC_SLOT, ACC_LINE, COEF_ONE, OP_NEGATE, OP_CLEAR,
+                      READOUT_HISTORY, ProgramError)
 from .traces import TILES, NODES, SLOTS, LINES
 
 TERM_LATENCY = 8
-READ_DELAY = 2
 PARTNER_DELAY = 1
 DECISION_CYCLE = 86
+FRAME_MASK = 0x3FF
+
+# Term and sum limits of a frame, as exponents relative to Q
+TERM_LIMIT = 252
+SUM_LIMIT = 247
+OVERFLOW_RECORDS = 20
 
 
 class ImageError(Exception):
@@ -37,7 +45,7 @@ class TileMemory:
         self.coefficient = np.zeros((LANES, COEFFICIENTS))
         self.program = [[0] * CYCLES for _ in range(LANES)]
         self.switches = [0] * 6
-        self.slots = [[0] * SLOT_ENTRIES for _ in range(LANES)]
+        self.frames = [[0] * ACCUMULATORS for _ in range(LANES)]
 
 
 def load_image(writes):
@@ -73,9 +81,11 @@ def load_image(writes):
                     tile.program[lane][cycle] = word
             elif region == SWITCH_BASE:
                 tile.switches[offset - SWITCH_BASE] = value
-            elif region == SLOT_BASE:
-                lane, slot = divmod(offset - SLOT_BASE, SLOT_ENTRIES)
-                tile.slots[lane][slot] = value
+            elif region == FRAME_BASE:
+                lane, accumulator = divmod(offset - FRAME_BASE, ACCUMULATORS)
+                if lane >= LANES:
+                    raise ImageError(f"frame entry beyond lane 5 at {address:06x}")
+                tile.frames[lane][accumulator] = value & FRAME_MASK
             elif offset == INIT_STATE:
                 tile.init_state = value
             elif offset == LOADED_LO:
@@ -109,41 +119,27 @@ def source_value(channel, n):
     raise ImageError("table sources are not produced by the compiler")
 
 
-def read_accumulators(fields):
-    """Accumulators that a readout reads."""
-    kind, index = fields["ro_kind"], fields["ro_index"]
-    if kind == RO_PLAIN:
-        return [index]
-    if kind in (RO_CURRENT, RO_HISTORY):
-        return [ACC_P + index]
-    if kind == RO_LINE:
-        return [ACC_LINE]
-    return []
-
-
 def check_program(program, lane):
-    """Timing windows of one lane program."""
-    for cycle, word in enumerate(program):
-        fields = decode(word)
-        for accumulator in read_accumulators(fields):
-            for back in range(8):
-                other = decode(program[(cycle - back) % CYCLES])
-                if (other["p1_kind"] or other["p2_kind"]) and other["target"] == accumulator:
-                    raise ImageError(f"lane {lane}: term into acc {accumulator} at cycle "
-                                     f"{(cycle - back) % CYCLES} meets its readout at {cycle}")
+    """Pipeline rules of one lane program."""
+    try:
+        rules.check_program(program, lane)
+    except ProgramError as error:
+        raise ImageError(str(error)) from None
 
 
 def check_tile(programs):
     """Bus indices agree between lanes, and lane pairs never read out together."""
-    for cycle in range(CYCLES):
-        words = [decode(program[cycle]) for program in programs]
-        for port, kind, bus in (("p1", P1_BUS, "A"), ("p2", P2_BUS, "B")):
-            indices = {w[port + "_index"] for w in words if w[port + "_kind"] == kind}
-            if len(indices) > 1:
-                raise ImageError(f"cycle {cycle}: bus {bus} carries indices {sorted(indices)}")
-        for pair in range(0, LANES, 2):
-            if words[pair]["ro_kind"] and words[pair + 1]["ro_kind"]:
-                raise ImageError(f"cycle {cycle}: lanes {pair} and {pair + 1} both read out")
+    try:
+        rules.check_tile(programs)
+    except ProgramError as error:
+        raise ImageError(str(error)) from None
+
+
+def exceeds(coefficient, operand, frame):
+    """A term whose operand would be shifted left in its frame (d < 0)."""
+    if coefficient == 0.0 or operand == 0.0:
+        return False
+    return math.frexp(coefficient)[1] + math.frexp(operand)[1] > frame - TERM_LIMIT
 
 
 def switch_decision(words, state, levels, v, i):
@@ -172,12 +168,6 @@ def switch_decision(words, state, levels, v, i):
     return new
 
 
-def slot_factors(entry):
-    s = {0: 0, 1: 1, 3: -1}[entry & 3]
-    copy = (0.5 if entry >> 3 & 1 else 1.0) * (-1.0 if entry >> 2 & 1 else 1.0)
-    return s, copy
-
-
 # ----------------------------------------------------------------------------
 # Step loop
 # ----------------------------------------------------------------------------
@@ -194,7 +184,7 @@ class Executor:
                 check_program(tile.program[lane], lane)
                 for cycle in range(CYCLES):
                     fields = decode(tile.program[lane][cycle])
-                    if fields["p1_kind"] or fields["p2_kind"] or fields["ro_kind"]:
+                    if rules.touches(fields) or fields["ro_kind"]:
                         per_cycle[cycle].append((lane, fields))
             self.actions.append(per_cycle)
 
@@ -209,10 +199,11 @@ class Executor:
                        "i": np.zeros(SLOTS), "line": np.zeros(LINES),
                        "line_in": np.zeros(LINES)} for _ in tiles]
         self.pending = defaultdict(list)
-        accumulators = np.zeros((TILES, LANES, 16))
-        self.remainders = np.zeros((TILES, LANES, 16))
+        self.accumulators = np.zeros((TILES, LANES, ACCUMULATORS))
+        self.remainders = np.zeros((TILES, LANES, ACCUMULATORS))
+        self.status = [0] * TILES
+        self.overflows = []
         state = [tile.init_state for tile in tiles]
-        status = [0] * TILES
         self.out = {"steps": steps,
                     "v": np.zeros((steps, TILES, NODES)), "i": np.zeros((steps, TILES, SLOTS)),
                     "h": np.zeros((steps, TILES, SLOTS)), "j": np.zeros((steps, TILES, NODES)),
@@ -231,33 +222,8 @@ class Executor:
                 for array, index, value in self.pending.pop(g, ()):
                     array[index] = value
                 for t, tile in enumerate(tiles):
-                    b = self.bcast[t]
                     for lane, f in self.actions[t][c]:
-                        target = f["target"]
-                        kind = f["p1_kind"]
-                        if kind:
-                            if kind == P1_INVERSE:
-                                coefficient = tile.inverse[lane, state[t], f["p1_index"]]
-                                term = coefficient * b["j"][f["p1_vector"]]
-                            elif kind == P1_COEFFICIENT:
-                                coefficient = tile.coefficient[lane, f["p1_index"]]
-                                term = coefficient * b["v"][f["p1_vector"]]
-                            else:
-                                term = self.bus_value(t, f["p1_index"], b, src)
-                            accumulators[t, lane, target] += -term if f["p1_negate"] else term
-
-                        kind = f["p2_kind"]
-                        if kind:
-                            if kind == P2_BUS:
-                                term = self.bus_value(t, f["p2_index"], b, src)
-                            elif kind == P2_LINE_IN:
-                                term = b["line_in"][lane]
-                            else:
-                                raise ImageError(f"port 2 kind {kind}")
-                            accumulators[t, lane, target] += -term if f["p2_negate"] else term
-
-                        if f["ro_kind"]:
-                            self.read_out(accumulators, n, g, t, lane, f)
+                        self.issue(n, c, g, t, lane, f, state[t], src)
 
                 if c == DECISION_CYCLE:
                     for t, tile in enumerate(tiles):
@@ -266,31 +232,82 @@ class Executor:
                         if tile.loaded >> new & 1:
                             state[t] = new
                         else:
-                            status[t] |= 2
-                        self.out["status"][n, t] = status[t]
+                            self.status[t] |= 2
+                        self.out["status"][n, t] = self.status[t]
+
+        # history readouts of the last step that wrap into the next program
+        for c in range(READOUT_HISTORY):
+            for t in range(TILES):
+                for lane, f in self.actions[t][c]:
+                    if f["ro_kind"] == RO_HISTORY:
+                        self.read_out(steps, steps * CYCLES + c, t, lane, f)
         return self.out
 
-    def value_at(self, array, index, g):
-        """A broadcast register as the readout sees it, READ_DELAY cycles after issue."""
-        value = array[index]
-        for ahead in range(1, READ_DELAY + 1):
-            for pending_array, pending_index, pending_value in self.pending.get(g + ahead, ()):
-                if pending_array is array and pending_index == index:
-                    value = pending_value
-        return value
+    def issue(self, n, c, g, t, lane, f, state, src):
+        tile, b = self.tiles[t], self.bcast[t]
+        target = f["target"]
+        accumulators = self.accumulators
+        frame = tile.frames[lane][target]
+
+        if f["acc_op"] == OP_NEGATE:
+            accumulators[t, lane, target] = -accumulators[t, lane, target]
+        elif f["acc_op"] == OP_CLEAR:
+            accumulators[t, lane, target] = 0.0
+
+        kind = f["p1_kind"]
+        if kind:
+            if kind == P1_INVERSE:
+                coefficient = tile.inverse[lane, state, f["p1_index"]]
+                operand = b["j"][f["p1_vector"]]
+            elif kind == P1_COEFFICIENT:
+                coefficient = tile.coefficient[lane, f["p1_index"]]
+                operand = b["v"][f["p1_vector"]]
+            else:
+                coefficient = tile.coefficient[lane, COEF_ONE]
+                operand = self.bus_value(t, f["p1_index"], b, src)
+            if exceeds(coefficient, operand, frame):
+                self.overflow(n, c, t, lane, target, "port 1 term")
+            term = coefficient * operand
+            accumulators[t, lane, target] += -term if f["p1_negate"] else term
+
+        kind = f["p2_kind"]
+        if kind:
+            if kind == P2_BUS:
+                term = self.bus_value(t, f["p2_index"], b, src)
+            elif kind == P2_LINE_IN:
+                term = b["line_in"][lane]
+            else:
+                raise ImageError(f"port 2 kind {kind}")
+            if exceeds(1.0, term, frame):
+                self.overflow(n, c, t, lane, target, "port 2 term")
+            accumulators[t, lane, target] += -term if f["p2_negate"] else term
+
+        if rules.touches(f) and abs(accumulators[t, lane, target]) >= 2.0 ** (frame - SUM_LIMIT):
+            self.overflow(n, c, t, lane, target, "sum")
+
+        if f["ro_kind"]:
+            self.read_out(n, g, t, lane, f)
+
+    def overflow(self, n, c, t, lane, accumulator, what):
+        self.status[t] |= 1
+        if len(self.overflows) < OVERFLOW_RECORDS:
+            self.overflows.append({"step": n, "cycle": c, "tile": t, "lane": lane,
+                                   "accumulator": accumulator, "what": what})
 
     def round(self, t, lane, accumulator, total, keep):
         if self.rounding is None:
             return total
-        total += self.remainders[t, lane, accumulator]
+        if keep:
+            total += self.remainders[t, lane, accumulator]
         value = float(np.float32(total))
         if keep and self.rounding == "remainder":
             self.remainders[t, lane, accumulator] = total - value
         return value
 
-    def read_out(self, accumulators, n, g, t, lane, f):
-        tile, b, out = self.tiles[t], self.bcast[t], self.out
+    def read_out(self, n, g, t, lane, f):
+        b, out = self.bcast[t], self.out
         kind, index = f["ro_kind"], f["ro_index"]
+        accumulators = self.accumulators
         visible = g + TERM_LATENCY
         if kind == RO_PLAIN:
             value = self.round(t, lane, index, accumulators[t, lane, index], True)
@@ -299,23 +316,23 @@ class Executor:
             node = 2 * lane + index % 2
             self.pending[visible].append((b[name], node, value))
             out[name][n, t, node] = value
-        elif kind in (RO_CURRENT, RO_HISTORY):
+        elif kind == RO_CURRENT:
             slot = SLOTS_PER_LANE * lane + index
-            s, copy = slot_factors(tile.slots[lane][index])
-            product = accumulators[t, lane, ACC_P + index]
-            history = self.value_at(b["ih"], slot, g)
-            if kind == RO_CURRENT:
-                value = self.round(t, lane, 15, copy * product + history, False)
-                self.pending[visible].append((b["i"], slot, value))
-                out["i"][n, t, slot] = value
-            else:
-                value = self.round(t, lane, ACC_P + index, product + s * history, True)
-                accumulators[t, lane, ACC_P + index] = 0.0
-                self.pending[visible].append((b["ih"], slot, value))
-                out["h"][n, t, slot] = value
+            value = self.round(t, lane, ACC_SLOT + index, accumulators[t, lane, ACC_SLOT + index],
+                               False)
+            self.pending[visible].append((b["i"], slot, value))
+            out["i"][n, t, slot] = value
+        elif kind == RO_HISTORY:
+            slot = SLOTS_PER_LANE * lane + index
+            value = self.round(t, lane, ACC_SLOT + index, accumulators[t, lane, ACC_SLOT + index],
+                               True)
+            self.pending[visible].append((b["ih"], slot, value))
+            # the readouts of slots 2-4 fall into the next step's program
+            step = n if g % CYCLES >= READOUT_HISTORY else n - 1
+            if step >= 0:
+                out["h"][step, t, slot] = value
         elif kind == RO_LINE:
-            received = self.value_at(b["line_in"], lane, g)
-            value = self.round(t, lane, ACC_LINE, accumulators[t, lane, ACC_LINE] - received, True)
+            value = self.round(t, lane, ACC_LINE, accumulators[t, lane, ACC_LINE], True)
             accumulators[t, lane, ACC_LINE] = 0.0
             self.pending[visible].append((b["line"], lane, value))
             out["l"][n, t, lane] = value

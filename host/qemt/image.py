@@ -3,8 +3,7 @@
 # ============================================================================
 
 from .netlist import DAC_CHANNELS, PROBES, is_ground
-from .program import LANES, CYCLES
-from .compiler import companion
+from .program import LANES, CYCLES, ACCUMULATORS
 
 TILE_BASE = 0x100000
 TILE_STRIDE = 0x100000
@@ -13,8 +12,7 @@ INVERSE_BASE = 0x10000
 COEFFICIENT_BASE = 0x20000
 PROGRAM_BASE = 0x30000
 SWITCH_BASE = 0x40000
-SLOT_BASE = 0x50000
-SLOT_ENTRIES = 8
+FRAME_BASE = 0x50000
 STATES_PER_LANE = 64
 INVERSE_SLOTS = 24
 COEFFICIENTS = 32
@@ -73,13 +71,13 @@ def image_writes(compiled):
                 entry = lane * PROGRAM_WORDS + cycle
                 write36(writes, base + PROGRAM_BASE + 2 * entry, tile.programs[lane][cycle])
 
-        # switch and slot tables
+        # switch and frame tables
         for k, word in enumerate(tile.switch_words):
             writes.append((base + SWITCH_BASE + k, word))
         for lane in range(LANES):
-            for slot in range(SLOT_ENTRIES):
-                writes.append((base + SLOT_BASE + lane * SLOT_ENTRIES + slot,
-                               tile.slot_words[lane][slot]))
+            for accumulator in range(ACCUMULATORS):
+                writes.append((base + FRAME_BASE + lane * ACCUMULATORS + accumulator,
+                               tile.frames[lane][accumulator]))
 
     # source generators
     for tile in compiled.tiles:
@@ -154,6 +152,8 @@ def map_document(compiled, netlist_path):
 
         entry = {
             "tile": tile.index,
+            "scale": None if tile.scale is None else {"v": tile.scale[0], "i": tile.scale[1]},
+            "frames": tile.frames,
             "init_state": source.init_state,
             "switch_count": len(source.switches),
             "loaded": tile.loaded,
@@ -167,7 +167,6 @@ def map_document(compiled, netlist_path):
             "lines": [],
         }
         for element in source.reactives:
-            g, h, s, copy = companion(element.kind, element.value, element.rule)
             slot = tile.slot_of[element.name]
             entry["elements"].append({
                 "name": element.name, "kind": element.kind, "value": element.value,

@@ -133,6 +133,8 @@ class TileCircuit:
     names: dict = field(default_factory=dict)
     init_state: int = 0
     init_statement: Statement = None
+    scale: tuple = None
+    scale_statement: Statement = None
 
 
 @dataclass
@@ -216,7 +218,7 @@ class Reader:
                 "S": self.switch, "D": self.switch, "Q": self.switch,
                 "I": self.source, "V": self.source,
                 "line": self.line, "probe": self.probe, "dac": self.dac,
-                "filter": self.filter, "init": self.init,
+                "filter": self.filter, "init": self.init, "scale": self.scale,
             }.get(keyword)
             if handler is None:
                 raise NetlistError(statement, f"unknown statement '{keyword}'")
@@ -429,12 +431,29 @@ class Reader:
         tile.init_state = parse_integer(words[2], statement, "state", 0, 63)
         tile.init_statement = statement
 
+    def scale(self, statement, words):
+        if len(words) != 4:
+            raise NetlistError(statement, "expected 'scale T v=VOLTS i=AMPS'")
+        tile = self.circuit.tiles[parse_integer(words[1], statement, "tile", 0, TILES - 1)]
+        if tile.scale_statement is not None:
+            raise NetlistError(statement, f"tile {tile.index} already has a scale statement "
+                               f"(line {tile.scale_statement.line})")
+        options = split_options(words[2:], statement, ("v", "i"), ("v", "i"))
+        volts = parse_value(options["v"], statement, "voltage full scale", positive=True)
+        amperes = parse_value(options["i"], statement, "current full scale", positive=True)
+        tile.scale = (volts, amperes)
+        tile.scale_statement = statement
+
     # ------------------------------------------------------------------------
     # Cross references
     # ------------------------------------------------------------------------
 
     def check_references(self):
         for tile in self.circuit.tiles:
+            if tile.nodes and tile.scale is None:
+                statement = tile.statement or tile.node_statements[tile.nodes[0]]
+                raise NetlistError(statement, f"tile {tile.index} has elements but no "
+                                   f"'scale {tile.index} v=VOLTS i=AMPS' statement")
             switch_names = [switch.name for switch in tile.switches]
             for switch in tile.switches:
                 if switch.reference is not None:

@@ -7,7 +7,7 @@ LANES = 6
 SLOTS_PER_LANE = 5
 TILE_SLOTS = LANES * SLOTS_PER_LANE
 COEFFICIENTS = 32
-TERMS_PER_ACCUMULATOR = 64
+ACCUMULATORS = 16
 
 # Port 1 and port 2 kinds
 P1_IDLE, P1_INVERSE, P1_COEFFICIENT, P1_BUS = range(4)
@@ -16,35 +16,49 @@ P2_IDLE, P2_BUS, P2_LINE_IN = range(3)
 # Readout kinds
 RO_NONE, RO_PLAIN, RO_CURRENT, RO_HISTORY, RO_LINE = range(5)
 
+# Accumulator operations
+OP_NONE, OP_NEGATE, OP_CLEAR = range(3)
+
 # Accumulators and bus indices
 ACC_V = (0, 1)
 ACC_J = (2, 3)
-ACC_P = 4
+ACC_SLOT = 4
 ACC_LINE = 14
 BUS_SOURCE = 32
 
 # Coefficient table
 COEF_K = (0, 12)
-COEF_H = 24
+COEF_G = 24
 COEF_2Y = 29
+COEF_ONE = 31
 
 # Template cycles
+SOURCE_CYCLES = (0, 1)
 INVERSE_FIRST = 2
+PASS_CYCLES = tuple(range(26, 42))
 LINE_PRODUCT_CYCLE = 42
 ELEMENT_PRODUCT_FIRST = 43
 K_PRODUCT_FIRST = 53
 K_SECOND_ROW = 65
-EARLY_CYCLES = (0, 1) + tuple(range(26, 42))
-PHASE_B_CYCLES = tuple(range(53, 77))
-HISTORY_LAST = 69
+K_CYCLES = tuple(range(53, 77))
+UPDATE_FIRST = 77
+HISTORY_FIRST = 14
 LINE_IN_FIRST = 60
 
 # Readouts of the even lane of a pair, the odd lane one cycle later
 READOUT_V = (21, 33)
 READOUT_LINE = 50
 READOUT_CURRENT = 52
-READOUT_HISTORY = 62
 READOUT_J = (72, 84)
+READOUT_HISTORY = 86
+
+# Second update of a slot: accumulator operation and sign of the v_a term
+SECOND_UPDATE = {
+    ("L", "trap"): (OP_NONE, False),
+    ("L", "be"):   None,
+    ("C", "trap"): (OP_NEGATE, True),
+    ("C", "be"):   (OP_CLEAR, True),
+}
 
 FIELDS = (
     # name         shift  width
@@ -58,6 +72,7 @@ FIELDS = (
     ("target",       10,   4),
     ("ro_kind",       7,   3),
     ("ro_index",      3,   4),
+    ("acc_op",        0,   2),
 )
 
 
@@ -79,8 +94,28 @@ def decode(word):
     return {name: (word >> shift) & ((1 << width) - 1) for name, shift, width in FIELDS}
 
 
+def read_accumulator(fields):
+    """Accumulator that a readout reads, or None."""
+    kind, index = fields["ro_kind"], fields["ro_index"]
+    if kind == RO_PLAIN:
+        return index
+    if kind in (RO_CURRENT, RO_HISTORY):
+        return ACC_SLOT + index
+    if kind == RO_LINE:
+        return ACC_LINE
+    return None
+
+
+def clears(fields):
+    return fields["ro_kind"] in (RO_PLAIN, RO_LINE)
+
+
+def touches(fields):
+    return bool(fields["p1_kind"] or fields["p2_kind"] or fields["acc_op"])
+
+
 def readout_cycle(lane, even_cycle):
-    return even_cycle + (lane & 1)
+    return (even_cycle + (lane & 1)) % CYCLES
 
 
 class LaneProgram:
@@ -120,6 +155,13 @@ class LaneProgram:
     def reserve_target(self, cycle, target):
         self._target(cycle, target)
 
+    def operation(self, cycle, op, target):
+        if self.words[cycle].get("acc_op", OP_NONE):
+            raise ProgramError(f"lane {self.lane} cycle {cycle}: accumulator operation "
+                               f"already used")
+        self._target(cycle, target)
+        self.words[cycle]["acc_op"] = op
+
     def readout(self, even_cycle, kind, index):
         cycle = readout_cycle(self.lane, even_cycle)
         if self.words[cycle].get("ro_kind", 0):
@@ -138,9 +180,10 @@ def fixed_part(lane, rows, columns, slots, line, order, k_rows):
     """Template slots that do not depend on the pass-term schedule.
 
     rows: node index of row 0 and row 1, None when unused
-    slots: per slot j None or dict(a, b) with node indices (None for ground)
+    slots: per slot j None or dict(a, b, update) with node indices (None for
+           ground) and the SECOND_UPDATE entry of the element
     line: None or dict(node, row)
-    order: rows of phase B, first then second
+    order: rows of the K x v phase, first then second
     k_rows: K rows 2l and 2l+1 as 12 binary36 words each
     """
     program = LaneProgram(lane)
@@ -159,20 +202,34 @@ def fixed_part(lane, rows, columns, slots, line, order, k_rows):
     if line is not None:
         program.port1(LINE_PRODUCT_CYCLE, P1_COEFFICIENT, COEF_2Y, line["node"], ACC_LINE,
                       negate=True)
+        program.port2(LINE_PRODUCT_CYCLE, P2_LINE_IN, 0, ACC_LINE, negate=True)
         program.readout(READOUT_LINE, RO_LINE, 0)
 
-    # Product parts of the elements
+    # Element currents, then the history update
     for j, element in enumerate(slots):
         if element is None:
             continue
-        for step, terminal in enumerate((element["a"], element["b"])):
+        target = ACC_SLOT + j
+        terminals = (element["a"], element["b"])
+        for step, terminal in enumerate(terminals):
             if terminal is not None:
-                program.port1(ELEMENT_PRODUCT_FIRST + 2 * j + step, P1_COEFFICIENT, COEF_H + j,
-                              terminal, ACC_P + j, negate=step == 1)
+                program.port1(ELEMENT_PRODUCT_FIRST + 2 * j + step, P1_COEFFICIENT, COEF_G + j,
+                              terminal, target, negate=step == 1)
         program.readout(READOUT_CURRENT + 2 * j, RO_CURRENT, j)
+
+        update = element["update"]
+        if update is not None:
+            op, negate_a = update
+            first = UPDATE_FIRST + 2 * j
+            if op != OP_NONE:
+                program.operation(first, op, target)
+            for step, terminal in enumerate(terminals):
+                if terminal is not None:
+                    program.port1(first + step, P1_COEFFICIENT, COEF_G + j, terminal, target,
+                                  negate=negate_a != (step == 1))
         program.readout(READOUT_HISTORY + 2 * j, RO_HISTORY, j)
 
-    # Phase B, -K x v row by row
+    # -K x v row by row
     for position, row in enumerate(order):
         if rows[row] is None:
             continue
@@ -186,8 +243,58 @@ def fixed_part(lane, rows, columns, slots, line, order, k_rows):
     return program
 
 
-def phase_b_row(order, cycle):
+def k_row(order, cycle):
     return order[0] if cycle < K_SECOND_ROW else order[1]
+
+
+# ----------------------------------------------------------------------------
+# Pipeline rules
+# ----------------------------------------------------------------------------
+
+# A readout at c reads its accumulator after the terms of c - 8, and a
+# cleared accumulator takes no term before c + 8.
+READ_WINDOW = 7
+CLEAR_WINDOW = 7
+DECISION_READOUT_LAST = 64
+
+
+def check_program(program, lane):
+    """Pipeline rules of one lane program, as encoded words."""
+    words = [decode(word) for word in program]
+    for cycle, fields in enumerate(words):
+        accumulator = read_accumulator(fields)
+        if accumulator is None:
+            continue
+        for back in range(READ_WINDOW + 1):
+            other = words[(cycle - back) % CYCLES]
+            if touches(other) and other["target"] == accumulator:
+                raise ProgramError(f"lane {lane}: term into acc {accumulator} at cycle "
+                                   f"{(cycle - back) % CYCLES} meets its readout at {cycle}")
+        if clears(fields):
+            for ahead in range(1, CLEAR_WINDOW + 1):
+                other = words[(cycle + ahead) % CYCLES]
+                if touches(other) and other["target"] == accumulator:
+                    raise ProgramError(f"lane {lane}: term into acc {accumulator} at cycle "
+                                       f"{(cycle + ahead) % CYCLES} follows its clearing "
+                                       f"readout at {cycle}")
+        decided = fields["ro_kind"] == RO_CURRENT or (fields["ro_kind"] == RO_PLAIN
+                                                       and accumulator in ACC_V)
+        if decided and cycle > DECISION_READOUT_LAST:
+            raise ProgramError(f"lane {lane}: readout at cycle {cycle} is too late for the "
+                               f"switch decision")
+
+
+def check_tile(programs):
+    """Bus indices agree between lanes, and lane pairs never read out together."""
+    for cycle in range(CYCLES):
+        words = [decode(program[cycle]) for program in programs]
+        for port, kind, bus in (("p1", P1_BUS, "A"), ("p2", P2_BUS, "B")):
+            indices = {w[port + "_index"] for w in words if w[port + "_kind"] == kind}
+            if len(indices) > 1:
+                raise ProgramError(f"cycle {cycle}: bus {bus} carries indices {sorted(indices)}")
+        for pair in range(0, LANES, 2):
+            if words[pair]["ro_kind"] and words[pair + 1]["ro_kind"]:
+                raise ProgramError(f"cycle {cycle}: lanes {pair} and {pair + 1} both read out")
 
 
 # ----------------------------------------------------------------------------
@@ -212,8 +319,12 @@ class Schedule:
             if bus == "B" and not program.port2_free(cycle):
                 return False
             target = program.target_of(cycle)
-            if cycle in PHASE_B_CYCLES:
-                if bus == "A" or phase_b_row(self.orders[lane], cycle) != row:
+            if cycle in K_CYCLES:
+                if bus == "A" or k_row(self.orders[lane], cycle) != row:
+                    return False
+            elif cycle in SOURCE_CYCLES:
+                # the second row is cleared by its readout at 84 and 85 of the step before
+                if row != self.orders[lane][0]:
                     return False
             elif target is not None and target != ACC_J[row]:
                 return False
@@ -229,13 +340,11 @@ class Schedule:
                 program.port2(cycle, P2_BUS, index, ACC_J[row], negate=negate)
 
     def candidates(self, history):
-        early = [(cycle, bus) for cycle in EARLY_CYCLES for bus in ("A", "B")]
-        late = [(cycle, "B") for cycle in PHASE_B_CYCLES]
+        late = [(cycle, "B") for cycle in K_CYCLES]
+        early = [(cycle, bus) for cycle in PASS_CYCLES for bus in ("A", "B")]
         if history:
-            return early + [slot for slot in late if slot[0] <= HISTORY_LAST]
-        # sources take the slots that history terms cannot use first
-        return [slot for slot in late if slot[0] > HISTORY_LAST] + early + \
-            [slot for slot in late if slot[0] <= HISTORY_LAST]
+            return [slot for slot in late + early if slot[0] >= HISTORY_FIRST]
+        return [(cycle, bus) for cycle in SOURCE_CYCLES for bus in ("A", "B")] + late + early
 
     def add(self, index, consumers, history):
         """Place one bus value for its consumers, sharing a cycle where lanes allow."""
@@ -262,8 +371,8 @@ class Schedule:
 
     def line_in(self, lane, row):
         program = self.programs[lane]
-        for cycle in reversed(PHASE_B_CYCLES):
-            if cycle >= LINE_IN_FIRST and phase_b_row(self.orders[lane], cycle) == row \
+        for cycle in reversed(K_CYCLES):
+            if cycle >= LINE_IN_FIRST and k_row(self.orders[lane], cycle) == row \
                     and program.port2_free(cycle):
                 program.port2(cycle, P2_LINE_IN, 0, ACC_J[row], negate=True)
                 return

@@ -10,9 +10,13 @@ from qemt import compile as compile_tool
 
 GOOD = """
 tile 0
+scale 0 v=20 i=20
 V v1 a 0 r=1 dc=10
 C c1 a 0 1u
 """
+
+# Appended to every refused netlist below, so that the line numbers stay put
+SCALES = "\n" + "\n".join(f"scale {tile} v=100 i=100" for tile in range(4)) + "\n"
 
 
 def lines(prefix, count, pattern):
@@ -62,6 +66,21 @@ BAD = {
     "sine amplitude out of range": ("tile 0\nR r a 0 1\nI i 0 a sine=1e-60,50,0\n", 3,
                                     "out of the generator's range"),
 }
+BAD = {name: (text + SCALES, line, message) for name, (text, line, message) in BAD.items()}
+
+# Scale statements, without the appended scales
+BAD.update({
+    "missing scale": ("tile 0\nscale 0 v=10 i=1\nR r a 0 1\ntile 2\nR r b 0 1\n", 4,
+                      "tile 2 has elements but no 'scale 2"),
+    "missing scale of a line end": ("tile 0\nscale 0 v=10 i=1\nR r a 0 1\n"
+                                    "line w 0:a 1:b z=50\n", 4, "tile 1 has elements but no"),
+    "scale given twice": ("tile 0\nscale 0 v=10 i=1\nR r a 0 1\nscale 0 v=20 i=1\n", 4,
+                          "already has a scale statement"),
+    "scale without current": ("tile 0\nscale 0 v=10\nR r a 0 1\n", 2, "expected 'scale T"),
+    "zero full scale": ("tile 0\nscale 0 v=10 i=0\nR r a 0 1\n", 2, "must be positive"),
+    "full scale beyond the frames": ("tile 0\nscale 0 v=1e300 i=1\nR r a 0 1\nC c a 0 1u\n", 2,
+                                     "above 1023"),
+})
 
 
 @pytest.mark.parametrize("name", sorted(BAD))

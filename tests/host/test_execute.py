@@ -28,7 +28,7 @@ def exact_coefficients(executor, compiled):
                 memory.coefficient[lane, index] = tile.k_matrix[2 * lane + index // 12, index % 12]
         for element in tile.source.reactives:
             lane, j = divmod(tile.slot_of[element.name], 5)
-            memory.coefficient[lane, 24 + j] = companion(element.kind, element.value, element.rule)[1]
+            memory.coefficient[lane, 24 + j] = companion(element.kind, element.value, element.rule)[0]
 
 
 def worst_fraction(document, executed, solver):
@@ -74,6 +74,18 @@ def test_programs_solve_the_circuit(case_path, monkeypatch, name, pwm, elements,
 
     assert worst_fraction(document, executed, solver) < 1e-7
     assert np.any(executed["state"] != executed["state"][0]) or not pwm
+    assert executor.overflows == [] and not np.any(executed["status"] & 1)
+
+
+def test_small_frame_is_reported(case_path):
+    compiled, _, _ = build(case_path("hub.net"))
+    executor = Executor(image_writes(compiled))
+    lane = compiled.tiles[0].node_index["h"] // 2
+    executor.tiles[0].frames[lane][2 + compiled.tiles[0].node_index["h"] % 2] -= 12
+    executed = executor.run(300, np.zeros(300, dtype=np.uint32))
+    assert executed["status"][-1, 0] & 1
+    assert {event["accumulator"] for event in executor.overflows} == \
+        {2 + compiled.tiles[0].node_index["h"] % 2}
 
 
 def test_slow_case_needs_the_remainder(case_path):

@@ -26,7 +26,7 @@ def lockstep(document, steps=STEPS):
 @pytest.mark.parametrize("rule", ["trap", "be"])
 def test_rc_step(compile_netlist, rule):
     r, c, volts = 50.0, 2e-6, 10.0
-    _, document = compile_netlist(f"tile 0\nV v a 0 r={r} dc={volts}\nC c a 0 {c} {rule}\n")
+    _, document = compile_netlist(f"tile 0\nscale 0 v=100 i=100\nV v a 0 r={r} dc={volts}\nC c a 0 {c} {rule}\n")
     solver = lockstep(document)
     v = solver.v[:, 0, node(document, 0, "a")]
 
@@ -61,7 +61,7 @@ def test_rc_step(compile_netlist, rule):
 
 def test_rl_step(compile_netlist):
     r, inductance, volts = 2.0, 1e-3, 5.0
-    _, document = compile_netlist(f"tile 0\nV v a 0 r={r} dc={volts}\nL l a 0 {inductance}\n")
+    _, document = compile_netlist(f"tile 0\nscale 0 v=100 i=100\nV v a 0 r={r} dc={volts}\nL l a 0 {inductance}\n")
     solver = lockstep(document)
     i = solver.i[:, 0, slot(document, 0, "l")]
     k = DT / (2 * inductance)
@@ -77,8 +77,8 @@ def test_rl_step(compile_netlist):
 
 def test_matched_line_delays_one_step(compile_netlist):
     z = 4.0
-    _, document = compile_netlist(f"tile 0\nV v p 0 r=1 sine=3,5000,90\n"
-                                  f"tile 3\nR load q 0 {z}\nline w 0:p 3:q z={z}\n")
+    _, document = compile_netlist(f"tile 0\nscale 0 v=100 i=100\nV v p 0 r=1 sine=3,5000,90\n"
+                                  f"tile 3\nscale 3 v=100 i=100\nR load q 0 {z}\nline w 0:p 3:q z={z}\n")
     solver = lockstep(document)
     p = solver.v[:, 0, node(document, 0, "p")]
     q = solver.v[:, 3, node(document, 3, "q")]
@@ -91,7 +91,7 @@ def test_matched_line_delays_one_step(compile_netlist):
 
 
 def test_source_phase_follows_the_generator_word(compile_netlist):
-    _, document = compile_netlist("tile 1\nI i 0 a sine=2,50,30\nR r a 0 1\n")
+    _, document = compile_netlist("tile 1\nscale 1 v=100 i=100\nI i 0 a sine=2,50,30\nR r a 0 1\n")
     solver = lockstep(document, 1000)
     source = document["tiles"][1]["sources"][0]
     n = np.arange(1, 1000)
@@ -103,7 +103,7 @@ def test_source_phase_follows_the_generator_word(compile_netlist):
 
 def test_free_running_half_wave_rectifier(compile_netlist):
     ron, load = 1e-3, 10.0
-    _, document = compile_netlist(f"tile 0\nV v s 0 r=1m sine=100,1000,0\n"
+    _, document = compile_netlist(f"tile 0\nscale 0 v=100 i=100\nV v s 0 r=1m sine=100,1000,0\n"
                                   f"D d s k ron={ron} roff=1G\nR r k 0 {load}\n")
     levels = np.zeros(3000, dtype=np.uint32)
     solver, extra = reference.run(document, 3000, levels=levels)
@@ -117,7 +117,7 @@ def test_free_running_half_wave_rectifier(compile_netlist):
 
 
 def test_free_running_gates_follow_the_previous_sample(compile_netlist):
-    _, document = compile_netlist("tile 0\nV v s 0 r=1 dc=10\nS s1 s k gate=4 ron=1m roff=1G\n"
+    _, document = compile_netlist("tile 0\nscale 0 v=100 i=100\nV v s 0 r=1 dc=10\nS s1 s k gate=4 ron=1m roff=1G\n"
                                   "R r k 0 1\n")
     levels = np.zeros(20, dtype=np.uint32)
     levels[5:9] = 1 << 4

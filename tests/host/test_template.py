@@ -16,6 +16,7 @@ from qemt.program import decode, encode
 
 NETLIST = """
 tile 0
+scale 0 v=50 i=20
 V v1   a  0  r=2  sine=10,50,0
 L la   a  b  1m
 C cb   b  0  10u
@@ -27,11 +28,13 @@ R rd   d  0  5
 L ld   d  b  1m
 line ab  0:b  1:c  z=4
 tile 1
+scale 1 v=50 i=20
 R rc   c  0  4
 C cc   c  0  1u
 """
 
-EARLY = {0, 1} | set(range(26, 42))
+SOURCE_ONLY = {0, 1}
+EARLY = set(range(26, 42))
 PHASE_B = set(range(53, 77))
 
 
@@ -52,19 +55,21 @@ def words(compiled, tile, lane):
 
 
 def readout(program, lane, even_cycle):
-    word = program[even_cycle + lane % 2]
+    word = program[(even_cycle + lane % 2) % 90]
     return word["ro_kind"], word["ro_index"]
 
 
 def test_field_round_trip():
     fields = {"p1_kind": 3, "p1_index": 35, "p1_vector": 11, "p1_negate": 1, "p2_kind": 2,
-              "p2_index": 63, "p2_negate": 1, "target": 15, "ro_kind": 4, "ro_index": 9}
+              "p2_index": 63, "p2_negate": 1, "target": 15, "ro_kind": 4, "ro_index": 9,
+              "acc_op": 2}
     word = encode(fields)
-    assert word >> 36 == 0 and word & 7 == 0
+    assert word >> 36 == 0 and word >> 2 & 1 == 0
     assert decode(word) == fields
     assert encode({"p1_kind": 3}) == 3 << 34
     assert encode({"target": 2}) == 2 << 10
     assert encode({"ro_index": 15}) == 15 << 3
+    assert encode({"acc_op": 1}) == 1
 
 
 def test_inverse_products_and_v_readouts(compiled):
@@ -84,27 +89,52 @@ def test_inverse_products_and_v_readouts(compiled):
             assert readout(program, lane, (21, 33)[row]) == ((1, row) if row_used else (0, 0))
 
 
+# acc_op and sign of the v_a term of the second update, None for no update
+SECOND = {("L", "trap"): (0, 0), ("L", "be"): None, ("C", "trap"): (1, 1), ("C", "be"): (2, 1)}
+
+
 def test_element_products_and_readouts(compiled):
     tile = compiled.tiles[0]
+    seen = set()
     for element in tile.source.reactives:
         slot = tile.slot_of[element.name]
         lane, j = divmod(slot, 5)
-        g, h, s, copy = companion(element.kind, element.value, element.rule)
+        g, h, s = companion(element.kind, element.value, element.rule)
         program = words(compiled, 0, lane)
+        update = SECOND[(element.kind, element.rule)]
+        seen.add((element.kind, element.rule))
         for step, terminal in enumerate((element.a, element.b)):
-            word = program[43 + 2 * j + step]
+            first = program[43 + 2 * j + step]
+            second = program[77 + 2 * j + step]
             if terminal == "0":
-                assert word["p1_kind"] == 0
+                assert first["p1_kind"] == 0 and second["p1_kind"] == 0
                 continue
-            assert (word["p1_kind"], word["p1_index"], word["p1_vector"], word["p1_negate"],
-                    word["target"], word["p2_kind"]) == (2, 24 + j, tile.node_index[terminal],
-                                                         step, 4 + j, 0)
+            assert (first["p1_kind"], first["p1_index"], first["p1_vector"], first["p1_negate"],
+                    first["target"], first["p2_kind"], first["acc_op"]) == (
+                        2, 24 + j, tile.node_index[terminal], step, 4 + j, 0, 0)
+            if update is None:
+                assert second == decode(0)
+            else:
+                assert (second["p1_kind"], second["p1_index"], second["p1_vector"],
+                        second["p1_negate"], second["target"], second["p2_kind"]) == (
+                            2, 24 + j, tile.node_index[terminal], update[1] ^ step, 4 + j, 0)
+        if update is not None:
+            assert program[77 + 2 * j]["acc_op"] == update[0]
+            assert program[78 + 2 * j]["acc_op"] == 0
         assert readout(program, lane, 52 + 2 * j) == (2, j)
-        assert readout(program, lane, 62 + 2 * j) == (3, j)
-        assert from_binary36(tile.coefficients[lane][24 + j]) == from_binary36(to_binary36(h))
-        entry = tile.slot_words[lane][j]
-        assert entry & 3 == {0: 0, 1: 1, -1: 3}[s]
-        assert entry >> 2 & 1 == (copy < 0) and entry >> 3 & 1 == (abs(copy) == 0.5)
+        assert readout(program, lane, 86 + 2 * j) == (3, j)
+        assert from_binary36(tile.coefficients[lane][24 + j]) == from_binary36(to_binary36(g))
+        assert tile.coefficients[lane][31] == to_binary36(1.0)
+    assert seen == set(SECOND)
+
+
+def test_history_readouts_wrap_into_the_next_step(hub26):
+    tile = hub26.tiles[0]
+    for lane in range(6):
+        program = words(hub26, 0, lane)
+        cycles = [c for c, w in enumerate(program) if w["ro_kind"] == 3]
+        used = [j for j in range(5) if 5 * lane + j in tile.slot_of.values()]
+        assert sorted(cycles) == sorted((86 + 2 * j + lane % 2) % 90 for j in used)
 
 
 def test_line_terms(compiled):
@@ -117,8 +147,9 @@ def test_line_terms(compiled):
         program = words(compiled, t, lane)
         assert (program[42]["p1_kind"], program[42]["p1_index"], program[42]["p1_vector"],
                 program[42]["p1_negate"], program[42]["target"]) == (2, 29, line["node"], 1, 14)
+        assert (program[42]["p2_kind"], program[42]["p2_negate"]) == (2, 1)
         assert readout(program, lane, 50) == (4, 0)
-        line_in = [c for c, w in enumerate(program) if w["p2_kind"] == 2]
+        line_in = [c for c, w in enumerate(program) if w["p2_kind"] == 2 and c != 42]
         assert len(line_in) == 1
         cycle = line_in[0]
         assert cycle >= 60 and cycle in PHASE_B
@@ -175,16 +206,16 @@ def test_pass_terms(compiled, hub26, which):
                 if word[port + "_kind"] != kind:
                     continue
                 index = word[port + "_index"]
-                assert cycle in EARLY or (port == "p2" and cycle in PHASE_B)
-                if index < 32:
-                    assert cycle <= 69
+                assert cycle in SOURCE_ONLY | EARLY or (port == "p2" and cycle in PHASE_B)
+                if cycle in SOURCE_ONLY:
+                    assert index >= 32 and word["target"] == 2
                 assert word["target"] in (2, 3)
                 found[(lane, word["target"] - 2, index, word[port + "_negate"])] += 1
     assert found == expected_pass_terms(tile)
     check_tile(tile.programs)
 
 
-def test_checks_catch_bus_and_window_faults(compiled):
+def test_checks_catch_bus_and_window_faults(compiled, hub26):
     programs = [list(program) for program in compiled.tiles[0].programs]
     for lane, program in enumerate(programs):
         check_program(program, lane)
@@ -206,6 +237,31 @@ def test_checks_catch_bus_and_window_faults(compiled):
     with pytest.raises(ImageError, match="acc 0 at cycle 20 meets its readout at 21"):
         check_program(program, 0)
 
+    # a source term into the second row right after its clearing readout at 84 or 85
+    lane = next(lane for lane in range(6)
+                if readout(words(hub26, 0, lane), lane, 84) == (1, 3))
+    program = list(hub26.tiles[0].programs[lane])
+    fields = decode(program[1])
+    fields.update({"p1_kind": 3, "p1_index": 32, "target": 3})
+    program[1] = encode(fields)
+    with pytest.raises(ImageError, match=f"acc 3 at cycle 1 follows its clearing readout at "
+                                         f"{84 + lane % 2}"):
+        check_program(program, lane)
+
+    # an accumulator operation counts as a term
+    program = list(compiled.tiles[0].programs[0])
+    fields = decode(program[28])
+    fields.update({"acc_op": 2, "target": 0})
+    program[28] = encode(fields)
+    with pytest.raises(ImageError, match="acc 0 at cycle 28 follows its clearing readout at 21"):
+        check_program(program, 0)
+
+    # an element current read out too late for the switch decision
+    program = [0] * 90
+    program[66] = encode({"ro_kind": 2, "ro_index": 0})
+    with pytest.raises(ImageError, match="too late for the switch decision"):
+        check_program(program, 0)
+
 
 def test_image_addresses_round_trip(compiled):
     writes = image_writes(compiled)
@@ -214,7 +270,7 @@ def test_image_addresses_round_trip(compiled):
     for t, tile in enumerate(compiled.tiles):
         for lane in range(6):
             assert tiles[t].program[lane] == tile.programs[lane]
-            assert tiles[t].slots[lane] == tile.slot_words[lane]
+            assert tiles[t].frames[lane] == tile.frames[lane]
             for index in range(32):
                 assert tiles[t].coefficient[lane, index] == \
                     from_binary36(tile.coefficients[lane][index])
@@ -229,7 +285,8 @@ def test_image_addresses_round_trip(compiled):
     program_entry = 0x130000 + 2 * (1 * 128 + 43)
     assert (program_entry, compiled.tiles[0].programs[1][43] & 0xFFFFFFFF) in writes
     assert (program_entry + 1, compiled.tiles[0].programs[1][43] >> 32) in writes
-    assert (0x150000 + 8 * 2 + 1, compiled.tiles[0].slot_words[2][1]) in writes
+    assert (0x150000 + 16 * 2 + 4, compiled.tiles[0].frames[2][4]) in writes
+    assert len([address for address, _ in writes if 0x150000 <= address < 0x160000]) == 96
     assert sources[0][0]["mode"] == 2 and sources[0][1]["mode"] == 1
     assert tiles[0].line_cfg[line_lane] == 1 | 1 << 1
     assert tiles[1].line_cfg[compiled.tiles[1].lines["ab"]["lane"]] == 1 | 0 << 1
@@ -239,6 +296,7 @@ def test_switch_table_entry():
     from conftest import compile_text
     compiled = compile_text("""
 tile 2
+scale 2 v=20 i=20
 V v   p  0  r=1  dc=10
 Q q1  a  p  gate=7  ron=1m  roff=1M  ref=l,-  partner=q2
 Q q2  0  a  gate=9  ron=1m  roff=1M  ref=l    partner=q1
@@ -262,22 +320,32 @@ def test_schedule_limits():
                            k_rows) for lane in range(6)]
     schedule = Schedule(programs, [(0, 1)] * 6)
 
-    # 36 early slots and 12 of phase B take row 0, cycles 65 to 69 take row 1
-    for index in range(48):
+    def pass_cycles():
+        return [c for c, w in enumerate(map(decode, programs[0].encoded()))
+                for kind in (w["p1_kind"] == 3, w["p2_kind"] == 1) if kind]
+
+    # row 0 takes cycles 53 to 64 and both buses of 26 to 41, row 1 then 65 to 76
+    for index in range(44):
         schedule.add(index % 30, [(0, 0, False)], history=True)
-    for index in range(5):
+    for index in range(12):
         schedule.add(index, [(0, 1, False)], history=True)
-    cycles = [c for c, w in enumerate(map(decode, programs[0].encoded()))
-              if w["p1_kind"] == 3 or w["p2_kind"] == 1]
-    assert max(cycles) == 69
+    assert min(pass_cycles()) == 26 and max(pass_cycles()) == 76
     with pytest.raises(ProgramError, match="no pass slot"):
         schedule.add(7, [(0, 1, False)], history=True)
 
-    # sources may still use cycles 70 to 76
+    # history terms never take cycles 0 and 1, sources only into the first row
+    with pytest.raises(ProgramError, match="no pass slot"):
+        schedule.add(7, [(0, 0, False)], history=True)
+    with pytest.raises(ProgramError, match="no pass slot"):
+        schedule.add(32, [(0, 1, True)], history=False)
     for channel in range(4):
-        schedule.add(32 + channel, [(0, 1, True)], history=False)
-    assert [c for c, w in enumerate(map(decode, programs[0].encoded()))
-            if w["p2_kind"] == 1 and w["p2_index"] >= 32] == [70, 71, 72, 73]
+        schedule.add(32 + channel, [(0, 0, True)], history=False)
+    assert sorted(c for c in pass_cycles() if c < 26) == [0, 0, 1, 1]
+    with pytest.raises(ProgramError, match="no pass slot"):
+        schedule.add(35, [(0, 0, False)], history=False)
+    for cycle in (0, 1):
+        word = decode(programs[0].encoded()[cycle])
+        assert word["target"] == 2 and word["p1_kind"] == 3 and word["p2_kind"] == 1
 
 
 def test_line_in_waits_for_cycle_60():
@@ -291,3 +359,14 @@ def test_line_in_waits_for_cycle_60():
         schedule.line_in(0, 0)
     schedule.line_in(0, 1)
     assert decode(program.encoded()[76])["p2_kind"] == 2
+
+
+def test_frame_table_of_the_small_circuit(compiled):
+    from qemt.frames import UNUSED_FRAME, frame_number
+    for tile in compiled.tiles:
+        assert {key: frame_number(bounds) for key, bounds in tile.bounds.items()} == \
+            {(lane, acc): tile.frames[lane][acc] for lane, acc in tile.bounds}
+        for lane in range(6):
+            for acc in range(16):
+                if (lane, acc) not in tile.bounds:
+                    assert tile.frames[lane][acc] == UNUSED_FRAME
