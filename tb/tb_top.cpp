@@ -47,7 +47,7 @@ static const int DACS        = 8;
 static const int CHANNELS    = 16;
 static const int STEP_CYCLES = 90;
 static const int TAP_FIELDS  = 92;   // 90 values, state, status
-static const int TRACE_CYCLE = 4;    // a trace line of step n is complete here in step n+1
+static const int TRACE_CYCLE = 13;   // a trace line of step n is complete here in step n+1
 static const int STATE_SEEN  = 88;
 
 static const uint32_t NO_STEP = 0xffffffffu;

@@ -10,7 +10,7 @@ import pytest
 from qemt import compare, reference
 from qemt.traces import write_tile_trace
 
-NETLIST = "tile 0\nV v a 0 r=2 sine=10,1000,0\nL l a b 1m\nC c b 0 10u\nR r b 0 3\n"
+NETLIST = "tile 0\nscale 0 v=50 i=20\nV v a 0 r=2 sine=10,1000,0\nL l a b 1m\nC c b 0 10u\nR r b 0 3\n"
 STEPS = 300
 
 

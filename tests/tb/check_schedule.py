@@ -28,13 +28,14 @@ def current_slot(j):
     return 52 + 2 * j
 
 
+# Slots 2 to 4 wrap into the first cycles of the next step's program.
 def history_slot(j):
-    return 62 + 2 * j
+    return (86 + 2 * j) % CYCLES
 
 
-# The switch decision reads v and i in force for cycle 86, and state(n+1) is
-# seen from 88 and used from the next step's cycle 0.
-SWITCH_DECISION = 86
+# The switch decision scans v and i from cycle 72, and state(n+1) is seen
+# from 88 and used from the next step's cycle 0.
+SWITCH_DECISION = 72
 STATE_MARGIN = 2
 
 # Smallest margins of the table. The readout side is exact and is asserted on
@@ -43,8 +44,8 @@ TABLE_MARGIN = {
     "v row 0": 12,
     "v row 1": 0,
     "L(n)": 0,
-    "i(n)": 17,
-    "Ih(n+1)": 11,
+    "i(n)": 3,
+    "Ih(n)": 1,
     "J(n+1) first row": 11,
     "J(n+1) second row": 0,
     "state(n+1)": 2,
@@ -88,6 +89,7 @@ def decode(word):
         "target": word >> 10 & 15,
         "ro_kind": word >> 7 & 7,
         "ro_index": word >> 3 & 15,
+        "acc_op": word & 3,
     }
 
 
@@ -160,19 +162,24 @@ class Checker:
             where = f"tile {tile} lane {lane}"
             words = [decode(word) for word in program[:CYCLES]]
 
-            # Terms never meet a readout of their accumulator in its last 8 cycles.
+            # Terms never meet a readout of their accumulator in its last 8
+            # cycles, nor a clearing readout in the 7 cycles after it. The
+            # program repeats, so distances are taken around the step.
             reads_bank = {}
             for cycle, word in enumerate(words):
                 kind, index = word["ro_kind"], word["ro_index"]
                 bank = {1: index, 2: 4 + index, 3: 4 + index, 4: 14}.get(kind)
                 if bank is not None:
-                    reads_bank.setdefault(bank, []).append(cycle)
+                    reads_bank.setdefault(bank, []).append((cycle, kind in (1, 4)))
             for cycle, word in enumerate(words):
-                if word["p1_kind"] or word["p2_kind"]:
-                    for slot in reads_bank.get(word["target"], []):
-                        if slot - 7 <= cycle <= slot:
+                if word["p1_kind"] or word["p2_kind"] or word["acc_op"]:
+                    for slot, clears in reads_bank.get(word["target"], []):
+                        if (slot - cycle) % CYCLES <= 7:
                             self.error(f"{where}: term into accumulator {word['target']} at "
                                        f"cycle {cycle} meets its readout at {slot}")
+                        if clears and 1 <= (cycle - slot) % CYCLES <= 7:
+                            self.error(f"{where}: term into accumulator {word['target']} at "
+                                       f"cycle {cycle} follows its clearing readout at {slot}")
 
             for cycle, word in enumerate(words):
                 at = f"{where} cycle {cycle}"
@@ -198,7 +205,8 @@ class Checker:
                     if written:
                         self.margin(f"v row {node % 2}", cycle - written[0] - SEEN, at)
 
-                # Ih(n) on bus A or B must be read before Ih(n+1) is seen.
+                # Ih(n) on bus A or B is seen from the history readouts that
+                # end the previous step.
                 buses = []
                 if word["p1_kind"] == 3:
                     buses.append(word["p1_index"])
@@ -209,28 +217,20 @@ class Checker:
                         self.error(f"{at}: bus index {bus}")
                     written = writes.get(("Ih", bus)) if bus < 30 else None
                     if written:
-                        seen = written[0] + SEEN
-                        if cycle >= seen:
-                            self.error(f"{at}: Ih{bus} read at {cycle}, Ih(n+1) seen from {seen}")
-                        self.margin("Ih(n+1)", cycle + CYCLES - seen, at)
+                        self.margin("Ih(n)", cycle - (written[0] + SEEN) % CYCLES, at)
 
                 # Partner line value
                 if word["p2_kind"] == 2:
                     partner = partner_line.get(lane)
                     written = all_writes[partner].get(("L", lane)) if partner is not None else None
-                    if written:
+                    # Into the line accumulator it carries Ihl(n), into a J row Ihl(n+1).
+                    if written and word["target"] == 14:
+                        if cycle >= written[0] + SEEN + PARTNER:
+                            self.error(f"{at}: line in for L(n) after Ihl(n+1) is seen")
+                    elif written:
                         self.margin("L(n)", cycle - written[0] - SEEN - PARTNER, at)
                     else:
                         self.error(f"{at}: line in without an enabled partner line")
-
-                # Readouts of i and Ih read Ih_j(n) two cycles after issue.
-                if word["ro_kind"] in (2, 3):
-                    slot = 5 * lane + word["ro_index"]
-                    written = writes.get(("Ih", slot))
-                    if written and cycle + 2 >= written[0] + SEEN and (lane, cycle) != written:
-                        self.error(f"{at}: readout reads Ih{slot} after Ih(n+1) is seen")
-                    if written:
-                        self.margin("Ih(n+1)", cycle + 2 + CYCLES - written[0] - SEEN, at)
 
         for (kind, index), (cycle, lane) in writes.items():
             if kind == "i":

@@ -20,9 +20,9 @@ so that half of the accesses run back to back.
 ## 2 Top-level checks
 
 The harness reads the trace taps of every tile (`tb/tb_top.sv`) at each
-clk_solver edge. A trace line of step n is written at cycle 4 of step n+1,
-when the last J readout of step n is in force, and state(n) is taken at
-cycle 4 of step n. Gate levels are taken at cycle 88, and the DAC codes are
+clk_solver edge. A trace line of step n is written at cycle 13 of step n+1,
+when the last history readout of step n is in force, and state(n) is taken
+at cycle 13 of step n. Gate levels are taken at cycle 88, and the DAC codes are
 decoded from the pins at each rising write strobe.
 
 The following table gives the checks that every run makes.
