@@ -43,7 +43,7 @@ and rounded to the 36-bit operand field
 
     F = round(mx x 2^(12 - d))
 
-with round-to-nearest-even. F is exact for d <= 12 and 0 for d >= 38. The
+with round-to-nearest-even. F is exact for d <= 12 and 0 for d >= 37. The
 term is T = mc x F, a 64-bit magnitude, with the sign sc xor sx, inverted
 once more when the program word sets the port's negate flag. A term whose
 coefficient or operand is zero has F = 0 and T = 0 and never overflows.

@@ -106,7 +106,7 @@ Bits     Field       Meaning
 6:3      ro_index    accumulator 0-3 (plain) or slot 0-4 (current, history)
 2        reserved    written 0
 1:0      acc_op      0 none, 1 negate, 2 clear, applied to the target
-                     before this word's terms are added
+                     before this word's terms are added, 3 reserved
 =======  ==========  ==========================================================
 
 Kind 1 reads coefficient Ginv[state(n)][2l + p1_index / 12][p1_index mod 12]
@@ -117,8 +117,9 @@ slots 0-4 at 24-28, 2Y of the lane's line port at 29 and 1.0 at 31, and
 v[p1_vector]. Kind 3 multiplies the bus A value by the coefficient at index
 31, which the host writes as 1.0, so the term is a pass term. A bus index of
 0-29 selects Ih(n) of that tile slot and 32-35 the source channel 0-3. Line
-in is the partner's line value, Ihl(n) for issue cycles up to 58 and Ihl(n+1)
-from cycle 60. An acc_op other than 0 counts as a term into the target for
+in is the partner's line value. It is Ihl(n) for issue cycles up to 58 and
+Ihl(n+1) from cycle 60, and at cycle 59 it is Ihl(n+1) when the partner's line
+port is in an even lane. An acc_op other than 0 counts as a term into the target for
 the rules of section 2.4.
 
 2.4 Accumulators, readouts and pipeline timing

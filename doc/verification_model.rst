@@ -293,8 +293,8 @@ never from the model. Hand-written cases carry values worked out by hand.
 Random cases are compared with an exact reference that is kept with the
 tests, in integer arithmetic in ``tests/model/reference.h`` and with Python
 fractions in ``tests/model/accumulator_reference.py``. The Python reference
-must reproduce both hand-written ``qemt_acc`` cases before its verdict on the
-random stream counts. The following table gives the groups of tests.
+is itself checked against both hand-written ``qemt_acc`` cases. The
+following table gives the groups of tests.
 
 ===========================  ================================================
 Group                        Content
@@ -337,12 +337,13 @@ Frames and image             the frame table entry lane x 16 + accumulator in
                              the held word, the sample point and the 700 to
                              960 ns window
 Lane program                 readouts seen from c+8 and taking terms up to
-                             c-8, line in at cycle 42 and from the partner at
-                             c+9, terms and acc_op in c-7 to c, terms in c+1
-                             to c+7 after plain and line readouts and not
-                             after current or history readouts, both windows
-                             across the step boundary, the element template
-                             with history readouts in the next step, v and i
+                             c-8, the line terms 2Y v_p and Ihl(n) at cycle
+                             42, line in from the partner at c+9, terms and
+                             acc_op in c-7 to c, terms in c+1 to c+7 after
+                             plain and line readouts and not after current
+                             or history readouts, both windows across the
+                             step boundary, the element template with
+                             history readouts in the next step, v and i
                              readouts by cycle 64, bus and readout
                              conflicts, and malformed words with acc_op 3
 Source generator             ATAN table against its definition, CORDIC
@@ -359,9 +360,6 @@ Command cases                an RC node with G = 3 S and exact values of
                              hazard rules, a frame above 10 bits, an unknown
                              address and a gate edge in the window
 ===========================  ================================================
-
-The arithmetic leaves F of a zero term open. The tests take it as 0, as
-section 9.6 prints it.
 
 The CORDIC bound of 2^-18 holds when AMP is 4,194,304 or more. The worst
 relative errors measured over 10^6 phases are 2^-18.59 for AMP = 10,188,003,

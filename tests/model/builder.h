@@ -11,6 +11,7 @@
 #include <sstream>
 #include <string>
 
+#include "arith.h"
 #include "image.h"
 
 namespace test {
@@ -52,6 +53,12 @@ struct Word {
     Word &ro(unsigned kind, unsigned index = 0)
     {
         bits |= uint64_t(kind) << 7 | uint64_t(index) << 3;
+        return *this;
+    }
+
+    Word &op(unsigned operation)
+    {
+        bits |= uint64_t(operation);
         return *this;
     }
 };
@@ -101,9 +108,19 @@ public:
                   partner << 21);
     }
 
-    void slot(int tile, int lane, int slot, uint32_t value)
+    void frame(int tile, int lane, int accumulator, uint32_t value)
     {
-        write(0x100000u * (tile + 1) + 0x50000 + lane * 8 + slot, value);
+        write(0x100000u * (tile + 1) + 0x50000 + lane * 16 + accumulator, value);
+    }
+
+    // Every accumulator of a tile in one frame, and 1.0 for bus A passes
+    void prepare(int tile, uint32_t value = 256)
+    {
+        for (int lane = 0; lane < qemt::LANES; lane++) {
+            for (int accumulator = 0; accumulator < qemt::ACCUMULATORS; accumulator++)
+                frame(tile, lane, accumulator, value);
+            wide(tile, 0x20000, lane * 32 + qemt::PASS_COEFFICIENT, qemt::BINARY36_ONE);
+        }
     }
 
     void source(int tile, int channel, uint32_t offset, uint32_t value)
@@ -140,6 +157,24 @@ public:
 private:
     std::string text_;
     int         lines_ = 0;
+};
+
+// Program words of one tile, merged field by field before they are written,
+// because readouts share their words with terms.
+class Program {
+public:
+    Word &at(int lane, int cycle) { return words_[lane][cycle]; }
+
+    void write(ImageBuilder &builder, int tile) const
+    {
+        for (int lane = 0; lane < qemt::LANES; lane++)
+            for (int cycle = 0; cycle < qemt::CYCLES; cycle++)
+                if (words_[lane][cycle].bits)
+                    builder.program(tile, lane, cycle, words_[lane][cycle]);
+    }
+
+private:
+    Word words_[qemt::LANES][qemt::CYCLES];
 };
 
 }

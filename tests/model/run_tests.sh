@@ -64,6 +64,23 @@ expect_error() {
     fi
 }
 
+# Counts the PASS and FAIL lines of a test program and echoes its report.
+take_report() {
+    name=$1
+    status=$2
+    log=$3
+    grep -v " passed, .* failed$" "$log"
+    runner_passed=$(grep -c '^PASS ' "$log")
+    runner_failed=$(grep -c '^FAIL ' "$log")
+    passed=$((passed + runner_passed))
+    failed=$((failed + runner_failed))
+    if [ "$status" -ne 0 ] && [ "$runner_failed" -eq 0 ]; then
+        fail "$name" "exited with status $status" "$(tail -2 "$log")"
+    elif [ "$runner_passed" -eq 0 ] && [ "$runner_failed" -eq 0 ]; then
+        fail "$name" "reported no tests"
+    fi
+}
+
 rm -rf "$WORK"
 mkdir -p "$WORK"
 
@@ -72,15 +89,14 @@ mkdir -p "$WORK"
 # ============================================================================
 
 timeout $LIMIT "$BUILD_DIR/test_model" > "$WORK/unit.log" 2>&1
-status=$?
-grep -v " passed, .* failed$" "$WORK/unit.log"
-unit_passed=$(grep -c '^PASS ' "$WORK/unit.log")
-unit_failed=$(grep -c '^FAIL ' "$WORK/unit.log")
-passed=$((passed + unit_passed))
-failed=$((failed + unit_failed))
-if [ $status -ne 0 ] && [ "$unit_failed" -eq 0 ]; then
-    fail "unit_runner" "test_model exited with status $status"
-fi
+take_report unit_runner $? "$WORK/unit.log"
+
+# ============================================================================
+# Accumulator tool against hand cases and the exact reference
+# ============================================================================
+
+timeout $LIMIT python3 tests/model/test_accumulator.py "$BUILD_DIR" > "$WORK/accumulator.log" 2>&1
+take_report accumulator_runner $? "$WORK/accumulator.log"
 
 # ============================================================================
 # Traces of hand-written images
@@ -117,33 +133,17 @@ compare switch_gate_tile_trace "$WORK/switch_gate.tile" $CASES/switch_gate.tile
 compare switch_gate_gate_trace "$WORK/switch_gate.gate" $CASES/switch_gate.gate
 
 # ============================================================================
-# Accumulator tool
-# ============================================================================
-
-timeout $LIMIT "$BUILD_DIR/qemt_acc" $CASES/acc_examples.terms > "$WORK/acc_examples.out" 2> "$WORK/acc_examples.err"
-status=$?
-if [ $status -ne 0 ]; then
-    fail "acc_examples" "exit status $status" "$(head -2 "$WORK/acc_examples.err")"
-else
-    compare acc_examples "$WORK/acc_examples.out" $CASES/acc_examples.expected
-fi
-
-printf 'p2 3f800000\nbogus\n' > "$WORK/acc_bad.terms"
-timeout $LIMIT "$BUILD_DIR/qemt_acc" "$WORK/acc_bad.terms" > /dev/null 2> "$WORK/acc_bad.err"
-status=$?
-if [ $status -eq 1 ] && grep -qF "acc_bad.terms:2: unknown line" "$WORK/acc_bad.err"; then
-    pass "acc_bad_line"
-else
-    fail "acc_bad_line" "exit status $status" "$(head -2 "$WORK/acc_bad.err")"
-fi
-
-# ============================================================================
 # Refused inputs
 # ============================================================================
 
 expect_error hazard_refused 1 \
     "step 0 tile 0 lane 0 cycle 72 (image line 6): port 1 term issued at cycle 70 into accumulator 2" \
     $CASES/hazard.img $CASES/rc_dc.gates -n 2 -t "$WORK/hazard.tile"
+expect_error hazard_after_clear_refused 1 \
+    "step 0 tile 0 lane 0 cycle 72 (image line 4): port 1 term issued at cycle 75 into accumulator 2" \
+    $CASES/hazard_clear.img $CASES/rc_dc.gates -n 2 -t "$WORK/hazard_clear.tile"
+expect_error frame_width_refused 1 "frame_width.img:3:" \
+    $CASES/frame_width.img $CASES/rc_dc.gates -n 2 -t "$WORK/frame_width.tile"
 expect_error unknown_address_refused 1 \
     "unknown_address.img:5: unknown register address 0xa00000" \
     $CASES/unknown_address.img $CASES/rc_dc.gates -n 2 -t "$WORK/unknown.tile"

@@ -1,60 +1,29 @@
 // ============================================================================
-// test_arith.cpp  Product, accumulator and readout tests
+// test_arith.cpp  Framed terms, accumulator and readout tests
 // ============================================================================
 
-#include <cmath>
+#include <algorithm>
+#include <cstdio>
 #include <cstring>
 #include <random>
+#include <string>
 
 #include "arith.h"
 #include "harness.h"
+#include "reference.h"
 
 using namespace qemt;
+using test::exact_readout;
+using test::exact_term;
 using test::expect_eq;
-using test::expect_near;
 
 namespace {
+
+constexpr uint64_t ONE = BINARY36_ONE;
 
 int128 power(int exponent)
 {
     return int128(1) << exponent;
-}
-
-struct Stored {
-    bool     present = false;
-    Extended term{0, 0, 0};
-};
-
-void pass(Accumulator &bank, uint32_t value, bool negate = false)
-{
-    Extended term = pass_value(value);
-    if (negate)
-        term = negated(term);
-    Term aligned = align(term);
-    accumulate(bank, &aligned, 1);
-}
-
-void add_product(Accumulator &bank, uint64_t coefficient, uint32_t operand)
-{
-    bool overflow = false;
-    Term aligned  = align(product(coefficient, operand, overflow));
-    accumulate(bank, &aligned, 1);
-}
-
-// Plain readout: the bank and the stored remainder, which it replaces
-Readout plain(Accumulator &bank, Stored *remainder)
-{
-    Part parts[2];
-    int  count = 0;
-    if (bank.touched)
-        parts[count++] = bank_part(bank, false, false);
-    if (remainder && remainder->present)
-        parts[count++] = term_part(remainder->term);
-    bank.touched = false;
-    Readout out  = merge_and_round(parts, count);
-    if (remainder)
-        *remainder = Stored{out.has_remainder, out.remainder};
-    return out;
 }
 
 uint32_t bits_of(float value)
@@ -64,502 +33,426 @@ uint32_t bits_of(float value)
     return bits;
 }
 
-double value_of(uint32_t bits)
+std::string hex(uint64_t value)
 {
-    float value;
-    std::memcpy(&value, &bits, 4);
-    return value;
+    char text[24];
+    std::snprintf(text, sizeof text, "%llx", static_cast<unsigned long long>(value));
+    return text;
 }
 
-// Independent product reference: the 52-bit significand product is exact in
-// a double, and nearbyint rounds to nearest even.
-Extended reference_product(uint64_t coefficient, uint32_t operand)
+struct TermCase {
+    uint64_t coefficient;
+    uint32_t operand;
+    unsigned frame;
+    bool     negate;
+    int      shift;
+    uint64_t field;
+    int128   value;
+    bool     overflow;
+};
+
+void check_term(const TermCase &entry)
 {
-    int    coefficient_exp = (coefficient >> 27) & 0xFF;
-    int    operand_exp     = (operand >> 23) & 0xFF;
-    double significands    = double((1u << 27) | (coefficient & 0x7FFFFFF)) *
-                             double((1u << 23) | (operand & 0x7FFFFF));
-    int    exponent        = coefficient_exp + operand_exp - 127;
-    if (significands >= std::ldexp(1.0, 51)) {
-        exponent++;
-        significands = std::ldexp(significands, -24);
-    } else {
-        significands = std::ldexp(significands, -23);
+    std::string what = hex(entry.coefficient) + " x " + hex(entry.operand) + " in frame " +
+                       std::to_string(entry.frame) + (entry.negate ? " negated" : "");
+    Term term = make_term(entry.coefficient, entry.operand, entry.frame, entry.negate);
+    expect_eq(term.shift, entry.shift, what + ": d");
+    expect_eq(term.field, entry.field, what + ": F");
+    expect_eq(term.value, entry.value, what + ": T");
+    expect_eq(term.overflow, entry.overflow, what + ": overflow");
+}
+
+// Plain readout that keeps the residual and clears the bank
+uint32_t plain(int128 &bank, int64_t &residual, unsigned frame)
+{
+    Readout out = read_out(bank, residual, frame);
+    residual    = out.residual;
+    bank        = 0;
+    return out.result;
+}
+
+}
+
+// ============================================================================
+// Terms
+// ============================================================================
+
+TEST(term_shift_boundaries)
+{
+    const int128   mc    = power(27);
+    const uint64_t limit = (uint64_t(1) << 36) - 1;
+    const TermCase cases[] = {
+        {ONE, 0x41000000, 256, false, -1, limit, mc * limit, true},
+        {ONE, 0x40800000, 256, false, 0, uint64_t(1) << 35, power(62), false},
+        {ONE, 0x40FFFFFF, 256, false, 0, 0xFFFFFF000ull, mc * 0xFFFFFF000ull, false},
+        {ONE, 0x3A800001, 256, false, 12, 0x800001, mc * 0x800001, false},
+        {ONE, 0x3A000001, 256, false, 13, 0x400000, mc * 0x400000, false},
+        {ONE, 0x3A000003, 256, false, 13, 0x400002, mc * 0x400002, false},
+        {ONE, 0x3A7FFFFF, 256, false, 13, 0x800000, mc * 0x800000, false},
+        {ONE, 0x39800003, 256, false, 14, 0x200001, mc * 0x200001, false},
+        {ONE, 0x39800002, 256, false, 14, 0x200000, mc * 0x200000, false},
+        {ONE, 0x39800006, 256, false, 14, 0x200002, mc * 0x200002, false},
+        {ONE, 0x2E800000, 256, false, 36, 0, 0, false},
+        {ONE, 0x2E800001, 256, false, 36, 1, mc, false},
+        {ONE, 0x2E7FFFFF, 256, false, 37, 0, 0, false},
+        {ONE, 0x2DFFFFFF, 256, false, 38, 0, 0, false},
+        {ONE, 0x3F800000, 1023, false, 769, 0, 0, false},
+        {ONE, 0x7F7FFFFF, 0, false, -381, limit, mc * limit, true},
+    };
+    for (const TermCase &entry : cases)
+        check_term(entry);
+}
+
+TEST(term_signs_and_negate)
+{
+    const int128   t      = power(61);
+    const TermCase cases[] = {
+        {0xC00000000ull, 0x3F800000, 256, false, 1, uint64_t(1) << 34, -t, false},
+        {0xC00000000ull, 0xBF800000, 256, false, 1, uint64_t(1) << 34, t, false},
+        {0xC00000000ull, 0xBF800000, 256, true, 1, uint64_t(1) << 34, -t, false},
+        {0x400000000ull, 0x3F800000, 256, true, 1, uint64_t(1) << 34, -t, false},
+        {0x400000000ull, 0xBF800000, 256, true, 1, uint64_t(1) << 34, t, false},
+    };
+    for (const TermCase &entry : cases)
+        check_term(entry);
+
+    Term negative_zero = make_term(0xC00000000ull, 0x2DFFFFFF, 256, false);
+    expect_eq(negative_zero.value, int128(0), "a dropped negative term is 0");
+}
+
+TEST(largest_terms)
+{
+    const int128 exact = int128((1u << 28) - 1) * int128(0xFFFFFF000ull);
+    check_term({0x3FFFFFFFFull, 0x40FFFFFF, 256, false, 0, 0xFFFFFF000ull, exact, false});
+    check_term({0x3FFFFFFFFull, 0xC0FFFFFF, 256, false, 0, 0xFFFFFF000ull, -exact, false});
+
+    const int128 saturated = int128((1u << 28) - 1) * int128((uint64_t(1) << 36) - 1);
+    check_term({0xBFFFFFFFFull, 0x41000000, 256, false, -1, (uint64_t(1) << 36) - 1, -saturated, true});
+    expect_eq(saturated < power(64), true, "the largest term is below 2^64");
+}
+
+TEST(zero_terms_never_overflow)
+{
+    struct Zero {
+        uint64_t coefficient;
+        uint32_t operand;
+        unsigned frame;
+        int      shift;
+    };
+    const Zero cases[] = {
+        {ONE, 0x00000000, 256, 129},
+        {ONE, 0x80000000, 100, -27},
+        {ONE, 0x007FFFFF, 100, -27},
+        {0x7F0000000ull, 0x00000000, 100, -154},
+        {0x000000000ull, 0x7F000000, 100, -154},
+        {0x807FFFFFFull, 0x3F800000, 256, 129},
+    };
+    for (const Zero &entry : cases) {
+        std::string what = hex(entry.coefficient) + " x " + hex(entry.operand);
+        Term        term = make_term(entry.coefficient, entry.operand, entry.frame, true);
+        expect_eq(term.shift, entry.shift, what + ": d from the raw fields");
+        expect_eq(term.field, uint64_t(0), what + ": F");
+        expect_eq(term.value, int128(0), what + ": T");
+        expect_eq(term.overflow, false, what + ": overflow");
     }
-    double rounded = std::nearbyint(significands);
-    if (rounded >= std::ldexp(1.0, 28)) {
-        rounded = std::ldexp(rounded, -1);
-        exponent++;
+}
+
+TEST(pass_term_is_product_with_one)
+{
+    std::mt19937 random(7);
+    for (int index = 0; index < 20000; index++) {
+        uint32_t operand = random();
+        unsigned frame   = random() % 1024;
+        bool     negate  = random() & 1;
+        Term     pass    = pass_term(operand, frame, negate);
+        Term     product = make_term(ONE, operand, frame, negate);
+        if (pass.shift != product.shift || pass.value != product.value || pass.overflow != product.overflow) {
+            expect_eq(pass.value, product.value, "pass term of " + hex(operand) + " in frame " +
+                                                     std::to_string(frame));
+            return;
+        }
     }
-    unsigned sign = ((coefficient >> 35) ^ (operand >> 31)) & 1;
-    return Extended{sign, exponent, static_cast<uint32_t>(rounded)};
+    check_term({ONE, 0x3F800000, 256, false, 2, uint64_t(1) << 33, power(60), false});
 }
 
-}
-
-// ============================================================================
-// Worked examples
-// ============================================================================
-
-TEST(worked_example_guard_block)
+TEST(random_terms_against_exact_formula)
 {
-    Accumulator bank;
-    Stored      remainder;
-    pass(bank, 0x3F800000);
-    pass(bank, 0x33800000);
-    pass(bank, 0x33800000);
-    expect_eq(bank.block, 7, "X");
-    expect_eq(bank.value, power(58) + power(35), "A");
-    expect_eq(plain(bank, &remainder).result, 0x3F800001u, "1 + 2^-23");
-    expect_eq(remainder.present, false, "no remainder term");
-}
+    std::mt19937_64 random(20261221);
+    int             failures = 0;
+    for (int index = 0; index < 200000 && failures < 5; index++) {
+        uint64_t coefficient = random() & 0xFFFFFFFFFull;
+        uint32_t operand     = uint32_t(random());
+        int      frame       = int(random() % 1024);
 
-TEST(worked_example_two_blocks)
-{
-    Accumulator bank;
-    Stored      remainder;
-    pass(bank, 0x40000000);
-    pass(bank, 0x34E00000);
-    expect_eq(bank.block, 8, "X");
-    expect_eq(bank.value, power(43) + 7 * power(18), "A");
-    expect_eq(plain(bank, &remainder).result, 0x40000002u, "2 + 2^-21");
-    expect_eq(remainder.present, true, "remainder term");
-    expect_eq(remainder.term.sign, 1u, "remainder sign");
-    expect_eq(remainder.term.exponent, 104, "e_r");
-    expect_eq(remainder.term.significand, 1u << 26, "m_r, -0.25 x 2^-22");
-}
+        // Two in three terms have d in -2..40, where the field is neither
+        // full nor empty, and some of them sit on a rounding tie.
+        if (index % 3) {
+            int exponents = int(coefficient >> 27 & 0xFF) + int(operand >> 23 & 0xFF);
+            frame         = std::min(std::max(exponents + int(random() % 43) - 2, 0), 1023);
+            if (index % 7 == 0)
+                operand = (operand & ~0x1FFFu) | 0x1000;
+        }
 
-TEST(worked_example_cancel)
-{
-    Accumulator bank;
-    Stored      remainder;
-    pass(bank, 0x3F800000);
-    pass(bank, 0xBF800000);
-    expect_eq(bank.block, 7, "X");
-    expect_eq(bank.value, int128(0), "A");
-    expect_eq(plain(bank, &remainder).result, 0x00000000u, "+0");
-    expect_eq(remainder.present, false, "no remainder term");
-}
-
-TEST(worked_example_tie_to_even)
-{
-    Accumulator bank;
-    Stored      remainder;
-    pass(bank, 0x33800000);
-    pass(bank, 0x3F800000);
-    expect_eq(bank.block, 7, "X");
-    expect_eq(bank.value, power(58) + power(34), "A");
-    expect_eq(plain(bank, &remainder).result, 0x3F800000u, "1.0");
-    expect_eq(remainder.present, true, "remainder term");
-    expect_eq(remainder.term.sign, 0u, "remainder sign");
-    expect_eq(remainder.term.exponent, 103, "e_r");
-    expect_eq(remainder.term.significand, 1u << 27, "m_r, 2^-24");
-}
-
-// ============================================================================
-// Block boundaries
-// ============================================================================
-
-TEST(adjacent_blocks_keep_every_bit)
-{
-    Accumulator large_first, small_first;
-    pass(large_first, 0x3F800000);
-    pass(large_first, 0x37800001);
-    pass(small_first, 0x37800001);
-    pass(small_first, 0x3F800000);
-    int128 expected = power(58) + ((power(27) + 16) << 15);
-    expect_eq(large_first.value, expected, "large first");
-    expect_eq(small_first.value, expected, "small first");
-    expect_eq(small_first.block, 7, "X after a higher block");
-    expect_eq(plain(large_first, nullptr).result, 0x3F800080u, "1 + 2^-16");
-}
-
-TEST(two_blocks_truncate_toward_minus_infinity)
-{
-    Accumulator positive, negative;
-    pass(positive, 0x3F800000);
-    pass(positive, 0x28000001);
-    pass(negative, 0x3F800000);
-    pass(negative, 0x28000001, true);
-    expect_eq(positive.value, power(58) + power(11), "positive loses its low bits");
-    expect_eq(negative.value, power(58) - power(11) - 1, "negative rounds down");
-}
-
-TEST(three_blocks_apart)
-{
-    Accumulator bank, low;
-    pass(bank, 0x3F800000);
-    pass(bank, 0x27800000);
-    expect_eq(bank.value, power(58) + power(10), "2^-48 kept");
-
-    pass(low, 0x3F800000);
-    pass(low, 0x20000001, true);
-    expect_eq(low.value, power(58) - 1, "a tiny negative term leaves -1");
-}
-
-TEST(four_blocks_apart_drop)
-{
-    Accumulator large_first, small_first;
-    pass(large_first, 0x3F800000);
-    pass(large_first, 0x1F800000);
-    expect_eq(large_first.value, power(58), "small term dropped");
-    expect_eq(large_first.block, 7, "X kept");
-
-    pass(small_first, 0x1F800000);
-    pass(small_first, 0x3F800000);
-    expect_eq(small_first.value, power(58), "old sum dropped");
-    expect_eq(small_first.block, 7, "X raised");
-}
-
-TEST(block_exponent_never_decreases)
-{
-    Accumulator bank;
-    pass(bank, 0x57800000);
-    pass(bank, 0x3F800001);
-    pass(bank, 0x57800000, true);
-    expect_eq(bank.block, 10, "X stays after cancelling");
-    expect_eq(bank.value, power(10), "low bits lost to the block step");
-    expect_eq(plain(bank, nullptr).result, 0x3F800000u, "1.0, not 1 + 2^-23");
-}
-
-TEST(two_terms_in_one_cycle_align_together)
-{
-    // 1 + 2^-27 leaves 2^31 below the block step to 9, and so does the
-    // product (1 + 2^-12) x 2^-15, which has offset 0.
-    bool     overflow = false;
-    Extended small    = product(0x3F8008000ull, 0x38000000, overflow);
-    Extended large    = pass_value(0x4F800000);
-    expect_eq(align(small).block, 7, "product block");
-
-    Accumulator together, apart;
-    for (Accumulator *bank : {&together, &apart}) {
-        pass(*bank, 0x3F800000);
-        pass(*bank, 0x32000000);
+        bool            negate = random() & 1;
+        Term            term   = make_term(coefficient, operand, unsigned(frame), negate);
+        test::ExactTerm exact  = exact_term(coefficient, operand, unsigned(frame), negate);
+        bool same = term.shift == exact.shift && term.field == exact.field && term.value == exact.value &&
+                    term.overflow == exact.overflow;
+        if (!same) {
+            std::string what = hex(coefficient) + " x " + hex(operand) + " in frame " + std::to_string(frame);
+            expect_eq(term.shift, exact.shift, what + ": d");
+            expect_eq(term.field, exact.field, what + ": F");
+            expect_eq(term.value, exact.value, what + ": T");
+            expect_eq(term.overflow, exact.overflow, what + ": overflow");
+            failures++;
+        }
     }
-    expect_eq(together.value, power(58) + power(31), "A before the pair");
-
-    Term pair[2] = {align(small), align(large)};
-    accumulate(together, pair, 2);
-    accumulate(apart, &pair[0], 1);
-    accumulate(apart, &pair[1], 1);
-    expect_eq(together.block, 9, "X of the pair");
-    expect_eq(together.value, power(58) + power(26) + power(11), "both terms aligned to block 9");
-    expect_eq(apart.value, power(58) + power(26) + power(11) + 1, "two cycles carry the low bits");
-
-    Accumulator fresh;
-    Term        terms[2] = {align(pass_value(0x33800000)), align(pass_value(0x3F800000))};
-    accumulate(fresh, terms, 2);
-    expect_eq(fresh.block, 7, "untouched bank takes the larger block");
-    expect_eq(fresh.value, power(58) + power(34), "untouched bank sum");
-}
-
-TEST(headroom_holds_64_terms)
-{
-    Accumulator bank, negative;
-    for (int term = 0; term < 64; term++)
-        add_product(bank, 0x3FFFFFFFFull, 0x3F800000);
-    int128 expected = (power(28) - 1) << 37;
-    expect_eq(bank.block, 7, "X");
-    expect_eq(bank.value, expected, "sum reaches bit 64");
-    expect_eq(bank.value < power(65), true, "inside 66 bits");
-
-    Readout out = plain(bank, nullptr);
-    expect_eq(out.result, 0x43000000u, "rounding carries out to 128");
-    expect_eq(out.overflow, false, "no overflow");
-
-    for (int term = 0; term < 64; term++)
-        add_product(negative, 0xBFFFFFFFFull, 0x3F800000);
-    expect_eq(negative.value, -expected, "negative sum");
-
-    add_product(negative, 0xBFFFFFFFFull, 0x3F800000);
-    expect_eq(negative.value, -expected - ((power(28) - 1) << 31) + power(66),
-              "a 65th term wraps in 66 bits");
 }
 
 // ============================================================================
-// Products
+// Accumulator
 // ============================================================================
 
-TEST(product_tie_rounds_up_to_even)
+TEST(accumulator_operations)
 {
-    bool     overflow = false;
-    Extended result   = product(0x3F8000001ull, 0x3FC00000, overflow);
-    expect_eq(result.exponent, 127, "exponent");
-    expect_eq(result.significand, 0xC000002u, "odd kept part rounds up");
+    int128 bank  = power(60);
+    int128 one[] = {power(61)};
+
+    expect_eq(accumulate(bank, OP_NEGATE, nullptr, 0), false, "negate alone");
+    expect_eq(bank, -power(60), "-A");
+    expect_eq(accumulate(bank, OP_NEGATE, one, 1), false, "negate, then add");
+    expect_eq(bank, power(60) + power(61), "-A + T");
+    expect_eq(accumulate(bank, OP_CLEAR, one, 1), false, "clear, then add");
+    expect_eq(bank, power(61), "0 + T");
+    expect_eq(accumulate(bank, OP_CLEAR, nullptr, 0), false, "clear alone");
+    expect_eq(bank, int128(0), "0");
 }
 
-TEST(product_tie_stays_even)
+TEST(accumulator_order_independence)
 {
-    bool     overflow = false;
-    Extended result   = product(0x3F8000003ull, 0x3FC00000, overflow);
-    expect_eq(result.exponent, 127, "exponent");
-    expect_eq(result.significand, 0xC000004u, "even kept part stays");
-}
-
-TEST(product_tie_above_two)
-{
-    bool     overflow = false;
-    Extended result   = product(0x3FC000002ull, 0x3FC00000, overflow);
-    expect_eq(result.exponent, 128, "exponent plus one for a product of 2 or more");
-    expect_eq(result.significand, 0x9000002u, "tie rounds to even");
-}
-
-TEST(product_rounding_carry)
-{
-    bool     overflow = false;
-    Extended result   = product(0x3FFFFFFE0ull, 0x3F800001, overflow);
-    expect_eq(result.exponent, 128, "carry adds one to the exponent");
-    expect_eq(result.significand, 0x8000000u, "significand 1.0");
-}
-
-TEST(product_matches_double_reference)
-{
-    std::mt19937_64 random(12345);
-    int             mismatches = 0;
-    for (int trial = 0; trial < 200000; trial++) {
-        uint64_t coefficient = (random() & 0x87FFFFFFFull) | (uint64_t(65 + random() % 125) << 27);
-        uint32_t operand     = (random() & 0x807FFFFFu) | ((65 + random() % 125) << 23);
-        bool     overflow    = false;
-        Extended result      = product(coefficient, operand, overflow);
-        Extended reference   = reference_product(coefficient, operand);
-        if (result.sign != reference.sign || result.exponent != reference.exponent ||
-            result.significand != reference.significand)
-            mismatches++;
+    std::mt19937_64 random(3);
+    for (int trial = 0; trial < 1000; trial++) {
+        Term first  = make_term(random() & 0xFFFFFFFFFull, uint32_t(random()), 200 + random() % 120, false);
+        Term second = pass_term(uint32_t(random()), 200 + random() % 120, random() & 1);
+        int128 pair[] = {first.value, second.value};
+        int128 together = 0, apart = 0, reversed = 0;
+        accumulate(together, OP_NONE, pair, 2);
+        accumulate(apart, OP_NONE, &pair[0], 1);
+        accumulate(apart, OP_NONE, &pair[1], 1);
+        accumulate(reversed, OP_NONE, &pair[1], 1);
+        accumulate(reversed, OP_NONE, &pair[0], 1);
+        if (together != apart || together != reversed) {
+            expect_eq(apart, together, "two cycles against one, trial " + std::to_string(trial));
+            expect_eq(reversed, together, "reversed order, trial " + std::to_string(trial));
+            return;
+        }
     }
-    expect_eq(mismatches, 0, "products differing from the double reference");
 }
 
-TEST(product_flush_to_zero)
+TEST(accumulator_wraps_at_2_to_69)
 {
-    bool     overflow = false;
-    Extended tiny     = product(0x8D8000000ull, 0x0D800000, overflow);
-    expect_eq(tiny.exponent, 0, "underflow flushes");
-    expect_eq(tiny.sign, 1u, "sign kept");
-    expect_eq(align(tiny).value, int128(0), "zero term");
-    expect_eq(align(tiny).block, 0, "zero term block");
+    int128 top    = power(69) - 1;
+    int128 bottom = -power(69);
+    int128 one[]  = {1};
+    int128 minus[] = {-1};
 
-    Extended below = product(0x1F8000000ull, 0x20000001, overflow);
-    expect_eq(below.exponent, 0, "exponent 0 without a carry flushes");
+    int128 bank = top - 1;
+    expect_eq(accumulate(bank, OP_NONE, one, 1), false, "2^69 - 1 fits");
+    expect_eq(bank, top, "largest value");
+    expect_eq(accumulate(bank, OP_NONE, one, 1), true, "2^69 leaves the range");
+    expect_eq(bank, bottom, "wraps to -2^69");
 
-    Extended carried = product(0x1FFFFFFE0ull, 0x20000001, overflow);
-    expect_eq(carried.exponent, 1, "rounding carry lifts exponent 0 to 1");
-    expect_eq(carried.significand, 0x8000000u, "smallest normal");
+    expect_eq(accumulate(bank, OP_NONE, minus, 1), true, "-2^69 - 1 leaves the range");
+    expect_eq(bank, top, "wraps to 2^69 - 1");
 
-    Extended zero_input = product(0x3F8000000ull, 0x80000000, overflow);
-    expect_eq(zero_input.sign, 1u, "zero operand keeps the product sign");
-    expect_eq(overflow, false, "no overflow");
-}
+    bank = bottom;
+    expect_eq(accumulate(bank, OP_NEGATE, nullptr, 0), true, "negating -2^69 leaves the range");
+    expect_eq(bank, bottom, "-(-2^69) wraps to -2^69");
 
-TEST(product_saturates)
-{
-    bool     overflow = false;
-    Extended largest  = product(0x7F0000000ull, 0x3F800000, overflow);
-    expect_eq(largest.exponent, 254, "exponent 254 is normal");
-    expect_eq(overflow, false, "no overflow at 254");
+    bank = bottom;
+    expect_eq(accumulate(bank, OP_NEGATE, minus, 1), false, "2^69 - 1 after the negate fits");
+    expect_eq(bank, top, "the range is judged on the whole sum");
 
-    Extended carried = product(0x7F7FFFFE0ull, 0x3F800001, overflow);
-    expect_eq(carried.exponent, 254, "carry to 255 saturates");
-    expect_eq(carried.significand, 0xFFFFFFFu, "all-ones significand");
-    expect_eq(overflow, true, "sticky overflow set");
-
-    overflow = false;
-    Extended huge = product(0xE40000000ull, 0x64000000, overflow);
-    expect_eq(huge.sign, 1u, "sign of a saturated product");
-    expect_eq(huge.exponent, 254, "saturated exponent");
-    expect_eq(overflow, true, "overflow");
-}
-
-TEST(pass_terms)
-{
-    Extended one = pass_value(0x3F800000);
-    expect_eq(one.significand, 0x8000000u, "pass term gains four zero bits");
-    expect_eq(one.exponent, 127, "exponent");
-    expect_eq(negated(one).sign, 1u, "negate");
-
-    Extended subnormal = pass_value(0x80000001);
-    expect_eq(subnormal.exponent, 0, "subnormal pass term is zero");
-    expect_eq(subnormal.sign, 1u, "with its sign kept");
-
-    bool     overflow = false;
-    Extended through  = product(BINARY36_ONE, 0xC0490FDB, overflow);
-    expect_eq(through.significand, pass_value(0xC0490FDB).significand, "x 1.0 keeps the significand");
-    expect_eq(through.exponent, 128, "x 1.0 keeps the exponent");
-    expect_eq(through.sign, 1u, "x 1.0 keeps the sign");
+    int128 largest = int128((1u << 28) - 1) * int128(0xFFFFFF000ull);
+    int128 pair[]  = {largest, largest};
+    bank           = 0;
+    bool wrapped   = false;
+    int  cycles    = 0;
+    while (!wrapped && cycles < 100) {
+        wrapped = accumulate(bank, OP_NONE, pair, 2);
+        cycles++;
+    }
+    expect_eq(cycles, 17, "the 33rd and 34th largest terms leave the range");
+    expect_eq(bank, 34 * largest - power(70), "wrapped modulo 2^70");
 }
 
 // ============================================================================
 // Readout
 // ============================================================================
 
-TEST(readout_saturates)
+TEST(readout_boundaries)
 {
-    Accumulator bank;
-    Stored      remainder{true, Extended{0, 100, 1}};
-    pass(bank, 0x7F7FFFFF);
-    pass(bank, 0x7F7FFFFF);
-    Readout out = plain(bank, &remainder);
-    expect_eq(out.result, 0x7F7FFFFFu, "largest finite");
-    expect_eq(out.overflow, true, "overflow");
-    expect_eq(remainder.present, false, "no remainder term");
-
-    pass(bank, 0x7F7FFFFF, true);
-    pass(bank, 0x7F7FFFFF, true);
-    expect_eq(plain(bank, &remainder).result, 0xFF7FFFFFu, "negative largest finite");
-}
-
-TEST(readout_flushes_without_remainder)
-{
-    Accumulator bank;
-    Stored      remainder;
-    pass(bank, 0x00800000);
-    pass(bank, 0x00800001, true);
-    Readout out = plain(bank, &remainder);
-    expect_eq(out.merged, -power(21), "M");
-    expect_eq(out.result, 0x80000000u, "-0");
-    expect_eq(out.overflow, false, "no overflow");
-    expect_eq(remainder.present, false, "no remainder term");
-}
-
-TEST(remainder_term_rules)
-{
-    // The remainder is truncated to 28 bits below the last place
-    Accumulator bank;
-    Stored      remainder;
-    pass(bank, 0x3F800000);
-    pass(bank, 0x33800000);
-    pass(bank, 0x22800000);
-    expect_eq(bank.value, power(58) + power(34) + 1, "A");
-    expect_eq(plain(bank, &remainder).result, 0x3F800001u, "rounds up");
-    expect_eq(remainder.term.sign, 1u, "negative discarded part");
-    expect_eq(remainder.term.exponent, 103, "e_r");
-    expect_eq(remainder.term.significand, 0x7FFFFFFu, "m_r truncated");
-
-    // The next readout adds it as a term part
-    pass(bank, 0x3F800000);
-    Readout next = plain(bank, &remainder);
-    expect_eq(next.merged, power(58) - power(34) + 128, "remainder merged");
-    expect_eq(next.result, 0x3F7FFFFFu, "1 - 2^-24");
-
-    // A rounding carry keeps e_r at E0 - 24
-    Accumulator carry;
-    Stored      below;
-    pass(carry, 0x40000000);
-    pass(carry, 0x33000000, true);
-    expect_eq(plain(carry, &below).result, 0x40000000u, "2 - 2^-25 rounds to 2.0");
-    expect_eq(below.term.sign, 1u, "remainder sign");
-    expect_eq(below.term.exponent, 103, "e_r from E0, before the carry");
-    expect_eq(below.term.significand, 1u << 26, "m_r, 2^-25");
-
-    // No remainder term below exponent 1
-    Accumulator tiny;
-    Stored      none;
-    pass(tiny, 0x0C000000);
-    pass(tiny, 0x04000001);
-    expect_eq(plain(tiny, &none).result, 0x0C000080u, "tiny sum with E0 = 24");
-    expect_eq(none.present, false, "e_r of 0 keeps nothing");
-
-    // An exact readout leaves no block behind
-    Accumulator later;
-    Stored      exact;
-    pass(later, 0x40000000);
-    plain(later, &exact);
-    pass(later, 0x2B812345);
-    expect_eq(plain(later, &exact).result, 0x2B812345u, "small value after a large one");
-}
-
-TEST(readout_copy_factor_and_term_parts)
-{
-    // Current readout: c x bank plus Ih
-    Accumulator bank;
-    add_product(bank, 0xC00000000ull, 0x3F000000);
-    Part    parts[2] = {bank_part(bank, true, true), term_part(pass_value(0x3E800000))};
-    Readout current  = merge_and_round(parts, 2);
-    expect_eq(current.result, 0x3F400000u, "-1 x -1/2 + 0.25");
-
-    // Halving floors an odd A before the negation
-    Accumulator odd;
-    pass(odd, 0x3F800000);
-    add_product(odd, 0x3F8000001ull, 0x30000000);
-    expect_eq(odd.value, power(58) + power(27) + 1, "odd A");
-    expect_eq(bank_part(odd, true, false).value, power(57) + power(26), "half floors");
-    expect_eq(bank_part(odd, true, true).value, -(power(57) + power(26)), "then negates");
-    expect_eq(bank_part(odd, false, true).value, -(power(58) + power(27) + 1), "negation alone");
-    expect_eq(bank_part(odd, true, true).block, 7, "block kept");
-
-    Accumulator negative;
-    pass(negative, 0x3F800000, true);
-    add_product(negative, 0xBF8000001ull, 0x30000000);
-    expect_eq(bank_part(negative, true, false).value, -(power(57) + power(26)) - 1,
-              "half floors a negative A");
-}
-
-TEST(readout_drops_parts_four_blocks_below)
-{
-    Accumulator bank;
-    pass(bank, 0x3F800000);
-    Part parts[2] = {bank_part(bank, false, false), term_part(negated(pass_value(0x1F800000)))};
-    expect_eq(merge_and_round(parts, 2).merged, power(58), "part four blocks below is dropped");
-
-    parts[1] = term_part(negated(pass_value(0x27800000)));
-    expect_eq(merge_and_round(parts, 2).merged, power(58) - power(10), "three blocks below is shifted in");
-    expect_eq(merge_and_round(parts, 0).merged_block, 0, "no part gives Xm 0");
-}
-
-TEST(remainder_rule_slow_capacitor)
-{
-    const int steps = 1000;
-    uint32_t  load  = bits_of(0.06f);
-
-    Accumulator bank;
-    Stored      remainder;
-    int128      readout_sum = 0;
-    int128      step_sum    = 0;
-    double      average     = 0;
-    int         moved       = 0;
-    for (int step = 0; step < steps; step++) {
-        pass(bank, bits_of(3276800.0f));
-        pass(bank, bits_of(1638400.0f), true);
-        pass(bank, load, true);
-        step_sum    = bank.value;
-        Readout out = plain(bank, &remainder);
-        if (step == 0)
-            expect_eq(out.result, bits_of(1638400.0f), "first readout rounds to 1,638,400");
-        if (out.result != bits_of(1638400.0f))
-            moved++;
-        expect_eq(out.merged_block, 9, "Xm");
-        readout_sum += int128(std::ldexp(value_of(out.result), 26));
-        average += value_of(out.result) / steps;
+    struct Case {
+        int128   bank;
+        int64_t  residual;
+        unsigned frame;
+        uint32_t result;
+        int64_t  new_residual;
+        bool     overflow;
+        const char *what;
+    };
+    const int64_t r36 = int64_t(1) << 36;
+    const Case    cases[] = {
+        {0, 0, 256, 0x00000000, 0, false, "V = 0 is +0"},
+        {power(36), -r36, 256, 0x00000000, 0, false, "A + R = 0"},
+        {power(23), 0, 256, 0x2D000000, 0, false, "p = 23 is exact"},
+        {power(23) + power(22) + 1, 0, 256, 0x2D400001, 0, false, "p = 23 keeps every bit"},
+        {power(24) + 1, 0, 256, 0x2D800000, 1, false, "p = 24 tie stays even"},
+        {power(24) + 3, 0, 256, 0x2D800002, -1, false, "p = 24 tie rounds up to even"},
+        {-(power(24) + 3), 0, 256, 0xAD800002, 1, false, "negative tie, residual sign"},
+        {power(60) + power(36), 0, 256, 0x3F800000, r36, false, "1 + 2^-24 tie"},
+        {power(60) + power(36) + 1, 0, 256, 0x3F800001, 1 - r36, false, "just above the tie"},
+        {power(61) - power(36), 0, 256, 0x40000000, -r36, false, "carry to 2^24"},
+        {power(61) - power(36), 0, 382, 0x7F000000, -r36, false, "carry from E 253 to 254"},
+        {power(61) - power(36), 0, 383, 0x7F7FFFFF, 0, true, "carry into E 255 saturates"},
+        {power(60), 0, 383, 0x7F000000, 0, false, "E 254"},
+        {-power(60), 0, 384, 0xFF7FFFFF, 0, true, "E 255 saturates with the sign"},
+        {power(60) + power(36), 0, 384, 0x7F7FFFFF, 0, true, "saturation leaves no residual"},
+        {power(60), 0, 130, 0x00800000, 0, false, "E 1"},
+        {-power(60), 0, 129, 0x80000000, 0, false, "E 0 flushes to -0"},
+        {power(60) + power(36), 0, 129, 0x00000000, 0, false, "flush leaves no residual"},
+        {power(61) - power(36), 0, 129, 0x00800000, -r36, false, "carry from E 0 to 1 is normal"},
+        {power(61) - power(36), 0, 128, 0x00000000, 0, false, "E 0 after the carry flushes"},
+        {power(69) - 1, (int64_t(1) << 45) + 1, 256, 0x44000000, int64_t(1) << 45, false,
+         "V above 2^69, residual of 2^45"},
+        {-power(69), -(int64_t(1) << 47) + 1, 256, 0xC4000002, 1, false, "V below -2^69"},
+    };
+    for (const Case &entry : cases) {
+        Readout out = read_out(entry.bank, entry.residual, entry.frame);
+        expect_eq(out.result, entry.result, std::string(entry.what) + ": result");
+        expect_eq(out.residual, entry.new_residual, std::string(entry.what) + ": residual");
+        expect_eq(out.overflow, entry.overflow, std::string(entry.what) + ": overflow");
     }
+}
 
-    // Units of 2^-26 at block 9
-    Part   carried = term_part(remainder.term);
-    int128 left    = remainder.present ? carried.value >> (16 * (9 - carried.block)) : 0;
-    expect_eq(moved > 0, true, "the injection moves");
-    expect_eq(readout_sum + left, int128(steps) * step_sum,
-              "readouts and the last remainder add up to the sums");
-    expect_near(average, 3276800.0 - 1638400.0 - value_of(load), 1e-4, "time average");
+TEST(readout_residual_is_exact_difference)
+{
+    // V - result in frame units, for results that are normal
+    std::mt19937_64 random(11);
+    int             normal = 0;
+    for (int trial = 0; trial < 20000; trial++) {
+        int128   bank     = int128(random()) << 5 | int128(random() & 31);
+        if (random() & 1)
+            bank = -bank;
+        int64_t  residual = int64_t(random() >> 17) - (int64_t(1) << 46);
+        unsigned frame    = 240 + random() % 40;
+        Readout  out      = read_out(bank, residual, frame);
+        if (out.overflow || (out.result & 0x7F800000) == 0)
+            continue;
+        normal++;
 
-    Accumulator plain_bank;
-    for (int step = 0; step < 10; step++) {
-        pass(plain_bank, bits_of(3276800.0f));
-        pass(plain_bank, bits_of(1638400.0f), true);
-        pass(plain_bank, load, true);
-        expect_eq(plain(plain_bank, nullptr).result, bits_of(1638400.0f),
-                  "without the remainder the injection never moves");
+        int     exponent = int(out.result >> 23 & 0xFF);
+        int128  mantissa = int128((out.result & 0x7FFFFF) | 0x800000);
+        int     shift    = exponent - 150 - (int(frame) - 316);
+        int128  rounded  = shift >= 0 ? mantissa << shift : mantissa >> -shift;
+        if (out.result >> 31)
+            rounded = -rounded;
+        int128 value = bank + residual;
+        if (rounded + out.residual != value || out.residual > (int64_t(1) << 45) ||
+            out.residual < -(int64_t(1) << 45)) {
+            expect_eq(rounded + out.residual, value, "trial " + std::to_string(trial));
+            return;
+        }
+    }
+    expect_eq(normal > 15000, true, "most trials give a normal result");
+}
+
+TEST(random_readouts_against_exact_formula)
+{
+    std::mt19937_64 random(5);
+    int             failures = 0;
+    for (int trial = 0; trial < 200000 && failures < 5; trial++) {
+        int     bits     = int(random() % 70);
+        int128  bank     = int128(random()) << 6 | int128(random() & 63);
+        bank             = bits ? (bank & (power(bits) - 1)) : 0;
+        if (random() & 1)
+            bank = -bank;
+        int64_t residual = (random() & 3) ? int64_t(random() >> 16) - (int64_t(1) << 47) : 0;
+        unsigned frame   = (random() & 3) ? unsigned(189 - bits + int(random() % 270) - 5) : unsigned(random() % 1024);
+        frame %= 1024;
+
+        Readout            out   = read_out(bank, residual, frame);
+        test::ExactReadout exact = exact_readout(bank + residual, frame);
+        if (out.result != exact.result || out.residual != exact.residual || out.overflow != exact.overflow) {
+            std::string what = "A " + test::describe(bank) + " R " + std::to_string(residual) + " frame " +
+                               std::to_string(frame);
+            expect_eq(out.result, exact.result, what + ": result");
+            expect_eq(out.residual, exact.residual, what + ": residual");
+            expect_eq(out.overflow, exact.overflow, what + ": overflow");
+            failures++;
+        }
     }
 }
 
 // ============================================================================
-// Binary32 helpers
+// Remainder rule
+// ============================================================================
+
+TEST(remainder_rule_slow_capacitor)
+{
+    // 3,276,800 - 1,638,400 - 0.06 in frame 278, where the binary32 spacing
+    // of 0.125 is larger than the 0.06 that moves the value.
+    const unsigned frame      = 278;
+    const uint32_t operands[] = {bits_of(3276800.0f), bits_of(-1638400.0f), bits_of(-0.06f)};
+
+    int128 step_sum = 0;
+    for (uint32_t operand : operands)
+        step_sum += exact_term(ONE, operand, frame, false).value;
+
+    int128  bank     = 0;
+    int64_t residual = 0;
+    int128  results  = 0;
+    int     moved    = 0;
+    for (int readout = 0; readout < 1000; readout++) {
+        for (uint32_t operand : operands) {
+            int128 value = pass_term(operand, frame, false).value;
+            accumulate(bank, OP_NONE, &value, 1);
+        }
+        uint32_t result = plain(bank, residual, frame);
+        moved += result != bits_of(1638400.0f);
+
+        // Results at this size are whole multiples of 2^-38, one unit.
+        int exponent = int(result >> 23 & 0xFF);
+        int128 units = int128((result & 0x7FFFFF) | 0x800000) << (exponent - 150 + 38);
+        results += (result >> 31) ? -units : units;
+    }
+    expect_eq(results + residual, 1000 * step_sum, "results and the last residual add up to the inputs");
+    expect_eq(moved > 0, true, "the residual moves the result");
+
+    int128 still_bank = 0;
+    for (int readout = 0; readout < 1000; readout++) {
+        for (uint32_t operand : operands) {
+            int128 value = pass_term(operand, frame, false).value;
+            accumulate(still_bank, OP_NONE, &value, 1);
+        }
+        Readout out = read_out(still_bank, 0, frame);
+        still_bank  = 0;
+        if (out.result != bits_of(1638400.0f)) {
+            expect_eq(out.result, bits_of(1638400.0f), "without a residual the value never moves");
+            break;
+        }
+    }
+}
+
+// ============================================================================
+// Binary32 conversions
 // ============================================================================
 
 TEST(binary32_multiply_rounding)
 {
     expect_eq(binary32_multiply(bits_of(1.5f), bits_of(3.0f)), bits_of(4.5f), "exact");
-    expect_eq(binary32_multiply(0x3F800001, 0x3FC00000), bits_of(1.5f * value_of(0x3F800001)),
-              "tie to even");
-    expect_eq(binary32_multiply(0x3F800003, 0x3FC00000), bits_of(1.5f * value_of(0x3F800003)),
-              "tie to even, upward");
+    expect_eq(binary32_multiply(0x3F800001, 0x3FC00000), 0x3FC00002u, "tie to even");
+    expect_eq(binary32_multiply(0x3F800003, 0x3FC00000), 0x3FC00004u, "tie to even, upward");
     expect_eq(binary32_multiply(0x00800000, 0x3F000000), 0x00000000u, "result below normal flushes");
     expect_eq(binary32_multiply(0x80800000, 0x3F000000), 0x80000000u, "with its sign");
     expect_eq(binary32_multiply(0x00000001, 0x7F000000), 0x00000000u, "subnormal input is zero");

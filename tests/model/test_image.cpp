@@ -66,7 +66,7 @@ TEST(image_tile_regions)
                       "100002 00000004\n"
                       "10000d 00000005\n"
                       "100003 000000ff\n"
-                      "450009 0000000f\n");
+                      "450019 0000000f\n");
     expect_eq(image->tile[2].inverse[3][5 * 24 + 7], 0xA89ABCDEFull, "inverse entry");
     expect_eq(image->tile[1].coefficient[1][17], 0x211111111ull, "coefficient lane 1 index 17");
     expect_eq(image->tile[3].program[1][60], 0x322222222ull, "program lane 1 cycle 60");
@@ -76,7 +76,7 @@ TEST(image_tile_regions)
     expect_eq(image->tile[0].loaded_low, 0x80000001u, "LOADED_LO");
     expect_eq(image->tile[0].loaded_high, 4u, "LOADED_HI");
     expect_eq(image->tile[0].line_config[5], 5u, "LINE_CFG lane 5");
-    expect_eq(image->tile[3].slot_entry[1][1], 15u, "slot table lane 1 slot 1");
+    expect_eq(image->tile[3].frame[1][9], 15u, "frame table lane 1 accumulator 9");
 }
 
 TEST(image_units)
@@ -159,10 +159,27 @@ TEST(image_switch_entry_checks)
     expect_contains(load_error("140000 00c00000\n"), "partner switch 6", "partner 6");
     auto image = load("140000 00ffff83\n");
     expect_eq(image->tile[0].switch_entry[0], 0x00FFFF83u, "ground and none accepted");
+}
 
-    expect_contains(load_error("150000 00000010\n"), "sets bits above 3", "slot entry width");
-    expect_contains(load_error("150000 00000002\n"), "undefined s code 2", "s code 2");
-    expect_contains(load_error("150030 00000000\n"), "unknown tile offset 0x50030", "slot entry 48");
+TEST(image_frame_table)
+{
+    // Entries 48 to 95 and values above 15 lay outside the former slot table.
+    auto image = load("150000 00000100\n"
+                      "150012 00000002\n"
+                      "15002f 00000010\n"
+                      "150030 0000011a\n"
+                      "15005f 000003ff\n"
+                      "250044 00000123\n");
+    expect_eq(image->tile[0].frame[0][0], 256u, "lane 0 accumulator 0");
+    expect_eq(image->tile[0].frame[1][2], 2u, "lane 1 accumulator 2, once an undefined s code");
+    expect_eq(image->tile[0].frame[2][15], 16u, "lane 2 accumulator 15");
+    expect_eq(image->tile[0].frame[3][0], 282u, "lane 3 accumulator 0, entry 48");
+    expect_eq(image->tile[0].frame[5][15], 1023u, "largest frame number");
+    expect_eq(image->tile[1].frame[4][4], 0x123u, "tile 1 lane 4 accumulator 4");
+
+    expect_contains(load_error("150000 00000100\n150001 00000400\n"), "image:2:", "value above 10 bits");
+    expect_contains(load_error("150000 00000400\n"), "0x00000400", "the value is named");
+    expect_contains(load_error("150060 00000000\n"), "image:1: unknown tile offset 0x50060", "entry 96");
 }
 
 // ============================================================================

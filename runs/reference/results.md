@@ -2,9 +2,9 @@
 
 | Case | Steps | Lockstep misses | Lockstep worst | Fraction | Free-running misses | Free-running worst | Fraction | States differing | Solution limit |
 |---|---|---|---|---|---|---|---|---|---|
-| main | 100000 | 0 of 52 | 3:v:x | 6.62e-04 | 40 of 52 | 0:v:b | 2.00e+00 | 2963 | 0 |
-| slow | 100000 | 0 of 3 | 0:i:cbig | 2.55e-06 | 0 of 3 | 0:i:cbig | 2.55e-06 | 0 | 0 |
-| hub | 100000 | 0 of 38 | 0:i:c11 | 1.92e-05 | 0 of 38 | 0:i:c11 | 1.92e-05 | 0 | 0 |
-| hub26 | 100000 | 0 of 40 | 1:i:cfar | 2.69e-05 | 0 of 40 | 1:i:cfar | 2.69e-05 | 0 | 0 |
+| main | 100000 | 0 of 52 | 3:i:cout | 5.84e-04 | 40 of 52 | 0:v:b | 2.00e+00 | 2990 | 0 |
+| slow | 100000 | 0 of 3 | 0:v:cap | 1.71e-04 | 0 of 3 | 0:v:cap | 1.71e-04 | 0 | 0 |
+| hub | 100000 | 0 of 38 | 1:i:cfar | 2.02e-05 | 0 of 38 | 1:i:cfar | 2.02e-05 | 0 | 0 |
+| hub26 | 100000 | 0 of 40 | 0:i:c13 | 2.11e-05 | 0 of 40 | 0:i:c13 | 2.11e-05 | 0 | 0 |
 
-slow: 0:v:cap falls from its peak by 5.8475 V in the model and 5.8476 V in the reference.
+slow: 0:v:cap falls from its peak by 5.7106 V in the model and 5.8476 V in the reference.
