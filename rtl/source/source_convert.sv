@@ -2,37 +2,33 @@
 // source_convert.sv  Signed integer times 2^e to binary32
 // ============================================================================
 
-module source_convert #(
-    parameter int WIDTH = 27
-) (
-    input  logic             clk,
-    input  logic             rst,
-    input  logic             start,
-    input  logic             negative,
-    input  logic [WIDTH-1:0] magnitude,
-    input  logic [7:0]       exponent,
-    output logic [31:0]      result
+module source_convert (
+    input  logic        clk,
+    input  logic        rst,
+    input  logic        start,
+    input  logic        negative,
+    input  logic [24:0] magnitude,
+    input  logic [7:0]  exponent,
+    output logic [31:0] result
 );
-
-    localparam int P_BITS = $clog2(WIDTH);
 
     // ------------------------------------------------------------------------
     // Stage 1  leading one, exponent
     // ------------------------------------------------------------------------
 
-    logic [P_BITS-1:0] lead;
+    logic [4:0] lead;
 
     always_comb begin
         lead = '0;
-        for (int i = 0; i < WIDTH; i++) begin
-            if (magnitude[i]) lead = P_BITS'(i);
+        for (int i = 0; i < 25; i++) begin
+            if (magnitude[i]) lead = 5'(i);
         end
     end
 
     logic               sign1;
     logic               zero1;
-    logic [WIDTH-1:0]   magnitude1;
-    logic [P_BITS-1:0]  shift1;
+    logic [24:0]        magnitude1;
+    logic [4:0]         shift1;
     logic signed [10:0] biased1;
 
     always_ff @(posedge clk) begin
@@ -46,7 +42,7 @@ module source_convert #(
             sign1      <= negative;
             zero1      <= magnitude == '0;
             magnitude1 <= magnitude;
-            shift1     <= P_BITS'(WIDTH - 1) - lead;
+            shift1     <= 5'd24 - lead;
             biased1    <= 11'($signed(exponent)) + 11'(lead) + 11'sd127;
         end
     end
@@ -55,40 +51,36 @@ module source_convert #(
     // Stage 2  normalize
     // ------------------------------------------------------------------------
 
-    // The leading one goes to bit WIDTH+23, so bits WIDTH-1:0 are dropped
-    logic [WIDTH+23:0] aligned;
+    // The magnitude stays below 2^25, so only a leading one at bit 24 leaves
+    // a dropped bit, the guard. The sticky bit is always 0.
+    logic [24:0] aligned;
 
-    assign aligned = {magnitude1, 24'h0} << shift1;
+    assign aligned = magnitude1 << shift1;
 
-    // The exponent and its range tests are formed here for both outcomes of
-    // the rounding carry, which stage 3 then only selects.
-    logic               sign2;
-    logic               zero2;
-    logic [23:0]        significand2;
-    logic               guard2;
-    logic               sticky2;
-    logic [7:0]         exponent2   [2];
-    logic               underflow2  [2];
-    logic               overflow2   [2];
+    logic        sign2;
+    logic        zero2;
+    logic [23:0] significand2;
+    logic        round2;
+    logic [7:0]  exponent2  [2];
+    logic        underflow2 [2];
+    logic        overflow2  [2];
 
     always_ff @(posedge clk) begin
         if (rst) begin
             sign2        <= 1'b0;
             zero2        <= 1'b1;
             significand2 <= '0;
-            guard2       <= 1'b0;
-            sticky2      <= 1'b0;
+            round2       <= 1'b0;
             for (int k = 0; k < 2; k++) begin
                 exponent2[k]  <= '0;
                 underflow2[k] <= 1'b1;
                 overflow2[k]  <= 1'b0;
             end
         end else begin
-            sign2        <= sign1;
-            zero2        <= zero1;
-            significand2 <= aligned[WIDTH+23 -: 24];
-            guard2       <= aligned[WIDTH-1];
-            sticky2      <= |aligned[WIDTH-2:0];
+            sign2         <= sign1;
+            zero2         <= zero1;
+            significand2  <= aligned[24:1];
+            round2        <= aligned[0] && aligned[1];
             exponent2[0]  <= biased1[7:0];
             exponent2[1]  <= biased1[7:0] + 1'b1;
             underflow2[0] <= biased1 <= 0;
@@ -106,7 +98,7 @@ module source_convert #(
     logic        carry;
 
     always_comb begin
-        rounded = {1'b0, significand2} + {24'h0, guard2 && (sticky2 || significand2[0])};
+        rounded = {1'b0, significand2} + {24'h0, round2};
         carry   = rounded[24];
 
         if (zero2 || underflow2[carry])

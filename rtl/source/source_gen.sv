@@ -24,30 +24,27 @@ module source_gen (
     output logic [127:0] src_out
 );
 
-    localparam logic [1:0] MODE_OFF   = 2'd0;
-    localparam logic [1:0] MODE_DC    = 2'd1;
-    localparam logic [1:0] MODE_SINE  = 2'd2;
-    localparam logic [1:0] MODE_TABLE = 2'd3;
+    localparam logic [1:0] MODE_OFF = 2'd0;
 
-    // x, y and z stay below 2^25 in magnitude, so 27 bits give the same
-    // results as the 32-bit integers of the definition.
-    localparam int CORDIC_BITS = 27;
+    // x and y stay below 2^25 in magnitude and z below 2^24, so 26 and 25
+    // bits give the same results as the 32-bit integers of the definition.
+    localparam int XY_BITS = 26;
+    localparam int Z_BITS  = 25;
 
     // ------------------------------------------------------------------------
     // Channel registers
     // ------------------------------------------------------------------------
 
-    logic [1:0]  mode       [4];
-    logic [31:0] value      [4];
-    logic [31:0] phase0     [4];
-    logic [31:0] phase_step [4];
-    logic [23:0] amp        [4];
-    logic [7:0]  amp_exp    [4];
+    logic [3:0][1:0]  mode;
+    logic [3:0][31:0] value;
+    logic [3:0][31:0] phase0;
+    logic [3:0][31:0] phase_step;
 
     logic [1:0]  channel;
     logic [9:0]  offset;
     logic        table_hit;
     logic        register_hit;
+    logic        register_write;
     logic        table_read;
     logic        table_retry;
     logic        lookup_cycle;
@@ -55,15 +52,16 @@ module source_gen (
     logic [31:0] register_q;
     logic [31:0] table_q;
 
-    assign channel      = addr[11:10];
-    assign offset       = addr[9:0];
-    assign table_hit    = offset[9];
-    assign register_hit = offset < 10'h006;
+    assign channel        = addr[11:10];
+    assign offset         = addr[9:0];
+    assign table_hit      = offset[9];
+    assign register_hit   = offset < 10'h006;
+    assign register_write = req && we && register_hit;
 
     // Reads come from a copy of the registers in distributed RAM, which is
     // cheaper than a multiplexer over the flops. A valid bit per word clears
-    // the copy with the registers.
-    logic [31:0] written;
+    // the copy with the registers. The copy holds the written word as it
+    // came, and the bits above a register's width are cleared on the read.
     logic [31:0] shadow [32];
     logic [31:0] shadow_valid;
     logic [4:0]  shadow_index;
@@ -74,36 +72,55 @@ module source_gen (
         for (int i = 0; i < 32; i++) shadow[i] = '0;
     end
 
-    always_comb begin
-        case (offset[2:0])
-            3'd0:    written = {30'h0, wdata[1:0]};
-            3'd4:    written = {8'h0, wdata[23:0]};
-            3'd5:    written = {24'h0, wdata[7:0]};
-            default: written = wdata;
-        endcase
+    always_ff @(posedge clk) begin
+        if (register_write) shadow[shadow_index] <= wdata;
+    end
+
+    // AMP and AMP_EXP are read by one channel at a time, so they live in
+    // distributed RAM only. The shadow valid bits stand in for their reset.
+    logic [23:0] amp_memory [4];
+    logic [7:0]  exponent_memory [4];
+
+    initial begin
+        for (int i = 0; i < 4; i++) begin
+            amp_memory[i]      = '0;
+            exponent_memory[i] = '0;
+        end
     end
 
     always_ff @(posedge clk) begin
-        if (req && we && register_hit) shadow[shadow_index] <= written;
+        if (register_write && offset[2:0] == 3'd4) amp_memory[channel]      <= wdata[23:0];
+        if (register_write && offset[2:0] == 3'd5) exponent_memory[channel] <= wdata[7:0];
     end
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            for (int c = 0; c < 4; c++) begin
+    for (genvar c = 0; c < 4; c++) begin : g_register
+        logic hit;
+
+        assign hit = register_write && channel == c;
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
                 mode[c]       <= MODE_OFF;
                 value[c]      <= '0;
                 phase0[c]     <= '0;
                 phase_step[c] <= '0;
-                amp[c]        <= '0;
-                amp_exp[c]    <= '0;
+            end else begin
+                if (hit && offset[2:0] == 3'd0) mode[c]       <= wdata[1:0];
+                if (hit && offset[2:0] == 3'd1) value[c]      <= wdata;
+                if (hit && offset[2:0] == 3'd2) phase0[c]     <= wdata;
+                if (hit && offset[2:0] == 3'd3) phase_step[c] <= wdata;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
             shadow_valid <= '0;
             ack          <= 1'b0;
             err          <= 1'b0;
             table_retry  <= 1'b0;
             table_read   <= 1'b0;
             read_channel <= '0;
-            register_q   <= '0;
         end else begin
             table_retry <= req && table_hit && !we && lookup_cycle;
             ack         <= (req && !(table_hit && !we && lookup_cycle)) || table_retry;
@@ -111,23 +128,33 @@ module source_gen (
             if (req) begin
                 table_read   <= table_hit;
                 read_channel <= channel;
-                register_q   <= (register_hit && shadow_valid[shadow_index]) ? shadow[shadow_index] : 32'h0;
             end
-            if (req && we && register_hit) begin
-                shadow_valid[shadow_index] <= 1'b1;
-                case (offset[2:0])
-                    3'd0:    mode[channel]       <= written[1:0];
-                    3'd1:    value[channel]      <= written;
-                    3'd2:    phase0[channel]     <= written;
-                    3'd3:    phase_step[channel] <= written;
-                    3'd4:    amp[channel]        <= written[23:0];
-                    default: amp_exp[channel]    <= written[7:0];
-                endcase
-            end
+            if (register_write) shadow_valid[shadow_index] <= 1'b1;
         end
     end
 
-    assign rdata = !ack ? 32'h0 : table_read ? table_q : register_q;
+    // register_q is cleared in every cycle without a register access, so it
+    // is non-zero only in the acknowledge cycle and needs no gating there.
+    // Each byte group has its own clear for the register widths.
+    logic read_clear;
+
+    assign read_clear = rst || !req || !register_hit || !shadow_valid[shadow_index];
+
+    always_ff @(posedge clk) begin
+        if (read_clear) register_q[1:0] <= '0;
+        else            register_q[1:0] <= shadow[shadow_index][1:0];
+
+        if (read_clear || offset[2:0] == 3'd0) register_q[7:2] <= '0;
+        else                                   register_q[7:2] <= shadow[shadow_index][7:2];
+
+        if (read_clear || offset[2:0] == 3'd0 || offset[2:0] == 3'd5) register_q[23:8] <= '0;
+        else                                                          register_q[23:8] <= shadow[shadow_index][23:8];
+
+        if (read_clear || offset[2:0] == 3'd0 || offset[2:0] >= 3'd4) register_q[31:24] <= '0;
+        else                                                          register_q[31:24] <= shadow[shadow_index][31:24];
+    end
+
+    assign rdata = register_q | table_q;
 
     // ------------------------------------------------------------------------
     // Step cycle counter
@@ -146,27 +173,28 @@ module source_gen (
     // Phase of each channel
     // ------------------------------------------------------------------------
 
-    // Step n uses P(n+2) and forms P(n+3) = PHASE0 + (n+3) x STEP serially,
-    // LSB first, for the next step. A prologue, the first step after the core
-    // was idle, breaks the sequence. After CLEAR it reads step 0xFFFFFFFF and
-    // takes P(1) = PHASE0 + STEP, which the idle adder holds. A restart
-    // without CLEAR repeats the last step number and keeps that step's phase.
-    // step_start comes late from the core and would drive every phase
-    // register, so the phases change at the end of cycle 1 from registered
-    // flags, and channel 0 takes its new phase through a bypass.
-    logic [31:0] multiplier;
+    // Step n uses P(n+2) and forms P(n+3) = PHASE0 + (n+3) x STEP serially
+    // for the next step. A prologue, the first step after the core was idle,
+    // breaks the sequence. After CLEAR it reads step 0xFFFFFFFF and takes
+    // P(1) = PHASE0 + STEP, which the idle adder holds. A restart without
+    // CLEAR repeats the last step number and keeps that step's phase.
+    //
+    // The product is formed LSB first. The accumulator shifts right one bit
+    // a cycle while STEP stays in place, and the bits of step + 3 come from
+    // a serial adder. Only bits 31:6 of a phase are ever read, so only they
+    // are kept. The next phase is shifted in over cycles 8 to 33, so steps
+    // must start at least 34 cycles apart (the timebase gives 90).
+    logic [31:0] step_bits;
+    logic        step_carry;
+    logic        multiplier_bit;
     logic [4:0]  serial_count;
     logic        serial_busy;
     logic        was_running;
     logic        started;
     logic        prologue;
     logic        cleared;
-    logic [31:0] phase_acc     [4];
-    logic [31:0] phase_addend  [4];
-    logic [31:0] phase_sum     [4];
-    logic [31:0] phase_current [4];
-    logic [31:0] phase_next    [4];
-    logic [31:0] phase_new     [4];
+    logic        take_sum;
+    logic        keep_current;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -182,51 +210,61 @@ module source_gen (
         end
     end
 
-    always_comb begin
-        for (int c = 0; c < 4; c++) begin
-            phase_sum[c] = phase_acc[c] + (multiplier[0] ? phase_addend[c] : 32'h0);
-            if (prologue && cleared) phase_new[c] = phase_sum[c];
-            else if (prologue)       phase_new[c] = phase_current[c];
-            else                     phase_new[c] = phase_next[c];
-        end
-    end
+    assign take_sum     = prologue && cleared;
+    assign keep_current = prologue && !cleared;
+
+    // Bit j of step + 3, with the carry of bits below j
+    logic three_bit;
+
+    assign three_bit      = serial_count[4:1] == 4'd0;
+    assign multiplier_bit = !serial_busy || (step_bits[0] ^ three_bit ^ step_carry);
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            multiplier   <= '0;
+            step_bits    <= '0;
+            step_carry   <= 1'b0;
             serial_count <= '0;
             serial_busy  <= 1'b0;
-            for (int c = 0; c < 4; c++) begin
+        end else if (started) begin
+            step_bits    <= step;
+            step_carry   <= 1'b0;
+            serial_count <= '0;
+            serial_busy  <= 1'b1;
+        end else if (serial_busy) begin
+            step_bits    <= step_bits >> 1;
+            step_carry   <= (step_bits[0] && three_bit) || (step_bits[0] && step_carry) ||
+                            (three_bit && step_carry);
+            serial_count <= serial_count + 1'b1;
+            if (serial_count == 5'd31) serial_busy <= 1'b0;
+        end
+    end
+
+    logic [3:0][31:0] phase_acc;
+    logic [3:0][31:0] step_hold;
+    logic [3:0][32:0] phase_sum;
+    logic [3:0][25:0] phase_current;
+    logic [3:0][25:0] phase_next;
+
+    for (genvar c = 0; c < 4; c++) begin : g_phase
+        assign phase_sum[c] = {1'b0, phase_acc[c]} + {1'b0, multiplier_bit ? step_hold[c] : 32'h0};
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
                 phase_acc[c]     <= '0;
-                phase_addend[c]  <= '0;
+                step_hold[c]     <= '0;
                 phase_current[c] <= '0;
                 phase_next[c]    <= '0;
-            end
-        end else if (started) begin
-            serial_busy  <= 1'b1;
-            serial_count <= '0;
-            multiplier   <= step + 32'd3;
-            for (int c = 0; c < 4; c++) begin
-                phase_acc[c]     <= phase0[c];
-                phase_addend[c]  <= phase_step[c];
-                phase_current[c] <= phase_new[c];
-            end
-        end else if (serial_busy) begin
-            multiplier   <= multiplier >> 1;
-            serial_count <= serial_count + 1'b1;
-            for (int c = 0; c < 4; c++) begin
-                phase_acc[c]    <= phase_sum[c];
-                phase_addend[c] <= phase_addend[c] << 1;
-            end
-            if (serial_count == 5'd31) begin
-                serial_busy <= 1'b0;
-                for (int c = 0; c < 4; c++) phase_next[c] <= phase_sum[c];
-            end
-        end else begin
-            multiplier <= 32'd1;
-            for (int c = 0; c < 4; c++) begin
-                phase_acc[c]    <= phase0[c];
-                phase_addend[c] <= phase_step[c];
+            end else begin
+                if (started || !serial_busy) begin
+                    phase_acc[c] <= phase0[c];
+                    step_hold[c] <= phase_step[c];
+                end else begin
+                    phase_acc[c] <= phase_sum[c][32:1];
+                end
+                if (serial_busy && !started && serial_count >= 5'd6)
+                    phase_next[c] <= {phase_sum[c][0], phase_next[c][25:1]};
+                if (started && !keep_current)
+                    phase_current[c] <= take_sum ? phase_sum[c][31:6] : phase_next[c];
             end
         end
     end
@@ -238,8 +276,8 @@ module source_gen (
     // Each table has one read port, so the table stays in one DP16KD. The
     // lookup owns it in cycle 2, and a host read that meets that cycle is
     // answered one cycle later.
-    logic [31:0] table_value [4];
-    logic [31:0] read_word   [4];
+    logic [3:0][31:0] table_value;
+    logic [3:0][31:0] read_gated;
 
     assign lookup_cycle = cycle_count == 7'd2;
 
@@ -248,7 +286,7 @@ module source_gen (
         logic [8:0]  read_address;
         logic [31:0] read_q;
 
-        assign read_address = lookup_cycle ? phase_current[c][31:23] : offset[8:0];
+        assign read_address = lookup_cycle ? phase_current[c][25:17] : offset[8:0];
 
         always_ff @(posedge clk) begin
             if (req && we && table_hit && channel == c) memory[offset[8:0]] <= wdata;
@@ -263,10 +301,10 @@ module source_gen (
             else if (cycle_count == 7'd3) table_value[c] <= read_q;
         end
 
-        assign read_word[c] = read_q;
+        assign read_gated[c] = (ack && table_read && read_channel == c) ? read_q : 32'h0;
     end
 
-    assign table_q = read_word[read_channel];
+    assign table_q = read_gated[0] | read_gated[1] | read_gated[2] | read_gated[3];
 
     // ------------------------------------------------------------------------
     // CORDIC, shared by the four channels
@@ -299,28 +337,48 @@ module source_gen (
         endcase
     endfunction
 
-    logic signed [CORDIC_BITS-1:0] x;
-    logic signed [CORDIC_BITS-1:0] y;
-    logic signed [CORDIC_BITS-1:0] z;
-    logic signed [CORDIC_BITS-1:0] dx;
-    logic signed [CORDIC_BITS-1:0] dy;
-    logic signed [CORDIC_BITS-1:0] angle;
-    logic [1:0]                    quadrant;
-    logic [1:0]                    cordic_channel;
-    logic [4:0]                    cordic_iter;
-    logic                          cordic_busy;
-    logic                          convert_start;
-    logic [1:0]                    convert_channel;
-    logic [1:0]                    load_channel;
-    logic                          load;
+    logic signed [XY_BITS-1:0] x;
+    logic signed [XY_BITS-1:0] y;
+    logic signed [Z_BITS-1:0]  z;
+    logic signed [XY_BITS-1:0] dx;
+    logic signed [XY_BITS-1:0] dy;
+    logic signed [Z_BITS-1:0]  angle;
+    logic                      rotate_down;
+    logic [1:0]                quadrant;
+    logic [1:0]                cordic_channel;
+    logic [4:0]                cordic_iter;
+    logic                      cordic_busy;
+    logic                      cordic_step;
+    logic                      cordic_done;
+    logic                      convert_start;
+    logic [1:0]                convert_channel;
+    logic [1:0]                load_channel;
+    logic                      load;
 
-    assign dx    = y >>> cordic_iter;
-    assign dy    = x >>> cordic_iter;
-    assign angle = $signed({3'b000, atan_step(cordic_iter)});
+    // Iteration 0 has y = 0 and z0 >= 0, so it always rotates down and
+    // takes z0 - ATAN[0] from the phase directly. The angle is therefore
+    // read one cycle after the load, when a new phase of channel 0 has
+    // reached its register.
+    logic [25:0] angle_phase;
+
+    assign cordic_step = cordic_busy && cordic_iter != 5'd20;
+    assign cordic_done = cordic_busy && cordic_iter == 5'd20;
+    assign rotate_down = cordic_iter == 5'd0 || !z[Z_BITS-1];
+    assign angle_phase = phase_current[cordic_channel];
+
+    // The shifts are kept apart from the inversion, which is unsigned and
+    // would turn them into logical shifts.
+    logic signed [XY_BITS-1:0] y_shifted;
+    logic signed [XY_BITS-1:0] x_shifted;
+
+    assign y_shifted = y >>> cordic_iter;
+    assign x_shifted = x >>> cordic_iter;
+    assign dx        = y_shifted ^ {XY_BITS{rotate_down}};
+    assign dy        = x_shifted ^ {XY_BITS{!rotate_down}};
+    assign angle     = $signed({1'b0, atan_step(cordic_iter)}) ^ {Z_BITS{rotate_down}};
 
     // Channel 0 loads in cycle 1, each further channel after 20 iterations.
-    // Both conditions are registered, because a load drives every bit of x,
-    // y and z.
+    // Both conditions are registered, because a load drives every bit of x.
     logic first_load;
     logic next_load;
 
@@ -334,16 +392,15 @@ module source_gen (
         end
     end
 
-    logic [25:0] load_phase;
+    logic [23:0] amp_word;
 
     assign load         = first_load || next_load;
     assign load_channel = first_load ? 2'd0 : cordic_channel + 1'b1;
-    assign load_phase   = first_load ? phase_new[0][31:6] : phase_current[load_channel][31:6];
+    assign amp_word     = shadow_valid[{load_channel, 3'd4}] ? amp_memory[load_channel] : 24'h0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             x               <= '0;
-            y               <= '0;
             z               <= '0;
             quadrant        <= '0;
             cordic_channel  <= '0;
@@ -352,41 +409,41 @@ module source_gen (
             convert_start   <= 1'b0;
             convert_channel <= '0;
         end else begin
-            convert_start <= cordic_busy && cordic_iter == 5'd20;
-            if (cordic_busy && cordic_iter == 5'd20) begin
+            convert_start <= cordic_done;
+            if (cordic_done) begin
                 convert_channel <= cordic_channel;
                 if (cordic_channel == 2'd3) cordic_busy <= 1'b0;
             end
 
             if (load) begin
-                x              <= $signed({3'b000, amp[load_channel]});
-                y              <= '0;
-                z              <= $signed({3'b000, load_phase[23:0]});
-                quadrant       <= load_phase[25:24];
+                x              <= XY_BITS'(amp_word);
                 cordic_channel <= load_channel;
                 cordic_iter    <= '0;
                 cordic_busy    <= 1'b1;
-            end else if (cordic_busy && cordic_iter != 5'd20) begin
+            end else if (cordic_step) begin
                 cordic_iter <= cordic_iter + 1'b1;
-                if (z >= 0) begin
-                    x <= x - dx;
-                    y <= y + dy;
-                    z <= z - angle;
+                x           <= x + dx + XY_BITS'(rotate_down);
+                if (cordic_iter == 5'd0) begin
+                    z        <= {{2{!angle_phase[23]}}, angle_phase[22:0]};
+                    quadrant <= angle_phase[25:24];
                 end else begin
-                    x <= x + dx;
-                    y <= y - dy;
-                    z <= z + angle;
+                    z <= z + angle + Z_BITS'(rotate_down);
                 end
             end
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (rst || load)      y <= '0;
+        else if (cordic_step) y <= y + dy + XY_BITS'(!rotate_down);
+    end
+
     // Result captured before the next load overwrites x and y. The output
     // is x or y, negated in quadrants 2 and 3, so its magnitude needs only
     // one negation.
-    logic signed [CORDIC_BITS-1:0] selected;
-    logic                          result_negative;
-    logic [CORDIC_BITS-1:0]        result_magnitude;
+    logic signed [XY_BITS-1:0] selected;
+    logic                      result_negative;
+    logic [24:0]               result_magnitude;
 
     assign selected = quadrant[0] ? x : y;
 
@@ -394,9 +451,9 @@ module source_gen (
         if (rst) begin
             result_negative  <= 1'b0;
             result_magnitude <= '0;
-        end else if (cordic_busy && cordic_iter == 5'd20) begin
-            result_negative  <= (selected < 0) ^ quadrant[1];
-            result_magnitude <= (selected < 0) ? CORDIC_BITS'(-selected) : CORDIC_BITS'(selected);
+        end else if (cordic_done) begin
+            result_negative  <= selected[XY_BITS-1] ^ quadrant[1];
+            result_magnitude <= 25'((selected ^ {XY_BITS{selected[XY_BITS-1]}}) + XY_BITS'(selected[XY_BITS-1]));
         end
     end
 
@@ -404,35 +461,44 @@ module source_gen (
     // Integer to binary32, one rounding
     // ------------------------------------------------------------------------
 
-    logic [31:0] sine_value [4];
-    logic [31:0] converted;
+    logic [3:0][31:0] sine_value;
+    logic [31:0]      converted;
+    logic [7:0]  exponent_word;
 
-    source_convert #(.WIDTH(CORDIC_BITS)) u_convert (
+    assign exponent_word = shadow_valid[{convert_channel, 3'd5}] ? exponent_memory[convert_channel] : 8'h0;
+
+    source_convert u_convert (
         .clk       (clk),
         .rst       (rst),
         .start     (convert_start),
         .negative  (result_negative),
         .magnitude (result_magnitude),
-        .exponent  (amp_exp[convert_channel]),
+        .exponent  (exponent_word),
         .result    (converted)
     );
 
     // The converter takes two cycles, so the last channel is written at the
     // end of cycle 88, in time for the output register at the end of cycle 89.
     logic [1:0] convert_done;
-    logic [1:0] done_channel [2];
+    logic [1:0] done_channel;
+    logic [1:0] write_channel;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            convert_done    <= '0;
-            done_channel[0] <= '0;
-            done_channel[1] <= '0;
-            for (int c = 0; c < 4; c++) sine_value[c] <= '0;
+            convert_done  <= '0;
+            done_channel  <= '0;
+            write_channel <= '0;
         end else begin
-            convert_done    <= {convert_done[0], convert_start};
-            done_channel[0] <= convert_channel;
-            done_channel[1] <= done_channel[0];
-            if (convert_done[1]) sine_value[done_channel[1]] <= converted;
+            convert_done  <= {convert_done[0], convert_start};
+            done_channel  <= convert_channel;
+            write_channel <= done_channel;
+        end
+    end
+
+    for (genvar c = 0; c < 4; c++) begin : g_sine
+        always_ff @(posedge clk) begin
+            if (rst)                                       sine_value[c] <= '0;
+            else if (convert_done[1] && write_channel == c) sine_value[c] <= converted;
         end
     end
 
@@ -441,19 +507,15 @@ module source_gen (
     // ------------------------------------------------------------------------
 
     // Loaded at the end of cycle 89, so src(n+1) is in place from cycle 0 of
-    // step n, where a pass term may already read it
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            src_out <= '0;
-        end else if (cycle_count == 7'd89) begin
-            for (int c = 0; c < 4; c++) begin
-                case (mode[c])
-                    MODE_OFF:   src_out[32*c +: 32] <= 32'h0;
-                    MODE_DC:    src_out[32*c +: 32] <= value[c];
-                    MODE_SINE:  src_out[32*c +: 32] <= sine_value[c];
-                    MODE_TABLE: src_out[32*c +: 32] <= table_value[c];
-                endcase
-            end
+    // step n, where a pass term may already read it. MODE_OFF clears the
+    // word through the flop reset, and mode bit 1 then picks a waveform
+    // (2 sine, 3 table) over VALUE.
+    for (genvar c = 0; c < 4; c++) begin : g_output
+        always_ff @(posedge clk) begin
+            if (rst || (cycle_count == 7'd89 && mode[c] == MODE_OFF))
+                src_out[32*c +: 32] <= '0;
+            else if (cycle_count == 7'd89)
+                src_out[32*c +: 32] <= mode[c][1] ? (mode[c][0] ? table_value[c] : sine_value[c]) : value[c];
         end
     end
 
