@@ -22,7 +22,7 @@ lint-solver:
 
 # Every unit is synthesized for its resource count. The lane and the tile
 # are also placed and routed with both placers, side by side under make -j.
-SOLVER_OOC_UNITS  := fp_mul term_align acc_loop readout switch_unit lane tile
+SOLVER_OOC_UNITS  := operand_align term_multiply acc_loop readout switch_unit lane tile
 SOLVER_OOC_ROUTED := lane tile
 SOLVER_OOC_FREQ   ?= 120
 SOLVER_OOC_SEED   ?= 1

@@ -1350,7 +1350,7 @@ static int scenario_errors(Bench &bench)
     // Memory regions refuse writes while RUN is set, and the entry keeps
     // its value, which the trace comparison below shows. The program word is
     // idle in the image and the value would add a readout.
-    const uint32_t program = TILE_BASE + TILE_PROGRAM + 2 * 86;
+    const uint32_t program = TILE_BASE + TILE_PROGRAM + 2 * 89;
     bench.expect_error(true, program, 0x00000080, "program write while RUN is set");
     bench.expect_error(true, program + 1, 0, "program write while RUN is set");
     bench.expect_error(true, TILE_BASE + 0x10000, 0x3f800000, "inverse write while RUN is set");
@@ -1417,7 +1417,7 @@ static void reset_trial(Bench &bench, const std::vector<RegWrite> &image, Domain
     const uint32_t hold       = 1u << (8 + domain);
     const uint32_t probe_tile = TILE_BASE + 3 * TILE_STRIDE;
     const uint32_t mark_tile  = TILE_BASE + 2 * TILE_STRIDE;
-    const uint32_t program    = TILE_BASE + TILE_PROGRAM + 2 * 86;
+    const uint32_t program    = TILE_BASE + TILE_PROGRAM + 2 * 89;
     const std::string tag = std::string(domain_name[domain]) + " gap " + std::to_string(gap) + ": ";
 
     bench.run_steps_with_traffic(2);
@@ -1429,7 +1429,7 @@ static void reset_trial(Bench &bench, const std::vector<RegWrite> &image, Domain
 
     // Odd trials hold clk_solver while it is stopped with the low half of a
     // program word written. The word is idle in the image, and the low half
-    // would add a readout at cycle 86 if it were committed after the reset.
+    // would add a readout at cycle 89 if it were committed after the reset.
     bool stopped_with_half = domain == DOMAIN_SOLVER && gap % 2 == 1;
     uint32_t pins = 0;
 

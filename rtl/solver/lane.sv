@@ -1,5 +1,5 @@
 // ============================================================================
-// lane.sv  Solver lane: program, coefficients, multiplier, add loop
+// lane.sv  Solver lane: program, operands, terms and accumulators
 // ============================================================================
 
 module lane (
@@ -24,10 +24,9 @@ module lane (
     output logic              ro_issue,
     output logic [2:0]        ro_kind,
     output logic [3:0]        ro_index,
-    output logic [3:0]        take_block,
-    output logic              take_touched,
     input  logic [3:0]        read_addr,
-    output logic [65:0]       read_value,
+    output logic [69:0]       read_value,
+    output logic [9:0]        read_frame,
 
     input  logic              prog_we,
     input  logic [6:0]        prog_addr,
@@ -35,78 +34,58 @@ module lane (
     input  logic [4:0]        coef_addr,
     input  logic              inv_we,
     input  logic [10:0]       inv_addr,
+    input  logic              frame_we,
+    input  logic [3:0]        frame_addr,
     input  logic [35:0]       wr_data,
 
     output logic              overflow
 );
 
-    localparam logic [35:0] COEF_ONE = 36'h3F800_0000;
+    localparam logic [2:0] KIND_PLAIN = 3'd1;
+    localparam logic [2:0] KIND_LINE  = 3'd4;
 
-    // ------------------------------------------------------------------------
-    // Memories
-    // ------------------------------------------------------------------------
+    // ========================================================================
+    // Program fetch and decode
+    // ========================================================================
 
-    // Program bits 2:0 are reserved and not stored.
-    (* ram_style = "block", no_rw_check *) logic [32:0] prog_mem [128];
-    (* no_rw_check *) logic [35:0] inv_mem [1536];
-    (* ram_style = "block", no_rw_check *) logic [35:0] coef_mem [32];
-
-    logic [32:0] prog_rdata;
-    logic [35:0] inv_rdata, coef_rdata;
-    logic [10:0] inv_raddr;
-    logic [4:0]  coef_raddr;
+    // The reserved bit 2 is not stored.
+    (* ram_style = "block", no_rw_check *) logic [34:0] prog_mem [128];
+    logic [34:0] prog_rdata;
+    logic [35:3] word;
+    logic [1:0]  word_op;
 
     always_ff @(posedge clk) begin
         if (prog_we)
-            prog_mem[prog_addr] <= wr_data[35:3];
-        prog_rdata <= prog_mem[fetch_cycle];
+            prog_mem[prog_addr] <= {wr_data[35:3], wr_data[1:0]};
+        prog_rdata      <= prog_mem[fetch_cycle];
+        {word, word_op} <= prog_rdata;
     end
-
-    always_ff @(posedge clk) begin
-        if (inv_we)
-            inv_mem[inv_addr] <= wr_data;
-        inv_rdata <= inv_mem[inv_raddr];
-    end
-
-    always_ff @(posedge clk) begin
-        if (coef_we)
-            coef_mem[coef_addr] <= wr_data;
-        coef_rdata <= coef_mem[coef_raddr];
-    end
-
-    // ------------------------------------------------------------------------
-    // Program fetch and decode
-    // ------------------------------------------------------------------------
-
-    logic [35:3] word;
-
-    always_ff @(posedge clk)
-        word <= prog_rdata;
 
     logic [1:0] w_p1_kind;
     logic [5:0] w_p1_index;
     logic [3:0] w_p1_vector;
-    logic       w_p1_negate;
     logic [1:0] w_p2_kind;
     logic [5:0] w_p2_index;
-    logic       w_p2_negate;
-    logic [3:0] w_target;
     logic [2:0] w_ro_kind;
     logic [3:0] w_ro_index;
+    logic [3:0] w_take_acc;
 
     assign w_p1_kind   = word[35:34];
     assign w_p1_index  = word[33:28];
     assign w_p1_vector = word[27:24];
-    assign w_p1_negate = word[23];
     assign w_p2_kind   = word[22:21];
     assign w_p2_index  = word[20:15];
-    assign w_p2_negate = word[14];
-    assign w_target    = word[13:10];
     assign w_ro_kind   = word[9:7];
     assign w_ro_index  = word[6:3];
 
-    // One-hot bus requests of the coming issue cycle, merged over the lanes
-    // by the tile. A bus index of 0-29 names an Ih slot and 32-35 a source.
+    always_comb
+        case (w_ro_kind)
+            KIND_PLAIN: w_take_acc = w_ro_index;
+            KIND_LINE:  w_take_acc = 4'd14;
+            default:    w_take_acc = 4'd4 + w_ro_index;
+        endcase
+
+    // Bus requests
     always_comb begin
         j_request = '0;
         a_request = '0;
@@ -119,42 +98,80 @@ module lane (
             b_request[w_p2_index] = 1'b1;
     end
 
-    logic [1:0]  s0_p1_kind;
+    logic [1:0]  s0_p1_kind, s0_p2_kind, s0_op;
     logic [5:0]  s0_p1_index;
     logic [11:0] s0_v_select;
-    logic        s0_p1_negate;
-    logic [1:0]  s0_p2_kind;
-    logic        s0_p2_negate;
+    logic        s0_p1_negate, s0_p2_negate;
     logic [3:0]  s0_target;
     logic [2:0]  s0_ro_kind;
-    logic [3:0]  s0_ro_index;
-    logic [15:0] s0_take_hit;
-    logic [3:0]  w_take_acc;
-
-    always_comb
-        case (w_ro_kind)
-            3'd1:    w_take_acc = w_ro_index;
-            3'd4:    w_take_acc = 4'd14;
-            default: w_take_acc = 4'd4 + w_ro_index;
-        endcase
+    logic [3:0]  s0_ro_index, s0_take_acc;
 
     always_ff @(posedge clk) begin
         s0_p1_kind   <= w_p1_kind;
         s0_p1_index  <= w_p1_index;
-        s0_v_select  <= (w_p1_vector < 4'd12) ? 12'(1) << w_p1_vector : 12'd0;
-        s0_p1_negate <= w_p1_negate;
+        s0_v_select  <= (w_p1_kind == 2'd2 && w_p1_vector < 4'd12) ? 12'(1) << w_p1_vector : 12'd0;
+        s0_p1_negate <= word[23];
         s0_p2_kind   <= (w_p2_kind == 2'd3) ? 2'd0 : w_p2_kind;
-        s0_p2_negate <= w_p2_negate;
-        s0_target    <= w_target;
+        s0_p2_negate <= word[14];
+        s0_target    <= word[13:10];
         s0_ro_kind   <= (w_ro_kind > 3'd4) ? 3'd0 : w_ro_kind;
         s0_ro_index  <= w_ro_index;
-        s0_take_hit  <= (w_ro_kind != 3'd0 && w_ro_kind <= 3'd4) ? 16'(1) << w_take_acc : 16'd0;
+        s0_take_acc  <= w_take_acc;
+        s0_op        <= (word_op == 2'd3) ? 2'd0 : word_op;
     end
 
-    // ------------------------------------------------------------------------
-    // S0: issue, lane operands
-    // ------------------------------------------------------------------------
+    // ========================================================================
+    // S0: issue
+    // ========================================================================
 
+    logic [1:0] p1_kind, p2_kind, op;
+
+    assign p1_kind = issue_active ? s0_p1_kind : 2'd0;
+    assign p2_kind = issue_active ? s0_p2_kind : 2'd0;
+    assign op      = issue_active ? s0_op : 2'd0;
+
+    assign ro_issue = issue_active && s0_ro_kind != 3'd0;
+    assign ro_kind  = s0_ro_kind;
+    assign ro_index = s0_ro_index;
+
+    // Coefficient memories
+    //
+    // An output register that is not selected is held at zero through the
+    // block RAM reset, so the coefficient select is an OR of four words.
+    logic [10:0] inv_raddr;
+    logic [2:0][35:0] inv_rdata;
+    logic [35:0] coef_rdata;
+
+    assign inv_raddr = state_base + {5'd0, s0_p1_index};
+
+    for (genvar b = 0; b < 3; b++) begin : g_inverse
+        (* ram_style = "block", no_rw_check *) logic [35:0] inv_mem [512];
+
+        always_ff @(posedge clk) begin
+            if (inv_we && inv_addr[10:9] == 2'(b))
+                inv_mem[inv_addr[8:0]] <= wr_data;
+            if (p1_kind != 2'd1 || inv_raddr[10:9] != 2'(b))
+                inv_rdata[b] <= '0;
+            else
+                inv_rdata[b] <= inv_mem[inv_raddr[8:0]];
+        end
+    end
+
+    (* ram_style = "block", no_rw_check *) logic [35:0] coef_mem [32];
+    logic [4:0] coef_raddr;
+
+    assign coef_raddr = (p1_kind == 2'd3) ? 5'd31 : s0_p1_index[4:0];
+
+    always_ff @(posedge clk) begin
+        if (coef_we)
+            coef_mem[coef_addr] <= wr_data;
+        if (p1_kind < 2'd2)
+            coef_rdata <= '0;
+        else
+            coef_rdata <= coef_mem[coef_raddr];
+    end
+
+    // Node voltage
     logic [31:0] v_operand;
 
     always_comb begin
@@ -163,200 +180,233 @@ module lane (
             v_operand |= {32{s0_v_select[n]}} & v_value[n];
     end
 
-    assign inv_raddr  = state_base + {5'd0, s0_p1_index};
-    assign coef_raddr = s0_p1_index[4:0];
-
-    assign ro_issue = issue_active && s0_ro_kind != 3'd0;
-    assign ro_kind  = s0_ro_kind;
-    assign ro_index = s0_ro_index;
-
-    // The lane takes the block exponent and touched bit of its own readout,
-    // and every readout but a current one clears the touched bit.
-    logic [15:0] take_hit;
-    logic        take_clear;
-
-    assign take_hit   = issue_active ? s0_take_hit : 16'd0;
-    assign take_clear = s0_ro_kind != 3'd2;
-
-    logic        s1_p1_valid, s1_p2_valid;
-    logic [1:0]  s1_p1_kind;
-    logic        s1_p1_negate;
+    logic [1:0]  s1_p1_kind, s1_p2_kind, s1_op;
+    logic        s1_p1_negate, s1_p2_negate, s1_take;
+    logic [3:0]  s1_target, s1_take_acc;
     logic [31:0] s1_v_operand, s1_line_in;
-    logic        s1_p2_line, s1_p2_negate;
-    logic [3:0]  s1_target;
 
     always_ff @(posedge clk) begin
-        s1_p1_kind   <= s0_p1_kind;
+        s1_p1_kind   <= p1_kind;
+        s1_p2_kind   <= p2_kind;
+        s1_op        <= op;
         s1_p1_negate <= s0_p1_negate;
-        s1_v_operand <= v_operand;
-        s1_line_in   <= line_in;
-        s1_p2_line   <= s0_p2_kind == 2'd2;
         s1_p2_negate <= s0_p2_negate;
         s1_target    <= s0_target;
+        s1_take      <= ro_issue && (s0_ro_kind == KIND_PLAIN || s0_ro_kind == KIND_LINE);
+        s1_take_acc  <= s0_take_acc;
+        s1_v_operand <= issue_active ? v_operand : 32'd0;
+        s1_line_in   <= line_in;
     end
 
-    // ------------------------------------------------------------------------
-    // S1: coefficient and operand select, pass term unpack
-    // ------------------------------------------------------------------------
+    // ========================================================================
+    // S1: operands from the buses
+    // ========================================================================
 
-    // The bus registers hold the values in force at the issue cycle.
-    logic        s2_p1_valid, s2_p2_valid;
-    logic        s2_p1_negate;
+    // Every source is registered here already masked, and the operand is the
+    // OR of the three in the next stage.
     logic [35:0] s2_coef;
-    logic [31:0] s2_operand;
-    logic [3:0]  s2_target;
-    logic        s2_pass_sign, s2_pass_zero;
-    logic [7:0]  s2_pass_exp;
-    logic [22:0] s2_pass_frac;
-
-    logic [31:0] pass_value;
-    assign pass_value = s1_p2_line ? s1_line_in : b_bus;
+    logic [31:0] s2_j, s2_a, s2_v, s2_b, s2_line;
+    logic [9:0]  s2_frame;
+    logic        s2_p1_negate, s2_p2_negate, s2_take;
+    logic [3:0]  s2_take_acc;
+    logic [9:0]  frame_rdata;
 
     always_ff @(posedge clk) begin
+        s2_coef      <= inv_rdata[0] | inv_rdata[1] | inv_rdata[2] | coef_rdata;
+        s2_j         <= (s1_p1_kind == 2'd1) ? j_bus : 32'd0;
+        s2_a         <= (s1_p1_kind == 2'd3) ? a_bus : 32'd0;
+        s2_v         <= s1_v_operand;
+        s2_b         <= (s1_p2_kind == 2'd1) ? b_bus : 32'd0;
+        s2_line      <= (s1_p2_kind == 2'd2) ? s1_line_in : 32'd0;
+        s2_frame     <= frame_rdata;
         s2_p1_negate <= s1_p1_negate;
-        s2_target    <= s1_target;
-        case (s1_p1_kind)
-            2'd1:    s2_coef <= inv_rdata;
-            2'd2:    s2_coef <= coef_rdata;
-            default: s2_coef <= COEF_ONE;
-        endcase
-        case (s1_p1_kind)
-            2'd1:    s2_operand <= j_bus;
-            2'd2:    s2_operand <= s1_v_operand;
-            default: s2_operand <= a_bus;
-        endcase
-        s2_pass_sign <= pass_value[31] ^ s1_p2_negate;
-        s2_pass_exp  <= pass_value[30:23];
-        s2_pass_zero <= pass_value[30:23] == 8'd0;
-        s2_pass_frac <= pass_value[22:0];
+        s2_p2_negate <= s1_p2_negate;
+        s2_take      <= s1_take;
+        s2_take_acc  <= s1_take_acc;
     end
 
-    // ------------------------------------------------------------------------
-    // S2 to S5: product, pass term delay
-    // ------------------------------------------------------------------------
+    // ========================================================================
+    // S2 to S4: alignment
+    // ========================================================================
 
-    logic        mul_valid, mul_sign, mul_zero, mul_overflow;
-    logic [7:0]  mul_exp;
-    logic [27:0] mul_sig;
+    logic [31:0] operand, pass;
+    logic        product_sign;
 
-    fp_mul u_mul (
-        .clk          (clk),
-        .rst          (rst || clear),
-        .in_valid     (s2_p1_valid),
-        .coef         (s2_coef),
-        .opnd         (s2_operand),
-        .negate       (s2_p1_negate),
-        .out_valid    (mul_valid),
-        .out_sign     (mul_sign),
-        .out_exp      (mul_exp),
-        .out_sig      (mul_sig),
-        .out_zero     (mul_zero),
-        .out_overflow (mul_overflow)
+    assign operand      = s2_j | s2_a | s2_v;
+    assign pass         = s2_b | s2_line;
+    assign product_sign = s2_coef[35] ^ operand[31] ^ s2_p1_negate;
+
+    logic [36:0] field [2];
+    logic [35:0] magnitude [2];
+    logic [1:0]  field_overflow;
+
+    operand_align u_align_product (
+        .clk           (clk),
+        .in_frame      (s2_frame),
+        .in_coef_exp   (s2_coef[34:27]),
+        .in_operand    (operand[30:0]),
+        .in_sign       (1'b0),
+        .out_field     (field[0]),
+        .out_magnitude (magnitude[0]),
+        .out_overflow  (field_overflow[0])
     );
 
-    localparam int PASS_DELAY = 4;
+    operand_align u_align_pass (
+        .clk           (clk),
+        .in_frame      (s2_frame),
+        .in_coef_exp   (8'd127),
+        .in_operand    (pass[30:0]),
+        .in_sign       (pass[31] ^ s2_p2_negate),
+        .out_field     (field[1]),
+        .out_magnitude (magnitude[1]),
+        .out_overflow  (field_overflow[1])
+    );
 
-    logic [3:0]  target_pipe    [PASS_DELAY];
-    logic        p2_valid_pipe  [PASS_DELAY];
-    logic        pass_sign_pipe [PASS_DELAY];
-    logic        pass_zero_pipe [PASS_DELAY];
-    logic [7:0]  pass_exp_pipe  [PASS_DELAY];
-    logic [22:0] pass_frac_pipe [PASS_DELAY];
+    // The coefficient significand waits for its field.
+    logic [27:0] coef_significand [3];
 
     always_ff @(posedge clk) begin
-        target_pipe[0]    <= s2_target;
-        pass_sign_pipe[0] <= s2_pass_sign;
-        pass_zero_pipe[0] <= s2_pass_zero;
-        pass_exp_pipe[0]  <= s2_pass_exp;
-        pass_frac_pipe[0] <= s2_pass_frac;
-        for (int i = 1; i < PASS_DELAY; i++) begin
-            target_pipe[i]    <= target_pipe[i-1];
-            pass_sign_pipe[i] <= pass_sign_pipe[i-1];
-            pass_zero_pipe[i] <= pass_zero_pipe[i-1];
-            pass_exp_pipe[i]  <= pass_exp_pipe[i-1];
-            pass_frac_pipe[i] <= pass_frac_pipe[i-1];
+        coef_significand[0] <= {1'b1, s2_coef[26:0]};
+        coef_significand[1] <= coef_significand[0];
+        coef_significand[2] <= coef_significand[1];
+    end
+
+    // ========================================================================
+    // S5 to S7: product
+    // ========================================================================
+
+    logic [63:0] product;
+
+    term_multiply u_multiply (
+        .clk         (clk),
+        .in_coef     (coef_significand[2]),
+        .in_field    (field[0][35:0]),
+        .out_product (product)
+    );
+
+    // ========================================================================
+    // S8 and S9: add loop
+    // ========================================================================
+
+    // Delays from S1 and S2 to the loop input register (end of S7)
+    localparam int CONTROL_DELAY = 7;
+    localparam int SIGN_DELAY    = 6;
+    localparam int PASS_DELAY    = 3;
+
+    logic        valid_pipe  [CONTROL_DELAY];
+    logic [3:0]  target_pipe [CONTROL_DELAY];
+    logic [1:0]  op_pipe     [CONTROL_DELAY];
+    logic [1:0]  present_pipe[CONTROL_DELAY];
+    logic        sign_pipe   [SIGN_DELAY];
+    logic [36:0] pass_pipe   [PASS_DELAY];
+
+    always_ff @(posedge clk) begin
+        target_pipe[0]  <= s1_target;
+        op_pipe[0]      <= s1_op;
+        present_pipe[0] <= {s1_p2_kind != 2'd0, s1_p1_kind != 2'd0};
+        for (int i = 1; i < CONTROL_DELAY; i++) begin
+            target_pipe[i]  <= target_pipe[i-1];
+            op_pipe[i]      <= op_pipe[i-1];
+            present_pipe[i] <= present_pipe[i-1];
+        end
+
+        sign_pipe[0] <= product_sign;
+        for (int i = 1; i < SIGN_DELAY; i++)
+            sign_pipe[i] <= sign_pipe[i-1];
+
+        pass_pipe[0] <= field[1];
+        for (int i = 1; i < PASS_DELAY; i++)
+            pass_pipe[i] <= pass_pipe[i-1];
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst || clear) begin
+            for (int i = 0; i < CONTROL_DELAY; i++)
+                valid_pipe[i] <= 1'b0;
+        end else begin
+            valid_pipe[0] <= s1_p1_kind != 2'd0 || s1_p2_kind != 2'd0 || s1_op != 2'd0;
+            for (int i = 1; i < CONTROL_DELAY; i++)
+                valid_pipe[i] <= valid_pipe[i-1];
         end
     end
 
-    // ------------------------------------------------------------------------
-    // S6: pre-align, S7 to S9: add loop
-    // ------------------------------------------------------------------------
+    logic        loop_overflow;
 
-    logic        t_valid;
-    logic [3:0]  t_target;
-    logic [15:0] t_hit;
-    logic [1:0]  t_present, t_sign;
-    logic [42:0] t_field [2];
-    logic [3:0]  t_block;
-    logic [3:0]  t_below [2];
-
-    term_align u_align (
-        .clk         (clk),
-        .rst         (rst || clear),
-        .in_target   (target_pipe[PASS_DELAY-1]),
-        .in1_valid   (mul_valid),
-        .in1_sign    (mul_sign),
-        .in1_exp     (mul_exp),
-        .in1_sig     (mul_sig),
-        .in1_zero    (mul_zero),
-        .in2_valid   (p2_valid_pipe[PASS_DELAY-1]),
-        .in2_sign    (pass_sign_pipe[PASS_DELAY-1]),
-        .in2_exp     (pass_exp_pipe[PASS_DELAY-1]),
-        .in2_sig     ({1'b1, pass_frac_pipe[PASS_DELAY-1], 4'd0}),
-        .in2_zero    (pass_zero_pipe[PASS_DELAY-1]),
-        .out_valid   (t_valid),
-        .out_target  (t_target),
-        .out_hit     (t_hit),
-        .out_present (t_present),
-        .out_sign    (t_sign),
-        .out_field   (t_field),
-        .out_block   (t_block),
-        .out_below   (t_below)
-    );
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        add_valid;
+    logic [3:0]  add_target;
+    logic [69:0] add_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     acc_loop u_loop (
         .clk          (clk),
         .rst          (rst),
         .clear        (clear),
-        .term_valid   (t_valid),
-        .term_target  (t_target),
-        .term_hit     (t_hit),
-        .term_present (t_present),
-        .term_sign    (t_sign),
-        .term_field   (t_field),
-        .term_block   (t_block),
-        .term_below   (t_below),
-        .take_hit     (take_hit),
-        .take_clear   (take_clear),
-        .take_block   (take_block),
-        .take_touched (take_touched),
+        .term_valid   (valid_pipe[CONTROL_DELAY-1]),
+        .term_target  (target_pipe[CONTROL_DELAY-1]),
+        .term_op      (op_pipe[CONTROL_DELAY-1]),
+        .term_sign    (sign_pipe[SIGN_DELAY-1]),
+        .term_product (product),
+        .term_pass    (pass_pipe[PASS_DELAY-1]),
+        .take_clear   (s2_take),
+        .take_acc     (s2_take_acc),
+        .frame_we     (frame_we),
+        .frame_addr   (frame_addr),
+        .frame_data   (wr_data[9:0]),
+        .frame_raddr  (s1_target),
+        .frame_rdata  (frame_rdata),
         .read_addr    (read_addr),
-        .read_value   (read_value)
+        .read_value   (read_value),
+        .read_frame   (read_frame),
+        .add_valid    (add_valid),
+        .add_target   (add_target),
+        .add_sum      (add_sum),
+        .overflow     (loop_overflow)
     );
 
-    assign overflow = mul_overflow;
+    // The alignment stages have no reset, so their flags count only beside a
+    // valid term.
+    always_ff @(posedge clk) begin
+        if (rst || clear)
+            overflow <= 1'b0;
+        else
+            overflow <= ((field_overflow[0] || field_overflow[1]) && valid_pipe[2]) || loop_overflow;
+    end
 
-    // ------------------------------------------------------------------------
-    // Valid pipeline
-    // ------------------------------------------------------------------------
+    // ========================================================================
+    // Testbench taps
+    // ========================================================================
+
+    // The fields and terms of the add in progress, as the testbench reads
+    // them beside add_target and add_sum. Synthesis removes these registers.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [1:0]  add_present;
+    logic [35:0] add_field [2];
+    logic [71:0] add_term [2];
+
+    logic [35:0] tap_field [2][4];
+    logic        tap_sign;
+    logic [63:0] tap_product;
+    logic [36:0] tap_pass;
 
     always_ff @(posedge clk) begin
-        if (rst || clear) begin
-            s1_p1_valid <= 1'b0;
-            s1_p2_valid <= 1'b0;
-            s2_p1_valid <= 1'b0;
-            s2_p2_valid <= 1'b0;
-            for (int i = 0; i < PASS_DELAY; i++)
-                p2_valid_pipe[i] <= 1'b0;
-        end else begin
-            s1_p1_valid <= issue_active && s0_p1_kind != 2'd0;
-            s1_p2_valid <= issue_active && s0_p2_kind != 2'd0;
-            s2_p1_valid <= s1_p1_valid;
-            s2_p2_valid <= s1_p2_valid;
-            p2_valid_pipe[0] <= s2_p2_valid;
-            for (int i = 1; i < PASS_DELAY; i++)
-                p2_valid_pipe[i] <= p2_valid_pipe[i-1];
+        for (int t = 0; t < 2; t++) begin
+            tap_field[t][0] <= magnitude[t];
+            for (int i = 1; i < 4; i++)
+                tap_field[t][i] <= tap_field[t][i-1];
         end
+        add_present <= present_pipe[CONTROL_DELAY-1];
+        tap_sign    <= sign_pipe[SIGN_DELAY-1];
+        tap_product <= product;
+        tap_pass    <= pass_pipe[PASS_DELAY-1];
     end
+
+    always_comb begin
+        add_field[0] = tap_field[0][3];
+        add_field[1] = tap_field[1][3];
+        add_term[0] = tap_sign ? -{8'd0, tap_product} : {8'd0, tap_product};
+        add_term[1] = {{8{tap_pass[36]}}, tap_pass, 27'd0};
+    end
+    /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

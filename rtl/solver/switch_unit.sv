@@ -14,11 +14,6 @@ module switch_unit (
     input  logic [2:0]       res_kind  [3],
     input  logic [3:0]       res_index [3],
     input  logic [31:0]      res_data  [3],
-    // The order keys that the readout forms are not needed by the scan,
-    // which compares the values themselves.
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [31:0]      res_key   [3],
-    /* verilator lint_on UNUSEDSIGNAL */
 
     input  logic [31:0]      gate_levels,
     input  logic [5:0][23:0] entry,

@@ -36,16 +36,22 @@ module tile (
     output logic             unloaded_flag
 );
 
+    localparam logic [2:0] KIND_PLAIN   = 3'd1;
+    localparam logic [2:0] KIND_CURRENT = 3'd2;
+    localparam logic [2:0] KIND_HISTORY = 3'd3;
+    localparam logic [2:0] KIND_LINE    = 3'd4;
+
     // ------------------------------------------------------------------------
     // Trace taps
     // ------------------------------------------------------------------------
 
-    // The switch unit follows the element currents in watch registers of its
-    // own, so i_bcast is read only by the testbench.
+    // The switch unit keeps its own copies of the results, and the buses read
+    // J and Ih from LUT RAM, so j_bcast, i_bcast and ih_bcast are read only by
+    // the testbench.
     logic [31:0] v_bcast  [12];
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] j_bcast  [12];
     logic [31:0] ih_bcast [30];
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] i_bcast  [30];
     /* verilator lint_on UNUSEDSIGNAL */
     logic [31:0] line_out [6];
@@ -61,22 +67,22 @@ module tile (
     logic [31:0] unloaded_count;
     logic [2:0]  line_cfg [6];
     logic [23:0] switch_entry [6];
-    logic [3:0]  slot_table [6][8];
     logic [31:0] held_word;
     logic [10:0] state_base;
 
     logic [3:0]  region;
     logic [15:0] offset;
     logic [14:0] entry;
-    logic        table_write, wide_commit;
+    logic        table_write, wide_commit, frame_write;
 
-    // Inverses, coefficients, programs, switch and slot tables take writes
+    // Inverses, coefficients, programs, switch and frame tables take writes
     // only while RUN is clear.
     assign region      = reg_addr[19:16];
     assign offset      = reg_addr[15:0];
     assign entry       = offset[15:1];
     assign table_write = reg_we && !running;
     assign wide_commit = table_write && offset[0] && region >= 4'd1 && region <= 4'd3;
+    assign frame_write = table_write && region == 4'd5 && offset < 16'd96;
 
     logic       lane_overflow [6];
     logic       pair_overflow [3];
@@ -100,11 +106,8 @@ module tile (
             init_state <= '0;
             loaded     <= '0;
             held_word  <= '0;
-            for (int l = 0; l < 6; l++) begin
+            for (int l = 0; l < 6; l++)
                 line_cfg[l] <= '0;
-                for (int j = 0; j < 8; j++)
-                    slot_table[l][j] <= '0;
-            end
             for (int k = 0; k < 6; k++)
                 switch_entry[k] <= '0;
         end else begin
@@ -120,8 +123,6 @@ module tile (
             end
             if (table_write && region == 4'd4 && offset < 16'd6)
                 switch_entry[offset[2:0]] <= reg_wdata[23:0];
-            if (table_write && region == 4'd5 && offset < 16'd48)
-                slot_table[3'(offset[5:3])][offset[2:0]] <= reg_wdata[3:0];
             if (table_write && region >= 4'd1 && region <= 4'd3)
                 held_word <= offset[0] ? 32'd0 : reg_wdata;
         end
@@ -140,6 +141,7 @@ module tile (
         end
     end
 
+    // The frame table is write-only and reads as 0 like every other table.
     always_ff @(posedge clk) begin
         reg_rdata <= '0;
         if (region == 4'd0) begin
@@ -156,8 +158,6 @@ module tile (
             endcase
         end else if (region == 4'd4 && offset < 16'd6) begin
             reg_rdata <= {8'd0, switch_entry[offset[2:0]]};
-        end else if (region == 4'd5 && offset < 16'd48) begin
-            reg_rdata <= {28'd0, slot_table[3'(offset[5:3])][offset[2:0]]};
         end
     end
 
@@ -200,7 +200,14 @@ module tile (
 
     // Every lane that uses a bus in a cycle names the same index, so the
     // one-hot requests are merged with an OR and the bus is selected once
-    // per tile.
+    // per tile. Each pair keeps LUT RAM copies of its own J and Ih results
+    // (one Ih copy per bus), so only a pair and source select remains.
+    logic        res_valid [3];
+    logic        res_lane  [3];
+    logic [2:0]  res_kind  [3];
+    logic [3:0]  res_index [3];
+    logic [31:0] res_data  [3];
+
     logic [11:0] j_request [6];
     logic [35:0] a_request [6];
     logic [35:0] b_request [6];
@@ -227,15 +234,95 @@ module tile (
         b_select <= b_merged;
     end
 
+    // Each pair encodes only its own ten request bits, so the address of its
+    // Ih copies stays local to the pair. Request 0 gives address 0 and needs
+    // no term.
+    function automatic logic [3:0] slot_addr(input logic [9:1] request);
+        logic [4:1] slot;
+        slot = request[4:1] | request[9:6];
+        return {request[9:5] != 5'd0, slot[4], slot[2] || slot[3], slot[1] || slot[3]};
+    endfunction
+
+    // J copies
+    logic [2:0]  j_pair;
+    logic [1:0]  j_addr;
+    logic [31:0] j_copy [3];
+    logic [3:0]  j_written [3];
+
+    always_comb begin
+        j_addr = '0;
+        for (int m = 0; m < 3; m++)
+            j_pair[m] = j_select[4*m +: 4] != 4'd0;
+        for (int n = 0; n < 12; n++)
+            if (j_select[n])
+                j_addr |= 2'(n % 4);
+    end
+
+    for (genvar m = 0; m < 3; m++) begin : g_j_copy
+        (* ram_style = "distributed" *) logic [31:0] j_mem [4];
+        logic       j_we;
+        logic [1:0] j_waddr;
+
+        assign j_we    = res_valid[m] && res_kind[m] == KIND_PLAIN && res_index[m][3:1] == 3'd1;
+        assign j_waddr = {res_lane[m], res_index[m][0]};
+
+        always_ff @(posedge clk)
+            if (j_we)
+                j_mem[j_waddr] <= res_data[m];
+
+        always_ff @(posedge clk)
+            if (rst || clear)
+                j_written[m] <= '0;
+            else if (j_we)
+                j_written[m][j_waddr] <= 1'b1;
+
+        assign j_copy[m] = j_written[m][j_addr] ? j_mem[j_addr] : 32'd0;
+    end
+
+    logic [31:0] a_ih [3];
+    logic [31:0] b_ih [3];
+    logic [15:0] ih_written [3];
+
+    for (genvar m = 0; m < 3; m++) begin : g_ih_copy
+        (* ram_style = "distributed" *) logic [31:0] a_mem [16];
+        (* ram_style = "distributed" *) logic [31:0] b_mem [16];
+        logic       ih_we;
+        logic [3:0] ih_addr;
+
+        assign ih_we   = res_valid[m] && res_kind[m] == KIND_HISTORY && res_index[m] < 4'd5;
+        assign ih_addr = {res_lane[m], res_index[m][2:0]};
+
+        always_ff @(posedge clk)
+            if (ih_we) begin
+                a_mem[ih_addr] <= res_data[m];
+                b_mem[ih_addr] <= res_data[m];
+            end
+
+        always_ff @(posedge clk)
+            if (rst || clear)
+                ih_written[m] <= '0;
+            else if (ih_we)
+                ih_written[m][ih_addr] <= 1'b1;
+
+        logic [3:0] a_addr, b_addr;
+        logic       a_taken, b_taken;
+
+        assign a_addr  = slot_addr(a_select[10*m + 1 +: 9]);
+        assign b_addr  = slot_addr(b_select[10*m + 1 +: 9]);
+        assign a_taken = a_select[10*m +: 10] != 10'd0 && ih_written[m][a_addr];
+        assign b_taken = b_select[10*m +: 10] != 10'd0 && ih_written[m][b_addr];
+        assign a_ih[m] = a_taken ? a_mem[a_addr] : 32'd0;
+        assign b_ih[m] = b_taken ? b_mem[b_addr] : 32'd0;
+    end
+
     always_comb begin
         j_next = '0;
         a_next = '0;
         b_next = '0;
-        for (int n = 0; n < 12; n++)
-            j_next |= {32{j_select[n]}} & j_bcast[n];
-        for (int s = 0; s < 30; s++) begin
-            a_next |= {32{a_select[s]}} & ih_bcast[s];
-            b_next |= {32{b_select[s]}} & ih_bcast[s];
+        for (int m = 0; m < 3; m++) begin
+            j_next |= {32{j_pair[m]}} & j_copy[m];
+            a_next |= a_ih[m];
+            b_next |= b_ih[m];
         end
         for (int c = 0; c < 4; c++) begin
             a_next |= {32{a_select[32 + c]}} & src_value[c];
@@ -262,20 +349,26 @@ module tile (
     assign inv_lane   = 3'(inv_block / 6'd3);
     assign inv_offset = {2'(inv_block % 6'd3), entry[8:0]};
 
-    logic        ro_issue    [6];
-    logic [2:0]  ro_kind     [6];
-    logic [3:0]  ro_index    [6];
-    logic [3:0]  take_block  [6];
-    logic        take_touched[6];
-    logic [3:0]  read_addr   [3];
-    logic [65:0] read_value  [6];
+    // A frame entry is a 32-bit word, so it bypasses the held low half.
+    logic [35:0] lane_data;
+
+    assign lane_data = {reg_wdata[3:0], held_word[31:10],
+                        region == 4'd5 ? reg_wdata[9:0] : held_word[9:0]};
+
+    logic        ro_issue   [6];
+    logic [2:0]  ro_kind    [6];
+    logic [3:0]  ro_index   [6];
+    logic [3:0]  read_addr  [3];
+    logic [69:0] read_value [6];
+    logic [9:0]  read_frame [6];
 
     for (genvar l = 0; l < 6; l++) begin : g_lane
-        logic prog_we, coef_we, inv_we;
+        logic prog_we, coef_we, inv_we, frame_we;
 
-        assign inv_we  = wide_commit && region == 4'd1 && inv_lane == 3'(l);
-        assign coef_we = wide_commit && region == 4'd2 && entry[14:5] == 10'(l);
-        assign prog_we = wide_commit && region == 4'd3 && entry[14:7] == 8'(l);
+        assign inv_we   = wide_commit && region == 4'd1 && inv_lane == 3'(l);
+        assign coef_we  = wide_commit && region == 4'd2 && entry[14:5] == 10'(l);
+        assign prog_we  = wide_commit && region == 4'd3 && entry[14:7] == 8'(l);
+        assign frame_we = frame_write && offset[6:4] == 3'(l);
 
         lane u_lane (
             .clk          (clk),
@@ -295,17 +388,18 @@ module tile (
             .ro_issue     (ro_issue[l]),
             .ro_kind      (ro_kind[l]),
             .ro_index     (ro_index[l]),
-            .take_block   (take_block[l]),
-            .take_touched (take_touched[l]),
             .read_addr    (read_addr[l/2]),
             .read_value   (read_value[l]),
+            .read_frame   (read_frame[l]),
             .prog_we      (prog_we),
             .prog_addr    (entry[6:0]),
             .coef_we      (coef_we),
             .coef_addr    (entry[4:0]),
             .inv_we       (inv_we),
             .inv_addr     (inv_offset),
-            .wr_data      ({reg_wdata[3:0], held_word}),
+            .frame_we     (frame_we),
+            .frame_addr   (offset[3:0]),
+            .wr_data      (lane_data),
             .overflow     (lane_overflow[l])
         );
     end
@@ -314,45 +408,21 @@ module tile (
     // Readout pipelines, one per lane pair
     // ------------------------------------------------------------------------
 
-    logic [31:0] line_hist [6];
-    logic        hist_loads;
-
-    assign hist_loads = running && cycle == 7'd89;
-
-    logic        res_valid [3];
-    logic        res_lane  [3];
-    logic [2:0]  res_kind  [3];
-    logic [3:0]  res_index [3];
-    logic [31:0] res_data  [3];
-    logic [31:0] res_key   [3];
-
     for (genvar m = 0; m < 3; m++) begin : g_pair
-        logic [1:0]       pair_issue;
-        logic [2:0]       pair_kind  [2];
-        logic [3:0]       pair_index [2];
-        logic [3:0]       pair_block [2];
-        logic             pair_touched [2];
-        logic [65:0]      pair_value [2];
-        logic [7:0][3:0]  pair_slots [2];
-        logic [9:0][31:0] pair_ih;
-        logic [1:0][31:0] pair_hist, pair_in;
+        logic [1:0]  pair_issue;
+        logic [2:0]  pair_kind  [2];
+        logic [3:0]  pair_index [2];
+        logic [69:0] pair_value [2];
+        logic [9:0]  pair_frame [2];
 
-        always_comb begin
+        always_comb
             for (int h = 0; h < 2; h++) begin
-                pair_issue[h]   = ro_issue[2*m + h];
-                pair_kind[h]    = ro_kind[2*m + h];
-                pair_index[h]   = ro_index[2*m + h];
-                pair_block[h]   = take_block[2*m + h];
-                pair_touched[h] = take_touched[2*m + h];
-                pair_value[h]   = read_value[2*m + h];
-                pair_hist[h]    = line_hist[2*m + h];
-                pair_in[h]      = line_in[2*m + h];
-                for (int j = 0; j < 8; j++)
-                    pair_slots[h][j] = slot_table[2*m + h][j];
+                pair_issue[h] = ro_issue[2*m + h];
+                pair_kind[h]  = ro_kind[2*m + h];
+                pair_index[h] = ro_index[2*m + h];
+                pair_value[h] = read_value[2*m + h];
+                pair_frame[h] = read_frame[2*m + h];
             end
-            for (int s = 0; s < 10; s++)
-                pair_ih[s] = ih_bcast[10*m + s];
-        end
 
         readout u_readout (
             .clk          (clk),
@@ -361,21 +431,14 @@ module tile (
             .ro_issue     (pair_issue),
             .ro_kind      (pair_kind),
             .ro_index     (pair_index),
-            .take_block   (pair_block),
-            .take_touched (pair_touched),
             .read_addr    (read_addr[m]),
             .read_value   (pair_value),
-            .slot_entry   (pair_slots),
-            .ih_value     (pair_ih),
-            .line_hist    (pair_hist),
-            .line_in      (pair_in),
-            .hist_loads   (hist_loads),
+            .read_frame   (pair_frame),
             .res_valid    (res_valid[m]),
             .res_lane     (res_lane[m]),
             .res_kind     (res_kind[m]),
             .res_index    (res_index[m]),
             .res_data     (res_data[m]),
-            .res_key      (res_key[m]),
             .res_overflow (pair_overflow[m])
         );
     end
@@ -390,7 +453,6 @@ module tile (
         .res_kind    (res_kind),
         .res_index   (res_index),
         .res_data    (res_data),
-        .res_key     (res_key),
         .gate_levels (gate_levels),
         .entry       (switch_value),
         .on_bits     (on_bits)
@@ -400,40 +462,47 @@ module tile (
     // Broadcast registers
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
-        if (rst || clear) begin
-            for (int n = 0; n < 12; n++) begin
-                v_bcast[n] <= '0;
-                j_bcast[n] <= '0;
-            end
-            for (int s = 0; s < 30; s++) begin
-                ih_bcast[s] <= '0;
-                i_bcast[s]  <= '0;
-            end
-            for (int l = 0; l < 6; l++) begin
-                line_out[l]  <= '0;
-                line_hist[l] <= '0;
-            end
-        end else begin
-            for (int m = 0; m < 3; m++) begin
-                if (res_valid[m]) begin
-                    case (res_kind[m])
-                        3'd1: begin
-                            if (res_index[m] < 4'd2)
-                                v_bcast[4*m + 2*int'(res_lane[m]) + int'(res_index[m][0])] <= res_data[m];
-                            else
-                                j_bcast[4*m + 2*int'(res_lane[m]) + int'(res_index[m][0])] <= res_data[m];
-                        end
-                        3'd2: i_bcast[10*m + 5*int'(res_lane[m]) + int'(res_index[m])] <= res_data[m];
-                        3'd3: ih_bcast[10*m + 5*int'(res_lane[m]) + int'(res_index[m])] <= res_data[m];
-                        3'd4: line_out[2*m + int'(res_lane[m])] <= res_data[m];
-                        default: ;
-                    endcase
+    // Each register has one writer, the readout of its own pair, lane and
+    // index.
+    for (genvar m = 0; m < 3; m++) begin : g_result
+        for (genvar h = 0; h < 2; h++) begin : g_half
+            localparam int LANE = 2*m + h;
+
+            logic taken;
+            assign taken = res_valid[m] && res_lane[m] == 1'(h);
+
+            always_ff @(posedge clk)
+                if (rst || clear) begin
+                    v_bcast[2*LANE]     <= '0;
+                    v_bcast[2*LANE + 1] <= '0;
+                    j_bcast[2*LANE]     <= '0;
+                    j_bcast[2*LANE + 1] <= '0;
+                    line_out[LANE]      <= '0;
+                end else if (taken) begin
+                    if (res_kind[m] == KIND_PLAIN && res_index[m] == 4'd0)
+                        v_bcast[2*LANE] <= res_data[m];
+                    if (res_kind[m] == KIND_PLAIN && res_index[m] == 4'd1)
+                        v_bcast[2*LANE + 1] <= res_data[m];
+                    if (res_kind[m] == KIND_PLAIN && res_index[m] == 4'd2)
+                        j_bcast[2*LANE] <= res_data[m];
+                    if (res_kind[m] == KIND_PLAIN && res_index[m] == 4'd3)
+                        j_bcast[2*LANE + 1] <= res_data[m];
+                    if (res_kind[m] == KIND_LINE)
+                        line_out[LANE] <= res_data[m];
                 end
+
+            for (genvar j = 0; j < 5; j++) begin : g_slot
+                always_ff @(posedge clk)
+                    if (rst || clear) begin
+                        i_bcast[5*LANE + j]  <= '0;
+                        ih_bcast[5*LANE + j] <= '0;
+                    end else if (taken && res_index[m] == 4'(j)) begin
+                        if (res_kind[m] == KIND_CURRENT)
+                            i_bcast[5*LANE + j] <= res_data[m];
+                        if (res_kind[m] == KIND_HISTORY)
+                            ih_bcast[5*LANE + j] <= res_data[m];
+                    end
             end
-            if (hist_loads)
-                for (int l = 0; l < 6; l++)
-                    line_hist[l] <= line_in[l];
         end
     end
 
@@ -442,18 +511,18 @@ module tile (
             line_value[l]   = line_out[l];
             line_enable[l]  = line_cfg[l][0];
             line_partner[l] = line_cfg[l][2:1];
-            line_written[l] = res_valid[l/2] && res_kind[l/2] == 3'd4 && res_lane[l/2] == 1'(l % 2);
+            line_written[l] = res_valid[l/2] && res_kind[l/2] == KIND_LINE && res_lane[l/2] == 1'(l % 2);
         end
 
     // ------------------------------------------------------------------------
     // Probe port
     // ------------------------------------------------------------------------
 
-    // Each pair result is also written to a small RAM, at the lane bit and
-    // the accumulator-like code of its destination, so that the probe port
-    // reads one word per pair instead of a select over every register. The
-    // RAMs are zero-filled for 32 cycles after a reset or clear.
-    logic [4:0] fill_addr;
+    // Each pair keeps a copy of the results that a probe can name (v, i and
+    // the line value) in a 16-word RAM at {lane, code}: v rows at 0-1, i of
+    // slots 0-4 at 2-6 and the line value at 7. The RAMs are zero-filled for
+    // 16 cycles after a reset or clear.
+    logic [3:0] fill_addr;
     logic       filling;
 
     always_ff @(posedge clk) begin
@@ -461,32 +530,54 @@ module tile (
             fill_addr <= '0;
             filling   <= 1'b1;
         end else if (filling) begin
-            fill_addr <= fill_addr + 5'd1;
-            filling   <= fill_addr != 5'd31;
+            fill_addr <= fill_addr + 4'd1;
+            filling   <= fill_addr != 4'd15;
         end
     end
+
+    // Probe addresses arrive as {lane, destination code}, with v rows at 0-1,
+    // i slots at 9-13 and the line value at 14.
+    logic [3:0] probe_code;
+
+    always_comb
+        if (probe_addr[3:0] >= 4'd14)
+            probe_code = {probe_addr[4], 3'd7};
+        else if (probe_addr[3])
+            probe_code = {probe_addr[4], probe_addr[2:0] + 3'd1};
+        else
+            probe_code = {probe_addr[4], 2'd0, probe_addr[0]};
 
     logic [31:0] probe_word [3];
 
     for (genvar m = 0; m < 3; m++) begin : g_probe
-        (* ram_style = "distributed" *) logic [31:0] copy_mem [32];
-        logic [3:0] code;
+        (* ram_style = "distributed" *) logic [31:0] copy_mem [16];
+        logic [2:0] code;
+        logic       kept;
 
-        always_comb
+        always_comb begin
+            code = 3'd7;
+            kept = res_valid[m];
             case (res_kind[m])
-                3'd1:    code = res_index[m];
-                3'd2:    code = 4'd9 + res_index[m];
-                3'd3:    code = 4'd4 + res_index[m];
-                default: code = 4'd14;
+                KIND_PLAIN: begin
+                    code = {2'd0, res_index[m][0]};
+                    kept = res_valid[m] && res_index[m] < 4'd2;
+                end
+                KIND_CURRENT: begin
+                    code = res_index[m][2:0] + 3'd2;
+                    kept = res_valid[m] && res_index[m] < 4'd5;
+                end
+                KIND_LINE:    code = 3'd7;
+                default:      kept = 1'b0;
             endcase
+        end
 
         always_ff @(posedge clk)
             if (filling)
                 copy_mem[fill_addr] <= '0;
-            else if (res_valid[m])
+            else if (kept)
                 copy_mem[{res_lane[m], code}] <= res_data[m];
 
-        assign probe_word[m] = copy_mem[probe_addr];
+        assign probe_word[m] = copy_mem[probe_code];
     end
 
     always_comb begin

@@ -4,8 +4,10 @@
 on the bit-exact model built from `model/` and compared it with the
 double-precision reference in lockstep and free-running mode. The table that
 `qemt.results` wrote is `results.md` beside this record. Every circuit meets
-the 0.001 bar in lockstep. The worst signal is the switch node of the boost
-stage at 6.6 x 10^-4 of its full scale of 1,662 V.
+the 0.001 bar in lockstep. With the framed fixed-point arithmetic of
+doc/arithmetic.rst the worst signal is the boost output capacitor current at
+5.84 x 10^-4 of its full scale. The figures come from the model and frames of
+commit 908dee8.
 
 The first 100 ms runs used the earlier lane program (two accumulator banks,
 product copies for the element currents) and the earlier switch rule. The
@@ -76,3 +78,30 @@ trace is written by every run and not compared. The slow circuit falls by
 5.8475 V in the model and 5.8476 V in the reference. The loss without the
 remainder was shown only in the double-precision interpreter of the image
 (`qemt.execute`), where the voltage does not move.
+
+## Framed arithmetic and the frame rule
+
+The first lockstep runs of the framed arithmetic took the injection bound of
+a node from the conductance row sum, which includes the 1 mOhm switch on
+conductances, and paired it with the inverse of the state with every switch
+off. Node c of tile 0 then got frame 289, in which one term can be off by
+1 V, and main missed the bar on 14 of 52 signals.
+
+    main.net lockstep 100000 steps: 14 of 52 signals above 0.001, worst 1:i:l2a 1.49e-02
+
+The rule now bounds an injection in each state by the smaller of that
+state's row sum and the sum of its own term bounds, and pairs it with the
+inverse of the same state (doc/arithmetic.rst section 1.6). The same run then
+gave the table below.
+
+| Frame rule                        | main misses | main worst          | slow drop, model  |
+|-----------------------------------|------------:|---------------------|------------------:|
+| row sum of the largest state      | 14 of 52    | 1:i:l2a 1.49 x 10^-2 | 5.901 V           |
+| own state, smaller of two bounds  | 0 of 52     | 3:i:cout 5.84 x 10^-4 | 5.7106 V          |
+| floating block accumulator        | 0 of 52     | 3:v:x 6.62 x 10^-4   | 5.8475 V          |
+
+The slow capacitor falls 5.7106 V in the model against 5.8476 V in the
+reference, 1.7 x 10^-4 of its full scale. The 0.06 A load enters a J frame
+sized for the 1.6 MA history current, where a term keeps 36 bits of the
+frame's term limit, so its rounding is the same in every step and adds up.
+This is within the bar and is listed as a weakness in the README.
