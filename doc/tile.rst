@@ -165,7 +165,9 @@ A readout reads its accumulator and residual in cycle c+2 and writes its
 destination at the clock edge that ends cycle c+7. A term into an
 accumulator must not be issued in the cycles c-7 to c of a readout that reads
 that accumulator at c, and a term into an accumulator that a readout clears
-must not be issued in the cycles c+1 to c+7 either. Lanes 2m and 2m+1 never
+must not be issued in the cycles c+1 to c+7 either. Two readouts of one
+accumulator that keep a residual must be issued at least 8 cycles apart,
+because the residual is written at the edge that ends cycle c+7. Lanes 2m and 2m+1 never
 issue readouts in the same cycle. A broadcast value read by a term is the
 value in force for that term's issue cycle under the rules above, and a line
 value is seen in the partner tile one cycle after it is seen in its own. The
@@ -292,7 +294,8 @@ commit, so an odd write without its even half commits zeros below. Inverses,
 coefficients, programs, switch and frame tables may only be written while RUN
 is clear. A frame table entry holds the frame number Q of one accumulator in
 bits 9:0 (doc/arithmetic.rst section 1.3). The host writes all 96 entries of
-a tile, because the table has no reset value.
+a tile, because the table has no reset value. A read of the frame table
+returns 0, as a read of the inverse, coefficient and program regions does.
 
 The following table gives the tile regions, as word offsets from the tile
 base.

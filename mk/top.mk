@@ -164,21 +164,24 @@ pnr-top: $(TOP_BUILD)/qemt_top.json $(TOP_LPF)
 	nextpnr-ecp5 $(PNR_FLAGS)
 	python3 syn/flow/report_top.py --report $(TOP_BUILD)/qemt_top.report.json --clocks doc/clocks.rst
 
-# Every seed, the crossing bounds and the bitstream
-full-top: $(TOP_BUILD)/qemt_top.json $(TOP_LPF)
-	@set -e; for seed in $(TOP_SEEDS); do \
-	    mkdir -p $(TOP_BUILD)/seed$$seed; \
-	    nextpnr-ecp5 $(TOP_DEVICE) --json $< --lpf $(TOP_LPF) --placer static --seed $$seed \
-	        --report $(TOP_BUILD)/seed$$seed/qemt_top.report.json --detailed-timing-report \
-	        --textcfg $(TOP_BUILD)/seed$$seed/qemt_top.config -l $(TOP_BUILD)/seed$$seed/qemt_top.pnr.log \
-	        || echo "seed $$seed: nextpnr failed"; \
-	done
+# Every seed, the crossing bounds and the bitstream. nextpnr places and
+# routes on one core, so the seeds run side by side under make -j. A seed that
+# fails to route leaves no report, which report_top.py then fails on.
+TOP_SEED_REPORTS := $(TOP_SEEDS:%=$(TOP_BUILD)/seed%/qemt_top.report.json)
+
+full-top: $(TOP_SEED_REPORTS)
 	@set -e; for seed in $(TOP_SEEDS); do \
 	    echo "seed $$seed"; \
 	    python3 syn/flow/report_top.py --report $(TOP_BUILD)/seed$$seed/qemt_top.report.json --clocks doc/clocks.rst \
 	        || echo "seed $$seed: not met"; \
 	done
 	ecppack --compress $(TOP_BUILD)/seed$(TOP_SEED)/qemt_top.config $(TOP_BUILD)/qemt_top.bit
+
+$(TOP_BUILD)/seed%/qemt_top.report.json: $(TOP_BUILD)/qemt_top.json $(TOP_LPF)
+	@mkdir -p $(@D)
+	-nextpnr-ecp5 $(TOP_DEVICE) --json $< --lpf $(TOP_LPF) --placer static --seed $* \
+	    --report $@ --detailed-timing-report \
+	    --textcfg $(@D)/qemt_top.config -l $(@D)/qemt_top.pnr.log
 
 # ============================================================================
 # Periphery alone
