@@ -72,6 +72,9 @@ Offset         Name      R/W    Meaning
 0x200-0x3FF    TABLE     R/W    512 binary32 entries
 =============  ========  =====  =========================================
 
+A write to a source channel reads back at once and reaches the source values
+from the step that doc/units.rst section 3.1 gives for it.
+
 The following table gives the gate capture and DAC mapper registers.
 
 ==========================  =========  =====  ===================================

@@ -42,6 +42,33 @@ for out = 0, flushes a result below the normal range to zero and saturates
 above it. The host sets AMP and AMP_EXP from the amplitude, with the CORDIC
 gain of about 1.64676 divided out.
 
+A register write is stored and reads back at once, but the generator reads
+each word of a channel at fixed cycles of the step, so a write reaches the
+source values only from a defined step. The following table gives the first
+value that uses a write, by the state of the solver when the write was made
+(n is the number that STEP reads at the time).
+
+=====================================  ======================  ============
+Write made                             MODE, VALUE, AMP,       PHASE0, STEP
+                                       AMP_EXP, TABLE
+=====================================  ======================  ============
+while running, in step n               src(n+3)                src(n+4)
+while stopped, then CLEAR and RUN      src(1)                  src(1)
+while stopped after step m, then RUN   src(m+2)                src(m+3)
+=====================================  ======================  ============
+
+Earlier values use the old word, except those computed while the write was
+made, which are not defined. These are src(n+2) for MODE, VALUE, AMP,
+AMP_EXP and TABLE and src(n+3) for PHASE0 and STEP, and also src(1) for
+PHASE0 and STEP in the prologue after CLEAR. A host that writes only while
+the solver is stopped and sets CLEAR before RUN therefore sees every value
+of the run as defined above. RUN without CLEAR repeats step m as its
+prologue, which keeps the phase of src(m+2) formed before the stop.
+
+A host read that meets a cycle in which the generator reads its own words or
+tables is answered up to two cycles later, so every read is answered within
+three cycles.
+
 3.2 Gate capture
 ================
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// source_convert.sv  Signed integer times 2^e to binary32
+// source_convert.sv  Rounded integer times 2^e to binary32
 // ============================================================================
 
 module source_convert (
@@ -7,10 +7,15 @@ module source_convert (
     input  logic        rst,
     input  logic        start,
     input  logic        negative,
-    input  logic [24:0] magnitude,
+    input  logic [25:0] magnitude,
     input  logic [7:0]  exponent,
     output logic [31:0] result
 );
+
+    // The magnitude arrives already rounded to 24 significant bits, so the
+    // bits below the significand are dropped here. A stage 1 word that is
+    // not new is passed on as zero, so the result is +0 in every cycle but
+    // the one after a conversion.
 
     // ------------------------------------------------------------------------
     // Stage 1  leading one, exponent
@@ -20,16 +25,22 @@ module source_convert (
 
     always_comb begin
         lead = '0;
-        for (int i = 0; i < 25; i++) begin
+        for (int i = 0; i < 26; i++) begin
             if (magnitude[i]) lead = 5'(i);
         end
     end
 
+    logic               fresh1;
     logic               sign1;
     logic               zero1;
-    logic [24:0]        magnitude1;
+    logic [25:0]        magnitude1;
     logic [4:0]         shift1;
     logic signed [10:0] biased1;
+
+    always_ff @(posedge clk) begin
+        if (rst) fresh1 <= 1'b0;
+        else     fresh1 <= start;
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -42,7 +53,7 @@ module source_convert (
             sign1      <= negative;
             zero1      <= magnitude == '0;
             magnitude1 <= magnitude;
-            shift1     <= 5'd24 - lead;
+            shift1     <= 5'd25 - lead;
             biased1    <= 11'($signed(exponent)) + 11'(lead) + 11'sd127;
         end
     end
@@ -51,64 +62,44 @@ module source_convert (
     // Stage 2  normalize
     // ------------------------------------------------------------------------
 
-    // The magnitude stays below 2^25, so only a leading one at bit 24 leaves
-    // a dropped bit, the guard. The sticky bit is always 0.
-    logic [24:0] aligned;
+    // Fraction bits below the hidden one, at bit 25 after the shift
+    logic [22:0] aligned;
 
-    assign aligned = magnitude1 << shift1;
+    assign aligned = 23'((magnitude1 << shift1) >> 2);
 
     logic        sign2;
     logic        zero2;
-    logic [23:0] significand2;
-    logic        round2;
-    logic [7:0]  exponent2  [2];
-    logic        underflow2 [2];
-    logic        overflow2  [2];
+    logic [22:0] fraction2;
+    logic [7:0]  exponent2;
+    logic        underflow2;
+    logic        overflow2;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            sign2        <= 1'b0;
-            zero2        <= 1'b1;
-            significand2 <= '0;
-            round2       <= 1'b0;
-            for (int k = 0; k < 2; k++) begin
-                exponent2[k]  <= '0;
-                underflow2[k] <= 1'b1;
-                overflow2[k]  <= 1'b0;
-            end
+            sign2      <= 1'b0;
+            zero2      <= 1'b1;
+            fraction2  <= '0;
+            exponent2  <= '0;
+            underflow2 <= 1'b1;
+            overflow2  <= 1'b0;
         end else begin
-            sign2         <= sign1;
-            zero2         <= zero1;
-            significand2  <= aligned[24:1];
-            round2        <= aligned[0] && aligned[1];
-            exponent2[0]  <= biased1[7:0];
-            exponent2[1]  <= biased1[7:0] + 1'b1;
-            underflow2[0] <= biased1 <= 0;
-            underflow2[1] <= biased1 <= -1;
-            overflow2[0]  <= biased1 >= 255;
-            overflow2[1]  <= biased1 >= 254;
+            sign2      <= sign1;
+            zero2      <= zero1 || !fresh1;
+            fraction2  <= aligned;
+            exponent2  <= biased1[7:0];
+            underflow2 <= biased1 <= 0;
+            overflow2  <= biased1 >= 255;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Stage 3  round to nearest even, range
+    // Stage 3  range
     // ------------------------------------------------------------------------
 
-    logic [24:0] rounded;
-    logic        carry;
-
     always_comb begin
-        rounded = {1'b0, significand2} + {24'h0, round2};
-        carry   = rounded[24];
-
-        if (zero2 || underflow2[carry])
-            result = {sign2 && !zero2, 31'h0};
-        else if (overflow2[carry])
-            result = {sign2, 8'hFE, 23'h7FFFFF};
-        else if (carry)
-            result = {sign2, exponent2[1], rounded[23:1]};
-        else
-            result = {sign2, exponent2[0], rounded[22:0]};
+        if (zero2 || underflow2) result = {sign2 && !zero2, 31'h0};
+        else if (overflow2)      result = {sign2, 8'hFE, 23'h7FFFFF};
+        else                     result = {sign2, exponent2, fraction2};
     end
 
 endmodule

@@ -24,7 +24,13 @@ module source_gen (
     output logic [127:0] src_out
 );
 
-    localparam logic [1:0] MODE_OFF = 2'd0;
+    localparam logic [1:0] MODE_DC    = 2'd1;
+    localparam logic [1:0] MODE_SINE  = 2'd2;
+    localparam logic [1:0] MODE_TABLE = 2'd3;
+
+    // Words of a channel in the host copy, PHASE0 and STEP at 2 and 3
+    localparam logic [1:0] FIELD_AMP   = 2'd0;
+    localparam logic [1:0] FIELD_VALUE = 2'd1;
 
     // x and y stay below 2^25 in magnitude and z below 2^24, so 26 and 25
     // bits give the same results as the 32-bit integers of the definition.
@@ -32,279 +38,344 @@ module source_gen (
     localparam int Z_BITS  = 25;
 
     // ------------------------------------------------------------------------
-    // Channel registers
+    // Register decode
     // ------------------------------------------------------------------------
-
-    logic [3:0][1:0]  mode;
-    logic [3:0][31:0] value;
-    logic [3:0][31:0] phase0;
-    logic [3:0][31:0] phase_step;
 
     logic [1:0]  channel;
     logic [9:0]  offset;
     logic        table_hit;
     logic        register_hit;
     logic        register_write;
-    logic        table_read;
-    logic        table_retry;
-    logic        lookup_cycle;
-    logic [1:0]  read_channel;
-    logic [31:0] register_q;
-    logic [31:0] table_q;
+    logic [1:0]  host_field;
 
     assign channel        = addr[11:10];
     assign offset         = addr[9:0];
     assign table_hit      = offset[9];
     assign register_hit   = offset < 10'h006;
     assign register_write = req && we && register_hit;
+    assign host_field     = offset[2] ? FIELD_AMP : offset[1:0];
 
-    // Reads come from a copy of the registers in distributed RAM, which is
-    // cheaper than a multiplexer over the flops. A valid bit per word clears
-    // the copy with the registers. The copy holds the written word as it
-    // came, and the bits above a register's width are cleared on the read.
-    logic [31:0] shadow [32];
-    logic [31:0] shadow_valid;
-    logic [4:0]  shadow_index;
-
-    assign shadow_index = {channel, offset[2:0]};
-
-    initial begin
-        for (int i = 0; i < 32; i++) shadow[i] = '0;
-    end
+    // MODE lives in flops, because its reset is the channel's reset
+    logic [3:0][1:0] mode;
 
     always_ff @(posedge clk) begin
-        if (register_write) shadow[shadow_index] <= wdata;
+        if (rst) mode <= '0;
+        else if (register_write && offset[2:0] == 3'd0) mode[channel] <= wdata[1:0];
     end
 
-    // AMP and AMP_EXP are read by one channel at a time, so they live in
-    // distributed RAM only. The shadow valid bits stand in for their reset.
-    logic [23:0] amp_memory [4];
-    logic [7:0]  exponent_memory [4];
-
-    initial begin
-        for (int i = 0; i < 4; i++) begin
-            amp_memory[i]      = '0;
-            exponent_memory[i] = '0;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (register_write && offset[2:0] == 3'd4) amp_memory[channel]      <= wdata[23:0];
-        if (register_write && offset[2:0] == 3'd5) exponent_memory[channel] <= wdata[7:0];
-    end
-
-    for (genvar c = 0; c < 4; c++) begin : g_register
-        logic hit;
-
-        assign hit = register_write && channel == c;
-
-        always_ff @(posedge clk) begin
-            if (rst) begin
-                mode[c]       <= MODE_OFF;
-                value[c]      <= '0;
-                phase0[c]     <= '0;
-                phase_step[c] <= '0;
-            end else begin
-                if (hit && offset[2:0] == 3'd0) mode[c]       <= wdata[1:0];
-                if (hit && offset[2:0] == 3'd1) value[c]      <= wdata;
-                if (hit && offset[2:0] == 3'd2) phase0[c]     <= wdata;
-                if (hit && offset[2:0] == 3'd3) phase_step[c] <= wdata;
-            end
-        end
-    end
+    // A valid bit per word stands in for the reset of the memories
+    logic [3:0] value_valid;
+    logic [3:0] phase0_valid;
+    logic [3:0] step_valid;
+    logic [3:0] amp_valid;
+    logic [3:0] exponent_valid;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            shadow_valid <= '0;
-            ack          <= 1'b0;
-            err          <= 1'b0;
-            table_retry  <= 1'b0;
-            table_read   <= 1'b0;
-            read_channel <= '0;
-        end else begin
-            table_retry <= req && table_hit && !we && lookup_cycle;
-            ack         <= (req && !(table_hit && !we && lookup_cycle)) || table_retry;
-            err         <= req && !table_hit && !register_hit;
-            if (req) begin
-                table_read   <= table_hit;
-                read_channel <= channel;
-            end
-            if (register_write) shadow_valid[shadow_index] <= 1'b1;
+            value_valid    <= '0;
+            phase0_valid   <= '0;
+            step_valid     <= '0;
+            amp_valid      <= '0;
+            exponent_valid <= '0;
+        end else if (register_write) begin
+            if (offset[2:0] == 3'd1) value_valid[channel]    <= 1'b1;
+            if (offset[2:0] == 3'd2) phase0_valid[channel]   <= 1'b1;
+            if (offset[2:0] == 3'd3) step_valid[channel]     <= 1'b1;
+            if (offset[2:0] == 3'd4) amp_valid[channel]      <= 1'b1;
+            if (offset[2:0] == 3'd5) exponent_valid[channel] <= 1'b1;
         end
     end
 
-    // register_q is cleared in every cycle without a register access, so it
-    // is non-zero only in the acknowledge cycle and needs no gating there.
-    // Each byte group has its own clear for the register widths.
+    // ------------------------------------------------------------------------
+    // Parameter memories
+    // ------------------------------------------------------------------------
+
+    // Both memories take every write. The host copy holds VALUE, PHASE0,
+    // STEP and {AMP_EXP, AMP}, and serves host reads and the CORDIC. The
+    // phase copy holds PHASE0 and STEP for the phase engine alone.
+    logic        low_write;
+    logic        high_write;
+    logic [7:0]  high_data;
+
+    assign low_write  = register_write && offset[2:0] != 3'd0 && offset[2:0] != 3'd5;
+    assign high_write = register_write && offset[2:0] != 3'd0 && offset[2:0] != 3'd4;
+    assign high_data  = offset[2] ? wdata[7:0] : wdata[31:24];
+
+    logic [23:0] host_low  [16];
+    logic [7:0]  host_high [16];
+    logic [31:0] phase_memory [8];
+
+    logic [3:0]  host_address;
+    logic [31:0] host_word;
+    logic [2:0]  engine_address;
+    logic [31:0] engine_word;
+
+    initial begin
+        for (int i = 0; i < 16; i++) begin
+            host_low[i]  = '0;
+            host_high[i] = '0;
+        end
+        for (int i = 0; i < 8; i++) phase_memory[i] = '0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (low_write)  host_low[{channel, host_field}]  <= wdata[23:0];
+        if (high_write) host_high[{channel, host_field}] <= high_data;
+        if (register_write && offset[2:1] == 2'b01)
+            phase_memory[{channel, offset[0]}] <= wdata;
+    end
+
+    assign host_word   = {host_high[host_address], host_low[host_address]};
+    assign engine_word = phase_memory[engine_address];
+
+    // ------------------------------------------------------------------------
+    // Host reads
+    // ------------------------------------------------------------------------
+
+    // The CORDIC reads the host copy and the tables in a few cycles of each
+    // channel. A host read that meets one of them waits for the next free
+    // cycle. No more than two such cycles are adjacent, so every read is
+    // answered within three cycles.
+    logic        engine_busy;
+    logic        read_blocked;
+    logic        read_waiting;
+    logic        read_serve;
+    logic        answer;
+    logic [2:0]  read_offset;
+    logic [31:0] register_q;
+    logic [31:0] table_q;
+
+    assign read_blocked = req && !we && engine_busy;
+    assign read_serve   = ((req && !we) || read_waiting) && !engine_busy;
+    assign answer       = (req && !read_blocked) || (read_waiting && !engine_busy);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ack          <= 1'b0;
+            err          <= 1'b0;
+            read_waiting <= 1'b0;
+        end else begin
+            ack          <= answer;
+            err          <= answer && !table_hit && !register_hit;
+            read_waiting <= read_blocked || (read_waiting && engine_busy);
+        end
+    end
+
+    assign read_offset = offset[2:0];
+
+    // register_q is cleared in every cycle without a register read, so it is
+    // non-zero only in the acknowledge cycle and needs no gating there. In a
+    // lookup cycle it takes VALUE of a DC channel for the value bus instead.
+    logic word_valid;
     logic read_clear;
+    logic dc_lookup;
+    logic format_mode;
+    logic format_amp;
+    logic format_exponent;
 
-    assign read_clear = rst || !req || !register_hit || !shadow_valid[shadow_index];
-
-    always_ff @(posedge clk) begin
-        if (read_clear) register_q[1:0] <= '0;
-        else            register_q[1:0] <= shadow[shadow_index][1:0];
-
-        if (read_clear || offset[2:0] == 3'd0) register_q[7:2] <= '0;
-        else                                   register_q[7:2] <= shadow[shadow_index][7:2];
-
-        if (read_clear || offset[2:0] == 3'd0 || offset[2:0] == 3'd5) register_q[23:8] <= '0;
-        else                                                          register_q[23:8] <= shadow[shadow_index][23:8];
-
-        if (read_clear || offset[2:0] == 3'd0 || offset[2:0] >= 3'd4) register_q[31:24] <= '0;
-        else                                                          register_q[31:24] <= shadow[shadow_index][31:24];
+    always_comb begin
+        case (read_offset)
+            3'd1:    word_valid = value_valid[channel];
+            3'd2:    word_valid = phase0_valid[channel];
+            3'd3:    word_valid = step_valid[channel];
+            3'd4:    word_valid = amp_valid[channel];
+            3'd5:    word_valid = exponent_valid[channel];
+            default: word_valid = 1'b1;
+        endcase
     end
 
-    assign rdata = register_q | table_q;
-
-    // ------------------------------------------------------------------------
-    // Step cycle counter
-    // ------------------------------------------------------------------------
-
-    // Holds k during cycle k of the step, from cycle 1 on
-    logic [6:0] cycle_count;
+    assign read_clear      = rst || !(dc_lookup || (read_serve && !table_hit && register_hit && word_valid));
+    assign format_mode     = !dc_lookup && read_offset == 3'd0;
+    assign format_amp      = !dc_lookup && read_offset == 3'd4;
+    assign format_exponent = !dc_lookup && read_offset == 3'd5;
 
     always_ff @(posedge clk) begin
-        if (rst)                         cycle_count <= 7'd127;
-        else if (step_start)             cycle_count <= 7'd1;
-        else if (cycle_count != 7'd127)  cycle_count <= cycle_count + 1'b1;
+        if (read_clear)           register_q[1:0] <= '0;
+        else if (format_mode)     register_q[1:0] <= mode[channel];
+        else if (format_exponent) register_q[1:0] <= host_word[25:24];
+        else                      register_q[1:0] <= host_word[1:0];
+
+        if (read_clear || format_mode) register_q[7:2] <= '0;
+        else if (format_exponent)      register_q[7:2] <= host_word[31:26];
+        else                           register_q[7:2] <= host_word[7:2];
+
+        if (read_clear || format_mode || format_exponent) register_q[23:8] <= '0;
+        else                                              register_q[23:8] <= host_word[23:8];
+
+        if (read_clear || format_mode || format_amp || format_exponent) register_q[31:24] <= '0;
+        else                                                            register_q[31:24] <= host_word[31:24];
     end
 
+    // The read data doubles as the value bus. Outside its own cycles each
+    // source on it is +0, and host reads are held off those cycles.
+    logic [31:0] converted;
+
+    assign rdata = register_q | table_q | converted;
+
     // ------------------------------------------------------------------------
-    // Phase of each channel
+    // Step start
     // ------------------------------------------------------------------------
 
-    // Step n uses P(n+2) and forms P(n+3) = PHASE0 + (n+3) x STEP serially
-    // for the next step. A prologue, the first step after the core was idle,
-    // breaks the sequence. After CLEAR it reads step 0xFFFFFFFF and takes
-    // P(1) = PHASE0 + STEP, which the idle adder holds. A restart without
-    // CLEAR repeats the last step number and keeps that step's phase.
-    //
-    // The product is formed LSB first. The accumulator shifts right one bit
-    // a cycle while STEP stays in place, and the bits of step + 3 come from
-    // a serial adder. Only bits 31:6 of a phase are ever read, so only they
-    // are kept. The next phase is shifted in over cycles 8 to 33, so steps
-    // must start at least 34 cycles apart (the timebase gives 90).
-    logic [31:0] step_bits;
-    logic        step_carry;
-    logic        multiplier_bit;
-    logic [4:0]  serial_count;
-    logic        serial_busy;
-    logic        was_running;
-    logic        started;
-    logic        prologue;
-    logic        cleared;
-    logic        take_sum;
-    logic        keep_current;
+    // The first step after the core was idle is a prologue. After CLEAR it
+    // reads step 0xFFFFFFFF and needs P(1) = PHASE0 + STEP at once. A restart
+    // without CLEAR repeats the last step number, so the slot is kept and
+    // still holds the phase that the stopped run formed.
+    logic was_running;
+    logic cleared;
+    logic prologue;
+    logic quick_start;
+    logic slot;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             was_running <= 1'b0;
-            started     <= 1'b0;
-            prologue    <= 1'b0;
             cleared     <= 1'b1;
+            slot        <= 1'b0;
         end else begin
             was_running <= running;
-            started     <= step_start;
-            prologue    <= !was_running;
             cleared     <= step == 32'hFFFF_FFFF;
+            if (step_start && !prologue) slot <= !slot;
         end
     end
 
-    assign take_sum     = prologue && cleared;
-    assign keep_current = prologue && !cleared;
+    assign prologue    = !was_running;
+    assign quick_start = step_start && prologue && cleared;
 
-    // Bit j of step + 3, with the carry of bits below j
-    logic three_bit;
+    // ------------------------------------------------------------------------
+    // Phase engine, shared by the four channels
+    // ------------------------------------------------------------------------
 
-    assign three_bit      = serial_count[4:1] == 4'd0;
-    assign multiplier_bit = !serial_busy || (step_bits[0] ^ three_bit ^ step_carry);
+    // Step n forms P(n+3) = PHASE0 + (n+3) x STEP of every channel into the
+    // slot that step n+1 reads. The product is formed two bits a cycle, LSB
+    // first, with radix-4 Booth digits of n+3, so a channel takes 17 cycles:
+    // PHASE0 into the accumulator, then 16 additions. Only bits 31:6 of a
+    // phase are ever read, and the last 13 additions produce them. The
+    // quick pass of a prologue after CLEAR takes two cycles a channel, from
+    // cycle 0, and writes P(1) into the slot being read.
+    //
+    // An idle engine loads PHASE0 of channel 0 in every cycle, which is the
+    // first load of the quick pass, so no address depends on the step start.
+    logic        quick_mode;
+    logic        regular_mode;
+    logic        engine_active;
+    logic [1:0]  engine_channel;
+    logic [4:0]  engine_iter;
+    logic        engine_load;
+    logic        engine_add;
+    logic        engine_last;
+    logic        engine_write;
+
+    assign engine_active  = quick_mode || regular_mode;
+    assign engine_load    = !engine_add;
+    assign engine_last    = quick_mode ? engine_iter == 5'd1 : engine_iter == 5'd16;
+    assign engine_write   = engine_add && engine_last;
+    assign engine_address = {engine_channel, engine_add};
+
+    always_ff @(posedge clk) begin
+        if (rst)              engine_add <= 1'b0;
+        else if (step_start)  engine_add <= quick_start;
+        else                  engine_add <= engine_active && !(engine_add && engine_last);
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            step_bits    <= '0;
-            step_carry   <= 1'b0;
-            serial_count <= '0;
-            serial_busy  <= 1'b0;
-        end else if (started) begin
-            step_bits    <= step;
-            step_carry   <= 1'b0;
-            serial_count <= '0;
-            serial_busy  <= 1'b1;
-        end else if (serial_busy) begin
-            step_bits    <= step_bits >> 1;
-            step_carry   <= (step_bits[0] && three_bit) || (step_bits[0] && step_carry) ||
-                            (three_bit && step_carry);
-            serial_count <= serial_count + 1'b1;
-            if (serial_count == 5'd31) serial_busy <= 1'b0;
-        end
-    end
-
-    logic [3:0][31:0] phase_acc;
-    logic [3:0][31:0] step_hold;
-    logic [3:0][32:0] phase_sum;
-    logic [3:0][25:0] phase_current;
-    logic [3:0][25:0] phase_next;
-
-    for (genvar c = 0; c < 4; c++) begin : g_phase
-        assign phase_sum[c] = {1'b0, phase_acc[c]} + {1'b0, multiplier_bit ? step_hold[c] : 32'h0};
-
-        always_ff @(posedge clk) begin
-            if (rst) begin
-                phase_acc[c]     <= '0;
-                step_hold[c]     <= '0;
-                phase_current[c] <= '0;
-                phase_next[c]    <= '0;
-            end else begin
-                if (started || !serial_busy) begin
-                    phase_acc[c] <= phase0[c];
-                    step_hold[c] <= phase_step[c];
-                end else begin
-                    phase_acc[c] <= phase_sum[c][32:1];
-                end
-                if (serial_busy && !started && serial_count >= 5'd6)
-                    phase_next[c] <= {phase_sum[c][0], phase_next[c][25:1]};
-                if (started && !keep_current)
-                    phase_current[c] <= take_sum ? phase_sum[c][31:6] : phase_next[c];
+            quick_mode     <= 1'b0;
+            regular_mode   <= 1'b0;
+            engine_channel <= '0;
+            engine_iter    <= '0;
+        end else if (step_start) begin
+            quick_mode     <= quick_start;
+            regular_mode   <= !quick_start;
+            engine_channel <= '0;
+            engine_iter    <= quick_start ? 5'd1 : 5'd0;
+        end else if (engine_active) begin
+            engine_iter <= engine_last ? 5'd0 : engine_iter + 1'b1;
+            if (engine_last) engine_channel <= engine_channel + 1'b1;
+            if (engine_last && engine_channel == 2'd3) begin
+                quick_mode   <= 1'b0;
+                regular_mode <= quick_mode;
             end
         end
     end
 
     // ------------------------------------------------------------------------
-    // Tables
+    // Booth digits of n+3
     // ------------------------------------------------------------------------
 
-    // Each table has one read port, so the table stays in one DP16KD. The
-    // lookup owns it in cycle 2, and a host read that meets that cycle is
-    // answered one cycle later.
-    logic [3:0][31:0] table_value;
-    logic [3:0][31:0] read_gated;
+    // Digit k is formed in the cycle before addition k from bits 2k+1 and 2k
+    // of n+3, which a serial adder forms from the step number, and bit 2k-1.
+    logic [1:0] step_pair;
+    logic [2:0] pair_sum;
+    logic       pair_carry;
+    logic       previous_bit;
+    logic       first_digit;
+    logic       next_valid;
+    logic       digit_one;
+    logic       digit_two;
+    logic       digit_negative;
+    logic       channel_phase0_valid;
 
-    assign lookup_cycle = cycle_count == 7'd2;
+    assign first_digit = engine_load;
+    assign step_pair   = step[{engine_iter[3:0], 1'b0} +: 2];
+    assign pair_sum    = {1'b0, step_pair} + (first_digit ? 3'd3 : {2'b00, pair_carry});
+    assign next_valid  = step_valid[engine_channel];
 
-    for (genvar c = 0; c < 4; c++) begin : g_table
-        logic [31:0] memory [512];
-        logic [8:0]  read_address;
-        logic [31:0] read_q;
+    assign channel_phase0_valid = phase0_valid[engine_channel];
 
-        assign read_address = lookup_cycle ? phase_current[c][25:17] : offset[8:0];
+    always_ff @(posedge clk) begin
+        pair_carry   <= pair_sum[2];
+        previous_bit <= pair_sum[1];
 
-        always_ff @(posedge clk) begin
-            if (req && we && table_hit && channel == c) memory[offset[8:0]] <= wdata;
+        if (!next_valid) begin
+            digit_one      <= 1'b0;
+            digit_two      <= 1'b0;
+            digit_negative <= 1'b0;
+        end else if (quick_start || quick_mode) begin
+            digit_one      <= 1'b1;
+            digit_two      <= 1'b0;
+            digit_negative <= 1'b0;
+        end else begin
+            digit_one      <= pair_sum[0] ^ (previous_bit && !first_digit);
+            digit_two      <= (pair_sum[1] && !pair_sum[0] && !(previous_bit && !first_digit)) ||
+                              (!pair_sum[1] && pair_sum[0] && previous_bit && !first_digit);
+            digit_negative <= pair_sum[1];
         end
-
-        always_ff @(posedge clk) begin
-            read_q <= memory[read_address];
-        end
-
-        always_ff @(posedge clk) begin
-            if (rst)                      table_value[c] <= '0;
-            else if (cycle_count == 7'd3) table_value[c] <= read_q;
-        end
-
-        assign read_gated[c] = (ack && table_read && read_channel == c) ? read_q : 32'h0;
     end
 
-    assign table_q = read_gated[0] | read_gated[1] | read_gated[2] | read_gated[3];
+    // ------------------------------------------------------------------------
+    // Accumulator
+    // ------------------------------------------------------------------------
+
+    logic [31:0] accumulator;
+    logic [31:0] operand;
+    logic [31:0] sum;
+    logic [23:0] phase_bits;
+
+    assign operand = (digit_one ? engine_word : digit_two ? {engine_word[30:0], 1'b0} : 32'h0) ^
+                     {32{digit_negative}};
+    assign sum     = accumulator + operand + 32'(digit_negative);
+
+    always_ff @(posedge clk) begin
+        if (engine_load) accumulator <= channel_phase0_valid ? engine_word : 32'h0;
+        else             accumulator <= {2'b00, sum[31:2]};
+        phase_bits <= {sum[1:0], phase_bits[23:2]};
+    end
+
+    // ------------------------------------------------------------------------
+    // Phase slots
+    // ------------------------------------------------------------------------
+
+    logic [25:0] phase_slot [8];
+    logic [2:0]  write_slot;
+    logic [25:0] write_phase;
+    logic [25:0] angle_phase;
+
+    assign write_slot  = {quick_mode ? slot : !slot, engine_channel};
+    assign write_phase = quick_mode ? sum[31:6] : {sum[1:0], phase_bits};
+
+    always_ff @(posedge clk) begin
+        if (engine_write) phase_slot[write_slot] <= write_phase;
+    end
 
     // ------------------------------------------------------------------------
     // CORDIC, shared by the four channels
@@ -355,16 +426,12 @@ module source_gen (
     logic [1:0]                load_channel;
     logic                      load;
 
-    // Iteration 0 has y = 0 and z0 >= 0, so it always rotates down and
-    // takes z0 - ATAN[0] from the phase directly. The angle is therefore
-    // read one cycle after the load, when a new phase of channel 0 has
-    // reached its register.
-    logic [25:0] angle_phase;
-
+    // Iteration 0 has y = 0 and z0 >= 0, so it always rotates down and takes
+    // z0 - ATAN[0] from the phase directly. The phase is read in that cycle.
     assign cordic_step = cordic_busy && cordic_iter != 5'd20;
     assign cordic_done = cordic_busy && cordic_iter == 5'd20;
     assign rotate_down = cordic_iter == 5'd0 || !z[Z_BITS-1];
-    assign angle_phase = phase_current[cordic_channel];
+    assign angle_phase = phase_slot[{slot, cordic_channel}];
 
     // The shifts are kept apart from the inversion, which is unsigned and
     // would turn them into logical shifts.
@@ -392,31 +459,48 @@ module source_gen (
         end
     end
 
+    logic        lookup;
+    logic        visit;
+    logic [1:0]  visit_mode;
     logic [23:0] amp_word;
+    logic [7:0]  load_exponent;
+    logic [7:0]  convert_exponent;
 
     assign load         = first_load || next_load;
     assign load_channel = first_load ? 2'd0 : cordic_channel + 1'b1;
-    assign amp_word     = shadow_valid[{load_channel, 3'd4}] ? amp_memory[load_channel] : 24'h0;
+    assign lookup       = cordic_busy && cordic_iter == 5'd2;
+    assign visit        = cordic_busy && cordic_iter == 5'd3;
+    assign amp_word     = amp_valid[load_channel] ? host_word[23:0] : 24'h0;
+
+    always_comb begin
+        if (load)       host_address = {load_channel, FIELD_AMP};
+        else if (lookup) host_address = {cordic_channel, FIELD_VALUE};
+        else            host_address = {channel, host_field};
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            x               <= '0;
-            z               <= '0;
-            quadrant        <= '0;
-            cordic_channel  <= '0;
-            cordic_iter     <= '0;
-            cordic_busy     <= 1'b0;
-            convert_start   <= 1'b0;
-            convert_channel <= '0;
+            x                <= '0;
+            z                <= '0;
+            quadrant         <= '0;
+            cordic_channel   <= '0;
+            cordic_iter      <= '0;
+            cordic_busy      <= 1'b0;
+            convert_start    <= 1'b0;
+            convert_channel  <= '0;
+            load_exponent    <= '0;
+            convert_exponent <= '0;
         end else begin
             convert_start <= cordic_done;
             if (cordic_done) begin
-                convert_channel <= cordic_channel;
+                convert_channel  <= cordic_channel;
+                convert_exponent <= load_exponent;
                 if (cordic_channel == 2'd3) cordic_busy <= 1'b0;
             end
 
             if (load) begin
                 x              <= XY_BITS'(amp_word);
+                load_exponent  <= exponent_valid[load_channel] ? host_word[31:24] : 8'h0;
                 cordic_channel <= load_channel;
                 cordic_iter    <= '0;
                 cordic_busy    <= 1'b1;
@@ -438,22 +522,31 @@ module source_gen (
         else if (cordic_step) y <= y + dy + XY_BITS'(!rotate_down);
     end
 
-    // Result captured before the next load overwrites x and y. The output
-    // is x or y, negated in quadrants 2 and 3, so its magnitude needs only
-    // one negation.
+    // Result captured before the next load overwrites x and y. The output is
+    // x or y, negated in quadrants 2 and 3, so its magnitude needs only one
+    // negation. A magnitude of 2^24 or more has one bit below the binary32
+    // significand, and the same adder rounds it to nearest even by adding 2
+    // when the two low bits of the magnitude are both set. The sum can reach
+    // 2^25 + 1, so 26 bits are kept.
     logic signed [XY_BITS-1:0] selected;
+    logic                      selected_negative;
+    logic [XY_BITS-1:0]        inverted;
+    logic                      round_up;
     logic                      result_negative;
-    logic [24:0]               result_magnitude;
+    logic [25:0]               result_magnitude;
 
-    assign selected = quadrant[0] ? x : y;
+    assign selected          = quadrant[0] ? x : y;
+    assign selected_negative = selected[XY_BITS-1];
+    assign inverted          = selected ^ {XY_BITS{selected_negative}};
+    assign round_up          = inverted[24] && selected[0] && (selected[1] ^ (selected_negative && selected[0]));
 
     always_ff @(posedge clk) begin
         if (rst) begin
             result_negative  <= 1'b0;
             result_magnitude <= '0;
         end else if (cordic_done) begin
-            result_negative  <= selected[XY_BITS-1] ^ quadrant[1];
-            result_magnitude <= 25'((selected ^ {XY_BITS{selected[XY_BITS-1]}}) + XY_BITS'(selected[XY_BITS-1]));
+            result_negative  <= selected_negative ^ quadrant[1];
+            result_magnitude <= inverted + {24'h0, round_up, selected_negative};
         end
     end
 
@@ -461,24 +554,17 @@ module source_gen (
     // Integer to binary32, one rounding
     // ------------------------------------------------------------------------
 
-    logic [3:0][31:0] sine_value;
-    logic [31:0]      converted;
-    logic [7:0]  exponent_word;
-
-    assign exponent_word = shadow_valid[{convert_channel, 3'd5}] ? exponent_memory[convert_channel] : 8'h0;
-
+    // The converter output is +0 outside the cycle of its result
     source_convert u_convert (
         .clk       (clk),
         .rst       (rst),
         .start     (convert_start),
         .negative  (result_negative),
         .magnitude (result_magnitude),
-        .exponent  (exponent_word),
+        .exponent  (convert_exponent),
         .result    (converted)
     );
 
-    // The converter takes two cycles, so the last channel is written at the
-    // end of cycle 88, in time for the output register at the end of cycle 89.
     logic [1:0] convert_done;
     logic [1:0] done_channel;
     logic [1:0] write_channel;
@@ -495,28 +581,81 @@ module source_gen (
         end
     end
 
-    for (genvar c = 0; c < 4; c++) begin : g_sine
-        always_ff @(posedge clk) begin
-            if (rst)                                       sine_value[c] <= '0;
-            else if (convert_done[1] && write_channel == c) sine_value[c] <= converted;
-        end
+    // ------------------------------------------------------------------------
+    // Tables
+    // ------------------------------------------------------------------------
+
+    // The four tables form one 2048-word memory, which maps to four DP16KD
+    // of 2048 x 9, each holding one byte of every entry. A cycle without a
+    // read clears the output register, so the read data can be merged into
+    // the value bus with an OR and is seen only in the cycle after its read.
+    logic        host_table_read;
+    logic        table_enable;
+    logic [10:0] table_address;
+    logic [31:0] table_memory [2048];
+
+    assign engine_busy     = load || lookup || convert_done[0];
+    assign host_table_read = read_serve && table_hit;
+    assign table_enable    = lookup ? mode[cordic_channel] == MODE_TABLE : host_table_read;
+    assign table_address   = lookup ? {cordic_channel, angle_phase[25:17]} : {channel, offset[8:0]};
+
+    always_ff @(posedge clk) begin
+        if (req && we && table_hit) table_memory[{channel, offset[8:0]}] <= wdata;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!table_enable) table_q <= '0;
+        else               table_q <= table_memory[table_address];
     end
 
     // ------------------------------------------------------------------------
-    // Output register
+    // Value bus and output registers
     // ------------------------------------------------------------------------
 
-    // Loaded at the end of cycle 89, so src(n+1) is in place from cycle 0 of
-    // step n, where a pass term may already read it. MODE_OFF clears the
-    // word through the flop reset, and mode bit 1 then picks a waveform
-    // (2 sine, 3 table) over VALUE.
+    // A channel's MODE is read once, in its lookup cycle. In the next cycle
+    // the channel's word takes VALUE, its table entry or +0, and a sine
+    // replaces it when its conversion is done.
+    logic [3:0]  sine_mode;
+    logic [31:0] value_bus;
+    logic [3:0][31:0] next_value;
+    logic        output_load;
+
+    always_ff @(posedge clk) begin
+        if (rst) visit_mode <= '0;
+        else if (lookup) visit_mode <= mode[cordic_channel];
+    end
+
+    assign dc_lookup = lookup && mode[cordic_channel] == MODE_DC && value_valid[cordic_channel];
+    assign value_bus = rdata;
+
     for (genvar c = 0; c < 4; c++) begin : g_output
+        logic visit_write;
+        logic sine_write;
+
+        assign visit_write = visit && cordic_channel == c;
+        assign sine_write  = convert_done[1] && write_channel == c && sine_mode[c];
+
         always_ff @(posedge clk) begin
-            if (rst || (cycle_count == 7'd89 && mode[c] == MODE_OFF))
-                src_out[32*c +: 32] <= '0;
-            else if (cycle_count == 7'd89)
-                src_out[32*c +: 32] <= mode[c][1] ? (mode[c][0] ? table_value[c] : sine_value[c]) : value[c];
+            if (rst) begin
+                sine_mode[c]  <= 1'b0;
+                next_value[c] <= '0;
+            end else begin
+                if (visit_write) sine_mode[c] <= visit_mode == MODE_SINE;
+                if (visit_write || sine_write) next_value[c] <= value_bus;
+            end
         end
+    end
+
+    // Loaded at the end of cycle 89, one cycle after the last conversion, so
+    // src(n+1) is in place from cycle 0 of step n.
+    always_ff @(posedge clk) begin
+        if (rst) output_load <= 1'b0;
+        else     output_load <= convert_done[1] && write_channel == 2'd3;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst)              src_out <= '0;
+        else if (output_load) src_out <= next_value;
     end
 
 endmodule

@@ -87,7 +87,7 @@ def main():
     # Each configuration runs steps 0-5, stops, restarts without CLEAR for
     # steps 6-8, then ends. The next one begins with CLEAR.
     writes, steps = [], []
-    for config in range(10):
+    for config in range(11):
         modes = [2, 2, 2, 2] if config < 3 or config >= 8 else [rng.randint(0, 3) for _ in range(4)]
         channels = [random_channel(rng, mode) for mode in modes]
 
@@ -105,6 +105,19 @@ def main():
                     if rotated and -128 <= exponent <= 127:
                         break
                 channel["amp_exp"] = exponent & 0xFF
+
+        # Full amplitude near the peak, where the CORDIC result reaches 2^24 and
+        # its last bit is rounded away, with both low bits set
+        if config == 10:
+            for channel in channels:
+                channel["step"] = 0
+                channel["amp"] = rng.randint(0xF00000, 0xFFFFFF)
+                while True:
+                    channel["phase0"] = rng.getrandbits(32)
+                    rotated = abs(cordic(channel["amp"], (channel["phase0"] >> 6) & 0xFFFFFF, channel["phase0"] >> 30))
+                    if rotated >= 1 << 24 and rotated & 3 == 3:
+                        break
+                channel["amp_exp"] = rng.randint(-20, 0) & 0xFF
 
         for c, channel in enumerate(channels):
             base = c * 0x400

@@ -31,6 +31,14 @@ module tb_source;
     int passed = 0;
     int failed = 0;
 
+    // Holds k during cycle k of the step, from cycle 1 on
+    logic [6:0] cycle_count = 7'd127;
+
+    always @(posedge clk) begin
+        if (step_start)                 cycle_count <= 7'd1;
+        else if (cycle_count != 7'd127) cycle_count <= cycle_count + 1'b1;
+    end
+
     task automatic check(input logic condition, input string text);
         if (condition) passed++;
         else begin
@@ -66,8 +74,9 @@ module tb_source;
     // Step timebase
     // ------------------------------------------------------------------------
 
-    // A table read is issued in cycle 2 of every step, where the lookup holds
-    // the read port.
+    // A table read is issued in one of cycles 2 to 6 of every step, which
+    // covers cycles where a lookup holds the read port. Every read must be
+    // answered within three cycles.
     logic [31:0] table_shadow [4096];
     logic        table_known  [4096];
 
@@ -77,6 +86,7 @@ module tb_source;
         logic        error;
         int          cycles;
         int          entry;
+        logic [6:0]  late;
 
         @(posedge clk);
         step_start <= 1'b1;
@@ -94,10 +104,10 @@ module tb_source;
             end
         end
 
-        // Table read presented in cycle 2
+        // Table read presented in cycle 2 to 6
         entry = ($urandom % 4) * 1024 + 512 + $urandom % 512;
         if (table_known[entry]) begin
-            @(posedge clk);
+            repeat (1 + $urandom % 5) @(posedge clk);
             req  <= 1'b1;
             we   <= 1'b0;
             addr <= 12'(entry);
@@ -109,11 +119,14 @@ module tb_source;
                 cycles++;
             end
             read = rdata;
-            check(!err && read == table_shadow[entry] && cycles == 3,
+            check(!err && read == table_shadow[entry] && cycles <= 3,
                   $sformatf("table %03h read %h in %0d cycles, wrote %h", entry, read, cycles, table_shadow[entry]));
         end
 
-        while (u_dut.cycle_count != 7'd89) @(posedge clk);
+        // Late in the step the value is still in place. A table read in
+        // cycles 85 to 87 meets the cycle before the last sine result.
+        late = 7'd84 + 7'($urandom % 3);
+        while (cycle_count != late) @(posedge clk);
         if (checked) begin
             for (int c = 0; c < 4; c++) begin
                 check(src_out[32*c +: 32] == expected[32*c +: 32],
@@ -121,6 +134,14 @@ module tb_source;
                                 config_index, number, c, src_out[32*c +: 32], expected[32*c +: 32]));
             end
         end
+
+        entry = ($urandom % 4) * 1024 + 512 + $urandom % 512;
+        if (table_known[entry]) begin
+            access(1'b0, 12'(entry), 32'h0, read, error, cycles);
+            check(!error && read == table_shadow[entry] && cycles <= 3,
+                  $sformatf("late table %03h read %h in %0d cycles, wrote %h", entry, read, cycles, table_shadow[entry]));
+        end
+        while (cycle_count < 7'd90) @(posedge clk);
     endtask
 
     // ------------------------------------------------------------------------
