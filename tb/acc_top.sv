@@ -60,12 +60,12 @@ module acc_top (
     // Tile buses
     // ------------------------------------------------------------------------
 
-    logic [11:0] j_request [2];
-    logic [35:0] a_request [2];
-    logic [35:0] b_request [2];
+    logic [4:0] j_request [2];
+    logic [6:0] a_request [2];
+    logic [6:0] b_request [2];
 
-    logic [11:0] j_select;
-    logic [35:0] a_select, b_select;
+    logic [4:0]  j_select;
+    logic [6:0]  a_select, b_select;
     logic [31:0] j_next, a_next, b_next;
     logic [31:0] j_bus, a_bus, b_bus;
 
@@ -76,15 +76,9 @@ module acc_top (
     end
 
     always_comb begin
-        j_next = '0;
-        a_next = '0;
-        b_next = '0;
-        for (int n = 0; n < 12; n++)
-            j_next |= {32{j_select[n]}} & j_values[n];
-        for (int k = 0; k < 36; k++) begin
-            a_next |= {32{a_select[k]}} & bus_values[k];
-            b_next |= {32{b_select[k]}} & bus_values[k];
-        end
+        j_next = j_select[4] ? j_values[j_select[3:0]] : 32'd0;
+        a_next = a_select[6] ? bus_values[a_select[5:0]] : 32'd0;
+        b_next = b_select[6] ? bus_values[b_select[5:0]] : 32'd0;
     end
 
     always_ff @(posedge clk) begin

@@ -40,8 +40,10 @@ module acc_loop (
     // Bank and frame table
     // ------------------------------------------------------------------------
 
-    // Both are read at two addresses, so each is built twice in LUT RAM.
+    // The loop reads the bank from LUT RAM. The readout reads its own copy in
+    // block RAM, and the frame table is built twice in LUT RAM.
     (* ram_style = "distributed" *) logic [69:0] bank [16];
+    (* ram_style = "block", no_rw_check *) logic [69:0] bank_copy [16];
     (* ram_style = "distributed" *) logic [9:0]  frame_mem [16];
     logic [15:0] filled;
 
@@ -50,8 +52,28 @@ module acc_loop (
             frame_mem[frame_addr] <= frame_data;
 
     assign frame_rdata = frame_mem[frame_raddr];
-    assign read_frame  = frame_mem[read_addr];
-    assign read_value  = filled[read_addr] ? bank[read_addr] : 70'd0;
+
+    // ------------------------------------------------------------------------
+    // Readout port
+    // ------------------------------------------------------------------------
+
+    // The copy is addressed in the readout's R1 cycle, a cycle ahead of the
+    // bank read, because the block RAM clock-to-out of about 4 ns leaves no
+    // room for the R3 adder. A sum written at that same edge is missing from
+    // the block RAM output, so it is taken from the loop register instead.
+    logic [3:0]  copy_addr;
+    logic [69:0] copy_rdata;
+    logic        copy_bypass;
+    logic [69:0] loop_value;
+
+    always_ff @(posedge clk) begin
+        copy_rdata  <= bank_copy[read_addr];
+        copy_addr   <= read_addr;
+        copy_bypass <= add_valid && add_target == read_addr;
+    end
+
+    assign read_frame = frame_mem[copy_addr];
+    assign read_value = !filled[copy_addr] ? 70'd0 : copy_bypass ? loop_value : copy_rdata;
 
     // ------------------------------------------------------------------------
     // Term sum and bank read
@@ -91,7 +113,7 @@ module acc_loop (
 
     // A sum into the accumulator of the previous cycle takes the loop
     // register, because the bank read above missed that write.
-    logic [69:0] loop_value, operand;
+    logic [69:0] operand;
 
     always_comb begin
         operand = (add_use_loop ? loop_value : add_bank) ^ {70{add_negate}};
@@ -100,8 +122,9 @@ module acc_loop (
 
     always_ff @(posedge clk)
         if (add_valid) begin
-            loop_value        <= add_sum;
-            bank[add_target]  <= add_sum;
+            loop_value            <= add_sum;
+            bank[add_target]      <= add_sum;
+            bank_copy[add_target] <= add_sum;
         end
 
     always_ff @(posedge clk)

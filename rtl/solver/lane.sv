@@ -11,9 +11,9 @@ module lane (
     input  logic              issue_active,
     input  logic [10:0]       state_base,
 
-    output logic [11:0]       j_request,
-    output logic [35:0]       a_request,
-    output logic [35:0]       b_request,
+    output logic [4:0]        j_request,
+    output logic [6:0]        a_request,
+    output logic [6:0]        b_request,
     input  logic [31:0]       j_bus,
     input  logic [31:0]       a_bus,
     input  logic [31:0]       b_bus,
@@ -85,17 +85,17 @@ module lane (
             default:    w_take_acc = 4'd4 + w_ro_index;
         endcase
 
-    // Bus requests
+    // Bus requests, {valid, index}
     always_comb begin
         j_request = '0;
         a_request = '0;
         b_request = '0;
         if (w_p1_kind == 2'd1 && w_p1_vector < 4'd12)
-            j_request[w_p1_vector] = 1'b1;
+            j_request = {1'b1, w_p1_vector};
         if (w_p1_kind == 2'd3 && w_p1_index < 6'd36)
-            a_request[w_p1_index] = 1'b1;
+            a_request = {1'b1, w_p1_index};
         if (w_p2_kind == 2'd1 && w_p2_index < 6'd36)
-            b_request[w_p2_index] = 1'b1;
+            b_request = {1'b1, w_p2_index};
     end
 
     logic [1:0]  s0_p1_kind, s0_p2_kind, s0_op;

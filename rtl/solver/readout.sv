@@ -111,9 +111,10 @@ module readout (
     logic [9:0]  r3_frame;
     logic [47:0] r3_residual;
 
-    // A residual is written at the edge that ends c+7, so a second readout
-    // of the same accumulator sees it only when issued at c+6 or later.
-    assign read_addr = r2_req.acc;
+    // The bank copies in block RAM take their address in R1. A residual is
+    // written at the edge that ends c+7, so a second readout of the same
+    // accumulator sees it only when issued at c+6 or later.
+    assign read_addr = r1_req.acc;
     assign rem_raddr = {r2_req.lane, r2_req.acc};
 
     always_ff @(posedge clk) begin
@@ -195,7 +196,9 @@ module readout (
     // The window holds the 23 fraction bits and the round bit, and the leading
     // one sits just above it. Below the ones' complement sit 24 copies of the
     // sign, so that a negative V below 2^24 comes out exact once the carry of
-    // R6 is added.
+    // R6 is added. The complement is taken after the shift on the 24 window
+    // bits only. The lead is at most 69, so no bit from above the sum reaches
+    // the window.
     logic        r5_sign;
     logic [93:0] shifted;
     logic [8:0]  group_at, group_above;
@@ -206,7 +209,7 @@ module readout (
 
     always_comb begin
         r5_sign = r5_sum[70];
-        shifted = {r5_sum[69:0] ^ {70{r5_sign}}, {24{r5_sign}}};
+        shifted = {r5_sum[69:0], 24'd0};
         for (int k = 6; k >= 0; k--)
             if (r5_lead[k])
                 shifted = shifted >> (1 << k);
@@ -238,7 +241,7 @@ module readout (
     logic        r6_high, r6_high_up, r6_low, r6_low_up;
 
     always_ff @(posedge clk) begin
-        r6_window     <= shifted[23:0];
+        r6_window     <= shifted[23:0] ^ {24{r5_sign}};
         r6_below_zero <= below_zero;
         r6_sign       <= r5_sign;
         r6_value      <= r5_sum[45:0];

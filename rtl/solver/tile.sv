@@ -199,22 +199,23 @@ module tile (
     // ------------------------------------------------------------------------
 
     // Every lane that uses a bus in a cycle names the same index, so the
-    // one-hot requests are merged with an OR and the bus is selected once
-    // per tile. Each pair keeps LUT RAM copies of its own J and Ih results
-    // (one Ih copy per bus), so only a pair and source select remains.
+    // {valid, index} requests are merged with an OR and the bus is selected
+    // once per tile. Each pair keeps LUT RAM copies of its own J and Ih
+    // results (one Ih copy per bus), so only a pair and source select
+    // remains.
     logic        res_valid [3];
     logic        res_lane  [3];
     logic [2:0]  res_kind  [3];
     logic [3:0]  res_index [3];
     logic [31:0] res_data  [3];
 
-    logic [11:0] j_request [6];
-    logic [35:0] a_request [6];
-    logic [35:0] b_request [6];
+    logic [4:0] j_request [6];
+    logic [6:0] a_request [6];
+    logic [6:0] b_request [6];
 
-    logic [11:0] j_merged, j_select;
-    logic [35:0] a_merged, a_select, b_merged, b_select;
-    logic [31:0] j_next, a_next, b_next;
+    logic [4:0]  j_merged, j_select;
+    logic [6:0]  a_merged, a_select, b_merged, b_select;
+    logic [31:0] j_next;
     logic [31:0] j_bus, a_bus, b_bus;
 
     always_comb begin
@@ -234,29 +235,12 @@ module tile (
         b_select <= b_merged;
     end
 
-    // Each pair encodes only its own ten request bits, so the address of its
-    // Ih copies stays local to the pair. Request 0 gives address 0 and needs
-    // no term.
-    function automatic logic [3:0] slot_addr(input logic [9:1] request);
-        logic [4:1] slot;
-        slot = request[4:1] | request[9:6];
-        return {request[9:5] != 5'd0, slot[4], slot[2] || slot[3], slot[1] || slot[3]};
-    endfunction
-
     // J copies
-    logic [2:0]  j_pair;
     logic [1:0]  j_addr;
     logic [31:0] j_copy [3];
     logic [3:0]  j_written [3];
 
-    always_comb begin
-        j_addr = '0;
-        for (int m = 0; m < 3; m++)
-            j_pair[m] = j_select[4*m +: 4] != 4'd0;
-        for (int n = 0; n < 12; n++)
-            if (j_select[n])
-                j_addr |= 2'(n % 4);
-    end
+    assign j_addr = j_select[1:0];
 
     for (genvar m = 0; m < 3; m++) begin : g_j_copy
         (* ram_style = "distributed" *) logic [31:0] j_mem [4];
@@ -276,13 +260,16 @@ module tile (
             else if (j_we)
                 j_written[m][j_waddr] <= 1'b1;
 
-        assign j_copy[m] = j_written[m][j_addr] ? j_mem[j_addr] : 32'd0;
+        assign j_copy[m] = j_select[4] && j_select[3:2] == 2'(m) && j_written[m][j_addr]
+                           ? j_mem[j_addr] : 32'd0;
     end
 
     logic [31:0] a_ih [3];
     logic [31:0] b_ih [3];
     logic [15:0] ih_written [3];
 
+    // Bus index 10m + r is kept by pair m at address r, which is slot r of
+    // lane 2m for r < 5 and slot r - 5 of lane 2m+1 above.
     for (genvar m = 0; m < 3; m++) begin : g_ih_copy
         (* ram_style = "distributed" *) logic [31:0] a_mem [16];
         (* ram_style = "distributed" *) logic [31:0] b_mem [16];
@@ -290,7 +277,7 @@ module tile (
         logic [3:0] ih_addr;
 
         assign ih_we   = res_valid[m] && res_kind[m] == KIND_HISTORY && res_index[m] < 4'd5;
-        assign ih_addr = {res_lane[m], res_index[m][2:0]};
+        assign ih_addr = res_lane[m] ? res_index[m] + 4'd5 : res_index[m];
 
         always_ff @(posedge clk)
             if (ih_we) begin
@@ -304,37 +291,40 @@ module tile (
             else if (ih_we)
                 ih_written[m][ih_addr] <= 1'b1;
 
+        logic [5:0] a_local, b_local;
         logic [3:0] a_addr, b_addr;
         logic       a_taken, b_taken;
 
-        assign a_addr  = slot_addr(a_select[10*m + 1 +: 9]);
-        assign b_addr  = slot_addr(b_select[10*m + 1 +: 9]);
-        assign a_taken = a_select[10*m +: 10] != 10'd0 && ih_written[m][a_addr];
-        assign b_taken = b_select[10*m +: 10] != 10'd0 && ih_written[m][b_addr];
-        assign a_ih[m] = a_taken ? a_mem[a_addr] : 32'd0;
-        assign b_ih[m] = b_taken ? b_mem[b_addr] : 32'd0;
+        assign a_local = a_select[5:0] - 6'(10 * m);
+        assign b_local = b_select[5:0] - 6'(10 * m);
+        assign a_addr  = a_local[3:0];
+        assign b_addr  = b_local[3:0];
+        assign a_taken = a_select[6] && a_local < 6'd10 && ih_written[m][a_addr];
+        assign b_taken = b_select[6] && b_local < 6'd10 && ih_written[m][b_addr];
+
+        always_ff @(posedge clk) begin
+            a_ih[m] <= a_taken ? a_mem[a_addr] : 32'd0;
+            b_ih[m] <= b_taken ? b_mem[b_addr] : 32'd0;
+        end
+    end
+
+    // Buses A and B are registered per pair and per source, and merged after
+    // the register, so that the long route to the lanes starts from one LUT.
+    logic [31:0] a_source, b_source;
+
+    always_ff @(posedge clk) begin
+        a_source <= (a_select[6] && a_select[5:2] == 4'b1000) ? src_value[a_select[1:0]] : 32'd0;
+        b_source <= (b_select[6] && b_select[5:2] == 4'b1000) ? src_value[b_select[1:0]] : 32'd0;
     end
 
     always_comb begin
-        j_next = '0;
-        a_next = '0;
-        b_next = '0;
-        for (int m = 0; m < 3; m++) begin
-            j_next |= {32{j_pair[m]}} & j_copy[m];
-            a_next |= a_ih[m];
-            b_next |= b_ih[m];
-        end
-        for (int c = 0; c < 4; c++) begin
-            a_next |= {32{a_select[32 + c]}} & src_value[c];
-            b_next |= {32{b_select[32 + c]}} & src_value[c];
-        end
+        j_next = j_copy[0] | j_copy[1] | j_copy[2];
+        a_bus  = a_source | a_ih[0] | a_ih[1] | a_ih[2];
+        b_bus  = b_source | b_ih[0] | b_ih[1] | b_ih[2];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk)
         j_bus <= j_next;
-        a_bus <= a_next;
-        b_bus <= b_next;
-    end
 
     // ------------------------------------------------------------------------
     // Lanes
