@@ -20,28 +20,31 @@ step, grouped by the quantity that they build.
 ============================================  ===========  ======  ==================  ======
 Work                                          Port 1       Issues  Port 2              Issues
 ============================================  ===========  ======  ==================  ======
-Old-history, source and line-in terms         0-1, 26-41   18      0-1, 26-41, 53-76   42
+Source, old-history and line-in terms         0-1, 26-41   18      0-1, 26-41, 53-76   42
 v = Ginv J                                    2-25         24      none                0
--2Y v_p into L(n)                             42           1       none                0
-h u into P(n)                                 43-52        10      none                0
+-2Y v_p and -Ihl(n) into L(n)                 42           1       42                  1
+G u into i(n)                                 43-52        10      none                0
 -K v into J(n+1)                              53-76        24      none                0
-Total                                                      77                          42
+Second update into Ih(n+1)                    77-86        10      none                0
+Total                                                      87                          43
 ============================================  ===========  ======  ==================  ======
 
-Port 1 is idle in 13 cycles (77-89) and port 2 in 48 (2-25, 42-52 and
-77-89). A lane has 60 pass slots for its two rows, and the 53 of them up to
-cycle 69 can carry history terms, so a node joined to all 26 elements fits
-with 27 history slots left for the other node of its lane.
+Port 1 is idle in 3 cycles (87-89) and port 2 in 47 (2-25, 43-52 and
+77-89). A lane has 60 pass slots for its two rows, and the 56 of them from
+cycle 14 can carry history terms, so a node joined to all 26 elements fits
+with 30 history slots left for the other node of its lane.
 
 The two lanes of a pair share one readout pipeline. The even lane reads out
 at cycles 21 and 33 (v), 50 (L(n)), every second cycle from 52 to 60
-(i(n)) and from 62 to 70 (Ih(n+1)), and at 72 and 84 (J(n+1)). The odd lane
-reads out one cycle after each, so the pipeline
-takes 30 readouts per step and never two in one cycle. The ready and use
-margins of every value are those of the table in section 2.5. The smallest
-are 0 cycles (v row 1 of the odd lane at cycle 42, the line in at cycle 60
-and the second J row) and 2 cycles (state(n+1)), and the testbench asserts
-each of them.
+(i(n)), at 72 and 84 (J(n+1)) and at 86, 88, 0, 2 and 4 (Ih(n+1) of slots
+0 to 4, the last three in the first cycles of the next step). The odd lane
+reads out one cycle after each, so the pipeline takes 30 readouts per step
+and never two in one cycle. The ready and use margins of every value are
+those of the table in section 2.5. The smallest are 0 cycles (v row 1 of
+the odd lane at cycle 42, the line in at cycle 60 and the second J row),
+1 cycle (Ih(n) of the odd lane's slot 4 at cycle 14), 2 cycles (state(n+1))
+and 3 cycles (i(n) of the odd lane's slot 4 at the switch scan), and the
+testbench asserts each of them.
 
 The switch decision at cycle 86 uses the gate levels of the sample request
 at cycle 80. Their round trip through clk_gate and its bound are given in
@@ -135,82 +138,62 @@ side carries requests, block writes and acknowledgements only.
 ==============
 
 The estimate is built bottom-up from bit widths. An adder, a comparator or a
-two-way select costs one LUT4 per bit, an N-way select N/2 LUT4 per bit
-(with the PFU wide-function multiplexers), a barrel shifter one LUT4 per bit
-and stage, and a 16 x 4 distributed RAM (DPR16X4) the 6 LUT4 of its three
-slices. Logic then gets 50% for control, enables and mapping, because the
-first two synthesized solver units (pre_align and fp_mul) came out at 1.5 to
-1.9 times their bare bit count. The bare count is a lower bound.
+two-way select costs one LUT4 per bit, an N-way select N/2 LUT4 per bit, a
+barrel shifter one LUT4 per bit and stage, and a 16 x 4 distributed RAM
+(DPR16X4) six LUT sites after packing. Logic then gets 50% for control,
+enables and mapping. The measured figures are TRELLIS_COMB of out-of-context
+placement (runs/ooc/04-framed-tile.md).
 
-The following table gives one lane of a solver tile, with half of the
-readout pipeline that it shares with the other lane of its pair.
+The following table gives one lane of a solver tile with framed
+accumulation.
 
-=====================================================  =====  ========  =====  ====
-Item                                                   Bare   Estimate  FF     MULT
-=====================================================  =====  ========  =====  ====
-Multiplier back end (52-bit sum, round to 28 bits)     197    300       290    4
-Two pre-aligners (43-bit field, 45-bit negate)         434    650       140    0
-Add loop (three 5-way 66-bit selects, 3-input add)     554    830       100    0
-Bank, two read copies (36 DPR16X4), touched bits       236    246       16     0
-Remainder terms (10 DPR16X4)                           60     60        0      0
-Half readout (two term pre-aligns, merge, rounding)    1,177  1,770     450    0
-Operand selects and coefficient table (18 DPR16X4)     504    698       150    0
-Program sequencing                                     60     90        80     0
-Lane total                                             3,222  4,644     1,226  4
-=====================================================  =====  ========  =====  ====
+=====================================================  =====  ========  ========  =====  ======  ====
+Item                                                   Bare   Estimate  Measured  FF     DP16KD  MULT
+=====================================================  =====  ========  ========  =====  ======  ====
+Two operand aligners (36-bit field, 6 stages, RNE)     592    888                 300    0       0
+Product sum (four partials) and signs                  238    357                 260    0       4
+Add loop (negate or clear, 3-input 70-bit add)         210    315                 100    0       0
+Bank, loop copy (18 DPR16X4) and block RAM copy        178    213                 80     2       0
+Frame tables (6 DPR16X4)                               36     36                  0      0       0
+v select (12:1 of 32 bits) and bus operands            292    438                 200    0       0
+Program sequencing and coefficient reads               60     90                  430    5       0
+Lane total                                             1,606  2,337     1,676     1,370  7       4
+=====================================================  =====  ========  ========  =====  ======  ====
 
-Bus A, bus B and the J bus are shared by the six lanes of a tile, so their
-selects count once per tile. The following table gives the solver as a
-whole.
+A readout pipeline serves two lanes. It adds the 48-bit residual, finds the
+leading one of 71 bits, shifts and rounds to 24 bits and forms the residual
+from masks, about 520 LUT4 bare, 780 estimated and 1,017 measured with its
+residual store of 24 DPR16X4. A tile with six lanes, three readouts, the
+tile buses, the switch unit and the register map measures 16,091 with 42
+DP16KD and 24 MULT18X18D.
 
-=====================================================  =======  ========  ======  ======  ====
-Item                                                   Bare     Estimate  FF      DP16KD  MULT
-=====================================================  =======  ========  ======  ======  ====
-Six lanes                                              19,332   27,864    7,356   0       24
-Buses A and B (34:1) and J bus (12:1), 32 bits         1,280    1,920     96      0       0
-Switch decision (13:1 node selects, compare)           644      970       100     0       0
-Register slave and 36-bit load path                    300      450       250     0       0
-Probe select (52:1 of 32 bits)                         832      1,250     64      0       0
-Broadcast registers (90 words)                         60       90        2,880   0       0
-Inverses (18) and programs (6)                         0        0         0       24      0
-One tile                                               22,448   32,544    10,746  24      24
-Four tiles                                             89,792   130,176   42,984  96      96
-Line-in selects, probe and timebase in solver_core     1,660    2,490     882     0       0
-Solver                                                 91,452   132,666   43,866  96      96
-=====================================================  =======  ========  ======  ======  ====
+The following table gives the image per unit against the requirements and
+the device. The synthesized figures count LUT4 + 2 CCU2C + 4 DPR16X4 of the
+whole-image netlist (runs/synth/02-framed-image.md), and the units not yet
+built carry the requirements' figures.
 
-The following table gives the image per unit against the figures of the
-requirements and the device. The machine models are not defined yet, so
-their row carries the requirements' figures.
+================================  ===========  ======  ======  ====  ===========================
+Unit                              Synthesized  FF      DP16KD  MULT  Requirements (LUT/RAM/MULT)
+================================  ===========  ======  ======  ====  ===========================
+Solver (4 tiles, solver_core)     62,123       48,369  168     96    30,000 / 88 / 96
+Source generators (4)             5,214        2,654   16      0     5,200 / 4 / 0
+Gate capture                      702          475     0       0     2,000 / 2 / 0
+DAC mapper and bus                1,484        1,396   0       4     2,000 / 2 / 4
+Host port and register bus        2,268        2,816   2       0     3,500 / 8 / 0
+SDRAM capture and trigger         3,000        n/a     6       0     3,000 / 6 / 0
+Watchdog and flash update         1,500        n/a     2       0     1,500 / 2 / 0
+Shipping image                    76,291       n/a     194     100   47,200 / 112 / 100
+LFE5U-85F                         83,640       83,640  208     156
+================================  ===========  ======  ======  ====  ===========================
 
-================================  =======  ========  ======  ======  ====  ===========================
-Unit                              Bare     Estimate  FF      DP16KD  MULT  Requirements (LUT/RAM/MULT)
-================================  =======  ========  ======  ======  ====  ===========================
-Solver (4 tiles)                  91,452   132,666   43,866  96      96    30,000 / 88 / 96
-Source generators (4)             5,000    7,500     4,000   16      0     5,200 / 4 / 0
-Gate capture                      740      1,110     1,370   2       0     2,000 / 2 / 0
-DAC mapper                        830      1,240     830     0       4     2,000 / 2 / 4
-Host port and register bus        2,810    4,220     2,500   8       0     3,500 / 8 / 0
-SDRAM capture and trigger         1,630    2,440     1,500   4       0     3,000 / 6 / 0
-Watchdog and flash update         990      1,480     700     2       0     1,500 / 2 / 0
-Clocks, resets, system registers  300      450       300     0       0     none
-Shipping image                    103,752  151,106   55,066  128     100   47,200 / 112 / 100
-Machine models (2)                8,000    8,000     n/a     6       16    8,000 / 6 / 16
-With machine models               111,752  159,106   n/a     134     116   55,200 / 118 / 116
-LFE5U-85F                         83,640   83,640    83,640  208     156
-================================  =======  ========  ======  ======  ====  ===========================
-
-The shipping image needs 124% of the device LUT4 by bare count and 181% by
-estimate, and 134% and 190% with the machine models. Flip-flops (66%),
-DP16KD (62%, 64% with the machine models) and MULT18X18D (64%, 74%) fit.
-The solver is the difference. The requirements allow 7,500 LUT4 per tile,
-and the bottom-up figure is 22,448 to 32,544, mostly in the shared readouts,
-the pre-aligners and the add loops. For 85% use of the device (71,094 LUT4)
-with the other units as estimated, a lane would have to fit in about 1,310
-LUT4, or 1,861 by bare count. The source generators need 16 DP16KD instead
-of 4, because each of the 16 channels has its own 512-word table. The DAC
-mapper keeps its settings in distributed RAM and its code buffer in
-flip-flops, so it needs no DP16KD.
+The packed image without the two unbuilt units uses 76,938 TRELLIS_COMB
+(92%), so SDRAM capture and the flash update do not fit beside it at their
+requirements' figures, and the 8,000-LUT upgrade has no room. The solver is
+the difference. The requirements allow 7,500 LUTs per tile, and a tile
+measures 16,091, mostly in the six lanes (1,676 each) and the three readouts
+(1,017 each). The DP16KD count is near the device because each lane keeps
+the readout copy of its bank in two block RAMs, which costs less than the
+same copy in distributed RAM.
 
 11.6 Interface timing
 =====================

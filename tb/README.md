@@ -69,9 +69,9 @@ following table says where each one is used.
 | `solver_dac_hold_d` | DAC strobes while the bus is held |
 | `u_bridge_solver.req_toggle`, `u_bridge_gate.req_toggle` | no request toggle while held |
 | `hb_*` after the master select | bus accesses of the host link case |
-| lane `u_align`, `u_loop` (block_exp, a_valid, loop_sum), readout r4 and remainder write | unit test of the lane arithmetic |
+| lane add_valid, add_target, add_present, add_field, add_term, add_sum, readout r4_valid, r4_sum, rem_we, rem_waddr, rem_wdata | unit test of the lane arithmetic |
 
-`tb/acc_top.sv` wires one lane and its pair readout as the tile does, and
+`tb/acc_top.sv` wires both lanes of a pair and their readout as the tile does, and
 rebuilds the tile buses from value tables. It follows the tile's wiring by
 hand.
 

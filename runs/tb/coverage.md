@@ -1,10 +1,10 @@
 # Line coverage of rtl/
 
 `make coverage-tb` merged the Verilator line coverage of the 22 CI testbench runs on the
-tree of commit b1a21f1. The bar is 90%. Five files have no coverage points in the
+tree of commit a663b17. The bar is 90%. Five files have no coverage points in the
 merged data and are listed but not counted: qemt_resets.sv, pair_reset.sv,
 host_rgmii_io.sv, io_clock_out.sv and io_release.sv, and qemt_clocks.sv is
-replaced by the testbench clocks. host_tx.sv is lowest at 53% because the
+replaced by the testbench clocks. host_tx.sv is lowest at 53.0% because the
 capture and event frames are not built.
 
 ```
@@ -25,16 +25,16 @@ rtl/host/host_rx_parse.sv               178    175   98.3%
 rtl/host/host_tx.sv                     198    105   53.0%
 rtl/regbus/regbus_host.sv                83     79   95.2%
 rtl/regbus/regbus_solver.sv              88     85   96.6%
-rtl/solver/acc_loop.sv                   96     96  100.0%
-rtl/solver/fp_mul.sv                     66     66  100.0%
-rtl/solver/lane.sv                       97     97  100.0%
-rtl/solver/readout.sv                   287    280   97.6%
+rtl/solver/acc_loop.sv                   42     42  100.0%
+rtl/solver/lane.sv                      120    120  100.0%
+rtl/solver/operand_align.sv              31     31  100.0%
+rtl/solver/readout.sv                   129    129  100.0%
 rtl/solver/solver_core.sv                73     73  100.0%
 rtl/solver/switch_unit.sv               102     97   95.1%
-rtl/solver/term_align.sv                 28     28  100.0%
-rtl/solver/tile.sv                      182    169   92.9%
-rtl/source/source_convert.sv             50     47   94.0%
-rtl/source/source_gen.sv                201    179   89.1%
+rtl/solver/term_multiply.sv              10     10  100.0%
+rtl/solver/tile.sv                      201    189   94.0%
+rtl/source/source_convert.sv             39     39  100.0%
+rtl/source/source_gen.sv                222    200   90.1%
 rtl/top/io_bidir.sv                       1      1  100.0%
 rtl/top/qemt_top.sv                      15     15  100.0%
 rtl/clock/qemt_clocks.sv                  -      -    replaced by the testbench
@@ -43,6 +43,6 @@ rtl/common/pair_reset.sv                  -      -    not in the coverage data
 rtl/host/host_rgmii_io.sv                 -      -    not in the coverage data
 rtl/top/io_clock_out.sv                   -      -    not in the coverage data
 rtl/top/io_release.sv                     -      -    not in the coverage data
-total                                  2335   2169   92.9%
+total                                  2122   1967   92.7%
 22 runs merged, bar 90%
 ```
