@@ -176,11 +176,12 @@ full-top: $(TOP_SEED_REPORTS)
 	        || echo "seed $$seed: not met"; \
 	done
 	ecppack --compress $(TOP_BUILD)/seed$(TOP_SEED)/qemt_top.config $(TOP_BUILD)/qemt_top.bit
+	python3 scripts/placement_png.py $(TOP_BUILD)/seed$(TOP_SEED)/qemt_top.placed.json $(TOP_BUILD)/placement.png
 
 $(TOP_BUILD)/seed%/qemt_top.report.json: $(TOP_BUILD)/qemt_top.json $(TOP_LPF)
 	@mkdir -p $(@D)
 	-nextpnr-ecp5 $(TOP_DEVICE) --json $< --lpf $(TOP_LPF) --placer static --seed $* \
-	    --report $@ --detailed-timing-report \
+	    --report $@ --detailed-timing-report --write $(@D)/qemt_top.placed.json \
 	    --textcfg $(@D)/qemt_top.config -l $(@D)/qemt_top.pnr.log
 
 # ============================================================================
