@@ -34,6 +34,9 @@ static const uint32_t CONTROL_CLEAR = 1u << 1;
 static const uint32_t TILE_BASE     = 0x100000;
 static const uint32_t TILE_STRIDE   = 0x100000;
 static const uint32_t TILE_PROGRAM  = 0x30000;
+
+// Program word of tile 0, lane 0 at cycle 89, which the template leaves idle
+static const uint32_t IDLE_WORD     = TILE_BASE + TILE_PROGRAM + 2 * 89;
 static const uint32_t REG_FILTER    = 0x600000;
 static const uint32_t REG_LEVELS    = 0x600001;
 static const uint32_t REG_SDRAM     = 0x800000;
@@ -1350,7 +1353,7 @@ static int scenario_errors(Bench &bench)
     // Memory regions refuse writes while RUN is set, and the entry keeps
     // its value, which the trace comparison below shows. The program word is
     // idle in the image and the value would add a readout.
-    const uint32_t program = TILE_BASE + TILE_PROGRAM + 2 * 89;
+    const uint32_t program = IDLE_WORD;
     bench.expect_error(true, program, 0x00000080, "program write while RUN is set");
     bench.expect_error(true, program + 1, 0, "program write while RUN is set");
     bench.expect_error(true, TILE_BASE + 0x10000, 0x3f800000, "inverse write while RUN is set");
@@ -1417,7 +1420,7 @@ static void reset_trial(Bench &bench, const std::vector<RegWrite> &image, Domain
     const uint32_t hold       = 1u << (8 + domain);
     const uint32_t probe_tile = TILE_BASE + 3 * TILE_STRIDE;
     const uint32_t mark_tile  = TILE_BASE + 2 * TILE_STRIDE;
-    const uint32_t program    = TILE_BASE + TILE_PROGRAM + 2 * 89;
+    const uint32_t program    = IDLE_WORD;
     const std::string tag = std::string(domain_name[domain]) + " gap " + std::to_string(gap) + ": ";
 
     bench.run_steps_with_traffic(2);

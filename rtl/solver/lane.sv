@@ -237,7 +237,6 @@ module lane (
     assign product_sign = s2_coef[35] ^ operand[31] ^ s2_p1_negate;
 
     logic [36:0] field [2];
-    logic [35:0] magnitude [2];
     logic [1:0]  field_overflow;
 
     operand_align u_align_product (
@@ -247,7 +246,6 @@ module lane (
         .in_operand    (operand[30:0]),
         .in_sign       (1'b0),
         .out_field     (field[0]),
-        .out_magnitude (magnitude[0]),
         .out_overflow  (field_overflow[0])
     );
 
@@ -258,7 +256,6 @@ module lane (
         .in_operand    (pass[30:0]),
         .in_sign       (pass[31] ^ s2_p2_negate),
         .out_field     (field[1]),
-        .out_magnitude (magnitude[1]),
         .out_overflow  (field_overflow[1])
     );
 
@@ -391,7 +388,7 @@ module lane (
 
     always_ff @(posedge clk) begin
         for (int t = 0; t < 2; t++) begin
-            tap_field[t][0] <= magnitude[t];
+            tap_field[t][0] <= field[t][36] ? 36'(-field[t]) : field[t][35:0];
             for (int i = 1; i < 4; i++)
                 tap_field[t][i] <= tap_field[t][i-1];
         end

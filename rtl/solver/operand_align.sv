@@ -11,7 +11,6 @@ module operand_align (
     input  logic        in_sign,
 
     output logic [36:0] out_field,
-    output logic [35:0] out_magnitude,
     output logic        out_overflow
 );
 
@@ -95,16 +94,5 @@ module operand_align (
 
     always_ff @(posedge clk)
         out_field <= {b_sign, b_shifted} + saturation + 37'(b_increment ^ b_sign);
-
-    // Unsigned field for the testbench taps
-    logic [35:0] tap_window;
-    logic        tap_increment, tap_saturate;
-
-    always_ff @(posedge clk) begin
-        tap_window    <= window[36:1];
-        tap_increment <= increment;
-        tap_saturate  <= a_saturate;
-        out_magnitude <= tap_saturate ? '1 : tap_window + 36'(tap_increment);
-    end
 
 endmodule
