@@ -327,3 +327,6 @@ Offset   Name          R/W    Meaning
 0x5      UNLOADED_CNT  R      unloaded-state events since CLEAR
 0x8-0xD  LINE_CFG      R/W    lane 0-5: bit 0 enable, bits 2:1 partner tile
 =======  ============  =====  ===================================================
+
+The partner tile of a line port is one of the other three tiles. A lane whose
+LINE_CFG names its own tile takes no line value, and its line in stays zero.

@@ -95,16 +95,28 @@ $(TB_CASES)/latency/gates.txt $(TB_CASES)/latency26/gates.txt: tests/tb/stimulus
 	@mkdir -p $(@D)
 	python3 tests/tb/stimulus.py -o $@ latency --points 50 --period 20 --gate 0
 
+# The small case with the line port of tile 0 lane 0 naming its own tile,
+# which no compiled image does, so that lane must take no line value.
+$(TB_CASES)/selfline/image.txt: $(TB_CASES)/small/image.txt
+	@mkdir -p $(@D)
+	sed 's/^100008 00000003$$/100008 00000001/' $< > $@
+	grep -q '^100008 00000001$$' $@
+
+$(TB_CASES)/selfline/gates.txt: $(TB_CASES)/small/gates.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
 $(eval $(call TB_TRACES,main,400))
 $(eval $(call TB_TRACES,fill24,200))
 $(eval $(call TB_TRACES,fill26,200))
 $(eval $(call TB_TRACES,small,400))
+$(eval $(call TB_TRACES,selfline,200))
 
 $(TB_CASES)/host/top.case: tests/tb/host_case.py $(wildcard host/qemt_link/*.py)
 	@mkdir -p $(@D)
 	$(TB_PYTHON) tests/tb/host_case.py -o $@
 
-TB_CI_CASES := $(foreach case,main fill24 fill26 small,$(TB_CASES)/$(case)/tile.trace) \
+TB_CI_CASES := $(foreach case,main fill24 fill26 small selfline,$(TB_CASES)/$(case)/tile.trace) \
                $(TB_CASES)/latency/image.txt $(TB_CASES)/latency/gates.txt \
                $(TB_CASES)/host/top.case
 

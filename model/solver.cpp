@@ -481,12 +481,13 @@ void Solver::read_out(int tile, int lane, const ProgramWord &word, int64_t globa
     }
     queue_.push({global + READOUT_DELAY, tile, destination, out.result, lane, global});
 
-    // The partner's line-in register takes the value one cycle later
+    // The partner's line-in register takes the value one cycle later. A lane
+    // that names its own tile takes nothing.
     if (word.ro_kind != RO_LINE)
         return;
     for (int other = 0; other < TILES; other++) {
         uint32_t config = image_.tile[other].line_config[lane];
-        if ((config & 1) && static_cast<int>((config >> 1) & 3) == tile)
+        if ((config & 1) && static_cast<int>((config >> 1) & 3) == tile && other != tile)
             queue_.push({global + READOUT_DELAY + 1, other, REG_LINE_IN + lane, out.result, lane, global});
     }
 }

@@ -338,7 +338,7 @@ class Executor:
             out["l"][n, t, lane] = value
             for partner, other in enumerate(self.tiles):
                 config = other.line_cfg[lane]
-                if config & 1 and config >> 1 == t:
+                if config & 1 and config >> 1 == t and partner != t:
                     self.pending[visible + PARTNER_DELAY].append(
                         (self.bcast[partner]["line_in"], lane, value))
         else:

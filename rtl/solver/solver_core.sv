@@ -204,12 +204,29 @@ module solver_core (
         always_ff @(posedge clk)
             line_strobe[t] <= (rst || tile_clear) ? 6'd0 : line_written[t];
 
+        // A partner is one of the three other tiles, so each bit of a line
+        // in is an AND-OR of three values instead of a four-way select.
+        logic [5:0][3:0]  line_from;
+        logic [5:0]       line_take;
+        logic [5:0][31:0] line_next;
+
+        always_comb
+            for (int l = 0; l < 6; l++) begin
+                line_take[l] = 1'b0;
+                line_next[l] = '0;
+                for (int u = 0; u < 4; u++) begin
+                    line_from[l][u] = u != t && line_enable[t][l] && line_partner[t][l] == 2'(u);
+                    line_take[l] |= line_from[l][u] && line_strobe[u][l];
+                    line_next[l] |= {32{line_from[l][u]}} & line_value[u][l];
+                end
+            end
+
         always_ff @(posedge clk)
             for (int l = 0; l < 6; l++)
                 if (rst || tile_clear)
                     line_in[t][l] <= '0;
-                else if (line_enable[t][l] && line_strobe[line_partner[t][l]][l])
-                    line_in[t][l] <= line_value[line_partner[t][l]][l];
+                else if (line_take[l])
+                    line_in[t][l] <= line_next[l];
 
         tile u_tile (
             .clk           (clk),
