@@ -59,6 +59,10 @@ clk_host     MAC, UDP, sequence state, last response,    nothing
              system registers, flash engine
 ===========  ==========================================  =====================================
 
+Each tile takes the clk_solver reset and CLEAR through a register of its own,
+one cycle after the timebase. A register access reaches a tile one cycle
+after solver_core takes it, so no access meets a tile still in reset.
+
 After a clk_solver reset the host writes the register regions of the tile
 image again (control and status words and switch tables), sets
 LOADED, CLEAR and RUN, and rewrites the source generator and capture

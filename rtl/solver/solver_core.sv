@@ -43,44 +43,80 @@ module solver_core (
     // Step timebase
     // ------------------------------------------------------------------------
 
-    logic [1:0] mode;
-    logic       tile_clear;
+    logic [1:0]  mode, mode_next;
+    logic [6:0]  cycle_next;
+    logic [31:0] step_next;
 
-    assign running    = mode != MODE_IDLE;
-    assign tile_clear = clear && mode == MODE_IDLE;
+    assign running = mode != MODE_IDLE;
+
+    always_comb begin
+        mode_next  = mode;
+        cycle_next = cycle + 7'd1;
+        step_next  = step;
+        if (mode == MODE_IDLE) begin
+            cycle_next = '0;
+            if (clear)
+                step_next = '1;
+            if (run)
+                mode_next = MODE_PROLOGUE;
+        end else if (cycle == LAST_CYCLE) begin
+            cycle_next = '0;
+            if (run) begin
+                mode_next = MODE_STEP;
+                step_next = step + 32'd1;
+            end else begin
+                mode_next = MODE_IDLE;
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             mode  <= MODE_IDLE;
             cycle <= '0;
             step  <= '1;
-        end else if (mode == MODE_IDLE) begin
-            cycle <= '0;
-            if (clear)
-                step <= '1;
-            if (run)
-                mode <= MODE_PROLOGUE;
-        end else if (cycle == LAST_CYCLE) begin
-            cycle <= '0;
-            if (run) begin
-                mode <= MODE_STEP;
-                step <= step + 32'd1;
-            end else begin
-                mode <= MODE_IDLE;
-            end
         end else begin
-            cycle <= cycle + 7'd1;
+            mode  <= mode_next;
+            cycle <= cycle_next;
+            step  <= step_next;
         end
     end
 
     assign step_start = running && cycle == 7'd0;
     assign sample_req = running && cycle == SAMPLE_CYCLE;
 
-    logic       active;
-    logic [6:0] fetch_cycle;
+    // Tile copies of the timebase
+    //
+    // Each tile takes its reset, clear, cycle, fetch cycle and step flags
+    // from registers of its own, so that no control net spans the four
+    // tiles. The copies load the next-state values and so equal the
+    // timebase in every cycle. Reset and clear reach the tiles one cycle
+    // later, which no register access can observe, because an access reaches
+    // a tile one cycle after this unit takes it.
+    logic       tile_rst     [4];
+    logic       tile_clear   [4];
+    logic [6:0] tile_cycle   [4];
+    logic [6:0] tile_fetch   [4];
+    logic       tile_active  [4];
+    logic       tile_running [4];
 
-    assign active      = mode == MODE_STEP;
-    assign fetch_cycle = (cycle >= 7'd87) ? cycle - 7'd87 : cycle + 7'd3;
+    for (genvar t = 0; t < 4; t++) begin : g_timebase
+        always_ff @(posedge clk) begin
+            tile_rst[t]   <= rst;
+            tile_clear[t] <= clear && mode == MODE_IDLE;
+            if (rst) begin
+                tile_cycle[t]   <= '0;
+                tile_fetch[t]   <= 7'd3;
+                tile_active[t]  <= 1'b0;
+                tile_running[t] <= 1'b0;
+            end else begin
+                tile_cycle[t]   <= cycle_next;
+                tile_fetch[t]   <= (cycle_next >= 7'd87) ? cycle_next - 7'd87 : cycle_next + 7'd3;
+                tile_active[t]  <= mode_next == MODE_STEP;
+                tile_running[t] <= mode_next != MODE_IDLE;
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Register access
@@ -202,7 +238,7 @@ module solver_core (
         // A line value reaches the partner's line-in register one cycle after
         // it is written in its own tile.
         always_ff @(posedge clk)
-            line_strobe[t] <= (rst || tile_clear) ? 6'd0 : line_written[t];
+            line_strobe[t] <= (tile_rst[t] || tile_clear[t]) ? 6'd0 : line_written[t];
 
         // A partner is one of the three other tiles, so each bit of a line
         // in is an AND-OR of three values instead of a four-way select.
@@ -223,19 +259,19 @@ module solver_core (
 
         always_ff @(posedge clk)
             for (int l = 0; l < 6; l++)
-                if (rst || tile_clear)
+                if (tile_rst[t] || tile_clear[t])
                     line_in[t][l] <= '0;
                 else if (line_take[l])
                     line_in[t][l] <= line_next[l];
 
         tile u_tile (
             .clk           (clk),
-            .rst           (rst),
-            .clear         (tile_clear),
-            .cycle         (cycle),
-            .fetch_cycle   (fetch_cycle),
-            .active        (active),
-            .running       (running),
+            .rst           (tile_rst[t]),
+            .clear         (tile_clear[t]),
+            .cycle         (tile_cycle[t]),
+            .fetch_cycle   (tile_fetch[t]),
+            .active        (tile_active[t]),
+            .running       (tile_running[t]),
             .gate_levels   (gate_levels),
             .src_value     (src_value),
             .line_in       (line_in[t]),
