@@ -155,7 +155,7 @@ fit-top: $(TOP_BUILD)/qemt_top.pack.log
 # Release place and route, outside CI. The command line is recorded for the
 # report check.
 PNR_FLAGS = $(TOP_DEVICE) --json $(TOP_BUILD)/qemt_top.json --lpf $(TOP_LPF) \
-            --placer static --seed $(TOP_SEED) \
+            --placer static --router router2 --seed $(TOP_SEED) \
             --report $(TOP_BUILD)/qemt_top.report.json --detailed-timing-report \
             --textcfg $(TOP_BUILD)/qemt_top.config -l $(TOP_BUILD)/qemt_top.pnr.log
 
@@ -164,23 +164,31 @@ pnr-top: $(TOP_BUILD)/qemt_top.json $(TOP_LPF)
 	nextpnr-ecp5 $(PNR_FLAGS)
 	python3 syn/flow/report_top.py --report $(TOP_BUILD)/qemt_top.report.json --clocks doc/clocks.rst
 
-# Every seed, the crossing bounds and the bitstream. nextpnr places and
-# routes on one core, so the seeds run side by side under make -j. A seed that
-# fails to route leaves no report, which report_top.py then fails on.
+# Every seed, the crossing bounds and the bitstream. nextpnr places on one
+# core, so the seeds run side by side under make -j. A seed that fails to
+# route leaves no report, which report_top.py then fails on. The target fails
+# unless the committed seed and one other meet every bound.
 TOP_SEED_REPORTS := $(TOP_SEEDS:%=$(TOP_BUILD)/seed%/qemt_top.report.json)
 
 full-top: $(TOP_SEED_REPORTS)
-	@set -e; for seed in $(TOP_SEEDS); do \
-	    echo "seed $$seed"; \
-	    python3 syn/flow/report_top.py --report $(TOP_BUILD)/seed$$seed/qemt_top.report.json --clocks doc/clocks.rst \
-	        || echo "seed $$seed: not met"; \
-	done
-	ecppack --compress $(TOP_BUILD)/seed$(TOP_SEED)/qemt_top.config $(TOP_BUILD)/qemt_top.bit
 	python3 scripts/placement_png.py $(TOP_BUILD)/seed$(TOP_SEED)/qemt_top.placed.json $(TOP_BUILD)/placement.png
+	ecppack --compress $(TOP_BUILD)/seed$(TOP_SEED)/qemt_top.config $(TOP_BUILD)/qemt_top.bit
+	@met=0; committed=0; for seed in $(TOP_SEEDS); do \
+	    echo "seed $$seed"; \
+	    if python3 syn/flow/report_top.py --report $(TOP_BUILD)/seed$$seed/qemt_top.report.json \
+	            --clocks doc/clocks.rst; then \
+	        met=$$((met + 1)); \
+	        if [ $$seed = $(TOP_SEED) ]; then committed=1; fi; \
+	    else \
+	        echo "seed $$seed: not met"; \
+	    fi; \
+	done; \
+	echo "full-top: $$met of $(words $(TOP_SEEDS)) seeds met, committed seed $(TOP_SEED) $$([ $$committed = 1 ] && echo met || echo not met)"; \
+	[ $$committed = 1 ] && [ $$met -ge 2 ]
 
 $(TOP_BUILD)/seed%/qemt_top.report.json: $(TOP_BUILD)/qemt_top.json $(TOP_LPF)
 	@mkdir -p $(@D)
-	-nextpnr-ecp5 $(TOP_DEVICE) --json $< --lpf $(TOP_LPF) --placer static --seed $* \
+	-nextpnr-ecp5 $(TOP_DEVICE) --json $< --lpf $(TOP_LPF) --placer static --router router2 --seed $* \
 	    --report $@ --detailed-timing-report --write $(@D)/qemt_top.placed.json \
 	    --textcfg $(@D)/qemt_top.config -l $(@D)/qemt_top.pnr.log
 

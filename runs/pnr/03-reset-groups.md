@@ -1,0 +1,70 @@
+# Whole image, small reset groups and congestion
+
+The image of `02-full-image.md` did not place: at 92% of the LUT sites the
+static placer's strict legaliser and the heap placer's first iteration ran
+without a result. Two changes brought the packed image to 74,761
+TRELLIS_COMB (89%) and 198 DP16KD: the low 36 bits of every readout residual
+moved into one DP16KD per readout, and each line-in bit became an AND-OR of
+the three other tiles (commit 197c075). That netlist still did not place,
+and the runs below found why.
+
+All runs use `nextpnr-ecp5 --85k --package CABGA554 --speed 8` with the
+committed constraints.
+
+## Legaliser
+
+With the heap placer and a placement timeout per cell, the legaliser gives
+up and names the cell it could not place. On both netlists it was a
+flip-flop, not a LUT:
+
+    ERROR: Unable to find legal placement for cell 'u_solver_core.g_tile[1].u_tile.g_lane[1].u_lane.s2_a_TRELLIS_FF_Q_17' of type 'TRELLIS_FF' after 10187 attempts
+    ERROR: Unable to find legal placement for cell 'u_solver_core.g_tile[1].u_tile.g_lane[0].u_lane.u_align_pass.a_sticky_from_TRELLIS_FF_Q_5' of type 'TRELLIS_FF' after 10001 attempts
+
+The image had 1,778 control sets. 21,870 flip-flops used a sync reset (LSR),
+most of them masks that yosys folds into the reset input, and 528 of the
+LSR nets drove fewer than eight flip-flops. To test the cause, copies of the
+89% netlist were placed with the LSR input tied to 0 for some flip-flops.
+These copies are not the design and were not routed. They only show which
+flip-flops block the legaliser.
+
+| Run | Netlist | LSR nets cut | Flip-flops cut | Placement |
+|---|---|---:|---:|---|
+| static, seeds 1 to 3 | 197c075, 89% | none | none | strict legaliser over 25 min without result, stopped |
+| heap, beta 0.93, timeout 10,000 | 197c075, 89% | none | none | error on a flip-flop (above) |
+| static, seed 1 | copy, every LSR tied off | 864 | 21,870 | legalised in about 7 min |
+| static, seed 1 | copy, nets below 128 users | 858 | 11,462 | legalised |
+| static, seed 1 | copy, nets below 32 users | 662 | 3,619 | legalised |
+| static, seed 1 | copy, nets below 8 users | 528 | 1,407 | legalised in about 5 min |
+
+The fix is in synthesis. `syn/flow/synth_top.tcl` runs `dfflegalize
+-minsrst 8` before the flip-flops are mapped, so a sync reset that drives
+fewer than eight flip-flops becomes logic. Measured on one tile out of
+context, packed:
+
+| Sync resets kept from | Tile TRELLIS_COMB |
+|---|---:|
+| 1 user (before) | 15,608 |
+| 8 users | 15,741 |
+| 16 users | 15,819 |
+| 32 users | 16,172 |
+| 128 users | 18,366 |
+| never | 18,527 |
+
+Larger groups are masks of 32 to 70 bits whose reset input costs nothing,
+and turning them into logic would cost up to 2,900 sites per tile.
+
+## Congestion
+
+To see whether a placed image routes, the same flow placed a copy with
+three tiles (59,972 TRELLIS_COMB, 71%). It legalised, but neither router
+finished:
+
+| Router | State when stopped |
+|---|---|
+| router1 | 102,000 iterations in 2,082 s, 214,350 of 278,804 arcs left |
+| router2 | overused wires fell from 92,175 to 11,903 in 12 iterations, then rose to 14,017 by iteration 18 |
+
+The placer's estimate for clk_solver in that copy was 57.9 MHz against 90
+MHz. The three-tile copy is a measurement only. Its result says that the
+tiles' wiring, and not only their LUT count, stands between this netlist
+and a routed image.
