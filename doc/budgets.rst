@@ -163,9 +163,13 @@ Lane total                                             1,606  2,337     1,676   
 A readout pipeline serves two lanes. It adds the 48-bit residual, finds the
 leading one of 71 bits, shifts and rounds to 24 bits and forms the residual
 from masks, about 520 LUT4 bare, 780 estimated and 1,017 measured with its
-residual store of 24 DPR16X4. A tile with six lanes, three readouts, the
-tile buses, the switch unit and the register map measures 16,091 with 42
-DP16KD and 24 MULT18X18D.
+residual store of 24 DPR16X4. The low 36 bits of the residuals now sit in
+one DP16KD per readout and the top 12 bits in 6 DPR16X4, which leaves 717
+LUT4 and 57 CCU2C in the synthesized readout. A tile with six lanes, three
+readouts, the tile buses, the switch unit and the register map measured
+16,091 with 42 DP16KD and 24 MULT18X18D before that change, and packs at
+15,741 with 45 DP16KD after it, small sync-reset groups included
+(runs/pnr/03-reset-groups.md).
 
 The following table gives the image per unit against the requirements and
 the device. The synthesized figures count LUT4 + 2 CCU2C + 4 DPR16X4 of the
@@ -186,8 +190,9 @@ Shipping image                    76,291       n/a     194     100   47,200 / 11
 LFE5U-85F                         83,640       83,640  208     156
 ================================  ===========  ======  ======  ====  ===========================
 
-The packed image without the two unbuilt units uses 76,938 TRELLIS_COMB
-(92%), so SDRAM capture and the flash update do not fit beside it at their
+The packed image without the two unbuilt units used 76,938 TRELLIS_COMB
+(92%) and uses 75,259 (90%) and 198 DP16KD since the residual and line
+changes, so SDRAM capture and the flash update do not fit beside it at their
 requirements' figures, and the 8,000-LUT upgrade has no room. The solver is
 the difference. The requirements allow 7,500 LUTs per tile, and a tile
 measures 16,091, mostly in the six lanes (1,676 each) and the three readouts

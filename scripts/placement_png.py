@@ -14,6 +14,10 @@ SCALE = 4
 
 # Unit colours by the first matching instance prefix
 UNITS = [
+    ("g_tile[0]", (200, 40, 40)),
+    ("g_tile[1]", (240, 110, 90)),
+    ("g_tile[2]", (150, 30, 60)),
+    ("g_tile[3]", (250, 150, 150)),
     ("u_solver", (220, 60, 60)),
     ("u_host", (60, 120, 220)),
     ("u_gate", (60, 170, 80)),

@@ -26,17 +26,8 @@ hierarchy -check -top qemt_top
 # Synthesize
 # ----------------------------------------------------------------------------
 
-# A sync reset that drives fewer than eight flip-flops becomes logic,
-# because flip-flops of small reset groups found no legal site near 90% of
-# the LUTs (runs/pnr/03-reset-groups.md).
-set min_reset_users 8
-
-synth_ecp5 -top qemt_top -nowidelut -run :map_ffs
-dfflegalize -minsrst $min_reset_users \
-    -cell {$_DFF_?_} 01 -cell {$_DFF_?P?_} r -cell {$_SDFF_?P?_} r \
-    -cell {$_DFFE_??_} 01 -cell {$_DFFE_?P??_} r -cell {$_SDFFE_?P??_} r \
-    -cell {$_DLATCH_?_} x
-synth_ecp5 -top qemt_top -nowidelut -run map_ffs:
+source syn/flow/synth_ecp5_minsrst.tcl
+synth_ecp5_minsrst qemt_top
 check -assert
 
 # ----------------------------------------------------------------------------

@@ -14,7 +14,8 @@ read_slang --empty-blackboxes --top $unit \
                     rtl/gate/*.sv rtl/dac/*.sv]]
 hierarchy -check -top $unit
 
-synth_ecp5 -top $unit -nowidelut
+source syn/flow/synth_ecp5_minsrst.tcl
+synth_ecp5_minsrst $unit
 check -assert
 
 tee -q -o $build/units/$unit.stat.txt stat

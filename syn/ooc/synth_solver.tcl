@@ -10,7 +10,8 @@ set out  $::env(OUT)
 read_slang --top $unit {*}[lsort [glob rtl/solver/*.sv]]
 hierarchy -check -top $unit
 
-synth_ecp5 -top $unit -nowidelut
+source syn/flow/synth_ecp5_minsrst.tcl
+synth_ecp5_minsrst $unit
 check -assert
 
 tee -q -o $out/$unit.stat.txt stat

@@ -68,3 +68,27 @@ The placer's estimate for clk_solver in that copy was 57.9 MHz against 90
 MHz. The three-tile copy is a measurement only. Its result says that the
 tiles' wiring, and not only their LUT count, stands between this netlist
 and a routed image.
+
+## Placed image
+
+With small reset groups turned into logic (commit ff10525) the image packs
+at 75,259 TRELLIS_COMB (90%), 55,954 flip-flops, 198 DP16KD and 100
+MULT18X18D, and the static placer legalised it on seeds 1, 3 and 4 in
+about 20 minutes each. Seed 2 was still in its strict legaliser after 40
+minutes. `full-image-placement.png` is seed 1, with the four tiles in
+shades of red, the source generators in purple, the host port in blue, gate
+capture in green and the DAC path in orange.
+
+The placer's own estimate after placement, before any routing, is far from
+every fast clock:
+
+| Clock | Target MHz | Seed 1 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|
+| clk_solver | 90 | 48.8 | 40.7 | 43.9 |
+| clk_gate | 150 | 54.5 | 76.8 | 49.5 |
+| clk_host | 125 | 59.7 | 77.5 | 84.1 |
+| clk_rx | 125 | 103.4 | 89.9 | 133.6 |
+| clk_dac | 50 | 131.1 | 91.1 | 100.8 |
+
+    Info: Max frequency for clock              '$glbnet$clk_solver': 48.79 MHz (FAIL at 90.00 MHz)
+    Info: SA placement time 1182.01s
