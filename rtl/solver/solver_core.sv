@@ -242,20 +242,21 @@ module solver_core (
 
         // A partner is one of the three other tiles, so each bit of a line
         // in is an AND-OR of three values instead of a four-way select.
-        logic [5:0][3:0]  line_from;
-        logic [5:0]       line_take;
-        logic [5:0][31:0] line_next;
+        logic        line_take [6];
+        logic [31:0] line_next [6];
 
-        always_comb
-            for (int l = 0; l < 6; l++) begin
-                line_take[l] = 1'b0;
-                line_next[l] = '0;
-                for (int u = 0; u < 4; u++) begin
-                    line_from[l][u] = u != t && line_enable[t][l] && line_partner[t][l] == 2'(u);
-                    line_take[l] |= line_from[l][u] && line_strobe[u][l];
-                    line_next[l] |= {32{line_from[l][u]}} & line_value[u][l];
-                end
+        for (genvar l = 0; l < 6; l++) begin : g_line
+            logic [3:0] from;
+
+            for (genvar u = 0; u < 4; u++) begin : g_from
+                assign from[u] = u != t && line_enable[t][l] && line_partner[t][l] == 2'(u);
             end
+
+            assign line_take[l] = (from[0] && line_strobe[0][l]) || (from[1] && line_strobe[1][l])
+                               || (from[2] && line_strobe[2][l]) || (from[3] && line_strobe[3][l]);
+            assign line_next[l] = ({32{from[0]}} & line_value[0][l]) | ({32{from[1]}} & line_value[1][l])
+                               | ({32{from[2]}} & line_value[2][l]) | ({32{from[3]}} & line_value[3][l]);
+        end
 
         always_ff @(posedge clk)
             for (int l = 0; l < 6; l++)
