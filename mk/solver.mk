@@ -40,9 +40,15 @@ ooc-solver: $(SOLVER_OOC_STATS) $(SOLVER_OOC_REPORTS)
 	    $(SOLVER_OOC_STATS)
 	@grep -H "Max frequency" $(SOLVER_OOC_REPORTS:.report.json=.log) | sort -u
 
-$(SOLVER_OOC)/%.stat.txt $(SOLVER_OOC)/%.json &: $(SOLVER_RTL) syn/ooc/synth_solver.tcl
+# Static patterns, so that a report name such as tile.heap.report.json never
+# matches the netlist rule.
+$(SOLVER_OOC_STATS): $(SOLVER_OOC)/%.stat.txt: $(SOLVER_RTL) syn/ooc/synth_solver.tcl \
+                     syn/flow/synth_ecp5_minsrst.tcl
 	@mkdir -p $(SOLVER_OOC)
 	UNIT=$* OUT=$(SOLVER_OOC) yosys -q -l $(SOLVER_OOC)/$*.yosys.log -c syn/ooc/synth_solver.tcl
+
+$(SOLVER_OOC_UNITS:%=$(SOLVER_OOC)/%.json): $(SOLVER_OOC)/%.json: $(SOLVER_OOC)/%.stat.txt
+	test -f $@
 
 $(SOLVER_OOC)/%.heap.report.json: $(SOLVER_OOC)/%.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \

@@ -49,37 +49,43 @@ Each figure names the run that made it and the commit of its sources.
 | Model within 0.1% of full scale of the double-precision solution over 100 ms, lockstep, the main image of the three test circuits and three directed circuits | worst 5.84 x 10^-4 (boost output capacitor current of the main image) | `make full-host`, `runs/reference/results.md`, 908dee8 | yes |
 | Same, free-running | 40 of 52 signals of the main image miss | same run | no, reported |
 | Slow capacitor of the rounding-loss case | falls 5.7106 V in the model, 5.8476 V in the reference (1.7 x 10^-4 of full scale) | same run | yes, with a bias listed under known issues |
-| RTL matches the bit-exact model on every step | every trace line of 100,000 steps of each of four circuits | `make full-tb`, `runs/tb/full.md`, a663b17 | yes |
-| Every step in 90 cycles with all switches toggling and a chattering diode | exactly 90 cycles at 24 and 26 elements | `make test-tb` (top-fill24, top-fill26), a663b17 | yes |
-| Gate edge to DAC pins within 2.5 us, filter at 16 ticks | worst 2,313.0 ns at the pins, 2,338 ns with the assumed 25 ns DAC delay | `make latency-tb`, `runs/tb/latency.txt`, a663b17 | yes |
-| Line coverage of `rtl/` | 92.7%, bar 90% | `make coverage-tb`, `runs/tb/coverage.md`, a663b17 | yes |
-| No unknown control output after reset (Icarus) | none | `make fourstate-tb`, a663b17 | yes |
+| RTL matches the bit-exact model on every step | every trace line of 100,000 steps of each of four circuits | `make full-tb`, `runs/tb/full.md`, 96bd0e9 | yes |
+| Every step in 90 cycles with all switches toggling and a chattering diode | exactly 90 cycles at 24 and 26 elements | `make test-tb` (top-fill24, top-fill26), 96bd0e9 | yes |
+| Gate edge to DAC pins within 2.5 us, filter at 16 ticks | worst 2,313.0 ns at the pins, 2,338 ns with the assumed 25 ns DAC delay | `make latency-tb`, `runs/tb/latency.txt`, 96bd0e9 | yes |
+| Line coverage of `rtl/` | 92.8%, bar 90% | `make coverage-tb`, `runs/tb/coverage.md`, 96bd0e9 | yes |
+| No unknown control output after reset (Icarus) | none | `make fourstate-tb`, 96bd0e9 | yes |
 | Host link protocol model-checked | 2 models pass, 8 planted faults rejected | `make model`, `runs/model_check/record.md`, dae84b1 | yes |
 | Host port alone at 125 MHz plus a third | 175.0 to 182.1 MHz on 4 seeds | `runs/ooc/host_port.md`, dae84b1 | yes |
-| Solver tile alone at 120 MHz | 124.6 MHz (static placer, seed 1), 16,091 TRELLIS_COMB | `runs/ooc/04-framed-tile.md`, a663b17 | yes, one seed |
-| Whole image fits the LFE5U-85F | 76,938 of 83,640 TRELLIS_COMB (92%), 186 of 208 DP16KD | `make fit-top`, `runs/synth/02-framed-image.md`, a663b17 | yes, without SDRAM capture and flash update |
-| Whole image placed and routed on the committed seed and three others | placement did not finish: the static placer stops spreading at 10 to 11% LUT overlap on seeds 1 to 4 and its legaliser ran over 50 min without a result, and the heap placer did not finish a first iteration | `make -j4 full-top`, `runs/pnr/02-full-image.md`, a663b17 | no |
+| Solver tile alone at 120 MHz | 113.8 MHz (static placer), 109.5 MHz (heap placer), seed 1, 15,741 TRELLIS_COMB; a663b17 reached 124.6 MHz | `make ooc-solver`, `runs/ooc/05-residual-block-ram.md`, 96bd0e9 | no |
+| Whole image fits the LFE5U-85F | 75,259 of 83,640 TRELLIS_COMB (90%), 198 of 208 DP16KD | `make fit-top`, `runs/pnr/03-reset-groups.md`, ff10525 | yes, without SDRAM capture and flash update |
+| Whole image placed and routed on the committed seed and three others | placed on all four seeds (static placer); router2 left about 100,000 wires overused after 3 to 9 iterations on every run and was stopped; placer estimate for clk_solver 40.7 to 48.8 MHz against 90 | `runs/pnr/03-reset-groups.md`, ff10525 | no |
 | Bitstream packs | not run, no routed image | | no |
-| Periphery, crossings and pins routed with every clock met (solver stand-in) | solver 98.3, gate 182.0, host 135.5, receive 167.8, DAC 180.2 MHz, no hold violation | `make pnr-periphery`, `runs/pnr/01-periphery.md`, b1a21f1 | yes, stand-in, before the source generator was rebuilt |
+| Periphery, crossings and pins routed with every clock met (solver stand-in) | solver 113.3, gate 168.0, host 140.9, receive 176.5, DAC 217.3 MHz, no hold violation, 14 crossing bounds held | `make pnr-periphery`, `runs/pnr/01-periphery.md`, 016c5a1 | yes, stand-in, seed 1 only |
 
 ## Known issues
 
 1. The solver tiles are more than twice the requirements' figure: a tile
-   places at 16,091 LUT sites out of context against 7,500, mostly in the six
-   lanes (1,676 each) and the three readouts (1,017 each). The image packs at
-   92% of the LUT sites and 186 of 208 DP16KD without SDRAM capture and the
-   flash update, so those two units (about 4,500 LUTs by the requirements'
-   figures) and the 8,000-LUT upgrade do not fit beside it yet. The
-   requirements' totals (47,200 LUTs, 112 RAMs and 100 multipliers for the
-   shipping image) are not met.
-2. The whole image has not been placed. At 92% of the LUT sites the static
-   placer stops spreading with about a tenth of the sites overlapping and
-   its legaliser did not finish on any of four seeds, and the heap placer's
-   default density limit of 0.9 is below the image's, so no seed was
-   routed, no clock has a routed Fmax on the real tiles, no hold check was
-   made and no bitstream exists (`runs/pnr/02-full-image.md`). The image
-   has to come near 85% first. The periphery timing was last routed with the
-   solver stand-in, before the source generator was rebuilt.
+   packs at 15,741 LUT sites out of context against 7,500, mostly in the six
+   lanes and the three readouts. The image packs at 90% of the LUT sites and
+   198 of 208 DP16KD without SDRAM capture and the flash update, so those
+   two units (about 4,500 LUTs and 8 RAMs by the requirements' figures) and
+   the 8,000-LUT upgrade do not fit beside it. The requirements' totals
+   (47,200 LUTs, 112 RAMs and 100 multipliers for the shipping image) are
+   not met. The tile alone reaches 113.8 MHz (static placer) and 109.5 MHz
+   (heap placer) against 120 MHz, limited by the 14 LUT levels of the
+   readout's leading-one search (`runs/ooc/05-residual-block-ram.md`).
+2. The whole image is placed but not routed. Small sync-reset groups kept
+   the legaliser from placing flip-flops at 89% of the LUT sites, and with
+   them turned into logic the static placer legalised all four seeds. Router2
+   left about 100,000 wires overused after 3 to 9 iterations on every run,
+   eight times the level at which a three-tile copy stalled, and about half
+   of the overuse is inside the lanes, so the tiles' wiring and not only
+   their LUT count has to shrink. The placer's own estimate is
+   40.7 to 48.8 MHz for clk_solver against 90 MHz, and clk_gate and
+   clk_host are below target too. No clock has a routed Fmax on the real
+   tiles, no hold check was made and no bitstream exists
+   (`runs/pnr/03-reset-groups.md`). The periphery with the solver stand-in
+   routes with every clock met (`runs/pnr/01-periphery.md`).
 3. SDRAM capture and trigger, the capture and edge-event streams of the host
    link, and the flash update with its watchdog are specified (sections 12,
    7 and 13) but not built, so the update engine proofs against a flash

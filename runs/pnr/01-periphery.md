@@ -54,3 +54,25 @@ is 0.62 ns on seed 3 against 1.6 ns on the earlier netlist. The RGMII and
 SDRAM pad timing against the PHY and the memory is budgeted in section 11
 and not checked by nextpnr. None of this says anything about the solver
 domain with the real tiles.
+
+## After the source generator rebuild
+
+`make pnr-periphery` ran again on commit 016c5a1, with the source generator
+of b83dedc and the flip-flop mapping of `syn/flow/synth_ecp5_minsrst.tcl`,
+static placer, seed 1, router1:
+
+    Info: Max frequency for clock              '$glbnet$clk_solver': 113.33 MHz (PASS at 90.00 MHz)
+    Info: Router1 time 411.56s
+
+| Clock | Target MHz | 016c5a1, seed 1 MHz | Slack ns |
+|---|---:|---:|---:|
+| clk_solver | 90 | 113.3 | +2.287 |
+| clk_gate | 150 | 168.0 | +0.712 |
+| clk_host | 125 | 140.9 | +0.901 |
+| clk_rx | 125 | 176.5 | +2.334 |
+| clk_dac | 50 | 217.3 | +15.399 |
+
+`scripts/check_pnr_report.py` found no hold violation, and all 14 crossing
+bounds held (largest 2.80 ns of 5.00 ns, clk_gate to clk_solver). The image
+used 11,191 TRELLIS_COMB, 7,692 flip-flops and 19 DP16KD, and
+`periphery-placement.png` now shows this run. Only seed 1 was run.

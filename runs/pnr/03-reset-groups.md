@@ -74,8 +74,8 @@ and a routed image.
 With small reset groups turned into logic (commit ff10525) the image packs
 at 75,259 TRELLIS_COMB (90%), 55,954 flip-flops, 198 DP16KD and 100
 MULT18X18D, and the static placer legalised it on seeds 1, 3 and 4 in
-about 20 minutes each. Seed 2 was still in its strict legaliser after 40
-minutes. `full-image-placement.png` is seed 1, with the four tiles in
+about 20 minutes each. Seed 2 spent over an hour in its strict legaliser
+and then legalised as well. `full-image-placement.png` is seed 1, with the four tiles in
 shades of red, the source generators in purple, the host port in blue, gate
 capture in green and the DAC path in orange.
 
@@ -92,3 +92,41 @@ every fast clock:
 
     Info: Max frequency for clock              '$glbnet$clk_solver': 48.79 MHz (FAIL at 90.00 MHz)
     Info: SA placement time 1182.01s
+
+## Routing
+
+Router2 ran on seeds 2 to 4 from placement and on the placement of seed 1
+in two routing-only runs, one with the default weights and a congestion
+heat map and one with `--router2-alt-weights`. None of them came near a
+legal routing. The overused wires of the first iterations were:
+
+| Run | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 9 |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|
+| seed 3 | 141,856 | 110,150 | 96,200 | 94,614 | 98,520 | 104,300 | 111,688 | |
+| seed 1, default weights | 147,326 | 114,196 | 101,688 | 100,198 | 105,083 | 112,154 | | |
+| seed 1, alternative weights | 99,213 | 102,207 | 101,265 | 101,132 | 100,217 | 99,587 | 99,338 | 99,164 |
+
+Seeds 2 and 4 followed the same course, with 101,927 overused wires at
+iteration 3 and 110,079 at iteration 6. The three-tile copy fell to about
+12,000 before it turned, so four tiles
+leave about eight times as many wires overused. The heat map of iteration
+2 charges the overuse to nets as follows: lane logic 47%, other tile logic
+9%, readouts 8%, source generators 7%, line exchange 4%, tile-wide v
+registers 3%, and the host port, register bus, probe and DAC paths a few
+percent each. Within the lanes and readouts the one-hot select of the v operand is the
+largest single share (9%), ahead of the inverse block RAM outputs (6%) and
+the add loop sum (4%). By position the overuse is spread over the middle
+third of the die.
+
+A copy synthesized with wide LUTs (no `-nowidelut`) packs at 74,799
+TRELLIS_COMB (89%) with 3,702 PFUMX, legalised on seed 1 and had 91,169
+overused wires at iteration 3. It was not kept, because it changes the
+mapping of every unit and did not remove the congestion.
+
+## Not run or not finished
+
+No run routed, so there is no routed Fmax, no hold check, no crossing check
+on the routed delays and no bitstream for the real tiles. The routing runs
+were stopped after the iterations in the table. Only the static placer was used for
+the placed image, and the heap placer was not tried with the reset-group
+change.
