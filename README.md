@@ -56,7 +56,7 @@ Each figure names the run that made it and the commit of its sources.
 | No unknown control output after reset (Icarus) | none | `make fourstate-tb`, 96bd0e9 | yes |
 | Host link protocol model-checked | 2 models pass, 8 planted faults rejected | `make model`, `runs/model_check/record.md`, dae84b1 | yes |
 | Host port alone at 125 MHz plus a third | 175.0 to 182.1 MHz on 4 seeds | `runs/ooc/host_port.md`, dae84b1 | yes |
-| Solver tile alone at 120 MHz | 113.8 MHz (static placer), 109.5 MHz (heap placer), seed 1, 15,741 TRELLIS_COMB; a663b17 reached 124.6 MHz | `make ooc-solver`, `runs/ooc/05-residual-block-ram.md`, 96bd0e9 | no |
+| Solver tile alone at 120 MHz | static placer 113.8, 121.7, 116.8 and 118.8 MHz on seeds 1 to 4, heap placer 109.5 MHz on seed 1, 15,741 TRELLIS_COMB | `make ooc-solver`, `runs/ooc/05-residual-block-ram.md`, 96bd0e9 | on 1 of 4 seeds only |
 | Whole image fits the LFE5U-85F | 75,259 of 83,640 TRELLIS_COMB (90%), 198 of 208 DP16KD | `make fit-top`, `runs/pnr/03-reset-groups.md`, ff10525 | yes, without SDRAM capture and flash update |
 | Whole image placed and routed on the committed seed and three others | placed on all four seeds (static placer); router2 left about 100,000 wires overused after 3 to 9 iterations on every run and was stopped; placer estimate for clk_solver 40.7 to 48.8 MHz against 90 | `runs/pnr/03-reset-groups.md`, ff10525 | no |
 | Bitstream packs | not run, no routed image | | no |
@@ -71,9 +71,10 @@ Each figure names the run that made it and the commit of its sources.
    two units (about 4,500 LUTs and 8 RAMs by the requirements' figures) and
    the 8,000-LUT upgrade do not fit beside it. The requirements' totals
    (47,200 LUTs, 112 RAMs and 100 multipliers for the shipping image) are
-   not met. The tile alone reaches 113.8 MHz (static placer) and 109.5 MHz
-   (heap placer) against 120 MHz, limited by the 14 LUT levels of the
-   readout's leading-one search (`runs/ooc/05-residual-block-ram.md`).
+   not met. The tile alone reaches 120 MHz on one of four static seeds
+   (113.8 to 121.7 MHz) and 109.5 MHz with the heap placer, limited by the
+   14 LUT levels of the readout's leading-one search
+   (`runs/ooc/05-residual-block-ram.md`).
 2. The whole image is placed but not routed. Small sync-reset groups kept
    the legaliser from placing flip-flops at 89% of the LUT sites, and with
    them turned into logic the static placer legalised all four seeds. Router2

@@ -21,9 +21,16 @@ register, with 14 LUT levels:
     Info:      setup  0.00  8.79 Source g_pair[2].u_readout.r5_lead_TRELLIS_FF_Q_1.DI
     ERROR: Max frequency for clock 'clk': 113.80 MHz (FAIL at 120.00 MHz)
 
-The readout logic on that path did not change between the two commits, so
-the drop from 124.6 MHz is the spread of one seed against another, and the
-path was close to the limit on both.
+The readout logic on that path did not change between the two commits.
+Static seeds 2 to 4 of the same netlist (commit a580808, same RTL) give the
+spread of the placer:
+
+| Static seed | 1 | 2 | 3 | 4 |
+|---|---:|---:|---:|---:|
+| tile, routed MHz | 113.8 | 121.7 | 116.8 | 118.8 |
+
+Only seed 2 reaches 120 MHz, so the drop from 124.6 MHz is the spread of
+one seed against another on a path that is close to the limit.
 
 ## Tried and not kept
 
@@ -36,4 +43,4 @@ of R3, which would take part of the search out of R4, was not tried.
 
 ## Not run
 
-Only seed 1 was run for each placer.
+The heap placer ran only seed 1.
