@@ -119,9 +119,10 @@ the add loop sum (4%). By position the overuse is spread over the middle
 third of the die.
 
 A copy synthesized with wide LUTs (no `-nowidelut`) packs at 74,799
-TRELLIS_COMB (89%) with 3,702 PFUMX, legalised on seed 1 and had 91,169
-overused wires at iteration 3. It was not kept, because it changes the
-mapping of every unit and did not remove the congestion.
+TRELLIS_COMB (89%) with 3,702 PFUMX and legalised on seed 1. Its overuse
+fell to 88,172 wires at iteration 4 and rose to 95,452 by iteration 6. It
+was not kept, because it changes the mapping of every unit and did not
+remove the congestion.
 
 ## Not run or not finished
 
