@@ -95,28 +95,37 @@ $(TB_CASES)/latency/gates.txt $(TB_CASES)/latency26/gates.txt: tests/tb/stimulus
 	@mkdir -p $(@D)
 	python3 tests/tb/stimulus.py -o $@ latency --points 50 --period 20 --gate 0
 
-# The small case with the line port of tile 0 lane 0 naming its own tile,
-# which no compiled image does, so that lane must take no line value.
-$(TB_CASES)/selfline/image.txt: $(TB_CASES)/small/image.txt
-	@mkdir -p $(@D)
-	sed 's/^100008 00000003$$/100008 00000001/' $< > $@
-	grep -q '^100008 00000001$$' $@
+# name, base case, register write in the base image, write that replaces it
+define TB_EDITED_IMAGE
+$(TB_CASES)/$(1)/image.txt: $(TB_CASES)/$(2)/image.txt
+	@mkdir -p $$(@D)
+	sed 's/^$(3)$$$$/$(4)/' $$< > $$@
+	grep -q '^$(4)$$$$' $$@
 
-$(TB_CASES)/selfline/gates.txt: $(TB_CASES)/small/gates.txt
-	@mkdir -p $(@D)
-	cp $< $@
+$(TB_CASES)/$(1)/gates.txt: $(TB_CASES)/$(2)/gates.txt
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# Images that no compiler run writes. In selfline the line port of tile 0
+# lane 0 names its own tile, so that lane must take no line value. In
+# partnerkind switch 1 of tile 0 becomes a plain diode and stays the partner
+# of switch 0, and a diode has no gate level that could release it.
+$(eval $(call TB_EDITED_IMAGE,selfline,small,100008 00000003,100008 00000001))
+$(eval $(call TB_EDITED_IMAGE,partnerkind,main,140001 00055407,140001 00055406))
 
 $(eval $(call TB_TRACES,main,400))
 $(eval $(call TB_TRACES,fill24,200))
 $(eval $(call TB_TRACES,fill26,200))
 $(eval $(call TB_TRACES,small,400))
 $(eval $(call TB_TRACES,selfline,200))
+$(eval $(call TB_TRACES,partnerkind,200))
 
 $(TB_CASES)/host/top.case: tests/tb/host_case.py $(wildcard host/qemt_link/*.py)
 	@mkdir -p $(@D)
 	$(TB_PYTHON) tests/tb/host_case.py -o $@
 
-TB_CI_CASES := $(foreach case,main fill24 fill26 small selfline,$(TB_CASES)/$(case)/tile.trace) \
+TB_CI_CASES := $(foreach case,main fill24 fill26 small selfline partnerkind,$(TB_CASES)/$(case)/tile.trace) \
                $(TB_CASES)/latency/image.txt $(TB_CASES)/latency/gates.txt \
                $(TB_CASES)/host/top.case
 

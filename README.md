@@ -109,12 +109,11 @@ Each figure names the run that made it and the commit of its sources.
    in the model against 5.8476 V in the reference, 2.3% of the fall and
    1.7 x 10^-4 of full scale, which is inside the bar but is a bias that the
    floating accumulator did not have (5.8475 V).
-9. Planted faults that no CI testbench case catches: dropping bus A indices
-   9, 19 or 29 in the tile (no case puts a pass term of slot 4 of an odd lane
-   on bus A), and removing the kind test of a gated partner in the switch
-   unit (no case has a diode as another switch's partner). The equivalence
-   harness of the source generator for writes made while running is not in
-   CI, and the unit testbench covers only writes made while stopped.
+9. A planted fault that no CI testbench case catches: dropping bus A
+   indices 9, 19 or 29 in the tile (no case puts a pass term of slot 4 of an
+   odd lane on bus A). The equivalence harness of the source generator for
+   writes made while running is not in CI, and the unit testbench covers
+   only writes made while stopped.
 10. The host port runs at 1000 Mb/s only.
 11. The Murphi models leave out clk_rx, the receive FIFO, header checks,
     resets and ARP (section 7.11), which the RTL cases cover instead.

@@ -47,6 +47,13 @@ clk_host cycles after the release.
 | `latency` | gate pin edge to the first DAC pin change that it causes, worst case against 2.5 us |
 | `host` | frames of a host link case sent through the RGMII pins, every frame sent back and every register bus access equal to the case |
 
+Two compare runs use images that the compiler never writes, made by editing
+one register write of a compiled image in `mk/tb.mk`: the small image with a
+line port that names its own tile (top-self-line, doc/tile.rst 2.8) and the
+main image with a plain diode as the partner of a switch (top-partner-kind,
+section 2.6). The first fails on a four-way line select and the second on a
+diode whose gate field releases its partner.
+
 ## 3 Other checks
 
 `tests/tb/check_schedule.py` reads the programs of an image and checks every
