@@ -195,10 +195,10 @@ The packed image without the two unbuilt units used 76,938 TRELLIS_COMB
 changes, so SDRAM capture and the flash update do not fit beside it at their
 requirements' figures, and the 8,000-LUT upgrade has no room. The solver is
 the difference. The requirements allow 7,500 LUTs per tile, and a tile
-measures 16,091, mostly in the six lanes (1,676 each) and the three readouts
-(1,017 each). The DP16KD count is near the device because each lane keeps
-the readout copy of its bank in two block RAMs, which costs less than the
-same copy in distributed RAM.
+packs at 15,741, mostly in the six lanes (1,698 each). The DP16KD count is
+near the device because each lane keeps the readout copy of its bank in two
+block RAMs and each readout the low bits of its residuals in one, which
+costs less than the same copies in distributed RAM.
 
 11.6 Interface timing
 =====================
