@@ -99,6 +99,13 @@ module acc_top (
     logic [9:0]  pair_frame [2];
 
     for (genvar h = 0; h < 2; h++) begin : g_lane
+        logic        v_read;
+        logic [3:0]  v_node;
+        logic [31:0] v_operand;
+
+        always_ff @(posedge clk)
+            v_operand <= v_read && v_node < 4'd12 ? v_value[v_node] : 32'd0;
+
         lane u_lane (
             .clk          (clk),
             .rst          (rst),
@@ -112,7 +119,9 @@ module acc_top (
             .j_bus        (j_bus),
             .a_bus        (a_bus),
             .b_bus        (b_bus),
-            .v_value      (v_value),
+            .v_read       (v_read),
+            .v_node       (v_node),
+            .v_operand    (v_operand),
             .line_in      (line_in[h]),
             .ro_issue     (pair_issue[h]),
             .ro_kind      (pair_kind[h]),

@@ -18,7 +18,9 @@ module lane (
     input  logic [31:0]       a_bus,
     input  logic [31:0]       b_bus,
 
-    input  logic [11:0][31:0] v_value,
+    output logic              v_read,
+    output logic [3:0]        v_node,
+    input  logic [31:0]       v_operand,
     input  logic [31:0]       line_in,
 
     output logic              ro_issue,
@@ -100,7 +102,8 @@ module lane (
 
     logic [1:0]  s0_p1_kind, s0_p2_kind, s0_op;
     logic [5:0]  s0_p1_index;
-    logic [11:0] s0_v_select;
+    logic        s0_v_read;
+    logic [3:0]  s0_v_node;
     logic        s0_p1_negate, s0_p2_negate;
     logic [3:0]  s0_target;
     logic [2:0]  s0_ro_kind;
@@ -109,7 +112,8 @@ module lane (
     always_ff @(posedge clk) begin
         s0_p1_kind   <= w_p1_kind;
         s0_p1_index  <= w_p1_index;
-        s0_v_select  <= (w_p1_kind == 2'd2 && w_p1_vector < 4'd12) ? 12'(1) << w_p1_vector : 12'd0;
+        s0_v_read    <= w_p1_kind == 2'd2 && w_p1_vector < 4'd12;
+        s0_v_node    <= w_p1_vector;
         s0_p1_negate <= word[23];
         s0_p2_kind   <= (w_p2_kind == 2'd3) ? 2'd0 : w_p2_kind;
         s0_p2_negate <= word[14];
@@ -171,19 +175,14 @@ module lane (
             coef_rdata <= coef_mem[coef_raddr];
     end
 
-    // Node voltage
-    logic [31:0] v_operand;
-
-    always_comb begin
-        v_operand = '0;
-        for (int n = 0; n < 12; n++)
-            v_operand |= {32{s0_v_select[n]}} & v_value[n];
-    end
+    // Node voltage, read from the tile's copy for this lane
+    assign v_read = issue_active && s0_v_read;
+    assign v_node = s0_v_node;
 
     logic [1:0]  s1_p1_kind, s1_p2_kind, s1_op;
     logic        s1_p1_negate, s1_p2_negate, s1_take;
     logic [3:0]  s1_target, s1_take_acc;
-    logic [31:0] s1_v_operand, s1_line_in;
+    logic [31:0] s1_line_in;
 
     always_ff @(posedge clk) begin
         s1_p1_kind   <= p1_kind;
@@ -194,7 +193,6 @@ module lane (
         s1_target    <= s0_target;
         s1_take      <= ro_issue && (s0_ro_kind == KIND_PLAIN || s0_ro_kind == KIND_LINE);
         s1_take_acc  <= s0_take_acc;
-        s1_v_operand <= issue_active ? v_operand : 32'd0;
         s1_line_in   <= line_in;
     end
 
@@ -215,7 +213,7 @@ module lane (
         s2_coef      <= inv_rdata[0] | inv_rdata[1] | inv_rdata[2] | coef_rdata;
         s2_j         <= (s1_p1_kind == 2'd1) ? j_bus : 32'd0;
         s2_a         <= (s1_p1_kind == 2'd3) ? a_bus : 32'd0;
-        s2_v         <= s1_v_operand;
+        s2_v         <= v_operand;
         s2_b         <= (s1_p2_kind == 2'd1) ? b_bus : 32'd0;
         s2_line      <= (s1_p2_kind == 2'd2) ? s1_line_in : 32'd0;
         s2_frame     <= frame_rdata;

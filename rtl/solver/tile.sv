@@ -45,11 +45,11 @@ module tile (
     // Trace taps
     // ------------------------------------------------------------------------
 
-    // The switch unit keeps its own copies of the results, and the buses read
-    // J and Ih from LUT RAM, so j_bcast, i_bcast and ih_bcast are read only by
-    // the testbench.
-    logic [31:0] v_bcast  [12];
+    // The switch unit keeps its own copies of the results, and the lanes and
+    // buses read v, J and Ih from LUT RAM, so these registers are read only
+    // by the testbench.
     /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] v_bcast  [12];
     logic [31:0] j_bcast  [12];
     logic [31:0] ih_bcast [30];
     logic [31:0] i_bcast  [30];
@@ -184,15 +184,11 @@ module tile (
         end
     end
 
-    logic [11:0][31:0] v_value;
-    logic [5:0][23:0]  switch_value;
+    logic [5:0][23:0] switch_value;
 
-    always_comb begin
-        for (int n = 0; n < 12; n++)
-            v_value[n] = v_bcast[n];
+    always_comb
         for (int k = 0; k < 6; k++)
             switch_value[k] = switch_entry[k];
-    end
 
     // ------------------------------------------------------------------------
     // Tile buses
@@ -345,6 +341,18 @@ module tile (
     assign lane_data = {reg_wdata[3:0], held_word[31:10],
                         region == 4'd5 ? reg_wdata[9:0] : held_word[9:0]};
 
+    // v writes, one port per pair
+    logic [2:0]  v_write;
+    logic [1:0]  v_write_addr [3];
+    logic [31:0] v_write_data [3];
+
+    always_comb
+        for (int m = 0; m < 3; m++) begin
+            v_write[m]      = res_valid[m] && res_kind[m] == KIND_PLAIN && res_index[m] < 4'd2;
+            v_write_addr[m] = {res_lane[m], res_index[m][0]};
+            v_write_data[m] = res_data[m];
+        end
+
     logic        ro_issue   [6];
     logic [2:0]  ro_kind    [6];
     logic [3:0]  ro_index   [6];
@@ -353,7 +361,22 @@ module tile (
     logic [9:0]  read_frame [6];
 
     for (genvar l = 0; l < 6; l++) begin : g_lane
-        logic prog_we, coef_we, inv_we, frame_we;
+        logic        prog_we, coef_we, inv_we, frame_we;
+        logic        v_read;
+        logic [3:0]  v_node;
+        logic [31:0] v_operand;
+
+        v_copy u_v_copy (
+            .clk         (clk),
+            .rst         (rst),
+            .clear       (clear),
+            .write_valid (v_write),
+            .write_addr  (v_write_addr),
+            .write_data  (v_write_data),
+            .read_valid  (v_read),
+            .read_node   (v_node),
+            .read_data   (v_operand)
+        );
 
         assign inv_we   = wide_commit && region == 4'd1 && inv_lane == 3'(l);
         assign coef_we  = wide_commit && region == 4'd2 && entry[14:5] == 10'(l);
@@ -373,7 +396,9 @@ module tile (
             .j_bus        (j_bus),
             .a_bus        (a_bus),
             .b_bus        (b_bus),
-            .v_value      (v_value),
+            .v_read       (v_read),
+            .v_node       (v_node),
+            .v_operand    (v_operand),
             .line_in      (line_in[l]),
             .ro_issue     (ro_issue[l]),
             .ro_kind      (ro_kind[l]),
