@@ -92,7 +92,8 @@ module solver_core (
     // tiles. The copies load the next-state values and so equal the
     // timebase in every cycle. Reset and clear reach the tiles one cycle
     // later, which no register access can observe, because an access reaches
-    // a tile one cycle after this unit takes it.
+    // a tile one cycle after this unit takes it. The copies are kept, because
+    // synthesis would otherwise merge the four equal registers into one.
     logic       tile_rst     [4];
     logic       tile_clear   [4];
     logic [6:0] tile_cycle   [4];
@@ -101,6 +102,7 @@ module solver_core (
     logic       tile_running [4];
 
     for (genvar t = 0; t < 4; t++) begin : g_timebase
+        (* keep *)
         always_ff @(posedge clk) begin
             tile_rst[t]   <= rst;
             tile_clear[t] <= clear && mode == MODE_IDLE;
