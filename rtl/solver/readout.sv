@@ -138,38 +138,28 @@ module readout (
     end
 
     // ------------------------------------------------------------------------
-    // R3: V = A + R
+    // R3: V = A + R, group flags
     // ------------------------------------------------------------------------
 
     // V needs 71 bits, because the residual can carry A past the 70-bit range.
-    logic [70:0] r4_sum;
-    logic [9:0]  r4_frame;
-
-    always_ff @(posedge clk) begin
-        r4_sum   <= {r3_bank[69], r3_bank} + {{23{r3_residual[47]}}, r3_residual};
-        r4_frame <= r3_frame;
-    end
-
-    // ------------------------------------------------------------------------
-    // R4: leading one
-    // ------------------------------------------------------------------------
-
     // The leading one is taken from the ones' complement of a negative V. It
     // sits one place low only when |V| is a power of two, and the rounding
     // carry of R6 corrects that case. Its position is the highest bit that
     // differs from the bit above, which keeps the sign bit off a 70-way
     // fanout.
-    logic        sign;
+    //
+    // The byte flags of the search are formed here behind the carry chain,
+    // which leaves most of the cycle free, so R4 only picks the top byte.
+    logic [70:0] sum;
     logic [69:0] change;
     logic [71:0] padded;
     logic [8:0]  group_any;
     logic [2:0]  group_lead [9];
-    logic [3:0]  top_group;
-    logic [6:0]  lead;
+    logic [4:0]  group_zero;
 
     always_comb begin
-        sign   = r4_sum[70];
-        change = r4_sum[69:0] ^ r4_sum[70:1];
+        sum    = {r3_bank[69], r3_bank} + {{23{r3_residual[47]}}, r3_residual};
+        change = sum[69:0] ^ sum[70:1];
         padded = {2'b00, change};
 
         for (int g = 0; g < 9; g++) begin
@@ -180,38 +170,94 @@ module readout (
                     group_lead[g] = 3'(i);
         end
 
-        top_group = 4'd0;
-        for (int g = 1; g < 9; g++)
-            if (group_any[g])
-                top_group = 4'(g);
-        lead = {top_group, group_lead[top_group]};
+        for (int g = 0; g < 5; g++)
+            group_zero[g] = sum[8*g +: 8] == 8'd0;
     end
 
-    logic [70:0] r5_sum;
-    logic [6:0]  r5_lead;
-    logic        r5_zero, r5_minus_one;
-    logic [9:0]  r5_frame;
+    logic [70:0] r4_sum;
+    logic [9:0]  r4_frame;
+    logic [8:0]  r4_group_any;
+    logic [2:0]  r4_group_lead [9];
+    logic [4:0]  r4_group_zero;
 
     always_ff @(posedge clk) begin
-        r5_sum       <= r4_sum;
-        r5_lead      <= lead;
-        r5_zero      <= !sign && group_any == 9'd0;
-        r5_minus_one <= sign && group_any == 9'd0;
-        r5_frame     <= r4_frame;
+        r4_sum        <= sum;
+        r4_frame      <= r3_frame;
+        r4_group_any  <= group_any;
+        r4_group_lead <= group_lead;
+        r4_group_zero <= group_zero;
     end
 
     // ------------------------------------------------------------------------
-    // R5: normalize, masks, exponent
+    // R4: leading one, byte shift
     // ------------------------------------------------------------------------
 
     // The window holds the 23 fraction bits and the round bit, and the leading
     // one sits just above it. Below the ones' complement sit 24 copies of the
     // sign, so that a negative V below 2^24 comes out exact once the carry of
-    // R6 is added. The complement is taken after the shift on the 24 window
-    // bits only. The lead is at most 69, so no bit from above the sum reaches
+    // R6 is added. The lead is at most 69, so no bit from above the sum reaches
     // the window.
+    //
+    // R4 shifts by whole bytes into a 31-bit field and R5 by the bit
+    // position in the byte. The top byte is 8 only when the lower three bits
+    // of its index are zero, so its shift is a last 2:1 select.
+    logic        sign;
+    logic [3:0]  top_group;
+    logic [6:0]  lead;
+    logic [93:0] extended, byte_shifted;
+    logic [30:0] field;
+    logic        low_zero;
+
+    always_comb begin
+        sign = r4_sum[70];
+
+        top_group = 4'd0;
+        for (int g = 1; g < 9; g++)
+            if (r4_group_any[g])
+                top_group = 4'(g);
+        lead = {top_group, r4_group_lead[top_group]};
+
+        extended     = {r4_sum[69:0], 24'd0};
+        byte_shifted = extended;
+        for (int k = 2; k >= 0; k--)
+            if (top_group[k])
+                byte_shifted = byte_shifted >> (8 << k);
+        field = top_group[3] ? {1'b0, extended[93:64]} : byte_shifted[30:0];
+
+        // V is zero below the field when every byte of V under byte
+        // top_group - 3 is zero.
+        low_zero = 1'b1;
+        for (int g = 0; g < 5; g++)
+            if (at_least({7'd0, top_group}, 11'(g + 4)))
+                low_zero = low_zero && r4_group_zero[g];
+    end
+
     logic        r5_sign;
-    logic [93:0] shifted;
+    logic [45:0] r5_value;
+    logic [6:0]  r5_lead;
+    logic [30:0] r5_field;
+    logic        r5_low_zero;
+    logic        r5_zero, r5_minus_one;
+    logic [9:0]  r5_frame;
+
+    always_ff @(posedge clk) begin
+        r5_sign      <= sign;
+        r5_value     <= r4_sum[45:0];
+        r5_lead      <= lead;
+        r5_field     <= field;
+        r5_low_zero  <= low_zero;
+        r5_zero      <= !sign && r4_group_any == 9'd0;
+        r5_minus_one <= sign && r4_group_any == 9'd0;
+        r5_frame     <= r4_frame;
+    end
+
+    // ------------------------------------------------------------------------
+    // R5: bit shift, masks, exponent
+    // ------------------------------------------------------------------------
+
+    // The complement is taken after the shift on the 24 window bits only.
+    logic [23:0] shifted;
+    logic [6:0]  under_lead;
     logic [8:0]  group_at, group_above;
     logic [7:0]  bit_from;
     logic [45:0] low_mask;
@@ -219,11 +265,7 @@ module readout (
     logic [10:0] scale;
 
     always_comb begin
-        r5_sign = r5_sum[70];
-        shifted = {r5_sum[69:0], 24'd0};
-        for (int k = 6; k >= 0; k--)
-            if (r5_lead[k])
-                shifted = shifted >> (1 << k);
+        shifted = 24'(r5_field >> r5_lead[2:0]);
 
         // Bit i of the mask is set below bit q = p - 23.
         for (int g = 0; g < 9; g++) begin
@@ -236,7 +278,9 @@ module readout (
             low_mask[i] = group_above[(i + 24) / 8]
                           || (group_at[(i + 24) / 8] && bit_from[(i + 24) % 8]);
 
-        below_zero = (r5_sum[44:0] & low_mask[45:1]) == 45'd0;
+        for (int b = 0; b < 7; b++)
+            under_lead[b] = bit_from[b + 1];
+        below_zero = r5_low_zero && (r5_field[6:0] & under_lead) == 7'd0;
 
         // V = -1 has no leading one in its ones' complement. Its window is
         // all ones below a zero, so the rounding carry lifts the exponent by
@@ -255,7 +299,7 @@ module readout (
         r6_window     <= shifted[23:0] ^ {24{r5_sign}};
         r6_below_zero <= below_zero;
         r6_sign       <= r5_sign;
-        r6_value      <= r5_sum[45:0];
+        r6_value      <= r5_value;
         r6_mask       <= low_mask;
         r6_field      <= scale[7:0];
         r6_high       <= !r5_zero && at_least(scale, 11'd445);
