@@ -327,9 +327,11 @@ module readout (
         carry_in  = r6_sign && r6_below_zero && r6_window[0];
         increment = round_up || carry_in;
 
-        // A carry out of the fraction lifts the exponent field.
+        // A carry out of the fraction lifts the exponent field. It is read
+        // back from the low exponent bit, whose offset bit is zero, rather
+        // than from a 23-bit AND of the window.
         magnitude = {r6_field, r6_window[23:1]} + {FIELD_OFFSET, 22'd0, increment};
-        carry     = increment && r6_window[23:1] == 23'h7F_FFFF;
+        carry     = magnitude[23] ^ r6_field[0];
         saturate  = carry ? r6_high_up : r6_high;
         flush     = carry ? r6_low_up : r6_low;
 
