@@ -148,8 +148,8 @@ module readout (
     // differs from the bit above, which keeps the sign bit off a 70-way
     // fanout.
     //
-    // The byte flags of the search are formed here behind the carry chain,
-    // which leaves most of the cycle free, so R4 only picks the top byte.
+    // The byte flags of the search are formed behind the carry chain, which
+    // takes well under half of the cycle, so R4 only has to pick the top byte.
     logic [70:0] sum;
     logic [69:0] change;
     logic [71:0] padded;
@@ -198,9 +198,9 @@ module readout (
     // R6 is added. The lead is at most 69, so no bit from above the sum reaches
     // the window.
     //
-    // R4 shifts by whole bytes into a 31-bit field and R5 by the bit
-    // position in the byte. The top byte is 8 only when the lower three bits
-    // of its index are zero, so its shift is a last 2:1 select.
+    // R4 shifts V by whole bytes into a 31-bit field and R5 shifts the field
+    // by the bit position. Byte 8 leaves the three lower index bits at zero,
+    // so its shift is a last 2:1 select.
     logic        sign;
     logic [3:0]  top_group;
     logic [6:0]  lead;
@@ -252,7 +252,7 @@ module readout (
     end
 
     // ------------------------------------------------------------------------
-    // R5: bit shift, masks, exponent
+    // R5: bit shift, masks, rounding, exponent
     // ------------------------------------------------------------------------
 
     // The complement is taken after the shift on the 24 window bits only.
@@ -262,10 +262,11 @@ module readout (
     logic [7:0]  bit_from;
     logic [45:0] low_mask;
     logic        below_zero;
+    logic        round_bit, round_up, carry_in, increment, extend;
     logic [10:0] scale;
 
     always_comb begin
-        shifted = 24'(r5_field >> r5_lead[2:0]);
+        shifted = 24'(r5_field >> r5_lead[2:0]) ^ {24{r5_sign}};
 
         // Bit i of the mask is set below bit q = p - 23.
         for (int g = 0; g < 9; g++) begin
@@ -282,22 +283,36 @@ module readout (
             under_lead[b] = bit_from[b + 1];
         below_zero = r5_low_zero && (r5_field[6:0] & under_lead) == 7'd0;
 
+        // For a negative V the bits of |V| are the window plus one carried in
+        // from below, which arrives only when every bit of V under the window
+        // is zero. That carry and a round up never occur together.
+        round_bit = shifted[0] ^ (r5_sign && below_zero);
+        round_up  = round_bit && (!below_zero || shifted[1]);
+        carry_in  = r5_sign && below_zero && shifted[0];
+        increment = round_up || carry_in;
+
+        // R' is V mod 2^q, taken down by 2^q when the rounding went the other
+        // way.
+        extend = r5_sign ? !round_up && !carry_in : round_up;
+
         // V = -1 has no leading one in its ones' complement. Its window is
         // all ones below a zero, so the rounding carry lifts the exponent by
         // one, and S is taken one lower to make up for it.
         scale = {1'b0, r5_frame} + {4'd0, r5_lead} + {10'd0, !r5_minus_one};
     end
 
-    logic [23:0] r6_window;
-    logic        r6_below_zero;
+    logic [23:1] r6_fraction;
+    logic        r6_increment, r6_extend;
     logic        r6_sign;
     logic [45:0] r6_value, r6_mask;
     logic [7:0]  r6_field;
     logic        r6_high, r6_high_up, r6_low, r6_low_up;
+    logic        r6_outside, r6_outside_up;
 
     always_ff @(posedge clk) begin
-        r6_window     <= shifted[23:0] ^ {24{r5_sign}};
-        r6_below_zero <= below_zero;
+        r6_fraction   <= shifted[23:1];
+        r6_increment  <= increment;
+        r6_extend     <= extend;
         r6_sign       <= r5_sign;
         r6_value      <= r5_value;
         r6_mask       <= low_mask;
@@ -306,41 +321,34 @@ module readout (
         r6_high_up    <= !r5_zero && at_least(scale, 11'd444);
         r6_low        <= r5_zero || !at_least(scale, 11'd191);
         r6_low_up     <= r5_zero || !at_least(scale, 11'd190);
+        r6_outside    <= r5_zero || at_least(scale, 11'd445) || !at_least(scale, 11'd191);
+        r6_outside_up <= r5_zero || at_least(scale, 11'd444) || !at_least(scale, 11'd190);
     end
 
     // ------------------------------------------------------------------------
     // R6: round, classify, residual
     // ------------------------------------------------------------------------
 
-    // For a negative V the bits of |V| are the window plus one carried in
-    // from below, which arrives only when every bit of V under the window is
-    // zero. That carry and a round up never occur together.
-    logic        round_bit, round_up, carry_in, increment;
     logic [30:0] magnitude;
-    logic        carry, saturate, flush, extend;
+    logic        carry, saturate, flush, clear_residual;
     logic [47:0] residual;
     logic [31:0] packed_value;
 
     always_comb begin
-        round_bit = r6_window[0] ^ (r6_sign && r6_below_zero);
-        round_up  = round_bit && (!r6_below_zero || r6_window[1]);
-        carry_in  = r6_sign && r6_below_zero && r6_window[0];
-        increment = round_up || carry_in;
-
         // A carry out of the fraction lifts the exponent field. It is read
-        // back from the low exponent bit, whose offset bit is zero, rather
-        // than from a 23-bit AND of the window.
-        magnitude = {r6_field, r6_window[23:1]} + {FIELD_OFFSET, 22'd0, increment};
-        carry     = magnitude[23] ^ r6_field[0];
-        saturate  = carry ? r6_high_up : r6_high;
-        flush     = carry ? r6_low_up : r6_low;
+        // back from the low exponent bit, whose offset bit is zero, so that
+        // saturate and flush sit one LUT behind the add. The residual clear
+        // has its own range flags, because a clear shared with the result
+        // register drew one LUT between the residual store and the result.
+        magnitude      = {r6_field, r6_fraction} + {FIELD_OFFSET, 22'd0, r6_increment};
+        carry          = magnitude[23] ^ r6_field[0];
+        saturate       = carry ? r6_high_up : r6_high;
+        flush          = carry ? r6_low_up : r6_low;
+        clear_residual = carry ? r6_outside_up : r6_outside;
 
-        // R' is V mod 2^q, taken down by 2^q when the rounding went the other
-        // way.
-        extend = r6_sign ? !round_up && !carry_in : round_up;
         for (int i = 0; i < 46; i++)
-            residual[i] = extend ? r6_value[i] || !r6_mask[i] : r6_value[i] && r6_mask[i];
-        residual[47:46] = {2{extend}};
+            residual[i] = r6_extend ? r6_value[i] || !r6_mask[i] : r6_value[i] && r6_mask[i];
+        residual[47:46] = {2{r6_extend}};
 
         if (saturate)
             packed_value = {r6_sign, 31'h7F7F_FFFF};
@@ -357,7 +365,7 @@ module readout (
     always_ff @(posedge clk) begin
         r7_data     <= packed_value;
         r7_saturate <= saturate;
-        if (saturate || flush)
+        if (clear_residual)
             r7_residual <= '0;
         else
             r7_residual <= residual;
