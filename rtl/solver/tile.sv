@@ -351,31 +351,27 @@ module tile (
 
     // Lane writes
     //
-    // The lane table writes are registered once more in each tile, which
-    // takes the address decode off the path to the block RAMs. A write lands
-    // one cycle after the access, before any later access can reach the
-    // tile. The registers are kept, because the four tiles decode the same
-    // address and synthesis would otherwise share one copy among them.
+    // These stay combinational. Registered in front of the block RAMs, they
+    // kept nextpnr's static placer from spreading the RAMs of a tile.
     logic [5:0]  lane_inv_we, lane_coef_we, lane_prog_we, lane_frame_we;
     logic [10:0] lane_inv_addr;
     logic [6:0]  lane_entry;
     logic [3:0]  lane_frame_addr;
     logic [35:0] lane_data;
 
-    (* keep *)
-    always_ff @(posedge clk) begin
+    always_comb begin
         for (int l = 0; l < 6; l++) begin
-            lane_inv_we[l]   <= wide_commit && region == 4'd1 && inv_lane == 3'(l);
-            lane_coef_we[l]  <= wide_commit && region == 4'd2 && entry[14:5] == 10'(l);
-            lane_prog_we[l]  <= wide_commit && region == 4'd3 && entry[14:7] == 8'(l);
-            lane_frame_we[l] <= frame_write && offset[6:4] == 3'(l);
+            lane_inv_we[l]   = wide_commit && region == 4'd1 && inv_lane == 3'(l);
+            lane_coef_we[l]  = wide_commit && region == 4'd2 && entry[14:5] == 10'(l);
+            lane_prog_we[l]  = wide_commit && region == 4'd3 && entry[14:7] == 8'(l);
+            lane_frame_we[l] = frame_write && offset[6:4] == 3'(l);
         end
-        lane_inv_addr   <= inv_offset;
-        lane_entry      <= entry[6:0];
-        lane_frame_addr <= offset[3:0];
+        lane_inv_addr   = inv_offset;
+        lane_entry      = entry[6:0];
+        lane_frame_addr = offset[3:0];
         // A frame entry is a 32-bit word, so it bypasses the held low half.
-        lane_data       <= {reg_wdata[3:0], held_word[31:10],
-                            region == 4'd5 ? reg_wdata[9:0] : held_word[9:0]};
+        lane_data       = {reg_wdata[3:0], held_word[31:10],
+                           region == 4'd5 ? reg_wdata[9:0] : held_word[9:0]};
     end
 
     // v writes, one port per pair
