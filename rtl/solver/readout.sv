@@ -184,8 +184,9 @@ module readout (
         r4_sum        <= sum;
         r4_frame      <= r3_frame;
         r4_group_any  <= group_any;
-        r4_group_lead <= group_lead;
         r4_group_zero <= group_zero;
+        for (int g = 0; g < 9; g++)
+            r4_group_lead[g] <= group_lead[g];
     end
 
     // ------------------------------------------------------------------------
