@@ -153,9 +153,13 @@ fit-top: $(TOP_BUILD)/qemt_top.pack.log
 	python3 syn/flow/check_pack.py $<
 
 # Release place and route, outside CI. The command line is recorded for the
-# report check.
+# report check. Placement ignores timing (--no-tmdriv), because with timing
+# weights a three-tile copy of the image did not route and the whole image
+# stalled with far more wires overused (runs/pnr/04-routing-density.md).
+PNR_PLACE = --placer static --no-tmdriv --router router2
+
 PNR_FLAGS = $(TOP_DEVICE) --json $(TOP_BUILD)/qemt_top.json --lpf $(TOP_LPF) \
-            --placer static --router router2 --seed $(TOP_SEED) \
+            $(PNR_PLACE) --seed $(TOP_SEED) \
             --report $(TOP_BUILD)/qemt_top.report.json --detailed-timing-report \
             --textcfg $(TOP_BUILD)/qemt_top.config -l $(TOP_BUILD)/qemt_top.pnr.log
 
@@ -188,7 +192,7 @@ full-top: $(TOP_SEED_REPORTS)
 
 $(TOP_BUILD)/seed%/qemt_top.report.json: $(TOP_BUILD)/qemt_top.json $(TOP_LPF)
 	@mkdir -p $(@D)
-	-nextpnr-ecp5 $(TOP_DEVICE) --json $< --lpf $(TOP_LPF) --placer static --router router2 --seed $* \
+	-nextpnr-ecp5 $(TOP_DEVICE) --json $< --lpf $(TOP_LPF) $(PNR_PLACE) --seed $* \
 	    --report $@ --detailed-timing-report --write $(@D)/qemt_top.placed.json \
 	    --textcfg $(@D)/qemt_top.config -l $(@D)/qemt_top.pnr.log
 

@@ -75,7 +75,8 @@ With small reset groups turned into logic (commit ff10525) the image packs
 at 75,259 TRELLIS_COMB (90%), 55,954 flip-flops, 198 DP16KD and 100
 MULT18X18D, and the static placer legalised it on seeds 1, 3 and 4 in
 about 20 minutes each. Seed 2 spent over an hour in its strict legaliser
-and then legalised as well. `full-image-placement.png` is seed 1, with the four tiles in
+and then legalised as well. The placement picture of seed 1 was replaced by that of
+`04-routing-density.md`, drawn the same way, with the four tiles in
 shades of red, the source generators in purple, the host port in blue, gate
 capture in green and the DAC path in orange.
 
