@@ -155,21 +155,28 @@ Product sum (four partials) and signs                  238    357               
 Add loop (negate or clear, 3-input 70-bit add)         210    315                 100    0       0
 Bank, loop copy (18 DPR16X4) and block RAM copy        178    213                 80     2       0
 Frame tables (6 DPR16X4)                               36     36                  0      0       0
-v select (12:1 of 32 bits) and bus operands            292    438                 200    0       0
+v copy (24 DPR16X4) and bus operands                   240    288                 261    0       0
 Program sequencing and coefficient reads               60     90                  430    5       0
-Lane total                                             1,606  2,337     1,676     1,370  7       4
+Lane total                                             1,554  2,187     1,416     1,431  7       4
 =====================================================  =====  ========  ========  =====  ======  ====
+
+Each lane reads v from its own copy, three 4-word LUT RAMs that the three
+readouts write, and the copy sits in the tile beside the lane, so the
+measured lane total leaves it out (runs/ooc/06-v-copies-and-readout.md).
+The 12:1 select over the tile's v registers that it replaced measured 282
+LUT4 more per lane and took the 384 v nets of a tile into every lane.
 
 A readout pipeline serves two lanes. It adds the 48-bit residual, finds the
 leading one of 71 bits, shifts and rounds to 24 bits and forms the residual
 from masks, about 520 LUT4 bare, 780 estimated and 1,017 measured with its
 residual store of 24 DPR16X4. The low 36 bits of the residuals now sit in
-one DP16KD per readout and the top 12 bits in 6 DPR16X4, which leaves 717
-LUT4 and 57 CCU2C in the synthesized readout. A tile with six lanes, three
-readouts, the tile buses, the switch unit and the register map measured
-16,091 with 42 DP16KD and 24 MULT18X18D before that change, and packs at
-15,741 with 45 DP16KD after it, small sync-reset groups included
-(runs/pnr/03-reset-groups.md).
+one DP16KD per readout and the top 12 bits in 6 DPR16X4, and the search
+for the leading one is split between R3 and R5, which leaves 691 LUT4 and
+57 CCU2C in the synthesized readout (855 sites packed). A tile with six
+lanes and their v copies, three readouts, the tile buses, the switch unit
+and the register map packs at 15,135 with 45 DP16KD and 24 MULT18X18D,
+small sync-reset groups included, against 16,091 before the residual change
+and 15,741 before the v copies.
 
 The following table gives the image per unit against the requirements and
 the device. The synthesized figures count LUT4 + 2 CCU2C + 4 DPR16X4 of the
@@ -191,11 +198,16 @@ LFE5U-85F                         83,640       83,640  208     156
 ================================  ===========  ======  ======  ====  ===========================
 
 The packed image without the two unbuilt units used 76,938 TRELLIS_COMB
-(92%) and uses 75,259 (90%) and 198 DP16KD since the residual and line
-changes, so SDRAM capture and the flash update do not fit beside it at their
+(92%), 75,259 (90%) after the residual and line changes, and uses 72,764
+(86%) and 198 DP16KD with the v copies (runs/pnr/04-routing-density.md).
+SDRAM capture and the flash update would take it to about 92% at their
 requirements' figures, and the 8,000-LUT upgrade has no room. The solver is
 the difference. The requirements allow 7,500 LUTs per tile, and a tile
-packs at 15,741, mostly in the six lanes (1,698 each). The DP16KD count is
+packs at 15,135, mostly in the six lanes (1,416 each and their v copies).
+A copy of the image with three tiles (68% of the LUT sites) routes when
+its placement ignores timing, and the whole image at 86% has not routed,
+so the image may have to shrink by up to a fifth of its sites before it
+routes. The DP16KD count is
 near the device because each lane keeps the readout copy of its bank in two
 block RAMs and each readout the low bits of its residuals in one, which
 costs less than the same copies in distributed RAM.
