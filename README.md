@@ -49,44 +49,44 @@ Each figure names the run that made it and the commit of its sources.
 | Model within 0.1% of full scale of the double-precision solution over 100 ms, lockstep, the main image of the three test circuits and three directed circuits | worst 5.84 x 10^-4 (boost output capacitor current of the main image) | `make full-host`, `runs/reference/results.md`, 908dee8 | yes |
 | Same, free-running | 40 of 52 signals of the main image miss | same run | no, reported |
 | Slow capacitor of the rounding-loss case | falls 5.7106 V in the model, 5.8476 V in the reference (1.7 x 10^-4 of full scale) | same run | yes, with a bias listed under known issues |
-| RTL matches the bit-exact model on every step | every trace line of 100,000 steps of each of four circuits | `make full-tb`, `runs/tb/full.md`, 96bd0e9 | yes |
-| Every step in 90 cycles with all switches toggling and a chattering diode | exactly 90 cycles at 24 and 26 elements | `make test-tb` (top-fill24, top-fill26), 96bd0e9 | yes |
-| Gate edge to DAC pins within 2.5 us, filter at 16 ticks | worst 2,313.0 ns at the pins, 2,338 ns with the assumed 25 ns DAC delay | `make latency-tb`, `runs/tb/latency.txt`, 96bd0e9 | yes |
-| Line coverage of `rtl/` | 92.8%, bar 90% | `make coverage-tb`, `runs/tb/coverage.md`, 96bd0e9 | yes |
-| No unknown control output after reset (Icarus) | none | `make fourstate-tb`, 96bd0e9 | yes |
+| RTL matches the bit-exact model on every step | every trace line of 100,000 steps of each of four circuits | `make full-tb`, `runs/tb/full.md`, c719175 | yes |
+| Every step in 90 cycles with all switches toggling and a chattering diode | exactly 90 cycles at 24 and 26 elements | `make test-tb` (top-fill24, top-fill26), de25403 | yes |
+| Gate edge to DAC pins within 2.5 us, filter at 16 ticks | worst 2,313.0 ns at the pins, 2,338 ns with the assumed 25 ns DAC delay | `make latency-tb`, `runs/tb/latency.txt`, c719175 | yes |
+| Line coverage of `rtl/` | 92.9%, bar 90% | `make coverage-tb`, `runs/tb/coverage.md`, c719175 | yes |
+| No unknown control output after reset (Icarus) | none | `make fourstate-tb`, de25403 | yes |
 | Host link protocol model-checked | 2 models pass, 8 planted faults rejected | `make model`, `runs/model_check/record.md`, dae84b1 | yes |
 | Host port alone at 125 MHz plus a third | 175.0 to 182.1 MHz on 4 seeds | `runs/ooc/host_port.md`, dae84b1 | yes |
-| Solver tile alone at 120 MHz | static placer 113.8, 121.7, 116.8 and 118.8 MHz on seeds 1 to 4, heap placer 109.5 MHz on seed 1, 15,741 TRELLIS_COMB | `make ooc-solver`, `runs/ooc/05-residual-block-ram.md`, 96bd0e9 | on 1 of 4 seeds only |
-| Whole image fits the LFE5U-85F | 75,259 of 83,640 TRELLIS_COMB (90%), 198 of 208 DP16KD | `make fit-top`, `runs/pnr/03-reset-groups.md`, ff10525 | yes, without SDRAM capture and flash update |
-| Whole image placed and routed on the committed seed and three others | placed on all four seeds (static placer); router2 left about 100,000 wires overused after 3 to 9 iterations on every run and was stopped; placer estimate for clk_solver 40.7 to 48.8 MHz against 90 | `runs/pnr/03-reset-groups.md`, ff10525 | no |
+| Solver tile alone at 120 MHz | static placer 121.3, 131.9, 131.9 and 127.0 MHz on seeds 1 to 4, heap placer 131.4 MHz on seed 1, 15,135 TRELLIS_COMB | `make ooc-solver` and seeds 2 to 4, `runs/ooc/06-v-copies-and-readout.md`, c719175 | yes |
+| Whole image fits the LFE5U-85F | 72,764 of 83,640 TRELLIS_COMB (86%), 198 of 208 DP16KD | `make fit-top`, `runs/pnr/04-routing-density.md`, c719175 | yes, without SDRAM capture and flash update |
+| Whole image placed and routed on the committed seed and three others | placed on seeds 1 and 2 without timing weights; router2 stalled near 65,000 overused wires on both and was stopped; a copy with three tiles (68%) routed; placer estimate for clk_solver 49.7 MHz against 90 | `runs/pnr/04-routing-density.md`, c719175 | no |
 | Bitstream packs | not run, no routed image | | no |
 | Periphery, crossings and pins routed with every clock met (solver stand-in) | solver 113.3, gate 168.0, host 140.9, receive 176.5, DAC 217.3 MHz, no hold violation, 14 crossing bounds held | `make pnr-periphery`, `runs/pnr/01-periphery.md`, 016c5a1 | yes, stand-in, seed 1 only |
 
 ## Known issues
 
-1. The solver tiles are more than twice the requirements' figure: a tile
-   packs at 15,741 LUT sites out of context against 7,500, mostly in the six
-   lanes and the three readouts. The image packs at 90% of the LUT sites and
-   198 of 208 DP16KD without SDRAM capture and the flash update, so those
-   two units (about 4,500 LUTs and 8 RAMs by the requirements' figures) and
-   the 8,000-LUT upgrade do not fit beside it. The requirements' totals
-   (47,200 LUTs, 112 RAMs and 100 multipliers for the shipping image) are
-   not met. The tile alone reaches 120 MHz on one of four static seeds
-   (113.8 to 121.7 MHz) and 109.5 MHz with the heap placer, limited by the
-   14 LUT levels of the readout's leading-one search
-   (`runs/ooc/05-residual-block-ram.md`).
-2. The whole image is placed but not routed. Small sync-reset groups kept
-   the legaliser from placing flip-flops at 89% of the LUT sites, and with
-   them turned into logic the static placer legalised all four seeds. Router2
-   left about 100,000 wires overused after 3 to 9 iterations on every run,
-   eight times the level at which a three-tile copy stalled, and about half
-   of the overuse is inside the lanes, so the tiles' wiring and not only
-   their LUT count has to shrink. The placer's own estimate is
-   40.7 to 48.8 MHz for clk_solver against 90 MHz, and clk_gate and
-   clk_host are below target too. No clock has a routed Fmax on the real
-   tiles, no hold check was made and no bitstream exists
-   (`runs/pnr/03-reset-groups.md`). The periphery with the solver stand-in
-   routes with every clock met (`runs/pnr/01-periphery.md`).
+1. The solver tiles are twice the requirements' figure: a tile packs at
+   15,135 LUT sites out of context against 7,500, mostly in the six lanes,
+   their v copies and the three readouts. The image packs at 86% of the LUT
+   sites and 198 of 208 DP16KD without SDRAM capture and the flash update,
+   so those two units (about 4,500 LUTs and 8 RAMs by the requirements'
+   figures) would take it to about 92%, and the 8,000-LUT upgrade does not
+   fit. The requirements' totals (47,200 LUTs, 112 RAMs and 100 multipliers
+   for the shipping image) are not met. The tile alone now meets 120 MHz on
+   every seed (`runs/ooc/06-v-copies-and-readout.md`).
+2. The whole image is placed but not routed. With the v copies and placement
+   that ignores timing (now the release setting), router2 stalled near
+   65,000 overused wires on two seeds and a wide-LUT copy, against about
+   100,000 before. Copies of the image with two tiles (49%) and three tiles
+   (68%, placed without timing) route, so the image must lose up to a fifth
+   of its sites, mainly in the tiles, before it routes. Three attempts have
+   now missed: the first placement at 92%, the timing-driven placement at
+   90%, and these runs at 86%. No clock has a routed Fmax on the real tiles,
+   no hold check was made and no bitstream exists
+   (`runs/pnr/04-routing-density.md`). The routed copies are far from
+   timing (clk_solver 40.9 to 60.9 MHz), and their worst paths run from the
+   register access of solver_core into the tiles' table writes, which need
+   a pipeline stage before the image can close. The periphery with the
+   solver stand-in routes with every clock met (`runs/pnr/01-periphery.md`).
 3. SDRAM capture and trigger, the capture and edge-event streams of the host
    link, and the flash update with its watchdog are specified (sections 12,
    7 and 13) but not built, so the update engine proofs against a flash
