@@ -211,3 +211,30 @@ line and its logic deleted       ``faults.py remove ID --reason deleted``,
 Row ids are never reused. ``faults.py apply ID`` runs one row and keeps its
 copy and logs for inspection, and ``faults.py lint`` checks the table
 against the tree without running anything.
+
+16.5 Full-size runs
+===================
+
+``make full`` runs the checks that are too long for CI, and a release needs
+them from a clean checkout. The following table gives its targets.
+
+=============  ==============================================================
+Target         Run
+=============  ==============================================================
+model          Murphi models of the host link protocol
+full-host      100 ms reference comparisons of the test circuits
+full-tb        100,000 steps of each test circuit on the RTL
+latency-tb     gate edge to DAC pin latency sweep at 24 and 26 elements
+fourstate-tb   four-state run in Icarus Verilog
+coverage-tb    line coverage of ``rtl/`` from the CI list
+netlist-tb     smoke case on the synthesized netlist
+full-top       place and route on four seeds, crossing bounds and bitstream
+=============  ==============================================================
+
+``netlist-tb`` simulates the netlist that ``synth-top`` writes, through its
+pins alone, with the yosys cell models and the project's own models of the
+cells that yosys leaves without one (``tb/README.md``, section 6). The
+image of the ``small`` case is loaded over the host link, and 400 steps of
+DAC codes are compared with the bit-exact model. The same case runs on the
+RTL beside it. A DAC trace with one flipped bit and a netlist with one
+inverted LUT must each fail it.

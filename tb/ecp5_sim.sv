@@ -12,6 +12,8 @@ module IDDRX1F (
     output logic Q1
 );
 
+    parameter GSR = "ENABLED";
+
     logic rise_sample;
     logic fall_sample;
 
@@ -42,6 +44,8 @@ module ODDRX1F (
     input  logic D1,
     output logic Q
 );
+
+    parameter GSR = "ENABLED";
 
     logic high_half;
     logic low_half;

@@ -55,6 +55,12 @@ static const int STATE_SEEN  = 88;
 
 static const uint32_t NO_STEP = 0xffffffffu;
 
+#ifdef QEMT_NETLIST
+static const char *DESIGN_VIEW = "netlist";
+#else
+static const char *DESIGN_VIEW = "rtl";
+#endif
+
 typedef unsigned __int128 uint128_t;
 
 // Domains held through CONTROL bits 8-11 and shown in STATUS bits 8-11
@@ -93,7 +99,7 @@ struct Options {
 static void usage()
 {
     fprintf(stderr,
-        "usage: tb_top --scenario compare|errors|resets|latency|host [options]\n"
+        "usage: tb_top --scenario compare|errors|resets|latency|host|pins [options]\n"
         "  --image FILE          register writes to load\n"
         "  --stimulus FILE       gate stimulus\n"
         "  --steps N             steps to run and compare\n"
@@ -114,7 +120,7 @@ static void usage()
         "  --require-slots N     every node, line and state field and N element slots\n"
         "                        of every tile must change during the run\n"
         "  --refuse ADDR         errors: one more address that must get hb_err\n"
-        "  --host-case FILE      host: frames to send and replies and accesses to expect\n"
+        "  --host-case FILE      host, pins: frames to send and replies and accesses to expect\n"
         "  --record FILE         append a result line\n");
     exit(2);
 }
@@ -260,11 +266,15 @@ public:
 
         watch_dac_pins();
         if (rose[CLK_SOLVER])
+            watch_step_marker();
+#ifndef QEMT_NETLIST
+        if (rose[CLK_SOLVER])
             solver_edge();
         if (rose[CLK_GATE])
             gate_edge();
         if (rose[CLK_HOST])
             host_edge();
+#endif
         if (host_link) {
             if (rose[CLK_RX] || fell[CLK_RX])
                 rgmii_receive_edge(rose[CLK_RX]);
@@ -313,6 +323,8 @@ public:
         va_end(arguments);
         return text;
     }
+
+#ifndef QEMT_NETLIST
 
     // ------------------------------------------------------------------------
     // Register bus master
@@ -499,6 +511,76 @@ public:
         }
     }
 
+#endif
+
+    // ------------------------------------------------------------------------
+    // Pins only
+    // ------------------------------------------------------------------------
+
+    // No signal inside the design can be read here, so the domain resets are
+    // given a fixed time to release, which the RTL build checks.
+    void power_up_pins()
+    {
+        top->rst_n   = 0;
+        top->lock_a  = 0;
+        top->lock_b  = 0;
+        top->gate_in = gate_level;
+#ifndef QEMT_NETLIST
+        top->sim_sel = 0;
+        top->hb_req  = 0;
+#endif
+        run_for_ns(300.0);
+        top->lock_a = 1;
+        top->lock_b = 1;
+        run_for_ns(200.0);
+        top->rst_n = 1;
+        run_for_ns(2000.0);
+#ifndef QEMT_NETLIST
+        if (!top->all_ready)
+            tb_fatal("domains still in reset 2 us after power-up");
+#endif
+        host_link = true;
+    }
+
+    // step_marker rises at the clk_solver edge after the one that starts a
+    // step. The first marker after RUN belongs to the prologue.
+    void watch_step_marker()
+    {
+        bool marker = top->step_marker;
+        if (marker && !marker_last && marker_counting)
+            on_step_marker(solver_rise_last);
+        marker_last      = marker;
+        solver_rise_last = now;
+    }
+
+    void on_step_marker(sim_time_t start)
+    {
+        if (markers++ == 0)
+            return;
+        uint32_t step = markers - 2;
+#ifndef QEMT_NETLIST
+        auto seen = step_start_time.find(step);
+        if (seen == step_start_time.end() || seen->second != start)
+            tb_fatal(format("step_marker puts the start of step %u at %.1f ns, the timebase %s", step,
+                            double(start) / FS_PER_NS,
+                            seen == step_start_time.end() ? "has no such step"
+                                : format("at %.1f ns", double(seen->second) / FS_PER_NS).c_str()));
+#endif
+        if (!stimulus.empty())
+            schedule_gate(step, start);
+    }
+
+    void run_until_dac(uint32_t steps)
+    {
+        sim_time_t limit = now + sim_time_t(steps + 30) * 1000 * FS_PER_NS;
+        while (dac_steps < steps) {
+            advance();
+            if (now > limit)
+                tb_fatal(format("DAC trace stopped: %u of %u steps, %u step markers", dac_steps, steps,
+                                markers));
+        }
+    }
+
     // Inverse rows, coefficients and programs survive a clk_solver reset.
     static bool is_memory_word(uint32_t addr)
     {
@@ -561,6 +643,8 @@ public:
                              [](const auto &a, const auto &b) { return a.first < b.first; });
     }
 
+#ifndef QEMT_NETLIST
+
     void gate_edge()
     {
         uint32_t edges = top->gate_edges;
@@ -571,23 +655,11 @@ public:
                 gate_edge_count[k]++;
     }
 
+#endif
+
     // ------------------------------------------------------------------------
     // Solver observation
     // ------------------------------------------------------------------------
-
-    void read_taps(uint32_t values[TILES][TAP_FIELDS])
-    {
-        for (int t = 0; t < TILES; t++) {
-            int k = 0;
-            for (int i = 0; i < NODES; i++) values[t][k++] = top->tap_v[t * NODES + i];
-            for (int i = 0; i < SLOTS; i++) values[t][k++] = top->tap_i[t * SLOTS + i];
-            for (int i = 0; i < SLOTS; i++) values[t][k++] = top->tap_ih[t * SLOTS + i];
-            for (int i = 0; i < NODES; i++) values[t][k++] = top->tap_j[t * NODES + i];
-            for (int i = 0; i < LANES; i++) values[t][k++] = top->tap_line[t * LANES + i];
-            values[t][k++] = (top->tap_state >> (6 * t)) & 0x3f;
-            values[t][k++] = (top->tap_status >> (8 * t)) & 0xff;
-        }
-    }
 
     // A readout issued at cycle c writes its trace field at the edge that
     // ends c+7, so the field shows a new value only in cycle c+8. The
@@ -652,6 +724,22 @@ public:
         else if (field == 90) snprintf(text, sizeof text, "state");
         else                  snprintf(text, sizeof text, "status");
         return text;
+    }
+
+#ifndef QEMT_NETLIST
+
+    void read_taps(uint32_t values[TILES][TAP_FIELDS])
+    {
+        for (int t = 0; t < TILES; t++) {
+            int k = 0;
+            for (int i = 0; i < NODES; i++) values[t][k++] = top->tap_v[t * NODES + i];
+            for (int i = 0; i < SLOTS; i++) values[t][k++] = top->tap_i[t * SLOTS + i];
+            for (int i = 0; i < SLOTS; i++) values[t][k++] = top->tap_ih[t * SLOTS + i];
+            for (int i = 0; i < NODES; i++) values[t][k++] = top->tap_j[t * NODES + i];
+            for (int i = 0; i < LANES; i++) values[t][k++] = top->tap_line[t * LANES + i];
+            values[t][k++] = (top->tap_state >> (6 * t)) & 0x3f;
+            values[t][k++] = (top->tap_status >> (8 * t)) & 0xff;
+        }
     }
 
     void solver_edge()
@@ -749,6 +837,8 @@ public:
         }
     }
 
+#endif
+
     // ------------------------------------------------------------------------
     // Traces
     // ------------------------------------------------------------------------
@@ -811,7 +901,7 @@ public:
             std::string a = k < got.size() ? got[k] : "(none)";
             std::string b = k < want.size() ? want[k] : "(none)";
             if (a != b) {
-                field = field_label(kind, k) + ": rtl " + a + ", model " + b;
+                field = field_label(kind, k) + ": " + DESIGN_VIEW + " " + a + ", model " + b;
                 break;
             }
         }
@@ -869,7 +959,11 @@ public:
         }
     }
 
+#ifdef QEMT_NETLIST
+    bool dac_domain_held() const { return false; }
+#else
     bool dac_domain_held() const { return top->dac_hold; }
+#endif
 
     // Buses at mid-scale, strobes high
     bool dac_pins_idle() const
@@ -981,28 +1075,6 @@ public:
     // Run control
     // ------------------------------------------------------------------------
 
-    void start_run()
-    {
-        open_expected();
-        write(REG_CONTROL, CONTROL_CLEAR, random_gap());
-        tile_steps = gate_steps = dac_steps = 0;
-        have_state = false;
-        stimulus_next = 0;
-        dac_counting = true;
-        dac_set_mask = 0;
-        write(REG_CONTROL, CONTROL_RUN, random_gap());
-    }
-
-    void stop_run()
-    {
-        write(REG_CONTROL, 0);
-        run_for_ns(1200.0);
-        if (top->core_running)
-            tb_fatal("solver still running one step after RUN was cleared");
-    }
-
-    uint32_t current_step() const { return top->core_step; }
-
     // Step in progress at a time
     uint32_t step_at(sim_time_t time) const
     {
@@ -1034,6 +1106,30 @@ public:
             model_dac.push_back(space == std::string::npos ? "" : line.substr(space + 1));
         }
     }
+
+#ifndef QEMT_NETLIST
+
+    void start_run()
+    {
+        open_expected();
+        write(REG_CONTROL, CONTROL_CLEAR, random_gap());
+        tile_steps = gate_steps = dac_steps = 0;
+        have_state = false;
+        stimulus_next = 0;
+        dac_counting = true;
+        dac_set_mask = 0;
+        write(REG_CONTROL, CONTROL_RUN, random_gap());
+    }
+
+    void stop_run()
+    {
+        write(REG_CONTROL, 0);
+        run_for_ns(1200.0);
+        if (top->core_running)
+            tb_fatal("solver still running one step after RUN was cleared");
+    }
+
+    uint32_t current_step() const { return top->core_step; }
 
     // One piece of background traffic: a STEP read, or a read or rewrite of a
     // register whose value the image set.
@@ -1086,6 +1182,8 @@ public:
         while (current_step() == NO_STEP || current_step() < end)
             background_access();
     }
+
+#endif
 
     void summary(const char *scenario)
     {
@@ -1182,10 +1280,12 @@ public:
         if (rising) {
             tx_low = top->rgmii_txd;
             tx_enable = top->rgmii_tx_ctl;
+#ifndef QEMT_NETLIST
             if (top->bus_ack)
                 bus_log.push_back({ bool(top->bus_we), uint32_t(top->bus_addr),
                                     top->bus_we ? uint32_t(top->bus_wdata) : uint32_t(top->bus_rdata),
                                     bool(top->bus_err) });
+#endif
             return;
         }
         if (tx_enable) {
@@ -1226,6 +1326,10 @@ public:
     std::vector<sim_time_t> latency_edges;
     bool      watch_gate_events = false;
     uint32_t  gate_edge_count[32] = {};
+
+    bool      marker_last = false, marker_counting = false;
+    sim_time_t solver_rise_last = 0;
+    uint32_t  markers = 0;
 
     int       last_cycle = -1;
     uint32_t  last_step = NO_STEP;
@@ -1291,6 +1395,8 @@ static std::vector<RegWrite> load_inputs(Bench &bench)
     bench.collect_readouts(image);
     return image;
 }
+
+#ifndef QEMT_NETLIST
 
 // ----------------------------------------------------------------------------
 // Comparison with the bit-exact model
@@ -1750,6 +1856,8 @@ static int scenario_latency(Bench &bench)
     return 0;
 }
 
+#endif
+
 // ----------------------------------------------------------------------------
 // Host link
 // ----------------------------------------------------------------------------
@@ -1775,40 +1883,99 @@ static std::string bytes_hex(const std::vector<uint8_t> &bytes)
     return text;
 }
 
+// One line of a host link case that puts something on the wire, with the
+// replies and register bus accesses that the case expects from it
+struct HostReply {
+    std::vector<uint8_t> frame;
+    bool optional;
+};
+
+struct HostRequest {
+    std::vector<uint8_t> frame;
+    int idle = 0;
+    std::vector<HostReply> replies;
+    std::vector<Bench::BusAccess> accesses;
+};
+
+static std::vector<HostRequest> read_host_case(const std::string &path)
+{
+    std::ifstream in(path);
+    if (!in)
+        tb_fatal("cannot open host case " + path);
+
+    std::vector<HostRequest> requests;
+    std::string text;
+    for (int number = 1; std::getline(in, text); number++) {
+        std::vector<std::string> fields = split_fields(text);
+        std::string where = path + ":" + std::to_string(number);
+        if (fields.empty() || fields[0][0] == '#')
+            continue;
+        if (fields[0] == "send" && fields.size() == 2) {
+            requests.push_back({});
+            requests.back().frame = hex_bytes(fields[1], where);
+        } else if (fields[0] == "idle" && fields.size() == 2) {
+            requests.push_back({});
+            requests.back().idle = std::stoi(fields[1]);
+        } else if ((fields[0] == "expect" || fields[0] == "may") && fields.size() == 2) {
+            if (requests.empty())
+                tb_fatal(where + ": reply before any frame");
+            requests.back().replies.push_back({ hex_bytes(fields[1], where), fields[0] == "may" });
+        } else if ((fields[0] == "write" || fields[0] == "read") && fields.size() == 3) {
+            if (requests.empty())
+                tb_fatal(where + ": bus access before any frame");
+            requests.back().accesses.push_back({ fields[0] == "write",
+                                                 uint32_t(std::stoul(fields[1], nullptr, 16)),
+                                                 uint32_t(std::stoul(fields[2], nullptr, 16)), false });
+        } else if (fields[0] == "device" || fields[0] == "memory" || fields[0] == "fault") {
+            continue;
+        } else {
+            tb_fatal(where + ": unknown line '" + text + "'");
+        }
+    }
+    return requests;
+}
+
+// Every sent frame starts with the preamble and SFD.
+static std::vector<uint8_t> strip_preamble(Bench &bench, size_t k)
+{
+    static const uint8_t preamble[8] = { 0x55, 0x55, 0x55, 0x55, 0x55, 0x55, 0x55, 0xd5 };
+    std::vector<uint8_t> frame = bench.tx_frames[k];
+    if (frame.size() < 8 || memcmp(frame.data(), preamble, 8) != 0)
+        tb_fatal(bench.format("host: frame %zu sent without preamble and SFD", k));
+    frame.erase(frame.begin(), frame.begin() + 8);
+    return frame;
+}
+
+#ifndef QEMT_NETLIST
+
+static void check_bus_log(Bench &bench, const std::vector<Bench::BusAccess> &accesses)
+{
+    for (size_t k = 0; k < std::max(accesses.size(), bench.bus_log.size()); k++) {
+        if (k >= accesses.size() || k >= bench.bus_log.size())
+            tb_fatal(bench.format("host: %zu bus accesses made, %zu expected", bench.bus_log.size(),
+                                  accesses.size()));
+        const Bench::BusAccess &made = bench.bus_log[k], &wanted = accesses[k];
+        if (made.write != wanted.write || made.addr != wanted.addr || made.value != wanted.value)
+            tb_fatal(bench.format("host: bus access %zu is %s %06x %08x, expected %s %06x %08x", k,
+                                  made.write ? "write" : "read", made.addr, made.value,
+                                  wanted.write ? "write" : "read", wanted.addr, wanted.value));
+    }
+}
+
 // Sends the frames of a host link case through the RGMII pins and compares
 // the frames sent back and the register bus accesses with the case.
 static int scenario_host(Bench &bench)
 {
-    const Options &options = bench.options;
-    std::ifstream in(options.host_case);
-    if (!in)
-        tb_fatal("cannot open host case " + options.host_case);
-
-    struct Expected {
-        std::vector<uint8_t> frame;
-        bool optional;
-    };
-    std::vector<Expected> replies;
+    std::vector<HostRequest> requests = read_host_case(bench.options.host_case);
+    std::vector<HostReply> replies;
     std::vector<Bench::BusAccess> accesses;
-    std::string text;
-    for (int number = 1; std::getline(in, text); number++) {
-        std::vector<std::string> fields = split_fields(text);
-        std::string where = options.host_case + ":" + std::to_string(number);
-        if (fields.empty() || fields[0][0] == '#')
-            continue;
-        if (fields[0] == "send" && fields.size() == 2)
-            bench.queue_frame(hex_bytes(fields[1], where), 12);
-        else if (fields[0] == "idle" && fields.size() == 2)
-            bench.queue_idle(std::stoi(fields[1]));
-        else if ((fields[0] == "expect" || fields[0] == "may") && fields.size() == 2)
-            replies.push_back({ hex_bytes(fields[1], where), fields[0] == "may" });
-        else if ((fields[0] == "write" || fields[0] == "read") && fields.size() == 3)
-            accesses.push_back({ fields[0] == "write", uint32_t(std::stoul(fields[1], nullptr, 16)),
-                                 uint32_t(std::stoul(fields[2], nullptr, 16)), false });
-        else if (fields[0] == "device" || fields[0] == "memory" || fields[0] == "fault")
-            continue;
+    for (const HostRequest &request : requests) {
+        if (request.frame.empty())
+            bench.queue_idle(request.idle);
         else
-            tb_fatal(where + ": unknown line '" + text + "'");
+            bench.queue_frame(request.frame, 12);
+        replies.insert(replies.end(), request.replies.begin(), request.replies.end());
+        accesses.insert(accesses.end(), request.accesses.begin(), request.accesses.end());
     }
 
     bench.power_up();
@@ -1818,14 +1985,9 @@ static int scenario_host(Bench &bench)
         bench.advance();
     bench.run_for_ns(20000.0);
 
-    // Every sent frame starts with the preamble and SFD.
     size_t next = 0;
     for (size_t k = 0; k < bench.tx_frames.size(); k++) {
-        std::vector<uint8_t> frame = bench.tx_frames[k];
-        static const uint8_t preamble[8] = { 0x55, 0x55, 0x55, 0x55, 0x55, 0x55, 0x55, 0xd5 };
-        if (frame.size() < 8 || memcmp(frame.data(), preamble, 8) != 0)
-            tb_fatal(bench.format("host: frame %zu sent without preamble and SFD", k));
-        frame.erase(frame.begin(), frame.begin() + 8);
+        std::vector<uint8_t> frame = strip_preamble(bench, k);
         while (next < replies.size() && replies[next].optional && replies[next].frame != frame)
             next++;
         if (next >= replies.size())
@@ -1840,20 +2002,109 @@ static int scenario_host(Bench &bench)
     if (next < replies.size())
         tb_fatal(bench.format("host: %zu of %zu expected frames were not sent", replies.size() - next,
                               replies.size()));
-
-    for (size_t k = 0; k < std::max(accesses.size(), bench.bus_log.size()); k++) {
-        if (k >= accesses.size() || k >= bench.bus_log.size())
-            tb_fatal(bench.format("host: %zu bus accesses made, %zu expected", bench.bus_log.size(),
-                                  accesses.size()));
-        const Bench::BusAccess &made = bench.bus_log[k], &wanted = accesses[k];
-        if (made.write != wanted.write || made.addr != wanted.addr || made.value != wanted.value)
-            tb_fatal(bench.format("host: bus access %zu is %s %06x %08x, expected %s %06x %08x", k,
-                                  made.write ? "write" : "read", made.addr, made.value,
-                                  wanted.write ? "write" : "read", wanted.addr, wanted.value));
-    }
+    check_bus_log(bench, accesses);
 
     printf("host: %zu frames sent and matched, %zu bus accesses matched\n", bench.tx_frames.size(),
            bench.bus_log.size());
+    return 0;
+}
+
+#endif
+
+// ----------------------------------------------------------------------------
+// Pins only
+// ----------------------------------------------------------------------------
+
+// A host request is sent once the reply to the one before has come back, as
+// a host program would do, so that no frame waits behind a long block write.
+static void exchange(Bench &bench, const HostRequest &request, size_t number)
+{
+    size_t first = bench.tx_frames.size();
+    bench.queue_frame(request.frame, 12);
+    sim_time_t limit = bench.now + 500000 * FS_PER_NS;
+    while (bench.tx_frames.size() < first + request.replies.size()) {
+        bench.advance();
+        if (bench.now > limit)
+            tb_fatal(bench.format("pins: request %zu got %zu of %zu replies within 500 us", number,
+                                  bench.tx_frames.size() - first, request.replies.size()));
+    }
+    for (size_t k = 0; k < request.replies.size(); k++) {
+        std::vector<uint8_t> frame = strip_preamble(bench, first + k);
+        if (request.replies[k].optional)
+            tb_fatal(bench.format("pins: request %zu has an optional reply", number));
+        if (frame != request.replies[k].frame)
+            tb_fatal(bench.format("pins: reply to request %zu differs\n  sent     %s\n  expected %s",
+                                  number, bytes_hex(frame).c_str(),
+                                  bytes_hex(request.replies[k].frame).c_str()));
+    }
+}
+
+// The image goes in through the host link, the gate pins follow
+// step_marker and the DAC pins are compared with the model, so that the
+// synthesized netlist runs the same case as the RTL.
+static int scenario_pins(Bench &bench)
+{
+    const Options &options = bench.options;
+    std::vector<RegWrite> image = load_inputs(bench);
+    if (options.host_case.empty() || options.expect_dac.empty())
+        tb_fatal("pins needs --host-case and --expect-dac");
+    std::vector<HostRequest> requests = read_host_case(options.host_case);
+
+    // The case must carry the image, in its order, then CLEAR and RUN.
+    std::vector<RegWrite> carried;
+    for (const HostRequest &request : requests)
+        for (const Bench::BusAccess &access : request.accesses)
+            if (access.write && access.addr != REG_CONTROL)
+                carried.push_back({ access.addr, access.value, 0 });
+    for (size_t k = 0; k < std::max(image.size(), carried.size()); k++)
+        if (k >= image.size() || k >= carried.size() || image[k].addr != carried[k].addr
+                || image[k].data != carried[k].data)
+            tb_fatal(bench.format("pins: write %zu of the host case is not image line %d", k,
+                                  k < image.size() ? image[k].line : -1));
+
+    bench.follow_stimulus = false;
+    bench.power_up_pins();
+    bench.open_expected();
+
+    double load_start = bench.now_ns();
+    size_t frames = 0;
+    for (size_t k = 0; k < requests.size(); k++) {
+        const HostRequest &request = requests[k];
+        if (request.frame.empty()) {
+            bench.queue_idle(request.idle);
+            continue;
+        }
+        bool run = false;
+        for (const Bench::BusAccess &access : request.accesses)
+            run |= access.write && access.addr == REG_CONTROL && (access.value & CONTROL_RUN);
+        if (run) {
+            printf("pins: image of %zu writes loaded in %zu frames in %.1f us\n", image.size(),
+                   frames, (bench.now_ns() - load_start) / 1000.0);
+            bench.dac_counting    = true;
+            bench.dac_set_mask    = 0;
+            bench.dac_steps       = 0;
+            bench.marker_counting = true;
+        }
+        exchange(bench, request, k);
+        frames++;
+    }
+    if (!bench.marker_counting)
+        tb_fatal("pins: the host case never sets RUN");
+
+    bench.run_until_dac(options.steps);
+    if (bench.markers < options.steps + 1)
+        tb_fatal(bench.format("pins: %u DAC lines from %u step markers", bench.dac_steps,
+                              bench.markers));
+
+#ifndef QEMT_NETLIST
+    std::vector<Bench::BusAccess> accesses;
+    for (const HostRequest &request : requests)
+        accesses.insert(accesses.end(), request.accesses.begin(), request.accesses.end());
+    check_bus_log(bench, accesses);
+#endif
+
+    printf("pins: %llu DAC lines matched, %u step markers, %zu replies matched\n",
+           (unsigned long long)bench.lines_compared, bench.markers, bench.tx_frames.size());
     return 0;
 }
 
@@ -1884,7 +2135,10 @@ int main(int argc, char **argv)
 
     Bench bench(options, context.get());
     int status = 2;
-    if (options.scenario == "compare")
+    if (options.scenario == "pins")
+        status = scenario_pins(bench);
+#ifndef QEMT_NETLIST
+    else if (options.scenario == "compare")
         status = scenario_compare(bench);
     else if (options.scenario == "errors")
         status = scenario_errors(bench);
@@ -1894,6 +2148,7 @@ int main(int argc, char **argv)
         status = scenario_latency(bench);
     else if (options.scenario == "host")
         status = scenario_host(bench);
+#endif
     else
         usage();
 

@@ -29,7 +29,12 @@ module tb_top (
     input  logic                 rgmii_rx_ctl,
     output logic                 rgmii_txc,
     output logic [3:0]           rgmii_txd,
-    output logic                 rgmii_tx_ctl,
+    output logic                 rgmii_tx_ctl
+
+    // The synthesized netlist has neither the simulation bus nor the names
+    // inside the design, so its build keeps the pins above and nothing else.
+`ifndef QEMT_NETLIST
+    ,
 
     // Simulation bus master, selected by sim_sel
     input  logic                 sim_sel,
@@ -70,6 +75,7 @@ module tb_top (
     output logic [4*6*32-1:0]    tap_line,
     output logic [4*6-1:0]       tap_state,
     output logic [4*8-1:0]       tap_status
+`endif
 );
 
     // ------------------------------------------------------------------------
@@ -123,7 +129,9 @@ module tb_top (
         .trig_out     (trig_out),
         .step_marker  (step_marker),
         .programn_out (programn_out),
-        .led          (led),
+        .led          (led)
+`ifndef QEMT_NETLIST
+        ,
         .sim_sel      (sim_sel),
         .sim_hb_req   (hb_req),
         .sim_hb_we    (hb_we),
@@ -132,7 +140,10 @@ module tb_top (
         .sim_hb_ack   (hb_ack),
         .sim_hb_rdata (hb_rdata),
         .sim_hb_err   (hb_err)
+`endif
     );
+
+`ifndef QEMT_NETLIST
 
     // ------------------------------------------------------------------------
     // Step timebase and domain resets
@@ -177,5 +188,7 @@ module tb_top (
         assign tap_state[t*6 +: 6]  = dut.u_solver_core.g_tile[t].u_tile.state;
         assign tap_status[t*8 +: 8] = dut.u_solver_core.g_tile[t].u_tile.status;
     end
+
+`endif
 
 endmodule

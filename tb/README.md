@@ -46,6 +46,7 @@ clk_host cycles after the release.
 | `resets` | held accesses refused, buses idle while held, first access refused or served once, nothing written before the reset survives it, gate edges and samples after release, first DAC write after release |
 | `latency` | gate pin edge to the first DAC pin change that it causes, worst case against 2.5 us |
 | `host` | frames of a host link case sent through the RGMII pins, every frame sent back and every register bus access equal to the case |
+| `pins` | image and RUN sent as host link requests, each after the reply to the one before, gate pins driven from `step_marker`, DAC lines compared with the model, every reply equal to the case |
 
 Two compare runs use images that the compiler never writes, made by editing
 one register write of a compiled image in `mk/tb.mk`: the small image with a
@@ -53,6 +54,17 @@ line port that names its own tile (top-self-line, doc/tile.rst 2.8) and the
 main image with a plain diode as the partner of a switch (top-partner-kind,
 section 2.6). The first fails on a four-way line select and the second on a
 diode whose gate field releases its partner.
+
+The `pins` scenario reads nothing inside the design, so that it can run on
+the synthesized netlist (section 6). A step is taken to start at the
+clk_solver edge before the one at which `step_marker` rises, and the first
+marker after RUN belongs to the prologue. The RTL build checks every such
+start against the timebase, the register bus accesses against the case and
+the domain resets against the 2 us that the scenario allows after
+`rst_n_in`. The host case is written from the image by
+`tests/tb/host_case.py --image`, with runs of consecutive addresses as
+block writes, and the harness refuses a case whose writes differ from the
+image.
 
 ## 3 Other checks
 
@@ -93,7 +105,45 @@ The following table gives the make targets of `mk/tb.mk`.
 | `full-tb` | 100,000 steps of each test circuit, record in `runs/tb/full.md` |
 | `fourstate-tb` | four-state run in Icarus Verilog |
 | `coverage-tb` | the CI list on coverage builds, line coverage of `rtl/` against 90% |
+| `netlist-tb` | the `pins` scenario on the netlist of `synth-top` and on the RTL, with two planted faults (`mk/top_netlist.mk`) |
 
 Each check of the CI list is also run once on a planted fault (a flipped
 trace bit, a moved readout, a wrong expected value or a lowered limit) and
 must fail on it with its own message.
+
+## 6 Netlist run
+
+`make netlist-tb` writes the netlist of `synth-top` (`build/top/qemt_top.json`)
+as structural Verilog with `write_verilog -noattr`, without any other pass,
+and builds `tb/tb_top.sv` and `tb/tb_top.cpp` around it with `QEMT_NETLIST`
+defined. That build keeps the clock, reset, gate, DAC, step marker and
+RGMII pins and leaves out the simulation bus, the taps and every scenario
+that needs them. The cells are simulated with the yosys library models in
+`$(yosys-config --datdir)/ecp5/cells_sim.v`, read where they are installed,
+and with the project's models where that library has none or one that
+Verilator cannot build. The following table gives the cells of the netlist
+and their models.
+
+| Cell | Model |
+|---|---|
+| LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4 | yosys `cells_sim.v` |
+| DP16KD | `tb/ecp5_netlist.sv`, unregistered outputs at 9, 18 and 36 bits, or 1 to 4 bits on equal ports, as the yosys block RAM mapping writes them (yosys has a blackbox only) |
+| MULT18X18D | `tb/ecp5_netlist.sv`, unregistered multiplier only |
+| EHXPLLL | `tb/ecp5_netlist.sv`, outputs taken from the harness clocks of `tb/tb_clocks.sv`, dividers and phases checked against them |
+| TRELLIS_IO | `tb/ecp5_netlist.sv`, the yosys model without its comparison of T with z |
+| IDDRX1F, ODDRX1F | `tb/ecp5_sim.sv` |
+| USRMCLK | empty module in `tb/ecp5_netlist.sv` |
+
+Verilator keeps the first of two modules with one name, so the project's
+models are read ahead of `cells_sim.v`, and the build fails if any module
+other than DP16KD and TRELLIS_IO is replaced that way. A model stops with
+`$fatal` on a setting that it leaves out, such as registered outputs.
+
+The smoke case is `small` (four light tiles, every DAC channel moving in
+every step), with its 8,721 register writes sent as 110 write requests, and
+400 steps.
+The list `tests/tb/netlist_tests.json` runs it on the RTL and on the
+netlist, then on the netlist with a flipped bit in step 250 of the model's
+DAC trace and on a netlist copy in which `tests/tb/netlist_fault.py` has
+inverted the LUT4 that feeds `dac_d[0]`. Both planted runs must fail on a
+DAC trace mismatch.
