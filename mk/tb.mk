@@ -125,9 +125,14 @@ $(TB_CASES)/host/top.case: tests/tb/host_case.py $(wildcard host/qemt_link/*.py)
 	@mkdir -p $(@D)
 	$(TB_PYTHON) tests/tb/host_case.py -o $@
 
+# The small image as host link requests, for the pin-only run
+$(TB_CASES)/host/small.case: $(TB_CASES)/small/image.txt tests/tb/host_case.py $(wildcard host/qemt_link/*.py)
+	@mkdir -p $(@D)
+	$(TB_PYTHON) tests/tb/host_case.py --image $< -o $@
+
 TB_CI_CASES := $(foreach case,main fill24 fill26 small selfline partnerkind,$(TB_CASES)/$(case)/tile.trace) \
                $(TB_CASES)/latency/image.txt $(TB_CASES)/latency/gates.txt \
-               $(TB_CASES)/host/top.case
+               $(TB_CASES)/host/top.case $(TB_CASES)/host/small.case
 
 tb-cases: $(TB_CI_CASES)
 

@@ -64,19 +64,15 @@ $(eval $(call NETLIST_TB,planted))
 # Smoke case
 # ============================================================================
 
-$(NETLIST_BUILD)/small.case: $(NETLIST_CASE)/image.txt tests/tb/host_case.py $(wildcard host/qemt_link/*.py)
-	@mkdir -p $(@D)
-	$(TB_PYTHON) tests/tb/host_case.py --image $< -o $@
-
 NETLIST_RUN_SET := --set NETLIST=$(NETLIST_BUILD)/synth/tb_top --set PLANTED=$(NETLIST_BUILD)/planted/tb_top \
                    --set RTL=$(TB_TOP) --set CASE=$(NETLIST_CASE) \
-                   --set HOST=$(NETLIST_BUILD)/small.case --set WORK=$(NETLIST_WORK)
+                   --set HOST=$(TB_CASES)/host/small.case --set WORK=$(NETLIST_WORK)
 
 # The RTL runs the same pin-only case first, so that a netlist failure is
 # the netlist's and not the case's. Each netlist check also runs once on a
 # planted fault and must fail with its own message.
 netlist-tb: $(NETLIST_BUILD)/synth/tb_top $(NETLIST_BUILD)/planted/tb_top $(TB_TOP) \
-            $(NETLIST_CASE)/tile.trace $(NETLIST_BUILD)/small.case
+            $(NETLIST_CASE)/tile.trace $(TB_CASES)/host/small.case
 	@rm -rf $(NETLIST_WORK) && mkdir -p $(NETLIST_WORK)
 	python3 tests/tb/run_tests.py tests/tb/netlist_tests.json --logs $(NETLIST_BUILD)/logs \
 	    --jobs $(NETLIST_JOBS) $(NETLIST_RUN_SET)
