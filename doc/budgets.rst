@@ -205,9 +205,9 @@ requirements' figures, and the 8,000-LUT upgrade has no room. The solver is
 the difference. The requirements allow 7,500 LUTs per tile, and a tile
 packs at 15,135, mostly in the six lanes (1,416 each and their v copies).
 A copy of the image with three tiles (68% of the LUT sites) routes when
-its placement ignores timing, and the whole image at 86% has not routed,
-so the image may have to shrink by up to a fifth of its sites before it
-routes. The DP16KD count is
+its placement ignores timing, while the whole image at 86% and a copy
+without the source generators at 79% have not routed, so the image has to
+shrink by about a fifth of its sites before it routes. The DP16KD count is
 near the device because each lane keeps the readout copy of its bank in two
 block RAMs and each readout the low bits of its residuals in one, which
 costs less than the same copies in distributed RAM.

@@ -35,10 +35,10 @@ Full-size runs are outside CI:
 
 This runs the Murphi models (Debian package `rumur`), the 100 ms reference
 comparisons, the full-length testbench runs, the latency sweep, the
-four-state run, coverage and place and route on four seeds, which run side
-by side under `make -j4 full`. `make
-pnr-periphery` places and routes the image with the solver stand-in of
-`syn/standin`.
+four-state run, coverage, the smoke case on the synthesized netlist and
+place and route on four seeds, which run side by side under `make -j4
+full`. `make pnr-periphery` places and routes the image with the solver
+stand-in of `syn/standin`.
 
 ## Status
 
@@ -54,6 +54,7 @@ Each figure names the run that made it and the commit of its sources.
 | Gate edge to DAC pins within 2.5 us, filter at 16 ticks | worst 2,313.0 ns at the pins, 2,338 ns with the assumed 25 ns DAC delay | `make latency-tb`, `runs/tb/latency.txt`, c719175 | yes |
 | Line coverage of `rtl/` | 92.9%, bar 90% | `make coverage-tb`, `runs/tb/coverage.md`, c719175 | yes |
 | No unknown control output after reset (Icarus) | none | `make fourstate-tb`, de25403 | yes |
+| Testbench smoke case passes on the synthesized netlist | 400 steps of the small case through the pins alone, every DAC line equal to the model; a flipped trace bit and an inverted LUT both caught | `make netlist-tb`, `runs/tb/netlist.md`, 3d0a2d1 | yes, before place and route |
 | Host link protocol model-checked | 2 models pass, 8 planted faults rejected | `make model`, `runs/model_check/record.md`, dae84b1 | yes |
 | Host port alone at 125 MHz plus a third | 175.0 to 182.1 MHz on 4 seeds | `runs/ooc/host_port.md`, dae84b1 | yes |
 | Solver tile alone at 120 MHz | static placer 121.3, 131.9, 131.9 and 127.0 MHz on seeds 1 to 4, heap placer 131.4 MHz on seed 1, 15,135 TRELLIS_COMB | `make ooc-solver` and seeds 2 to 4, `runs/ooc/06-v-copies-and-readout.md`, c719175 | yes |
@@ -77,8 +78,9 @@ Each figure names the run that made it and the commit of its sources.
    that ignores timing (now the release setting), router2 stalled near
    65,000 overused wires on two seeds and a wide-LUT copy, against about
    100,000 before. Copies of the image with two tiles (49%) and three tiles
-   (68%, placed without timing) route, so the image must lose up to a fifth
-   of its sites, mainly in the tiles, before it routes. Three attempts have
+   (68%, placed without timing) route, and a copy without the source
+   generators (79%) does not, so the image must lose about a fifth of its
+   sites, mainly in the tiles, before it routes. Three attempts have
    now missed: the first placement at 92%, the timing-driven placement at
    90%, and these runs at 86%. No clock has a routed Fmax on the real tiles,
    no hold check was made and no bitstream exists

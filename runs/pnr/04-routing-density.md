@@ -55,6 +55,7 @@ pipeline before the image can close at 90 MHz.
 | c719175, seed 1 | 72,764 (86%) | static, `--no-tmdriv` | 128,111, 89,153, 71,898, 65,959, 65,798, 68,742 | stopped, rising |
 | c719175, seed 2 | 72,764 (86%) | static, `--no-tmdriv` | 128,838, 91,491, 74,858, 70,073 | stopped |
 | c719175 with wide LUTs, seed 1 | 73,046 (87%) | static, `--no-tmdriv` | 130,984, 90,316, 72,399, 66,081, 65,018, 68,062 | stopped, rising |
+| c719175 without the source generators, seed 1 | 66,374 (79%) | static, `--no-tmdriv` | 108,397, 68,518, 49,173, 39,558, 35,426, 34,062, 33,797 | stopped, flat |
 | ff10525, heap, beta 0.91 and 0.93 | 75,259 (90%) | heap | no iteration of the analytical placer in 45 minutes | stopped |
 
 Every run of four tiles turned after four to five iterations, near 53,000
@@ -62,7 +63,10 @@ overused wires on 2572d90 and near 65,000 on c719175, which adds the kept
 timebase copies, the readout registers and the table decode. Whether that
 difference comes from the netlist or from the placement was not checked.
 The wide-LUT
-copy followed the narrow one within 2%. The heap placer does not get
+copy followed the narrow one within 2%. A copy without the four source
+generators (their outputs driven from the register write data, so that
+the tiles keep their source logic) is at 79% and levelled off near 34,000,
+so even that density does not route. The heap placer does not get
 through its first analytical iteration at this density, and with 68% it
 left more wires overused than the static placer.
 
@@ -78,11 +82,12 @@ rather than held in a few places.
 
 ## What follows
 
-Four tiles at 86% to 87% do not route with either placement, while three
-tiles at 68% route when the placement ignores timing. The release flow now
-places with `--no-tmdriv` (mk/top.mk), which is the setting that routed the
-three-tile copy. The whole image has to carry less logic and wiring, by up
-to a fifth of its sites, before it can route. The largest remaining items
+Four tiles at 86% to 87% do not route with either placement, nor at 79%
+without the source generators, while three tiles at 68% route when the
+placement ignores timing. The release flow now places with `--no-tmdriv`
+(mk/top.mk), which is the setting that routed the three-tile copy. The
+whole image has to carry less logic and wiring, by about a fifth of its
+sites (from 86% to near 70%), before it can route. The largest remaining items
 per tile are the six lanes (1,416 sites each without their v copy), the
 three readouts (855 each) and 426 DPR16X4 of LUT RAM at six sites each
 (2,556 sites). A placement picture of c719175, seed 1 without timing, is
