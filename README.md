@@ -89,6 +89,8 @@ Each figure names the run that made it and the commit of its sources.
    register access of solver_core into the tiles' table writes, which need
    a pipeline stage before the image can close. The periphery with the
    solver stand-in routes with every clock met (`runs/pnr/01-periphery.md`).
+   The testbench smoke case has run on the synthesized netlist only, without
+   delays, because no routed netlist exists (`runs/tb/netlist.md`).
 3. SDRAM capture and trigger, the capture and edge-event streams of the host
    link, and the flash update with its watchdog are specified (sections 12,
    7 and 13) but not built, so the update engine proofs against a flash
