@@ -55,7 +55,7 @@ pipeline before the image can close at 90 MHz.
 | c719175, seed 1 | 72,764 (86%) | static, `--no-tmdriv` | 128,111, 89,153, 71,898, 65,959, 65,798, 68,742 | stopped, rising |
 | c719175, seed 2 | 72,764 (86%) | static, `--no-tmdriv` | 128,838, 91,491, 74,858, 70,073 | stopped |
 | c719175 with wide LUTs, seed 1 | 73,046 (87%) | static, `--no-tmdriv` | 130,984, 90,316, 72,399, 66,081, 65,018, 68,062 | stopped, rising |
-| c719175 without the source generators, seed 1 | 66,374 (79%) | static, `--no-tmdriv` | 108,397, 68,518, 49,173, 39,558, 35,426, 34,062, 33,797 | stopped, flat |
+| c719175 without the source generators, seed 1 | 66,374 (79%) | static, `--no-tmdriv` | 108,397, 68,518, 49,173, 39,558, 35,426, 34,062, 33,797, 35,023 | stopped, rising |
 | ff10525, heap, beta 0.91 and 0.93 | 75,259 (90%) | heap | no iteration of the analytical placer in 45 minutes | stopped |
 
 Every run of four tiles turned after four to five iterations, near 53,000
