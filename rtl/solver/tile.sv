@@ -410,7 +410,6 @@ module tile (
             .read_data   (v_operand)
         );
 
-
         lane u_lane (
             .clk          (clk),
             .rst          (rst),
