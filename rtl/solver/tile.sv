@@ -349,30 +349,13 @@ module tile (
 
     assign inv_offset = {inv_part, entry[8:0]};
 
-    // Lane writes
-    //
-    // These stay combinational. Registered in front of the block RAMs, they
-    // kept nextpnr's static placer from spreading the RAMs of a tile.
-    logic [5:0]  lane_inv_we, lane_coef_we, lane_prog_we, lane_frame_we;
-    logic [10:0] lane_inv_addr;
-    logic [6:0]  lane_entry;
-    logic [3:0]  lane_frame_addr;
+    // A frame entry is a 32-bit word, so it bypasses the held low half. The
+    // lane writes stay combinational: registered in front of the block RAMs,
+    // they kept nextpnr's static placer from spreading the RAMs of a tile.
     logic [35:0] lane_data;
 
-    always_comb begin
-        for (int l = 0; l < 6; l++) begin
-            lane_inv_we[l]   = wide_commit && region == 4'd1 && inv_lane == 3'(l);
-            lane_coef_we[l]  = wide_commit && region == 4'd2 && entry[14:5] == 10'(l);
-            lane_prog_we[l]  = wide_commit && region == 4'd3 && entry[14:7] == 8'(l);
-            lane_frame_we[l] = frame_write && offset[6:4] == 3'(l);
-        end
-        lane_inv_addr   = inv_offset;
-        lane_entry      = entry[6:0];
-        lane_frame_addr = offset[3:0];
-        // A frame entry is a 32-bit word, so it bypasses the held low half.
-        lane_data       = {reg_wdata[3:0], held_word[31:10],
-                           region == 4'd5 ? reg_wdata[9:0] : held_word[9:0]};
-    end
+    assign lane_data = {reg_wdata[3:0], held_word[31:10],
+                        region == 4'd5 ? reg_wdata[9:0] : held_word[9:0]};
 
     // v writes, one port per pair
     logic [2:0]  v_write;
@@ -394,6 +377,7 @@ module tile (
     logic [9:0]  read_frame [6];
 
     for (genvar l = 0; l < 6; l++) begin : g_lane
+        logic        prog_we, coef_we, inv_we, frame_we;
         logic        v_read;
         logic [3:0]  v_node;
         logic [31:0] v_operand;
@@ -409,6 +393,11 @@ module tile (
             .read_node   (v_node),
             .read_data   (v_operand)
         );
+
+        assign inv_we   = wide_commit && region == 4'd1 && inv_lane == 3'(l);
+        assign coef_we  = wide_commit && region == 4'd2 && entry[14:5] == 10'(l);
+        assign prog_we  = wide_commit && region == 4'd3 && entry[14:7] == 8'(l);
+        assign frame_we = frame_write && offset[6:4] == 3'(l);
 
         lane u_lane (
             .clk          (clk),
@@ -433,14 +422,14 @@ module tile (
             .read_addr    (read_addr[l/2]),
             .read_value   (read_value[l]),
             .read_frame   (read_frame[l]),
-            .prog_we      (lane_prog_we[l]),
-            .prog_addr    (lane_entry),
-            .coef_we      (lane_coef_we[l]),
-            .coef_addr    (lane_entry[4:0]),
-            .inv_we       (lane_inv_we[l]),
-            .inv_addr     (lane_inv_addr),
-            .frame_we     (lane_frame_we[l]),
-            .frame_addr   (lane_frame_addr),
+            .prog_we      (prog_we),
+            .prog_addr    (entry[6:0]),
+            .coef_we      (coef_we),
+            .coef_addr    (entry[4:0]),
+            .inv_we       (inv_we),
+            .inv_addr     (inv_offset),
+            .frame_we     (frame_we),
+            .frame_addr   (offset[3:0]),
             .wr_data      (lane_data),
             .overflow     (lane_overflow[l])
         );
