@@ -6,6 +6,7 @@
 import argparse
 import sys
 
+from qemt.image import read_image
 from qemt_link import frames as f
 from qemt_link.cases import Builder
 from qemt_link.device import Device
@@ -56,16 +57,6 @@ def build():
     builder.request(f.CMD_READ, 5, SDRAM)
     builder.request(f.CMD_LINK_READ, 6, 0)
     return builder.case
-
-
-def read_image(path):
-    writes = []
-    with open(path) as source:
-        for line in source:
-            fields = line.split("#")[0].split()
-            if fields:
-                writes.append((int(fields[0], 16), int(fields[1], 16)))
-    return writes
 
 
 # Runs of consecutive addresses go out as block writes, in image order.
