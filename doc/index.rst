@@ -48,3 +48,4 @@ testbench share.
    pins
    design_review
    verification_ci
+   floorplan

@@ -28,6 +28,7 @@ CI_TARGETS := \
     synth-top \
     pack-top \
     fit-top \
+    floorplan-top \
     test-faults
 
 # Listed misses: checks that run in every CI run and are known to fail, each

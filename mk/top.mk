@@ -24,7 +24,7 @@ IVERILOG       := iverilog -g2012 -DSIM
 FLOW_PNR_TARGET  := pnr-top
 FLOW_PACK_TARGET := pack-top
 
-.PHONY: test-top lint-top lint-periphery sim-periphery pinplan-check synth-top pack-top fit-top \
+.PHONY: test-top lint-top lint-periphery sim-periphery pinplan-check synth-top pack-top fit-top floorplan-top \
         pnr-top full-top synth-periphery pinplan elab-periphery pnr-periphery
 
 # ============================================================================
@@ -152,18 +152,33 @@ $(TOP_BUILD)/qemt_top.pack.log: $(TOP_BUILD)/qemt_top.json $(TOP_LPF)
 fit-top: $(TOP_BUILD)/qemt_top.pack.log
 	python3 syn/flow/check_pack.py $<
 
+# The floorplan step alone on the synthesized image. nextpnr packs, binds the
+# block RAMs and multipliers of doc/floorplan.rst and stops there.
+floorplan-top: $(TOP_BUILD)/qemt_top.floorplan.log
+
+$(TOP_BUILD)/qemt_top.floorplan.log: $(TOP_BUILD)/qemt_top.json $(TOP_LPF) $(TOP_FLOORPLAN) syn/flow/floorplan_only.py
+	nextpnr-ecp5 $(TOP_DEVICE) --json $< --lpf $(TOP_LPF) --placer static \
+	    --pre-place syn/flow/floorplan_only.py > $@.new 2>&1
+	grep -q '^floorplan: 196 DP16KD cells fixed$$' $@.new
+	grep -q '^floorplan: 96 MULT18X18D cells fixed$$' $@.new
+	mv $@.new $@
+
 # Release place and route, outside CI. The command line is recorded for the
 # report check. Placement ignores timing (--no-tmdriv), because with timing
 # weights a three-tile copy of the image did not route and the whole image
-# stalled with far more wires overused (runs/pnr/04-routing-density.md).
-PNR_PLACE = --placer static --no-tmdriv --router router2
+# stalled with far more wires overused (runs/pnr/04-routing-density.md). The
+# floorplan fixes the block RAMs and multipliers of the tiles first
+# (doc/floorplan.rst, runs/pnr/05-floorplan.md).
+TOP_FLOORPLAN := constraints/floorplan.py
+
+PNR_PLACE = --placer static --no-tmdriv --router router2 --pre-place $(TOP_FLOORPLAN)
 
 PNR_FLAGS = $(TOP_DEVICE) --json $(TOP_BUILD)/qemt_top.json --lpf $(TOP_LPF) \
             $(PNR_PLACE) --seed $(TOP_SEED) \
             --report $(TOP_BUILD)/qemt_top.report.json --detailed-timing-report \
             --textcfg $(TOP_BUILD)/qemt_top.config -l $(TOP_BUILD)/qemt_top.pnr.log
 
-pnr-top: $(TOP_BUILD)/qemt_top.json $(TOP_LPF)
+pnr-top: $(TOP_BUILD)/qemt_top.json $(TOP_LPF) $(TOP_FLOORPLAN)
 	@echo 'nextpnr-ecp5 $(PNR_FLAGS)' > $(TOP_BUILD)/qemt_top.pnr.cmd
 	nextpnr-ecp5 $(PNR_FLAGS)
 	python3 syn/flow/report_top.py --report $(TOP_BUILD)/qemt_top.report.json --clocks doc/clocks.rst
@@ -190,7 +205,7 @@ full-top: $(TOP_SEED_REPORTS)
 	echo "full-top: $$met of $(words $(TOP_SEEDS)) seeds met, committed seed $(TOP_SEED) $$([ $$committed = 1 ] && echo met || echo not met)"; \
 	[ $$committed = 1 ] && [ $$met -ge 2 ]
 
-$(TOP_BUILD)/seed%/qemt_top.report.json: $(TOP_BUILD)/qemt_top.json $(TOP_LPF)
+$(TOP_BUILD)/seed%/qemt_top.report.json: $(TOP_BUILD)/qemt_top.json $(TOP_LPF) $(TOP_FLOORPLAN)
 	@mkdir -p $(@D)
 	-nextpnr-ecp5 $(TOP_DEVICE) --json $< --lpf $(TOP_LPF) $(PNR_PLACE) --seed $* \
 	    --report $@ --detailed-timing-report --write $(@D)/qemt_top.placed.json \

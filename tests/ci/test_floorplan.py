@@ -1,0 +1,732 @@
+# ============================================================================
+# test_floorplan.py  Floorplan site assignment
+# ============================================================================
+
+import importlib.util
+import itertools
+import random
+from collections import Counter
+from pathlib import Path
+
+import pytest
+
+REPOSITORY = Path(__file__).resolve().parents[2]
+SCRIPT = REPOSITORY / "constraints" / "floorplan.py"
+
+
+def load():
+    spec = importlib.util.spec_from_file_location("floorplan", SCRIPT)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+floorplan = load()
+
+
+# ============================================================================
+# Device and netlist
+# ============================================================================
+
+# Hard block column groups of the LFE5U-85F in nextpnr. A group holds block
+# RAM sites at x = base + 2z (z = 0 to 3) and multiplier sites at x = base + z
+# (z = 0, 1, 4, 5), in every row of its kind.
+GROUPS = (4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105, 114)
+RAM_ROWS = (22, 46, 70, 82)
+MULTIPLIER_ROWS = (10, 34, 58)
+
+RAM_SITES = [(base + 2 * z, y, z, "DP16KD") for y in RAM_ROWS for base in GROUPS for z in range(4)]
+MULTIPLIER_SITES = [(base + z, y, z, "MULT18X18D") for y in MULTIPLIER_ROWS for base in GROUPS for z in (0, 1, 4, 5)]
+SITES = RAM_SITES + MULTIPLIER_SITES
+
+# Strips and anchors
+STRIP_COLUMNS = [(0, 31), (32, 61), (62, 92), (93, 125)]
+STRIP_BOUNDS = [(first, last + 1) for first, last in STRIP_COLUMNS]
+STRIP_RAM_COLUMNS = [(4, 31), (33, 60), (62, 91), (93, 120)]
+BAND_Y = (16, 40, 64)
+SOURCE_Y = 84
+
+# Cells of one lane
+LANE_RAMS = ("g_inverse[0].inv_mem.0.0", "g_inverse[1].inv_mem.0.0", "g_inverse[2].inv_mem.0.0",
+             "coef_mem.0.0", "prog_mem.0.0", "u_loop.bank_copy.0.0", "u_loop.bank_copy.0.1")
+LANE_MULTIPLIERS = tuple("u_multiply.%s_TRELLIS_FF_Q_DI_MULT18X18D_P9" % part
+                         for part in ("low_low", "low_high", "high_low", "high_high"))
+
+UNANCHORED = [("u_host_port.request_buffer.0.0", "DP16KD"), ("u_host_port.u_rx_fifo.memory.0.0", "DP16KD")]
+UNANCHORED += [("u_dac_mapper.gain%d_MULT18X18D_B9" % index, "MULT18X18D") for index in range(4)]
+
+
+def lane_prefix(tile, lane):
+    return "u_solver_core.g_tile[%d].u_tile.g_lane[%d].u_lane." % (tile, lane)
+
+
+def readout_name(tile, pair):
+    return "u_solver_core.g_tile[%d].u_tile.g_pair[%d].u_readout.rem_low.0.0" % (tile, pair)
+
+
+def source_names(tile):
+    return ["g_source[%d].u_source.table_memory.0.%d" % (tile, index) for index in range(4)]
+
+
+def units(tiles=range(4)):
+    """Anchored unit, its tile and index, and its cells."""
+    found = []
+    for tile in tiles:
+        for lane in range(6):
+            cells = [(lane_prefix(tile, lane) + name, "DP16KD") for name in LANE_RAMS]
+            cells += [(lane_prefix(tile, lane) + name, "MULT18X18D") for name in LANE_MULTIPLIERS]
+            found.append(("lane", tile, lane, cells))
+        for pair in range(3):
+            found.append(("readout", tile, pair, [(readout_name(tile, pair), "DP16KD")]))
+        found.append(("source", tile, tile, [(name, "DP16KD") for name in source_names(tile)]))
+    return found
+
+
+def netlist(tiles=range(4)):
+    return [cell for *_, cells in units(tiles) for cell in cells] + UNANCHORED
+
+
+FULL = netlist()
+ANCHORED = [cell for cell in FULL if cell not in UNANCHORED]
+
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+def manhattan(site, point):
+    return abs(site[0] - point[0]) + abs(site[1] - point[1])
+
+
+def strip_of(x):
+    for tile, (left, right) in enumerate(STRIP_COLUMNS):
+        if left <= x <= right:
+            return tile
+    return None
+
+
+def expected_anchor(unit, tile, index):
+    left, right = STRIP_BOUNDS[tile]
+    if unit == "lane":
+        quarter = 1 if index % 2 == 0 else 3
+        return (left + quarter * (right - left) / 4, BAND_Y[index // 2])
+    if unit == "readout":
+        return ((left + right) / 2, BAND_Y[index])
+    return ((left + right) / 2, SOURCE_Y)
+
+
+ANCHORS = {name: expected_anchor(unit, tile, index)
+           for unit, tile, index, cells in units() for name, _ in cells}
+
+
+def improvements(placement, sites, anchor):
+    """Every swap of two cells and move to a free site that lowers the sum."""
+    found = []
+    used = set(placement.values())
+    for kind in floorplan.KINDS:
+        names = sorted(name for name, site in placement.items() if site[3] == kind)
+        free = [site for site in sites if site[3] == kind and site not in used]
+        for i, first in enumerate(names):
+            first_site, first_anchor = placement[first], anchor(first)
+            here = manhattan(first_site, first_anchor)
+
+            # Swaps
+            for second in names[i + 1:]:
+                second_site, second_anchor = placement[second], anchor(second)
+                now = here + manhattan(second_site, second_anchor)
+                swapped = manhattan(second_site, first_anchor) + manhattan(first_site, second_anchor)
+                if swapped < now:
+                    found.append(("swap", first, second, now - swapped))
+
+            # Moves
+            for site in free:
+                if manhattan(site, first_anchor) < here:
+                    found.append(("move", first, site, here - manhattan(site, first_anchor)))
+    return found
+
+
+def locality_faults(placement, tiles=range(4)):
+    faults = []
+    for tile in tiles:
+        for lane in range(6):
+            prefix = lane_prefix(tile, lane)
+            band = lane // 2
+            rams = [site for name, site in placement.items() if name.startswith(prefix) and site[3] == "DP16KD"]
+            multipliers = [site for name, site in placement.items()
+                           if name.startswith(prefix) and site[3] == "MULT18X18D"]
+            where = "tile %d lane %d" % (tile, lane)
+
+            # Block RAMs
+            # A band row has 13 block RAM sites in a strip for the 15 of a lane
+            # pair. Every least-sum placement on these sites, however its ties
+            # go, keeps at least six of a lane in its own strip and the rest in
+            # a neighbouring strip, in the band row or below it.
+            own = sum(strip_of(site[0]) == tile for site in rams)
+            if len(rams) != 7 or own < 6:
+                faults.append("%s: %d of %d block RAMs in its strip" % (where, own, len(rams)))
+            far = [site for site in rams if abs(strip_of(site[0]) - tile) > 1]
+            if far:
+                faults.append("%s: block RAMs beyond the neighbouring strips at %s" % (where, far))
+            above = [site for site in rams if site[1] < RAM_ROWS[band]]
+            if above:
+                faults.append("%s: block RAMs above the row of band %d at %s" % (where, band, above))
+
+            # Multipliers
+            # A strip has 12 to 14 multiplier sites in every row against the 8 of
+            # a lane pair, so no multiplier ever has to leave its strip or row.
+            stray = [site for site in multipliers
+                     if strip_of(site[0]) != tile or site[1] != MULTIPLIER_ROWS[band]]
+            if len(multipliers) != 4 or stray:
+                faults.append("%s: multipliers outside strip %d row %d at %s"
+                              % (where, tile, MULTIPLIER_ROWS[band], stray))
+
+        # Readouts
+        for pair in range(3):
+            site = placement.get(readout_name(tile, pair))
+            if site is None or strip_of(site[0]) != tile or site[1] < RAM_ROWS[pair]:
+                faults.append("tile %d readout %d: block RAM at %s" % (tile, pair, site))
+
+        # Source generator
+        sites = [placement.get(name) for name in source_names(tile)]
+        stray = [site for site in sites if site is None or strip_of(site[0]) != tile or site[1] != RAM_ROWS[-1]]
+        if stray:
+            faults.append("tile %d source generator: block RAMs at %s" % (tile, stray))
+    return faults
+
+
+# ============================================================================
+# Reference sums
+# ============================================================================
+
+INFINITE = float("inf")
+
+
+def placed_sum(placement, kind):
+    return sum(manhattan(site, ANCHORS[name]) for name, site in placement.items() if site[3] == kind)
+
+
+def brute_least(points, sites):
+    costs = [[manhattan(site, point) for site in sites] for point in points]
+    return min(sum(row[column] for row, column in zip(costs, chosen))
+               for chosen in itertools.permutations(range(len(sites)), len(points)))
+
+
+def flow_least(points, sites):
+    """Least summed distance by successive shortest paths."""
+    # Cells with one anchor are interchangeable, so each anchor is one node
+    # with a supply. Every site has capacity one.
+    supply = Counter(points)
+    anchors = sorted(supply)
+    left = [supply[point] for point in anchors]
+    costs = [[manhattan(site, point) for site in sites] for point in anchors]
+    owner = [None] * len(sites)
+    total = 0
+
+    for _ in range(len(points)):
+
+        # Bellman-Ford over the residual graph
+        to_anchor = [0 if count else INFINITE for count in left]
+        back = [None] * len(anchors)
+        to_site = [INFINITE] * len(sites)
+        via = [None] * len(sites)
+        changed = True
+        while changed:
+            changed = False
+            for i, start in enumerate(to_anchor):
+                if start == INFINITE:
+                    continue
+                for j, cost in enumerate(costs[i]):
+                    if start + cost < to_site[j] and owner[j] != i:
+                        to_site[j], via[j] = start + cost, i
+                        changed = True
+            for j, i in enumerate(owner):
+                if i is not None and to_site[j] - costs[i][j] < to_anchor[i]:
+                    to_anchor[i], back[i] = to_site[j] - costs[i][j], j
+                    changed = True
+
+        # Augmenting path to the nearest free site
+        end = min((j for j in range(len(sites)) if owner[j] is None), key=to_site.__getitem__)
+        total += to_site[end]
+        j = end
+        while j is not None:
+            i = via[j]
+            owner[j], j = i, back[i]
+        left[i] -= 1
+
+    assert total == sum(costs[i][j] for j, i in enumerate(owner) if i is not None)
+    return total
+
+
+def least_sums(cells, sites, least):
+    sums = {}
+    for kind in floorplan.KINDS:
+        points = [ANCHORS[name] for name, cell_kind in cells if cell_kind == kind and name in ANCHORS]
+        if points:
+            sums[kind] = least(points, [site for site in sites if site[3] == kind])
+    return sums
+
+
+def assigned_sums(placement):
+    return {kind: placed_sum(placement, kind) for kind in floorplan.KINDS
+            if any(site[3] == kind for site in placement.values())}
+
+
+@pytest.fixture(scope="module")
+def full_placement():
+    return floorplan.assign(FULL, SITES)
+
+
+@pytest.fixture(scope="module")
+def full_least():
+    return least_sums(FULL, SITES, flow_least)
+
+
+# ============================================================================
+# Device data and anchors
+# ============================================================================
+
+def test_strips_hold_thirteen_block_ram_columns():
+    for tile, (left, right) in enumerate(STRIP_COLUMNS):
+        columns = sorted({site[0] for site in RAM_SITES if left <= site[0] <= right})
+        assert len(columns) == 13
+        assert (columns[0], columns[-1]) == STRIP_RAM_COLUMNS[tile]
+    assert [right for _, right in STRIP_BOUNDS] == [32, 62, 93, 126]
+    assert len(RAM_SITES) == 208 and len(MULTIPLIER_SITES) == 156
+    assert sum(kind == "DP16KD" for _, kind in FULL) == 198
+
+
+def anchor_faults(anchor, tiles=range(4)):
+    wrong = []
+    for unit, tile, index, cells in units(tiles):
+        expected = expected_anchor(unit, tile, index)
+        for name, _ in cells:
+            got = anchor(name)
+            if got is None or got[0] != pytest.approx(expected[0]) or got[1] != pytest.approx(expected[1]):
+                wrong.append("%s: %s, expected %s" % (name, got, expected))
+    return wrong
+
+
+@pytest.mark.parametrize("tile", range(4))
+def test_anchors_follow_tables(tile):
+    wrong = anchor_faults(floorplan.anchor, [tile])
+    assert not wrong, "\n".join(wrong)
+
+
+def test_unanchored_cells_have_no_anchor():
+    others = ["u_gate_capture.u_fifo.memory.0.0", "u_sdram.capture_buffer.0.0", "u_watchdog.page.0.0"]
+    for name in [name for name, _ in UNANCHORED] + others:
+        assert floorplan.anchor(name) is None, name
+
+
+# ============================================================================
+# Full image
+# ============================================================================
+
+def test_full_image_gets_one_site_per_anchored_cell(full_placement):
+    assert set(full_placement) == {name for name, _ in ANCHORED}
+    kinds = dict(FULL)
+    assert sum(kinds[name] == "DP16KD" for name in full_placement) == 196
+    assert sum(kinds[name] == "MULT18X18D" for name in full_placement) == 96
+    for name, site in full_placement.items():
+        assert site in SITES, name
+        assert site[3] == kinds[name], name
+    assert len(set(full_placement.values())) == len(full_placement)
+
+
+def test_full_image_has_least_sum(full_placement, full_least):
+    assert assigned_sums(full_placement) == full_least
+
+
+def test_full_image_keeps_lanes_in_their_strips(full_placement):
+    faults = locality_faults(full_placement)
+    assert not faults, "\n".join(faults)
+
+
+def test_full_image_has_no_improving_swap_or_move(full_placement):
+    found = improvements(full_placement, SITES, floorplan.anchor)
+    assert not found, found[:10]
+
+
+# ============================================================================
+# Site assignment rule
+# ============================================================================
+
+def crowded_case(seed):
+    rng = random.Random(seed)
+    tile, band = rng.randrange(4), rng.randrange(3)
+    neighbour = tile + 1 if tile < 3 else tile - 1
+    pool = [cell for unit, _, index, cells in units([tile, neighbour]) if unit != "source"
+            and (index // 2 if unit == "lane" else index) == band for cell in cells]
+    left, right = STRIP_COLUMNS[tile]
+    window = [site for site in SITES if left - 6 <= site[0] <= right + 6]
+
+    rams = rng.sample([cell for cell in pool if cell[1] == "DP16KD"], 6)
+    multipliers = rng.sample([cell for cell in pool if cell[1] == "MULT18X18D"], 4)
+    ram_sites = rng.sample([site for site in window
+                            if site[3] == "DP16KD" and site[1] in RAM_ROWS[band:band + 2]], 8)
+    multiplier_sites = rng.sample([site for site in window
+                                   if site[3] == "MULT18X18D" and site[1] in MULTIPLIER_ROWS[band:band + 2]], 6)
+    return rams + multipliers + UNANCHORED, ram_sites + multiplier_sites
+
+
+def small_case(seed):
+    rng = random.Random(seed)
+    anchored = rng.sample(ANCHORED, 36)
+    sites = []
+    for kind, pool in (("DP16KD", RAM_SITES), ("MULT18X18D", MULTIPLIER_SITES)):
+        need = sum(cell_kind == kind for _, cell_kind in anchored)
+        sites += rng.sample(pool, need + rng.randint(0, 12))
+    return anchored + UNANCHORED, sites
+
+
+def one_strip_case():
+    cells = netlist([0])
+    sites = [site for site in SITES if site[0] <= STRIP_COLUMNS[0][1]]
+    return cells, sites
+
+
+CROWDED_CASES = [crowded_case(seed) for seed in range(12)]
+CROWDED_NAMES = ["crowded %d" % seed for seed in range(12)]
+SMALL_CASES = [small_case(seed) for seed in range(8)] + [one_strip_case()]
+SMALL_NAMES = ["random %d" % seed for seed in range(8)] + ["one strip"]
+MEDIUM_CASES = SMALL_CASES + [(netlist([1, 2]), SITES)]
+MEDIUM_NAMES = SMALL_NAMES + ["tiles 1 and 2"]
+BRUTE_SUMS = [least_sums(cells, sites, brute_least) for cells, sites in CROWDED_CASES]
+
+
+def check_placement(placement, cells, sites):
+    anchored = {name for name, _ in cells if name in ANCHORS}
+    assert set(placement) == anchored
+    assert all(site in sites and site[3] == dict(cells)[name] for name, site in placement.items())
+    assert len(set(placement.values())) == len(placement)
+
+
+def test_references_agree():
+    for (cells, sites), expected in zip(CROWDED_CASES, BRUTE_SUMS):
+        assert least_sums(cells, sites, flow_least) == expected
+
+
+@pytest.mark.parametrize("index", range(len(CROWDED_CASES)), ids=CROWDED_NAMES)
+def test_crowded_case_has_least_sum(index):
+    cells, sites = CROWDED_CASES[index]
+    placement = floorplan.assign(cells, sites)
+    check_placement(placement, cells, sites)
+    assert assigned_sums(placement) == BRUTE_SUMS[index]
+
+
+@pytest.mark.parametrize("cells, sites", MEDIUM_CASES, ids=MEDIUM_NAMES)
+def test_medium_case_has_least_sum(cells, sites):
+    placement = floorplan.assign(cells, sites)
+    check_placement(placement, cells, sites)
+    assert assigned_sums(placement) == least_sums(cells, sites, flow_least)
+
+
+@pytest.mark.parametrize("cells, sites", CROWDED_CASES + SMALL_CASES, ids=CROWDED_NAMES + SMALL_NAMES)
+def test_small_case_has_no_improving_swap_or_move(cells, sites):
+    placement = floorplan.assign(cells, sites)
+    check_placement(placement, cells, sites)
+    found = improvements(placement, sites, floorplan.anchor)
+    assert not found, found[:10]
+
+
+def tied_cases():
+    # Sites left of both anchors
+    cells = [(lane_prefix(0, lane) + LANE_RAMS[0], "DP16KD") for lane in (0, 1)]
+    yield cells, [(4, 22, 0, "DP16KD"), (6, 22, 1, "DP16KD")]
+
+    # Sites below both anchors
+    cells = [(lane_prefix(0, lane) + LANE_RAMS[0], "DP16KD") for lane in (0, 2)]
+    yield cells, [(8, 46, 2, "DP16KD"), (8, 70, 2, "DP16KD")]
+
+    # Multipliers left of both anchors
+    cells = [(lane_prefix(3, lane) + LANE_MULTIPLIERS[0], "MULT18X18D") for lane in (0, 1)]
+    yield cells + UNANCHORED, [(96, 10, 0, "MULT18X18D"), (97, 10, 1, "MULT18X18D")]
+
+    # Seven cells with one anchor
+    cells = [(lane_prefix(1, 3) + name, "DP16KD") for name in LANE_RAMS]
+    yield cells + UNANCHORED, [site for site in RAM_SITES if site[1] == 46 and 40 <= site[0] <= 60]
+
+
+TIED_NAMES = ["left", "below", "multipliers", "one anchor"]
+
+
+def input_orders(cells, sites, count):
+    cells, sites = list(cells), list(sites)
+    yield cells[::-1], sites[::-1]
+    rng = random.Random(5)
+    for _ in range(count):
+        rng.shuffle(cells)
+        rng.shuffle(sites)
+        yield list(cells), list(sites)
+
+
+@pytest.mark.parametrize("cells, sites", list(tied_cases()), ids=TIED_NAMES)
+def test_ties_give_the_same_result_for_any_input_order(cells, sites):
+    first = floorplan.assign(cells, sites)
+    for order in input_orders(cells, sites, 6):
+        assert floorplan.assign(*order) == first
+
+
+def test_same_result_for_any_input_order(full_placement):
+    for order in input_orders(FULL, SITES, 2):
+        assert floorplan.assign(*order) == full_placement
+
+
+# ============================================================================
+# Errors
+# ============================================================================
+
+@pytest.mark.parametrize("kind", floorplan.KINDS)
+def test_more_cells_than_sites_raises(kind):
+    cells = netlist([0])
+    sites = {key: [site for site in SITES if site[3] == key] for key in floorplan.KINDS}
+    need = sum(cell_kind == kind and floorplan.anchor(name) is not None for name, cell_kind in cells)
+    sites[kind] = sites[kind][:need - 1]
+    with pytest.raises(floorplan.FloorplanError):
+        floorplan.assign(cells, sites["DP16KD"] + sites["MULT18X18D"])
+
+
+def test_exact_fit_ignores_unanchored_cells():
+    cells = [(lane_prefix(3, 5) + name, "DP16KD") for name in LANE_RAMS] + UNANCHORED
+    sites = [site for site in RAM_SITES if site[1] == 70 and site[0] >= 105][:7]
+    placement = floorplan.assign(cells, sites)
+    assert sorted(placement.values()) == sorted(sites)
+
+
+# ============================================================================
+# nextpnr pre-place step
+# ============================================================================
+
+class Identifier:
+    def __init__(self, text):
+        self.text = text
+
+    def __str__(self):
+        return self.text
+
+
+class Location:
+    def __init__(self, x, y, z):
+        self.x, self.y, self.z = x, y, z
+
+
+class Cell:
+    def __init__(self, kind):
+        self.type = Identifier(kind)
+
+
+class Item:
+    def __init__(self, first, second):
+        self.first, self.second = first, second
+
+
+class Context:
+    def __init__(self, cells, sites, taken=()):
+        self.kinds, self.locations = {}, {}
+
+        # Hard block sites
+        for x, y, z, kind in sites:
+            bel = "X%d/Y%d/%s_%d" % (x, y, kind, z)
+            self.kinds[bel], self.locations[bel] = kind, Location(x, y, z)
+        self.taken = {"X%d/Y%d/%s_%d" % (x, y, kind, z) for x, y, z, kind in taken}
+
+        # Logic sites and cells
+        for x in range(3):
+            bel = "X%d/Y30/SLICEA" % x
+            self.kinds[bel], self.locations[bel] = "TRELLIS_SLICE", Location(x, 30, 0)
+        self.cells = [Item("u_solver_core.g_tile[0].u_tile.g_lane[0].u_lane.sum_LUT4_Z", Cell("TRELLIS_COMB"))]
+        self.cells += [Item(name, Cell(kind)) for name, kind in cells]
+        self.bound = []
+
+    def getBels(self):
+        return list(self.kinds)
+
+    def getBelType(self, bel):
+        return Identifier(self.kinds[bel])
+
+    def getBelLocation(self, bel):
+        return self.locations[bel]
+
+    def checkBelAvail(self, bel):
+        return bel not in self.taken
+
+    def bindBel(self, bel, cell, strength):
+        self.bound.append((bel, cell, strength))
+
+
+STRENGTH = object()
+ONE_TILE = netlist([0])
+
+
+def check_binding(context, cells):
+    objects = {item.first: item.second for item in context.cells}
+    anchored = {name for name, _ in cells if floorplan.anchor(name) is not None}
+    bound_cells = [cell for _, cell, _ in context.bound]
+    assert sorted(id(cell) for cell in bound_cells) == sorted(id(objects[name]) for name in anchored)
+    assert all(strength is STRENGTH for *_, strength in context.bound)
+    bels = [bel for bel, _, _ in context.bound]
+    assert len(set(bels)) == len(bels)
+    for bel, cell, _ in context.bound:
+        assert context.kinds[bel] == str(cell.type)
+        assert context.checkBelAvail(bel), bel
+
+
+def test_apply_binds_every_anchored_cell():
+    context = Context(ONE_TILE, SITES)
+    floorplan.apply(context, STRENGTH)
+    check_binding(context, ONE_TILE)
+    assert len(context.bound) == 49 + 24
+
+    # Bels against the assigned sites
+    names = {id(item.second): item.first for item in context.cells}
+    bound = {}
+    for bel, cell, _ in context.bound:
+        location = context.locations[bel]
+        bound[names[id(cell)]] = (location.x, location.y, location.z, context.kinds[bel])
+    assert bound == floorplan.assign(ONE_TILE, SITES)
+
+
+def test_apply_skips_taken_sites():
+    taken = [site for site in SITES if site[1] in (10, 22) and site[0] <= 45]
+    assert set(taken) & set(floorplan.assign(ONE_TILE, SITES).values())
+
+    context = Context(ONE_TILE, SITES, taken)
+    floorplan.apply(context, STRENGTH)
+    check_binding(context, ONE_TILE)
+    assert len(context.bound) == 49 + 24
+
+
+def test_apply_without_anchored_cells_raises():
+    context = Context(UNANCHORED, SITES)
+    with pytest.raises(floorplan.FloorplanError):
+        floorplan.apply(context, STRENGTH)
+    assert context.bound == []
+
+
+def test_apply_with_too_few_free_sites_raises():
+    taken = RAM_SITES[48:]
+    context = Context(ONE_TILE, SITES, taken)
+    with pytest.raises(floorplan.FloorplanError):
+        floorplan.apply(context, STRENGTH)
+    assert context.bound == []
+
+
+# ============================================================================
+# Wrong implementations are caught
+# ============================================================================
+
+def mirrored_anchor(module):
+    correct = module.anchor
+
+    def anchor(name):
+        for tile in range(4):
+            name = name.replace("g_tile[%d]" % tile, "g_tile[@%d]" % (3 - tile))
+        return correct(name.replace("@", ""))
+    return anchor
+
+
+def rows_only(site, point):
+    return abs(site[1] - point[1])
+
+
+def farthest_first_with_repair(costs):
+    columns = {}
+    free = set(range(len(costs[0])))
+    while len(columns) < len(costs):
+        row = max((row for row in range(len(costs)) if row not in columns),
+                  key=lambda row: min(costs[row][column] for column in free))
+        columns[row] = min(sorted(free), key=costs[row].__getitem__)
+        free.remove(columns[row])
+
+    # Swaps and moves until none helps
+    improved = True
+    while improved:
+        improved = False
+        for first in range(len(costs)):
+            for second in range(first + 1, len(costs)):
+                a, b = columns[first], columns[second]
+                if costs[first][b] + costs[second][a] < costs[first][a] + costs[second][b]:
+                    columns[first], columns[second] = b, a
+                    improved = True
+            for column in sorted(free):
+                if costs[first][column] < costs[first][columns[first]]:
+                    free.add(columns[first])
+                    free.remove(column)
+                    columns[first] = column
+                    improved = True
+    return [columns[row] for row in range(len(costs))]
+
+
+def test_anchor_check_catches_inclusive_strip_ends(monkeypatch):
+    wrong = load()
+    monkeypatch.setattr(wrong, "STRIPS", list(STRIP_COLUMNS))
+    faults = anchor_faults(wrong.anchor)
+    for tile in range(4):
+        assert any("g_tile[%d]" % tile in fault for fault in faults)
+        assert any("g_source[%d]" % tile in fault for fault in faults)
+
+
+def test_locality_check_catches_mirrored_anchors(monkeypatch):
+    wrong = load()
+    monkeypatch.setattr(wrong, "anchor", mirrored_anchor(wrong))
+    placement = wrong.assign(ONE_TILE, SITES)
+    faults = locality_faults(placement, [0])
+    for lane in range(6):
+        assert "tile 0 lane %d: 0 of 7 block RAMs in its strip" % lane in faults
+        assert any(fault.startswith("tile 0 lane %d: multipliers outside" % lane) for fault in faults)
+
+
+def test_locality_check_catches_distance_without_columns(monkeypatch):
+    wrong = load()
+    monkeypatch.setattr(wrong, "distance", rows_only)
+    placement = wrong.assign(netlist([1]), SITES)
+    faults = locality_faults(placement, [1])
+    assert any(fault.startswith("tile 1 ") for fault in faults), faults
+
+
+def test_optimality_check_catches_distance_without_columns(monkeypatch):
+    wrong = load()
+    monkeypatch.setattr(wrong, "distance", rows_only)
+    cells, sites = one_strip_case()
+    placement = wrong.assign(cells, sites)
+    assert improvements(placement, sites, wrong.anchor)
+
+
+def test_optimality_check_catches_swapped_sites(full_placement):
+    spoiled = dict(full_placement)
+    first = lane_prefix(0, 0) + LANE_RAMS[0]
+    second = lane_prefix(3, 5) + LANE_RAMS[0]
+    spoiled[first], spoiled[second] = spoiled[second], spoiled[first]
+    found = improvements(spoiled, SITES, floorplan.anchor)
+    assert ("swap", first, second) in [entry[:3] for entry in found]
+
+
+def test_least_sum_check_catches_greedy_with_repair(monkeypatch):
+    wrong = load()
+    monkeypatch.setattr(wrong, "least_sum", farthest_first_with_repair)
+    caught = [index for index, (cells, sites) in enumerate(CROWDED_CASES)
+              if assigned_sums(wrong.assign(cells, sites)) != BRUTE_SUMS[index]]
+    assert caught
+
+    # Local repair leaves no improving swap or move, but the sum stays high
+    cells, sites = MEDIUM_CASES[MEDIUM_NAMES.index("tiles 1 and 2")]
+    placement = wrong.assign(cells, sites)
+    assert not improvements(placement, sites, wrong.anchor)
+    assert placed_sum(placement, "DP16KD") > least_sums(cells, sites, flow_least)["DP16KD"]
+
+
+def test_locality_check_catches_greedy_with_repair(monkeypatch):
+    wrong = load()
+    monkeypatch.setattr(wrong, "least_sum", farthest_first_with_repair)
+    faults = locality_faults(wrong.assign(FULL, SITES))
+    assert any("of 7 block RAMs in its strip" in fault for fault in faults), faults
+
+
+def test_order_check_catches_input_order(monkeypatch):
+    # Shadowing sorted in the module makes assign() keep the order of its
+    # input, which the tied cases then expose.
+    wrong = load()
+    monkeypatch.setattr(wrong, "sorted", list, raising=False)
+    for cells, sites in tied_cases():
+        first = wrong.assign(cells, sites)
+        assert any(wrong.assign(*order) != first for order in input_orders(cells, sites, 6))

@@ -59,7 +59,7 @@ Each figure names the run that made it and the commit of its sources.
 | Host port alone at 125 MHz plus a third | 175.0 to 182.1 MHz on 4 seeds | `runs/ooc/host_port.md`, dae84b1 | yes |
 | Solver tile alone at 120 MHz | static placer 121.3, 131.9, 131.9 and 127.0 MHz on seeds 1 to 4, heap placer 131.4 MHz on seed 1, 15,135 TRELLIS_COMB | `make ooc-solver` and seeds 2 to 4, `runs/ooc/06-v-copies-and-readout.md`, c719175 | yes |
 | Whole image fits the LFE5U-85F | 72,764 of 83,640 TRELLIS_COMB (86%), 198 of 208 DP16KD | `make fit-top`, `runs/pnr/04-routing-density.md`, c719175 | yes, without SDRAM capture and flash update |
-| Whole image placed and routed on the committed seed and three others | placed on seeds 1 and 2 without timing weights; router2 stalled near 65,000 overused wires on both and was stopped; a copy with three tiles (68%) routed; placer estimate for clk_solver 49.7 MHz against 90 | `runs/pnr/04-routing-density.md`, c719175 | no |
+| Whole image placed and routed on the committed seed and three others | placed with the floorplan of `doc/floorplan.rst` and without timing weights; router2 fell to 29,244 overused wires and then rose, against about 65,000 without the floorplan; a copy with three tiles (68%) routed without it | `runs/pnr/05-floorplan.md`, fcab1fe netlist; `runs/pnr/04-routing-density.md`, c719175 | no |
 | Bitstream packs | not run, no routed image | | no |
 | Periphery, crossings and pins routed with every clock met (solver stand-in) | solver 113.3, gate 168.0, host 140.9, receive 176.5, DAC 217.3 MHz, no hold violation, 14 crossing bounds held | `make pnr-periphery`, `runs/pnr/01-periphery.md`, 016c5a1 | yes, stand-in, seed 1 only |
 
@@ -77,7 +77,10 @@ Each figure names the run that made it and the commit of its sources.
 2. The whole image is placed but not routed. With the v copies and placement
    that ignores timing (now the release setting), router2 stalled near
    65,000 overused wires on two seeds and a wide-LUT copy, against about
-   100,000 before. Copies of the image with two tiles (49%) and three tiles
+   100,000 before. The floorplan, which fixes the block RAMs and multipliers
+   of every lane near each other before placement, halved that to 29,000 to
+   34,000, and the overuse now sits along the four full block RAM rows
+   (`runs/pnr/05-floorplan.md`). Copies of the image with two tiles (49%) and three tiles
    (68%, placed without timing) route, and a copy without the source
    generators (79%) does not, so the image must lose about a fifth of its
    sites, mainly in the tiles, before it routes. Three attempts have

@@ -90,8 +90,10 @@ whole image has to carry less logic and wiring, by about a fifth of its
 sites (from 86% to near 70%), before it can route. The largest remaining items
 per tile are the six lanes (1,416 sites each without their v copy), the
 three readouts (855 each) and 426 DPR16X4 of LUT RAM at six sites each
-(2,556 sites). A placement picture of c719175, seed 1 without timing, is
-in `full-image-placement.png`.
+(2,556 sites). The placement picture of c719175, seed 1 without timing,
+was later replaced by the floorplanned placement of `05-floorplan.md`,
+which also found that the hard blocks, not only the density, spread the
+lanes.
 
 ## Not run or not finished
 

@@ -1,0 +1,80 @@
+# Floorplan of the tile block RAMs and multipliers
+
+The whole image stalled in router2 near 65,000 overused wires
+(`04-routing-density.md`). The placement of that run (c719175, seed 1,
+`--no-tmdriv`) was read back to see where the lanes sat. Their logic was
+compact, but their hard blocks were not: the static placer legalises block
+RAMs and multipliers after its analytical phase, and with 198 of 208 block
+RAMs in use the nearest free site of a lane's block RAM was often far away.
+Legalising the block RAMs and multipliers alone added 296,607 to the HPWL
+(456,943 before, 753,550 after), and the logic legalisation then added
+another 228,018.
+
+The following table gives the distance of each lane's hard blocks from the
+median position of its cells (Manhattan, in tiles), and the spread of the
+cells (10th to 90th percentile of x), over the 24 lanes.
+
+| Placement | Lane width (median) | Block RAM distance, median / max | Multiplier distance, median / max |
+|---|---:|---:|---:|
+| c719175 seed 1, no floorplan | 24 | 20.5 / 94 | 13.5 / 71 |
+| same netlist, floorplan v1, seed 1 | 13 | 9 / 72 | 12 / 24 |
+
+The floorplan (`doc/floorplan.rst`, `constraints/floorplan.py`) fixes the
+block RAMs and multipliers of every lane, readout and source generator near
+an anchor in the strip of its tile and the band of its lane pair before the
+placer starts. The logic follows its hard blocks, and the lanes of a tile
+no longer mix with those of another (`full-image-placement.png`, v1
+seed 1).
+
+## Runs
+
+All runs use `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer
+static --no-tmdriv --router router2 --timing-allow-fail` with the
+committed constraints and a `--pre-place` script. `--timing-allow-fail`
+lets these measurements report timing at all and is not in the release
+flow. Floorplan v1 used strips of 0-31, 32-63, 69-96 and 97-125 with a
+round-robin nearest-site choice, v2 strips of 13 block RAM columns each
+with a farthest-first choice and pairwise swaps. The committed floorplan
+uses the same strips as v2 and an exact least-sum assignment.
+
+| Run | Netlist | HPWL after hard block legalisation | after logic legalisation | after refinement | Overused wires by router2 iteration | Result |
+|---|---|---:|---:|---:|---|---|
+| `04`, seed 1 | c719175 | 753,550 | 935,551 | 818,395 | 128,111, 89,153, 71,898, 65,959, 65,798, 68,742 | stopped, rising |
+| v1, seed 1 | fcab1fe | 515,992 | 734,516 | 659,861 | 112,567, 71,495, 51,134, 40,717, 35,888, 33,443, 32,038, 32,131, 34,249, 36,708 | stopped, rising |
+| v1, seed 2 | fcab1fe | 516,461 | 736,094 | 664,771 | 112,527, 71,306, 51,415, 41,660, 36,934, 34,304, 33,864, 34,051 | stopped |
+| v2, seed 1 | fcab1fe | 509,121 | 707,502 | 631,826 | 110,306, 69,464, 49,016, 39,199, 33,838, 30,857, 29,588, 29,244, 30,143, 31,816 | stopped, rising |
+
+The netlists of c719175 and fcab1fe differ only in files that synthesis
+does not read. The floorplan halves the overused wires at every iteration
+and lowers the final wirelength by a fifth, but the image still does not
+route.
+
+## Where the overuse is now
+
+With the floorplan, router2's congestion map by position peaks in the two
+rows of tiles just above each block RAM row (y = 20-21, 44-45, 68-69 and
+81-84 of the v1 run, iteration 7), across the whole width of the device.
+Every block RAM row is full, and the data pins of its blocks meet there:
+each lane has 7 block RAMs with about 250 data pins between them. By net,
+the lane add loops lead (13%: the loop sum into the bank copy, the copy's
+output and its bypass select), then the multipliers (4.6%), the inverse
+outputs (4.3%), the loop sum (3.5%), the pass aligner (3.3%), the held
+write word (2.8%) and the readout results (2.6%).
+
+## Common pass frame, tried and rejected
+
+Before the floorplan, a cut of one pass-term aligner per lane was measured
+on the model: if all J rows of a tile shared one frame, bus B could be
+aligned once per tile instead of in each lane, which saves about 850 LUT
+sites per tile. The host compiler of fcab1fe was changed in a scratch copy
+to give every used J row of a tile the largest J frame of that tile, and
+the four circuits were run for 100,000 steps against the double-precision
+reference. main.net then missed the lockstep bar (3 of 52 signals, worst
+3:v:x at 1.19 x 10^-3 against 5.84 x 10^-4 with per-row frames), while the
+other circuits stayed within it. The J frames of one tile differ by up to
+10, so the smaller rows lose up to 10 bits. The change was not made.
+
+## Not run or not finished
+
+No run has routed. The HPWL figures are nextpnr's estimates. The lane
+spread figures come from the placement only runs of the same settings.
