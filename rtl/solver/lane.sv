@@ -141,24 +141,38 @@ module lane (
     // Coefficient memories
     //
     // An output register that is not selected is held at zero through the
-    // block RAM reset, so the coefficient select is an OR of four words.
+    // block RAM reset, so the coefficient select is an OR of three words.
+    // Inverse words 0-1023 sit in two block RAMs of 1024 x 18 and words
+    // 1024-1535 in one of 512 x 36, which takes 72 data pins per lane off the
+    // congested block RAM rows against three blocks of 512 x 36.
     logic [10:0] inv_raddr;
-    logic [2:0][35:0] inv_rdata;
+    logic [35:0] inv_low_rdata, inv_high_rdata;
     logic [35:0] coef_rdata;
 
     assign inv_raddr = state_base + {5'd0, s0_p1_index};
 
-    for (genvar b = 0; b < 3; b++) begin : g_inverse
-        (* ram_style = "block", no_rw_check *) logic [35:0] inv_mem [512];
+    for (genvar half = 0; half < 2; half++) begin : g_inverse_low
+        (* ram_style = "block", no_rw_check *) logic [17:0] inv_mem [1024];
 
         always_ff @(posedge clk) begin
-            if (inv_we && inv_addr[10:9] == 2'(b))
-                inv_mem[inv_addr[8:0]] <= wr_data;
-            if (p1_kind != 2'd1 || inv_raddr[10:9] != 2'(b))
-                inv_rdata[b] <= '0;
+            if (inv_we && !inv_addr[10])
+                inv_mem[inv_addr[9:0]] <= wr_data[18*half +: 18];
+            if (p1_kind != 2'd1 || inv_raddr[10])
+                inv_low_rdata[18*half +: 18] <= '0;
             else
-                inv_rdata[b] <= inv_mem[inv_raddr[8:0]];
+                inv_low_rdata[18*half +: 18] <= inv_mem[inv_raddr[9:0]];
         end
+    end
+
+    (* ram_style = "block", no_rw_check *) logic [35:0] inv_high_mem [512];
+
+    always_ff @(posedge clk) begin
+        if (inv_we && inv_addr[10:9] == 2'd2)
+            inv_high_mem[inv_addr[8:0]] <= wr_data;
+        if (p1_kind != 2'd1 || inv_raddr[10:9] != 2'd2)
+            inv_high_rdata <= '0;
+        else
+            inv_high_rdata <= inv_high_mem[inv_raddr[8:0]];
     end
 
     (* ram_style = "block", no_rw_check *) logic [35:0] coef_mem [32];
@@ -210,7 +224,7 @@ module lane (
     logic [9:0]  frame_rdata;
 
     always_ff @(posedge clk) begin
-        s2_coef      <= inv_rdata[0] | inv_rdata[1] | inv_rdata[2] | coef_rdata;
+        s2_coef      <= inv_low_rdata | inv_high_rdata | coef_rdata;
         s2_j         <= (s1_p1_kind == 2'd1) ? j_bus : 32'd0;
         s2_a         <= (s1_p1_kind == 2'd3) ? a_bus : 32'd0;
         s2_v         <= v_operand;
