@@ -64,3 +64,16 @@ Each band holds 13 block RAMs of its row in each strip, while a lane pair
 needs 15 (seven per lane and one for the readout). The rest come from
 neighbouring strips and rows, and the block RAM row at y = 82 also takes
 the source generators.
+
+17.3 Block RAM rows
+===================
+
+With the floorplan in place, routing is most crowded in the rows just
+above each block RAM row, where the data pins of the full rows meet. Two
+choices of the RTL keep those pins and the nets to them fewer. Inverse
+words 0 to 1023 of a lane are kept in two block RAMs of 1024 x 18 and
+words 1024 to 1535 in one of 512 x 36, so each of the first two blocks has
+18 data pins in each direction. The table writes are registered once per
+lane beside the lane, so that the write data and addresses reach the block
+RAMs of a lane from a register of its own and not from the access
+registers of the register bus.

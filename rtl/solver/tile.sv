@@ -349,13 +349,43 @@ module tile (
 
     assign inv_offset = {inv_part, entry[8:0]};
 
-    // A frame entry is a 32-bit word, so it bypasses the held low half. The
-    // lane writes stay combinational: registered in front of the block RAMs,
-    // they kept nextpnr's static placer from spreading the RAMs of a tile.
+    // A frame entry is a 32-bit word, so it bypasses the held low half.
     logic [35:0] lane_data;
 
     assign lane_data = {reg_wdata[3:0], held_word[31:10],
                         region == 4'd5 ? reg_wdata[9:0] : held_word[9:0]};
+
+    // Table writes, registered once per lane
+    //
+    // Each lane keeps its own copy, so that the writes reach the block RAMs of
+    // a lane from a register beside them and not from the access registers of
+    // solver_core. The floorplan fixes every block RAM of the lanes, which
+    // keeps the placer from the RAM spreading that registered writes caused
+    // before it.
+    logic [35:0] write_data   [6];
+    logic [10:0] write_entry  [6];
+    logic [3:0]  write_offset [6];
+    logic [5:0]  write_inv, write_coef, write_prog, write_frame;
+
+    for (genvar l = 0; l < 6; l++) begin : g_write
+        (* keep *)
+        always_ff @(posedge clk) begin
+            write_data[l]   <= lane_data;
+            write_entry[l]  <= inv_offset;
+            write_offset[l] <= offset[3:0];
+            if (rst) begin
+                write_inv[l]   <= 1'b0;
+                write_coef[l]  <= 1'b0;
+                write_prog[l]  <= 1'b0;
+                write_frame[l] <= 1'b0;
+            end else begin
+                write_inv[l]   <= wide_commit && region == 4'd1 && inv_lane == 3'(l);
+                write_coef[l]  <= wide_commit && region == 4'd2 && entry[14:5] == 10'(l);
+                write_prog[l]  <= wide_commit && region == 4'd3 && entry[14:7] == 8'(l);
+                write_frame[l] <= frame_write && offset[6:4] == 3'(l);
+            end
+        end
+    end
 
     // v writes, one port per pair
     logic [2:0]  v_write;
@@ -377,7 +407,6 @@ module tile (
     logic [9:0]  read_frame [6];
 
     for (genvar l = 0; l < 6; l++) begin : g_lane
-        logic        prog_we, coef_we, inv_we, frame_we;
         logic        v_read;
         logic [3:0]  v_node;
         logic [31:0] v_operand;
@@ -393,11 +422,6 @@ module tile (
             .read_node   (v_node),
             .read_data   (v_operand)
         );
-
-        assign inv_we   = wide_commit && region == 4'd1 && inv_lane == 3'(l);
-        assign coef_we  = wide_commit && region == 4'd2 && entry[14:5] == 10'(l);
-        assign prog_we  = wide_commit && region == 4'd3 && entry[14:7] == 8'(l);
-        assign frame_we = frame_write && offset[6:4] == 3'(l);
 
         lane u_lane (
             .clk          (clk),
@@ -422,15 +446,15 @@ module tile (
             .read_addr    (read_addr[l/2]),
             .read_value   (read_value[l]),
             .read_frame   (read_frame[l]),
-            .prog_we      (prog_we),
-            .prog_addr    (entry[6:0]),
-            .coef_we      (coef_we),
-            .coef_addr    (entry[4:0]),
-            .inv_we       (inv_we),
-            .inv_addr     (inv_offset),
-            .frame_we     (frame_we),
-            .frame_addr   (offset[3:0]),
-            .wr_data      (lane_data),
+            .prog_we      (write_prog[l]),
+            .prog_addr    (write_entry[l][6:0]),
+            .coef_we      (write_coef[l]),
+            .coef_addr    (write_entry[l][4:0]),
+            .inv_we       (write_inv[l]),
+            .inv_addr     (write_entry[l]),
+            .frame_we     (write_frame[l]),
+            .frame_addr   (write_offset[l]),
+            .wr_data      (write_data[l]),
             .overflow     (lane_overflow[l])
         );
     end
