@@ -61,33 +61,19 @@ module acc_loop (
     // bank read, because the block RAM clock-to-out of about 4 ns leaves no
     // room for the R3 adder. A sum written at that same edge is missing from
     // the block RAM output, so it is taken from the loop register instead.
-    //
-    // The selects of the 70-bit words are kept as one register per group of
-    // GROUP_BITS bits, so that no single net spans the whole datapath.
-    localparam int GROUP_BITS = 18;
-    localparam int GROUPS     = (70 + GROUP_BITS - 1) / GROUP_BITS;
-
-    logic [3:0]        copy_addr;
-    logic [69:0]       copy_rdata;
-    logic [GROUPS-1:0] copy_bypass;
-    logic [69:0]       loop_value;
+    logic [3:0]  copy_addr;
+    logic [69:0] copy_rdata;
+    logic        copy_bypass;
+    logic [69:0] loop_value;
 
     always_ff @(posedge clk) begin
-        copy_rdata <= bank_copy[read_addr];
-        copy_addr  <= read_addr;
-    end
-
-    for (genvar g = 0; g < GROUPS; g++) begin : g_bypass
-        (* keep *)
-        always_ff @(posedge clk)
-            copy_bypass[g] <= add_valid && add_target == read_addr;
+        copy_rdata  <= bank_copy[read_addr];
+        copy_addr   <= read_addr;
+        copy_bypass <= add_valid && add_target == read_addr;
     end
 
     assign read_frame = frame_mem[copy_addr];
-
-    always_comb
-        for (int b = 0; b < 70; b++)
-            read_value[b] = filled[copy_addr] && (copy_bypass[b / GROUP_BITS] ? loop_value[b] : copy_rdata[b]);
+    assign read_value = !filled[copy_addr] ? 70'd0 : copy_bypass ? loop_value : copy_rdata;
 
     // ------------------------------------------------------------------------
     // Term sum and bank read
@@ -107,24 +93,18 @@ module acc_loop (
         pass_part    = {{6{term_pass[36]}}, term_pass, 26'd0, term_sign};
     end
 
-    logic [GROUPS-1:0] add_negate, add_use_loop;
-    logic [69:0]       add_terms, add_bank;
+    logic        add_negate, add_use_loop;
+    logic [69:0] add_terms, add_bank;
 
     always_ff @(posedge clk) begin
-        add_terms  <= product_part + pass_part + 70'(negate);
-        add_target <= term_target;
+        add_terms    <= product_part + pass_part + 70'(negate);
+        add_negate   <= negate;
+        add_use_loop <= same_target && keep;
+        add_target   <= term_target;
         if (filled[term_target] && !same_target && keep)
             add_bank <= bank[term_target];
         else
             add_bank <= '0;
-    end
-
-    for (genvar g = 0; g < GROUPS; g++) begin : g_select
-        (* keep *)
-        always_ff @(posedge clk) begin
-            add_negate[g]   <= negate;
-            add_use_loop[g] <= same_target && keep;
-        end
     end
 
     // ------------------------------------------------------------------------
@@ -136,8 +116,7 @@ module acc_loop (
     logic [69:0] operand;
 
     always_comb begin
-        for (int b = 0; b < 70; b++)
-            operand[b] = (add_use_loop[b / GROUP_BITS] ? loop_value[b] : add_bank[b]) ^ add_negate[b / GROUP_BITS];
+        operand = (add_use_loop ? loop_value : add_bank) ^ {70{add_negate}};
         add_sum = operand + add_terms;
     end
 
