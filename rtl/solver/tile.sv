@@ -355,34 +355,39 @@ module tile (
     assign lane_data = {reg_wdata[3:0], held_word[31:10],
                         region == 4'd5 ? reg_wdata[9:0] : held_word[9:0]};
 
-    // Table writes, registered once per lane
+    // Table writes, registered once per lane pair
     //
-    // Each lane keeps its own copy, so that the writes reach the block RAMs of
-    // a lane from a register beside them and not from the access registers of
+    // Each pair keeps its own copy, so that the writes reach the block RAMs of
+    // a pair from a register beside them and not from the access registers of
     // solver_core. The floorplan fixes every block RAM of the lanes, which
     // keeps the placer from the RAM spreading that registered writes caused
     // before it.
-    logic [35:0] write_data   [6];
-    logic [10:0] write_entry  [6];
-    logic [3:0]  write_offset [6];
-    logic [5:0]  write_inv, write_coef, write_prog, write_frame;
+    logic [35:0] pair_data   [3];
+    logic [10:0] pair_entry  [3];
+    logic [3:0]  pair_offset [3];
+    logic [1:0]  pair_inv_we [3];
+    logic [1:0]  pair_coef_we[3];
+    logic [1:0]  pair_prog_we[3];
+    logic [1:0]  pair_frame_we[3];
 
-    for (genvar l = 0; l < 6; l++) begin : g_write
+    for (genvar m = 0; m < 3; m++) begin : g_write
         (* keep *)
         always_ff @(posedge clk) begin
-            write_data[l]   <= lane_data;
-            write_entry[l]  <= inv_offset;
-            write_offset[l] <= offset[3:0];
+            pair_data[m]   <= lane_data;
+            pair_entry[m]  <= inv_offset;
+            pair_offset[m] <= offset[3:0];
             if (rst) begin
-                write_inv[l]   <= 1'b0;
-                write_coef[l]  <= 1'b0;
-                write_prog[l]  <= 1'b0;
-                write_frame[l] <= 1'b0;
+                pair_inv_we[m]   <= '0;
+                pair_coef_we[m]  <= '0;
+                pair_prog_we[m]  <= '0;
+                pair_frame_we[m] <= '0;
             end else begin
-                write_inv[l]   <= wide_commit && region == 4'd1 && inv_lane == 3'(l);
-                write_coef[l]  <= wide_commit && region == 4'd2 && entry[14:5] == 10'(l);
-                write_prog[l]  <= wide_commit && region == 4'd3 && entry[14:7] == 8'(l);
-                write_frame[l] <= frame_write && offset[6:4] == 3'(l);
+                for (int h = 0; h < 2; h++) begin
+                    pair_inv_we[m][h]   <= wide_commit && region == 4'd1 && inv_lane == 3'(2*m + h);
+                    pair_coef_we[m][h]  <= wide_commit && region == 4'd2 && entry[14:5] == 10'(2*m + h);
+                    pair_prog_we[m][h]  <= wide_commit && region == 4'd3 && entry[14:7] == 8'(2*m + h);
+                    pair_frame_we[m][h] <= frame_write && offset[6:4] == 3'(2*m + h);
+                end
             end
         end
     end
@@ -407,6 +412,7 @@ module tile (
     logic [9:0]  read_frame [6];
 
     for (genvar l = 0; l < 6; l++) begin : g_lane
+        logic        prog_we, coef_we, inv_we, frame_we;
         logic        v_read;
         logic [3:0]  v_node;
         logic [31:0] v_operand;
@@ -422,6 +428,11 @@ module tile (
             .read_node   (v_node),
             .read_data   (v_operand)
         );
+
+        assign inv_we   = pair_inv_we[l/2][l%2];
+        assign coef_we  = pair_coef_we[l/2][l%2];
+        assign prog_we  = pair_prog_we[l/2][l%2];
+        assign frame_we = pair_frame_we[l/2][l%2];
 
         lane u_lane (
             .clk          (clk),
@@ -446,15 +457,15 @@ module tile (
             .read_addr    (read_addr[l/2]),
             .read_value   (read_value[l]),
             .read_frame   (read_frame[l]),
-            .prog_we      (write_prog[l]),
-            .prog_addr    (write_entry[l][6:0]),
-            .coef_we      (write_coef[l]),
-            .coef_addr    (write_entry[l][4:0]),
-            .inv_we       (write_inv[l]),
-            .inv_addr     (write_entry[l]),
-            .frame_we     (write_frame[l]),
-            .frame_addr   (write_offset[l]),
-            .wr_data      (write_data[l]),
+            .prog_we      (prog_we),
+            .prog_addr    (pair_entry[l/2][6:0]),
+            .coef_we      (coef_we),
+            .coef_addr    (pair_entry[l/2][4:0]),
+            .inv_we       (inv_we),
+            .inv_addr     (pair_entry[l/2]),
+            .frame_we     (frame_we),
+            .frame_addr   (pair_offset[l/2]),
+            .wr_data      (pair_data[l/2]),
             .overflow     (lane_overflow[l])
         );
     end
