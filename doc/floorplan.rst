@@ -74,6 +74,6 @@ choices of the RTL keep those pins and the nets to them fewer. Inverse
 words 0 to 1023 of a lane are kept in two block RAMs of 1024 x 18 and
 words 1024 to 1535 in one of 512 x 36, so each of the first two blocks has
 18 data pins in each direction. The table writes are registered once per
-lane beside the lane, so that the write data and addresses reach the block
-RAMs of a lane from a register of its own and not from the access
+lane pair beside its lanes, so that the write data and addresses reach the
+block RAMs of a pair from a register of its own and not from the access
 registers of the register bus.

@@ -32,10 +32,12 @@ All runs use `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer
 static --no-tmdriv --router router2 --timing-allow-fail` with the
 committed constraints and a `--pre-place` script. `--timing-allow-fail`
 lets these measurements report timing at all and is not in the release
-flow. Floorplan v1 used strips of 0-31, 32-63, 69-96 and 97-125 with a
-round-robin nearest-site choice, v2 strips of 13 block RAM columns each
-with a farthest-first choice and pairwise swaps. The committed floorplan
-uses the same strips as v2 and an exact least-sum assignment.
+flow. Floorplan v1 used strips of columns 0-31, 32-63, 69-96 and 97-125
+with a round-robin nearest-site choice, v2 strips of 0-31, 32-62, 63-94
+and 95-125 with a farthest-first choice and pairwise swaps, and v3 the
+committed strips with the same choice. The committed floorplan ("exact")
+has the strips of 13 block RAM columns each and an exact least-sum
+assignment.
 
 | Run | Netlist | HPWL after hard block legalisation | after logic legalisation | after refinement | Overused wires by router2 iteration | Result |
 |---|---|---:|---:|---:|---|---|
@@ -43,9 +45,27 @@ uses the same strips as v2 and an exact least-sum assignment.
 | v1, seed 1 | fcab1fe | 515,992 | 734,516 | 659,861 | 112,567, 71,495, 51,134, 40,717, 35,888, 33,443, 32,038, 32,131, 34,249, 36,708 | stopped, rising |
 | v1, seed 2 | fcab1fe | 516,461 | 736,094 | 664,771 | 112,527, 71,306, 51,415, 41,660, 36,934, 34,304, 33,864, 34,051 | stopped |
 | v2, seed 1 | fcab1fe | 509,121 | 707,502 | 631,826 | 110,306, 69,464, 49,016, 39,199, 33,838, 30,857, 29,588, 29,244, 30,143, 31,816 | stopped, rising |
+| v3, seed 1 | A | 504,350 | 724,917 | 648,352 | 112,069, 70,700, 50,938, 41,030, 35,809, 33,416, 32,497, 32,839 | stopped |
+| v3, seed 2 | A | 503,660 | 714,897 | 638,785 | 110,853, 70,436, 50,060, 39,434, 34,681, 31,946, 31,168, 31,141 | stopped |
+| exact, seed 1 | B | 452,437 | 708,309 | 634,785 | 109,222, 67,299, 46,883, 36,240, 30,184, 26,868, 24,886, 24,382, 23,978, 25,319, 27,239, 30,209, 33,735 | stopped, rising |
+| exact, seed 2 | B | 517,724 | 721,073 | 646,835 | 110,207, 68,011, 46,767, 36,232, 30,589, 27,612, 25,770, 25,029, 24,769, 25,785, 27,399, 30,023, 34,258 | stopped, rising |
+| exact, seed 1 | C | 480,353 | 728,766 | 653,414 | 110,656, 68,582, 48,324, 37,852, 32,567, 29,577, 28,187, 28,254 | stopped |
+| exact, seed 2 | C | 495,217 | 737,169 | 661,835 | 110,780, 68,764, 47,882, 37,293, 32,391, 29,628, 27,830 | stopped |
+| exact, seed 1 | D | 378,817 | not reached | | | logic legaliser unfinished after 20 minutes |
 
 The netlists of c719175 and fcab1fe differ only in files that synthesis
-does not read. The floorplan halves the overused wires at every iteration
+does not read. Netlist A adds table writes registered per lane pair,
+netlist B also keeps inverse words 0-1023 in two block RAMs of 1024 x 18
+(section 17.3). The exact assignment and netlist B were run together, so
+their shares of the gain were not measured apart. Netlist C registers the
+writes once per lane instead of per pair and keeps the bypass, loop and
+negate selects of the add loop as one register per 18 bits. It left about
+3,000 more wires overused than B on both seeds, so both changes were taken
+back and the committed RTL is that of B. Netlist D is B with the readout
+copy of each lane's bank in LUT RAM instead of two block RAMs, which frees
+48 block RAMs but takes the image to 75,442 TRELLIS_COMB (90%); the static
+placer's logic legalisation did not finish in 20 minutes, as at 92% in
+`02-full-image.md`. The floorplan halves the overused wires at every iteration
 and lowers the final wirelength by a fifth, but the image still does not
 route.
 
