@@ -206,7 +206,8 @@ the difference. The requirements allow 7,500 LUTs per tile, and a tile
 packs at 15,135, mostly in the six lanes (1,416 each and their v copies).
 A copy of the image with three tiles (68% of the LUT sites) routes when
 its placement ignores timing, while the whole image at 86% and a copy
-without the source generators at 79% have not routed, so the image has to
+without the source generators at 79% have not routed, even with the
+floorplan of section 17 (runs/pnr/05-floorplan.md), so the image has to
 shrink by about a fifth of its sites before it routes. The DP16KD count is
 near the device because each lane keeps the readout copy of its bank in two
 block RAMs and each readout the low bits of its residuals in one, which

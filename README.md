@@ -49,17 +49,17 @@ Each figure names the run that made it and the commit of its sources.
 | Model within 0.1% of full scale of the double-precision solution over 100 ms, lockstep, the main image of the three test circuits and three directed circuits | worst 5.84 x 10^-4 (boost output capacitor current of the main image) | `make full-host`, `runs/reference/results.md`, 908dee8 | yes |
 | Same, free-running | 40 of 52 signals of the main image miss | same run | no, reported |
 | Slow capacitor of the rounding-loss case | falls 5.7106 V in the model, 5.8476 V in the reference (1.7 x 10^-4 of full scale) | same run | yes, with a bias listed under known issues |
-| RTL matches the bit-exact model on every step | every trace line of 100,000 steps of each of four circuits | `make full-tb`, `runs/tb/full.md`, c719175 | yes |
+| RTL matches the bit-exact model on every step | every trace line of 100,000 steps of each of four circuits | `make full-tb`, `runs/tb/full.md`, 744ef63 | yes |
 | Every step in 90 cycles with all switches toggling and a chattering diode | exactly 90 cycles at 24 and 26 elements | `make test-tb` (top-fill24, top-fill26), de25403 | yes |
-| Gate edge to DAC pins within 2.5 us, filter at 16 ticks | worst 2,313.0 ns at the pins, 2,338 ns with the assumed 25 ns DAC delay | `make latency-tb`, `runs/tb/latency.txt`, c719175 | yes |
-| Line coverage of `rtl/` | 92.9%, bar 90% | `make coverage-tb`, `runs/tb/coverage.md`, c719175 | yes |
-| No unknown control output after reset (Icarus) | none | `make fourstate-tb`, de25403 | yes |
+| Gate edge to DAC pins within 2.5 us, filter at 16 ticks | worst 2,313.0 ns at the pins, 2,338 ns with the assumed 25 ns DAC delay | `make latency-tb`, `runs/tb/latency.txt`, 744ef63 | yes |
+| Line coverage of `rtl/` | 93.0%, bar 90% | `make coverage-tb`, `runs/tb/coverage.md`, 744ef63 | yes |
+| No unknown control output after reset (Icarus) | none | `make fourstate-tb`, 744ef63 | yes |
 | Testbench smoke case passes on the synthesized netlist | 400 steps of the small case through the pins alone, every DAC line equal to the model; a flipped trace bit and an inverted LUT both caught | `make netlist-tb`, `runs/tb/netlist.md`, 3d0a2d1 | yes, before place and route |
 | Host link protocol model-checked | 2 models pass, 8 planted faults rejected | `make model`, `runs/model_check/record.md`, dae84b1 | yes |
 | Host port alone at 125 MHz plus a third | 175.0 to 182.1 MHz on 4 seeds | `runs/ooc/host_port.md`, dae84b1 | yes |
 | Solver tile alone at 120 MHz | static placer 121.3, 131.9, 131.9 and 127.0 MHz on seeds 1 to 4, heap placer 131.4 MHz on seed 1, 15,135 TRELLIS_COMB | `make ooc-solver` and seeds 2 to 4, `runs/ooc/06-v-copies-and-readout.md`, c719175 | yes |
 | Whole image fits the LFE5U-85F | 72,764 of 83,640 TRELLIS_COMB (86%), 198 of 208 DP16KD | `make fit-top`, `runs/pnr/04-routing-density.md`, c719175 | yes, without SDRAM capture and flash update |
-| Whole image placed and routed on the committed seed and three others | placed with the floorplan of `doc/floorplan.rst` and without timing weights; router2 fell to 29,244 overused wires and then rose, against about 65,000 without the floorplan; a copy with three tiles (68%) routed without it | `runs/pnr/05-floorplan.md`, fcab1fe netlist; `runs/pnr/04-routing-density.md`, c719175 | no |
+| Whole image placed and routed on the committed seed and three others | placed with the floorplan of `doc/floorplan.rst` and without timing weights; router2 fell to 23,978 (seed 1) and 24,769 (seed 2) overused wires and then rose, against about 65,000 without the floorplan; a copy with three tiles (68%) routed without it | `runs/pnr/05-floorplan.md`, RTL of 744ef63; `runs/pnr/04-routing-density.md`, c719175 | no |
 | Bitstream packs | not run, no routed image | | no |
 | Periphery, crossings and pins routed with every clock met (solver stand-in) | solver 113.3, gate 168.0, host 140.9, receive 176.5, DAC 217.3 MHz, no hold violation, 14 crossing bounds held | `make pnr-periphery`, `runs/pnr/01-periphery.md`, 016c5a1 | yes, stand-in, seed 1 only |
 
@@ -74,26 +74,31 @@ Each figure names the run that made it and the commit of its sources.
    fit. The requirements' totals (47,200 LUTs, 112 RAMs and 100 multipliers
    for the shipping image) are not met. The tile alone now meets 120 MHz on
    every seed (`runs/ooc/06-v-copies-and-readout.md`).
-2. The whole image is placed but not routed. With the v copies and placement
-   that ignores timing (now the release setting), router2 stalled near
-   65,000 overused wires on two seeds and a wide-LUT copy, against about
-   100,000 before. The floorplan, which fixes the block RAMs and multipliers
-   of every lane near each other before placement, halved that to 29,000 to
-   34,000, and the overuse now sits along the four full block RAM rows
-   (`runs/pnr/05-floorplan.md`). Copies of the image with two tiles (49%) and three tiles
-   (68%, placed without timing) route, and a copy without the source
-   generators (79%) does not, so the image must lose about a fifth of its
-   sites, mainly in the tiles, before it routes. Three attempts have
-   now missed: the first placement at 92%, the timing-driven placement at
-   90%, and these runs at 86%. No clock has a routed Fmax on the real tiles,
-   no hold check was made and no bitstream exists
-   (`runs/pnr/04-routing-density.md`). The routed copies are far from
-   timing (clk_solver 40.9 to 60.9 MHz), and their worst paths run from the
-   register access of solver_core into the tiles' table writes, which need
-   a pipeline stage before the image can close. The periphery with the
-   solver stand-in routes with every clock met (`runs/pnr/01-periphery.md`).
-   The testbench smoke case has run on the synthesized netlist only, without
-   delays, because no routed netlist exists (`runs/tb/netlist.md`).
+2. The whole image is placed but not routed. With placement that ignores
+   timing (the release setting), router2 stalled near 65,000 overused wires
+   on two seeds, against about 100,000 before the v copies. The floorplan of
+   section 17, which fixes the block RAMs and multipliers of every lane near
+   each other before placement, together with fewer data pins on the
+   inverse block RAMs and table writes registered per lane pair, brought
+   that to 24,000 on two seeds (`runs/pnr/05-floorplan.md`). The overuse
+   now sits along the full block RAM rows. Copies of the image with two
+   tiles (49%) and three tiles (68%, placed without timing) route, while a
+   copy without the source generators (79%) stopped near 34,000 without the
+   floorplan and near 13,000 with it, so the image must still lose about a
+   fifth of its sites, mainly in the tiles, and block RAM data pins before
+   it routes. A bank copy in LUT RAM would free 48 block RAMs but takes the
+   image to 90%, where the placer did not finish. Four attempts have now
+   missed: the first placement at 92%, the timing-driven placement at 90%,
+   the runs at 86% (`runs/pnr/04-routing-density.md`) and the floorplanned
+   runs at 86%. No clock has a routed Fmax on the real tiles, no hold check
+   was made and no bitstream exists. The routed copies are far from timing
+   (clk_solver 40.9 to 60.9 MHz), and their worst paths ran from the
+   register access of solver_core into the tiles' table writes, which now
+   pass through a register per lane pair (744ef63) that no routed run has
+   timed yet. The periphery with the solver stand-in routes with every
+   clock met (`runs/pnr/01-periphery.md`). The testbench smoke case has run
+   on the synthesized netlist only, without delays, because no routed
+   netlist exists (`runs/tb/netlist.md`).
 3. SDRAM capture and trigger, the capture and edge-event streams of the host
    link, and the flash update with its watchdog are specified (sections 12,
    7 and 13) but not built, so the update engine proofs against a flash

@@ -52,6 +52,10 @@ assignment.
 | exact, seed 1 | C | 480,353 | 728,766 | 653,414 | 110,656, 68,582, 48,324, 37,852, 32,567, 29,577, 28,187, 28,254 | stopped |
 | exact, seed 2 | C | 495,217 | 737,169 | 661,835 | 110,780, 68,764, 47,882, 37,293, 32,391, 29,628, 27,830 | stopped |
 | exact, seed 1 | D | 378,817 | not reached | | | logic legaliser unfinished after 20 minutes |
+| quadrants, seed 1 | C | 500,834 | 712,314 | 637,753 | 112,156, 70,948, 49,386, 38,576, 33,038, 30,511, 29,095, 29,057, 29,647, 31,298, 33,970 | stopped, rising |
+| quadrants, seed 1 | B | 488,283 | 705,417 | 632,326 | 112,305, 69,788, 48,020, 37,053, 31,292, 28,326, 26,534, 26,418, 26,923, 28,025, 30,302 | stopped, rising |
+| quadrants, seed 2 | B | 499,764 | 715,617 | 640,840 | 112,495, 69,508, 48,084, 37,326, 31,652, 28,708, 26,818 | stopped |
+| exact, seed 1 | E (79%) | 466,902 | 611,925 | 559,347 | 97,254, 58,833, 38,414, 27,962, 22,523, 19,123, 16,617, 15,075, 14,151, 13,601, 13,283, 13,397, 13,967, 14,825, 16,208 | stopped, rising |
 
 The netlists of c719175 and fcab1fe differ only in files that synthesis
 does not read. Netlist A adds table writes registered per lane pair,
@@ -65,7 +69,16 @@ back and the committed RTL is that of B. Netlist D is B with the readout
 copy of each lane's bank in LUT RAM instead of two block RAMs, which frees
 48 block RAMs but takes the image to 75,442 TRELLIS_COMB (90%); the static
 placer's logic legalisation did not finish in 20 minutes, as at 92% in
-`02-full-image.md`. The floorplan halves the overused wires at every iteration
+`02-full-image.md`.
+
+The quadrant floorplan gave each tile a quarter of the device (columns
+0-62 or 63-125, rows 0-47 or 48-95) with its six lanes in two rows of
+three, instead of a strip of the full height. Its wirelength was about 2%
+lower, but on both netlists it left 1,000 to 2,000 more wires overused
+than the strips, so the strips were kept. Netlist E is the copy of
+c719175 without the source generators of `04-routing-density.md` (79% of
+the LUT sites): with the floorplan it fell to 13,283 overused wires, where
+it had stopped near 34,000 without one, but it did not route either. The floorplan halves the overused wires at every iteration
 and lowers the final wirelength by a fifth, but the image still does not
 route.
 
@@ -74,6 +87,9 @@ route.
 With the floorplan, router2's congestion map by position peaks in the two
 rows of tiles just above each block RAM row (y = 20-21, 44-45, 68-69 and
 81-84 of the v1 run, iteration 7), across the whole width of the device.
+In the runs of netlist C, the rows from y = 30 to 78, which hold the block
+RAM rows of the second and third bands, carry 55% of the overuse and the
+top 12 rows about 4%.
 Every block RAM row is full, and the data pins of its blocks meet there:
 each lane has 7 block RAMs with about 250 data pins between them. By net,
 the lane add loops lead (13%: the loop sum into the bank copy, the copy's
@@ -93,6 +109,17 @@ reference. main.net then missed the lockstep bar (3 of 52 signals, worst
 3:v:x at 1.19 x 10^-3 against 5.84 x 10^-4 with per-row frames), while the
 other circuits stayed within it. The J frames of one tile differ by up to
 10, so the smaller rows lose up to 10 bits. The change was not made.
+
+## What follows
+
+The floorplan and the two RTL measures took the overuse from about 65,000
+to 24,000 wires, and the same floorplan took a copy at 79% of the LUT
+sites to 13,000. Neither routes, so the image still has to carry less
+logic and fewer block RAM data pins. Every block RAM row is full, and the
+readout copy of each lane's bank (two block RAMs, 140 data pins) is the
+largest single user. Moving it to LUT RAM frees the rows but needs about
+2,600 LUT sites found elsewhere first, since at 90% the placer does not
+finish.
 
 ## Not run or not finished
 
