@@ -359,9 +359,9 @@ module tile (
     //
     // Each pair keeps its own copy, so that the writes reach the block RAMs of
     // a pair from a register beside them and not from the access registers of
-    // solver_core. The floorplan fixes every block RAM of the lanes, which
-    // keeps the placer from the RAM spreading that registered writes caused
-    // before it.
+    // solver_core. One copy per tile or per lane kept nextpnr's static placer
+    // from spreading the block RAMs of the tile out of context, while one per
+    // pair places normally.
     logic [35:0] pair_data   [3];
     logic [10:0] pair_entry  [3];
     logic [3:0]  pair_offset [3];

@@ -70,6 +70,17 @@ The writes are combinational again in c719175, with the decode kept as a
 table. Why registers in front of the write ports stop the placer was not
 found.
 
+## Rerun with the floorplan measures
+
+The tile of 744ef63 keeps inverse words 0-1023 in two block RAMs of
+1024 x 18 and registers the table writes once per lane pair
+(`runs/pnr/05-floorplan.md`). It packs at 15,137 TRELLIS_COMB, 12,068
+flip-flops, 45 DP16KD and 24 MULT18X18D, and the static placer spread its
+block RAMs normally (RAM overlap 0.0% after about 500 iterations), unlike
+the per-tile and per-lane registers above. Static seeds 1 to 4 give
+130.96, 129.13, 124.02 and 125.72 MHz against 120, so every seed meets it.
+The heap placer was not run on this tile.
+
 ## Not run
 
 The heap placer ran seed 1 only. The lane was not placed again after the
