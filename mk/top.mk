@@ -154,6 +154,8 @@ fit-top: $(TOP_BUILD)/qemt_top.pack.log
 
 # The floorplan step alone on the synthesized image. nextpnr packs, binds the
 # block RAMs and multipliers of doc/floorplan.rst and stops there.
+TOP_FLOORPLAN := constraints/floorplan.py
+
 floorplan-top: $(TOP_BUILD)/qemt_top.floorplan.log
 
 $(TOP_BUILD)/qemt_top.floorplan.log: $(TOP_BUILD)/qemt_top.json $(TOP_LPF) $(TOP_FLOORPLAN) syn/flow/floorplan_only.py
@@ -169,8 +171,6 @@ $(TOP_BUILD)/qemt_top.floorplan.log: $(TOP_BUILD)/qemt_top.json $(TOP_LPF) $(TOP
 # stalled with far more wires overused (runs/pnr/04-routing-density.md). The
 # floorplan fixes the block RAMs and multipliers of the tiles first
 # (doc/floorplan.rst, runs/pnr/05-floorplan.md).
-TOP_FLOORPLAN := constraints/floorplan.py
-
 PNR_PLACE = --placer static --no-tmdriv --router router2 --pre-place $(TOP_FLOORPLAN)
 
 PNR_FLAGS = $(TOP_DEVICE) --json $(TOP_BUILD)/qemt_top.json --lpf $(TOP_LPF) \
