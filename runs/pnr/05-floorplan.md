@@ -23,8 +23,8 @@ The floorplan (`doc/floorplan.rst`, `constraints/floorplan.py`) fixes the
 block RAMs and multipliers of every lane, readout and source generator near
 an anchor in the strip of its tile and the band of its lane pair before the
 placer starts. The logic follows its hard blocks, and the lanes of a tile
-no longer mix with those of another (`full-image-placement.png`, v1
-seed 1).
+no longer mix with those of another (`full-image-placement.png`, the
+committed floorplan on the RTL of 744ef63, seed 1).
 
 ## Runs
 
@@ -109,6 +109,24 @@ reference. main.net then missed the lockstep bar (3 of 52 signals, worst
 3:v:x at 1.19 x 10^-3 against 5.84 x 10^-4 with per-row frames), while the
 other circuits stayed within it. The J frames of one tile differ by up to
 10, so the smaller rows lose up to 10 bits. The change was not made.
+
+## Alternative router weights
+
+With `--router2-alt-weights` the first router2 iteration on the same
+placement already left fewer wires overused (63,952 against 109,222), and
+on the committed floorplan and netlist B the count kept falling slowly
+instead of turning after nine iterations. Seed 1 levelled off near 15,500
+by iteration 60, and the 79% copy was still falling slowly when it was
+stopped. The following table gives the runs.
+
+| Run | Netlist | Overused wires at iterations 1, 5, 10, 15, 20 and last | Least | Result |
+|---|---|---|---:|---|
+| exact, seed 1 | B | 63,952, 31,950, 25,050, 22,123, 20,653, ..., 15,568 at 62 | 15,322 (iteration 58) | stopped |
+| exact, seed 2 | B | 64,205, 32,295, 24,704, 22,107, 20,641, ..., 18,607 at 31 | 18,607 (iteration 31) | stopped |
+| exact, seed 1 | E (79%) | 56,387, 25,158, 17,890, 14,894, 13,451, ..., 12,763 at 22 | 12,763 (iteration 22) | stopped, still falling |
+
+These runs are measurements, and the release flow keeps the default
+weights.
 
 ## What follows
 
