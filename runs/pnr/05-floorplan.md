@@ -67,7 +67,7 @@ negate selects of the add loop as one register per 18 bits. It left about
 3,000 more wires overused than B on both seeds, so both changes were taken
 back and the committed RTL is that of B. Netlist D is B with the readout
 copy of each lane's bank in LUT RAM instead of two block RAMs, which frees
-48 block RAMs but takes the image to 75,442 TRELLIS_COMB (90%); the static
+48 block RAMs but takes the image to 75,442 TRELLIS_COMB (90%). The static
 placer's logic legalisation did not finish in 20 minutes, as at 92% in
 `02-full-image.md`.
 
