@@ -412,7 +412,6 @@ module tile (
     logic [9:0]  read_frame [6];
 
     for (genvar l = 0; l < 6; l++) begin : g_lane
-        logic        prog_we, coef_we, inv_we, frame_we;
         logic        v_read;
         logic [3:0]  v_node;
         logic [31:0] v_operand;
@@ -428,11 +427,6 @@ module tile (
             .read_node   (v_node),
             .read_data   (v_operand)
         );
-
-        assign inv_we   = pair_inv_we[l/2][l%2];
-        assign coef_we  = pair_coef_we[l/2][l%2];
-        assign prog_we  = pair_prog_we[l/2][l%2];
-        assign frame_we = pair_frame_we[l/2][l%2];
 
         lane u_lane (
             .clk          (clk),
@@ -457,13 +451,13 @@ module tile (
             .read_addr    (read_addr[l/2]),
             .read_value   (read_value[l]),
             .read_frame   (read_frame[l]),
-            .prog_we      (prog_we),
+            .prog_we      (pair_prog_we[l/2][l%2]),
             .prog_addr    (pair_entry[l/2][6:0]),
-            .coef_we      (coef_we),
+            .coef_we      (pair_coef_we[l/2][l%2]),
             .coef_addr    (pair_entry[l/2][4:0]),
-            .inv_we       (inv_we),
+            .inv_we       (pair_inv_we[l/2][l%2]),
             .inv_addr     (pair_entry[l/2]),
-            .frame_we     (frame_we),
+            .frame_we     (pair_frame_we[l/2][l%2]),
             .frame_addr   (pair_offset[l/2]),
             .wr_data      (pair_data[l/2]),
             .overflow     (lane_overflow[l])
