@@ -153,11 +153,11 @@ Item                                                   Bare   Estimate  Measured
 Two operand aligners (36-bit field, 6 stages, RNE)     592    888                 300    0       0
 Product sum (four partials) and signs                  238    357                 260    0       4
 Add loop (negate or clear, 3-input 70-bit add)         210    315                 100    0       0
-Bank, loop copy (18 DPR16X4) and block RAM copy        178    213                 80     2       0
+Bank (18 DPR16X4), read port shared with readout       178    213                 80     0       0
 Frame tables (6 DPR16X4)                               36     36                  0      0       0
 v copy (24 DPR16X4) and bus operands                   240    288                 261    0       0
 Program sequencing and coefficient reads               60     90                  430    5       0
-Lane total                                             1,554  2,187     1,416     1,431  7       4
+Lane total                                             1,554  2,187     1,416     1,431  5       4
 =====================================================  =====  ========  ========  =====  ======  ====
 
 Each lane reads v from its own copy, three 4-word LUT RAMs that the three
@@ -200,6 +200,8 @@ LFE5U-85F                         83,640       83,640  208     156
 The packed image without the two unbuilt units used 76,938 TRELLIS_COMB
 (92%), 75,259 (90%) after the residual and line changes, and uses 72,764
 (86%) and 198 DP16KD with the v copies (runs/pnr/04-routing-density.md).
+With one bank read port per lane (section 2.4 of the tile) it packs at
+71,993 (86%) and 150 DP16KD (runs/pnr/06-bank-read-port.md).
 SDRAM capture and the flash update would take it to about 92% at their
 requirements' figures, and the 8,000-LUT upgrade has no room. The solver is
 the difference. The requirements allow 7,500 LUTs per tile, and a tile

@@ -11,7 +11,9 @@ derived. Rows V1 to V5 come from a review of the specification as changed by
 the first two, by a reader who had only the requirements and sections 1 to 5. Rows A1 to A7 come from a review of the
 framed fixed-point arithmetic that replaced the floating block accumulator,
 because the tiles did not fit the device, by a reader who had only the
-requirements and the changed sections, and from building its model. Severity is serious when a requirement fails, moderate when a
+requirements and the changed sections, and from building its model. Rows B1
+and B2 come from a review of the single bank read port of section 2.4 by a
+reader who had only the requirements and sections 2.2 to 2.5. Severity is serious when a requirement fails, moderate when a
 margin or a unit cannot be built as defined, and minor when two texts
 disagree without a failing circuit.
 
@@ -312,3 +314,18 @@ reason for none, and the test or run that covers it.
      - minor
      - The range check applies to the exact op(A) + T1 + T2 (section 1.3).
      - Accumulator unit tests of the model
+   * - B1
+     - The odd lane of pair 0 reads slot 0 (acc 4) at cycle 54 for its
+       readout at 53. A term into acc 4 issued at 45 (c-8) reaches the bank
+       only at the end of cycle 54, so a plain read would miss a term that
+       the readout must include.
+     - minor
+     - Section 2.4 states that the odd lane's readout takes that sum from the
+       add loop's register.
+     - Accumulator testbench (make test-tb, acc case)
+   * - B2
+     - The text said every read port cycle holds the second word of a group,
+       which is false for cycles 15, 27, 54, 66 and 88 of the template.
+     - minor
+     - Section 2.4 names the word before each of these cycles.
+     - The program check of the compiler on every compiled image (make test-host)

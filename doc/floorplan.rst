@@ -4,8 +4,8 @@
 
 The floorplan fixes the sites of the block RAMs (DP16KD) and multipliers
 (MULT18X18D) of the solver tiles and the source generators before
-placement. Every lane owns seven block RAMs and four multipliers, and the
-image uses 198 of the 208 block RAMs, so a placer that chooses these sites
+placement. Every lane owns five block RAMs and four multipliers, and the
+image uses 150 of the 208 block RAMs, so a placer that chooses these sites
 itself ends up with the hard blocks of a lane far from each other and from
 the lane logic. With the sites fixed near each other, the placer draws the
 logic of a lane to its own hard blocks. The nextpnr pre-place step
@@ -60,10 +60,9 @@ so the result depends only on the netlist. A kind with more anchored cells
 than free sites stops the run with an error, and so does a netlist without
 any anchored cell.
 
-Each band holds 13 block RAMs of its row in each strip, while a lane pair
-needs 15 (seven per lane and one for the readout). The rest come from
-neighbouring strips and rows, and the block RAM row at y = 82 also takes
-the source generators.
+Each band holds 13 block RAMs of its row in each strip, and a lane pair
+needs 11 (five per lane and one for the readout). The block RAM row at
+y = 82 takes the source generators.
 
 17.3 Block RAM rows
 ===================

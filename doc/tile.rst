@@ -168,7 +168,27 @@ that accumulator at c, and a term into an accumulator that a readout clears
 must not be issued in the cycles c+1 to c+7 either. Two readouts of one
 accumulator that keep a residual must be issued at least 8 cycles apart,
 because the residual is written at the edge that ends cycle c+7. Lanes 2m and 2m+1 never
-issue readouts in the same cycle. A broadcast value read by a term is the
+issue readouts in the same cycle.
+
+Each lane keeps its bank in LUT RAM with a single read port, which the add
+loop and the readouts of the lane share. A term issued at c reads its
+accumulator from the bank in cycle c+8, unless the word issued at c-1 has a
+term or acc_op into the same accumulator, its own acc_op is clear, or no term
+has reached the accumulator since a readout last cleared it. A readout
+issued at c takes the read port in cycle c+2 in the even lane of a pair and
+c+1 in the odd lane, so a term that reads the bank must not be issued at
+c-6 of a readout of an even lane or at c-7 of a readout of an odd lane. With
+the readout slots of section 2.5 these are cycles 15, 27, 44, 46, 48, 50,
+52, 54, 66, 78, 80, 82, 84, 86 and 88 in both lanes. The offsets differ
+between the lanes because the two lanes of a pair read out in neighbouring
+cycles, and their reads then fall into the same cycle. In the template each
+of these cycles is idle or follows a word into the same accumulator: Ginv
+slot 12 at cycle 14, the pass word at 26, K column 0 at 53 and 65, and the
+first word of each G u and second-update group. The odd lane's read at c+1
+comes before a term issued at c-8 reaches the bank at the end of that
+cycle, so that readout takes the sum from the add loop's register instead,
+and every readout includes the terms up to c-8 as stated above. A broadcast
+value read by a term is the
 value in force for that term's issue cycle under the rules above, and a line
 value is seen in the partner tile one cycle after it is seen in its own. The
 bit-exact model evaluates the programs in issue order with these rules and
@@ -199,7 +219,12 @@ Cycles     Port 1                                      Port 2
 =========  ==========================================  ==================================
 
 In the second update, the first word carries acc_op for the negate and clear
-rows and the term from v_a, and the second word the term from v_b. Pass terms
+rows and the term from v_a, and the second word the term from v_b. A slot
+with one terminal at ground issues its remaining term in the first word of
+each group, so that no term reads the bank in the read port cycles of
+section 2.4. For the same reason, column 0 of each K row is issued even when
+its entry is zero, and a pass term at cycle 27 needs a term into the same
+accumulator at cycle 26. Pass terms
 into acc 2 and 3 are the old-history scatter and the source channels. A
 history term carries Ih(n) of a tile slot, negated for s = +1 at node a and
 for s = -1 at node b, and must be issued at cycle 14 or later, because the

@@ -15,6 +15,8 @@ constexpr int DECISION_CYCLE     = 86;
 constexpr int SCAN_CYCLE         = 72;
 constexpr int READOUT_DELAY      = 8;
 constexpr int HAZARD_WINDOW      = 7;
+constexpr int READ_PORT_EVEN     = 6;
+constexpr int READ_PORT_ODD      = 7;
 
 // The history readouts of slots 2-4 fall into cycles 0-5 of the next step, so
 // the trace of step n is taken after cycle 5 of step n+1.
@@ -163,6 +165,51 @@ void check_window(const LaneWords &words, const LaneLines &lines, int tile, int 
     }
 }
 
+bool touches(const ProgramWord &word)
+{
+    return word.p1_kind != P1_IDLE || word.p2_kind != P2_IDLE || word.acc_op != OP_NONE;
+}
+
+// Whether a word issued at cycle may find its accumulator written since the
+// last readout that cleared it, one step taken as repeating
+bool may_hold(const LaneWords &words, int lane, int cycle, int accumulator)
+{
+    for (int distance = 1; distance <= CYCLES; distance++) {
+        const ProgramWord &other = words[lane][(cycle - distance + CYCLES) % CYCLES];
+        if (touches(other) && other.target == accumulator)
+            return true;
+        if (clears_bank(other) && readout_accumulator(other) == accumulator)
+            return false;
+    }
+    return false;
+}
+
+// A lane's bank has one read port. A readout at r takes it at r+2 in the
+// even lane and at r+1 in the odd lane, and a term issued at c reads it at
+// c+8 unless it follows a term into the same accumulator, clears it, or
+// finds it cleared.
+void check_read_port(const LaneWords &words, const LaneLines &lines, int tile, int lane, int cycle,
+                     std::vector<std::string> &problems)
+{
+    const ProgramWord &word = words[lane][cycle];
+    if (readout_accumulator(word) < 0 || word.ro_kind > RO_LINE)
+        return;
+    int                earlier = cycle - (lane % 2 == 0 ? READ_PORT_EVEN : READ_PORT_ODD);
+    int                issued  = (earlier + CYCLES) % CYCLES;
+    const ProgramWord &term    = words[lane][issued];
+    const ProgramWord &before  = words[lane][(issued + CYCLES - 1) % CYCLES];
+    if (!touches(term) || term.acc_op == OP_CLEAR)
+        return;
+    if (touches(before) && before.target == term.target)
+        return;
+    if (!may_hold(words, lane, issued, term.target))
+        return;
+    problems.push_back(where(earlier < 0 ? 1 : 0, tile, lane, cycle, lines[lane][cycle]) +
+                       "term issued at cycle " + std::to_string(issued) +
+                       (earlier < 0 ? " of the previous step" : "") + " into accumulator " +
+                       std::to_string(term.target) + " reads the bank in the cycle of this readout");
+}
+
 // Buses J, A and B carry one index per cycle, and a lane pair has one
 // readout pipeline.
 void check_shared(const LaneWords &words, const LaneLines &lines, int tile, int cycle,
@@ -307,6 +354,7 @@ void Solver::check_programs()
             for (int cycle = 0; cycle < CYCLES; cycle++) {
                 check_fields(words, lines, tile, lane, cycle, problems);
                 check_window(words, lines, tile, lane, cycle, problems);
+                check_read_port(words, lines, tile, lane, cycle, problems);
             }
         for (int cycle = 0; cycle < CYCLES; cycle++)
             check_shared(words, lines, tile, cycle, problems);

@@ -968,6 +968,21 @@ static bool place_terms(Window &window, int h, int w, const Command &command, st
     return true;
 }
 
+// The readout of the even lane takes the bank read port at r+2 and that of
+// the odd lane at r+1, where a term issued at r-6 or r-7 reads the bank
+// unless it follows a term into the same accumulator or clears it. Whether
+// the accumulator was cleared before is not tracked here, so the test is
+// the stricter one.
+static bool touches(uint64_t word) { return (word >> 34 & 3) || (word >> 21 & 3) || (word & 3); }
+
+static bool reads_bank(const Window &window, int h, int w)
+{
+    if (w < 0 || !touches(window.words[h][w]) || (window.words[h][w] & 3) == 2)
+        return false;
+    uint64_t before = w > 0 ? window.words[h][w - 1] : 0;
+    return !(touches(before) && (before >> 10 & 15) == (window.words[h][w] >> 10 & 15));
+}
+
 // ============================================================================
 // Batches
 // ============================================================================
@@ -1086,6 +1101,8 @@ public:
                 if (w < stream.last_term + 8 || w < stream.last_readout + 8)
                     continue;
                 if (solo && w < stream.last_command + SOLO_SPACING)
+                    continue;
+                if (reads_bank(window, stream.lane, w - (stream.lane == 0 ? 6 : 7)))
                     continue;
                 ready.push_back(s);
             }

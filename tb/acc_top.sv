@@ -91,7 +91,8 @@ module acc_top (
     // Lanes
     // ------------------------------------------------------------------------
 
-    logic [3:0]  read_addr;
+    logic [1:0]  read_take;
+    logic [3:0]  read_addr  [2];
     logic        pair_issue [2];
     logic [2:0]  pair_kind  [2];
     logic [3:0]  pair_index [2];
@@ -106,7 +107,9 @@ module acc_top (
         always_ff @(posedge clk)
             v_operand <= v_read && v_node < 4'd12 ? v_value[v_node] : 32'd0;
 
-        lane u_lane (
+        lane #(
+            .READ_LATE    (h == 0)
+        ) u_lane (
             .clk          (clk),
             .rst          (rst),
             .clear        (clear),
@@ -126,7 +129,8 @@ module acc_top (
             .ro_issue     (pair_issue[h]),
             .ro_kind      (pair_kind[h]),
             .ro_index     (pair_index[h]),
-            .read_addr    (read_addr),
+            .read_take    (read_take[h]),
+            .read_addr    (read_addr[h]),
             .read_value   (pair_value[h]),
             .read_frame   (pair_frame[h]),
             .prog_we      (prog_we[h]),
@@ -153,6 +157,7 @@ module acc_top (
         .ro_issue     ({pair_issue[1], pair_issue[0]}),
         .ro_kind      (pair_kind),
         .ro_index     (pair_index),
+        .read_take    (read_take),
         .read_addr    (read_addr),
         .read_value   (pair_value),
         .read_frame   (pair_frame),

@@ -111,7 +111,7 @@ def clears(fields):
 
 
 def touches(fields):
-    return bool(fields["p1_kind"] or fields["p2_kind"] or fields["acc_op"])
+    return bool(fields.get("p1_kind") or fields.get("p2_kind") or fields.get("acc_op"))
 
 
 def readout_cycle(lane, even_cycle):
@@ -210,11 +210,13 @@ def fixed_part(lane, rows, columns, slots, line, order, k_rows):
         if element is None:
             continue
         target = ACC_SLOT + j
-        terminals = (element["a"], element["b"])
-        for step, terminal in enumerate(terminals):
-            if terminal is not None:
-                program.port1(ELEMENT_PRODUCT_FIRST + 2 * j + step, P1_COEFFICIENT, COEF_G + j,
-                              terminal, target, negate=step == 1)
+        # The terms of a slot take its first cycle before its second, because
+        # the second is the read port cycle of a readout (section 2.4).
+        terms = [(terminal, side == 1) for side, terminal in enumerate((element["a"], element["b"]))
+                 if terminal is not None]
+        for step, (terminal, side_b) in enumerate(terms):
+            program.port1(ELEMENT_PRODUCT_FIRST + 2 * j + step, P1_COEFFICIENT, COEF_G + j,
+                          terminal, target, negate=side_b)
         program.readout(READOUT_CURRENT + 2 * j, RO_CURRENT, j)
 
         update = element["update"]
@@ -223,10 +225,9 @@ def fixed_part(lane, rows, columns, slots, line, order, k_rows):
             first = UPDATE_FIRST + 2 * j
             if op != OP_NONE:
                 program.operation(first, op, target)
-            for step, terminal in enumerate(terminals):
-                if terminal is not None:
-                    program.port1(first + step, P1_COEFFICIENT, COEF_G + j, terminal, target,
-                                  negate=negate_a != (step == 1))
+            for step, (terminal, side_b) in enumerate(terms):
+                program.port1(first + step, P1_COEFFICIENT, COEF_G + j, terminal, target,
+                              negate=negate_a != side_b)
         program.readout(READOUT_HISTORY + 2 * j, RO_HISTORY, j)
 
     # -K x v row by row
@@ -236,7 +237,9 @@ def fixed_part(lane, rows, columns, slots, line, order, k_rows):
         for column in range(12):
             cycle = K_PRODUCT_FIRST + 12 * position + column
             program.reserve_target(cycle, ACC_J[row])
-            if k_rows[row][column] & ((1 << 35) - 1):
+            # Column 0 is issued even for a zero K entry, so that a term in
+            # the read port cycle of column 1 follows one into the same row.
+            if column == 0 or k_rows[row][column] & ((1 << 35) - 1):
                 program.port1(cycle, P1_COEFFICIENT, COEF_K[row] + column, column, ACC_J[row],
                               negate=True)
         program.readout(READOUT_J[position], RO_PLAIN, ACC_J[row])
@@ -256,6 +259,37 @@ def k_row(order, cycle):
 READ_WINDOW = 7
 CLEAR_WINDOW = 7
 DECISION_READOUT_LAST = 64
+
+# A readout at r takes the lane's bank read port at r + 2 in the even lane and
+# r + 1 in the odd lane, where the term issued at r - 6 or r - 7 reads it.
+READ_PORT_EARLIER = (6, 7)
+
+
+def may_hold(words, cycle, accumulator):
+    """Whether a term at cycle may find its accumulator written since it was cleared."""
+    for back in range(1, CYCLES + 1):
+        other = words[(cycle - back) % CYCLES]
+        if touches(other) and other["target"] == accumulator:
+            return True
+        if clears(other) and read_accumulator(other) == accumulator:
+            return False
+    return False
+
+
+def reads_bank(words, cycle):
+    """Whether the word issued at cycle reads its accumulator from the bank."""
+    word = words[cycle]
+    if not touches(word) or word["acc_op"] == OP_CLEAR:
+        return False
+    before = words[(cycle - 1) % CYCLES]
+    if touches(before) and before["target"] == word["target"]:
+        return False
+    return may_hold(words, cycle, word["target"])
+
+
+def read_port_cycle(lane, readout):
+    """Issue cycle of the term that would read the bank with a readout at readout."""
+    return (readout - READ_PORT_EARLIER[lane & 1]) % CYCLES
 
 
 def check_program(program, lane):
@@ -277,6 +311,10 @@ def check_program(program, lane):
                     raise ProgramError(f"lane {lane}: term into acc {accumulator} at cycle "
                                        f"{(cycle + ahead) % CYCLES} follows its clearing "
                                        f"readout at {cycle}")
+        issued = read_port_cycle(lane, cycle)
+        if reads_bank(words, issued):
+            raise ProgramError(f"lane {lane}: term into acc {words[issued]['target']} at cycle "
+                               f"{issued} reads the bank in the cycle of the readout at {cycle}")
         decided = fields["ro_kind"] == RO_CURRENT or (fields["ro_kind"] == RO_PLAIN
                                                        and accumulator in ACC_V)
         if decided and cycle > DECISION_READOUT_LAST:
@@ -309,11 +347,20 @@ class Schedule:
         self.orders = orders
         self.bus = {}
 
+    def _read_port_cycles(self, lane):
+        words = self.programs[lane].words
+        return {read_port_cycle(lane, cycle) for cycle in range(CYCLES) if words[cycle].get("ro_kind")}
+
     def _fits(self, cycle, bus, index, consumers):
         if self.bus.get((cycle, bus), index) != index:
             return False
         for lane, row, _ in consumers:
             program = self.programs[lane]
+            # A term in a read port cycle must follow one into its own row.
+            before = program.words[(cycle - 1) % CYCLES]
+            if cycle in self._read_port_cycles(lane) and \
+                    not (touches(before) and before.get("target") == ACC_J[row]):
+                return False
             if bus == "A" and not program.port1_free(cycle):
                 return False
             if bus == "B" and not program.port2_free(cycle):
@@ -372,6 +419,10 @@ class Schedule:
     def line_in(self, lane, row):
         program = self.programs[lane]
         for cycle in reversed(K_CYCLES):
+            before = program.words[cycle - 1]
+            if cycle in self._read_port_cycles(lane) and \
+                    not (touches(before) and before.get("target") == ACC_J[row]):
+                continue
             if cycle >= LINE_IN_FIRST and k_row(self.orders[lane], cycle) == row \
                     and program.port2_free(cycle):
                 program.port2(cycle, P2_LINE_IN, 0, ACC_J[row], negate=True)

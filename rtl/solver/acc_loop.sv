@@ -2,7 +2,9 @@
 // acc_loop.sv  Accumulator bank, frame table and add loop
 // ============================================================================
 
-module acc_loop (
+module acc_loop #(
+    parameter bit READ_LATE = 1'b0
+) (
     input  logic        clk,
     input  logic        rst,
     input  logic        clear,
@@ -23,6 +25,7 @@ module acc_loop (
     input  logic [3:0]  frame_raddr,
     output logic [9:0]  frame_rdata,
 
+    input  logic        read_take,
     input  logic [3:0]  read_addr,
     output logic [69:0] read_value,
     output logic [9:0]  read_frame,
@@ -40,40 +43,49 @@ module acc_loop (
     // Bank and frame table
     // ------------------------------------------------------------------------
 
-    // The loop reads the bank from LUT RAM. The readout reads its own copy in
-    // block RAM, and the frame table is built twice in LUT RAM.
+    // One LUT RAM bank serves the loop and the readout, which takes the read
+    // port in the cycles of read_take. The frame table is built twice.
     (* ram_style = "distributed" *) logic [69:0] bank [16];
-    (* ram_style = "block", no_rw_check *) logic [69:0] bank_copy [16];
     (* ram_style = "distributed" *) logic [9:0]  frame_mem [16];
     logic [15:0] filled;
+    logic [3:0]  bank_addr;
+    logic [69:0] bank_rdata;
 
     always_ff @(posedge clk)
         if (frame_we)
             frame_mem[frame_addr] <= frame_data;
 
     assign frame_rdata = frame_mem[frame_raddr];
+    assign bank_rdata  = bank[bank_addr];
 
     // ------------------------------------------------------------------------
     // Readout port
     // ------------------------------------------------------------------------
 
-    // The copy is addressed in the readout's R1 cycle, a cycle ahead of the
-    // bank read, because the block RAM clock-to-out of about 4 ns leaves no
-    // room for the R3 adder. A sum written at that same edge is missing from
-    // the block RAM output, so it is taken from the loop register instead.
-    logic [3:0]  copy_addr;
-    logic [69:0] copy_rdata;
-    logic        copy_bypass;
+    // The even lane of a pair is read in the readout's R2 cycle, directly
+    // into the readout register. The odd lane is read in R1 into a register
+    // here, and a sum written at that same edge is taken from the loop
+    // register instead. Both reads fall into the same cycle of a readout
+    // pair, where the loop needs no bank read (doc/tile.rst section 2.4).
     logic [69:0] loop_value;
 
-    always_ff @(posedge clk) begin
-        copy_rdata  <= bank_copy[read_addr];
-        copy_addr   <= read_addr;
-        copy_bypass <= add_valid && add_target == read_addr;
-    end
+    if (READ_LATE) begin : g_read_late
+        assign read_frame = frame_mem[read_addr];
+        assign read_value = filled[read_addr] ? bank_rdata : 70'd0;
+    end else begin : g_read_early
+        logic [3:0]  copy_addr;
+        logic [69:0] copy_rdata;
+        logic        copy_bypass;
 
-    assign read_frame = frame_mem[copy_addr];
-    assign read_value = !filled[copy_addr] ? 70'd0 : copy_bypass ? loop_value : copy_rdata;
+        always_ff @(posedge clk) begin
+            copy_rdata  <= bank_rdata;
+            copy_addr   <= read_addr;
+            copy_bypass <= add_valid && add_target == read_addr;
+        end
+
+        assign read_frame = frame_mem[copy_addr];
+        assign read_value = !filled[copy_addr] ? 70'd0 : copy_bypass ? loop_value : copy_rdata;
+    end
 
     // ------------------------------------------------------------------------
     // Term sum and bank read
@@ -96,13 +108,15 @@ module acc_loop (
     logic        add_negate, add_use_loop;
     logic [69:0] add_terms, add_bank;
 
+    assign bank_addr = read_take ? read_addr : term_target;
+
     always_ff @(posedge clk) begin
         add_terms    <= product_part + pass_part + 70'(negate);
         add_negate   <= negate;
         add_use_loop <= same_target && keep;
         add_target   <= term_target;
         if (filled[term_target] && !same_target && keep)
-            add_bank <= bank[term_target];
+            add_bank <= bank_rdata;
         else
             add_bank <= '0;
     end
@@ -122,9 +136,8 @@ module acc_loop (
 
     always_ff @(posedge clk)
         if (add_valid) begin
-            loop_value            <= add_sum;
-            bank[add_target]      <= add_sum;
-            bank_copy[add_target] <= add_sum;
+            loop_value       <= add_sum;
+            bank[add_target] <= add_sum;
         end
 
     always_ff @(posedge clk)

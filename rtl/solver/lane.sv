@@ -2,7 +2,9 @@
 // lane.sv  Solver lane: program, operands, terms and accumulators
 // ============================================================================
 
-module lane (
+module lane #(
+    parameter bit READ_LATE = 1'b0
+) (
     input  logic              clk,
     input  logic              rst,
     input  logic              clear,
@@ -26,6 +28,7 @@ module lane (
     output logic              ro_issue,
     output logic [2:0]        ro_kind,
     output logic [3:0]        ro_index,
+    input  logic              read_take,
     input  logic [3:0]        read_addr,
     output logic [69:0]       read_value,
     output logic [9:0]        read_frame,
@@ -347,7 +350,9 @@ module lane (
     logic [69:0] add_sum;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    acc_loop u_loop (
+    acc_loop #(
+        .READ_LATE    (READ_LATE)
+    ) u_loop (
         .clk          (clk),
         .rst          (rst),
         .clear        (clear),
@@ -364,6 +369,7 @@ module lane (
         .frame_data   (wr_data[9:0]),
         .frame_raddr  (s1_target),
         .frame_rdata  (frame_rdata),
+        .read_take    (read_take),
         .read_addr    (read_addr),
         .read_value   (read_value),
         .read_frame   (read_frame),

@@ -11,7 +11,8 @@ module readout (
     input  logic [2:0]        ro_kind [2],
     input  logic [3:0]        ro_index [2],
 
-    output logic [3:0]        read_addr,
+    output logic [1:0]        read_take,
+    output logic [3:0]        read_addr [2],
     input  logic [69:0]       read_value [2],
     input  logic [9:0]        read_frame [2],
 
@@ -111,17 +112,21 @@ module readout (
     // R2: bank, frame and residual read
     // ------------------------------------------------------------------------
 
-    // The bank copies and the low residual bits in block RAM take their
-    // address in R1. A residual is written at the edge that ends c+7, so a
-    // second readout of the same accumulator sees it only when issued at c+7
-    // or later.
+    // The even lane's bank is read in R2 and the odd lane's in R1, so that a
+    // readout pair takes both read ports in one cycle. The low residual bits
+    // in block RAM take their address in R1. A residual is written at the
+    // edge that ends c+7, so a second readout of the same accumulator sees it
+    // only when issued at c+7 or later.
     logic [4:0]  rem_early_addr, rem_raddr;
     logic [35:0] rem_low_rdata;
     logic [69:0] r3_bank;
     logic [9:0]  r3_frame;
     logic [47:0] r3_residual;
 
-    assign read_addr      = r1_req.acc;
+    assign read_take[0]   = r2_valid && !r2_req.lane;
+    assign read_addr[0]   = r2_req.acc;
+    assign read_take[1]   = r1_valid && r1_req.lane;
+    assign read_addr[1]   = r1_req.acc;
     assign rem_early_addr = {r1_req.lane, r1_req.acc};
     assign rem_raddr      = {r2_req.lane, r2_req.acc};
 

@@ -407,7 +407,8 @@ module tile (
     logic        ro_issue   [6];
     logic [2:0]  ro_kind    [6];
     logic [3:0]  ro_index   [6];
-    logic [3:0]  read_addr  [3];
+    logic [1:0]  read_take  [3];
+    logic [3:0]  read_addr  [3][2];
     logic [69:0] read_value [6];
     logic [9:0]  read_frame [6];
 
@@ -428,7 +429,9 @@ module tile (
             .read_data   (v_operand)
         );
 
-        lane u_lane (
+        lane #(
+            .READ_LATE    (l % 2 == 0)
+        ) u_lane (
             .clk          (clk),
             .rst          (rst),
             .clear        (clear),
@@ -448,7 +451,8 @@ module tile (
             .ro_issue     (ro_issue[l]),
             .ro_kind      (ro_kind[l]),
             .ro_index     (ro_index[l]),
-            .read_addr    (read_addr[l/2]),
+            .read_take    (read_take[l/2][l%2]),
+            .read_addr    (read_addr[l/2][l%2]),
             .read_value   (read_value[l]),
             .read_frame   (read_frame[l]),
             .prog_we      (pair_prog_we[l/2][l%2]),
@@ -491,6 +495,7 @@ module tile (
             .ro_issue     (pair_issue),
             .ro_kind      (pair_kind),
             .ro_index     (pair_index),
+            .read_take    (read_take[m]),
             .read_addr    (read_addr[m]),
             .read_value   (pair_value),
             .read_frame   (pair_frame),
