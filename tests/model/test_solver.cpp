@@ -30,6 +30,18 @@ std::string program_error(const ImageBuilder &builder)
     return error_of([&]() { Solver solver(*image); });
 }
 
+Word product_into(unsigned accumulator)
+{
+    return Word().p1(P1_COEFFICIENT, 31, 0).into(accumulator);
+}
+
+// Current readouts at 40 in lane 2 and 41 in lane 3, whose read port cycle is 34
+void port_readouts(ImageBuilder &builder)
+{
+    builder.program(1, 2, 40, Word().ro(RO_CURRENT, 0));
+    builder.program(1, 3, 41, Word().ro(RO_CURRENT, 0));
+}
+
 }
 
 // ============================================================================
@@ -419,6 +431,107 @@ TEST(template_history_readouts_wrap_into_the_next_step)
 
     builder.program(0, 1, 88, Word().p1(P1_COEFFICIENT, 24, 0).into(6));
     expect_contains(program_error(builder), "cycle 88", "a term into acc 6 at 88 hits the readout at 1");
+}
+
+TEST(read_port_term_before_a_readout)
+{
+    ImageBuilder builder;
+    port_readouts(builder);
+    builder.program(1, 2, 34, product_into(9));
+    builder.program(1, 3, 34, Word().p2(P2_BUS, SOURCE0).into(9));
+    builder.program(1, 4, 60, Word().ro(RO_HISTORY, 1));
+    builder.program(1, 4, 54, Word().into(10).op(OP_NEGATE));
+    builder.program(1, 5, 61, Word().ro(RO_HISTORY, 1));
+    builder.program(1, 5, 53, product_into(10));
+    builder.program(1, 5, 54, product_into(11));
+    std::string error = program_error(builder);
+    expect_contains(error, "step 0 tile 1 lane 2 cycle 40 (image line 2): term issued at cycle 34 into accumulator 9 "
+                           "reads the bank",
+                    "even lane, term at c-6");
+    expect_contains(error, "step 0 tile 1 lane 3 cycle 41 (image line 4): term issued at cycle 34 into accumulator 9 "
+                           "reads the bank",
+                    "odd lane, term at c-7");
+    expect_contains(error, "tile 1 lane 4 cycle 60 (image line 10): term issued at cycle 54 into accumulator 10",
+                    "an acc_op alone reads the bank");
+    expect_contains(error, "tile 1 lane 5 cycle 61 (image line 14): term issued at cycle 54 into accumulator 11",
+                    "the word before goes to another accumulator");
+
+    ImageBuilder other;
+    port_readouts(other);
+    other.program(1, 2, 33, product_into(9));
+    other.program(1, 2, 35, product_into(9));
+    other.program(1, 3, 35, product_into(9));
+    other.program(1, 3, 33, product_into(9));
+    expect_eq(program_error(other), std::string(), "terms at c-7 and c-5 of the even lane, c-6 and c-8 of the odd");
+}
+
+TEST(read_port_across_step_boundary)
+{
+    ImageBuilder builder;
+    builder.program(2, 0, 2, Word().ro(RO_HISTORY, 2));
+    builder.program(2, 0, 86, product_into(9));
+    builder.program(2, 1, 5, Word().ro(RO_HISTORY, 4));
+    builder.program(2, 1, 88, product_into(9));
+    std::string error = program_error(builder);
+    expect_contains(error, "step 1 tile 2 lane 0 cycle 2 (image line 2): term issued at cycle 86 of the previous step "
+                           "into accumulator 9 reads the bank",
+                    "even lane, wrapped");
+    expect_contains(error, "step 1 tile 2 lane 1 cycle 5 (image line 6): term issued at cycle 88 of the previous step "
+                           "into accumulator 9 reads the bank",
+                    "odd lane, wrapped");
+}
+
+TEST(read_port_exemptions)
+{
+    ImageBuilder previous;
+    port_readouts(previous);
+    previous.program(1, 2, 33, product_into(9));
+    previous.program(1, 2, 34, product_into(9));
+    previous.program(1, 3, 33, Word().into(9).op(OP_NEGATE));
+    previous.program(1, 3, 34, product_into(9));
+    expect_eq(program_error(previous), std::string(), "the word at c-1 has a term or acc_op into the same accumulator");
+
+    ImageBuilder target_only;
+    port_readouts(target_only);
+    target_only.program(1, 2, 33, Word().into(9));
+    target_only.program(1, 2, 34, product_into(9));
+    expect_contains(program_error(target_only), "term issued at cycle 34 into accumulator 9 reads the bank",
+                    "a word at c-1 with a target and no term");
+
+    ImageBuilder clear;
+    port_readouts(clear);
+    clear.program(1, 2, 34, product_into(9).op(OP_CLEAR));
+    clear.program(1, 3, 34, Word().into(9).op(OP_CLEAR));
+    expect_eq(program_error(clear), std::string(), "own acc_op is clear");
+
+    // Plain readouts clear acc 3 at 10 and acc 2 at 11, and nothing is added
+    // to either before cycle 34.
+    ImageBuilder cleared;
+    port_readouts(cleared);
+    cleared.program(1, 2, 10, Word().ro(RO_PLAIN, 3));
+    cleared.program(1, 2, 34, product_into(3));
+    cleared.program(1, 3, 11, Word().ro(RO_PLAIN, 2));
+    cleared.program(1, 3, 34, product_into(2));
+    expect_eq(program_error(cleared), std::string(), "accumulator cleared by a readout with no term since");
+
+    cleared.program(1, 2, 20, product_into(3));
+    cleared.program(1, 3, 30, Word().into(2).op(OP_NEGATE));
+    std::string error = program_error(cleared);
+    expect_contains(error, "lane 2 cycle 40 (image line 2): term issued at cycle 34 into accumulator 3 reads the bank",
+                    "a term after the clear");
+    expect_contains(error, "lane 3 cycle 41 (image line 4): term issued at cycle 34 into accumulator 2 reads the bank",
+                    "an acc_op after the clear");
+
+    // The clear of acc 1 at 33 is found in the step before.
+    ImageBuilder wrapped;
+    wrapped.program(0, 0, 21, Word().ro(RO_PLAIN, 0));
+    wrapped.program(0, 0, 33, Word().ro(RO_PLAIN, 1));
+    wrapped.program(0, 0, 15, product_into(1));
+    expect_eq(program_error(wrapped), std::string(), "cleared in the step before");
+    wrapped.program(0, 0, 10, product_into(1));
+    expect_contains(program_error(wrapped),
+                    "lane 0 cycle 21 (image line 2): term issued at cycle 15 into accumulator 1 reads the bank",
+                    "a term at 10 after the clear of the step before");
 }
 
 TEST(shared_bus_and_readout_conflicts)
