@@ -42,7 +42,10 @@ stand-in of `syn/standin`.
 
 ## Status
 
-Each figure names the run that made it and the commit of its sources.
+Each figure names the run that made it and the commit of its sources. The
+shared bank read port of ddbfbe3 changed the lane and readout RTL after the
+full-length, latency, coverage, four-state and netlist runs of 744ef63, and
+only `make test` (the CI testbench cases) has run on it so far.
 
 | Target | Figure | Run and commit | Met |
 |---|---|---|---|
@@ -58,8 +61,8 @@ Each figure names the run that made it and the commit of its sources.
 | Host link protocol model-checked | 2 models pass, 8 planted faults rejected | `make model`, `runs/model_check/record.md`, dae84b1 | yes |
 | Host port alone at 125 MHz plus a third | 175.0 to 182.1 MHz on 4 seeds | `runs/ooc/host_port.md`, dae84b1 | yes |
 | Solver tile alone at 120 MHz | static placer 121.3, 131.9, 131.9 and 127.0 MHz on seeds 1 to 4, heap placer 131.4 MHz on seed 1, 15,135 TRELLIS_COMB | `make ooc-solver` and seeds 2 to 4, `runs/ooc/06-v-copies-and-readout.md`, c719175 | yes |
-| Whole image fits the LFE5U-85F | 72,764 of 83,640 TRELLIS_COMB (86%), 198 of 208 DP16KD | `make fit-top`, `runs/pnr/04-routing-density.md`, c719175 | yes, without SDRAM capture and flash update |
-| Whole image placed and routed on the committed seed and three others | placed with the floorplan of `doc/floorplan.rst` and without timing weights; router2 fell to 23,978 (seed 1) and 24,769 (seed 2) overused wires and then rose, against about 65,000 without the floorplan; a copy with three tiles (68%) routed without it | `runs/pnr/05-floorplan.md`, RTL of 744ef63; `runs/pnr/04-routing-density.md`, c719175 | no |
+| Whole image fits the LFE5U-85F | 71,993 of 83,640 TRELLIS_COMB (86%), 150 of 208 DP16KD | nextpnr packing, `runs/pnr/06-bank-read-port.md`, ddbfbe3 | yes, without SDRAM capture and flash update |
+| Whole image placed and routed on the committed seed and three others | placed with the floorplan of `doc/floorplan.rst` and without timing weights; with one bank read port per lane router2 fell to 13,570 overused wires (seed 1) and 14,397 (seed 2) and then rose, and to 6,997 with the alternative weights (seed 1, iteration 151, not in the release flow) | `runs/pnr/06-bank-read-port.md`, ddbfbe3; `runs/pnr/05-floorplan.md`, 744ef63 | no |
 | Bitstream packs | not run, no routed image | | no |
 | Periphery, crossings and pins routed with every clock met (solver stand-in) | solver 113.3, gate 168.0, host 140.9, receive 176.5, DAC 217.3 MHz, no hold violation, 14 crossing bounds held | `make pnr-periphery`, `runs/pnr/01-periphery.md`, 016c5a1 | yes, stand-in, seed 1 only |
 
@@ -76,29 +79,26 @@ Each figure names the run that made it and the commit of its sources.
    every seed (`runs/ooc/06-v-copies-and-readout.md`).
 2. The whole image is placed but not routed. With placement that ignores
    timing (the release setting), router2 stalled near 65,000 overused wires
-   on two seeds, against about 100,000 before the v copies. The floorplan of
-   section 17, which fixes the block RAMs and multipliers of every lane near
-   each other before placement, together with fewer data pins on the
-   inverse block RAMs and table writes registered per lane pair, brought
-   that to 24,000 on two seeds (`runs/pnr/05-floorplan.md`). The overuse
-   now sits along the full block RAM rows. Copies of the image with two
-   tiles (49%) and three tiles (68%, placed without timing) route, while a
-   copy without the source generators (79%) stopped near 34,000 without the
-   floorplan and near 13,000 with it, so the image must still lose about a
-   fifth of its sites, mainly in the tiles, and block RAM data pins before
-   it routes. A bank copy in LUT RAM would free 48 block RAMs but takes the
-   image to 90%, where the placer did not finish. Four attempts have now
-   missed: the first placement at 92%, the timing-driven placement at 90%,
-   the runs at 86% (`runs/pnr/04-routing-density.md`) and the floorplanned
-   runs at 86%. No clock has a routed Fmax on the real tiles, no hold check
-   was made and no bitstream exists. The routed copies are far from timing
-   (clk_solver 40.9 to 60.9 MHz), and their worst paths ran from the
-   register access of solver_core into the tiles' table writes, which now
-   pass through a register per lane pair (744ef63) that no routed run has
-   timed yet. The periphery with the solver stand-in routes with every
-   clock met (`runs/pnr/01-periphery.md`). The testbench smoke case has run
-   on the synthesized netlist only, without delays, because no routed
-   netlist exists (`runs/tb/netlist.md`).
+   on two seeds. The floorplan of section 17, fewer data pins on the
+   inverse block RAMs and table writes registered per lane pair brought
+   that to 24,000 (`runs/pnr/05-floorplan.md`), and one shared bank read
+   port per lane, which removes the readout's block RAM copy of every bank
+   (48 DP16KD), to 13,600 with the default router2 weights and 7,000 with
+   the alternative weights (`runs/pnr/06-bank-read-port.md`). The overuse
+   now gathers at the bottom of the device, where lane pair 2, the source
+   generators and the periphery meet, while the top rows are nearly
+   empty. Copies of the image with two tiles (49%) and three tiles (68%,
+   placed without timing) route, so the image must still lose sites or
+   spread more evenly before it routes. Five attempts have now missed: the
+   first placement at 92%, the timing-driven placement at 90%, the runs at
+   86% (`runs/pnr/04-routing-density.md`), the floorplanned runs and the
+   runs with the shared read port. No clock has a routed Fmax on the real
+   tiles, no hold check was made and no bitstream exists. The routed copies
+   were far from timing (clk_solver 40.9 to 60.9 MHz). The periphery with
+   the solver stand-in routes with every clock met
+   (`runs/pnr/01-periphery.md`). The testbench smoke case has run on the
+   synthesized netlist only, without delays, because no routed netlist
+   exists (`runs/tb/netlist.md`).
 3. SDRAM capture and trigger, the capture and edge-event streams of the host
    link, and the flash update with its watchdog are specified (sections 12,
    7 and 13) but not built, so the update engine proofs against a flash
