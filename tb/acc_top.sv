@@ -92,7 +92,7 @@ module acc_top (
     // ------------------------------------------------------------------------
 
     logic [1:0]  read_take;
-    logic [3:0]  read_addr  [2];
+    logic [1:0][3:0] read_addr;
     logic        pair_issue [2];
     logic [2:0]  pair_kind  [2];
     logic [3:0]  pair_index [2];

@@ -12,7 +12,7 @@ module readout (
     input  logic [3:0]        ro_index [2],
 
     output logic [1:0]        read_take,
-    output logic [3:0]        read_addr [2],
+    output logic [1:0][3:0]   read_addr,
     input  logic [69:0]       read_value [2],
     input  logic [9:0]        read_frame [2],
 

@@ -408,7 +408,7 @@ module tile (
     logic [2:0]  ro_kind    [6];
     logic [3:0]  ro_index   [6];
     logic [1:0]  read_take  [3];
-    logic [3:0]  read_addr  [3][2];
+    logic [1:0][3:0] read_addr [3];
     logic [69:0] read_value [6];
     logic [9:0]  read_frame [6];
 
