@@ -43,20 +43,22 @@ stand-in of `syn/standin`.
 ## Status
 
 Each figure names the run that made it and the commit of its sources. The
-shared bank read port of ddbfbe3 changed the lane and readout RTL after the
-full-length, latency, coverage, four-state and netlist runs of 744ef63, and
-only `make test` (the CI testbench cases) has run on it so far.
+shared bank read port of ddbfbe3 changed the lane and readout RTL. The
+full-length, latency and coverage runs were repeated on a685afb, and the
+four-state run on 7ef0cfd, which only changes the readout's address port from
+an unpacked to a packed array so that Icarus elaborates it. The netlist
+smoke case and the tile out of context were not rerun after 744ef63.
 
 | Target | Figure | Run and commit | Met |
 |---|---|---|---|
 | Model within 0.1% of full scale of the double-precision solution over 100 ms, lockstep, the main image of the three test circuits and three directed circuits | worst 5.84 x 10^-4 (boost output capacitor current of the main image) | `make full-host`, `runs/reference/results.md`, 908dee8 | yes |
 | Same, free-running | 40 of 52 signals of the main image miss | same run | no, reported |
 | Slow capacitor of the rounding-loss case | falls 5.7106 V in the model, 5.8476 V in the reference (1.7 x 10^-4 of full scale) | same run | yes, with a bias listed under known issues |
-| RTL matches the bit-exact model on every step | every trace line of 100,000 steps of each of four circuits | `make full-tb`, `runs/tb/full.md`, 744ef63 | yes |
+| RTL matches the bit-exact model on every step | every trace line of 100,000 steps of each of four circuits | `make full-tb`, `runs/tb/full.md`, a685afb | yes |
 | Every step in 90 cycles with all switches toggling and a chattering diode | exactly 90 cycles at 24 and 26 elements | `make test-tb` (top-fill24, top-fill26), de25403 | yes |
-| Gate edge to DAC pins within 2.5 us, filter at 16 ticks | worst 2,313.0 ns at the pins, 2,338 ns with the assumed 25 ns DAC delay | `make latency-tb`, `runs/tb/latency.txt`, 744ef63 | yes |
-| Line coverage of `rtl/` | 93.0%, bar 90% | `make coverage-tb`, `runs/tb/coverage.md`, 744ef63 | yes |
-| No unknown control output after reset (Icarus) | none | `make fourstate-tb`, 744ef63 | yes |
+| Gate edge to DAC pins within 2.5 us, filter at 16 ticks | worst 2,313.0 ns at the pins, 2,338 ns with the assumed 25 ns DAC delay | `make latency-tb`, `runs/tb/latency.txt`, a685afb | yes |
+| Line coverage of `rtl/` | 93.0%, bar 90% | `make coverage-tb`, `runs/tb/coverage.md`, a685afb | yes |
+| No unknown control output after reset (Icarus) | none | `make fourstate-tb`, 7ef0cfd | yes |
 | Testbench smoke case passes on the synthesized netlist | 400 steps of the small case through the pins alone, every DAC line equal to the model; a flipped trace bit and an inverted LUT both caught | `make netlist-tb`, `runs/tb/netlist.md`, 744ef63 | yes, before place and route |
 | Host link protocol model-checked | 2 models pass, 8 planted faults rejected | `make model`, `runs/model_check/record.md`, dae84b1 | yes |
 | Host port alone at 125 MHz plus a third | 175.0 to 182.1 MHz on 4 seeds | `runs/ooc/host_port.md`, dae84b1 | yes |
