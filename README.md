@@ -128,7 +128,11 @@ smoke case and the tile out of context were not rerun after 744ef63.
    odd lane on bus A). The equivalence harness of the source generator for
    writes made while running is not in CI, and the unit testbench covers
    only writes made while stopped.
-10. The host port runs at 1000 Mb/s only.
+10. The host port runs at 1000 Mb/s only. The unit tests of the floorplan
+    script (`tests/ci/test_floorplan.py`) still build their netlist with
+    seven block RAMs per lane (198 in the image), the lane before the shared
+    bank read port, so their full-image counts no longer describe the image.
+    The `floorplan-top` target checks the real netlist (148 block RAMs fixed).
 11. The Murphi models leave out clk_rx, the receive FIFO, header checks,
     resets and ARP (section 7.11), which the RTL cases cover instead.
 12. Five RTL files have no coverage points in the merged coverage data and
