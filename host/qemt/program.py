@@ -346,20 +346,23 @@ class Schedule:
         self.programs = programs
         self.orders = orders
         self.bus = {}
+        # The readouts are all placed by fixed_part before any pass term.
+        self.read_port_cycles = [
+            {read_port_cycle(lane, cycle) for cycle in range(CYCLES) if program.words[cycle].get("ro_kind")}
+            for lane, program in enumerate(programs)]
 
-    def _read_port_cycles(self, lane):
-        words = self.programs[lane].words
-        return {read_port_cycle(lane, cycle) for cycle in range(CYCLES) if words[cycle].get("ro_kind")}
+    def _port_free_for(self, lane, cycle, row):
+        """A term in a read port cycle must follow one into its own row."""
+        before = self.programs[lane].words[(cycle - 1) % CYCLES]
+        return cycle not in self.read_port_cycles[lane] or \
+            (touches(before) and before.get("target") == ACC_J[row])
 
     def _fits(self, cycle, bus, index, consumers):
         if self.bus.get((cycle, bus), index) != index:
             return False
         for lane, row, _ in consumers:
             program = self.programs[lane]
-            # A term in a read port cycle must follow one into its own row.
-            before = program.words[(cycle - 1) % CYCLES]
-            if cycle in self._read_port_cycles(lane) and \
-                    not (touches(before) and before.get("target") == ACC_J[row]):
+            if not self._port_free_for(lane, cycle, row):
                 return False
             if bus == "A" and not program.port1_free(cycle):
                 return False
@@ -419,9 +422,7 @@ class Schedule:
     def line_in(self, lane, row):
         program = self.programs[lane]
         for cycle in reversed(K_CYCLES):
-            before = program.words[cycle - 1]
-            if cycle in self._read_port_cycles(lane) and \
-                    not (touches(before) and before.get("target") == ACC_J[row]):
+            if not self._port_free_for(lane, cycle, row):
                 continue
             if cycle >= LINE_IN_FIRST and k_row(self.orders[lane], cycle) == row \
                     and program.port2_free(cycle):
