@@ -133,6 +133,10 @@ smoke case and the tile out of context were not rerun after 744ef63.
     seven block RAMs per lane (198 in the image), the lane before the shared
     bank read port, so their full-image counts no longer describe the image.
     The `floorplan-top` target checks the real netlist (148 block RAMs fixed).
+    Two expectations of `tests/host/test_template.py` (no term at 43+2j for a
+    slot whose terminal a is at ground, no term for a zero K entry) predate
+    the read-port duties of doc/tile.rst section 2.5. They pass only because
+    its small circuit has neither case.
 11. The Murphi models leave out clk_rx, the receive FIFO, header checks,
     resets and ARP (section 7.11), which the RTL cases cover instead.
 12. Five RTL files have no coverage points in the merged coverage data and
