@@ -26,6 +26,9 @@ I i1   0  b  dc=3
 R rb   b  0  5
 R rd   d  0  5
 L ld   d  b  1m
+R re   d  e  5
+L le   0  e  1m
+C ce   0  e  2u   be
 line ab  0:b  1:c  z=4
 tile 1
 scale 1 v=50 i=20
@@ -36,6 +39,10 @@ C cc   c  0  1u
 SOURCE_ONLY = {0, 1}
 EARLY = set(range(26, 42))
 PHASE_B = set(range(53, 77))
+
+
+def has_term(word):
+    return bool(word["p1_kind"] or word["p2_kind"] or word["acc_op"])
 
 
 @pytest.fixture(scope="module")
@@ -95,7 +102,7 @@ SECOND = {("L", "trap"): (0, 0), ("L", "be"): None, ("C", "trap"): (1, 1), ("C",
 
 def test_element_products_and_readouts(compiled):
     tile = compiled.tiles[0]
-    seen = set()
+    seen, grounded = set(), set()
     for element in tile.source.reactives:
         slot = tile.slot_of[element.name]
         lane, j = divmod(slot, 5)
@@ -103,29 +110,38 @@ def test_element_products_and_readouts(compiled):
         program = words(compiled, 0, lane)
         update = SECOND[(element.kind, element.rule)]
         seen.add((element.kind, element.rule))
-        for step, terminal in enumerate((element.a, element.b)):
-            first = program[43 + 2 * j + step]
-            second = program[77 + 2 * j + step]
-            if terminal == "0":
-                assert first["p1_kind"] == 0 and second["p1_kind"] == 0
+        if element.a == "0":
+            grounded.add((element.kind, element.rule))
+
+        # A grounded slot issues its one term in the first word of each group, because
+        # the second word falls in a read port cycle.
+        terms = [(terminal, side) for side, terminal in enumerate((element.a, element.b))
+                 if terminal != "0"]
+        for step in (0, 1):
+            product = program[43 + 2 * j + step]
+            history = program[77 + 2 * j + step]
+            if step >= len(terms):
+                assert not has_term(product) and not has_term(history)
                 continue
-            assert (first["p1_kind"], first["p1_index"], first["p1_vector"], first["p1_negate"],
-                    first["target"], first["p2_kind"], first["acc_op"]) == (
-                        2, 24 + j, tile.node_index[terminal], step, 4 + j, 0, 0)
+            terminal, side = terms[step]
+            node = tile.node_index[terminal]
+            assert (product["p1_kind"], product["p1_index"], product["p1_vector"],
+                    product["p1_negate"], product["target"], product["p2_kind"],
+                    product["acc_op"]) == (2, 24 + j, node, side, 4 + j, 0, 0)
             if update is None:
-                assert second == decode(0)
-            else:
-                assert (second["p1_kind"], second["p1_index"], second["p1_vector"],
-                        second["p1_negate"], second["target"], second["p2_kind"]) == (
-                            2, 24 + j, tile.node_index[terminal], update[1] ^ step, 4 + j, 0)
-        if update is not None:
-            assert program[77 + 2 * j]["acc_op"] == update[0]
-            assert program[78 + 2 * j]["acc_op"] == 0
+                assert not has_term(history)
+                continue
+            assert (history["p1_kind"], history["p1_index"], history["p1_vector"],
+                    history["p1_negate"], history["target"], history["p2_kind"],
+                    history["acc_op"]) == (2, 24 + j, node, update[1] ^ side, 4 + j, 0,
+                                           update[0] if step == 0 else 0)
+
         assert readout(program, lane, 52 + 2 * j) == (2, j)
         assert readout(program, lane, 86 + 2 * j) == (3, j)
         assert from_binary36(tile.coefficients[lane][24 + j]) == from_binary36(to_binary36(g))
         assert tile.coefficients[lane][31] == to_binary36(1.0)
     assert seen == set(SECOND)
+    assert grounded == {("L", "trap"), ("C", "be")}
 
 
 def test_history_readouts_wrap_into_the_next_step(hub26):
@@ -158,6 +174,7 @@ def test_line_terms(compiled):
 
 
 def test_k_products_follow_the_row_order(compiled):
+    zero_heads = []
     for t in (0, 1):
         tile = compiled.tiles[t]
         for lane in range(6):
@@ -169,14 +186,20 @@ def test_k_products_follow_the_row_order(compiled):
                     word = program[53 + 12 * position + column]
                     k = tile.k_matrix[2 * lane + row, column]
                     assert word["target"] == 2 + row or word == decode(0)
-                    if k == 0.0:
+
+                    # Column 0 is issued even when zero, so that the term of column 1
+                    # follows one into the same row and leaves the read port free.
+                    if k == 0.0 and column > 0:
                         assert word["p1_kind"] == 0
-                    else:
-                        assert (word["p1_kind"], word["p1_index"], word["p1_vector"],
-                                word["p1_negate"], word["target"]) == (2, 12 * row + column,
-                                                                       column, 1, 2 + row)
-                        assert from_binary36(tile.coefficients[lane][12 * row + column]) == \
-                            from_binary36(to_binary36(k))
+                        continue
+                    if k == 0.0:
+                        zero_heads.append((t, lane, row))
+                    assert (word["p1_kind"], word["p1_index"], word["p1_vector"],
+                            word["p1_negate"], word["target"]) == (2, 12 * row + column,
+                                                                   column, 1, 2 + row)
+                    assert from_binary36(tile.coefficients[lane][12 * row + column]) == \
+                        from_binary36(to_binary36(k))
+    assert zero_heads
 
 
 def expected_pass_terms(tile):
