@@ -160,6 +160,13 @@ Program sequencing and coefficient reads               60     90                
 Lane total                                             1,554  2,187     1,416     1,431  5       4
 =====================================================  =====  ========  ========  =====  ======  ====
 
+The port 2 aligner forms its shift as a product with a power of two on
+two MULT18X18D and a select of three, which leaves 150 of its 242 LUT4
+(out of context), so a lane synthesizes at 805 LUT4 and six MULT18X18D
+against 884 and four, and packs at 1,337 sites against 1,416. The port 1
+aligner keeps the LUT shift, because the device has no multipliers left
+for it (runs/ooc/07-aligner-multipliers.md).
+
 Each lane reads v from its own copy, three 4-word LUT RAMs that the three
 readouts write, and the copy sits in the tile beside the lane, so the
 measured lane total leaves it out (runs/ooc/06-v-copies-and-readout.md).
@@ -170,7 +177,7 @@ A readout pipeline serves two lanes. It adds the 48-bit residual, finds the
 leading one of 71 bits, shifts and rounds to 24 bits and forms the residual
 from masks, about 520 LUT4 bare, 780 estimated and 1,017 measured with its
 residual store of 24 DPR16X4. The low 36 bits of the residuals now sit in
-one DP16KD per readout and the top 12 bits in 6 DPR16X4, and the search
+one DP16KD per readout and the top 12 bits in a second one, and the search
 for the leading one is split between R3 and R5, which leaves 691 LUT4 and
 57 CCU2C in the synthesized readout (855 sites packed). A tile with six
 lanes and their v copies, three readouts, the tile buses, the switch unit
@@ -202,18 +209,21 @@ The packed image without the two unbuilt units used 76,938 TRELLIS_COMB
 (86%) and 198 DP16KD with the v copies (runs/pnr/04-routing-density.md).
 With one bank read port per lane (section 2.4 of the tile) it packs at
 71,993 (86%) and 150 DP16KD (runs/pnr/06-bank-read-port.md).
-SDRAM capture and the flash update would take it to about 92% at their
+With the port 2 aligner on multipliers and the top residual bits in block
+RAM it packs at 69,432 (83%), 162 DP16KD and 148 MULT18X18D, and a tile
+out of context at 14,261 (runs/pnr/07-aligner-multipliers.md).
+SDRAM capture and the flash update would take it to about 88% at their
 requirements' figures, and the 8,000-LUT upgrade has no room. The solver is
 the difference. The requirements allow 7,500 LUTs per tile, and a tile
-packs at 15,135, mostly in the six lanes (1,416 each and their v copies).
+packs at 14,261, mostly in the six lanes (1,337 each and their v copies).
 A copy of the image with three tiles (68% of the LUT sites) routes when
 its placement ignores timing, while the whole image at 86% and a copy
 without the source generators at 79% have not routed, even with the
 floorplan of section 17 (runs/pnr/05-floorplan.md), so the image has to
-shrink by about a fifth of its sites before it routes. The DP16KD count is
-near the device because each lane keeps the readout copy of its bank in two
-block RAMs and each readout the low bits of its residuals in one, which
-costs less than the same copies in distributed RAM.
+shrink by about a fifth of its sites before it routes. The 46 block RAMs
+left do not buy LUT sites back cheaply: the tile bus copies in block RAM
+saved 288 DPR16X4 but added 1,091 LUT4 of read-ahead bypass, and their
+36 block RAMs did not fit the band rows (runs/pnr/07-aligner-multipliers.md).
 
 11.6 Interface timing
 =====================

@@ -4,13 +4,14 @@
 
 The floorplan fixes the sites of the block RAMs (DP16KD) and multipliers
 (MULT18X18D) of the solver tiles and the source generators before
-placement. Every lane owns five block RAMs and four multipliers, and the
-image uses 150 of the 208 block RAMs, so a placer that chooses these sites
-itself ends up with the hard blocks of a lane far from each other and from
-the lane logic. With the sites fixed near each other, the placer draws the
-logic of a lane to its own hard blocks. The nextpnr pre-place step
-``constraints/floorplan.py`` computes the sites from the cell names of the
-netlist, so the floorplan follows the netlist without a table of names.
+placement. Every lane owns five block RAMs and six multipliers, and the
+image uses 162 of the 208 block RAMs and 148 of the 156 multipliers, so a
+placer that chooses these sites itself ends up with the hard blocks of a
+lane far from each other and from the lane logic. With the sites fixed
+near each other, the placer draws the logic of a lane to its own hard
+blocks. The nextpnr pre-place step ``constraints/floorplan.py`` computes
+the sites from the cell names of the netlist, so the floorplan follows the
+netlist without a table of names.
 
 Coordinates are those of nextpnr for the LFE5U-85F: x counts columns from
 the left edge, y counts rows from the top edge. Block RAM rows lie at
@@ -44,10 +45,14 @@ Lane 2m               L + (R - L) / 4     16, 40, 64 for m = 0, 1, 2
 Lane 2m+1             L + 3 (R - L) / 4   as lane 2m
 Readout of pair m     (L + R) / 2         as lane 2m
 Source generator t    (L + R) / 2         84
+Host port             10                  22
 ====================  ==================  ======================================
 
-The host port buffers and the DAC mapper multipliers have no anchor and
-are placed by nextpnr, as is every logic cell.
+The host port buffers are anchored near the RGMII pins (bank 0, top left),
+because with no anchor nextpnr placed the request buffer in block RAM row
+82 and drew the host port logic into the crowded bottom rows
+(runs/pnr/07-aligner-multipliers.md). The DAC mapper multipliers have no
+anchor and are placed by nextpnr, as is every logic cell.
 
 17.2 Site assignment
 ====================
@@ -56,13 +61,17 @@ For each kind, the step gives every anchored cell one free site so that
 the summed Manhattan distance from the sites to the anchors is the least
 possible. The assignment is exact (the Hungarian method), with the cells in
 the order of their names and the sites in the order of their coordinates,
-so the result depends only on the netlist. A kind with more anchored cells
+so the result depends only on the netlist. The tiles and source generators
+are assigned first, and the host port then takes the nearest sites left, so
+that it never moves a tile's block RAM. A kind with more anchored cells
 than free sites stops the run with an error, and so does a netlist without
 any anchored cell.
 
 Each band holds 13 block RAMs of its row in each strip, and a lane pair
-needs 11 (five per lane and one for the readout). The block RAM row at
-y = 82 takes the source generators.
+needs 12 (five per lane and two for the readout's residuals). Each band
+also holds 52 multipliers of its row, and the eight lanes of a band need
+48 (four for the product and two for the shift of the port 2 aligner). The
+block RAM row at y = 82 takes the source generators.
 
 17.3 Block RAM rows
 ===================

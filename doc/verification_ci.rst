@@ -32,13 +32,18 @@ test-model         unit tests of the bit-exact model
 test-host          unit tests of the host compiler and double-precision model
 test-host-link     host link protocol tests
 test-tb            short self-checking top-level testbench
+test-tb-host       host port testbench
+test-top           periphery unit testbenches
 test-doc           document build and cross-reference check
 test-ci            unit tests of the checkers and the fault tool (16.4)
 check-constraints  pin, I/O standard and clock constraints (16.2)
 check-flow         nextpnr-ecp5 options of the release flow (16.3)
 synth-top          synthesis of the whole design
-pack-top           place, route and pack for the device
+pack-top           packing for the device
+fit-top            packed cells against the device
+floorplan-top      floorplan step on the synthesized image (section 17)
 test-faults        planted faults (16.4)
+test-formal        equivalence proof of the two aligner forms (16.5)
 =================  ===========================================================
 
 A CI run must finish within 20 minutes on 15 cores. Full-size runs are
@@ -212,7 +217,19 @@ Row ids are never reused. ``faults.py apply ID`` runs one row and keeps its
 copy and logs for inspection, and ``faults.py lint`` checks the table
 against the tree without running anything.
 
-16.5 Full-size runs
+16.5 Equivalence proofs
+=======================
+
+The aligner of port 2 forms its shift on two multipliers (operand_align
+with MULT_SHIFT set), and the aligner of port 1 keeps the LUT barrel
+shift. SymbiYosys proves the two forms equal by k-induction (yices):
+out_field and out_overflow agree from the third clock edge on, for every
+input sequence and with every pipeline register starting free. Three
+planted faults must each fail the proof: a flipped field bit, a check one
+edge early, and a frame one higher at the input of the multiplier form.
+The proof covers the RTL as yosys reads it, not the mapped netlist.
+
+16.6 Full-size runs
 ===================
 
 ``make full`` runs the checks that are too long for CI, and a release needs

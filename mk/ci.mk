@@ -29,7 +29,8 @@ CI_TARGETS := \
     pack-top \
     fit-top \
     floorplan-top \
-    test-faults
+    test-faults \
+    test-formal
 
 # Listed misses: checks that run in every CI run and are known to fail, each
 # with its entry in the README's known issues. The run passes with them, and

@@ -264,7 +264,9 @@ module lane #(
         .out_overflow  (field_overflow[0])
     );
 
-    operand_align u_align_pass (
+    operand_align #(
+        .MULT_SHIFT    (1'b1)
+    ) u_align_pass (
         .clk           (clk),
         .in_frame      (s2_frame),
         .in_coef_exp   (8'd127),

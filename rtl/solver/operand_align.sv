@@ -2,7 +2,9 @@
 // operand_align.sv  Operand field in the frame of its accumulator
 // ============================================================================
 
-module operand_align (
+module operand_align #(
+    parameter bit MULT_SHIFT = 1'b0
+) (
     input  logic        clk,
 
     input  logic [9:0]  in_frame,
@@ -56,26 +58,58 @@ module operand_align (
     end
 
     // ------------------------------------------------------------------------
-    // Shift and round decision
+    // Shift
     // ------------------------------------------------------------------------
 
-    // The window holds the field and the round bit. The sticky bit comes from
-    // the trailing zero count of the mantissa, not from an OR tree per stage.
-    logic [36:0] window;
-    logic        sticky, increment;
+    // The window holds the field and the round bit, and it is formed in the
+    // next stage. The sticky bit comes from the trailing zero count of the
+    // mantissa, not from an OR tree per stage.
+    logic [36:0] b_window;
 
-    always_comb begin
-        window    = {a_mantissa, 13'd0} >> a_shift;
-        sticky    = a_shift >= a_sticky_from;
-        increment = window[0] && (sticky || window[1]);
+    if (MULT_SHIFT) begin : g_mult_shift
+        // The shift by 16h + r is a product with 2^(15 - r) on two multipliers,
+        // then a select of h after the register, so that the product leaves
+        // this stage through one OR. A distance of 37 to 47 leaves no bit in
+        // the window, and h = 3 (48 and more, or a forced shift) selects zero.
+        logic [1:0]  a_hop, b_hop;
+        logic [15:0] a_onehot;
+
+        always_ff @(posedge clk) begin
+            a_hop    <= (zero || far || distance[10]) ? 2'd3 : distance[5:4];
+            a_onehot <= 16'h8000 >> distance[3:0];
+        end
+
+        // The two low product bits lie below every window.
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [32:0] low_part;
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic [20:0] high_part;
+        logic [36:0] b_scaled;
+
+        assign low_part  = 33'(a_mantissa[17:0] * a_onehot);
+        assign high_part = 21'(a_mantissa[23:18] * a_onehot);
+
+        always_ff @(posedge clk) begin
+            b_scaled <= {high_part, 16'd0} | {6'd0, low_part[32:2]};
+            b_hop    <= a_hop;
+        end
+
+        always_comb
+            case (b_hop)
+                2'd0:    b_window = b_scaled;
+                2'd1:    b_window = 37'(b_scaled[36:16]);
+                2'd2:    b_window = 37'(b_scaled[36:32]);
+                default: b_window = '0;
+            endcase
+    end else begin : g_lut_shift
+        always_ff @(posedge clk)
+            b_window <= {a_mantissa, 13'd0} >> a_shift;
     end
 
-    logic        b_sign, b_increment, b_saturate;
-    logic [35:0] b_shifted;
+    logic b_sign, b_sticky, b_saturate;
 
     always_ff @(posedge clk) begin
-        b_shifted    <= window[36:1] ^ {36{a_sign}};
-        b_increment  <= increment;
+        b_sticky     <= a_shift >= a_sticky_from;
         b_sign       <= a_sign;
         b_saturate   <= a_saturate;
         out_overflow <= a_saturate;
@@ -89,10 +123,14 @@ module operand_align (
     // ~F + (1 - i). A saturated field is 0 here and takes 2^36 - 1 (or its
     // negative) from the second operand, which is a few replicated nets.
     logic [36:0] saturation;
+    logic [35:0] shifted;
+    logic        increment;
 
     assign saturation = {b_saturate && b_sign, {35{b_saturate && !b_sign}}, b_saturate};
+    assign shifted    = b_window[36:1] ^ {36{b_sign}};
+    assign increment  = b_window[0] && (b_sticky || b_window[1]);
 
     always_ff @(posedge clk)
-        out_field <= {b_sign, b_shifted} + saturation + 37'(b_increment ^ b_sign);
+        out_field <= {b_sign, shifted} + saturation + 37'(increment ^ b_sign);
 
 endmodule

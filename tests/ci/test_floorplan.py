@@ -5,6 +5,7 @@
 import importlib.util
 import itertools
 import random
+import runpy
 from collections import Counter
 from pathlib import Path
 
@@ -45,23 +46,30 @@ STRIP_BOUNDS = [(first, last + 1) for first, last in STRIP_COLUMNS]
 STRIP_RAM_COLUMNS = [(4, 31), (33, 60), (62, 91), (93, 120)]
 BAND_Y = (16, 40, 64)
 SOURCE_Y = 84
+HOST_POINT = (10, 22)
 
-# Cells of one lane
-LANE_RAMS = ("g_inverse[0].inv_mem.0.0", "g_inverse[1].inv_mem.0.0", "g_inverse[2].inv_mem.0.0",
-             "coef_mem.0.0", "prog_mem.0.0", "u_loop.bank_copy.0.0", "u_loop.bank_copy.0.1")
+# Cells of a lane and a readout
+LANE_RAMS = ("coef_mem.0.0", "g_inverse_low[0].inv_mem.0.0", "g_inverse_low[1].inv_mem.0.0",
+             "inv_high_mem.0.0", "prog_mem.0.0")
 LANE_MULTIPLIERS = tuple("u_multiply.%s_TRELLIS_FF_Q_DI_MULT18X18D_P9" % part
                          for part in ("low_low", "low_high", "high_low", "high_high"))
+LANE_MULTIPLIERS += tuple("u_align_pass.g_mult_shift.%s_part_MULT18X18D_P9" % part for part in ("low", "high"))
+READOUT_RAMS = ("rem_low.0.0", "rem_high.0.0")
 
-UNANCHORED = [("u_host_port.request_buffer.0.0", "DP16KD"), ("u_host_port.u_rx_fifo.memory.0.0", "DP16KD")]
-UNANCHORED += [("u_dac_mapper.gain%d_MULT18X18D_B9" % index, "MULT18X18D") for index in range(4)]
+# Periphery cells
+HOST = [("u_host_port.request_buffer.0.0", "DP16KD"), ("u_host_port.u_rx_fifo.memory.0.0", "DP16KD")]
+HOST_NAMES = {name for name, _ in HOST}
+UNANCHORED = [("u_dac_mapper.%s_MULT18X18D_%s" % name, "MULT18X18D")
+              for name in (("gain0", "B9"), ("mant_g", "B5"), ("mant_g", "B5_1"), ("mant_x", "B5"))]
 
 
 def lane_prefix(tile, lane):
     return "u_solver_core.g_tile[%d].u_tile.g_lane[%d].u_lane." % (tile, lane)
 
 
-def readout_name(tile, pair):
-    return "u_solver_core.g_tile[%d].u_tile.g_pair[%d].u_readout.rem_low.0.0" % (tile, pair)
+def readout_names(tile, pair):
+    prefix = "u_solver_core.g_tile[%d].u_tile.g_pair[%d].u_readout." % (tile, pair)
+    return [prefix + name for name in READOUT_RAMS]
 
 
 def source_names(tile):
@@ -77,17 +85,27 @@ def units(tiles=range(4)):
             cells += [(lane_prefix(tile, lane) + name, "MULT18X18D") for name in LANE_MULTIPLIERS]
             found.append(("lane", tile, lane, cells))
         for pair in range(3):
-            found.append(("readout", tile, pair, [(readout_name(tile, pair), "DP16KD")]))
+            found.append(("readout", tile, pair, [(name, "DP16KD") for name in readout_names(tile, pair)]))
         found.append(("source", tile, tile, [(name, "DP16KD") for name in source_names(tile)]))
     return found
 
 
+def tile_cells(tiles=range(4)):
+    return [cell for *_, cells in units(tiles) for cell in cells]
+
+
 def netlist(tiles=range(4)):
-    return [cell for *_, cells in units(tiles) for cell in cells] + UNANCHORED
+    return tile_cells(tiles) + HOST + UNANCHORED
 
 
 FULL = netlist()
-ANCHORED = [cell for cell in FULL if cell not in UNANCHORED]
+TILE_CELLS = tile_cells()
+
+# Crowded sites
+# Taking the z = 3 sites of the band rows leaves nine or ten block RAM sites
+# of each band row in a strip for the 12 of a lane pair.
+CROWDED_SITES = [site for site in SITES
+                 if not (site[3] == "DP16KD" and site[2] == 3 and site[1] in RAM_ROWS[:3])]
 
 
 # ============================================================================
@@ -120,8 +138,13 @@ ANCHORS = {name: expected_anchor(unit, tile, index)
 
 
 def improvements(placement, sites, anchor):
-    """Every swap of two cells and move to a free site that lowers the sum."""
+    """Every swap of two cells and move to a free site that lowers the sum.
+
+    Only the cells that anchor() places are looked at, and every other site
+    counts as free, as it is in their own pass.
+    """
     found = []
+    placement = {name: site for name, site in placement.items() if anchor(name) is not None}
     used = set(placement.values())
     for kind in floorplan.KINDS:
         names = sorted(name for name, site in placement.items() if site[3] == kind)
@@ -145,46 +168,48 @@ def improvements(placement, sites, anchor):
     return found
 
 
-def locality_faults(placement, tiles=range(4)):
+def locality_faults(placement, tiles=range(4), spill=False):
     faults = []
     for tile in tiles:
         for lane in range(6):
             prefix = lane_prefix(tile, lane)
             band = lane // 2
+            rows = RAM_ROWS[band:] if spill else RAM_ROWS[band:band + 1]
             rams = [site for name, site in placement.items() if name.startswith(prefix) and site[3] == "DP16KD"]
             multipliers = [site for name, site in placement.items()
                            if name.startswith(prefix) and site[3] == "MULT18X18D"]
             where = "tile %d lane %d" % (tile, lane)
 
             # Block RAMs
-            # A band row has 13 block RAM sites in a strip for the 15 of a lane
-            # pair. Every least-sum placement on these sites, however its ties
-            # go, keeps at least six of a lane in its own strip and the rest in
-            # a neighbouring strip, in the band row or below it.
+            # A band row has 13 block RAM sites in a strip for the 12 of a lane
+            # pair, and the least sum keeps all five of a lane in the band row
+            # of its own strip. On the crowded sites they still stay in the
+            # strip, but the spill can land in any lower row, because a chain of
+            # moves one row down costs the same as one long move.
             own = sum(strip_of(site[0]) == tile for site in rams)
-            if len(rams) != 7 or own < 6:
+            if len(rams) != len(LANE_RAMS) or own < len(rams):
                 faults.append("%s: %d of %d block RAMs in its strip" % (where, own, len(rams)))
-            far = [site for site in rams if abs(strip_of(site[0]) - tile) > 1]
-            if far:
-                faults.append("%s: block RAMs beyond the neighbouring strips at %s" % (where, far))
-            above = [site for site in rams if site[1] < RAM_ROWS[band]]
-            if above:
-                faults.append("%s: block RAMs above the row of band %d at %s" % (where, band, above))
+            off_row = [site for site in rams if site[1] not in rows]
+            if off_row:
+                faults.append("%s: block RAMs outside rows %s at %s" % (where, rows, off_row))
 
             # Multipliers
-            # A strip has 12 to 14 multiplier sites in every row against the 8 of
-            # a lane pair, so no multiplier ever has to leave its strip or row.
+            # A strip has 12 to 14 multiplier sites in every row against the 12
+            # of a lane pair, so no multiplier has to leave its strip or row.
+            # Strip 3 has exactly 12.
             stray = [site for site in multipliers
                      if strip_of(site[0]) != tile or site[1] != MULTIPLIER_ROWS[band]]
-            if len(multipliers) != 4 or stray:
+            if len(multipliers) != len(LANE_MULTIPLIERS) or stray:
                 faults.append("%s: multipliers outside strip %d row %d at %s"
                               % (where, tile, MULTIPLIER_ROWS[band], stray))
 
         # Readouts
         for pair in range(3):
-            site = placement.get(readout_name(tile, pair))
-            if site is None or strip_of(site[0]) != tile or site[1] < RAM_ROWS[pair]:
-                faults.append("tile %d readout %d: block RAM at %s" % (tile, pair, site))
+            rows = RAM_ROWS[pair:] if spill else RAM_ROWS[pair:pair + 1]
+            for name in readout_names(tile, pair):
+                site = placement.get(name)
+                if site is None or strip_of(site[0]) != tile or site[1] not in rows:
+                    faults.append("tile %d readout %d: block RAM at %s" % (tile, pair, site))
 
         # Source generator
         sites = [placement.get(name) for name in source_names(tile)]
@@ -202,7 +227,8 @@ INFINITE = float("inf")
 
 
 def placed_sum(placement, kind):
-    return sum(manhattan(site, ANCHORS[name]) for name, site in placement.items() if site[3] == kind)
+    return sum(manhattan(site, ANCHORS[name]) for name, site in placement.items()
+               if site[3] == kind and name in ANCHORS)
 
 
 def brute_least(points, sites):
@@ -268,7 +294,25 @@ def least_sums(cells, sites, least):
 
 def assigned_sums(placement):
     return {kind: placed_sum(placement, kind) for kind in floorplan.KINDS
-            if any(site[3] == kind for site in placement.values())}
+            if any(site[3] == kind and name in ANCHORS for name, site in placement.items())}
+
+
+def sites_left(placement, sites):
+    """Sites that the tiles and source generators leave to the host port."""
+    taken = {site for name, site in placement.items() if name in ANCHORS}
+    return [site for site in sites if site not in taken]
+
+
+def host_faults(placement, sites):
+    """Host cells that miss the nearest sites left after the tile pass."""
+    left = sorted(manhattan(site, HOST_POINT) for site in sites_left(placement, sites) if site[3] == "DP16KD")
+    placed = [placement.get(name) for name in sorted(HOST_NAMES)]
+    if None in placed:
+        return ["host port: sites %s" % placed]
+    got = sorted(manhattan(site, HOST_POINT) for site in placed)
+    if got != left[:len(HOST)]:
+        return ["host port: distances %s, nearest left %s" % (got, left[:len(HOST)])]
+    return []
 
 
 @pytest.fixture(scope="module")
@@ -281,9 +325,24 @@ def full_least():
     return least_sums(FULL, SITES, flow_least)
 
 
+@pytest.fixture(scope="module")
+def crowded_placement():
+    return floorplan.assign(FULL, CROWDED_SITES)
+
+
+@pytest.fixture(scope="module")
+def crowded_least():
+    return least_sums(FULL, CROWDED_SITES, flow_least)
+
+
 # ============================================================================
 # Device data and anchors
 # ============================================================================
+
+def strip_count(sites, tile, y, kind):
+    left, right = STRIP_COLUMNS[tile]
+    return sum(left <= x <= right and row == y and site_kind == kind for x, row, _, site_kind in sites)
+
 
 def test_strips_hold_thirteen_block_ram_columns():
     for tile, (left, right) in enumerate(STRIP_COLUMNS):
@@ -292,7 +351,27 @@ def test_strips_hold_thirteen_block_ram_columns():
         assert (columns[0], columns[-1]) == STRIP_RAM_COLUMNS[tile]
     assert [right for _, right in STRIP_BOUNDS] == [32, 62, 93, 126]
     assert len(RAM_SITES) == 208 and len(MULTIPLIER_SITES) == 156
-    assert sum(kind == "DP16KD" for _, kind in FULL) == 198
+
+
+def test_netlist_matches_the_image():
+    kinds = Counter(kind for _, kind in FULL)
+    assert kinds == {"DP16KD": 162, "MULT18X18D": 148}
+    assert Counter(kind for _, kind in TILE_CELLS) == {"DP16KD": 160, "MULT18X18D": 144}
+    assert len(FULL) == len(dict(FULL))
+
+
+def test_band_rows_hold_a_lane_pair():
+    pair = [cell for unit, tile, index, cells in units([0]) if unit != "source"
+            and (index // 2 if unit == "lane" else index) == 0 for cell in cells]
+    assert Counter(kind for _, kind in pair) == {"DP16KD": 12, "MULT18X18D": 12}
+    for y in RAM_ROWS[:3]:
+        assert [strip_count(SITES, tile, y, "DP16KD") for tile in range(4)] == [13, 13, 13, 13]
+    for y in MULTIPLIER_ROWS:
+        assert [strip_count(SITES, tile, y, "MULT18X18D") for tile in range(4)] == [13, 13, 14, 12]
+
+    # Crowded band rows
+    for y in RAM_ROWS[:3]:
+        assert [strip_count(CROWDED_SITES, tile, y, "DP16KD") for tile in range(4)] == [10, 10, 10, 9]
 
 
 def anchor_faults(anchor, tiles=range(4)):
@@ -310,12 +389,21 @@ def anchor_faults(anchor, tiles=range(4)):
 def test_anchors_follow_tables(tile):
     wrong = anchor_faults(floorplan.anchor, [tile])
     assert not wrong, "\n".join(wrong)
+    for name, _ in tile_cells([tile]):
+        assert floorplan.periphery_anchor(name) is None, name
+
+
+def test_host_port_has_a_periphery_anchor():
+    for name in sorted(HOST_NAMES):
+        assert floorplan.anchor(name) is None, name
+        assert tuple(floorplan.periphery_anchor(name)) == HOST_POINT, name
 
 
 def test_unanchored_cells_have_no_anchor():
     others = ["u_gate_capture.u_fifo.memory.0.0", "u_sdram.capture_buffer.0.0", "u_watchdog.page.0.0"]
     for name in [name for name, _ in UNANCHORED] + others:
         assert floorplan.anchor(name) is None, name
+        assert floorplan.periphery_anchor(name) is None, name
 
 
 # ============================================================================
@@ -323,10 +411,10 @@ def test_unanchored_cells_have_no_anchor():
 # ============================================================================
 
 def test_full_image_gets_one_site_per_anchored_cell(full_placement):
-    assert set(full_placement) == {name for name, _ in ANCHORED}
+    assert set(full_placement) == set(ANCHORS) | HOST_NAMES
     kinds = dict(FULL)
-    assert sum(kinds[name] == "DP16KD" for name in full_placement) == 196
-    assert sum(kinds[name] == "MULT18X18D" for name in full_placement) == 96
+    assert sum(kinds[name] == "DP16KD" for name in full_placement) == 162
+    assert sum(kinds[name] == "MULT18X18D" for name in full_placement) == 144
     for name, site in full_placement.items():
         assert site in SITES, name
         assert site[3] == kinds[name], name
@@ -344,7 +432,28 @@ def test_full_image_keeps_lanes_in_their_strips(full_placement):
 
 def test_full_image_has_no_improving_swap_or_move(full_placement):
     found = improvements(full_placement, SITES, floorplan.anchor)
+    found += improvements(full_placement, sites_left(full_placement, SITES), floorplan.periphery_anchor)
     assert not found, found[:10]
+
+
+def test_full_image_gives_the_host_port_the_sites_left_nearest_its_pins(full_placement):
+    # Each strip keeps one spare site in row 22, and the spares of strips 0
+    # and 1 are the nearest to the host anchor.
+    assert not host_faults(full_placement, SITES)
+    host = {name: full_placement[name] for name in HOST_NAMES}
+    assert host == {"u_host_port.request_buffer.0.0": (31, 22, 0, "DP16KD"),
+                    "u_host_port.u_rx_fifo.memory.0.0": (33, 22, 1, "DP16KD")}
+
+
+def test_crowded_image_has_least_sum(crowded_placement, crowded_least):
+    check_placement(crowded_placement, FULL, CROWDED_SITES)
+    assert assigned_sums(crowded_placement) == crowded_least
+    assert not host_faults(crowded_placement, CROWDED_SITES)
+
+
+def test_crowded_image_keeps_lanes_in_their_strips(crowded_placement):
+    faults = locality_faults(crowded_placement, spill=True)
+    assert not faults, "\n".join(faults)
 
 
 # ============================================================================
@@ -371,7 +480,7 @@ def crowded_case(seed):
 
 def small_case(seed):
     rng = random.Random(seed)
-    anchored = rng.sample(ANCHORED, 36)
+    anchored = rng.sample(TILE_CELLS, 36)
     sites = []
     for kind, pool in (("DP16KD", RAM_SITES), ("MULT18X18D", MULTIPLIER_SITES)):
         need = sum(cell_kind == kind for _, cell_kind in anchored)
@@ -395,7 +504,7 @@ BRUTE_SUMS = [least_sums(cells, sites, brute_least) for cells, sites in CROWDED_
 
 
 def check_placement(placement, cells, sites):
-    anchored = {name for name, _ in cells if name in ANCHORS}
+    anchored = {name for name, _ in cells if name in ANCHORS or name in HOST_NAMES}
     assert set(placement) == anchored
     assert all(site in sites and site[3] == dict(cells)[name] for name, site in placement.items())
     assert len(set(placement.values())) == len(placement)
@@ -442,12 +551,15 @@ def tied_cases():
     cells = [(lane_prefix(3, lane) + LANE_MULTIPLIERS[0], "MULT18X18D") for lane in (0, 1)]
     yield cells + UNANCHORED, [(96, 10, 0, "MULT18X18D"), (97, 10, 1, "MULT18X18D")]
 
-    # Seven cells with one anchor
+    # Five cells with one anchor
     cells = [(lane_prefix(1, 3) + name, "DP16KD") for name in LANE_RAMS]
     yield cells + UNANCHORED, [site for site in RAM_SITES if site[1] == 46 and 40 <= site[0] <= 60]
 
+    # Host port buffers, which share one anchor
+    yield HOST + UNANCHORED, [(31, 22, 0, "DP16KD"), (33, 22, 1, "DP16KD")]
 
-TIED_NAMES = ["left", "below", "multipliers", "one anchor"]
+
+TIED_NAMES = ["left", "below", "multipliers", "one anchor", "host port"]
 
 
 def input_orders(cells, sites, count):
@@ -473,6 +585,62 @@ def test_same_result_for_any_input_order(full_placement):
 
 
 # ============================================================================
+# Host port pass
+# ============================================================================
+
+def tile_part(placement):
+    return {name: site for name, site in placement.items() if name not in HOST_NAMES}
+
+
+def without_host(cells):
+    return [cell for cell in cells if cell[0] not in HOST_NAMES]
+
+
+HOST_CASES = [one_strip_case(), (netlist([1, 2]), SITES), (FULL, SITES), (FULL, CROWDED_SITES)]
+HOST_CASE_NAMES = ["one strip", "tiles 1 and 2", "full", "crowded"]
+
+
+@pytest.mark.parametrize("cells, sites", HOST_CASES, ids=HOST_CASE_NAMES)
+def test_host_port_never_moves_a_tile_cell(cells, sites):
+    placement = floorplan.assign(cells, sites)
+    check_placement(placement, cells, sites)
+    assert tile_part(placement) == floorplan.assign(without_host(cells), sites)
+
+
+@pytest.mark.parametrize("cells, sites", HOST_CASES, ids=HOST_CASE_NAMES)
+def test_host_port_takes_the_nearest_sites_left(cells, sites):
+    placement = floorplan.assign(cells, sites)
+    faults = host_faults(placement, sites)
+    assert not faults, faults
+
+
+def contested_case():
+    # One least sum over all three cells would put the lane RAM on a far site
+    # and a host buffer on the site at its anchor (96 against 8 + 26 + 66 =
+    # 100). The tile pass keeps that site for the lane.
+    lane_ram = lane_prefix(0, 0) + LANE_RAMS[0]
+    sites = [(10, 22, 3, "DP16KD"), (8, 46, 2, "DP16KD"), (4, 82, 0, "DP16KD")]
+    return lane_ram, [(lane_ram, "DP16KD")] + HOST, sites
+
+
+def test_host_port_gives_way_on_a_contested_site():
+    lane_ram, cells, sites = contested_case()
+    placement = floorplan.assign(cells, sites)
+    assert placement[lane_ram] == (10, 22, 3, "DP16KD")
+    assert {placement[name] for name in HOST_NAMES} == set(sites[1:])
+
+
+def test_host_port_takes_far_sites_when_no_near_one_is_left(full_placement):
+    # Every site of rows 22 to 70 that the tiles leave is taken away.
+    left = [site for site in sites_left(full_placement, SITES) if site[3] == "DP16KD" and site[1] < 82]
+    sites = [site for site in SITES if site not in left]
+    placement = floorplan.assign(FULL, sites)
+    assert tile_part(placement) == tile_part(full_placement)
+    assert all(placement[name][1] == 82 for name in HOST_NAMES)
+    assert not host_faults(placement, sites)
+
+
+# ============================================================================
 # Errors
 # ============================================================================
 
@@ -488,9 +656,34 @@ def test_more_cells_than_sites_raises(kind):
 
 def test_exact_fit_ignores_unanchored_cells():
     cells = [(lane_prefix(3, 5) + name, "DP16KD") for name in LANE_RAMS] + UNANCHORED
-    sites = [site for site in RAM_SITES if site[1] == 70 and site[0] >= 105][:7]
+    sites = [site for site in RAM_SITES if site[1] == 70 and site[0] >= 105][:5]
     placement = floorplan.assign(cells, sites)
     assert sorted(placement.values()) == sorted(sites)
+
+
+def filled_sites(full_placement, spare):
+    """Sites on which the tile block RAMs leave only the last spare sites."""
+    tile_sites = set(tile_part(full_placement).values())
+    rams = [site for site in RAM_SITES if site in tile_sites]
+    left = [site for site in RAM_SITES if site not in tile_sites]
+    return rams + left[len(left) - spare:] + MULTIPLIER_SITES
+
+
+@pytest.mark.parametrize("spare", (0, 1))
+def test_host_port_without_sites_left_raises(full_placement, spare):
+    # The tile pass fits exactly, so the error comes from the host port pass.
+    sites = filled_sites(full_placement, spare)
+    assert tile_part(floorplan.assign(without_host(FULL), sites)) == tile_part(full_placement)
+    with pytest.raises(floorplan.FloorplanError, match=r"^2 DP16KD cells for %d free sites$" % spare):
+        floorplan.assign(FULL, sites)
+
+
+def test_host_port_fits_in_the_last_two_sites(full_placement):
+    sites = filled_sites(full_placement, 2)
+    placement = floorplan.assign(FULL, sites)
+    assert tile_part(placement) == tile_part(full_placement)
+    left = {site for site in sites_left(full_placement, sites) if site[3] == "DP16KD"}
+    assert {placement[name] for name in HOST_NAMES} == left and len(left) == 2
 
 
 # ============================================================================
@@ -560,7 +753,7 @@ ONE_TILE = netlist([0])
 
 def check_binding(context, cells):
     objects = {item.first: item.second for item in context.cells}
-    anchored = {name for name, _ in cells if floorplan.anchor(name) is not None}
+    anchored = {name for name, _ in cells if name in ANCHORS or name in HOST_NAMES}
     bound_cells = [cell for _, cell, _ in context.bound]
     assert sorted(id(cell) for cell in bound_cells) == sorted(id(objects[name]) for name in anchored)
     assert all(strength is STRENGTH for *_, strength in context.bound)
@@ -575,7 +768,7 @@ def test_apply_binds_every_anchored_cell():
     context = Context(ONE_TILE, SITES)
     floorplan.apply(context, STRENGTH)
     check_binding(context, ONE_TILE)
-    assert len(context.bound) == 49 + 24
+    assert len(context.bound) == 42 + 36
 
     # Bels against the assigned sites
     names = {id(item.second): item.first for item in context.cells}
@@ -593,7 +786,7 @@ def test_apply_skips_taken_sites():
     context = Context(ONE_TILE, SITES, taken)
     floorplan.apply(context, STRENGTH)
     check_binding(context, ONE_TILE)
-    assert len(context.bound) == 49 + 24
+    assert len(context.bound) == 42 + 36
 
 
 def test_apply_without_anchored_cells_raises():
@@ -604,10 +797,44 @@ def test_apply_without_anchored_cells_raises():
 
 
 def test_apply_with_too_few_free_sites_raises():
-    taken = RAM_SITES[48:]
+    taken = RAM_SITES[36:]
     context = Context(ONE_TILE, SITES, taken)
     with pytest.raises(floorplan.FloorplanError):
         floorplan.apply(context, STRENGTH)
+    assert context.bound == []
+
+
+def test_apply_binds_nothing_when_the_host_port_has_no_site():
+    tile_sites = set(floorplan.assign(tile_cells([0]), SITES).values())
+    taken = [site for site in RAM_SITES if site not in tile_sites]
+    context = Context(ONE_TILE, SITES, taken)
+    with pytest.raises(floorplan.FloorplanError, match="2 DP16KD cells for 0 free sites"):
+        floorplan.apply(context, STRENGTH)
+    assert context.bound == []
+
+
+def run_script(context):
+    runpy.run_path(str(SCRIPT), init_globals={"ctx": context, "STRENGTH_USER": STRENGTH})
+
+
+def test_script_reports_the_image(capsys):
+    context = Context(FULL, SITES)
+    run_script(context)
+    check_binding(context, FULL)
+    lines = capsys.readouterr().out.splitlines()
+    assert lines[-2:] == ["floorplan: 162 DP16KD cells fixed", "floorplan: 144 MULT18X18D cells fixed"]
+    assert "floorplan: u_host_port.request_buffer.0.0 X31/Y22/0" in lines
+    assert "floorplan: u_host_port.u_rx_fifo.memory.0.0 X33/Y22/1" in lines
+    assert len(lines) == 162 + 144 + 2
+
+
+def test_script_stops_with_the_error(capsys):
+    tile_sites = set(floorplan.assign(tile_cells([0]), SITES).values())
+    context = Context(ONE_TILE, SITES, [site for site in RAM_SITES if site not in tile_sites])
+    with pytest.raises(SystemExit) as stop:
+        run_script(context)
+    assert stop.value.code == 1
+    assert capsys.readouterr().out == "floorplan: 2 DP16KD cells for 0 free sites\n"
     assert context.bound == []
 
 
@@ -672,7 +899,7 @@ def test_locality_check_catches_mirrored_anchors(monkeypatch):
     placement = wrong.assign(ONE_TILE, SITES)
     faults = locality_faults(placement, [0])
     for lane in range(6):
-        assert "tile 0 lane %d: 0 of 7 block RAMs in its strip" % lane in faults
+        assert "tile 0 lane %d: 0 of 5 block RAMs in its strip" % lane in faults
         assert any(fault.startswith("tile 0 lane %d: multipliers outside" % lane) for fault in faults)
 
 
@@ -701,7 +928,7 @@ def test_optimality_check_catches_swapped_sites(full_placement):
     assert ("swap", first, second) in [entry[:3] for entry in found]
 
 
-def test_least_sum_check_catches_greedy_with_repair(monkeypatch):
+def test_least_sum_check_catches_greedy_with_repair(monkeypatch, full_least, crowded_least):
     wrong = load()
     monkeypatch.setattr(wrong, "least_sum", farthest_first_with_repair)
     caught = [index for index, (cells, sites) in enumerate(CROWDED_CASES)
@@ -709,17 +936,55 @@ def test_least_sum_check_catches_greedy_with_repair(monkeypatch):
     assert caught
 
     # Local repair leaves no improving swap or move, but the sum stays high
-    cells, sites = MEDIUM_CASES[MEDIUM_NAMES.index("tiles 1 and 2")]
-    placement = wrong.assign(cells, sites)
-    assert not improvements(placement, sites, wrong.anchor)
-    assert placed_sum(placement, "DP16KD") > least_sums(cells, sites, flow_least)["DP16KD"]
+    for sites, least in ((SITES, full_least), (CROWDED_SITES, crowded_least)):
+        placement = wrong.assign(FULL, sites)
+        assert not improvements(placement, sites, wrong.anchor)
+        assert placed_sum(placement, "DP16KD") > least["DP16KD"]
 
 
 def test_locality_check_catches_greedy_with_repair(monkeypatch):
+    # With one spare site per strip in a band row, local repair leaves a
+    # readout block RAM in the source generator row.
     wrong = load()
     monkeypatch.setattr(wrong, "least_sum", farthest_first_with_repair)
     faults = locality_faults(wrong.assign(FULL, SITES))
-    assert any("of 7 block RAMs in its strip" in fault for fault in faults), faults
+    assert any("readout" in fault and ", 82, " in fault for fault in faults), faults
+
+    faults = locality_faults(wrong.assign(FULL, CROWDED_SITES), spill=True)
+    assert any("of 5 block RAMs in its strip" in fault for fault in faults), faults
+
+
+def single_pass(module):
+    tile_anchor, host_anchor = module.anchor, module.periphery_anchor
+    return (lambda name: tile_anchor(name) or host_anchor(name)), (lambda name: None)
+
+
+def test_host_checks_catch_a_single_pass(monkeypatch):
+    wrong = load()
+    joint, none = single_pass(wrong)
+    monkeypatch.setattr(wrong, "anchor", joint)
+    monkeypatch.setattr(wrong, "periphery_anchor", none)
+    lane_ram, cells, sites = contested_case()
+    assert wrong.assign(cells, sites)[lane_ram] != sites[0]
+    assert tile_part(wrong.assign(FULL, SITES)) != tile_part(wrong.assign(without_host(FULL), SITES))
+
+
+def test_host_checks_catch_the_host_port_first(monkeypatch):
+    wrong = load()
+    monkeypatch.setattr(wrong, "anchor", floorplan.periphery_anchor)
+    monkeypatch.setattr(wrong, "periphery_anchor", floorplan.anchor)
+    lane_ram, cells, sites = contested_case()
+    assert wrong.assign(cells, sites)[lane_ram] == sites[2]
+    assert tile_part(wrong.assign(FULL, SITES)) != tile_part(wrong.assign(without_host(FULL), SITES))
+
+
+def test_host_checks_catch_reused_tile_sites(monkeypatch):
+    # Shadowing set in the module empties the sites taken by the tile pass.
+    wrong = load()
+    monkeypatch.setattr(wrong, "set", lambda values=(): set(), raising=False)
+    placement = wrong.assign(FULL, SITES)
+    assert len(set(placement.values())) < len(placement)
+    assert host_faults(placement, SITES)
 
 
 def test_order_check_catches_input_order(monkeypatch):
