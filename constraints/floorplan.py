@@ -18,12 +18,6 @@ LANE_CELL = re.compile(r"g_tile\[(\d)\]\.u_tile\.g_lane\[(\d)\]\.")
 PAIR_CELL = re.compile(r"g_tile\[(\d)\]\.u_tile\.g_pair\[(\d)\]\.")
 SOURCE_CELL = re.compile(r"g_source\[(\d)\]\.")
 
-# The host port buffers take the free block RAM sites nearest the RGMII pins
-# (bank 0, top left) once the tiles have theirs, so that the host port logic
-# is not drawn to the crowded bottom rows.
-HOST_CELL = re.compile(r"^u_host_port\.")
-HOST_POINT = (10, 22)
-
 
 class FloorplanError(ValueError):
     pass
@@ -49,13 +43,6 @@ def anchor(name):
     if match:
         left, right = STRIPS[int(match.group(1))]
         return ((left + right) / 2, SOURCE_Y)
-    return None
-
-
-def periphery_anchor(name):
-    """Point of a periphery cell placed after the tiles, or None."""
-    if HOST_CELL.search(name):
-        return HOST_POINT
     return None
 
 
@@ -123,23 +110,20 @@ def assign(cells, sites):
     cells is a list of (name, kind) and sites a list of (x, y, z, kind) of
     free sites. The result maps each anchored cell name to a site, chosen for
     each kind so that the summed distance to the anchors is the least
-    possible. The tiles and source generators are assigned first, and the
-    periphery cells then take the sites left.
+    possible.
     """
     placement = {}
-    for anchor_of in (anchor, periphery_anchor):
-        taken = set(placement.values())
-        for kind in KINDS:
-            need = sorted((name, anchor_of(name)) for name, cell_kind in cells
-                          if cell_kind == kind and anchor_of(name) is not None)
-            if not need:
-                continue
-            free = sorted(site for site in sites if site[3] == kind and site not in taken)
-            if len(need) > len(free):
-                raise FloorplanError("%d %s cells for %d free sites" % (len(need), kind, len(free)))
-            costs = [[distance(site, point) for site in free] for _, point in need]
-            for (name, _), column in zip(need, least_sum(costs)):
-                placement[name] = free[column]
+    for kind in KINDS:
+        need = sorted((name, anchor(name)) for name, cell_kind in cells
+                      if cell_kind == kind and anchor(name) is not None)
+        if not need:
+            continue
+        free = sorted(site for site in sites if site[3] == kind)
+        if len(need) > len(free):
+            raise FloorplanError("%d %s cells for %d free sites" % (len(need), kind, len(free)))
+        costs = [[distance(site, point) for site in free] for _, point in need]
+        for (name, _), column in zip(need, least_sum(costs)):
+            placement[name] = free[column]
     return placement
 
 

@@ -45,14 +45,13 @@ Lane 2m               L + (R - L) / 4     16, 40, 64 for m = 0, 1, 2
 Lane 2m+1             L + 3 (R - L) / 4   as lane 2m
 Readout of pair m     (L + R) / 2         as lane 2m
 Source generator t    (L + R) / 2         84
-Host port             10                  22
 ====================  ==================  ======================================
 
-The host port buffers are anchored near the RGMII pins (bank 0, top left),
-because with no anchor nextpnr placed the request buffer in block RAM row
-82 and drew the host port logic into the crowded bottom rows
-(runs/pnr/07-aligner-multipliers.md). The DAC mapper multipliers have no
-anchor and are placed by nextpnr, as is every logic cell.
+The host port buffers and the DAC mapper multipliers have no anchor and
+are placed by nextpnr, as is every logic cell. An anchor for the host port
+buffers near the RGMII pins took the host port logic out of the crowded
+bottom rows but raised the wire length and the overuse
+(runs/pnr/07-aligner-multipliers.md).
 
 17.2 Site assignment
 ====================
@@ -61,9 +60,7 @@ For each kind, the step gives every anchored cell one free site so that
 the summed Manhattan distance from the sites to the anchors is the least
 possible. The assignment is exact (the Hungarian method), with the cells in
 the order of their names and the sites in the order of their coordinates,
-so the result depends only on the netlist. The tiles and source generators
-are assigned first, and the host port then takes the nearest sites left, so
-that it never moves a tile's block RAM. A kind with more anchored cells
+so the result depends only on the netlist. A kind with more anchored cells
 than free sites stops the run with an error, and so does a netlist without
 any anchored cell.
 

@@ -46,7 +46,6 @@ STRIP_BOUNDS = [(first, last + 1) for first, last in STRIP_COLUMNS]
 STRIP_RAM_COLUMNS = [(4, 31), (33, 60), (62, 91), (93, 120)]
 BAND_Y = (16, 40, 64)
 SOURCE_Y = 84
-HOST_POINT = (10, 22)
 
 # Cells of a lane and a readout
 LANE_RAMS = ("coef_mem.0.0", "g_inverse_low[0].inv_mem.0.0", "g_inverse_low[1].inv_mem.0.0",
@@ -56,11 +55,12 @@ LANE_MULTIPLIERS = tuple("u_multiply.%s_TRELLIS_FF_Q_DI_MULT18X18D_P9" % part
 LANE_MULTIPLIERS += tuple("u_align_pass.g_mult_shift.%s_part_MULT18X18D_P9" % part for part in ("low", "high"))
 READOUT_RAMS = ("rem_low.0.0", "rem_high.0.0")
 
-# Periphery cells
+# Unanchored cells
 HOST = [("u_host_port.request_buffer.0.0", "DP16KD"), ("u_host_port.u_rx_fifo.memory.0.0", "DP16KD")]
 HOST_NAMES = {name for name, _ in HOST}
-UNANCHORED = [("u_dac_mapper.%s_MULT18X18D_%s" % name, "MULT18X18D")
+DAC_MAPPER = [("u_dac_mapper.%s_MULT18X18D_%s" % name, "MULT18X18D")
               for name in (("gain0", "B9"), ("mant_g", "B5"), ("mant_g", "B5_1"), ("mant_x", "B5"))]
+UNANCHORED = HOST + DAC_MAPPER
 
 
 def lane_prefix(tile, lane):
@@ -95,7 +95,7 @@ def tile_cells(tiles=range(4)):
 
 
 def netlist(tiles=range(4)):
-    return tile_cells(tiles) + HOST + UNANCHORED
+    return tile_cells(tiles) + UNANCHORED
 
 
 FULL = netlist()
@@ -138,11 +138,7 @@ ANCHORS = {name: expected_anchor(unit, tile, index)
 
 
 def improvements(placement, sites, anchor):
-    """Every swap of two cells and move to a free site that lowers the sum.
-
-    Only the cells that anchor() places are looked at, and every other site
-    counts as free, as it is in their own pass.
-    """
+    """Every swap of two cells and move to a free site that lowers the sum."""
     found = []
     placement = {name: site for name, site in placement.items() if anchor(name) is not None}
     used = set(placement.values())
@@ -297,24 +293,6 @@ def assigned_sums(placement):
             if any(site[3] == kind and name in ANCHORS for name, site in placement.items())}
 
 
-def sites_left(placement, sites):
-    """Sites that the tiles and source generators leave to the host port."""
-    taken = {site for name, site in placement.items() if name in ANCHORS}
-    return [site for site in sites if site not in taken]
-
-
-def host_faults(placement, sites):
-    """Host cells that miss the nearest sites left after the tile pass."""
-    left = sorted(manhattan(site, HOST_POINT) for site in sites_left(placement, sites) if site[3] == "DP16KD")
-    placed = [placement.get(name) for name in sorted(HOST_NAMES)]
-    if None in placed:
-        return ["host port: sites %s" % placed]
-    got = sorted(manhattan(site, HOST_POINT) for site in placed)
-    if got != left[:len(HOST)]:
-        return ["host port: distances %s, nearest left %s" % (got, left[:len(HOST)])]
-    return []
-
-
 @pytest.fixture(scope="module")
 def full_placement():
     return floorplan.assign(FULL, SITES)
@@ -389,21 +367,12 @@ def anchor_faults(anchor, tiles=range(4)):
 def test_anchors_follow_tables(tile):
     wrong = anchor_faults(floorplan.anchor, [tile])
     assert not wrong, "\n".join(wrong)
-    for name, _ in tile_cells([tile]):
-        assert floorplan.periphery_anchor(name) is None, name
-
-
-def test_host_port_has_a_periphery_anchor():
-    for name in sorted(HOST_NAMES):
-        assert floorplan.anchor(name) is None, name
-        assert tuple(floorplan.periphery_anchor(name)) == HOST_POINT, name
 
 
 def test_unanchored_cells_have_no_anchor():
     others = ["u_gate_capture.u_fifo.memory.0.0", "u_sdram.capture_buffer.0.0", "u_watchdog.page.0.0"]
     for name in [name for name, _ in UNANCHORED] + others:
         assert floorplan.anchor(name) is None, name
-        assert floorplan.periphery_anchor(name) is None, name
 
 
 # ============================================================================
@@ -411,9 +380,9 @@ def test_unanchored_cells_have_no_anchor():
 # ============================================================================
 
 def test_full_image_gets_one_site_per_anchored_cell(full_placement):
-    assert set(full_placement) == set(ANCHORS) | HOST_NAMES
+    assert set(full_placement) == set(ANCHORS)
     kinds = dict(FULL)
-    assert sum(kinds[name] == "DP16KD" for name in full_placement) == 162
+    assert sum(kinds[name] == "DP16KD" for name in full_placement) == 160
     assert sum(kinds[name] == "MULT18X18D" for name in full_placement) == 144
     for name, site in full_placement.items():
         assert site in SITES, name
@@ -432,23 +401,12 @@ def test_full_image_keeps_lanes_in_their_strips(full_placement):
 
 def test_full_image_has_no_improving_swap_or_move(full_placement):
     found = improvements(full_placement, SITES, floorplan.anchor)
-    found += improvements(full_placement, sites_left(full_placement, SITES), floorplan.periphery_anchor)
     assert not found, found[:10]
-
-
-def test_full_image_gives_the_host_port_the_sites_left_nearest_its_pins(full_placement):
-    # Each strip keeps one spare site in row 22, and the spares of strips 0
-    # and 1 are the nearest to the host anchor.
-    assert not host_faults(full_placement, SITES)
-    host = {name: full_placement[name] for name in HOST_NAMES}
-    assert host == {"u_host_port.request_buffer.0.0": (31, 22, 0, "DP16KD"),
-                    "u_host_port.u_rx_fifo.memory.0.0": (33, 22, 1, "DP16KD")}
 
 
 def test_crowded_image_has_least_sum(crowded_placement, crowded_least):
     check_placement(crowded_placement, FULL, CROWDED_SITES)
     assert assigned_sums(crowded_placement) == crowded_least
-    assert not host_faults(crowded_placement, CROWDED_SITES)
 
 
 def test_crowded_image_keeps_lanes_in_their_strips(crowded_placement):
@@ -504,7 +462,7 @@ BRUTE_SUMS = [least_sums(cells, sites, brute_least) for cells, sites in CROWDED_
 
 
 def check_placement(placement, cells, sites):
-    anchored = {name for name, _ in cells if name in ANCHORS or name in HOST_NAMES}
+    anchored = {name for name, _ in cells if name in ANCHORS}
     assert set(placement) == anchored
     assert all(site in sites and site[3] == dict(cells)[name] for name, site in placement.items())
     assert len(set(placement.values())) == len(placement)
@@ -555,11 +513,8 @@ def tied_cases():
     cells = [(lane_prefix(1, 3) + name, "DP16KD") for name in LANE_RAMS]
     yield cells + UNANCHORED, [site for site in RAM_SITES if site[1] == 46 and 40 <= site[0] <= 60]
 
-    # Host port buffers, which share one anchor
-    yield HOST + UNANCHORED, [(31, 22, 0, "DP16KD"), (33, 22, 1, "DP16KD")]
 
-
-TIED_NAMES = ["left", "below", "multipliers", "one anchor", "host port"]
+TIED_NAMES = ["left", "below", "multipliers", "one anchor"]
 
 
 def input_orders(cells, sites, count):
@@ -585,59 +540,55 @@ def test_same_result_for_any_input_order(full_placement):
 
 
 # ============================================================================
-# Host port pass
+# Unanchored cells
 # ============================================================================
 
-def tile_part(placement):
-    return {name: site for name, site in placement.items() if name not in HOST_NAMES}
+def without_unanchored(cells):
+    return [cell for cell in cells if cell[0] in ANCHORS]
 
 
-def without_host(cells):
-    return [cell for cell in cells if cell[0] not in HOST_NAMES]
+UNANCHORED_CASES = [one_strip_case(), (netlist([1, 2]), SITES), (FULL, SITES), (FULL, CROWDED_SITES)]
+UNANCHORED_NAMES = ["one strip", "tiles 1 and 2", "full", "crowded"]
 
 
-HOST_CASES = [one_strip_case(), (netlist([1, 2]), SITES), (FULL, SITES), (FULL, CROWDED_SITES)]
-HOST_CASE_NAMES = ["one strip", "tiles 1 and 2", "full", "crowded"]
-
-
-@pytest.mark.parametrize("cells, sites", HOST_CASES, ids=HOST_CASE_NAMES)
-def test_host_port_never_moves_a_tile_cell(cells, sites):
+@pytest.mark.parametrize("cells, sites", UNANCHORED_CASES, ids=UNANCHORED_NAMES)
+def test_unanchored_cells_take_no_part_in_the_assignment(cells, sites):
     placement = floorplan.assign(cells, sites)
     check_placement(placement, cells, sites)
-    assert tile_part(placement) == floorplan.assign(without_host(cells), sites)
-
-
-@pytest.mark.parametrize("cells, sites", HOST_CASES, ids=HOST_CASE_NAMES)
-def test_host_port_takes_the_nearest_sites_left(cells, sites):
-    placement = floorplan.assign(cells, sites)
-    faults = host_faults(placement, sites)
-    assert not faults, faults
+    assert placement == floorplan.assign(without_unanchored(cells), sites)
 
 
 def contested_case():
-    # One least sum over all three cells would put the lane RAM on a far site
-    # and a host buffer on the site at its anchor (96 against 8 + 26 + 66 =
-    # 100). The tile pass keeps that site for the lane.
+    # A host buffer anchored at the RGMII pins (10, 22) would take the site
+    # at the lane anchor and push the lane RAM to a far row (96 against
+    # 8 + 26 + 66 = 100).
     lane_ram = lane_prefix(0, 0) + LANE_RAMS[0]
     sites = [(10, 22, 3, "DP16KD"), (8, 46, 2, "DP16KD"), (4, 82, 0, "DP16KD")]
     return lane_ram, [(lane_ram, "DP16KD")] + HOST, sites
 
 
-def test_host_port_gives_way_on_a_contested_site():
+def test_host_port_leaves_free_sites_to_nextpnr():
     lane_ram, cells, sites = contested_case()
-    placement = floorplan.assign(cells, sites)
-    assert placement[lane_ram] == (10, 22, 3, "DP16KD")
-    assert {placement[name] for name in HOST_NAMES} == set(sites[1:])
+    assert floorplan.assign(cells, sites) == {lane_ram: sites[0]}
 
 
-def test_host_port_takes_far_sites_when_no_near_one_is_left(full_placement):
-    # Every site of rows 22 to 70 that the tiles leave is taken away.
-    left = [site for site in sites_left(full_placement, SITES) if site[3] == "DP16KD" and site[1] < 82]
-    sites = [site for site in SITES if site not in left]
-    placement = floorplan.assign(FULL, sites)
-    assert tile_part(placement) == tile_part(full_placement)
-    assert all(placement[name][1] == 82 for name in HOST_NAMES)
-    assert not host_faults(placement, sites)
+@pytest.fixture(scope="module")
+def tile_placement():
+    return floorplan.assign(TILE_CELLS, SITES)
+
+
+def filled_sites(tile_placement, spare):
+    """Sites on which the tile block RAMs leave only the last spare sites."""
+    tile_sites = set(tile_placement.values())
+    rams = [site for site in RAM_SITES if site in tile_sites]
+    left = [site for site in RAM_SITES if site not in tile_sites]
+    return rams + left[len(left) - spare:] + MULTIPLIER_SITES
+
+
+@pytest.mark.parametrize("spare", (0, 1))
+def test_host_port_needs_no_site(tile_placement, spare):
+    sites = filled_sites(tile_placement, spare)
+    assert floorplan.assign(FULL, sites) == tile_placement
 
 
 # ============================================================================
@@ -659,31 +610,6 @@ def test_exact_fit_ignores_unanchored_cells():
     sites = [site for site in RAM_SITES if site[1] == 70 and site[0] >= 105][:5]
     placement = floorplan.assign(cells, sites)
     assert sorted(placement.values()) == sorted(sites)
-
-
-def filled_sites(full_placement, spare):
-    """Sites on which the tile block RAMs leave only the last spare sites."""
-    tile_sites = set(tile_part(full_placement).values())
-    rams = [site for site in RAM_SITES if site in tile_sites]
-    left = [site for site in RAM_SITES if site not in tile_sites]
-    return rams + left[len(left) - spare:] + MULTIPLIER_SITES
-
-
-@pytest.mark.parametrize("spare", (0, 1))
-def test_host_port_without_sites_left_raises(full_placement, spare):
-    # The tile pass fits exactly, so the error comes from the host port pass.
-    sites = filled_sites(full_placement, spare)
-    assert tile_part(floorplan.assign(without_host(FULL), sites)) == tile_part(full_placement)
-    with pytest.raises(floorplan.FloorplanError, match=r"^2 DP16KD cells for %d free sites$" % spare):
-        floorplan.assign(FULL, sites)
-
-
-def test_host_port_fits_in_the_last_two_sites(full_placement):
-    sites = filled_sites(full_placement, 2)
-    placement = floorplan.assign(FULL, sites)
-    assert tile_part(placement) == tile_part(full_placement)
-    left = {site for site in sites_left(full_placement, sites) if site[3] == "DP16KD"}
-    assert {placement[name] for name in HOST_NAMES} == left and len(left) == 2
 
 
 # ============================================================================
@@ -753,7 +679,7 @@ ONE_TILE = netlist([0])
 
 def check_binding(context, cells):
     objects = {item.first: item.second for item in context.cells}
-    anchored = {name for name, _ in cells if name in ANCHORS or name in HOST_NAMES}
+    anchored = {name for name, _ in cells if name in ANCHORS}
     bound_cells = [cell for _, cell, _ in context.bound]
     assert sorted(id(cell) for cell in bound_cells) == sorted(id(objects[name]) for name in anchored)
     assert all(strength is STRENGTH for *_, strength in context.bound)
@@ -768,7 +694,7 @@ def test_apply_binds_every_anchored_cell():
     context = Context(ONE_TILE, SITES)
     floorplan.apply(context, STRENGTH)
     check_binding(context, ONE_TILE)
-    assert len(context.bound) == 42 + 36
+    assert len(context.bound) == 40 + 36
 
     # Bels against the assigned sites
     names = {id(item.second): item.first for item in context.cells}
@@ -786,7 +712,7 @@ def test_apply_skips_taken_sites():
     context = Context(ONE_TILE, SITES, taken)
     floorplan.apply(context, STRENGTH)
     check_binding(context, ONE_TILE)
-    assert len(context.bound) == 42 + 36
+    assert len(context.bound) == 40 + 36
 
 
 def test_apply_without_anchored_cells_raises():
@@ -804,13 +730,15 @@ def test_apply_with_too_few_free_sites_raises():
     assert context.bound == []
 
 
-def test_apply_binds_nothing_when_the_host_port_has_no_site():
+def test_apply_leaves_the_host_port_to_nextpnr():
+    # The tile takes every free block RAM site, and the host buffers are
+    # still neither bound nor counted.
     tile_sites = set(floorplan.assign(tile_cells([0]), SITES).values())
     taken = [site for site in RAM_SITES if site not in tile_sites]
     context = Context(ONE_TILE, SITES, taken)
-    with pytest.raises(floorplan.FloorplanError, match="2 DP16KD cells for 0 free sites"):
-        floorplan.apply(context, STRENGTH)
-    assert context.bound == []
+    floorplan.apply(context, STRENGTH)
+    check_binding(context, ONE_TILE)
+    assert len(context.bound) == 40 + 36
 
 
 def run_script(context):
@@ -822,19 +750,19 @@ def test_script_reports_the_image(capsys):
     run_script(context)
     check_binding(context, FULL)
     lines = capsys.readouterr().out.splitlines()
-    assert lines[-2:] == ["floorplan: 162 DP16KD cells fixed", "floorplan: 144 MULT18X18D cells fixed"]
-    assert "floorplan: u_host_port.request_buffer.0.0 X31/Y22/0" in lines
-    assert "floorplan: u_host_port.u_rx_fifo.memory.0.0 X33/Y22/1" in lines
-    assert len(lines) == 162 + 144 + 2
+    assert lines[-2:] == ["floorplan: 160 DP16KD cells fixed", "floorplan: 144 MULT18X18D cells fixed"]
+    assert not [line for line in lines if "u_host_port" in line or "u_dac_mapper" in line]
+    assert len(lines) == 160 + 144 + 2
 
 
 def test_script_stops_with_the_error(capsys):
-    tile_sites = set(floorplan.assign(tile_cells([0]), SITES).values())
-    context = Context(ONE_TILE, SITES, [site for site in RAM_SITES if site not in tile_sites])
+    tile_sites = [site for site in RAM_SITES if site in floorplan.assign(tile_cells([0]), SITES).values()]
+    taken = [site for site in RAM_SITES if site not in tile_sites] + tile_sites[:1]
+    context = Context(ONE_TILE, SITES, taken)
     with pytest.raises(SystemExit) as stop:
         run_script(context)
     assert stop.value.code == 1
-    assert capsys.readouterr().out == "floorplan: 2 DP16KD cells for 0 free sites\n"
+    assert capsys.readouterr().out == "floorplan: 40 DP16KD cells for 39 free sites\n"
     assert context.bound == []
 
 
@@ -954,37 +882,26 @@ def test_locality_check_catches_greedy_with_repair(monkeypatch):
     assert any("of 5 block RAMs in its strip" in fault for fault in faults), faults
 
 
-def single_pass(module):
-    tile_anchor, host_anchor = module.anchor, module.periphery_anchor
-    return (lambda name: tile_anchor(name) or host_anchor(name)), (lambda name: None)
+def host_anchor(module):
+    correct = module.anchor
+
+    def anchor(name):
+        if name in HOST_NAMES:
+            return (10, 22)
+        return correct(name)
+    return anchor
 
 
-def test_host_checks_catch_a_single_pass(monkeypatch):
+def test_unanchored_checks_catch_a_host_anchor(monkeypatch, tile_placement):
     wrong = load()
-    joint, none = single_pass(wrong)
-    monkeypatch.setattr(wrong, "anchor", joint)
-    monkeypatch.setattr(wrong, "periphery_anchor", none)
+    monkeypatch.setattr(wrong, "anchor", host_anchor(wrong))
     lane_ram, cells, sites = contested_case()
     assert wrong.assign(cells, sites)[lane_ram] != sites[0]
-    assert tile_part(wrong.assign(FULL, SITES)) != tile_part(wrong.assign(without_host(FULL), SITES))
-
-
-def test_host_checks_catch_the_host_port_first(monkeypatch):
-    wrong = load()
-    monkeypatch.setattr(wrong, "anchor", floorplan.periphery_anchor)
-    monkeypatch.setattr(wrong, "periphery_anchor", floorplan.anchor)
-    lane_ram, cells, sites = contested_case()
-    assert wrong.assign(cells, sites)[lane_ram] == sites[2]
-    assert tile_part(wrong.assign(FULL, SITES)) != tile_part(wrong.assign(without_host(FULL), SITES))
-
-
-def test_host_checks_catch_reused_tile_sites(monkeypatch):
-    # Shadowing set in the module empties the sites taken by the tile pass.
-    wrong = load()
-    monkeypatch.setattr(wrong, "set", lambda values=(): set(), raising=False)
     placement = wrong.assign(FULL, SITES)
-    assert len(set(placement.values())) < len(placement)
-    assert host_faults(placement, SITES)
+    assert HOST_NAMES <= set(placement)
+    assert placement != wrong.assign(without_unanchored(FULL), SITES)
+    with pytest.raises(wrong.FloorplanError):
+        wrong.assign(FULL, filled_sites(tile_placement, 1))
 
 
 def test_order_check_catches_input_order(monkeypatch):
