@@ -23,8 +23,8 @@ The floorplan (`doc/floorplan.rst`, `constraints/floorplan.py`) fixes the
 block RAMs and multipliers of every lane, readout and source generator near
 an anchor in the strip of its tile and the band of its lane pair before the
 placer starts. The logic follows its hard blocks, and the lanes of a tile
-no longer mix with those of another (`full-image-placement.png`, the
-committed floorplan on the RTL of 744ef63, seed 1).
+no longer mix with those of another (`full-image-placement.png`, now the
+placement of 74a8d62, seed 1, described in `07-aligner-multipliers.md`).
 
 ## Runs
 
