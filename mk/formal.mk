@@ -32,12 +32,15 @@ formal-tool:
 
 # $(call formal_prove,proof,sby file)
 # The status file is checked as well as the exit code, so a run that dies
-# before it writes one fails.
+# before it writes one fails. Every task has a prefix of its own, because
+# sby keeps one status database per prefix and the tasks run side by side
+# under make -j.
 define formal_prove
 	@mkdir -p $(FORMAL_BUILD)
 	@echo "formal: proving $(1)"
-	@sby -f --prefix $(FORMAL_BUILD)/$(1) $(2) prove > $(FORMAL_BUILD)/$(1)_prove.log 2>&1; rc=$$?; \
-	 status=$$(cut -d' ' -f1 $(FORMAL_BUILD)/$(1)_prove/status 2>/dev/null); \
+	@rm -rf $(FORMAL_BUILD)/$(1)_prove $(FORMAL_BUILD)/$(1)_prove_prove
+	@sby -f --prefix $(FORMAL_BUILD)/$(1)_prove $(2) prove > $(FORMAL_BUILD)/$(1)_prove.log 2>&1; rc=$$?; \
+	 status=$$(cut -d' ' -f1 $(FORMAL_BUILD)/$(1)_prove_prove/status 2>/dev/null); \
 	 if [ $$rc -ne 0 ] || [ "$$status" != PASS ]; then \
 	   tail -5 $(FORMAL_BUILD)/$(1)_prove.log; \
 	   echo "formal: $(1) not proved ($${status:-no status}, exit $$rc), log in $(FORMAL_BUILD)/$(1)_prove.log"; exit 1; \
@@ -61,8 +64,9 @@ $(FORMAL_BUILD)/align_equiv_prove.pass: $(ALIGN_DEPS) | formal-tool
 define formal_planted
 	@mkdir -p $(FORMAL_BUILD)
 	@echo "formal: $(1) planted fault $*"
-	@sby -f --prefix $(FORMAL_BUILD)/$(1) $(2) planted_$* > $(FORMAL_BUILD)/$(1)_planted_$*.log 2>&1; rc=$$?; \
-	 status=$$(cut -d' ' -f1 $(FORMAL_BUILD)/$(1)_planted_$*/status 2>/dev/null); \
+	@rm -rf $(FORMAL_BUILD)/$(1)_planted_$* $(FORMAL_BUILD)/$(1)_planted_$*_planted_$*
+	@sby -f --prefix $(FORMAL_BUILD)/$(1)_planted_$* $(2) planted_$* > $(FORMAL_BUILD)/$(1)_planted_$*.log 2>&1; rc=$$?; \
+	 status=$$(cut -d' ' -f1 $(FORMAL_BUILD)/$(1)_planted_$*_planted_$*/status 2>/dev/null); \
 	 if [ $$rc -ne 2 ] || [ "$$status" != FAIL ]; then \
 	   tail -5 $(FORMAL_BUILD)/$(1)_planted_$*.log; \
 	   echo "formal: $(1) planted fault $* was not caught ($${status:-no status}, exit $$rc), log in $(FORMAL_BUILD)/$(1)_planted_$*.log"; exit 1; \
