@@ -86,8 +86,7 @@ module readout (
     // Residual store
     // ------------------------------------------------------------------------
 
-    (* ram_style = "block", no_rw_check *) logic [35:0] rem_low  [32];
-    (* ram_style = "block", no_rw_check *) logic [11:0] rem_high [32];
+    (* ram_style = "block", no_rw_check *) logic [47:0] rem [32];
     logic [31:0] rem_present;
 
     logic        rem_we;
@@ -95,10 +94,8 @@ module readout (
     logic [47:0] rem_wdata;
 
     always_ff @(posedge clk)
-        if (rem_we) begin
-            rem_low[rem_waddr]  <= rem_wdata[35:0];
-            rem_high[rem_waddr] <= rem_wdata[47:36];
-        end
+        if (rem_we)
+            rem[rem_waddr] <= rem_wdata;
 
     always_ff @(posedge clk)
         if (rst || clear)
@@ -112,12 +109,11 @@ module readout (
 
     // The even lane's bank is read in R2 and the odd lane's in R1, so that a
     // readout pair takes both read ports in one cycle. The residual block
-    // RAMs take their address in R1. A residual is written at the edge that
+    // RAM takes its address in R1. A residual is written at the edge that
     // ends c+7, so a second readout of the same accumulator sees it only when
     // issued at c+7 or later.
     logic [4:0]  rem_early_addr, rem_raddr;
-    logic [35:0] rem_low_rdata;
-    logic [11:0] rem_high_rdata;
+    logic [47:0] rem_rdata;
     logic [69:0] r3_bank;
     logic [9:0]  r3_frame;
     logic [47:0] r3_residual;
@@ -129,16 +125,14 @@ module readout (
     assign rem_early_addr = {r1_req.lane, r1_req.acc};
     assign rem_raddr      = {r2_req.lane, r2_req.acc};
 
-    always_ff @(posedge clk) begin
-        rem_low_rdata  <= rem_low[rem_early_addr];
-        rem_high_rdata <= rem_high[rem_early_addr];
-    end
+    always_ff @(posedge clk)
+        rem_rdata <= rem[rem_early_addr];
 
     always_ff @(posedge clk) begin
         r3_bank  <= read_value[r2_req.lane];
         r3_frame <= read_frame[r2_req.lane];
         if (r2_req.keeps && rem_present[rem_raddr])
-            r3_residual <= {rem_high_rdata, rem_low_rdata};
+            r3_residual <= rem_rdata;
         else
             r3_residual <= '0;
     end

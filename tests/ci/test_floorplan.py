@@ -53,7 +53,7 @@ LANE_RAMS = ("coef_mem.0.0", "g_inverse_low[0].inv_mem.0.0", "g_inverse_low[1].i
 LANE_MULTIPLIERS = tuple("u_multiply.%s_TRELLIS_FF_Q_DI_MULT18X18D_P9" % part
                          for part in ("low_low", "low_high", "high_low", "high_high"))
 LANE_MULTIPLIERS += tuple("u_align_pass.g_mult_shift.%s_part_MULT18X18D_P9" % part for part in ("low", "high"))
-READOUT_RAMS = ("rem_low.0.0", "rem_high.0.0")
+READOUT_RAMS = ("rem.0.0", "rem.0.1")
 
 # Unanchored cells
 HOST = [("u_host_port.request_buffer.0.0", "DP16KD"), ("u_host_port.u_rx_fifo.memory.0.0", "DP16KD")]
