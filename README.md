@@ -46,7 +46,10 @@ stand-in of `syn/standin`.
 Each figure names the run that made it and the commit of its sources. The
 port 2 aligner on multipliers and the residual block RAMs of 74a8d62 changed
 the lane and readout RTL, and the full-length, latency, coverage,
-four-state, netlist and out-of-context runs were repeated on it.
+four-state, netlist and out-of-context runs were repeated on it. 288fdbf
+then merges the two residual arrays of each readout into one, which maps to
+the same two block RAMs (44,708 LUT4 against 44,762); only `make test-tb`,
+the floorplan unit tests, `synth-top` and `floorplan-top` ran on it.
 
 | Target | Figure | Run and commit | Met |
 |---|---|---|---|
@@ -97,8 +100,8 @@ four-state, netlist and out-of-context runs were repeated on it.
    two tiles (49%) and three tiles (68%, placed without timing) route, so
    the tiles must still lose sites, about a fifth of the image by the
    earlier estimate, before it routes. The cut has to come from the lane
-   and readout datapaths, which are twice the requirements' figure (known
-   issue 1), because few block RAMs and multipliers are left. No clock
+   and readout datapaths, which are twice the requirements' figure (item
+   1), because few block RAMs and multipliers are left. No clock
    has a routed Fmax on the real tiles, no hold check was made and no
    bitstream exists. The routed copies were far from timing (clk_solver
    40.9 to 60.9 MHz). The periphery with the solver stand-in routes with
