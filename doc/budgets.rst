@@ -103,8 +103,8 @@ The controller moves each record as one 32-word burst within one row, one
 column command per cycle with a burst length of 1. With tRCD, tWR and tRP
 of 2 cycles each (assumed), a burst that opens and closes its row takes 38
 cycles from one command choice to the next, or 84.2% efficiency. One auto
-refresh of 7 cycles (tRFC 66 ns, assumed) falls due 700 cycles after the
-last, so refreshes are 7.0 to 7.38 us apart against the 7.8 us of 8,192
+refresh of 7 cycles (tRFC 66 ns, assumed) falls due 701 cycles after the
+last, so refreshes are 7.01 to 7.39 us apart against the 7.8 us of 8,192
 rows in 64 ms (assumed), and they remove 1.0%, which leaves 83.4%, or
 166.7 MB/s. A step of 100 clk_sdram cycles then needs one write burst and
 one read burst and a share of refresh, 77 cycles on average, so 23 cycles

@@ -178,7 +178,8 @@ Address    Name            R/W    Meaning
                                   bit 2 mode (0 triggered, 1 streaming,
                                   idle), bit 3 gate levels in words 30-31
                                   (idle), bit 4 FORCE (write 1)
-0x800001   CAP_STATUS      R/W1C  bit 0 armed, 1 triggered, 2 window
+0x800001   CAP_STATUS      R/W1C  bit 0 armed, from ARM until the capture
+                                  ends (section 12.3), 1 triggered, 2 window
                                   written, 3 window drained, 4 overrun, 5
                                   lost, 6 bad acknowledgement, 7 SDRAM ready.
                                   Bits 4-6 are sticky.
@@ -190,7 +191,8 @@ Address    Name            R/W    Meaning
                                   trigger input (idle)
 0x800005   TRIG_PROBE      R/W    bits 4:0 record word, bit 8 direction
                                   (idle)
-0x800006   TRIG_LEVEL      R/W    signed 16-bit level (idle)
+0x800006   TRIG_LEVEL      R/W    signed 16-bit level in bits 15:0, bits
+                                  31:16 ignored (idle)
 0x800007   TRIG_GATES      R/W    gate inputs for the edge source (idle)
 0x800008   TRIG_STEP       R      step of the trigger record, 0xFFFFFFFF
                                   when none
@@ -417,8 +419,10 @@ READ, the capture at clk_sdram edge 2 of section 11.6). The SDRAM stops
 driving DQ for the last READ of a burst at least three cycles before the
 next burst can drive it, so the bus never has two drivers.
 
-A refresh falls due 700 cycles after the last one and waits at most for one
-burst, so refreshes are at most 7.38 us apart against 7.8 us. A step of 100
+The refresh timer restarts when a refresh is chosen and raises its due flag
+at 700, so a refresh falls due 701 cycles after the last AUTO REFRESH. It
+waits at most for one burst, so refreshes are 7.01 to 7.39 us apart against
+7.8 us. A step of 100
 cycles then holds one write burst (38 cycles), one read burst (38 cycles)
 and on average 1.0 cycle of refresh, 77 cycles in all, which leaves 23
 cycles. A burst moves 32 words in 38 cycles (84.2%), and refresh takes

@@ -245,7 +245,10 @@ is written at the end of cycle 92, and the buffer and its toggle at the end
 of cycle 93. The clk_dac half takes the frame on its third edge after the
 toggle, and the write strobe of the second channel of every DAC rises three
 clk_dac periods later. The prologue of a run shows no new values, so its
-step is not written to the DACs.
+step is not written to the DACs, and the first frame of a run after CLEAR
+shows step 0. A DAC_PROBE, DAC_GAIN, DAC_OFFS or PROBE write made while
+running is used from the next read of each channel, so one frame can show
+old and new settings on different channels.
 
 The DAC testbench measures 389.8 ns from the start of cycle 69 to the last
 write strobe, with ideal pads and routing. The budget allows 402.8 ns for

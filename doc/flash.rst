@@ -314,7 +314,9 @@ Address    Name           R/W   Meaning
                                 committed or not the running image, 8
                                 image for another device), bit 8
                                 committed, bit 9 confirmed, bits 11:10
-                                unconfirmed starts, bit 12 CRC failed at the
+                                unconfirmed starts (bits 9 to 11 describe
+                                the image of the last COMMIT, also after an
+                                INVALIDATE), bit 12 CRC failed at the
                                 last start check, bit 13 watchdog armed, bit
                                 14 golden build, bit 15 no valid status
                                 sector
@@ -339,7 +341,10 @@ the status sectors could not be read (error 4) or by the rules of sections
 outside the slot and COMMIT with a length outside 1 to 0x400000 get error 1,
 CONFIRM without a committed running image and ENABLE without a committed
 slot get error 7, and every command but READ and JUMP gets error 6 near the
-watchdog timeout. An accepted command clears the error code and runs while
+watchdog timeout. When several apply, the first of busy (5), unread status
+sectors (4), the command's own rule (1, 3 or 7) and the watchdog (6) is
+reported, so ENABLE without a commit near the timeout gets error 7. An
+accepted command clears the error code and runs while
 bit 0 is set. Errors found while it runs are only recorded in FL_STATUS: a
 CRC mismatch at COMMIT (2), a flash timeout or failed read-back (4), the
 watchdog nearing its timeout between two steps (6), JUMP without a

@@ -50,7 +50,8 @@ The transmit data and TX_EN change on the rising edge of clk_host, and TXC
 rises 2 ns later, so a PHY without a transmit delay samples in the middle of
 the data eye. The receive side expects the PHY to delay RXC (RGMII receive
 delay enabled, an assumed PHY setting). The port runs at 1000 Mb/s only. A
-frame received at 10 or 100 Mb/s fails its FCS and is dropped.
+frame received at 10 or 100 Mb/s shows no start delimiter, so it is dropped
+and counted in no counter.
 
 7.2 Frames on the wire
 ======================
@@ -223,8 +224,9 @@ Address  Name            Counted
                          bytes
 2        RX_OVERFLOW     frames cut or lost because the receive FIFO was full
 3        RX_IGNORED      frames with correct FCS but failing another rule of section 7.2
-4        REPLAYS         requests answered with the kept response
-5        NAKS            requests answered with a NAK, SYNC included
+4        REPLAYS         replay requests, each one also when several share one frame
+5        NAKS            requests answered with a NAK, SYNC included, also when the NAK is
+                         dropped for a full slot (TX_DROPPED)
 6        TX_DROPPED      ARP or NAK answers lost because their slot was full
 7        CAP_FRAMES      capture frames sent
 8        CAP_RECORDS     records sent in capture frames, repeated ones included
@@ -399,8 +401,10 @@ rst_host is high, and event_read is low because the held FIFO shows
 empty.
 
 After the release, the receive side leaves reset on the third rising edge of
-rgmii_rxc, which therefore must run. A frame whose preamble started before
-that point is dropped whole, and every later frame is received. A request
+rgmii_rxc, which therefore must run. The input cells and the input register
+delay the line by two edges, so a frame whose preamble started before the
+second rising edge is dropped whole and counted in no counter, and every
+later frame is received. A request
 that was executing when the reset came is abandoned. The words it wrote
 stay written, and the host finds out through the NAK that its next request
 gets (rule 4 of section 7.4). A frame that was being sent is cut, and the host sees a

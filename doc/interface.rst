@@ -21,8 +21,11 @@ Access                                           Answer
 address in no unit of the map                    hb_err, read data 0
 target domain held in reset or leaving it        hb_err, request not forwarded
 write to a tile's inverse, coefficient,          hb_err, entry unchanged
-program, switch or frame region while RUN is
-set or the last step is still running
+program, switch or frame region, or to its
+SLOT_READ, PARTSTEP or LINE_CFG, while RUN is
+set or the last step or its drain still runs
+(the running bit, doc/tile_wide.rst section
+18.9)
 ===============================================  ==============================
 
 5.2 Register map
@@ -49,11 +52,14 @@ Address  Name      R/W    Meaning
 =======  ========  =====  ===================================================
 0x00     ID        R      0x51454D54
 0x01     VERSION   R      image version, bit 31 set in the golden build
-0x02     CONTROL   R/W    bit 0 RUN, bit 1 CLEAR (write 1 while RUN is 0),
-                          bits 8-11 hold clk_solver, clk_gate, clk_dac,
-                          clk_sdram in reset
+0x02     CONTROL   R/W    bit 0 RUN, bit 1 CLEAR (write 1 while RUN is 0,
+                          a write that sets RUN ignores CLEAR), bits 8-11
+                          hold clk_solver, clk_gate, clk_dac, clk_sdram in
+                          reset
 0x03     STATUS    R      bit 0 running, bits 8-11 domain in reset
-0x04     STEP      R      step number n of the step in progress
+0x04     STEP      R      step number n of the step in progress, or of the
+                          last step while stopped (0xFFFFFFFF after a reset
+                          or CLEAR until step 0 begins)
 =======  ========  =====  ===================================================
 
 The following table gives the registers of source channel c of tile t, at
@@ -79,7 +85,8 @@ The following table gives the gate capture and DAC mapper registers.
 ==========================  =========  =====  ===================================
 Address                     Name       R/W    Meaning
 ==========================  =========  =====  ===================================
-0x600000                    FILTER     R/W    glitch filter, 0-16 ticks
+0x600000                    FILTER     R/W    glitch filter, 0-16 ticks, a larger
+                                              value is taken as 16
 0x600001                    LEVELS     R      filtered levels, synchronized
 0x700000 + 4c (c = 0-15)    DAC_PROBE  R/W    probe number 0-31 of channel c
 0x700001 + 4c               DAC_GAIN   R/W    binary32

@@ -50,8 +50,9 @@ clk_solver   timebase, tile state and status, switch     inverse rows, coefficie
              residuals, source generator registers       CAP_SCALE
              and outputs, DAC mapper pipeline, capture
              registers other than CAP_SCALE
-clk_gate     synchronizers, filters, tick and step       nothing
-             counts, FILTER, drop counter
+clk_gate     synchronizers, filters, tick count, step    nothing
+             count (to 0xFFFFFFFF), FILTER, drop
+             counter
 clk_dac      bus sequencer, bus output registers         nothing
 clk_sdram    SDRAM controller, ring writer count, read   nothing (SDRAM contents are lost,
              requests in flight                          because refresh stops)
@@ -61,6 +62,11 @@ clk_host     MAC, UDP, sequence state, last response,    the watchdog, its cross
                                                          release and its PROGRAMN request,
                                                          which only configuration sets
 ===========  ==========================================  =====================================
+
+The step count of the gate unit leaves a clk_gate reset at 0xFFFFFFFF and
+the tick count at 0, so an edge before the first sample request is reported
+in step 0xFFFFFFFF, and in steps 0, 1 and so on after each wrap of the tick
+count.
 
 Each tile takes the clk_solver reset and CLEAR through a register of its own,
 one cycle after the timebase. A register access reaches a tile one cycle

@@ -466,7 +466,9 @@ Offset   Name          R/W    Meaning
 0x4      STATE         R      state(n) in force
 0x5      UNLOADED_CNT  R      unloaded-state events since CLEAR
 0x6      SLOT_READ     R/W    bit s: history of wide slot s goes to the value
-                              RAMs (bits 12:0 lane 0, 28:16 lane 1)
+                              RAMs (bits 12:0 lane 0, 28:16 lane 1), bits
+                              15:13 and 31:29 read back as written and select
+                              no slot
 0x7      PARTSTEP      R/W    bit k: part-step pair of switch entry k enabled
 0x8-0xD  LINE_CFG      R/W    port 0-5: bit 0 enable, bits 2:1 partner tile
 =======  ============  =====  ===================================================

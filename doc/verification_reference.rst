@@ -149,8 +149,14 @@ capacitors the diode bridge of ``main.net`` reaches ground only through the
 line reactors, and the bit-exact model leaves the 0.001 bar after 2,550
 steps in lockstep. Once every diode blocks (step 3,478) the link floats, and
 its values grow until they saturate.
-Every test circuit therefore ties each subnetwork to ground through a
-resistor, a source or a capacitor in every switch state.
+A diode bridge whose link reaches ground through a resistor alone loses the
+bar once the ratio of 2C/dt of the link capacitor to the conductance of that
+resistor reaches about 200. Over 3,000 steps every bridge of the reference
+runs at a ratio of 40 stayed within it, one of four at 200 left it, and 22 of
+28 at ratios of 2,000 to 2,000,000 left it, by up to 0.77 of full scale,
+with no overflow bit set (runs/reference/record.md). Every test circuit
+therefore ties each subnetwork to ground through a source, a capacitor or a
+resistor below this ratio in every switch state.
 
 The current of a trapezoidal capacitor is the sum of two terms near
 2 (2C/dt) u, so it is resolved to about 2^-23 (2C/dt)|u|. For the DC-link

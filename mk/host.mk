@@ -9,7 +9,7 @@ HOST_BUILD  := $(BUILD)/host
 HOST_MODEL  := $(BUILD)/model/qemt_model
 HOST_STEPS  := 100000
 
-.PHONY: test-host full-host full-host-aligned partstep
+.PHONY: test-host full-host full-host-aligned partstep tie-sweep
 
 # ============================================================================
 # CI: unit tests and a 2 ms run of the main image
@@ -88,3 +88,11 @@ full-wide: $(HOST_MODEL)
 	rm -rf $(HOST_BUILD)/wide
 	$(HOST_PYTHON) -m qemt.wide_check -n $(HOST_STEPS) -o $(HOST_BUILD)/wide \
 	    --model $(HOST_MODEL) --acceptance --search 3000 --table $(HOST_BUILD)/wide/table.md
+
+# ============================================================================
+# Diode bridge grounded through a resistor alone, 3 ms of each circuit
+# ============================================================================
+
+tie-sweep: $(HOST_MODEL)
+	$(HOST_PYTHON) -m qemt.tie_sweep --model $(HOST_MODEL) -w $(HOST_BUILD)/tie \
+	    -o runs/reference/resistive-tie-table.md

@@ -146,8 +146,12 @@ the one that added `runs/pnr/12-wide-tile-routes.md`.
    which the bit-exact model refuses. The image places switching only to
    the step and keeps the correction's multipliers (four per tile).
 5. A diode bridge whose DC side is grounded only through blocking diodes
-   diverges in binary32 (review row D8). The test circuit has common-mode
-   capacitors, and the compiler does not refuse such a circuit yet.
+   diverges in binary32 (review row D8), and one grounded through a
+   resistor alone leaves the 0.1% bar once the ratio of 2C/dt of its link
+   capacitor to the tie conductance reaches about 200, by up to 0.77 of full
+   scale within 3,000 steps with no overflow bit set (`make tie-sweep`,
+   `runs/reference/record.md`, a16e087). The test circuit has common-mode
+   capacitors, and the compiler refuses neither circuit.
 6. Free-running, the main image misses 0.1% of full scale on 40 of 52
    signals. Over 100,000 steps the switch states differ in 102 single
    steps of the inverter legs, 97 steps of the diode bridge and 2,791 steps

@@ -42,6 +42,27 @@ The following table gives the diode bridge of `main.net` before and after.
 | 470 uF, trapezoidal       | 2 x 22 uF              |   2,000 | 2:i:cyp               | 1.38 x 10^-3 |
 | 470 uF, backward Euler    | 2 x 47 uF              | 100,000 | 2:i:cyp               | 6.0 x 10^-4  |
 
+## Diode bridge grounded through a resistor
+
+`make tie-sweep` (`qemt.tie_sweep`) ran 40 bridges for 3,000 steps each on
+the bit-exact model of the wide tile and compared them with the reference in
+lockstep. Each bridge has a three-phase 326.6 V source behind 2 or 10 ohm, six
+diodes of 20 mohm on and 10 kohm off, a link capacitor of 20 or 100 uF with a
+load of 20 or 200 ohm, and the negative rail tied to ground by a resistor of
+1 ohm to 10 kohm and nothing else. `resistive-tie-table.md` beside this
+record holds the table that the script wrote.
+
+| Ratio 2C/dt over tie conductance | Circuits | Above 0.001 | Worst fraction |
+|---:|---:|---:|---:|
+| 40 | 4 | 0 | 1.29e-04 |
+| 200 | 4 | 1 | 1.28e-03 |
+| 400 | 4 | 0 | 3.35e-04 |
+| 2,000 to 2,000,000 | 28 | 22 | 7.69e-01 |
+
+The error grows with the ratio and is larger behind 2 ohm than behind 10 ohm,
+and no overflow bit is set. The figures come from the model of commit
+a16e087.
+
 ## Free-running results and the switch rule
 
 Under the earlier switch rule a Q switch whose diode freewheeled stayed on for
