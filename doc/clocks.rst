@@ -193,10 +193,10 @@ toggle, so it is stable for more than 5 us around the capture. The bounds of
 rows 28 to 32 only keep the paths visible in the check, because a watchdog
 period is 358 ns at the fast end.
 
-The routed delays are checked against this table by
-syn/flow/report_top.py after place and route. nextpnr reports the worst
-path of every pair of clocks, so the check uses the smallest bound of each
-pair.
+The routed delays are checked against this table by syn/flow/report_top.py
+after place and route, and on every seed of full-top by
+syn/flow/judge_seeds.py. nextpnr reports the worst path of every pair of
+clocks, so the check uses the smallest bound of each pair.
 
 6.6 Sample timing
 =================

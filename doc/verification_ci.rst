@@ -134,7 +134,17 @@ PLL                        no derived VCO frequency out of range
 A forbidden option can be allowed with ``--permit NAME``, which then stands
 in the mk file where it is used. nextpnr prints hold violations only when
 there are some, so the hold rule is a count of those lines after a complete
-routed timing section.
+routed timing section. A route is complete when the log holds the router's
+"Routing complete." line.
+
+``full-top`` runs the seeds of ``TOP_SEEDS`` and judges them with
+``syn/flow/judge_seeds.py``, which applies the log and report rules of the
+table above and the crossing bounds of section 6.5 to each seed. Each seed
+folder holds the report, the log and ``qemt_top.status``, nextpnr's exit
+status, and a missing file fails its seed. The target prints the achieved
+clock rates and hold violations of every seed and a verdict line for each,
+and fails unless the committed seed ``TOP_SEED`` and at least one other
+seed are met.
 
 16.4 Planted faults
 ===================
@@ -274,7 +284,7 @@ latency-tb     gate edge to DAC pin latency sweep at 24 and 26 elements
 fourstate-tb   four-state run in Icarus Verilog
 coverage-tb    line coverage of ``rtl/`` from the CI list
 netlist-tb     smoke case on the synthesized netlist
-full-top       place and route on four seeds, crossing bounds and bitstream
+full-top       place and route on four seeds, setup, hold, crossing bounds, bitstream
 full-flash     six flash cases with the 2^25-cycle watchdog (13.13)
 =============  ==============================================================
 

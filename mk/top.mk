@@ -187,32 +187,26 @@ pnr-top: $(TOP_BUILD)/qemt_top.json $(TOP_LPF) $(TOP_FLOORPLAN)
 	python3 syn/flow/report_top.py --report $(TOP_BUILD)/qemt_top.report.json --clocks doc/clocks.rst
 
 # Every seed, the crossing bounds and the bitstream. nextpnr places on one
-# core, so the seeds run side by side under make -j. A seed that fails to
-# route leaves no report, which report_top.py then fails on. The target fails
-# unless the committed seed and one other meet every bound.
-TOP_SEED_REPORTS := $(TOP_SEEDS:%=$(TOP_BUILD)/seed%/qemt_top.report.json)
+# core, so the seeds run side by side under make -j. nextpnr writes its
+# report even when it exits with 1 on a hold violation or a failing clock,
+# so each seed keeps its status in a file and the other seeds run on.
+# judge_seeds.py fails the target unless the committed seed and one other
+# meet every check.
+TOP_SEED_DIRS    := $(TOP_SEEDS:%=$(TOP_BUILD)/seed%)
+FLOW_SEED_TARGET := $(TOP_BUILD)/seed%/qemt_top.report.json
 
-full-top: $(TOP_SEED_REPORTS)
+full-top: $(TOP_SEED_DIRS:%=%/qemt_top.report.json)
+	python3 syn/flow/judge_seeds.py --clocks doc/clocks.rst --committed $(TOP_SEED) $(TOP_SEED_DIRS)
 	python3 scripts/placement_png.py $(TOP_BUILD)/seed$(TOP_SEED)/qemt_top.placed.json $(TOP_BUILD)/placement.png
 	ecppack --compress $(TOP_BUILD)/seed$(TOP_SEED)/qemt_top.config $(TOP_BUILD)/qemt_top.bit
-	@met=0; committed=0; for seed in $(TOP_SEEDS); do \
-	    echo "seed $$seed"; \
-	    if python3 syn/flow/report_top.py --report $(TOP_BUILD)/seed$$seed/qemt_top.report.json \
-	            --clocks doc/clocks.rst; then \
-	        met=$$((met + 1)); \
-	        if [ $$seed = $(TOP_SEED) ]; then committed=1; fi; \
-	    else \
-	        echo "seed $$seed: not met"; \
-	    fi; \
-	done; \
-	echo "full-top: $$met of $(words $(TOP_SEEDS)) seeds met, committed seed $(TOP_SEED) $$([ $$committed = 1 ] && echo met || echo not met)"; \
-	[ $$committed = 1 ] && [ $$met -ge 2 ]
 
-$(TOP_BUILD)/seed%/qemt_top.report.json: $(TOP_BUILD)/qemt_top.json $(TOP_LPF) $(TOP_FLOORPLAN)
+$(FLOW_SEED_TARGET): $(TOP_BUILD)/qemt_top.json $(TOP_LPF) $(TOP_FLOORPLAN)
 	@mkdir -p $(@D)
-	-nextpnr-ecp5 $(TOP_DEVICE) --json $< --lpf $(TOP_LPF) $(PNR_PLACE) --seed $* \
+	rm -f $@ $(@D)/qemt_top.pnr.log $(@D)/qemt_top.status
+	nextpnr-ecp5 $(TOP_DEVICE) --json $< --lpf $(TOP_LPF) $(PNR_PLACE) --seed $* \
 	    --report $@ --detailed-timing-report --write $(@D)/qemt_top.placed.json \
-	    --textcfg $(@D)/qemt_top.config -l $(@D)/qemt_top.pnr.log
+	    --textcfg $(@D)/qemt_top.config -l $(@D)/qemt_top.pnr.log; \
+	echo $$? > $(@D)/qemt_top.status
 
 # Measurement run with the release placement and routing, in which failing
 # clocks are allowed, so that an image that routes but misses timing still

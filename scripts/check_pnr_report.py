@@ -161,6 +161,9 @@ def read_log(path):
     if hold_lines and hold == 0:
         hold = len([line for line in hold_lines if "violation for" in line])
 
+    if "Info: Routing complete." not in lines:
+        errors.append("log does not show the route finished")
+
     # nextpnr closes with a count of warnings and errors, or with a plain
     # line when it had neither.
     summary = [SUMMARY_LINE.match(line) for line in lines if SUMMARY_LINE.match(line)]
@@ -190,6 +193,35 @@ def read_report(path):
         except (TypeError, KeyError, ValueError):
             errors.append("unparsed fmax entry for clock %s: %s" % (name, entry))
     return clocks, errors
+
+
+def judge_run(clocks, log):
+    """Table rows and errors of setup, constraints, related clocks and hold."""
+    rows, errors = [], []
+    for name in sorted(set(clocks) | set(log["fmax"])):
+        if name not in clocks:
+            errors.append("clock %s is in the log but not in the report" % name)
+            continue
+        achieved, target = clocks[name]
+        slack = 1000.0 / target - 1000.0 / achieved
+        verdict = "met" if achieved >= target else "FAILED"
+        rows.append("%-40s %10.2f %10.2f %+8.3f  %s" % (name, target, achieved, slack, verdict))
+        if achieved < target:
+            errors.append("clock %s reaches %.2f MHz against %.2f MHz" % (name, achieved, target))
+        if name not in log["fmax"]:
+            errors.append("clock %s is in the report but not in the routed log" % name)
+        elif abs(log["fmax"][name][0] - achieved) > 0.01 or abs(log["fmax"][name][1] - target) > 0.01:
+            errors.append("clock %s differs between log and report, which are from different runs" % name)
+        if clock_key(name) not in log["constrained"]:
+            errors.append("clock %s has no FREQUENCY constraint and ran at the default target" % name)
+    for pair, verdict in log["cross"]:
+        rows.append("%-40s %s" % (pair, "met" if verdict == "PASS" else "FAILED"))
+        if verdict != "PASS":
+            errors.append("related clock path %s fails" % pair)
+    rows.append("%-40s %d" % ("hold violations", log["hold"]))
+    if log["hold"]:
+        errors.append("%d hold violations" % log["hold"])
+    return rows, errors
 
 
 # ============================================================================
@@ -230,30 +262,11 @@ def main():
             return 1
         errors += report_errors + log_errors
 
+        rows, run_errors = judge_run(clocks, log)
+        errors += run_errors
         print("%-40s %10s %10s %9s  %s" % ("clock", "target", "achieved", "slack", "setup"))
-        for name in sorted(set(clocks) | set(log["fmax"])):
-            if name not in clocks:
-                errors.append("clock %s is in the log but not in the report" % name)
-                continue
-            achieved, target = clocks[name]
-            slack = 1000.0 / target - 1000.0 / achieved
-            verdict = "met" if achieved >= target else "FAILED"
-            print("%-40s %10.2f %10.2f %+8.3f  %s" % (name, target, achieved, slack, verdict))
-            if achieved < target:
-                errors.append("clock %s reaches %.2f MHz against %.2f MHz" % (name, achieved, target))
-            if name not in log["fmax"]:
-                errors.append("clock %s is in the report but not in the routed log" % name)
-            elif abs(log["fmax"][name][0] - achieved) > 0.01 or abs(log["fmax"][name][1] - target) > 0.01:
-                errors.append("clock %s differs between log and report, which are from different runs" % name)
-            if clock_key(name) not in log["constrained"]:
-                errors.append("clock %s has no FREQUENCY constraint and ran at the default target" % name)
-        for pair, verdict in log["cross"]:
-            print("%-40s %s" % (pair, "met" if verdict == "PASS" else "FAILED"))
-            if verdict != "PASS":
-                errors.append("related clock path %s fails" % pair)
-        print("%-40s %d" % ("hold violations", log["hold"]))
-        if log["hold"]:
-            errors.append("%d hold violations" % log["hold"])
+        for row in rows:
+            print(row)
 
     for error in errors:
         print("ERROR %s" % error)

@@ -52,6 +52,28 @@ def crossing_bounds(path):
     raise ValueError("%s has no crossing table with a 'Bound (ns)' column" % path)
 
 
+def judge_crossings(report, bounds):
+    """Table rows and errors of the routed delay of every crossing against its bound."""
+    rows, errors = [], []
+    for path in report.get("critical_paths", []):
+        source, target = path.get("from", ""), path.get("to", "")
+        if "<async>" in (source, target) or source == target:
+            continue
+        key = (clock_name(source), clock_name(target))
+        if key[0] == key[1]:
+            continue
+        delay = sum(float(step.get("delay", 0.0)) for step in path.get("path", []))
+        if key not in bounds:
+            errors.append("crossing %s -> %s is not in the crossing list" % key)
+            rows.append("%-14s %-14s %10.2f %10s  %s" % (key[0], key[1], delay, "none", "UNLISTED"))
+            continue
+        verdict = "pass" if delay <= bounds[key] else "FAIL"
+        if verdict != "pass":
+            errors.append("crossing %s -> %s has %.2f ns against %.2f ns" % (key[0], key[1], delay, bounds[key]))
+        rows.append("%-14s %-14s %10.2f %10.2f  %s" % (key[0], key[1], delay, bounds[key], verdict))
+    return rows, errors
+
+
 def main():
     parser = argparse.ArgumentParser(description="Report a nextpnr-ecp5 run of qemt_top and check it.")
     parser.add_argument("--report", required=True, help="JSON report of nextpnr-ecp5 --report")
@@ -99,22 +121,10 @@ def main():
 
     print()
     print("%-14s %-14s %10s %10s  %s" % ("from", "to", "delay ns", "bound ns", "result"))
-    for path in report.get("critical_paths", []):
-        source, target = path.get("from", ""), path.get("to", "")
-        if "<async>" in (source, target) or source == target:
-            continue
-        key = (clock_name(source), clock_name(target))
-        if key[0] == key[1]:
-            continue
-        delay = sum(float(step.get("delay", 0.0)) for step in path.get("path", []))
-        if key not in bounds:
-            errors.append("crossing %s -> %s is not in the crossing list" % key)
-            print("%-14s %-14s %10.2f %10s  %s" % (key[0], key[1], delay, "none", "UNLISTED"))
-            continue
-        verdict = "pass" if delay <= bounds[key] else "FAIL"
-        if verdict != "pass":
-            errors.append("crossing %s -> %s has %.2f ns against %.2f ns" % (key[0], key[1], delay, bounds[key]))
-        print("%-14s %-14s %10.2f %10.2f  %s" % (key[0], key[1], delay, bounds[key], verdict))
+    rows, crossing_errors = judge_crossings(report, bounds)
+    errors += crossing_errors
+    for row in rows:
+        print(row)
 
     print()
     for error in errors:
