@@ -42,7 +42,7 @@ test-top                periphery unit testbenches
 test-doc                document build and cross-reference check
 test-ci                 unit tests of the checkers and the fault tool (16.4)
 check-constraints       pin, I/O standard and clock constraints (16.2)
-check-flow              nextpnr-ecp5 options of the release flow (16.3)
+check-flow              nextpnr-ecp5 options and status of the release flow (16.3)
 synth-top               synthesis of the whole design
 pack-top                packing for the device
 fit-top                 packed cells against the device
@@ -103,7 +103,8 @@ clock table exists, the check uses the list clk_osc 25 MHz, rgmii_rxc
 report, its log and its recorded command line. The flow writes the exact
 command line to a file beside the log. In CI, ``check-flow`` checks the
 command line alone, read from a dry run (``make -n -B``) of the release
-place-and-route target named by ``FLOW_PNR_TARGET``. The full check runs as
+place-and-route target named by ``FLOW_PNR_TARGET`` and of seed 1 of the
+seed rule named by ``FLOW_SEED_TARGET``. The full check runs as
 ``make check-pnr`` after a place and route. The following table gives the
 rules.
 
@@ -136,6 +137,15 @@ in the mk file where it is used. nextpnr prints hold violations only when
 there are some, so the hold rule is a count of those lines after a complete
 routed timing section. A route is complete when the log holds the router's
 "Routing complete." line.
+
+A dry run prints a recipe line without its prefix, so ``check-flow`` also
+reads the make database (``make -pn``) with ``scripts/check_flow.py``. For
+both targets it expands the variables of every recipe line, those set for
+the target or its pattern included, and fails a line that runs nextpnr-ecp5
+with a forbidden option of the table, with a ``-`` prefix, under
+``.IGNORE`` or with ``-i`` in ``MAKEFLAGS``, or followed by a pipe, by
+``&`` or by another command after ``||`` or ``;``. The one command that may follow a semicolon writes ``$?``
+to a file, which is how the seed rule keeps the status.
 
 ``full-top`` runs the seeds of ``TOP_SEEDS`` and judges them with
 ``syn/flow/judge_seeds.py``, which applies the log and report rules of the

@@ -118,8 +118,10 @@ check-constraints:
 	    --database $(TRELLIS_DATABASE) --expect-ports 235
 
 # The flow's own mk file sets FLOW_PNR_TARGET to the target that places and
-# routes the release image. Its commands are read from a dry run, so the
-# nextpnr-ecp5 call must stand in a recipe and not inside a script.
+# routes the release image and FLOW_SEED_TARGET to the seed rule of the
+# release. Their commands are read from a dry run and from the make
+# database, so the nextpnr-ecp5 call must stand in a recipe and not inside a
+# script.
 FLOW_PNR_TARGET ?= pnr-top
 
 # The pack step of CI is held to the same options, less the placement.
@@ -129,6 +131,11 @@ check-flow:
 	@mkdir -p $(CI_BUILD)
 	$(MAKE) --no-print-directory -n -B $(FLOW_PNR_TARGET) > $(CI_BUILD)/flow-commands.txt
 	python3 scripts/check_pnr_report.py --command $(CI_BUILD)/flow-commands.txt --command-only
+	$(MAKE) --no-print-directory -n -B $(subst %,1,$(FLOW_SEED_TARGET)) > $(CI_BUILD)/seed-commands.txt
+	python3 scripts/check_pnr_report.py --command $(CI_BUILD)/seed-commands.txt --command-only
+	$(MAKE) --no-print-directory -pn $(FLOW_PNR_TARGET) > $(CI_BUILD)/flow-database.txt
+	python3 scripts/check_flow.py --database $(CI_BUILD)/flow-database.txt \
+	    --target '$(FLOW_PNR_TARGET)' --target '$(FLOW_SEED_TARGET)'
 	$(MAKE) --no-print-directory -n -B $(FLOW_PACK_TARGET) > $(CI_BUILD)/pack-commands.txt
 	python3 scripts/check_pnr_report.py --command $(CI_BUILD)/pack-commands.txt --command-only --permit pack-only
 
