@@ -290,7 +290,7 @@ full-wide      wide-lane tile against the section 2 tile, 100,000 steps
 full-tb        100,000 steps of each test circuit on the RTL
 full-tb-       capture streams at full rate with losses over 10,000 steps,
 capture        capture reset trials at every gap, seed sweeps, on the RTL
-latency-tb     gate edge to DAC pin latency sweep at 24 and 26 elements
+latency-tb     gate edge to DAC channel 15 latency, 1 ns sweep, 24 and 26 elements
 fourstate-tb   four-state run in Icarus Verilog
 coverage-tb    line coverage of ``rtl/`` from the CI list
 netlist-tb     smoke case on the synthesized netlist

@@ -220,14 +220,21 @@ full-tb-capture: $(TB_TOP) $(TB_CAPTURE_FULL_INPUTS)
 TB_LATENCY_CASES := latency latency26
 
 TB_LATENCY_INPUTS := $(foreach case,$(TB_LATENCY_CASES),$(TB_CASES)/$(case)/image.txt \
-                                                        $(TB_CASES)/$(case)/gates.txt)
+                                                        $(TB_CASES)/$(case)/sweep.txt)
+
+# One edge at every nanosecond of the step, because the latency changes by
+# up to 20 ns within one gate tick and the 20 ns spacing of the CI case can
+# miss its worst case.
+$(TB_CASES)/latency/sweep.txt $(TB_CASES)/latency26/sweep.txt: tests/tb/stimulus.py
+	@mkdir -p $(@D)
+	python3 tests/tb/stimulus.py -o $@ latency --points 1000 --period 20 --gate 0
 
 latency-tb: $(TB_TOP) $(TB_LATENCY_INPUTS)
 	@mkdir -p runs/tb
 	rm -f runs/tb/latency.txt
 	for case in $(TB_LATENCY_CASES); do \
 	    $(TB_TOP) --scenario latency --image $(TB_CASES)/$$case/image.txt \
-	        --stimulus $(TB_CASES)/$$case/gates.txt --latency-gate 0 --latency-dac 0 \
+	        --stimulus $(TB_CASES)/$$case/sweep.txt --latency-gate 0 --latency-dac 15 \
 	        --record runs/tb/latency.txt || exit 1; \
 	done
 

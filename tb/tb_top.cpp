@@ -1896,6 +1896,16 @@ static int scenario_latency(Bench &bench)
                                   point));
         if (response < 0)
             tb_fatal(bench.format("latency: no DAC change after edge %d", point));
+
+        // A frame is written in 100 ns, so a change of another channel in
+        // that time is a later write of the same frame.
+        for (const DacChange &change : bench.dac_changes) {
+            if (change.channel != channel && change.time > response
+                && change.time < response + 100 * FS_PER_NS)
+                tb_fatal(bench.format("latency: channel %d is written %.1f ns after channel %d in the "
+                                      "frame of edge %d", change.channel,
+                                      double(change.time - response) / FS_PER_NS, channel, point));
+        }
         double latency = double(response - edge) / FS_PER_NS;
         printf("latency: edge %2d at %6.1f ns into its step, DAC channel %d after %7.1f ns\n",
                point, offset, channel, latency);
@@ -1908,13 +1918,13 @@ static int scenario_latency(Bench &bench)
     if (point == 0)
         tb_fatal("latency: the stimulus has no rising edge on the measured gate");
 
-    printf("latency: %d edges, worst %.1f ns at edge %d, limit %.0f ns\n", point, worst, worst_point,
-           bench.options.latency_limit);
+    printf("latency: %d edges, DAC channel %d, worst %.1f ns at edge %d, limit %.0f ns\n", point, channel,
+           worst, worst_point, bench.options.latency_limit);
     if (!bench.options.record.empty()) {
         FILE *record = fopen(bench.options.record.c_str(), "a");
         if (record) {
-            fprintf(record, "latency %s: %d edges, worst %.1f ns at edge %d\n",
-                    bench.options.image.c_str(), point, worst, worst_point);
+            fprintf(record, "latency %s: %d edges, DAC channel %d, worst %.1f ns at edge %d\n",
+                    bench.options.image.c_str(), point, channel, worst, worst_point);
             fclose(record);
         }
     }

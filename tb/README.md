@@ -50,7 +50,7 @@ clk_host cycles after the release.
 | `compare` | traces, with `--chatter` a change of every switch of every tile in every step |
 | `errors` | hb_err and read data 0 for unmapped and unbuilt units, refused memory writes while RUN is set, held domains refused within five cycles without a request toggle |
 | `resets` | held accesses refused, buses idle while held, first access refused or served once, nothing written before the reset survives it, gate edges and samples after release, first DAC write after release |
-| `latency` | gate pin edge to the first DAC pin change that it causes, worst case against 2.5 us |
+| `latency` | gate pin edge to the first DAC pin change that it causes on the measured channel, worst case against 2.5 us, no other channel written later in that frame |
 | `host` | frames of a host link case sent through the RGMII pins, every frame sent back and every register bus access equal to the case |
 | `pins` | image and RUN sent as host link requests, each after the reply to the one before, gate pins driven from `step_marker`, DAC lines compared with the model, every reply equal to the case |
 | `capture` | a triggered capture (CAP_PRE 3, CAP_POST 6, slope trigger), a streaming capture with gate words and DRAIN_WINDOW 8, and an ARM while a frame of a third capture leaves, drained through the RGMII pins, records, TRIG_STEP, START_STEP, WRITTEN, ACKED, CAP_STATUS and edge events against the model |
@@ -199,7 +199,7 @@ The following table gives the make targets of `mk/tb.mk`.
 | Target | Content |
 |---|---|
 | `test-tb` | lane arithmetic, schedule checks, short top-level runs and planted faults (CI) |
-| `latency-tb` | latency sweep at 24 and 26 elements, result appended to `runs/tb/latency.txt` |
+| `latency-tb` | latency sweep in 1 ns steps on DAC channel 15, at 24 and 26 elements, result in `runs/tb/latency.txt` |
 | `full-tb` | 100,000 steps of each test circuit, record in `runs/tb/full.md` |
 | `full-tb-capture` | `capture-full` over 10,000 steps and on four more seeds, the three reset trials at every gap 0 to 8 on two seeds each, `capture` on four more seeds (`tests/tb/capture_full_tests.json`) |
 | `fourstate-tb` | four-state run in Icarus Verilog |
