@@ -42,7 +42,7 @@ test-top                periphery unit testbenches
 test-doc                document build and cross-reference check
 test-ci                 unit tests of the checkers and the fault tool (16.4)
 check-constraints       pin, I/O standard and clock constraints (16.2)
-check-flow              nextpnr-ecp5 options of the release flow (16.3)
+check-flow              nextpnr-ecp5 options and status of the release flow (16.3)
 synth-top               synthesis of the whole design
 pack-top                packing for the device
 fit-top                 packed cells against the device
@@ -103,7 +103,8 @@ clock table exists, the check uses the list clk_osc 25 MHz, rgmii_rxc
 report, its log and its recorded command line. The flow writes the exact
 command line to a file beside the log. In CI, ``check-flow`` checks the
 command line alone, read from a dry run (``make -n -B``) of the release
-place-and-route target named by ``FLOW_PNR_TARGET``. The full check runs as
+place-and-route target named by ``FLOW_PNR_TARGET`` and of seed 1 of the
+seed rule named by ``FLOW_SEED_TARGET``. The full check runs as
 ``make check-pnr`` after a place and route. The following table gives the
 rules.
 
@@ -134,7 +135,26 @@ PLL                        no derived VCO frequency out of range
 A forbidden option can be allowed with ``--permit NAME``, which then stands
 in the mk file where it is used. nextpnr prints hold violations only when
 there are some, so the hold rule is a count of those lines after a complete
-routed timing section.
+routed timing section. A route is complete when the log holds the router's
+"Routing complete." line.
+
+A dry run prints a recipe line without its prefix, so ``check-flow`` also
+reads the make database (``make -pn``) with ``scripts/check_flow.py``. For
+both targets it expands the variables of every recipe line, those set for
+the target or its pattern included, and fails a line that runs nextpnr-ecp5
+with a forbidden option of the table, with a ``-`` prefix, under
+``.IGNORE`` or with ``-i`` in ``MAKEFLAGS``, or followed by a pipe, by
+``&`` or by another command after ``||`` or ``;``. The one command that may follow a semicolon writes ``$?``
+to a file, which is how the seed rule keeps the status.
+
+``full-top`` runs the seeds of ``TOP_SEEDS`` and judges them with
+``syn/flow/judge_seeds.py``, which applies the log and report rules of the
+table above and the crossing bounds of section 6.5 to each seed. Each seed
+folder holds the report, the log and ``qemt_top.status``, nextpnr's exit
+status, and a missing file fails its seed. The target prints the achieved
+clock rates and hold violations of every seed and a verdict line for each,
+and fails unless the committed seed ``TOP_SEED`` and at least one other
+seed are met.
 
 16.4 Planted faults
 ===================
@@ -270,11 +290,11 @@ full-wide      wide-lane tile against the section 2 tile, 100,000 steps
 full-tb        100,000 steps of each test circuit on the RTL
 full-tb-       capture streams at full rate with losses over 10,000 steps,
 capture        capture reset trials at every gap, seed sweeps, on the RTL
-latency-tb     gate edge to DAC pin latency sweep at 24 and 26 elements
+latency-tb     gate edge to DAC channel 15 latency, 1 ns sweep, 24 and 26 elements
 fourstate-tb   four-state run in Icarus Verilog
 coverage-tb    line coverage of ``rtl/`` from the CI list
 netlist-tb     smoke case on the synthesized netlist
-full-top       place and route on four seeds, crossing bounds and bitstream
+full-top       place and route on four seeds, setup, hold, crossing bounds, bitstream
 full-flash     six flash cases with the 2^25-cycle watchdog (13.13)
 =============  ==============================================================
 
