@@ -2,6 +2,7 @@
 # test_check_flow.py  Flow check on release rules read from make
 # ============================================================================
 
+import os
 import re
 import shlex
 import subprocess
@@ -13,6 +14,11 @@ import pytest
 REPOSITORY = Path(__file__).resolve().parents[2]
 CASES = REPOSITORY / "tests" / "cases" / "checks" / "flow"
 CHECKER = REPOSITORY / "scripts" / "check_flow.py"
+
+# make is run afresh, because the flags and variables of a calling make
+# would reach the rules under test
+MAKE_ENVIRONMENT = {name: value for name, value in os.environ.items()
+                    if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
 
 SEED_RULE = "build/top/seed%/qemt_top.report.json"
 SEED_HEAD = "\tnextpnr-ecp5 $(TOP_DEVICE) --json $< --lpf $(TOP_LPF) $(PNR_PLACE) --seed $* \\\n"
@@ -31,7 +37,7 @@ def database(tmp_path, edits=()):
     (tmp_path / "build" / "top").mkdir(parents=True)
     (tmp_path / "build" / "top" / "qemt_top.json").write_text("{}\n")
     result = subprocess.run(["make", "--no-print-directory", "-pn", "-B", "-f", str(rules), "pnr-top"],
-                            cwd=tmp_path, capture_output=True, text=True)
+                            cwd=tmp_path, capture_output=True, text=True, env=MAKE_ENVIRONMENT)
     assert result.returncode == 0, result.stderr
     path = tmp_path / "database.txt"
     path.write_text(result.stdout)
@@ -76,7 +82,8 @@ SEED_CASES = [
      "--lpf-allow-unconstrained"),
     ("ignore loops", [(SEED_TAIL, SEED_TAIL[:-1] + " --ignore-loops\n")], "--ignore-loops"),
     ("allow fail in a variable", [(SEED_TAIL, SEED_TAIL[:-1] + " $(SEED_OPTIONS)\n"),
-                                  ("TOP_SEEDS  := 1 2 3 4\n", "TOP_SEEDS  := 1 2 3 4\nSEED_OPTIONS = --timing-allow-fail\n")],
+                                  ("TOP_SEEDS  := 1 2 3 4\n",
+                                   "TOP_SEEDS  := 1 2 3 4\nSEED_OPTIONS = --timing-allow-fail\n")],
      "--timing-allow-fail"),
 ]
 
@@ -125,7 +132,8 @@ def test_check_flow_names_both_release_rules(tmp_path):
     build = tmp_path / "build"
     (build / "ci").mkdir(parents=True)
     result = subprocess.run(["make", "--no-print-directory", "-n", "check-flow", "BUILD=%s" % build],
-                            cwd=REPOSITORY, capture_output=True, text=True)
+                            cwd=REPOSITORY, capture_output=True, text=True,
+                            env=MAKE_ENVIRONMENT)
     assert result.returncode == 0, result.stdout + result.stderr
     targets = set()
     for line in result.stdout.replace("\\\n", " ").splitlines():

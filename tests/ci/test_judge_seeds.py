@@ -16,6 +16,11 @@ REPOSITORY = Path(__file__).resolve().parents[2]
 CASES = REPOSITORY / "tests" / "cases" / "checks" / "seeds"
 JUDGE = REPOSITORY / "syn" / "flow" / "judge_seeds.py"
 
+# make is run afresh, because the flags and variables of a calling make
+# would reach the rules under test
+MAKE_ENVIRONMENT = {name: value for name, value in os.environ.items()
+                    if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
+
 REPORT = "qemt_top.report.json"
 LOG = "qemt_top.pnr.log"
 STATUS = "qemt_top.status"
@@ -191,8 +196,8 @@ def test_no_seed_folder_is_a_usage_error():
 
 def test_full_top_keeps_every_seed_and_judges_them(tmp_path):
     build = tmp_path / "build"
-    result = subprocess.run(["make", "--no-print-directory", "-n", "-B", "full-top", "BUILD=%s" % build, "TOP_SEED=3"],
-                            cwd=REPOSITORY, capture_output=True, text=True)
+    command = ["make", "--no-print-directory", "-n", "-B", "full-top", "BUILD=%s" % build, "TOP_SEED=3"]
+    result = subprocess.run(command, cwd=REPOSITORY, capture_output=True, text=True, env=MAKE_ENVIRONMENT)
     assert result.returncode == 0, result.stdout + result.stderr
     output = result.stdout.replace("\\\n", " ")
     folders = {os.path.normpath("%s/top/seed%d" % (build, number)) for number in (1, 2, 3, 4)}
