@@ -728,9 +728,10 @@ module flash_unit #(
         id_pass <= id_state == ID_PASS;
 
         if (state == S_IDLE) begin
-            id_state <= ID_SEEK;
-            id_index <= '0;
-            id_count <= '0;
+            id_state  <= ID_SEEK;
+            id_index  <= '0;
+            id_count  <= '0;
+            id_window <= '0;
         end else if (id_step) begin
             id_window <= {id_window[15:0], crc_byte};
             id_index  <= id_index + 1'b1;

@@ -206,11 +206,7 @@ the one that added `runs/pnr/12-wide-tile-routes.md`.
     to 166 MHz added 76 LUT4 to the 1,498 of the earlier RTL, and nothing
     has been taken out yet to pay for them. The device check follows the
     bitstream head of the Project Trellis documentation, because the ECP5
-    sysCONFIG usage guide was not at hand to check it against. Its byte
-    window is not cleared between checks, so the preamble search of the
-    first three bytes of an image also sees the last bytes of the check
-    before it. A false match still needs the VERIFY_ID of the LFE5U-85F to
-    follow, and no case covers it.
+    sysCONFIG usage guide was not at hand to check it against.
 17. The unit cases of CI and the top-level flash scenario run a watchdog of
     2^15 cycles (WATCHDOG_BITS 15) at the nominal OSCG rate. Only the six
     cases of `make full-flash` run the 2^25 cycles of the image, four of
