@@ -161,8 +161,9 @@ No.  From           To             Signals                           Structure  
 30   clk_gate       clk_watchdog   clk_gate reset                    level                    2       20.0        3.0 / 0.06
 31   clk_dac        clk_watchdog   clk_dac reset                     level                    2       20.0        1.0 / 0.06
 32   clk_sdram      clk_watchdog   clk_sdram reset                   level                    2       20.0        2.0 / 0.06
-33   clk_watchdog   clk_host       near, stable, released, snapshot  level, toggle with       2       8.0         0.02 / 1.0
-                                   toggle, 25-bit remaining count    payload
+33   clk_watchdog   clk_host       near, stable, released, expired,  level, toggle with       2       8.0         0.02 / 1.0
+                                   snapshot toggle, 25-bit           payload
+                                   remaining count
 ===  =============  =============  ================================  =======================  ======  ==========  =============
 
 Crossings 5 and 6 carry the drain toggles of their buffers back in the

@@ -255,9 +255,9 @@ shortens the timeout keeps the proportions of this section. The release
 from clk_host crosses into the watchdog domain through a toggle
 synchronizer, and WD_REMAINING is read through a snapshot that is copied
 every 16 watchdog cycles. The snapshot starts at the full count, and its
-synchronizer in clk_host, like the near, stable and released flags, takes
-its value from configuration and ignores rst_host, so the first access
-after a clk_host reset reads the watchdog as it stands. The
+synchronizer in clk_host, like the near, stable, released and expired
+flags, takes its value from configuration and ignores rst_host, so the
+first access after a clk_host reset reads the watchdog as it stands. The
 board must connect programn_out to PROGRAMN with a pull-up (assumed board
 wiring).
 

@@ -171,6 +171,7 @@ module flash_unit #(
     logic        near;
     logic        stable;
     logic        released;
+    logic        expired;
     logic        watchdog_fire;
     logic [24:0] remaining;
 
@@ -189,6 +190,7 @@ module flash_unit #(
         assign near          = 1'b0;
         assign stable        = 1'b0;
         assign released      = 1'b0;
+        assign expired       = 1'b0;
         assign watchdog_fire = 1'b0;
         assign remaining     = '0;
 
@@ -198,7 +200,8 @@ module flash_unit #(
         /* verilator lint_on UNUSEDSIGNAL */
     end else begin : g_watchdog
         logic [24:0] snapshot;
-        logic [3:0]  status_sync;
+        logic [4:0]  status_sync;
+        logic [4:0]  status_host;
 
         flash_watchdog #(.TIMEOUT_BITS(WATCHDOG_BITS)) u_watchdog (
             .clk_watchdog    (clk_watchdog),
@@ -213,13 +216,14 @@ module flash_unit #(
             .snapshot        (snapshot),
             .snapshot_toggle (status_sync[3])
         );
+        assign status_sync[4] = watchdog_fire;
 
         // The crossing and the snapshot copy take their values from
         // configuration and ignore rst_host, so that the first access after a
         // clk_host reset sees the watchdog as it is and not a reset value.
+        sync_bits #(.WIDTH(5)) u_status_sync (.clk(clk_host), .rst(1'b0), .d(status_sync), .q(status_host));
+
         /* verilator lint_off PROCASSINIT */
-        logic [3:0]  status_meta   = '0;
-        logic [3:0]  status_host   = '0;
         logic        snapshot_seen = 1'b0;
         logic [24:0] snapshot_host = 25'((1 << WATCHDOG_BITS) - 1);
         /* verilator lint_on PROCASSINIT */
@@ -227,8 +231,6 @@ module flash_unit #(
         // The snapshot changes every 16 watchdog cycles, so it is stable
         // long before and after its toggle is seen here.
         always_ff @(posedge clk_host) begin
-            status_meta   <= status_sync;
-            status_host   <= status_meta;
             snapshot_seen <= status_host[3];
             if (status_host[3] != snapshot_seen) snapshot_host <= snapshot;
         end
@@ -236,6 +238,7 @@ module flash_unit #(
         assign near      = status_host[0];
         assign stable    = status_host[1];
         assign released  = status_host[2];
+        assign expired   = status_host[4];
         // Zero from the release on, as FL_STATUS bit 13 shows it, and not only
         // from the next snapshot
         assign remaining = released ? '0 : snapshot_host;
@@ -1284,7 +1287,7 @@ module flash_unit #(
         slot_address <= fl_address[23:22] == 2'b01;
         length_ok    <= fl_length != '0 && fl_length <= SLOT_SIZE;
     end
-    assign status_word  = {16'h0, !has_active, GOLDEN, !GOLDEN && !released && !watchdog_fire,
+    assign status_word  = {16'h0, !has_active, GOLDEN, !GOLDEN && !released && !expired,
                            crc_failed, starts, confirmed, committed, last_error, 3'b000, busy};
 
     assign bus_page_address = addr[5:0];

@@ -29,6 +29,7 @@ module flash_watchdog #(
     /* verilator lint_off PROCASSINIT */
     logic [TIMEOUT_BITS-1:0] count          = '0;
     logic                    expired        = 1'b0;
+    logic                    near_flag      = 1'b0;
     logic [2:0]              ready_meta     = '0;
     logic [2:0]              ready_sync     = '0;
     logic                    release_meta   = 1'b0;
@@ -58,6 +59,10 @@ module flash_watchdog #(
             if (&count) expired <= 1'b1;
             else        count   <= count + 1'b1;
         end
+
+        // Near leaves from a flop, because the decode of the top three count
+        // bits can pulse where two of them change at once
+        near_flag <= &count[TIMEOUT_BITS-1:TIMEOUT_BITS-3];
     end
 
     // Locks and resets stable for a sixteenth of the timeout
@@ -78,7 +83,7 @@ module flash_watchdog #(
     end
 
     assign fire            = expired;
-    assign near            = &count[TIMEOUT_BITS-1:TIMEOUT_BITS-3];
+    assign near            = near_flag;
     assign stable          = stable_count[STABLE_BITS];
     assign released        = released_flag;
     assign snapshot        = 25'(snapshot_value);
