@@ -626,12 +626,12 @@ release pulse after a CONFIRM or STARTED record also holds the decision
 off until the release is recorded, so a confirmed start writes exactly one
 STARTED.
 
-Out of context, with every clock at 166 MHz, clk_host reaches 167.4 and
-168.4 MHz on seeds 1 and 3 and 160.9 MHz on seed 2 (``make ooc-flash``,
-runs/ooc/flash_unit.md, 953d0db), which meets the target of a third above
-125 MHz on two seeds. The unit packs at 1,574 LUT4, 964 flip-flops and one
-DP16KD, so it exceeds the requirements' 1,500 LUTs by 74 since the device
-check and the registered paths were added.
+Out of context, with every clock at 166 MHz, clk_host reaches 162.6,
+158.7 and 155.1 MHz on seeds 1 to 3 and 173.0 MHz on seed 4 (``make
+ooc-flash``, runs/ooc/flash_unit.md, 9c1869b), so it meets the target of a
+third above 125 MHz on one of six seeds. The unit packs at 1,567 LUT4, 967
+flip-flops and one DP16KD, so it exceeds the requirements' 1,500 LUTs by
+67 since the device check and the registered paths were added.
 
 13.13 Flash and boot models
 ===========================

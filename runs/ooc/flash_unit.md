@@ -24,9 +24,35 @@ Lines from seed 1 of the RTL of 953d0db:
 | 953d0db | 1 | 167.4 MHz | 258.2 MHz | 1574 | 964 | 1 |
 | 953d0db | 2 | 160.9 MHz | 244.5 MHz | 1574 | 964 | 1 |
 | 953d0db | 3 | 168.4 MHz | 242.1 MHz | 1574 | 964 | 1 |
+| 953d0db | 4 | 156.8 MHz | 251.0 MHz | 1574 | 964 | 1 |
+| 953d0db | 5 | 166.0 MHz | 265.4 MHz | 1574 | 964 | 1 |
+| 953d0db | 6 | 166.9 MHz | 257.5 MHz | 1574 | 964 | 1 |
+| 9c1869b | 1 | 162.6 MHz | 288.3 MHz | 1567 | 967 | 1 |
+| 9c1869b | 2 | 158.7 MHz | 260.5 MHz | 1567 | 967 | 1 |
+| 9c1869b | 3 | 155.1 MHz | 285.8 MHz | 1567 | 967 | 1 |
+| 9c1869b | 4 | 173.0 MHz | 248.6 MHz | 1567 | 967 | 1 |
+| 9c1869b | 5 | 163.7 MHz | 255.8 MHz | 1567 | 967 | 1 |
+| 9c1869b | 6 | 163.2 MHz | 259.3 MHz | 1567 | 967 | 1 |
 
 clk_host meets 166 MHz on seeds 1 and 3 and misses it by 3% on seed 2. The unit now exceeds the requirements' 1,500 LUTs by 74
 (yosys: 1,438 LUT4 and 68 CCU2C), and still fits 2 RAMs.
+
+## Byte window and watchdog crossing
+
+9c1869b clears the byte window of the device check in IDLE, passes the
+watchdog expiry to FL_STATUS bit 13 through the clk_host synchronizer and
+registers the near flag in clk_watchdog. The clear maps onto the
+flip-flop reset, and yosys gives 1,431 LUT4 and 68 CCU2C against 1,438
+and 68 before. The unit packs 7 LUT4 smaller with 3 more flip-flops.
+clk_host meets 166 MHz on seed 4 only and misses it by up to 7% on the
+others, where 953d0db meets it on seeds 1, 3 and 6. The worst clk_host
+paths of both have six or seven LUT levels and 4.3 to 5.0 ns of routing,
+which points to placement rather than a longer path. The watchdog crossing
+itself became shorter, because the expiry no longer passes the status
+word decode. Seed 1 reports, before and after:
+
+    Info: Max delay posedge clk_watchdog -> posedge clk_host    : 2.06 ns
+    Info: Max delay posedge clk_watchdog -> posedge clk_host    : 1.12 ns
 
 ## Device check and registered paths
 
@@ -89,7 +115,7 @@ whose clock-to-out is 4.26 ns, into its output register.
 
 ## Not checked
 
-Seed 4 was not run on 953d0db. The unit has not been placed inside the
+The unit has not been placed inside the
 whole image, so its clk_host figure there and the crossing bounds of doc/clocks.rst rows 28 to 33 are
 unmeasured. The golden build (GOLDEN 1) was synthesized inside the whole
 image (`make synth-golden`: 163 DP16KD, 46,251 LUT4) but not placed, and
