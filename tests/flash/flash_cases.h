@@ -537,6 +537,104 @@ CASE(accept_bitstream_head) {
 }
 
 // ============================================================================
+// Preamble search of each COMMIT
+// ============================================================================
+
+// Update image whose bitstream CRC ends in the given bytes. The four filler
+// bytes ahead of the CRC are solved for by running the CRC register back
+// from its target, so the image stays valid for the boot model.
+static std::vector<uint8_t> update_image_ending(const std::vector<uint8_t>& tail) {
+    std::vector<uint8_t> image = update_image();
+    size_t end = image.size() - 4;
+    uint32_t word = 0;
+    for (size_t i = 0; i < 4; i++) word = (word << 8) | image[end + i];
+    for (size_t i = 0; i < tail.size(); i++)
+        word = (word & ~(0xFFu << (8 * i))) | uint32_t(tail[tail.size() - 1 - i]) << (8 * i);
+
+    uint32_t state = ~word;
+    for (int b = 0; b < 32; b++)
+        state = (state & 0x80000000u) ? ((state ^ 0xEDB88320u) << 1) | 1u : state << 1;
+    uint32_t filler = state ^ crc32(image.data() + 4, end - 8);
+    for (size_t i = 0; i < 4; i++) {
+        image[end - 4 + i] = uint8_t(filler >> (8 * i));
+        image[end + i] = uint8_t(word >> (24 - 8 * i));
+    }
+    check(~crc32(image.data() + 4, end - 4) == word, "forced bitstream CRC does not hold");
+    return image;
+}
+
+// The 400-byte image of the check: the preamble without its first carried
+// bytes, four dummy bytes, LSC_RESET_CRC and VERIFY_ID of the LFE5U-85F
+static std::vector<uint8_t> image_missing_preamble(size_t carried) {
+    static const uint8_t preamble[4] = {0xFF, 0xFF, 0xBD, 0xB3};
+    std::vector<uint8_t> image(preamble + carried, preamble + 4);
+    for (uint8_t byte : {0xFF, 0xFF, 0xFF, 0xFF, 0x3B, 0x00, 0x00, 0x00, 0xE2, 0x00, 0x00, 0x00,
+                         0x41, 0x11, 0x30, 0x43})
+        image.push_back(byte);
+    std::vector<uint8_t> rest = pattern(400 - image.size(), 41);
+    image.insert(image.end(), rest.begin(), rest.end());
+    for (size_t at = 0; at + 4 <= 256; at++)
+        check(!std::equal(preamble, preamble + 4, image.begin() + at), "test image carries a preamble");
+    return image;
+}
+
+// The search starts with the first byte that COMMIT reads (13.3). Bytes
+// left from the read before it must not complete a preamble that the image
+// lacks.
+static void refuse_missing_preamble(Sim& sim, size_t carried, const char* what) {
+    std::vector<uint8_t> image = image_missing_preamble(carried);
+    refuse_commit(sim, image, image.size(), image_crc(image), what, ERROR_DEVICE);
+}
+
+static std::vector<uint8_t> preamble_start(size_t carried) {
+    std::vector<uint8_t> bytes = {0xFF, 0xFF, 0xBD};
+    return std::vector<uint8_t>(bytes.begin(), bytes.begin() + carried);
+}
+
+static void window_after_commit(Sim& sim, size_t carried, const char* what) {
+    unit_setup(sim);
+    write_update(sim, update_image_ending(preamble_start(carried)));
+    refuse_missing_preamble(sim, carried, what);
+}
+
+CASE(window_three_bytes) { window_after_commit(sim, 3, "FF FF BD left by a commit"); }
+CASE(window_two_bytes) { window_after_commit(sim, 2, "FF FF left by a commit"); }
+CASE(window_one_byte) { window_after_commit(sim, 1, "FF left by a commit"); }
+
+CASE(window_after_crc_mismatch) {
+    unit_setup(sim);
+    std::vector<uint8_t> image = update_image_ending(preamble_start(3));
+    refuse_commit(sim, image, image.size(), ~image_crc(image), "wrong CRC-32", ERROR_CRC);
+    refuse_missing_preamble(sim, 3, "FF FF BD left by a CRC mismatch");
+}
+
+// Decayed slot, so that the start check reads it to the end and stays
+static void decay_slot(Sim& sim) {
+    write_update(sim, update_image_ending(preamble_start(3)));
+    std::vector<uint8_t> byte = sim.peek(SLOT_BASE + 777, 1);
+    byte[0] ^= 0x40;
+    sim.poke(SLOT_BASE + 777, byte);
+}
+
+CASE(window_after_jump_check) {
+    unit_setup(sim);
+    decay_slot(sim);
+    jump_stays(sim, "JUMP to a decayed slot");
+    refuse_missing_preamble(sim, 3, "FF FF BD left by the start check of JUMP");
+}
+
+CASE(window_after_power_up_check) {
+    unit_setup(sim);
+    decay_slot(sim);
+    sim.power_cycle();
+    settle(sim, quiet_cycles(), trial_limit());
+    expect_golden_stays(sim, "decayed slot at power-up");
+    uint32_t status = read_register(sim, FL_STATUS);
+    check(status_crc_failed(status), format("no start check at power-up (FL_STATUS 0x%04x)", status));
+    refuse_missing_preamble(sim, 3, "FF FF BD left by the start check at power-up");
+}
+
+// ============================================================================
 // Failed updates end in the golden image
 // ============================================================================
 
