@@ -1313,6 +1313,79 @@ CASE(watchdog_remaining) {
     }
 }
 
+// The fire is a level from clk_watchdog to clk_host, which section 6.5
+// passes through two clk_host flops. The second flop takes it at the second
+// clk_host edge after the fire at the earliest and the read register one
+// edge later, so a read taken at the first or second edge must still show
+// the watchdog armed. programn_low follows the expired flop at once (13.6),
+// so its rise marks the fire.
+//
+// Reads follow each other every second edge. Each trial shifts the
+// oscillator by a random part of a clk_host period. The first trial starts
+// the reads on a random edge and gives the clk_watchdog edge of the fire,
+// from which the second and third place a read on the first and on the
+// second edge after it.
+CASE(fire_crossing) {
+    unit_setup(sim);
+    write_update(sim, update_image());
+    sim.on_boot = [](Sim& s, const Load&) { s.next_watchdog += uint64_t(rand()) % HOST_PS; };
+    write_register(sim, FL_COMMAND, COMMAND_JUMP);
+
+    uint64_t fire_edge = 0;
+    std::string covered;
+    for (int trial = 1; trial <= 3; trial++) {
+        check(sim.run_until([&] { return sim.device && sim.bench->user_mode && sim.boots.back().kind == KIND_UPDATE; },
+                            trial_limit()), format("trial %d not started: %s", trial, sim.describe_boots().c_str()));
+        sim.run(32);
+
+        // Step whose clk_host edge is the first at or after the fire
+        bool shift = rand() % 2;
+        if (fire_edge) {
+            uint64_t rise = sim.now + HOST_PS / 2;
+            uint64_t fire_step = (sim.watchdog_edge_ps(fire_edge) - rise + HOST_PS - 1) / HOST_PS;
+            shift = fire_step % 2 != trial % 2;
+        }
+        if (shift) sim.step();
+
+        uint64_t start = sim.now;
+        uint64_t limit = sim.cycles + watchdog_cycles_to_host(watchdog.fire) + 100000;
+        uint64_t checked = 0, first_clear = 0;
+        sim.in.req = true;
+        sim.in.we = false;
+        sim.in.addr = FL_STATUS;
+        while (sim.device) {
+            check(sim.cycles < limit, format("trial %d: no watchdog fire", trial));
+            sim.step();
+            if (!sim.device || !sim.out.ack) continue;
+            bool fired = sim.programn_rise_ps >= start;
+            uint64_t edge = fired ? sim.host_edges - sim.programn_rise_host_edges : 0;
+            uint32_t status = sim.out.rdata;
+            if (edge == 0) {
+                check(status_armed(status), format("trial %d: FL_STATUS 0x%04x before the fire", trial, status));
+            } else if (edge <= 2) {
+                check(status_armed(status),
+                      format("trial %d: FL_STATUS 0x%04x read at clk_host edge %llu after the fire, "
+                             "bit 13 must stay set up to edge 2", trial, status, (unsigned long long)edge));
+                checked = edge;
+            } else if (!status_armed(status) && !first_clear) {
+                first_clear = edge;
+            }
+        }
+        check(sim.programn_rise_ps >= start, format("trial %d: configuration without programn_low", trial));
+        check(sim.programn_rise_watchdog, format("trial %d: programn_low rose at a clk_host edge", trial));
+        check(checked != 0, format("trial %d: no read at the first two clk_host edges after the fire", trial));
+        if (!fire_edge) fire_edge = sim.programn_rise_watchdog_edges - sim.created_edges;
+        covered += char('0' + checked);
+        printf("trial %d: fire at %llu ps, read at edge %llu armed, bit 13 clear from edge %llu\n",
+               trial, (unsigned long long)sim.programn_rise_ps, (unsigned long long)checked,
+               (unsigned long long)first_clear);
+    }
+    check(covered.substr(1) == "12", format("reads at edges %s after the fire, the last two trials must "
+                                            "give 1 and 2", covered.c_str()));
+    settle(sim, quiet_cycles(), trial_limit());
+    expect_boots(sim, "GUGUGUG", "three trials that the watchdog ends");
+}
+
 // A confirmed start appends START and one STARTED, as 13.11 update_normal
 // expects, and each record is programmed once
 CASE(started_once) {

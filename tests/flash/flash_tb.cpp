@@ -299,8 +299,30 @@ public:
 
     bool host_clock_runs() const { return device && environment.pll; }
 
-    void device_eval() {
-        if (device) out = device->eval(in);
+    // Last rise of programn_low: time, clk_host and clk_watchdog edges
+    // before it, and whether a clk_watchdog edge raised it
+    uint64_t host_edges = 0;
+    uint64_t programn_rise_ps = 0;
+    uint64_t programn_rise_host_edges = 0;
+    uint64_t programn_rise_watchdog_edges = 0;
+    bool     programn_rise_watchdog = false;
+
+    void device_eval(bool watchdog_edge = false) {
+        if (!device) return;
+        bool was_low = out.programn_low;
+        out = device->eval(in);
+        if (out.programn_low && !was_low) {
+            programn_rise_ps = now;
+            programn_rise_host_edges = host_edges;
+            programn_rise_watchdog_edges = watchdog_edges;
+            programn_rise_watchdog = watchdog_edge;
+        }
+    }
+
+    // Time of a rising clk_watchdog edge, counted from configuration
+    uint64_t watchdog_edge_ps(uint64_t edge) const {
+        uint64_t next = in.clk_watchdog ? next_watchdog + watchdog_half : next_watchdog;
+        return next + (edge - (watchdog_edges - created_edges) - 1) * 2 * watchdog_half;
     }
 
     void advance(uint64_t until) {
@@ -308,7 +330,7 @@ public:
             now = next_watchdog;
             in.clk_watchdog = !in.clk_watchdog;
             if (in.clk_watchdog) watchdog_edges++;
-            device_eval();
+            device_eval(in.clk_watchdog);
             next_watchdog += watchdog_half;
         }
         now = until;
@@ -321,6 +343,7 @@ public:
         if (device) {
             environment_inputs();
             in.clk_host = host_clock_runs();
+            if (in.clk_host) host_edges++;
             device_eval();
         }
 
