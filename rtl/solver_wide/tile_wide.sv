@@ -46,6 +46,8 @@ module tile_wide #(
     localparam logic [4:0] ACC_SLOT = 5'd12;
     localparam logic [4:0] ACC_LINE = 5'd28;
 
+    localparam logic [6:0] HELD_CYCLE = 7'd30;
+
     // ------------------------------------------------------------------------
     // Register access
     // ------------------------------------------------------------------------
@@ -562,20 +564,50 @@ module tile_wide #(
     // the two-cycle timing of the DAC mapper. The RAMs are zero-filled with
     // the value RAMs.
     logic [1:0][31:0] probe_word;
+    logic             held_turn;
+
+    assign held_turn = cycle == HELD_CYCLE || cycle == HELD_CYCLE + 7'd1;
 
     for (genvar l = 0; l < 2; l++) begin : g_probe
         (* ram_style = "distributed" *) logic [31:0] copy_mem [32];
-        logic        kept;
+        logic        kept, early, held_write;
         logic [4:0]  copy_addr;
         logic [31:0] copy_data;
 
-        assign kept      = res_valid[l] && (res_kind[l] == KIND_CURRENT || res_line[l]
-                                            || (res_kind[l] == KIND_PLAIN && res_acc[l] < 5'd6));
-        assign copy_addr = filling ? fill_addr[4:0] : res_acc[l];
-        assign copy_data = filling ? 32'd0 : res_data[l];
+        // The v readouts of rows 0 and 1 leave the lane at cycles 20 + l and
+        // 24 + l, while the capture unit still reads v of the step before up
+        // to cycle 27. They wait in a queue of two and enter the copy at
+        // cycles 30 and 31, in which no other readout enters the copy.
+        logic        held_valid [2];
+        logic        held_row   [2];
+        logic [31:0] held_data  [2];
+
+        assign early = res_valid[l] && res_kind[l] == KIND_PLAIN && !res_line[l] && res_acc[l] < 5'd2;
+        assign kept  = res_valid[l] && (res_kind[l] == KIND_CURRENT || res_line[l]
+                                        || (res_kind[l] == KIND_PLAIN && res_acc[l] < 5'd6 && !early));
+
+        always_ff @(posedge clk) begin
+            if (early || held_turn) begin
+                held_row[0]  <= held_row[1];
+                held_data[0] <= held_data[1];
+                held_row[1]  <= res_acc[l][0];
+                held_data[1] <= res_data[l];
+            end
+            if (restart[1 + l]) begin
+                held_valid[0] <= 1'b0;
+                held_valid[1] <= 1'b0;
+            end else if (early || held_turn) begin
+                held_valid[0] <= held_valid[1];
+                held_valid[1] <= early;
+            end
+        end
+
+        assign held_write = held_turn && held_valid[0];
+        assign copy_addr  = filling ? fill_addr[4:0] : held_write ? {4'd0, held_row[0]} : res_acc[l];
+        assign copy_data  = filling ? 32'd0 : held_write ? held_data[0] : res_data[l];
 
         always_ff @(posedge clk)
-            if (filling || kept)
+            if (filling || kept || held_write)
                 copy_mem[copy_addr] <= copy_data;
 
         assign probe_word[l] = copy_mem[probe_acc];

@@ -40,8 +40,8 @@ constexpr int STATE_TAKE   = 2;
 constexpr int FILL_CYCLES  = 128;
 constexpr int GATE_ANSWER   = 81;
 constexpr int PARTSTEP_TAKE = 73;
-constexpr int PROBE_FIRST   = 69;
-constexpr int PROBE_LAST    = 84;
+constexpr int PROBE_FIRST   = 68;
+constexpr int PROBE_LAST    = 117;
 constexpr int PAUSE_CYCLES  = 37;
 
 struct Harness {
@@ -346,6 +346,8 @@ int main(int argc, char **argv)
     long checked     = 0;
     long multipliers = 0;
     long probes      = 0;
+    long ended       = -1;   // last step that ran to its end
+    long after_end   = 0;    // cycles since the end of that step
     long idle        = 0;    // cycles left with RUN clear
     bool again       = again_step >= 0;
     long guard_limit = (steps + (again ? again_step + 4 : 2)) * CYCLES + 1000;
@@ -416,11 +418,24 @@ int main(int argc, char **argv)
         }
         take_results(bench, records);
 
-        // The DAC mapper reads probes in cycles 69 to 84, and the value of
-        // step n stands there for every probe kind.
+        // Every probe of step n must be returned to the selects of cycles
+        // 68 to 117 of step n, counted on through the next step or through
+        // the drain after a stop. The tile reads its copy one cycle after
+        // the select, which the harness drives directly. One probe is read
+        // per cycle, and the probe of each select cycle moves on by one in
+        // every step.
+        long read_step = -1;
+        int  select    = 0;
+        if (top->active && cycle > PROBE_FIRST) {
+            read_step = step;
+            select    = cycle - 1;
+        } else if (ended >= 0 && after_end <= PROBE_LAST + 1 - CYCLES) {
+            read_step = ended;
+            select    = CYCLES + int(after_end) - 1;
+        }
         top->probe_none = 1;
-        if (top->active && cycle >= PROBE_FIRST && cycle <= PROBE_LAST) {
-            int   q     = int((step * 16 + cycle - PROBE_FIRST) % 48);
+        if (read_step >= 0) {
+            int   q     = int((read_step + select) % 48);
             Probe probe = probe_of(q);
             top->probe_none    = 0;
             top->probe_source  = 0;
@@ -428,10 +443,10 @@ int main(int argc, char **argv)
             top->probe_addr    = probe.addr;
             top->eval();
             for (int tile = 0; tile < TILES; tile++) {
-                uint32_t want = trace_field(expected[size_t(step) * TILES + size_t(tile)], probe.field);
+                uint32_t want = trace_field(expected[size_t(read_step) * TILES + size_t(tile)], probe.field);
                 if (top->probe_value[tile] != want) {
                     std::fprintf(stderr, "tiles_wide_tb: step %ld tile %d cycle %d: probe %d reads %08x, "
-                                 "trace %08x\n", step, tile, cycle, q, top->probe_value[tile], want);
+                                 "trace %08x\n", read_step, tile, select, q, top->probe_value[tile], want);
                     return 1;
                 }
             }
@@ -482,6 +497,13 @@ int main(int argc, char **argv)
                 }
             }
             checked++;
+        }
+
+        if (top->active && cycle == CYCLES - 1) {
+            ended     = step;
+            after_end = 0;
+        } else {
+            after_end++;
         }
         bench.tick();
     }
