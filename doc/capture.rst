@@ -36,14 +36,13 @@ always carry consecutive steps.
 
 The record builder reads probe k through the probe port of solver_core with
 probe_sel issued at cycle 85 + k of step n (85 to 116), after the 16 reads
-of the DAC mapper at cycles 69 to 84. Every probe value of step n stays
-readable until cycle 118 (v row 0 is replaced from cycle 29 of step n+1),
-except that the source values change at the step boundary. The probe port
-must therefore return src(n+1) for reads issued from cycle 68 of step n to
-cycle 67 of step n+1, for instance from a copy of src_values taken at cycle
-67. The gate levels are read at cycle 116, inside the window of cycles 86 to
-169 in which they hold the sample of step n. Record n is complete at cycle
-30 of step n+1.
+of the DAC mapper at cycles 69 to 84. The tiles return v, i and line values
+of step n up to cycle 117 (section 18.9). The source values change at the
+step boundary, so the probe port must return src(n+1) for reads issued
+from cycle 68 of step n to cycle 67 of step n+1, for instance from a copy
+of src_values taken at cycle 67. The gate levels are read at cycle 116,
+inside the window of cycles 86 to 169 in which they hold the sample of step
+n. Record n is complete at cycle 30 of step n+1.
 
 12.2 Trigger
 ============

@@ -473,18 +473,39 @@ Offset   Name          R/W    Meaning
 
 Line port p sends its line value to line port p of the partner tile. A port
 whose LINE_CFG names its own tile takes no line value, and its line in stays
-zero. A probe of kind i (doc/interface.rst section 5.2) names a wide slot,
-and a probe of kind line names a line port. The probe port keeps the timing
-of section 6.7: the DAC mapper reads one probe per cycle in cycles 69 to 84
+zero. SLOT_READ, PARTSTEP and LINE_CFG may only be written while the tile
+is quiet (below). A write at another time is answered with hb_err and has
+no effect, as a load write while running (doc/interface.rst section 5.1).
+
+A probe of kind i (doc/interface.rst section 5.2) names a wide slot, and a
+probe of kind line names a line port. The probe port keeps the timing of
+section 6.7: the DAC mapper reads one probe per cycle in cycles 69 to 84
 and takes each value two cycles later. A probe copy that needs a third cycle
 adds 11.1 ns to the gate-to-DAC chain of section 11.2, whose margin at the
-DAC output is 86.2 ns. The capture reads its probes up to cycle 116 (section
-12.1), and v of nodes 0, 6 and 1 is replaced from cycles 112, 113 and 116
-(22, 23 and 26 of step n+1), so the probe port must still keep v(n) for those reads, which this chapter
-does not define yet. SLOT_READ, PARTSTEP and LINE_CFG may only be written
-while the tile is quiet (below). A write at
-another time is answered with hb_err and has no effect, as a load write
-while running (doc/interface.rst section 5.1).
+DAC output is 86.2 ns. Each lane keeps v, i and the line out in a probe
+copy, and a readout on the word issued at c is returned to probe selects
+from cycle c + 15. The v readouts of rows 0 and 1 are held back instead and
+enter the copy at cycles 30 and 31 in readout order, so a row used alone
+enters at 31. No other readout enters the copy in those two cycles. Every
+v, i and line probe therefore returns the value of step n to selects from
+cycle 68 of step n to cycle 117 (27 of step n+1), which covers the reads of
+the DAC mapper (69 to 84) and of the capture (85 to 116, section 12.1).
+After a stop the copy keeps the values of the last step until the next step
+or a CLEAR replaces them. The following table gives the selects that return
+the value of step n, with c the issue cycle of the readout in step n.
+
+=================================  ===============  ===============
+Probe                              First select     Last select
+=================================  ===============  ===============
+v of row 0 or 1 of lane L          30 or 31         119 or 120
+v of row r = 2-5 of lane L         20 + L + 4r      109 + L + 4r
+i of a slot, readout at c = 22-53  c + 15           126 or later
+line out, readout at c = 42-47     c + 15           c + 104
+=================================  ===============  ===============
+
+The window begins at 68 because of the current deadline of cycle 53
+(section 18.6), and it ends at 117 because v of row 2 of lane 0 of step n+1
+is returned from cycle 118.
 
 When RUN is cleared, the tile ends the step in progress and issues no
 further program word. The words already issued complete. Their terms reach
