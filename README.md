@@ -33,8 +33,7 @@ Icarus and Verilator and the capture unit testbench. A check that is
 known to fail stays in the run as a listed miss (`CI_KNOWN_MISSES` in
 `mk/ci.mk`, each one in the known issues below). It is printed as FAIL and
 counted in the closing line, and the run fails if any other check fails or if
-a listed miss starts to pass. At present the list is empty, and `top-capture` is a listed miss inside
-`make test-tb` (`tests/tb/ci_tests.json`, known issue 20).
+a listed miss starts to pass. At present the list is empty.
 
 Full-size runs are outside CI:
 
@@ -232,18 +231,6 @@ the one that added `runs/pnr/12-wide-tile-routes.md`.
     accepts fits its template is shown by count at 24 elements and by the
     cases and random searches at 26 (`runs/area/wide_tile.md`), not derived
     for the windows of the template.
-20. With the wide tile the capture unit can record v(n+1) instead of v(n).
-    It reads probe k at cycle 85 + k, up to cycle 26 of the next step
-    (doc/capture.rst 12.1 expects v row 0 to change only from cycle 29), but
-    the wide tile writes v of row 0 of step n+1 into its probe copy at cycle
-    21 (lane 0) and 22 (lane 1), and v of row 1 at 25 and 26. Record words
-    25 to 29 that name v of node 0, 1 or 6 of a tile are affected. The probe
-    port is shared with the DAC mapper, which reads at cycles 69 to 84, and
-    the 16 DAC and 30 capture reads do not fit between the last current
-    (cycle 69) and the first v(n+1) (cycle 21 of the next step). The
-    top-level case `top-capture` shows it: record word 30 (probe 180) holds
-    the value of the next step in every record, so it runs in `make
-    test-tb` as a listed miss.
 21. Of the runs outside CI, `make fourstate-tb` (3503ca6, after some of the
     wide tile's selects were rewritten for Icarus), `latency-tb` and
     `coverage-tb` (07770df) have been repeated with the wide tile.
@@ -287,5 +274,4 @@ the one that added `runs/pnr/12-wide-tile-routes.md`.
     values of section 18.9. solver_core waits 130 cycles after a reset or
     CLEAR before RUN takes effect, which the top-level cases exercise, but
     a CLEAR within the drain after a stop and a RUN written inside the fill
-    have no case. The capture unit's probe reads against the wide tile's v
-    timing are item 20.
+    have no case.
