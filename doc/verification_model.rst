@@ -54,24 +54,27 @@ The model is run as follows.
 ::
 
     qemt_model IMAGE STIMULUS -n STEPS -t TILETRACE [-d DACTRACE] [-g GATETRACE]
-               [-a present|aligned] [-w]
+               [-s SOURCETRACE] [-a present|aligned] [-w]
 
 The following table gives the arguments.
 
-=============  ==============================================================
-Argument       Meaning
-=============  ==============================================================
-IMAGE          image file of section 4.2
-STIMULUS       gate stimulus of section 4.3
--n STEPS       number of steps, starting at step 0
--t TILETRACE   tile trace, one line per step and tile
--d DACTRACE    DAC trace, one line per step (optional)
--g GATETRACE   gate trace, one line per step (optional)
--a ARITHMETIC  coefficient and frame form of the section 2 tile (present)
--w             IMAGE is written for the wide-lane tile of chapter 18, which
-               qemt.compile writes by default, and the trace gives v and j by
-               wide node, i and h by wide slot and l by line port
-=============  ==============================================================
+==============  =============================================================
+Argument        Meaning
+==============  =============================================================
+IMAGE           image file of section 4.2
+STIMULUS        gate stimulus of section 4.3
+-n STEPS        number of steps, starting at step 0
+-t TILETRACE    tile trace, one line per step and tile
+-d DACTRACE     DAC trace, one line per step (optional)
+-g GATETRACE    gate trace, one line per step (optional)
+-s SOURCETRACE  source trace, one line per step and tile with the four
+                source values of the probe port, src(n+1) on the line of
+                step n (optional)
+-a ARITHMETIC   coefficient and frame form of the section 2 tile (present)
+-w              IMAGE is written for the wide-lane tile of chapter 18, which
+                qemt.compile writes by default, and the trace gives v and j by
+                wide node, i and h by wide slot and l by line port
+==============  =============================================================
 
 Every trace starts with two ``#`` comment lines. The following table gives
 the exit status.

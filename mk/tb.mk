@@ -76,7 +76,7 @@ endef
 define TB_TRACES
 $(TB_CASES)/$(1)/tile.trace: $(TB_CASES)/$(1)/image.txt $(TB_CASES)/$(1)/gates.txt $(TB_MODEL)
 	$(TB_MODEL) -w $$(@D)/image.txt $$(@D)/gates.txt -n $(2) -t $$@ \
-	    -d $$(@D)/dac.trace -g $$(@D)/gate.trace
+	    -d $$(@D)/dac.trace -g $$(@D)/gate.trace -s $$(@D)/source.trace
 endef
 
 $(eval $(call TB_IMAGE,main,tests/cases/main.net,24))

@@ -21,7 +21,7 @@ namespace {
 
 const char USAGE[] =
     "usage: qemt_model IMAGE STIMULUS -n STEPS -t TILETRACE [-d DACTRACE] [-g GATETRACE]\n"
-    "                  [-a present|aligned] [-w]\n";
+    "                  [-s SOURCETRACE] [-a present|aligned] [-w]\n";
 
 void report(const std::string &message)
 {
@@ -67,7 +67,7 @@ struct Output {
 int main(int argc, char **argv)
 {
     // Arguments
-    std::string image_path, stimulus_path, tile_path, dac_path, gate_path;
+    std::string image_path, stimulus_path, tile_path, dac_path, gate_path, source_path;
     long long   steps = -1;
     Arithmetic  arithmetic = Arithmetic::PRESENT;
     bool        wide_tile  = false;
@@ -88,6 +88,8 @@ int main(int argc, char **argv)
             dac_path = argv[++arg];
         } else if (option == "-g" && has_value) {
             gate_path = argv[++arg];
+        } else if (option == "-s" && has_value) {
+            source_path = argv[++arg];
         } else if (option == "-a" && has_value) {
             std::string name = argv[++arg];
             if (name != "present" && name != "aligned") {
@@ -152,11 +154,13 @@ int main(int argc, char **argv)
     }
 
     // Outputs
-    Output tile_trace, dac_trace, gate_trace;
+    Output tile_trace, dac_trace, gate_trace, source_trace;
     if (!tile_trace.open(tile_path, "# qemt_model tile trace\n"
                                     "# step tile state status v0..v11 i0..i29 h0..h29 j0..j11 l0..l5\n") ||
         (!dac_path.empty() && !dac_trace.open(dac_path, "# qemt_model DAC trace\n# step c0..c15\n")) ||
-        (!gate_path.empty() && !gate_trace.open(gate_path, "# qemt_model gate trace\n# step levels\n"))) {
+        (!gate_path.empty() && !gate_trace.open(gate_path, "# qemt_model gate trace\n# step levels\n")) ||
+        (!source_path.empty() &&
+         !source_trace.open(source_path, "# qemt_model source trace\n# step tile src0..src3\n"))) {
         report("cannot write a trace file");
         return 1;
     }
@@ -195,9 +199,12 @@ int main(int argc, char **argv)
         }
         if (gate_trace.file)
             gate_trace.write(gate_trace_line(step, levels));
+        for (int tile = 0; source_trace.file && tile < TILES; tile++)
+            source_trace.write(source_trace_line(step, tile, wide_tile ? wide_solver->trace(tile)
+                                                                       : solver->trace(tile)));
     }
 
-    if (!tile_trace.close() || !dac_trace.close() || !gate_trace.close()) {
+    if (!tile_trace.close() || !dac_trace.close() || !gate_trace.close() || !source_trace.close()) {
         report("error writing a trace file");
         return 1;
     }

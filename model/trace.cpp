@@ -54,4 +54,11 @@ std::string gate_trace_line(uint64_t step, uint32_t levels)
     return line;
 }
 
+std::string source_trace_line(uint64_t step, int tile, const TileTrace &trace)
+{
+    std::string line = std::to_string(step) + " " + std::to_string(tile);
+    append_values(line, trace.src);
+    return line;
+}
+
 }
