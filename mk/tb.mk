@@ -182,7 +182,21 @@ $(TB_CASES)/smalllong/image.txt $(TB_CASES)/smalllong/gates.txt: $(TB_CASES)/sma
 
 $(eval $(call TB_TRACES,smalllong,4000))
 
-TB_CI_TRACED := main fill24 fill26 small selfline partnerkind latecurrent fullrate
+# The fill24 image with its gates toggling over enough steps for a capture of
+# every probe in the late record words
+TB_PROBES_STEPS := 1500
+
+$(TB_CASES)/probes/image.txt: $(TB_CASES)/fill24/image.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TB_CASES)/probes/gates.txt: tests/tb/stimulus.py
+	@mkdir -p $(@D)
+	python3 tests/tb/stimulus.py -o $@ toggle --steps $(TB_PROBES_STEPS) --gates 0-19 --offset 100
+
+$(eval $(call TB_TRACES,probes,$(TB_PROBES_STEPS)))
+
+TB_CI_TRACED := main fill24 fill26 small selfline partnerkind latecurrent fullrate probes
 TB_CI_CASES  := $(foreach case,$(TB_CI_TRACED),$(TB_CASES)/$(case)/tile.trace) \
                 $(TB_CASES)/latency/image.txt $(TB_CASES)/latency/gates.txt \
                 $(TB_CASES)/host/top.case $(TB_CASES)/host/small.case

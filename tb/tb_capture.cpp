@@ -35,39 +35,53 @@ static const uint32_t DEVICE_IP  = 0xC0A80032;
 // Model values
 // ============================================================================
 
-// Tile and gate traces of the bit-exact model, by step
+// Tile, gate and source traces of the bit-exact model, by step
 struct ModelTraces {
     std::vector<std::array<std::array<uint32_t, 90>, 4>> tile;
     std::vector<uint32_t> gate;
+    std::vector<std::array<std::array<uint32_t, 4>, 4>> source;
 
-    void read(const std::string &tile_path, const std::string &gate_path)
+    // Values of a step and tile line, taken from the given field on
+    template <size_t N>
+    static void read_tiles(const std::string &path, size_t first,
+                           std::vector<std::array<std::array<uint32_t, N>, 4>> &steps)
+    {
+        read_lines(path, first + N, [&](const std::vector<std::string> &fields) {
+            uint32_t step  = std::stoul(fields[0]);
+            int      which = std::stoi(fields[1]) & 3;
+            if (step >= steps.size())
+                steps.resize(step + 1);
+            for (size_t k = 0; k < N; k++)
+                steps[step][which][k] = std::stoul(fields[first + k], nullptr, 16);
+        });
+    }
+
+    static void read_lines(const std::string &path, size_t count,
+                           const std::function<void(const std::vector<std::string> &)> &take)
     {
         TraceReader reader;
-        if (!reader.open(tile_path))
-            tb_fatal("capture: cannot open model trace " + tile_path);
+        if (!reader.open(path))
+            tb_fatal("capture: cannot open model trace " + path);
         std::string line;
         while (reader.next(line)) {
             std::vector<std::string> fields = split_fields(line);
-            if (fields.size() != 94)
-                tb_fatal(tile_path + ":" + std::to_string(reader.number) + ": bad tile trace line");
-            uint32_t step = std::stoul(fields[0]);
-            int      which = std::stoi(fields[1]) & 3;
-            if (step >= tile.size())
-                tile.resize(step + 1);
-            for (int k = 0; k < 90; k++)
-                tile[step][which][k] = std::stoul(fields[4 + k], nullptr, 16);
-        }
-
-        TraceReader gates;
-        if (!gates.open(gate_path))
-            tb_fatal("capture: cannot open model trace " + gate_path);
-        while (gates.next(line)) {
-            std::vector<std::string> fields = split_fields(line);
-            if (fields.size() != 2)
-                tb_fatal(gate_path + ":" + std::to_string(gates.number) + ": bad gate trace line");
-            gate.push_back(std::stoul(fields[1], nullptr, 16));
+            if (fields.size() != count)
+                tb_fatal(path + ":" + std::to_string(reader.number) + ": bad trace line");
+            take(fields);
         }
     }
+
+    void read(const std::string &tile_path, const std::string &gate_path, const std::string &source_path)
+    {
+        read_tiles(tile_path, 4, tile);
+        read_lines(gate_path, 2, [&](const std::vector<std::string> &fields) {
+            gate.push_back(std::stoul(fields[1], nullptr, 16));
+        });
+        if (!source_path.empty())
+            read_tiles(source_path, 2, source);
+    }
+
+    static bool is_source(uint32_t probe) { return (probe >> 5 & 3) == 2; }
 
     // Trace field of a probe table entry, -1 for a source probe
     static int field(uint32_t probe)
@@ -81,23 +95,55 @@ struct ModelTraces {
         }
     }
 
+    // A source probe reads src(n+1), which the source trace of step n holds.
     uint32_t value(uint32_t step, uint32_t probe) const
     {
+        if (is_source(probe)) {
+            if ((probe & 31) >= 4 || step >= source.size())
+                tb_fatal(format_step("capture: no source value of step %u for ", step) + probe_name(probe));
+            return source[step][(probe >> 7) & 3][probe & 3];
+        }
         int f = field(probe);
         if (f < 0)
-            tb_fatal("capture: the tile trace has no source values");
+            tb_fatal("capture: no trace field of " + probe_name(probe));
         return tile.at(step)[(probe >> 7) & 3][f];
     }
 
     bool has(uint32_t step) const { return step < tile.size() && step < gate.size(); }
 
+    bool moves(uint32_t probe) const
+    {
+        if (is_source(probe) ? (probe & 31) >= 4 || source.empty() : field(probe) < 0)
+            return false;
+        size_t steps = is_source(probe) ? source.size() : tile.size();
+        for (size_t s = 1; s < steps; s++)
+            if (value(s, probe) != value(0, probe))
+                return true;
+        return false;
+    }
+
+    static std::string probe_name(uint32_t probe)
+    {
+        static const char *kind[4] = { "v", "i", "src", "line" };
+        char text[40];
+        snprintf(text, sizeof text, "%s%u of tile %u", kind[probe >> 5 & 3], probe & 31, probe >> 7 & 3);
+        return text;
+    }
+
     qemt::Record record(uint32_t step, const qemt::CaptureSettings &settings) const
     {
         if (!has(step))
             tb_fatal(format_step("capture: the model traces end before step %u", step));
-        return qemt::capture_record([&](uint32_t probe) { return value(step, probe); }, settings,
-                                    gate[step]);
+        qemt::Record words = qemt::capture_record([&](uint32_t probe) { return value(step, probe); },
+                                                  settings, gate[step]);
+        if (plant_next_step && has(step + 1))
+            words[27] = qemt::capture_record([&](uint32_t probe) { return value(step + 1, probe); },
+                                             settings, gate[step + 1])[27];
+        return words;
     }
+
+    // Planted fault: word 27 expected from the next step
+    bool plant_next_step = false;
 
     static std::string format_step(const char *pattern, uint32_t step)
     {
@@ -316,12 +362,41 @@ public:
 // Capture runs
 // ============================================================================
 
+static ModelTraces read_model(const Options &options)
+{
+    if (options.expect_tile.empty() || options.expect_gate.empty())
+        tb_fatal(options.scenario + " needs --expect-tile and --expect-gate");
+    ModelTraces model;
+    model.read(options.expect_tile, options.expect_gate, options.expect_source);
+    model.plant_next_step = options.plant == "next-step";
+    return model;
+}
+
+// Power-up, SYNC so that the port knows its host, and the image
+static void open_capture(Bench &bench, CaptureHost &host, const std::vector<RegWrite> &image)
+{
+    bench.power_up();
+    bench.host_link = true;
+    host.sync();
+    bench.load_image(image);
+}
+
+static void wait_sdram_ready(Bench &bench)
+{
+    for (int tries = 0; !(bench.read(REG_CAP_STATUS) & CAP_SDRAM_READY); tries++) {
+        if (tries > 400)
+            tb_fatal(bench.options.scenario + ": SDRAM not ready 400 us after power-up");
+        bench.run_for_ns(1000.0);
+    }
+}
+
 struct CaptureRun {
     Bench                 &bench;
     CaptureHost           &host;
     const ModelTraces     &model;
     qemt::CaptureSettings  settings;
     const char            *name;
+    int                    shown = 8;
 
     // Waits for cycle 40 of a step and writes CAP_CONTROL there. The write
     // must be answered before the decision at cycle 83 of the same step.
@@ -407,14 +482,16 @@ struct CaptureRun {
             for (int k = 0; k < qemt::RECORD_WORDS; k++) {
                 if (host.records[j][k] == wanted[k])
                     continue;
-                if (mismatches++ < 8)
+                bool next = model.has(step + 1) && host.records[j][k] == model.record(step + 1, settings)[k];
+                if (mismatches++ < shown)
                     bench.check(false, bench.format("capture %s: record %zu (step %u) word %d is %04x, "
-                                                    "reference %04x (probe %03x, scale %d)", name, j,
+                                                    "reference %04x (probe %03x, scale %d)%s", name, j,
                                                     step, k, host.records[j][k], wanted[k],
-                                                    settings.probe[k], settings.scale[k]));
+                                                    settings.probe[k], settings.scale[k],
+                                                    next ? ", the code of the next step" : ""));
             }
         }
-        if (mismatches > 8)
+        if (mismatches > shown)
             bench.check(false, bench.format("capture %s: %d record words differ in all", name, mismatches));
         printf("capture %s: first record step %u, TRIG_STEP %08x, START_STEP %u, WRITTEN %u, ACKED %u, "
                "%zu records taken, %d words differ\n", name, first_step, trigger, start, written, acked,
@@ -422,45 +499,54 @@ struct CaptureRun {
     }
 };
 
-// Probe table over the fields that move, with scales near full range, a
-// quarter of them three steps low so that those words saturate.
-static void choose_probes(Bench &bench, const ModelTraces &model, qemt::CaptureSettings &settings)
+// Probes of every tile whose model value moves, in tile order, kinds v, i,
+// src and line
+static std::vector<uint32_t> moving_probes(const ModelTraces &model, std::initializer_list<uint32_t> kinds)
 {
     std::vector<uint32_t> moving;
     for (uint32_t tile = 0; tile < 4; tile++)
-        for (uint32_t kind : { 0u, 1u, 3u })
+        for (uint32_t kind : kinds)
             for (uint32_t index = 0; index < 30; index++) {
                 uint32_t probe = tile << 7 | kind << 5 | index;
-                int f = ModelTraces::field(probe);
-                if (f < 0)
-                    continue;
-                bool moves = false;
-                for (size_t s = 1; s < model.tile.size() && !moves; s++)
-                    moves = model.tile[s][tile][f] != model.tile[0][tile][f];
-                if (moves)
+                if (model.moves(probe))
                     moving.push_back(probe);
             }
     if (moving.empty())
         tb_fatal("capture: no probe field moves in the model trace");
+    return moving;
+}
 
-    for (int k = 0; k < 32; k++) {
-        uint32_t probe = moving[(k * 7) % moving.size()];
-        int exponent = -126;
-        for (size_t s = 0; s < model.tile.size(); s++) {
-            uint32_t value = model.value(s, probe);
-            int e = int(value >> 23 & 0xff) - 127;
-            if ((value >> 23 & 0xff) != 0)
-                exponent = std::max(exponent, e);
-        }
-        int scale = exponent - 14 - (k % 4 == 3 ? 3 : 0);
-        settings.probe[k] = probe;
-        settings.scale[k] = int8_t(std::clamp(scale, -128, 127));
+// Scale that puts the largest value of the probe near full range
+static int8_t full_range_scale(const ModelTraces &model, uint32_t probe, int lower)
+{
+    int exponent = -126;
+    for (size_t s = 0; model.has(s); s++) {
+        uint32_t value = model.value(s, probe);
+        if ((value >> 23 & 0xff) != 0)
+            exponent = std::max(exponent, int(value >> 23 & 0xff) - 127);
     }
+    return int8_t(std::clamp(exponent - 14 - lower, -128, 127));
+}
+
+static void write_probe_table(Bench &bench, const qemt::CaptureSettings &settings)
+{
     for (int k = 0; k < 32; k++) {
         bench.write(REG_PROBE + k, settings.probe[k]);
         bench.readback[REG_PROBE + k] = { settings.probe[k], 0x1ff };
         bench.write(CAP_SCALE + k, uint8_t(settings.scale[k]));
     }
+}
+
+// Probe table over the fields that move, with scales near full range, a
+// quarter of them three steps low so that those words saturate.
+static void choose_probes(Bench &bench, const ModelTraces &model, qemt::CaptureSettings &settings)
+{
+    std::vector<uint32_t> moving = moving_probes(model, { 0u, 1u, 3u });
+    for (int k = 0; k < 32; k++) {
+        settings.probe[k] = moving[(k * 7) % moving.size()];
+        settings.scale[k] = full_range_scale(model, settings.probe[k], k % 4 == 3 ? 3 : 0);
+    }
+    write_probe_table(bench, settings);
 }
 
 // A slope trigger on the first word and level that fire a few records after
@@ -580,6 +666,25 @@ static void check_taken(Bench &bench, const std::vector<qemt::Record> &taken, co
     bench.checks++;
 }
 
+// Streaming capture of a few steps, stopped and drained, which returns its
+// first step
+static uint32_t short_capture(Bench &bench, CaptureHost &host, const ModelTraces &model,
+                              const qemt::CaptureSettings &settings, const char *name,
+                              uint32_t steps = 12, int shown = 8)
+{
+    CaptureRun run { bench, host, model, settings, name, shown };
+    run.setup();
+    host.new_capture();
+    uint32_t first = run.write_in_step(CAP_ARM | run.control_bits(), bench.current_step() + 1);
+    uint32_t stop  = run.write_in_step(CAP_STOP | run.control_bits(), first + steps);
+    qemt::CaptureWindow window(settings);
+    for (uint32_t s = first; s < stop; s++)
+        window.offer(s, model.record(s, settings), 0, false, false);
+    window.stop();
+    run.check(window, first);
+    return first;
+}
+
 // Waits for the first bytes of a capture frame, the offset included, with
 // the solver between cycles 40 and 72 when asked, and returns its offset
 static uint32_t wait_capture_frame_start(Bench &bench, bool mid_step, const std::string &tag)
@@ -607,26 +712,15 @@ static int scenario_capture(Bench &bench)
 {
     const Options &options = bench.options;
     std::vector<RegWrite> image = load_inputs(bench);
-    if (options.expect_tile.empty() || options.expect_gate.empty())
-        tb_fatal("capture needs --expect-tile and --expect-gate");
-    ModelTraces model;
-    model.read(options.expect_tile, options.expect_gate);
-
-    bench.power_up();
-    bench.host_link = true;
+    ModelTraces model = read_model(options);
     CaptureHost host(bench);
     host.acknowledge = options.plant != "no-ack";
-    host.sync();
-    bench.load_image(image);
+    open_capture(bench, host, image);
 
     qemt::CaptureSettings triggered;
     choose_probes(bench, model, triggered);
     uint32_t filter = bench.read(REG_FILTER);
-    for (int tries = 0; !(bench.read(REG_CAP_STATUS) & CAP_SDRAM_READY); tries++) {
-        if (tries > 400)
-            tb_fatal("capture: SDRAM not ready 400 us after power-up");
-        bench.run_for_ns(1000.0);
-    }
+    wait_sdram_ready(bench);
 
     // Solver off rest, then the triggered capture
     bench.start_run();
@@ -652,17 +746,7 @@ static int scenario_capture(Bench &bench)
     streaming.gate_words   = true;
     streaming.enable       = 0;
     streaming.drain_window = 8;
-    CaptureRun stream { bench, host, model, streaming, "streaming" };
-    stream.setup();
-    host.new_capture();
-    first = stream.write_in_step(CAP_ARM | stream.control_bits(), bench.current_step() + 1);
-    uint32_t stop = stream.write_in_step(CAP_STOP | stream.control_bits(), first + options.steps / 4);
-
-    qemt::CaptureWindow stream_window(streaming);
-    for (uint32_t s = first; s < stop; s++)
-        stream_window.offer(s, model.record(s, streaming), 0, false, false);
-    stream_window.stop();
-    stream.check(stream_window, first);
+    short_capture(bench, host, model, streaming, "streaming", options.steps / 4);
 
     // ARM again while a frame of a streaming capture leaves. Acknowledgements
     // stop first, so that none of the old capture arrives after the ARM.
@@ -734,22 +818,6 @@ static int scenario_capture(Bench &bench)
 // ============================================================================
 
 static const uint32_t HOLD_SDRAM = 1u << (8 + DOMAIN_SDRAM);
-
-// Streaming capture of a few steps, stopped and drained
-static void capture_after_reset(Bench &bench, CaptureHost &host, const ModelTraces &model,
-                                const qemt::CaptureSettings &settings, const char *name)
-{
-    CaptureRun run { bench, host, model, settings, name };
-    run.setup();
-    host.new_capture();
-    uint32_t first = run.write_in_step(CAP_ARM | run.control_bits(), bench.current_step() + 1);
-    uint32_t stop  = run.write_in_step(CAP_STOP | run.control_bits(), first + 12);
-    qemt::CaptureWindow window(settings);
-    for (uint32_t s = first; s < stop; s++)
-        window.offer(s, model.record(s, settings), 0, false, false);
-    window.stop();
-    run.check(window, first);
-}
 
 // A capture armed in the next step, with one domain held while one of its
 // frames leaves
@@ -829,7 +897,7 @@ static void reset_sdram_trial(Bench &bench, CaptureHost &host, const ModelTraces
     bench.check(host.capture_frames == frames,
                 tag + bench.format("%llu capture frames sent after the hold",
                                    (unsigned long long)(host.capture_frames - frames)));
-    capture_after_reset(bench, host, model, settings, "after sdram reset");
+    short_capture(bench, host, model, settings, "after sdram reset");
 }
 
 static void reset_host_trial(Bench &bench, CaptureHost &host, const ModelTraces &model,
@@ -887,7 +955,7 @@ static void reset_host_trial(Bench &bench, CaptureHost &host, const ModelTraces 
 
     bench.start_run();
     bench.run_steps_with_traffic(3);
-    capture_after_reset(bench, host, model, settings, "after host reset");
+    short_capture(bench, host, model, settings, "after host reset");
 }
 
 static const uint32_t HOLD_SOLVER = 1u << (8 + DOMAIN_SOLVER);
@@ -938,7 +1006,7 @@ static void reset_solver_trial(Bench &bench, CaptureHost &host, const ModelTrace
     bench.check(host.capture_frames == frames,
                 tag + bench.format("%llu capture frames of the stopped capture after the release",
                                    (unsigned long long)(host.capture_frames - frames)));
-    capture_after_reset(bench, host, model, settings, "after solver reset");
+    short_capture(bench, host, model, settings, "after solver reset");
 }
 
 static int scenario_capture_resets(Bench &bench)
@@ -947,24 +1015,15 @@ static int scenario_capture_resets(Bench &bench)
     std::vector<RegWrite> image = load_inputs(bench);
     if (options.domain != "sdram" && options.domain != "host" && options.domain != "solver")
         tb_fatal("capture-resets needs --domain sdram, host or solver");
-    ModelTraces model;
-    model.read(options.expect_tile, options.expect_gate);
-
-    bench.power_up();
-    bench.host_link = true;
+    ModelTraces model = read_model(options);
     CaptureHost host(bench);
-    host.sync();
-    bench.load_image(image);
+    open_capture(bench, host, image);
     qemt::CaptureSettings settings;
     choose_probes(bench, model, settings);
     settings.streaming    = true;
     settings.gate_words   = true;
     settings.drain_window = 8;
-    for (int tries = 0; !(bench.read(REG_CAP_STATUS) & CAP_SDRAM_READY); tries++) {
-        if (tries > 400)
-            tb_fatal("capture: SDRAM not ready 400 us after power-up");
-        bench.run_for_ns(1000.0);
-    }
+    wait_sdram_ready(bench);
     bench.start_run();
     bench.run_steps_with_traffic(3);
 
@@ -1000,16 +1059,9 @@ static int scenario_capture_full(Bench &bench)
 {
     const Options &options = bench.options;
     std::vector<RegWrite> image = load_inputs(bench);
-    if (options.expect_tile.empty() || options.expect_gate.empty())
-        tb_fatal("capture-full needs --expect-tile and --expect-gate");
-    ModelTraces model;
-    model.read(options.expect_tile, options.expect_gate);
-
-    bench.power_up();
-    bench.host_link = true;
+    ModelTraces model = read_model(options);
     CaptureHost host(bench);
-    host.sync();
-    bench.load_image(image);
+    open_capture(bench, host, image);
 
     // The filter at its longest. Every edge of the stimulus lies before
     // 480 ns, so the filtered levels are settled at the sample point.
@@ -1019,11 +1071,7 @@ static int scenario_capture_full(Bench &bench)
     choose_probes(bench, model, settings);
     settings.streaming  = true;
     settings.gate_words = true;
-    for (int tries = 0; !(bench.read(REG_CAP_STATUS) & CAP_SDRAM_READY); tries++) {
-        if (tries > 400)
-            tb_fatal("capture-full: SDRAM not ready 400 us after power-up");
-        bench.run_for_ns(1000.0);
-    }
+    wait_sdram_ready(bench);
 
     host.expect_no_drops = false;
     host.lose_capture    = { 97, 40 };
@@ -1122,6 +1170,144 @@ static int scenario_capture_full(Bench &bench)
            (unsigned long long)host.lost_event_frames, host.sent_events.size(), dropped, tally.edges,
            event_rate);
     printf("full rate: %llu checks, %llu misses\n", (unsigned long long)bench.checks,
+           (unsigned long long)bench.misses);
+    return bench.misses ? 1 : 0;
+}
+
+// ============================================================================
+// Every probe in the late record words
+// ============================================================================
+
+// Words 25 to 31 are read at cycles 20 to 26 of the next step, when the
+// tile is already computing v of that step. The first tables rotate v of
+// nodes 0, 1 and 6 of every tile through each of these words. The others
+// put seven probes there and the 25 that follow into words 0 to 24, so that
+// every probe is read late in one capture and early in the one before.
+static const int LATE_WORD = 25;
+
+static std::vector<std::array<uint32_t, 32>> late_word_tables(std::vector<uint32_t> probes)
+{
+    std::vector<uint32_t> first;
+    for (uint32_t tile = 0; tile < 4; tile++)
+        for (uint32_t node : { 0u, 1u, 6u }) {
+            uint32_t probe = tile << 7 | node;
+            auto     found = std::find(probes.begin(), probes.end(), probe);
+            if (found == probes.end())
+                tb_fatal("capture-probes: " + ModelTraces::probe_name(probe) + " does not move in the model");
+            probes.erase(found);
+            first.push_back(probe);
+        }
+    probes.insert(probes.begin(), first.begin(), first.end());
+
+    std::vector<std::array<uint32_t, 32>> tables;
+    for (size_t t = 0; t < first.size(); t++) {
+        std::array<uint32_t, 32> table;
+        for (int k = 0; k < 32; k++)
+            table[k] = k >= LATE_WORD ? first[(t + k - LATE_WORD) % first.size()]
+                                      : probes[(first.size() + LATE_WORD * t + k) % probes.size()];
+        tables.push_back(table);
+    }
+
+    const size_t late = 32 - LATE_WORD;
+    for (size_t t = 0; t < (probes.size() + late - 1) / late; t++) {
+        std::array<uint32_t, 32> table;
+        for (int k = 0; k < 32; k++) {
+            size_t place = k >= LATE_WORD ? k - LATE_WORD : late + k;
+            table[k] = probes[(late * t + place) % probes.size()];
+        }
+        tables.push_back(table);
+    }
+    return tables;
+}
+
+struct WordTally {
+    uint32_t           records = 0, differ = 0, next_step = 0;
+    std::set<uint32_t> probes;
+    std::string        first;
+};
+
+static int scenario_capture_probes(Bench &bench)
+{
+    const Options &options = bench.options;
+    std::vector<RegWrite> image = load_inputs(bench);
+    ModelTraces model = read_model(options);
+    if (model.source.empty())
+        tb_fatal("capture-probes needs --expect-source");
+    CaptureHost host(bench);
+    host.expect_no_drops = false;
+    open_capture(bench, host, image);
+    wait_sdram_ready(bench);
+
+    std::vector<uint32_t>                 probes = moving_probes(model, { 0u, 1u, 2u, 3u });
+    std::vector<std::array<uint32_t, 32>> tables = late_word_tables(probes);
+    bench.start_run();
+    bench.run_steps_with_traffic(3);
+
+    // One short streaming capture per table, without gate words
+    std::array<WordTally, 32> tally;
+    std::set<uint32_t>        blind;
+    for (size_t t = 0; t < tables.size(); t++) {
+        qemt::CaptureSettings settings;
+        settings.streaming = true;
+        settings.probe     = tables[t];
+        for (int k = 0; k < 32; k++)
+            settings.scale[k] = full_range_scale(model, settings.probe[k], 0);
+        write_probe_table(bench, settings);
+        std::string name  = bench.format("probes %zu", t);
+        uint32_t    first = short_capture(bench, host, model, settings, name.c_str(), options.steps, 2);
+
+        for (size_t j = 0; j < host.records.size(); j++) {
+            uint32_t     step   = first + uint32_t(j);
+            qemt::Record wanted = model.record(step, settings);
+            qemt::Record next   = model.record(step + 1, settings);
+            for (int k = 0; k < 32; k++) {
+                WordTally &word = tally[k];
+                word.records++;
+                if (host.records[j][k] != wanted[k]) {
+                    if (word.differ++ == 0)
+                        word.first = bench.format("step %u holds %04x for %04x of %s", step, host.records[j][k],
+                                                  wanted[k], ModelTraces::probe_name(settings.probe[k]).c_str());
+                    word.next_step += host.records[j][k] == next[k];
+                    word.probes.insert(settings.probe[k]);
+                }
+            }
+        }
+
+        // A late probe whose code never changes from one step to the next
+        // cannot show a read of the next step.
+        for (int k = LATE_WORD; k < 32; k++) {
+            bool changes = false;
+            for (uint32_t s = first; s < first + options.steps && !changes; s++)
+                changes = model.record(s, settings)[k] != model.record(s + 1, settings)[k];
+            if (!changes)
+                blind.insert(settings.probe[k]);
+        }
+    }
+
+    // Words that differ, with the probes that they held
+    for (int k = 0; k < 32; k++) {
+        const WordTally &word = tally[k];
+        std::string names;
+        for (uint32_t probe : word.probes)
+            names += (names.empty() ? "" : ", ") + ModelTraces::probe_name(probe);
+        bench.check(word.differ == 0,
+                    bench.format("capture probes: word %d differs in %u of %u records, %u of them hold the "
+                                 "code of the next step, first %s (%s)", k, word.differ, word.records,
+                                 word.next_step, word.first.c_str(), names.c_str()));
+    }
+    for (uint32_t tile = 0; tile < 4; tile++)
+        for (uint32_t node : { 0u, 1u, 6u })
+            bench.check(!blind.count(tile << 7 | node),
+                        "capture probes: " + ModelTraces::probe_name(tile << 7 | node) +
+                            " keeps its code from step to step in its late word, so a late read is not seen");
+    bench.stop_run();
+
+    std::string steady;
+    for (uint32_t probe : blind)
+        steady += (steady.empty() ? "" : ", ") + ModelTraces::probe_name(probe);
+    printf("capture probes: %zu tables, %u records of 32 words, late probes that keep their code: %s\n",
+           tables.size(), tally[0].records, steady.empty() ? "none" : steady.c_str());
+    printf("capture probes: %llu checks, %llu misses\n", (unsigned long long)bench.checks,
            (unsigned long long)bench.misses);
     return bench.misses ? 1 : 0;
 }

@@ -87,6 +87,7 @@ struct Options {
     std::string expect_tile;
     std::string expect_dac;
     std::string expect_gate;
+    std::string expect_source;
     std::string domain;
     std::string record;
     uint32_t    steps          = 100;
@@ -111,7 +112,7 @@ static void usage()
 {
     fprintf(stderr,
         "usage: tb_top --scenario compare|errors|resets|latency|host|pins|capture|capture-resets|\n"
-        "                  capture-full|flash [options]\n"
+        "                  capture-full|capture-probes|flash [options]\n"
         "  --image FILE          register writes to load\n"
         "  --stimulus FILE       gate stimulus\n"
         "  --steps N             steps to run and compare\n"
@@ -119,6 +120,7 @@ static void usage()
         "  --expect-tile FILE    model tile trace\n"
         "  --expect-dac FILE     model DAC trace\n"
         "  --expect-gate FILE    model gate trace\n"
+        "  --expect-source FILE  model source trace\n"
         "  --seed N              seed of bus gaps and clock drift\n"
         "  --drift PPM           bound of clock offset and wander, 0 for nominal\n"
         "  --max-gap N           largest idle gap between bus accesses\n"
@@ -135,7 +137,8 @@ static void usage()
         "  --refuse ADDR         errors: one more address that must get hb_err\n"
         "  --host-case FILE      host, pins: frames to send and replies and accesses to expect\n"
         "  --plant NAME          capture: planted fault record, no-ack, trigger, event or rearm,\n"
-        "                        capture-resets: reset-frame, capture-full: drops\n"
+        "                        capture-resets: reset-frame, capture-full: drops,\n"
+        "                        capture-probes: next-step\n"
         "  --record FILE         append a result line\n"
         "  --watchdog-mhz F      flash: clk_watchdog rate\n"
         "  --flash-plant NAME    flash: plant a fault (see tb/tb_flash.h)\n"
@@ -160,6 +163,7 @@ static Options parse_options(int argc, char **argv)
         else if (key == "--expect-tile")   options.expect_tile   = value();
         else if (key == "--expect-dac")    options.expect_dac    = value();
         else if (key == "--expect-gate")   options.expect_gate   = value();
+        else if (key == "--expect-source") options.expect_source = value();
         else if (key == "--domain")        options.domain        = value();
         else if (key == "--record")        options.record        = value();
         else if (key == "--steps")         options.steps         = std::stoul(value());
@@ -2227,6 +2231,8 @@ int main(int argc, char **argv)
         status = scenario_capture_resets(bench);
     else if (options.scenario == "capture-full")
         status = scenario_capture_full(bench);
+    else if (options.scenario == "capture-probes")
+        status = scenario_capture_probes(bench);
     else if (options.scenario == "flash")
         status = scenario_flash(bench);
 #endif

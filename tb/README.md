@@ -55,6 +55,7 @@ clk_host cycles after the release.
 | `pins` | image and RUN sent as host link requests, each after the reply to the one before, gate pins driven from `step_marker`, DAC lines compared with the model, every reply equal to the case |
 | `capture` | a triggered capture (CAP_PRE 3, CAP_POST 6, slope trigger), a streaming capture with gate words and DRAIN_WINDOW 8, and an ARM while a frame of a third capture leaves, drained through the RGMII pins, records, TRIG_STEP, START_STEP, WRITTEN, ACKED, CAP_STATUS and edge events against the model |
 | `capture-resets` | clk_sdram (CONTROL bit 11) or clk_solver (bit 8) held while a capture frame leaves, or clk_host held in mid-capture, the first access 0 to `--gaps` - 1 cycles after the release, then a new capture checked as in `capture` |
+| `capture-probes` | short streaming captures with a new probe table each, v of nodes 0, 1 and 6 of every tile in each of words 25 to 31, every probe whose model value moves once in words 25 to 31 and once in words 0 to 24, every word of every record against the model, differences counted by word |
 | `capture-full` | a streaming capture for `--steps` steps with 31 gates at 20 kHz and one at the filter limit, capture frames, acknowledgements and event frames lost, every record, the SDRAM words written, the event tally against EVENTS_DROPPED and the link counters |
 
 Three compare runs use images that the compiler never writes, made by
@@ -90,7 +91,8 @@ fields that move in the model's tile trace, with scales that put each word
 near full range and a quarter of them three steps lower so that they
 saturate. The expected records come from `capture_record` and
 `CaptureWindow` of `model/capture.cpp` on the model's tile and gate traces.
-Source probes are not used, because the tile trace holds no source values.
+Only `capture-probes` uses source probes, whose values it takes from the
+source trace of the model (`qemt_model -s`, src(n+1) on the line of step n).
 The harness plays the host of doc/host_link.rst 7.8. It sends SYNC through
 the receive pins so that the port learns its destination, takes a capture
 frame only at the offset it expects and answers every capture frame with an
@@ -140,12 +142,28 @@ frame must carry 128 events, which shows that the credit limited the
 stream. The lost capture frames are resent only after the retransmit timer
 of 2^17 clk_host cycles, which sets the length of the run.
 
-Seven runs plant a fault and must fail with their own message: a flipped
+The `capture-probes` case is the fill24 image over 1,500 steps (the `probes`
+case of `mk/tb.mk`), in which v of all 12 wide nodes, 24 of the 30 slot
+currents, two sources and every line port of each tile move. Words 25 to 31
+are read at cycles 20 to 26 of step n+1, when the tile is already computing
+v of that step. The first 12 tables rotate v of nodes 0, 1 and 6 of every
+tile through each of these words. Each of the others puts seven probes into
+them and the 25 probes that follow into words 0 to 24, so that every probe
+is read late in one capture and early in the one before. The scales put
+every word near full range without saturation. Each capture streams six
+records with the gate words off. The run prints one line for every word that
+differs, with the number of records that hold the code of step n+1, the
+first difference and the probes concerned. It also fails when v of node 0, 1
+or 6 of a tile keeps its code from each step to the next in a capture that
+reads it late, because a late read could not show there.
+
+Eight runs plant a fault and must fail with their own message: a flipped
 bit in word 5 of the fourth reference record, a host that never
 acknowledges, TRIG_STEP expected one step late, one driven edge left out
 of the expectations, the open frame at a re-ARM and the frame open at a
-clk_sdram hold each expected one record later, and one more drop than
-EVENTS_DROPPED.
+clk_sdram hold each expected one record later, one more drop than
+EVENTS_DROPPED, and word 27 of every `capture-probes` record expected from
+the next step.
 
 The `pins` scenario reads nothing inside the design, so that it can run on
 the synthesized netlist (section 6). A step is taken to start at the
