@@ -187,8 +187,9 @@ the word with the toggle and read it on the second receiving edge after the
 toggle is seen, so the word has the toggle's bound. The trigger input
 trig_in passes two flops in clk_solver like the gate inputs and has no
 source clock. Crossings 28 to 33 belong to the flash unit (section
-13.6). The domain resets reach the watchdog as one level, domains_ready,
-which is also low while PLL A or PLL B is unlocked. The remaining count is
+13.6). The five domain resets reach the watchdog as the levels of
+domains_held, each through two flops of its own, and the watchdog counts them
+stable while no bit is set and PLL A and PLL B are locked. The remaining count is
 copied every 16 watchdog cycles and taken in clk_host two edges after its
 toggle, so it is stable for more than 5 us around the capture. The bounds of
 rows 28 to 32 only keep the paths visible in the check, because a watchdog

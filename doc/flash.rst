@@ -578,7 +578,9 @@ flash_io_oe[3:0]    out  clk_host       registered, IO0 only in single-bit bytes
 flash_io_in[3:0]    in   clk_host       sampled three cycles after the falling clock
 clk_watchdog        in                  OSCG, DIV 128
 lock_a, lock_b      in   asynchronous   PLL locks, two flops in clk_watchdog
-domains_ready       in   asynchronous   no domain reset asserted
+domains_held[4:0]   in   asynchronous   domain resets of clk_host, clk_solver,
+                                        clk_gate, clk_dac and clk_sdram, two flops
+                                        each in clk_watchdog
 programn_low        out  both           watchdog expiry or the golden start, to the
                                         open-drain programn_out cell
 ==================  ===  =============  ==============================================
@@ -745,7 +747,7 @@ Bytes      Contents (big-endian)
 
 The harness plays the host as a registered bus master that holds each
 request until it has seen the acknowledge, and it drives the PLL locks,
-domains_ready and rst_host of every configuration. CI builds the unit with
+the domain resets and rst_host of every configuration. CI builds the unit with
 WATCHDOG_BITS 15 and runs clk_watchdog at the nominal 413 ns with the flash
 times above. A timeout then takes 13.5 ms of simulated time, and the
 longest task of 13.6 takes 1.2 ms against a near window of 1.7 ms, so the

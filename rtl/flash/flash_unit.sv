@@ -29,7 +29,7 @@ module flash_unit #(
     input  logic        clk_watchdog,
     input  logic        lock_a,
     input  logic        lock_b,
-    input  logic        domains_ready,
+    input  logic [4:0]  domains_held,
     output logic        programn_low
 );
 
@@ -196,7 +196,7 @@ module flash_unit #(
 
         /* verilator lint_off UNUSEDSIGNAL */
         logic unused_watchdog;
-        assign unused_watchdog = ^{clk_watchdog, lock_a, lock_b, domains_ready, release_toggle};
+        assign unused_watchdog = ^{clk_watchdog, lock_a, lock_b, domains_held, release_toggle};
         /* verilator lint_on UNUSEDSIGNAL */
     end else begin : g_watchdog
         logic [24:0] snapshot;
@@ -207,7 +207,7 @@ module flash_unit #(
             .clk_watchdog    (clk_watchdog),
             .lock_a          (lock_a),
             .lock_b          (lock_b),
-            .domains_ready   (domains_ready),
+            .domains_held    (domains_held),
             .release_toggle  (release_toggle),
             .fire            (watchdog_fire),
             .near            (status_sync[0]),

@@ -11,7 +11,7 @@ module flash_watchdog #(
 
     input  logic        lock_a,
     input  logic        lock_b,
-    input  logic        domains_ready,
+    input  logic [4:0]  domains_held,
     input  logic        release_toggle,
 
     output logic        fire,
@@ -30,8 +30,8 @@ module flash_watchdog #(
     logic [TIMEOUT_BITS-1:0] count          = '0;
     logic                    expired        = 1'b0;
     logic                    near_flag      = 1'b0;
-    logic [2:0]              ready_meta     = '0;
-    logic [2:0]              ready_sync     = '0;
+    logic [6:0]              ready_meta     = '0;
+    logic [6:0]              ready_sync     = '0;
     logic                    release_meta   = 1'b0;
     logic                    release_sync   = 1'b0;
     logic                    release_seen   = 1'b0;
@@ -44,7 +44,7 @@ module flash_watchdog #(
 
     // Synchronizers
     always_ff @(posedge clk_watchdog) begin
-        ready_meta   <= {lock_a, lock_b, domains_ready};
+        ready_meta   <= {lock_a, lock_b, domains_held};
         ready_sync   <= ready_meta;
         release_meta <= release_toggle;
         release_sync <= release_meta;
@@ -67,7 +67,7 @@ module flash_watchdog #(
 
     // Locks and resets stable for a sixteenth of the timeout
     always_ff @(posedge clk_watchdog) begin
-        if (!(&ready_sync))
+        if (!(ready_sync[6] && ready_sync[5] && !(|ready_sync[4:0])))
             stable_count <= '0;
         else if (!stable_count[STABLE_BITS])
             stable_count <= stable_count + 1'b1;

@@ -667,7 +667,7 @@ module qemt_top #(
     // ------------------------------------------------------------------------
 
     logic       clk_watchdog;
-    logic       domains_ready;
+    logic [4:0] domains_held;
     logic       flash_clk;
     logic [3:0] flash_io_out;
     logic [3:0] flash_io_oe;
@@ -676,7 +676,9 @@ module qemt_top #(
 
     flash_oscillator u_oscillator (.clk_watchdog(clk_watchdog));
 
-    assign domains_ready = !(rst_host || rst_solver || rst_gate || rst_dac || rst_sdram);
+    // Each reset flop crosses on its own, because an OR of resets of
+    // different clocks can pulse on its way into the synchronizer
+    assign domains_held = {rst_host, rst_solver, rst_gate, rst_dac, rst_sdram};
 
     flash_unit #(.GOLDEN(GOLDEN), .WATCHDOG_BITS(WATCHDOG_BITS)) u_flash (
         .clk_host      (clk_host),
@@ -696,7 +698,7 @@ module qemt_top #(
         .clk_watchdog  (clk_watchdog),
         .lock_a        (lock_a),
         .lock_b        (lock_b),
-        .domains_ready (domains_ready),
+        .domains_held  (domains_held),
         .programn_low  (programn_low)
     );
 

@@ -162,7 +162,7 @@ struct DeviceOf : Device {
         model->clk_watchdog  = in.clk_watchdog;
         model->lock_a        = in.lock_a;
         model->lock_b        = in.lock_b;
-        model->domains_ready = in.domains_ready;
+        model->domains_held  = in.domains_ready ? 0 : 0x1F;
         model->eval();
         DeviceOut out;
         out.ack          = model->ack;

@@ -178,7 +178,7 @@ module tb_flash_smoke;
             .clk_watchdog  (clk_watchdog),
             .lock_a        (1'b1),
             .lock_b        (1'b1),
-            .domains_ready (1'b0),
+            .domains_held  (5'h1F),
             .programn_low  (programn_low[g])
         );
 
