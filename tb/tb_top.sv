@@ -183,7 +183,7 @@ module tb_top #(
     assign core_cycle     = dut.u_solver_core.cycle;
     assign core_step      = dut.u_solver_core.step;
     assign core_step_start= dut.u_solver_core.step_start;
-    assign core_running   = dut.u_solver_core.running;
+    assign core_running   = dut.u_solver_core.stepping;
     assign core_gate_levels= dut.gate_levels;
 
     assign bus_req   = dut.hb_req;

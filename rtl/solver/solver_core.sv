@@ -16,6 +16,7 @@ module solver_core (
     input  logic         run,
     input  logic         clear,
     output logic         running,
+    output logic         stepping,
 
     output logic [6:0]   cycle,
     output logic [31:0]  step,
@@ -35,10 +36,16 @@ module solver_core (
     localparam logic [1:0] MODE_IDLE     = 2'd0;
     localparam logic [1:0] MODE_PROLOGUE = 2'd1;
     localparam logic [1:0] MODE_STEP     = 2'd2;
+    localparam logic [1:0] MODE_DRAIN    = 2'd3;
 
     localparam logic [6:0] LAST_CYCLE   = 7'd89;
     localparam logic [6:0] SAMPLE_CYCLE = 7'd80;
     localparam logic [6:0] SOURCE_COPY  = 7'd67;
+
+    // A readout issued in cycle 89 of the last step writes the value RAMs,
+    // the line in registers and the switch unit at the edge that ends the
+    // 16th cycle after the step.
+    localparam logic [3:0] DRAIN_LAST   = 4'd15;
 
     // The value RAM fill of a tile starts one cycle after its restart copy
     // and writes 128 words, the last one two cycles after it is issued.
@@ -51,15 +58,29 @@ module solver_core (
     logic [1:0]  mode, mode_next;
     logic [6:0]  cycle_next;
     logic [31:0] step_next;
+    logic [3:0]  drain_count;
     logic [7:0]  fill_wait;
+    logic        clear_pending, clear_wanted, clear_now;
 
-    assign running = mode != MODE_IDLE;
+    // CLEAR with RUN clear may arrive while the last step runs or drains.
+    // It is kept until the timebase is idle, because a restart of the tiles
+    // before then would meet readouts still in flight. A RUN written while
+    // it waits takes effect after the fill, so the step in progress is the
+    // last one even when RUN is set again before it ends.
+    assign clear_wanted = clear || clear_pending;
+    assign clear_now    = clear_wanted && mode == MODE_IDLE;
+
+    always_ff @(posedge clk)
+        if (rst)
+            clear_pending <= 1'b0;
+        else
+            clear_pending <= clear_wanted && !clear_now;
 
     // The tiles zero their value RAMs over the tile bus after a reset or
     // CLEAR, which would take the bus slots of the first step, so RUN waits
     // for the fill to end.
     always_ff @(posedge clk)
-        if (rst || (clear && mode == MODE_IDLE))
+        if (rst || clear_now)
             fill_wait <= FILL_CYCLES;
         else if (fill_wait != 8'd0)
             fill_wait <= fill_wait - 8'd1;
@@ -68,37 +89,54 @@ module solver_core (
         mode_next  = mode;
         cycle_next = cycle + 7'd1;
         step_next  = step;
-        if (mode == MODE_IDLE) begin
-            cycle_next = '0;
-            if (clear)
-                step_next = '1;
-            if (run && fill_wait == 8'd0)
-                mode_next = MODE_PROLOGUE;
-        end else if (cycle == LAST_CYCLE) begin
-            cycle_next = '0;
-            if (run) begin
-                mode_next = MODE_STEP;
-                step_next = step + 32'd1;
-            end else begin
-                mode_next = MODE_IDLE;
+        case (mode)
+            MODE_IDLE: begin
+                cycle_next = '0;
+                if (clear_now)
+                    step_next = '1;
+                else if (run && fill_wait == 8'd0)
+                    mode_next = MODE_PROLOGUE;
             end
-        end
+            MODE_DRAIN: begin
+                cycle_next = '0;
+                if (drain_count == DRAIN_LAST)
+                    mode_next = (run && !clear_wanted) ? MODE_PROLOGUE : MODE_IDLE;
+            end
+            default:
+                if (cycle == LAST_CYCLE) begin
+                    cycle_next = '0;
+                    if (run && !clear_wanted) begin
+                        mode_next = MODE_STEP;
+                        step_next = step + 32'd1;
+                    end else begin
+                        mode_next = MODE_DRAIN;
+                    end
+                end
+        endcase
     end
 
+    // running crosses into clk_host, so it is a flop of its own. A decode of
+    // the mode bits could pulse low while two of them change.
     always_ff @(posedge clk) begin
         if (rst) begin
-            mode  <= MODE_IDLE;
-            cycle <= '0;
-            step  <= '1;
+            mode        <= MODE_IDLE;
+            cycle       <= '0;
+            step        <= '1;
+            drain_count <= '0;
+            running     <= 1'b0;
+            stepping    <= 1'b0;
         end else begin
-            mode  <= mode_next;
-            cycle <= cycle_next;
-            step  <= step_next;
+            mode        <= mode_next;
+            cycle       <= cycle_next;
+            step        <= step_next;
+            drain_count <= mode == MODE_DRAIN ? drain_count + 4'd1 : 4'd0;
+            running     <= mode_next != MODE_IDLE;
+            stepping    <= mode_next == MODE_PROLOGUE || mode_next == MODE_STEP;
         end
     end
 
-    assign step_start = running && cycle == 7'd0;
-    assign sample_req = running && cycle == SAMPLE_CYCLE;
+    assign step_start = stepping && cycle == 7'd0;
+    assign sample_req = stepping && cycle == SAMPLE_CYCLE;
 
     // Tile copies of the timebase
     //
@@ -126,7 +164,7 @@ module solver_core (
         (* keep *)
         always_ff @(posedge clk) begin
             rst_copy   <= rst;
-            clear_copy <= clear && mode == MODE_IDLE;
+            clear_copy <= clear_now;
             if (rst) begin
                 cycle_copy   <= '0;
                 fetch_copy   <= 7'd3;
@@ -149,7 +187,7 @@ module solver_core (
 
             (* keep *)
             always_ff @(posedge clk)
-                restart_bit <= rst || (clear && mode == MODE_IDLE);
+                restart_bit <= rst || clear_now;
 
             assign restart_copy[g] = restart_bit;
         end

@@ -422,6 +422,7 @@ module qemt_top #(
     // Solver tiles
     // ------------------------------------------------------------------------
 
+    logic         stepping;
     logic [6:0]   cycle;
     logic         step_start;
     logic         sample_req;
@@ -432,6 +433,10 @@ module qemt_top #(
     logic [3:0]   overflow;
     logic [3:0]   unloaded;
 
+    // running stays set through the drain after the last step, as STATUS
+    // shows it. The source generators and the capture take stepping, which
+    // falls with the last step, so that a run started during the drain still
+    // begins with their prologue.
     solver_core u_solver_core (
         .clk         (clk_solver),
         .rst         (rst_solver),
@@ -444,6 +449,7 @@ module qemt_top #(
         .run         (run),
         .clear       (clear),
         .running     (running),
+        .stepping    (stepping),
         .cycle       (cycle),
         .step        (step),
         .step_start  (step_start),
@@ -491,7 +497,7 @@ module qemt_top #(
             .err        (source_err[t]),
             .step_start (step_start),
             .step       (step),
-            .running    (running),
+            .running    (stepping),
             .src_out    (src_values[128*t +: 128])
         );
     end
@@ -602,7 +608,7 @@ module qemt_top #(
         .cycle          (cycle),
         .step           (step),
         .step_start     (step_start),
-        .running        (running),
+        .running        (stepping),
         .probe_sel      (capture_probe_sel),
         .probe_value    (probe_value),
         .gate_levels    (gate_levels),

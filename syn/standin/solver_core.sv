@@ -17,6 +17,7 @@ module solver_core (
   input  logic         run,
   input  logic         clear,
   output logic         running,
+  output logic         stepping,
   output logic [6:0]   cycle,
   output logic [31:0]  step,
   output logic         step_start,
@@ -30,28 +31,43 @@ module solver_core (
 );
 
   logic [1:0]  mode;
+  logic [3:0]  drain_count;
   logic [31:0] memory [256];
   logic        request;
   logic [31:0] mix;
   logic [8:0]  select;
 
-  // Timebase and register echo
+  // Timebase with the drain, and a register echo
   always_ff @(posedge clk) begin
     if (rst) begin
-      mode  <= 2'd0;
-      cycle <= '0;
-      step  <= '1;
+      mode        <= 2'd0;
+      cycle       <= '0;
+      step        <= '1;
+      drain_count <= '0;
+      running     <= 1'b0;
+      stepping    <= 1'b0;
     end else if (mode == 2'd0) begin
       cycle <= '0;
       if (clear) step <= '1;
-      if (run)   mode <= 2'd1;
+      if (run) begin
+        mode     <= 2'd1;
+        running  <= 1'b1;
+        stepping <= 1'b1;
+      end
+    end else if (mode == 2'd3) begin
+      drain_count <= drain_count + 1'b1;
+      if (drain_count == 4'd15) begin
+        mode    <= 2'd0;
+        running <= 1'b0;
+      end
     end else if (cycle == 7'd89) begin
       cycle <= '0;
       if (run) begin
         mode <= 2'd2;
         step <= step + 1'b1;
       end else begin
-        mode <= 2'd0;
+        mode     <= 2'd3;
+        stepping <= 1'b0;
       end
     end else begin
       cycle <= cycle + 1'b1;
@@ -70,9 +86,8 @@ module solver_core (
     probe_value <= mix ^ {23'h0, select};
   end
 
-  assign running    = mode != 2'd0;
-  assign step_start = running && cycle == 7'd0;
-  assign sample_req = running && cycle == 7'd80;
+  assign step_start = stepping && cycle == 7'd0;
+  assign sample_req = stepping && cycle == 7'd80;
   assign overflow   = mix[3:0];
   assign unloaded   = mix[7:4];
 

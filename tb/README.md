@@ -178,7 +178,7 @@ following table says where each one is used.
 
 | Signal | Use |
 |---|---|
-| `u_solver_core` cycle, step, step_start, running | step timing and trace capture |
+| `u_solver_core` cycle, step, step_start, stepping | step timing and trace capture |
 | `gate_levels`, `u_gate.edge_now` | gate trace, edge events after a clk_gate release |
 | `rst_host`, `rst_solver`, `rst_gate`, `rst_dac`, `rst_sdram` | power-up, domain holds |
 | `solver_dac_hold_d` | DAC strobes while the bus is held |
