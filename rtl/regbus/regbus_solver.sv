@@ -74,8 +74,10 @@ module regbus_solver (
     assign in_dac    = sb_addr[23:9] == 15'b0111_0000_0000_000;
     assign in_capture = sb_addr[23:8] == 16'h8000;
 
-    // Inverse, coefficient, program, switch and slot regions of a tile
-    assign table_region = sb_addr[19:16] >= 4'h1 && sb_addr[19:16] <= 4'h5;
+    // Inverse, coefficient, program, switch and slot regions of a tile, and
+    // its SLOT_READ, PARTSTEP and LINE_CFG words
+    assign table_region = (sb_addr[19:16] >= 4'h1 && sb_addr[19:16] <= 4'h5)
+                       || (sb_addr[19:16] == 4'h0 && sb_addr[15:0] >= 16'h6 && sb_addr[15:0] <= 16'hD);
 
     // Answers are registered per target before they are merged, so that a
     // table read from EBR has a cycle of its own.
@@ -182,8 +184,9 @@ module regbus_solver (
                         resp  <= {1'b0, step};
                         state <= STATE_IDLE;
                     end else if (in_core && sb_we && table_region && (run || running)) begin
-                        // The tiles drop these writes until the last step
-                        // has ended, so they are refused for that long.
+                        // The tiles drop these writes until the drain after
+                        // the last step has ended, so they are refused for
+                        // that long.
                         done  <= 1'b1;
                         resp  <= {1'b1, 32'h0};
                         state <= STATE_IDLE;

@@ -68,7 +68,8 @@ module tile_wide #(
     logic        table_write, wide_commit;
 
     // Inverses, coefficients, programs, the switch table, SLOT_READ,
-    // PARTSTEP and LINE_CFG take writes only while RUN is clear.
+    // PARTSTEP and LINE_CFG take writes only while the timebase is idle.
+    // regbus_solver refuses the others, so none arrives here.
     assign region      = reg_addr[19:16];
     assign offset      = reg_addr[15:0];
     assign entry       = offset[15:1];

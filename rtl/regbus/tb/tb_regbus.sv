@@ -367,6 +367,8 @@ module tb_regbus;
         // Table regions take writes while stopped
         write_ok(24'h110005, 32'h5);
         check(core_writes[8'h05] == 1, "table write while stopped not executed");
+        write_ok(24'h100006, 32'h0001_0003);
+        check(core_writes[8'h06] == 1, "SLOT_READ write while stopped not executed");
 
         // RUN, CLEAR and STEP
         write_ok(24'h000002, 32'h2);
@@ -379,6 +381,15 @@ module tb_regbus;
         expect_error(1'b1, 24'h210000, 40);
         expect_error(1'b1, 24'h150007, 40);
         check(core_writes[8'h00] == 0 && core_writes[8'h07] == 0, "table write reached the core while running");
+
+        // SLOT_READ, PARTSTEP and LINE_CFG keep their values while running
+        expect_error(1'b1, 24'h100006, 40);
+        expect_error(1'b1, 24'h200007, 40);
+        expect_error(1'b1, 24'h40000D, 40);
+        check(core_writes[8'h06] == 1 && core_writes[8'h0D] == 0, "tile control write reached the core while running");
+        expect_read(24'h100006, 32'h0001_0003, '1);
+        write_ok(24'h300005, 32'h0);
+        write_ok(24'h10000E, 32'h0);
         write_ok(24'h100003, 32'h1);
         access(1'b0, 24'h000004, 32'h0, read, error, cycles);
         check(!error && read > 32'd0, $sformatf("STEP reads %h", read));
