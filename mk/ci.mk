@@ -30,6 +30,7 @@ CI_TARGETS := \
     test-ci \
     check-constraints \
     check-flow \
+    check-sync \
     synth-top \
     pack-top \
     fit-top \
@@ -51,7 +52,7 @@ CI_DEFINED  := $(shell sed -n 's/^\(test-[A-Za-z0-9_-]*\) *:.*/\1/p' $(wildcard 
 CI_UNLISTED := $(sort $(filter-out $(CI_TARGETS),$(CI_DEFINED)))
 CI_STAMPS   := $(CI_TARGETS:%=$(CI_BUILD)/pass/%)
 
-.PHONY: test ci-targets test-ci check-constraints check-flow check-pnr test-faults
+.PHONY: test ci-targets test-ci check-constraints check-flow check-sync check-pnr test-faults
 
 test:
 	@rm -rf $(CI_BUILD)/pass
@@ -146,6 +147,21 @@ PNR_COMMAND ?= $(BUILD)/top/qemt_top.pnr.cmd
 
 check-pnr:
 	python3 scripts/check_pnr_report.py --report $(PNR_REPORT) --log $(PNR_LOG) --command $(PNR_COMMAND)
+
+# ============================================================================
+# Synchronizer inputs
+# ============================================================================
+
+# A decode that feeds a synchronizer can pulse while its inputs change, and
+# the other domain may sample the pulse, so every synchronizer input must
+# leave a flop. The check reads the flat netlist before mapping, where a
+# decode is still a cell of its own.
+SYNC_BUILD := $(BUILD)/sync
+
+check-sync:
+	@mkdir -p $(SYNC_BUILD)
+	TOP_BUILD=$(SYNC_BUILD) yosys -q -l $(SYNC_BUILD)/flatten.log -c syn/flow/flatten_top.tcl
+	python3 scripts/check_sync_inputs.py $(SYNC_BUILD)/qemt_top.flat.json
 
 # ============================================================================
 # Planted faults
