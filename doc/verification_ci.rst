@@ -43,6 +43,7 @@ test-doc                document build and cross-reference check
 test-ci                 unit tests of the checkers and the fault tool (16.4)
 check-constraints       pin, I/O standard and clock constraints (16.2)
 check-flow              nextpnr-ecp5 options and status of the release flow (16.3)
+check-sync              synchronizer inputs driven from flops (16.7)
 synth-top               synthesis of the whole design
 pack-top                packing for the device
 fit-top                 packed cells against the device
@@ -305,3 +306,21 @@ image of the ``small`` case is loaded over the host link, and 400 steps of
 DAC codes are compared with the bit-exact model. The same case runs on the
 RTL beside it. A DAC trace with one flipped bit and a netlist with one
 inverted LUT must each fail it.
+
+16.7 Synchronizer inputs
+========================
+
+A decode that drives a synchronizer can pulse while its inputs change, and
+the receiving clock can sample the pulse, so every synchronizer of the
+crossing list (section 6.5) must take its input straight from a flop of the
+sending clock, a pin or a hard cell. ``check-sync`` writes the flat netlist
+of ``qemt_top`` after ``proc`` and ``flatten`` (``syn/flow/flatten_top.tcl``),
+where each decode is still a cell of its own, and
+``scripts/check_sync_inputs.py`` follows each synchronizer input to its
+driver. It checks every input bit of every ``sync_bits`` instance and the
+first flop of every other chain, which is a flop whose only reader is a flop
+of the same clock and whose input comes from another clock or a pin. An
+input driven by any other cell fails the check, and so does a netlist
+without a ``sync_bits`` instance. Reset synchronizers take no data input and
+are not checked. The unit tests run it on small designs with a flop, a
+decode and a pin behind a synchronizer.

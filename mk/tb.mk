@@ -32,7 +32,7 @@ TB_TOP_SV     := $(TB_CELLS) tb/tb_clocks.sv tb/sdram_model.sv $(TB_FLASH_SV) $(
 TB_TOP_CPP    := tb/tb_top.cpp
 TB_TOP_MODEL  := model/capture.cpp
 TB_TOP_DEPS   := $(TB_TOP_SV) $(TB_TOP_CPP) $(TB_TOP_MODEL) tb/tb_clock.h tb/tb_files.h \
-                 tb/tb_capture.cpp tb/tb_flash.h tb/host/host_frames.h model/capture.h
+                 tb/tb_capture.cpp tb/tb_flash.h tb/tb_drain.cpp tb/host/host_frames.h model/capture.h
 TB_TOP_DEFINE := +define+SIM +define+QEMT_SIM_BUS
 
 # Flash scenario: a 2^15-cycle watchdog, which the harness must know too

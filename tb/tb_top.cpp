@@ -112,7 +112,7 @@ static void usage()
 {
     fprintf(stderr,
         "usage: tb_top --scenario compare|errors|resets|latency|host|pins|capture|capture-resets|\n"
-        "                  capture-full|capture-probes|flash [options]\n"
+        "                  capture-full|capture-probes|flash|drain|quiet-writes [options]\n"
         "  --image FILE          register writes to load\n"
         "  --stimulus FILE       gate stimulus\n"
         "  --steps N             steps to run and compare\n"
@@ -138,7 +138,8 @@ static void usage()
         "  --host-case FILE      host, pins: frames to send and replies and accesses to expect\n"
         "  --plant NAME          capture: planted fault record, no-ack, trigger, event or rearm,\n"
         "                        capture-resets: reset-frame, capture-full: drops,\n"
-        "                        capture-probes: next-step\n"
+        "                        capture-probes: next-step, drain: no-clear or long-drain,\n"
+        "                        quiet-writes: quiet\n"
         "  --record FILE         append a result line\n"
         "  --watchdog-mhz F      flash: clk_watchdog rate\n"
         "  --flash-plant NAME    flash: plant a fault (see tb/tb_flash.h)\n"
@@ -201,9 +202,10 @@ enum ClockIndex {
 static const double clock_mhz[CLOCKS] = { 25.0, 90.0, 150.0, 50.0, 125.0, 125.0, 100.0, 100.0, 125.0 };
 
 struct Response {
-    uint32_t rdata;
-    bool     err;
-    uint32_t cycles;
+    uint32_t   rdata;
+    bool       err;
+    uint32_t   cycles;
+    sim_time_t acked_at;
 };
 
 struct DacChange {
@@ -497,6 +499,7 @@ public:
                 bus_response.rdata  = top->hb_rdata;
                 bus_response.err    = top->hb_err;
                 bus_response.cycles = bus_cycles + 1;
+                bus_response.acked_at = now;
             } else if (++bus_cycles > 4000) {
                 fail_bus("no hb_ack within 4000 cycles", bus_addr, bus_wdata);
             }
@@ -949,10 +952,17 @@ public:
                 break;
             }
         }
+        std::string message = format("%s trace mismatch at step %u%s, %s (%s line %d)", kind, step,
+                                     tile >= 0 ? (" tile " + std::to_string(tile)).c_str() : "",
+                                     field.c_str(), expect->name.c_str(), expect->number);
+        if (soft_compare) {
+            if (!compare_missed)
+                check(false, compare_context + message);
+            compare_missed = true;
+            return;
+        }
         flush_traces();
-        tb_fatal(format("%s trace mismatch at step %u%s, %s (%s line %d)", kind, step,
-                        tile >= 0 ? (" tile " + std::to_string(tile)).c_str() : "",
-                        field.c_str(), expect->name.c_str(), expect->number));
+        tb_fatal(message);
     }
 
     static std::string field_label(const char *kind, size_t k)
@@ -1395,6 +1405,8 @@ public:
     std::unique_ptr<TraceReader> tile_reader, dac_reader, gate_reader;
     TraceReader *tile_expect = nullptr, *dac_expect = nullptr, *gate_expect = nullptr;
     bool      compare_enabled = true;
+    bool      soft_compare = false, compare_missed = false;
+    std::string compare_context;
     uint64_t  lines_compared = 0;
     uint32_t  tile_steps = 0, gate_steps = 0, dac_steps = 0;
 
@@ -2193,6 +2205,7 @@ static int scenario_pins(Bench &bench)
 #ifndef QEMT_NETLIST
 #include "tb_capture.cpp"
 #include "tb_flash.h"
+#include "tb_drain.cpp"
 #endif
 
 // ============================================================================
@@ -2245,6 +2258,10 @@ int main(int argc, char **argv)
         status = scenario_capture_probes(bench);
     else if (options.scenario == "flash")
         status = scenario_flash(bench);
+    else if (options.scenario == "drain")
+        status = scenario_drain(bench);
+    else if (options.scenario == "quiet-writes")
+        status = scenario_quiet_writes(bench);
 #endif
     else
         usage();

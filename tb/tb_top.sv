@@ -63,6 +63,9 @@ module tb_top #(
     output logic [31:0]          core_step,
     output logic                 core_step_start,
     output logic                 core_running,
+    output logic                 core_run,
+    output logic                 core_clear,
+    output logic                 core_request,
     output logic [31:0]          core_gate_levels,
     output logic [4:0]           domain_reset,
     output logic                 all_ready,
@@ -184,6 +187,9 @@ module tb_top #(
     assign core_step      = dut.u_solver_core.step;
     assign core_step_start= dut.u_solver_core.step_start;
     assign core_running   = dut.u_solver_core.running;
+    assign core_run       = dut.run;
+    assign core_clear     = dut.clear;
+    assign core_request   = dut.solver_strobe;
     assign core_gate_levels= dut.gate_levels;
 
     assign bus_req   = dut.hb_req;

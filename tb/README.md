@@ -49,6 +49,8 @@ clk_host cycles after the release.
 |---|---|
 | `compare` | traces, with `--chatter` a change of every switch of every tile in every step |
 | `errors` | hb_err and read data 0 for unmapped and unbuilt units, refused memory writes while RUN is set, held domains refused within five cycles without a request toggle |
+| `drain` | STATUS through the drain after a stop, then CLEAR swept from cycle 40 of the last step to the quiet tile, RUN in the drain, the fill or after it, and every new run equal to the model's run from rest |
+| `quiet-writes` | SLOT_READ, PARTSTEP and LINE_CFG of every tile refused while running and kept, served while quiet, and a load write and those words refused in the drain |
 | `resets` | held accesses refused, buses idle while held, first access refused or served once, nothing written before the reset survives it, gate edges and samples after release, first DAC write after release |
 | `latency` | gate pin edge to the first DAC pin change that it causes on the measured channel, worst case against 2.5 us, no other channel written later in that frame |
 | `host` | frames of a host link case sent through the RGMII pins, every frame sent back and every register bus access equal to the case |
@@ -57,6 +59,27 @@ clk_host cycles after the release.
 | `capture-resets` | clk_sdram (CONTROL bit 11) or clk_solver (bit 8) held while a capture frame leaves, or clk_host held in mid-capture, the first access 0 to `--gaps` - 1 cycles after the release, then a new capture checked as in `capture` |
 | `capture-probes` | short streaming captures with a new probe table each, v of nodes 0, 1 and 6 of every tile in each of words 25 to 31, every probe whose model value moves once in words 25 to 31 and once in words 0 to 24, every word of every record against the model, differences counted by word |
 | `capture-full` | a streaming capture for `--steps` steps with 31 gates at 20 kHz and one at the filter limit, capture frames, acknowledgements and event frames lost, every record, the SDRAM words written, the event tally against EVENTS_DROPPED and the link counters |
+
+In the `drain` scenario a position counts clk_solver cycles from the start
+of the step in which RUN fell, so that 90 to 105 are the drain of doc/tile_wide.rst
+18.9 and the tile is quiet from 106. Positions are counted from the `run`,
+`clear` and `solver_strobe` nets of `qemt_top`, which carry RUN, CLEAR and
+each register request into clk_solver, and never from the timebase, which
+may show the drain differently. Four trials first stop the run at cycles 5,
+40, 75 and 85 and read STATUS back to back. A read answered before the
+drain ends must show running, and one answered 150 ns or more after it must
+not. The sweep then aims CLEAR at every position from 40 to 130, and every
+position from 68 to 105 that it misses is aimed at again with a delay in
+clk_host cycles. A step lasts exactly 125 clk_host cycles, so a plain aim
+meets the same phase in every trial. RUN follows CLEAR back to back (never
+before the last step has ended), inside the fill or after it, in turn, and
+each place must be met at least five times. Steps 0 to 2 of every new run
+are compared with the model's traces from step 0, which the first step
+number of the run must also be. A mismatch is a miss of its trial, and the
+run goes on, so that one run names every position that fails. The
+`quiet-writes` scenario issues each write of the drain so that its request
+reaches clk_solver in the drain (one cycle before its end at the latest)
+and repeats it until it does.
 
 Three compare runs use images that the compiler never writes, made by
 editing a compiled image in `mk/tb.mk`: the small image with a line port
@@ -197,6 +220,7 @@ following table says where each one is used.
 | Signal | Use |
 |---|---|
 | `u_solver_core` cycle, step, step_start, running | step timing and trace capture |
+| `run`, `clear`, `solver_strobe` | positions of RUN, CLEAR and register requests after a stop |
 | `gate_levels`, `u_gate.edge_now` | gate trace, edge events after a clk_gate release |
 | `rst_host`, `rst_solver`, `rst_gate`, `rst_dac`, `rst_sdram` | power-up, domain holds |
 | `solver_dac_hold_d` | DAC strobes while the bus is held |
@@ -226,7 +250,10 @@ The following table gives the make targets of `mk/tb.mk`.
 
 Each check of the CI list is also run once on a planted fault (a flipped
 trace bit, a moved readout, a wrong expected value or a lowered limit) and
-must fail on it with its own message.
+must fail on it with its own message. The `drain` scenario is planted with
+CONTROL = 0 written in place of the CLEAR aimed at cycle 80 and with a drain
+expected 40 cycles longer, and `quiet-writes` with a refusal expected for
+the quiet writes.
 
 ## 6 Netlist run
 
