@@ -8,6 +8,10 @@ static const int QUIET_START   = STEP_CYCLES + DRAIN_CYCLES;
 static const int FILL_CYCLES   = 128;
 static const int RESTED_STEPS  = 3;
 
+// Step 0 may start this many cycles after the earliest start that the fill
+// allows, for the registers between the fill count and the timebase.
+static const int START_SLACK   = 8;
+
 // A CLEAR that reached clk_solver in cycles 68 to 89 of the last step was
 // lost on the tile without a drain state. The sweep covers that window, the
 // drain and the quiet tile after it.
@@ -33,6 +37,7 @@ struct StopWatch {
     std::vector<sim_time_t> edge_times;
     bool       armed = false, run_last = false;
     int64_t    fell_edge = -1, clear_edge = -1, run_edge = -1, request_edge = -1;
+    int64_t    first_step_edge = -1;
     int        fell_cycle = 0, stop_latency = 0;
     uint32_t   fell_step = NO_STEP;
     bool       restart_pending = false;
@@ -70,6 +75,7 @@ struct StopWatch {
         if (restart_pending && bench.top->core_step_start && bench.top->core_step != NO_STEP &&
             bench.top->core_step != stopped_step) {
             restart_pending    = false;
+            first_step_edge    = int64_t(edges);
             if (bench.top->core_step != 0 && !bench.compare_missed) {
                 bench.check(false, bench.format("%sthe new run starts at step %u, a run from rest "
                                                 "at step 0", bench.compare_context.c_str(),
@@ -87,7 +93,7 @@ struct StopWatch {
         armed      = true;
         armed_edge = edges;
         edge_times.clear();
-        fell_edge  = clear_edge = run_edge = request_edge = -1;
+        fell_edge  = clear_edge = run_edge = request_edge = first_step_edge = -1;
         fell_step  = NO_STEP;
         run_last   = bench.top->core_run;
     }
@@ -314,6 +320,19 @@ static int clear_trial(Bench &bench, StopWatch &watch, DrainSweep &sweep, int ta
                                        planted ? ", planted: no CLEAR" : "");
     uint64_t misses = bench.misses;
     run_rested_steps(bench, context);
+
+    // The fill starts when CLEAR has reached a quiet tile and lasts 128
+    // cycles, and the prologue of one step runs before step 0. A RUN takes
+    // effect in the first cycle after the fill or after its own arrival.
+    if (watch.first_step_edge >= 0 && !planted) {
+        int first_step = watch.position_of(watch.first_step_edge);
+        int fill_end   = std::max(clear_at + 1, QUIET_START) + FILL_CYCLES;
+        int earliest   = fill_end + STEP_CYCLES;
+        int latest     = std::max(fill_end, run_at + 1) + STEP_CYCLES + START_SLACK;
+        bench.check(first_step >= earliest && first_step <= latest,
+                    bench.format("%s: step 0 starts at position %d, expected %d to %d",
+                                 context.c_str(), first_step, earliest, latest));
+    }
     bool failed = bench.misses != misses;
     printf("%s: %s\n", context.c_str(), failed ? "FAILED" : "from rest");
     fflush(stdout);

@@ -75,7 +75,10 @@ meets the same phase in every trial. RUN follows CLEAR back to back (never
 before the last step has ended), inside the fill or after it, in turn, and
 each place must be met at least five times. Steps 0 to 2 of every new run
 are compared with the model's traces from step 0, which the first step
-number of the run must also be. A mismatch is a miss of its trial, and the
+number of the run must also be. Step 0 must start no earlier than the 128
+cycles of the fill and the prologue allow, with the fill started at the
+later of CLEAR and the end of the drain, and at most 8 cycles after the
+later of that start and RUN. A mismatch is a miss of its trial, and the
 run goes on, so that one run names every position that fails. The
 `quiet-writes` scenario issues each write of the drain so that its request
 reaches clk_solver in the drain (one cycle before its end at the latest)
