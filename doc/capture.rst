@@ -212,7 +212,7 @@ next record decided (section 12.3). ARM is answered with hb_err and has no
 effect when CAP_PRE + CAP_POST exceeds 524,288 in triggered mode or when the
 SDRAM is not ready. ARM while armed restarts the capture. A write with ARM
 and STOP set is taken as ARM, and FORCE in the same write as ARM applies to
-the new capture. When the solver stops (running falls), the capture ends as
+the new capture. When the solver stops (its last step ends), the capture ends as
 after STOP, so the steps of a window are always consecutive.
 
 12.6 Verification

@@ -519,8 +519,11 @@ during this drain. The update words of cycles 0 and 1 after the last step
 are not issued, and they run first when RUN is set again without CLEAR.
 
 RUN and CLEAR act on a quiet tile only. CLEAR is accepted with RUN clear
-(doc/interface.rst section 5.2), and a CLEAR written during the drain waits
-for its end. It then starts the fill. In fill cycle k (0 to 127) the tile
+(doc/interface.rst section 5.2), and a CLEAR that arrives while the last
+step or the drain runs waits for the end of the drain. It then starts the
+fill. A RUN that arrives before the last step ends does not continue the
+run once such a CLEAR waits, so a stop, CLEAR and RUN always start from
+rest. In fill cycle k (0 to 127) the tile
 bus writes zero to value RAM address k, and in fill cycles 0 to 31 the
 tile also writes zero to the bank entry and the residual of accumulator k
 of both lanes. A CLEAR written during the fill starts it again. A RUN

@@ -59,12 +59,14 @@ The image now uses the wide-lane tile of doc/tile_wide.rst (chapter 18) in
 place of the six-lane tile of chapter 2. The rows of the six-lane tile
 (full-length runs, netlist smoke case, out-of-context tile, formal and
 multiplier runs on 57c2c62 and 61eaba9) are kept as its record, and the
-rows of the wide tile name their own runs. With the wide tile, `make test`
-(every top-level case), `latency-tb`, `fourstate-tb`, `coverage-tb`,
-`full-wide`, `full-solver-wide` and the routes of
-`runs/pnr/12-wide-tile-routes.md` were run; `full-tb` and `netlist-tb`
-were not (known issue 21). The commit of this README's last figures is
-the one that added `runs/pnr/12-wide-tile-routes.md`.
+rows of the wide tile name their own runs. On 855d45f, which holds the
+solver drain, the v(n) probe copy and the crossing mends, `make test`
+(29 targets, every top-level case), `latency-tb`, `fourstate-tb` and
+`full-top` were run (`runs/pnr/13-release-gate.md`); `coverage-tb`,
+`full-wide` and `full-solver-wide` were run on earlier commits of the wide
+tile, and `full-tb` and `netlist-tb` were not (known issue 20). The commit
+of this README's last figures is the one that added
+`runs/pnr/13-release-gate.md`.
 
 | Target | Figure | Run and commit | Met |
 |---|---|---|---|
@@ -74,12 +76,12 @@ the one that added `runs/pnr/12-wide-tile-routes.md`.
 | Part-step correction against a 10 ns solution (double-precision reference) | on-times 25.1 and 25.9 us: 12.783 V against 12.779 V (0 V without); boost stage 25.34 V against 25.08 V; 0.9 us pulse 0.1397 A against 0.1390 A | `make partstep`, `runs/reference/part-step.md`, 0a5c97a | in the reference only (known issue 4) |
 | Tile organisations measured against the budget of 8,400 LUT sites and 34 multipliers | present 14,278; A about 12,292; C about 10,922; aligned values about 15,450; D about 7,970, 32 MULT18X18D, 40 DP16KD, bit-identical to the model on 10 cases over 100,000 steps | `make study-model`, `make study-ooc`, `runs/area/candidates.md`, f20a7af | D chosen and built as the wide-lane tile, which packs above its estimate (known issue 1) |
 | Slow capacitor of the rounding-loss case | falls 5.7106 V in the model, 5.8476 V in the reference (1.7 x 10^-4 of full scale) | same run | yes, with a bias listed under known issues |
-| RTL matches the bit-exact model on every step | wide tile: every trace line of the CI cases (main 300 steps, fill24 and fill26 100, small, selfline and partnerkind 200, latecurrent 100); six-lane tile: every trace line of 100,000 steps of each of four circuits | `make test-tb`, 8ef89fb; `make full-tb`, `runs/tb/full.md`, 57c2c62 | yes, full length not repeated with the wide tile |
+| RTL matches the bit-exact model on every step | wide tile: every trace line of the CI cases (main 300 steps, fill24 and fill26 100, small, selfline and partnerkind 200, latecurrent 100), stops with CLEAR swept over the last step and the drain, every capture word against the model's value of its step; six-lane tile: every trace line of 100,000 steps of each of four circuits | `make test-tb` (52 passed), 855d45f; `make full-tb`, `runs/tb/full.md`, 57c2c62 | yes, full length not repeated with the wide tile |
 | Every step in 90 cycles with all switches toggling and a chattering diode | exactly 90 cycles at 24 and 26 elements, wide tile | `make test-tb` (top-fill24, top-fill26), 8ef89fb | yes |
-| Gate edge to DAC pins within 2.5 us, filter at 16 ticks | wide tile: worst 2,309.1 ns at the pins at 24 and 26 elements, 2,334 ns with the assumed 25 ns DAC delay (six-lane tile: 2,305.5 ns, 57c2c62) | `make latency-tb`, `runs/tb/latency.txt`, 07770df | yes |
-| Line coverage of `rtl/` | wide tile and every unit: 82.9%, bar 90%; the wide tile files 95.5% to 100%; six-lane image without SDRAM capture and flash update 93.0% | `make coverage-tb` (27 runs), 07770df; `runs/tb/coverage.md`, 57c2c62 | no (known issue 21) |
-| No unknown control output after reset (Icarus) | none, wide tile | `make fourstate-tb`, 3503ca6 | yes |
-| Testbench smoke case passes on the synthesized netlist | 400 steps of the small case through the pins alone, every DAC line equal to the model; a flipped trace bit and an inverted LUT both caught | `make netlist-tb`, `runs/tb/netlist.md`, 57c2c62 | yes on the six-lane image, before place and route; does not build on 735b693 (known issue 21) |
+| Gate edge to DAC pins within 2.5 us, filter at 16 ticks | wide tile, DAC channel 15 (last write of the frame), edge swept in 1 ns steps: worst 2,371.0 ns at the pins at 24 and 26 elements, 2,396 ns with the assumed 25 ns DAC delay | `make latency-tb`, `runs/tb/latency.txt`, 855d45f | yes |
+| Line coverage of `rtl/` | wide tile and every unit: 82.9%, bar 90%; the wide tile files 95.5% to 100%; six-lane image without SDRAM capture and flash update 93.0% | `make coverage-tb` (27 runs), 07770df; `runs/tb/coverage.md`, 57c2c62 | no (known issue 20) |
+| No unknown control output after reset (Icarus) | none, wide tile | `make fourstate-tb`, 855d45f | yes |
+| Testbench smoke case passes on the synthesized netlist | 400 steps of the small case through the pins alone, every DAC line equal to the model; a flipped trace bit and an inverted LUT both caught | `make netlist-tb`, `runs/tb/netlist.md`, 57c2c62 | yes on the six-lane image, before place and route; does not build on 735b693 (known issue 20) |
 | Capture written and read at 64 MB/s each over one pass of the ring, refresh share, SDRAM busy share | 64.00 and 64.00 MB/s over 0.600 s, refresh 0.99%, busy 75.99%; every record sent equal to the reference | `make full-capture`, `runs/capture/record.md`, capture RTL of 6edccc1 | yes |
 | Capture and event streams at full rate through the pins, solver running, frames lost and resent | 10,000 records, every one equal to the reference, 32 SDRAM words per record, 28 capture frames lost and resent, event frames at 16.1 MB/s, 62,432 edges = 19,559 events sent + 42,873 dropped | `make full-tb-capture`, `runs/tb/capture.md`, 8d4f1a7 | yes |
 | Host link protocol model-checked | 4 models pass (the stream rules in two of them), 14 planted faults rejected | `make model`, `runs/model_check/record.md`, 0ac62a4 | yes |
@@ -91,12 +93,12 @@ the one that added `runs/pnr/12-wide-tile-routes.md`.
 | Solver tile alone at 120 MHz | static placer 131.3, 130.4, 135.8 and 137.5 MHz on seeds 1 to 4, heap placer 132.1 MHz on seed 1, 14,278 TRELLIS_COMB; the lane 163.5 and 160.0 MHz | `make ooc-solver` and seeds 2 to 4, `runs/ooc/08-multiplier-registers.md`, 61eaba9 | yes |
 | Port 2 aligner on multipliers equal to the LUT shift | proved by k-induction, 3 planted faults rejected | `make test-formal`, 61eaba9 | yes, simulation form of the multiplier cell |
 | Multiplier cell model equal to the simulation form | 7 configurations, 4,000 cycles each, 2 planted faults caught | `make test-dsp`, 61eaba9 | yes, against the model, not the silicon |
-| Update engine writes a new image, rejects a corrupted one and boots the golden image after a failed update, against a flash model | 41 cases of the unit and 13 of the flash and boot models pass, 18 planted faults caught; top-level flash scenario through the flash pins passes with 2 planted faults caught | `make test-flash`, `make test-tb`, `runs/flash/cases.md`, 953d0db | yes, with a 2^15-cycle watchdog in CI |
-| Flash unit alone at 125 MHz plus a third, within 1,500 LUTs and 2 RAMs | clk_host 167.4, 160.9 and 168.4 MHz on seeds 1 to 3; 1,574 LUT4, 1 DP16KD | `make ooc-flash`, `runs/ooc/flash_unit.md`, 953d0db | speed on two seeds of three; LUTs no (known issue 16) |
-| Whole image fits the LFE5U-85F | wide tile and every unit: 56,818 of 83,640 TRELLIS_COMB (68%), 38,387 TRELLIS_FF (46%), 179 of 208 DP16KD (86%), 140 of 156 MULT18X18D (90%) | `make pack-top`, `runs/pnr/11-wide-tile-image.md`, 156f0e2 | packs; the requirements' totals are not met (known issue 1); the six-lane image packed at 76,508 (91%) (`runs/pnr/10-all-units.md`, c456082) |
-| Whole image placed and routed (wide tile, every unit) | routed on 5 of 6 runs: with timing weights seeds 1 and 2 (netlist of 156f0e2) and seed 4 (with the drop count of c92bdf5), after 1,364 to 2,050 router2 iterations; without timing weights seed 1 of each; seed 3 stopped at 342 overused wires; floorplan of `floorplan-top`, alternative router2 weights | `runs/pnr/12-wide-tile-routes.md`, 156f0e2 and c92bdf5 | yes, not with `make full-top`; the six-lane image with every unit did not route (`runs/pnr/10-all-units.md`) |
-| Every clock met on the committed seed and one other, hold too | wide tile, seed 4 with timing weights: clk_solver 61.4 of 90 MHz, clk_gate 77.4 of 150, clk_host 87.3 of 125 missed; clk_rx 145.4, clk_sdram 110.5, clk_dac 120.8 met; every crossing bound held; hold not checked | `runs/pnr/12-wide-tile-routes.md`, c92bdf5 | no (known issue 2) |
-| Bitstream packs | 1.8 MB with `ecppack --compress`, from the routed seed 1 (timing not met) | `make route-top`, 57c2c62 | yes, not a release |
+| Update engine writes a new image, rejects a corrupted one and boots the golden image after a failed update, against a flash model | 79 cases of the unit, the flash and boot models and their planted faults pass, the COMMIT window and watchdog expiry cases included; top-level flash scenario through the flash pins passes with 2 planted faults caught | `make test-flash`, `make test-tb`, `runs/flash/cases.md`, 855d45f | yes, with a 2^15-cycle watchdog in CI |
+| Flash unit alone at 125 MHz plus a third, within 1,500 LUTs and 2 RAMs | clk_host 155.1 to 173.0 MHz on seeds 1 to 6, 166 MHz on seed 4; 1,567 LUT4, 1 DP16KD | `make ooc-flash`, `runs/ooc/flash_unit.md`, 9c1869b | speed on one seed of six; LUTs no (known issue 16) |
+| Whole image fits the LFE5U-85F | wide tile and every unit: 56,617 of 83,640 TRELLIS_COMB (68%), 39,146 TRELLIS_FF (47%), 179 of 208 DP16KD (86%), 140 of 156 MULT18X18D (90%) | `make full-top` seed 1, `runs/pnr/13-release-gate.md`, 855d45f | packs; the requirements' totals are not met (known issue 1); the six-lane image packed at 76,508 (91%) (`runs/pnr/10-all-units.md`, c456082) |
+| Whole image placed and routed (wide tile, every unit) | `make full-top` routed seeds 1 to 4 in 388 to 603 router2 iterations with the committed settings (no timing weights); earlier, with timing weights, seeds 1, 2 and 4 routed after 1,364 to 2,050 iterations and seed 3 stopped at 342 overused wires | `runs/pnr/13-release-gate.md`, 855d45f; `runs/pnr/12-wide-tile-routes.md`, 156f0e2 and c92bdf5 | yes; the six-lane image with every unit did not route (`runs/pnr/10-all-units.md`) |
+| Every clock met on the committed seed and one other, hold too | `make full-top`: 0 of 4 seeds met; committed seed 1 clk_solver 50.7 of 90 MHz, clk_gate 74.7 of 150, clk_host 83.2 of 125, clk_rx 109.5 of 125, clk_sdram 90.9 of 100, clk_dac 71.7 of 50; no hold violation on any seed; clk_gate to clk_solver above its 5 ns bound on every seed (5.89 to 8.26 ns) and three more crossings on seeds 2 and 4. With timing weights (seed 4 of c92bdf5) clk_solver reached 61.4 MHz and every crossing held | `runs/pnr/13-release-gate.md`, 855d45f; `runs/pnr/12-wide-tile-routes.md` | no (known issue 2) |
+| Bitstream packs | 1.66 MB with `ecppack --compress`, from full-top seed 1 (timing not met) | `ecppack` by hand, `runs/pnr/13-release-gate.md`, 855d45f | yes, not a release |
 | Periphery, crossings and pins routed with every clock met (solver stand-in) | solver 113.3, gate 168.0, host 140.9, receive 176.5, DAC 217.3 MHz, no hold violation, 14 crossing bounds held | `make pnr-periphery`, `runs/pnr/01-periphery.md`, 016c5a1 | yes, stand-in, seed 1 only |
 
 ## Known issues
@@ -114,19 +116,23 @@ the one that added `runs/pnr/12-wide-tile-routes.md`.
    sites (78%), 185 DP16KD and all 156 MULT18X18D, which fits by count but
    has not been placed. The six-lane tile packed at 14,278 and its image at
    76,508 (91%) (`runs/pnr/10-all-units.md`, c456082).
-2. The whole image with the wide tile routes but misses three clocks.
-   With timing weights and the floorplan it routed on seeds 1, 2 and 4
-   (seed 3 stopped at 342 overused wires), and on seed 4, with the gate
-   event drop count registered (c92bdf5), clk_solver reaches 61.4 of 90 MHz,
-   clk_gate 77.4 of 150 and clk_host 87.3 of 125, while clk_rx, clk_sdram
-   and clk_dac are met and every crossing bound holds
-   (`runs/pnr/12-wide-tile-routes.md`). The worst paths are the unregistered
-   probe select of solver_core, which crosses the die from the timebase copy
-   of tile 3 to the DAC mapper, the gate unit's event word to its FIFO, and
-   the host parser's lane enable. Hold was not checked, `make full-top`
-   was not run, no routed image has been simulated with delays, and the
-   committed seed does not meet timing. The six-lane image with every unit
-   did not route (`runs/pnr/10-all-units.md`).
+2. The whole image fails the release timing gate. `make full-top` on
+   855d45f routed all four seeds with the committed settings and met none:
+   on the committed seed 1 clk_solver reaches 50.7 of 90 MHz, clk_gate 74.7
+   of 150, clk_host 83.2 of 125, clk_rx 109.5 of 125 and clk_sdram 90.9 of
+   100, and the clk_gate to clk_solver crossing takes 6.06 ns against its
+   5 ns bound (5.89 to 8.26 ns on the four seeds, with three more crossings
+   over their bounds on seeds 2 and 4). No seed shows a hold violation
+   (`runs/pnr/13-release-gate.md`). Placed with timing weights, seed 4 of
+   c92bdf5 reached 61.4 MHz in clk_solver with every crossing held
+   (`runs/pnr/12-wide-tile-routes.md`), but those placements need about
+   2,000 router2 iterations and one of four seeds did not route. The worst
+   paths are the unregistered probe select of solver_core, which crosses
+   the die from the timebase copy of tile 3 to the probe copy, the gate
+   unit's event FIFO push, the host parser's lane enable, the receive FIFO
+   push and the capture record FIFO pop. No routed image has been simulated
+   with delays. The six-lane image with every unit did not route
+   (`runs/pnr/10-all-units.md`).
 3. SDRAM capture and trigger (section 12), the capture and edge-event
    streams of the host link (sections 7.8 and 7.9) and the flash update with
    its watchdog (section 13) are built and joined in qemt_top. The update
@@ -203,11 +209,14 @@ the one that added `runs/pnr/12-wide-tile-routes.md`.
     steps and `make full-tb-capture` 10,000. CI runs the top-level
     reset trials of clk_solver, clk_sdram and clk_host at the first two
     gaps after the release, the full target at all nine.
-16. The flash unit packs at 1,574 LUT4 out of context against the
-    requirements' 1,500 LUTs (`runs/ooc/flash_unit.md`, 953d0db). The device
-    check of COMMIT (section 13.3) and the registers that brought clk_host
-    to 166 MHz added 76 LUT4 to the 1,498 of the earlier RTL, and nothing
-    has been taken out yet to pay for them. The device check follows the
+16. The flash unit packs at 1,567 LUT4 out of context against the
+    requirements' 1,500 LUTs, and clk_host reaches the unit's aim of 166 MHz
+    on one seed of six (155.1 to 173.0 MHz, `runs/ooc/flash_unit.md`,
+    9c1869b). The device check of COMMIT (section 13.3) and the registers
+    that brought clk_host to 166 MHz added about 70 LUT4 to the 1,498 of the
+    earlier RTL, and nothing has been taken out yet to pay for them. The
+    domain resets now reach the watchdog on five synchronizers (f98db90),
+    which was not measured out of context. The device check follows the
     bitstream head of the Project Trellis documentation, because the ECP5
     sysCONFIG usage guide was not at hand to check it against.
 17. The unit cases of CI and the top-level flash scenario run a watchdog of
@@ -231,7 +240,7 @@ the one that added `runs/pnr/12-wide-tile-routes.md`.
     accepts fits its template is shown by count at 24 elements and by the
     cases and random searches at 26 (`runs/area/wide_tile.md`), not derived
     for the windows of the template.
-21. Of the runs outside CI, `make fourstate-tb` (3503ca6, after some of the
+20. Of the runs outside CI, `make fourstate-tb` (3503ca6, after some of the
     wide tile's selects were rewritten for Icarus), `latency-tb` and
     `coverage-tb` (07770df) have been repeated with the wide tile.
     Coverage is 82.9% against the bar of 90%: the solver files are at 95%
@@ -241,9 +250,10 @@ the one that added `runs/pnr/12-wide-tile-routes.md`.
     `runs/tb/coverage.md` still holds the run of 57c2c62. `make netlist-tb`
     no longer builds: the flash unit's OSCG has no simulation model among
     the netlist cells (`tb/ecp5_netlist.sv`, yosys `cells_sim.v`), so
-    Verilator stops on the missing module (735b693). `make full-tb`,
-    `route-top` and `full-top` have not been repeated.
-22. The wide-lane tile misses the requirements' per-tile figures. The
+    Verilator stops on the missing module (735b693). `make full-tb` and
+    `route-top` have not been repeated, and `coverage-tb` was not rerun on
+    855d45f.
+21. The wide-lane tile misses the requirements' per-tile figures. The
     area study's estimate of 7,970 LUT sites, 40 DP16KD and 32 MULT18X18D is
     470, 18 and 8 above 7,500, 22 and 24, and the tile as built packs at
     9,567 LUT sites, 38 DP16KD and 34 MULT18X18D out of context
@@ -253,25 +263,27 @@ the one that added `runs/pnr/12-wide-tile-routes.md`.
     and 148 against 55,200, 118 and 116 (doc/budgets.rst section 11.5). The
     six product ports alone take 30 DP16KD and 24 MULT18X18D per tile. The
     estimate leaves out the LUT sites of the part-step product.
-23. The wide-lane compiler refuses `tests/cases/wide/line_hub26.net`, which
+22. The wide-lane compiler refuses `tests/cases/wide/line_hub26.net`, which
     the present compiler accepts: 26 capacitors on the node of line port 5,
     whose v is seen from cycle 39, leave a lane 12 cycles to the current
     deadline of cycle 53 for 13 current words (doc/tile_wide.rst section
     18.10). With the deadline at 54 or later it is accepted. The unit tests
     of `tests/host/test_wide.py` and `tests/host/test_wide_spec.py` keep it
     as a strict expected failure, and `make full-wide` fails on it.
-24. The bit-exact model checks every term against the value of its step
+23. The bit-exact model checks every term against the value of its step
     (doc/tile_wide.rst section 18.11). Planted faults show its report for J,
     v and source terms read too early and for J read too late
     (`tests/host/test_wide_spec.py`). No planted fault shows it for Ih or
     the line in, because no case places a history readout in cycle 0 or 1
     with a pass term of its slot before cycle 18, or moves a line-in term.
-25. The wide tile's RTL predates the answered review of chapter 18 (rows W3
+24. The wide tile's RTL predates the answered review of chapter 18 (rows W3
     to W7 of doc/design_review.rst). It holds the old per-entry part-step
     multiplier m_k, where section 18.7 now gives one multiplier per
-    corrected inductor, and it has not been checked against the stop,
-    drain, CLEAR and fill order of section 18.4 or the reset and CLEAR
-    values of section 18.9. solver_core waits 130 cycles after a reset or
-    CLEAR before RUN takes effect, which the top-level cases exercise, but
-    a CLEAR within the drain after a stop and a RUN written inside the fill
-    have no case.
+    corrected inductor, and it has not been checked against the reset and
+    CLEAR values of section 18.9. The stop, drain, CLEAR and fill order is
+    checked at the top level (`top-drain`: CLEAR swept over the last step
+    and the drain, RUN in the drain, the fill and after it), but the
+    compiled CI programs write the tile last at cycle 82, so no top-level
+    case has a readout in flight through the whole drain. The tile
+    testbench of `test-solver-wide` keeps a timebase of its own without the
+    drain, whose CLEAR comes long after the stop.

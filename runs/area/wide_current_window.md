@@ -18,7 +18,7 @@ The current deadline moved from 56 to 53 on the merged branch, for the probe
 reads at cycle 69. The node of a line port cannot move, and
 `tests/cases/wide/line_hub26.net`, 26 capacitors from the node of line port
 5 to ground with all six line ports used, leaves a lane 12 cycles from 39 to
-53 for 13 current words. It is a listed miss (README known issue 21).
+53 for 13 current words. It is a listed miss (README known issue 22).
 
 The following table gives both tiles under each placement, from the
 compiler at the merge 36f2a2b with the deadline set as shown.

@@ -57,7 +57,7 @@ line-hub tile in both unit test files), `make test-wide` 19 cases equal over
 `make full-wide` on 99c850c took 12.0 minutes. All 19 cases kept every
 trace field and DAC code equal over 100,000 steps with the new operand
 checks of the model, so no case reads a value outside its step. The run
-fails on the listed line-hub tile alone (README known issue 21):
+fails on the listed line-hub tile alone (README known issue 22):
 
     tests/cases/wide/line_hub26.net at 26: section 2 accepted; wide refused: ... current of wide slot 12 is read out at cycle 54, after its deadline 53
     random circuits: 3000 drawn, 2047 accepted for the section 2 tile, 2047 of them for the wide tile
@@ -65,5 +65,5 @@ fails on the listed line-hub tile alone (README known issue 21):
 ## Not checked
 
 No planted fault reaches the Ih and line-in branches of the model's operand
-check (README known issue 22). The reference solution was not run on a wide
+check (README known issue 23). The reference solution was not run on a wide
 map, whose terminals now agree with its node list.
