@@ -131,11 +131,12 @@ def chain_inputs(netlist, known):
     return found
 
 
-def crosses(netlist, bit, clock, limit=200):
+def crosses(netlist, bit, clock):
     """True when the cone of a bit, through logic only, holds a flop of another clock, a pin
-    or a hard cell."""
+    or a hard cell. The whole cone is walked, because a cut-off walk would pass a crossing
+    that lies beyond it."""
     seen, stack = set(), [bit]
-    while stack and len(seen) < limit:
+    while stack:
         bit = stack.pop()
         if isinstance(bit, str) or bit in seen:
             continue
