@@ -25,7 +25,8 @@ present one in the bit-exact model and its compiled images against the
 rules of chapter 18, the self-checking top-level
 testbench against the bit-exact model, the host port testbench and the
 stream smoke test, synthesizes the whole image, packs it for the device,
-checks the constraints and flow options, plants the faults of
+checks the constraints and flow options, checks that every synchronizer
+input leaves a flop, plants the faults of
 `tests/faults/table.tsv`, proves the two forms of the operand aligner equal
 with SymbiYosys, checks the multiplier cell model against the simulation
 form of `dsp_mult`, runs the directed sequences of the SDRAM model under
