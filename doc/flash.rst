@@ -182,8 +182,8 @@ The state is read from the active sector in order:
 * The image is confirmed when a CONFIRM for the committed image follows the
   COMMIT.
 * The count of unconfirmed starts is the number of START records after the
-  last COMMIT, or the last CONFIRM, STARTED or ENABLE for the committed
-  image.
+  last COMMIT or INVALIDATE, or after the last CONFIRM, STARTED or ENABLE
+  for the committed image.
 
 A CONFIRM, STARTED or ENABLE record whose image CRC differs from that of the
 last COMMIT is ignored.
@@ -315,8 +315,8 @@ Address    Name           R/W   Meaning
                                 image for another device), bit 8
                                 committed, bit 9 confirmed, bits 11:10
                                 unconfirmed starts (bits 9 to 11 describe
-                                the image of the last COMMIT, also after an
-                                INVALIDATE), bit 12 CRC failed at the
+                                the committed image, and an INVALIDATE
+                                clears them), bit 12 CRC failed at the
                                 last start check, bit 13 watchdog armed, bit
                                 14 golden build, bit 15 no valid status
                                 sector
