@@ -178,21 +178,22 @@ def read_log(path):
     return {"fmax": fmax, "cross": cross, "constrained": constrained, "hold": hold}, errors
 
 
-def read_report(path):
+def load_report(path):
+    """The parsed report (None when it is not JSON), its clock table and the errors."""
     try:
         report = json.loads(Path(path).read_text())
     except json.JSONDecodeError as error:
-        return {}, ["report is not JSON: %s" % error]
+        return None, {}, ["report is not JSON: %s" % error]
     fmax = report.get("fmax")
     if not isinstance(fmax, dict) or not fmax:
-        return {}, ["report has no fmax section"]
+        return report, {}, ["report has no fmax section"]
     clocks, errors = {}, []
     for name, entry in fmax.items():
         try:
             clocks[name] = (float(entry["achieved"]), float(entry["constraint"]))
         except (TypeError, KeyError, ValueError):
             errors.append("unparsed fmax entry for clock %s: %s" % (name, entry))
-    return clocks, errors
+    return report, clocks, errors
 
 
 def judge_run(clocks, log):
@@ -255,7 +256,7 @@ def main():
             print("check_pnr_report: --report and --log are both needed unless --command-only is given")
             return 1
         try:
-            clocks, report_errors = read_report(arguments.report)
+            _, clocks, report_errors = load_report(arguments.report)
             log, log_errors = read_log(arguments.log)
         except OSError as error:
             print("check_pnr_report: cannot read: %s" % error)

@@ -86,22 +86,23 @@ class Netlist:
 
 def sync_bits_inputs(netlist, module_file):
     """Every input bit of every instance of the synchronizer module, with its first flop."""
+    # Flops of the module, by the instance that holds them directly
+    flops_of = defaultdict(list)
+    for cell, body in netlist.cells.items():
+        instance, dot, _ = cell.split("$")[-1].rpartition(".")
+        if dot and body["type"] in FLOPS and module_file in body["attributes"].get("src", ""):
+            flops_of[instance].append(cell)
+
     found = []
     pattern = re.compile(r"^(.*)\.d$")
     for name, net in netlist.names.items():
         match = pattern.match(name)
         if not match:
             continue
-        instance = match.group(1)
-        stages = []
-        for cell, body in netlist.cells.items():
-            local = cell.split("$")[-1]
-            if (body["type"] in FLOPS and module_file in body["attributes"].get("src", "")
-                    and local.startswith(instance + ".")
-                    and "." not in local[len(instance) + 1:]):
-                stages.append(cell)
+        stages = flops_of.get(match.group(1))
         if not stages:
             continue
+        instance = match.group(1)
         for index, bit in enumerate(net["bits"]):
             first = [cell for cell in stages if bit in netlist.cells[cell]["connections"]["D"]]
             if not first:

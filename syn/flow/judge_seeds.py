@@ -4,7 +4,6 @@
 # ============================================================================
 
 import argparse
-import json
 import re
 import sys
 from pathlib import Path
@@ -33,9 +32,9 @@ def judge(folder, bounds):
         elif int(status):
             reasons.append("nextpnr exited with status %s" % status)
 
-    clocks, log = {}, None
+    report, clocks, log = None, {}, None
     try:
-        clocks, report_errors = check_pnr_report.read_report(folder / REPORT)
+        report, clocks, report_errors = check_pnr_report.load_report(folder / REPORT)
         reasons += report_errors
     except OSError:
         reasons.append("no report")
@@ -49,7 +48,6 @@ def judge(folder, bounds):
         reasons += check_pnr_report.judge_run(clocks, log)[1]
 
     if clocks:
-        report = json.loads((folder / REPORT).read_text())
         try:
             reasons += report_top.judge_crossings(report, bounds)[1]
         except (TypeError, ValueError, AttributeError) as error:
