@@ -287,4 +287,11 @@ of this README's last figures is the one that added
     compiled CI programs write the tile last at cycle 82, so no top-level
     case has a readout in flight through the whole drain. The tile
     testbench of `test-solver-wide` keeps a timebase of its own without the
-    drain, whose CLEAR comes long after the stop.
+    drain, whose CLEAR comes long after the stop. The probe copy holds the
+    v readouts of rows 0 and 1 in a queue of two and writes them at cycles
+    30 and 31 (section 18.9). That relies on the template's readout cycles
+    (those readouts leave the lane at cycles 20, 21, 24 and 25, and no
+    other readout enters the copy at 30 or 31); no rule of the compiler or
+    of `host/qemt/wide_check.py` checks it, and only the probe reads of
+    `test-solver-wide` (every probe over selects 68 to 117 against the
+    bit-exact model) show that it holds for the compiled cases.
